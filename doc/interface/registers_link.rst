@@ -24,8 +24,11 @@ Offset  Name         Access  Reset       Effect
                                          (negative) by both lanes, two's complement
 ======  ===========  ======  ==========  ================================================
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value. An
-event counted in the link domain reaches its counter within 16 dp cycles, and
-a clear in the same cycle as an update wins. STATUS bits are synchronized
-levels and can be up to 3 dp cycles old. Other offsets read as zero and ignore
-writes. A link reset alone leaves the counters as they are.
+RC counters are 32 bits, wrap, and are cleared by a write of any value. A
+clear wins over an update of the same counter that is under way. An event
+counted in the link domain reaches its counter within 264 dp cycles (2.1 us)
+plus one dp cycle per counter access in that time, and events up to one sweep
+period before a clear or the end of a dp reset can still be counted after it
+(section 4.8 of the specification). STATUS bits are synchronized levels and
+can be up to 3 dp cycles old. Other offsets read as zero and ignore writes. A
+link reset alone leaves the counters as they are.

@@ -4,8 +4,10 @@
 Each tile has one tile_rx. It samples the tile's two lanes in the link domain
 of its bank (link_clk, 200 MHz, and the bank's 400 MHz edge clock eclk),
 recovers the bits, decodes and checks the frames, and hands every good frame
-to dp through a one-EBR FIFO. Its status and counters are read on the dp
-configuration bus. The ports are given in the table below.
+to dp through a one-EBR FIFO. Its status is read on the dp configuration bus.
+Its event counts go to dp as snapshots, and one counter bank (link_counters,
+section 4.8) keeps the counters of all sixteen receivers. The ports are given
+in the table below.
 
 ==============  =====  ======  ==================================================
 Port            Width  Dir     Use
@@ -19,7 +21,10 @@ fifo_valid      1      out     Word of section 4 valid (dp)
 fifo_data       36     out     Word of section 4
 fifo_ready      1      in      Word taken
 rx_aligned      1      out     Aligned level, synchronized to dp
-cfg_*           bus    in/out  Configuration bus, range 0x6, tile in bits 19:16
+events_counts   36     out     Snapshot of the event counts, stable while ready
+events_ready    1      out     Snapshot stable (dp)
+events_take     1      in      Snapshot taken, a new one is wanted (dp pulse)
+cfg_*           bus    in/out  Configuration bus, STATUS and CONTROL of the tile
 ==============  =====  ======  ==================================================
 
 The parameter TILE (0 to 15) selects the tile's register range. Every lane has
@@ -88,17 +93,22 @@ to three bit positions that end in the current cycle. The first comma found
 sets the boundary, and every tenth bit after it ends a symbol. A K28.5 seen
 off the boundary counts as a code error.
 
-The decoder checks each symbol against the 5b/6b and 3b/4b tables and the
-running disparity. A code error is an unknown sub-block, a sub-block of the
-wrong disparity, 000111 or 0011 at negative or 111000 or 1100 at positive
-disparity, a primary or alternate D.x.7 used where the other is required, or
-K28.x with the primary 7. The running disparity follows every symbol, also
-after an error, by the disparity of its sub-blocks.
+One decoder serves both lanes of a tile. Each lane holds its symbol until the
+next one, at least three link cycles later, so a lane 1 symbol that completes
+in the same cycle as a lane 0 symbol is decoded one cycle later. The lane
+queues of section 4.5 absorb the delay. The decoder checks each symbol against
+the 5b/6b and 3b/4b tables and the running disparity of its lane. A code error
+is an unknown sub-block, a sub-block of the wrong disparity, 000111 or 0011 at
+negative or 111000 or 1100 at positive disparity, a primary or alternate D.x.7
+used where the other is required, or K28.x with the primary 7. The running
+disparity follows every symbol, also after an error, by the disparity of its
+sub-blocks.
 
-Each lane keeps an error score. A code error adds one, and every 16 symbols
-without error take one away. The lane fails when the score reaches 8. A single
-bit error therefore never costs the alignment, and a wrong boundary, which
-gives an error in most symbols, is found within about 16 symbols.
+A comma off the boundary counts as a code error of the next symbol of the
+lane. Each lane keeps an error score. A code error adds one, and every 16
+symbols without error take one away. The lane fails when the score reaches 8.
+A single bit error therefore never costs the alignment, and a wrong boundary,
+which gives an error in most symbols, is found within about 16 symbols.
 
 4.4 Training
 ------------
@@ -158,8 +168,8 @@ and only a frame that passes its CRC copies the write pointer into the
 published pointer, whose Gray code crosses to dp. A frame that fails, is cut
 short or meets a full FIFO sets the write pointer back to the published one,
 so dp never sees any of its words. The FIFO counts as full at 509 words,
-because the occupancy is worked out from a read pointer copy that lags two
-cycles and words are at least eight cycles apart.
+because the full flag is registered from a read pointer copy that lags the
+read side by several cycles, and words are at least eight cycles apart.
 
 The read side presents the oldest published word with fifo_valid and holds
 it until fifo_ready. The crossings of tile_rx are given in the table below.
@@ -170,17 +180,20 @@ Signal                Direction       Synchronizer
 Published pointer     link to dp      Gray code, two flops (async FIFO)
 Read pointer          dp to link      Gray code, two flops (async FIFO)
 Aligned, lane locks   link to dp      Two flops, quasi-static levels
-Event counts (12)     link to dp      3-bit Gray counter, two flops
+Event snapshot        link to dp      Request and acknowledge toggles, two flops each
 Retrain request       dp to link      Toggle, two flops and edge detect
 Read side busy        dp to link      Registered level, two flops
 link reset            link to dp      Stretched to 16 link cycles, two flops
 ====================  ==============  ===================================================
 
-Every counted event in the link domain steps a free-running 3-bit Gray
-counter, and dp adds the difference of its synchronized copy to the counter.
-Up to seven events can occur between two dp samples, and link events are at
-least two link cycles apart. The Gray counters are not reset, so a reset on
-either side never shows a false step.
+Every counted event in the link domain steps a narrow count of its own. When
+dp toggles the request, the link side copies every count, with the events of
+that cycle, into hold registers, clears the counts, and returns the request
+through two flops as the acknowledge. The hold registers stay unchanged until
+the next request, and dp reads them only while the acknowledge equals the
+request. Neither the counts nor the toggles are reset, so a reset on either
+side never loses or invents an event. The counts ignore their sources while
+the link reset lasts, because every source is cleared by it.
 
 4.7 Resets
 ----------
@@ -200,3 +213,59 @@ reset before the other has entered it, also for a reset of one cycle. The lanes
 stay aligned through a dp reset, and the first complete frame after it is
 delivered. In every cycle in which dp_rst is high, fifo_valid and rx_aligned
 are low.
+
+4.8 Counter Bank
+----------------
+
+The counters of all sixteen receivers are kept in one bank in dp,
+link_counters, which holds 128 words of 32 bits (16 tiles by the 8 counters of
+the register map) in two EBRs. Both EBRs are written alike. One is read by the
+sweep and the other by the host. The ports are given in the table below.
+
+==============  =====  ======  ==================================================
+Port            Width  Dir     Use
+==============  =====  ======  ==================================================
+clk, rst        1, 1   in      dp clock and its synchronous reset
+events_counts   576    in      Snapshots of the tiles, 36 bits per tile
+events_ready    16     in      Snapshot stable, one bit per tile
+events_take     16     out     Snapshot taken, one pulse per tile
+cfg_*           bus    in/out  Configuration bus, offsets 0x10 to 0x17 of every tile
+==============  =====  ======  ==================================================
+
+A sweep visits the words in order, tile by tile, one word per dp cycle. It
+reads the word, adds the tile's count of that counter from the snapshot, and
+writes the sum two cycles later. The readiness of a tile is taken at its first
+counter, and after the eighth the bank pulses events_take if the tile was ready,
+so each snapshot is added exactly once. A tile that is not ready keeps its
+counts for the next visit. Every counter read or clear by the host holds the
+sweep for one dp cycle, so no host read meets a write of the sweep, and the
+write port is free for the clear, which writes zero and voids any update of
+that word already in the sweep. The sweep period P is therefore 128 dp cycles
+plus one per host access of the counters.
+
+The packed snapshot and the width of each count are given in the table below.
+The widths hold every event that can occur between two snapshots. The register
+bridge issues at most one access every four dp cycles, which makes P at most
+171 cycles, but the widths are chosen for an access every second cycle, with
+P up to 256 cycles. With the handshake, snapshots are then at most 2.1 us
+(420 link cycles) apart.
+
+===========  =====  ======  =======  ======================================================
+Counter      Bits   Width   Most     Bound
+===========  =====  ======  =======  ======================================================
+FRAMES       1:0    2       3        A hit frame takes 34 pairs (850 ns)
+MARKS        6:2    5       18       A time mark takes 5 pairs (125 ns)
+CRC_ERRORS   11:7   5       18       One per frame or mark
+CODE_ERRORS  19:12  8       170      One per symbol, 84 symbols per lane
+CUT_FRAMES   25:20  6       46       Two pairs per cut (50 ns), plus the four queued
+FULL_DROPS   30:26  5       18       One per frame or mark
+RETRAINS     31     1       1        Training takes at least 1,025 link cycles (5.1 us)
+BIT_SLIPS    35:32  4       2        Signed, at most one swap per lane in 750 link cycles
+===========  =====  ======  =======  ======================================================
+
+After a dp reset the first sweep writes zero to every word and discards the
+snapshots it meets, and until it has passed a word, a read of that word returns
+zero. An event reaches its counter within two sweep periods, 264 dp cycles
+(2.1 us) without host accesses. Events counted up to one sweep period
+before the end of a dp reset or before a clear can still be added after it.
+

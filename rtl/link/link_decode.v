@@ -1,21 +1,62 @@
 // -----------------------------------------------------------------------------
-// link_decode.v  8b/10b symbol decoder with disparity check
+// link_decode.v  8b/10b decoder shared by the two lanes of a tile
 // -----------------------------------------------------------------------------
-module link_decode (
+module link_decode #(
+    parameter [3:0] FAIL_SCORE = 4'd8
+) (
     input            clk,
     input            rst,
-    input            symbol_valid,
-    input      [9:0] symbol,
-    output reg       out_valid,
+
+    input            lane0_valid,
+    input      [9:0] lane0_symbol,
+    input            lane0_misplaced,
+    input            lane1_valid,
+    input      [9:0] lane1_symbol,
+    input            lane1_misplaced,
+
+    output reg [1:0] out_valid,
     output reg [7:0] out_byte,
     output reg       out_control,
-    output reg       out_error
+    output reg       out_error,
+    output reg       out_start,
+    output reg       out_mark,
+    output     [1:0] failed
 );
+
+    // =========================================================================
+    // Lane arbitration
+    // =========================================================================
+    // Symbols of one lane are at least three cycles apart and each lane holds
+    // its symbol until the next, so a lane 1 symbol that meets one of lane 0
+    // is simply taken a cycle later.
+    reg       spare_valid;
+    reg       spare_misplaced;
+    reg       s0_valid;
+    reg       s0_lane;
+    reg       s0_misplaced;
+    reg [9:0] s0_code;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spare_valid <= 1'b0;
+            s0_valid    <= 1'b0;
+        end else begin
+            spare_valid <= lane1_valid && lane0_valid;
+            s0_valid    <= lane0_valid || lane1_valid || spare_valid;
+        end
+        spare_misplaced <= lane1_misplaced;
+        s0_lane         <= !lane0_valid;
+        s0_code         <= lane0_valid ? lane0_symbol : lane1_symbol;
+        s0_misplaced    <= lane0_valid ? lane0_misplaced :
+                           spare_valid ? spare_misplaced : lane1_misplaced;
+    end
+
+    wire [9:0] code = s0_code;
 
     // =========================================================================
     // Sub-block tables
     // =========================================================================
-    // Code bits are abcdei fghj with bit a in symbol[9].
+    // Code bits are abcdei fghj with bit a in code[9].
     // six_class: 0 balanced, 1 plus two, 2 minus two, 3 invalid.
     reg  [4:0] six_value;
     reg  [1:0] six_class;
@@ -25,11 +66,17 @@ module link_decode (
     reg        four_alternate;
     reg        four_primary;
 
-    wire [5:0] six  = symbol[9:4];
-    wire [3:0] four = symbol[3:0];
+    wire [5:0] six  = code[9:4];
+    wire [3:0] four = code[3:0];
 
+    // The tables leave out a default branch on purpose. Yosys then keeps
+    // them as logic instead of a ROM, whose address register it would move
+    // behind the table and so into the path from the lanes.
+    /* verilator lint_off CASEINCOMPLETE */
     always @(*) begin
-        six_k28 = 1'b0;
+        six_value = 5'd0;
+        six_class = 2'd3;
+        six_k28   = 1'b0;
         case (six)
             6'b100111: begin six_value = 5'd0;  six_class = 2'd1; end
             6'b011000: begin six_value = 5'd0;  six_class = 2'd2; end
@@ -79,7 +126,6 @@ module link_decode (
             6'b010100: begin six_value = 5'd31; six_class = 2'd2; end
             6'b001111: begin six_value = 5'd28; six_class = 2'd1; six_k28 = 1'b1; end
             6'b110000: begin six_value = 5'd28; six_class = 2'd2; six_k28 = 1'b1; end
-            default:   begin six_value = 5'd0;  six_class = 2'd3; end
         endcase
     end
 
@@ -87,8 +133,10 @@ module link_decode (
     wire [3:0] four_code = (six == 6'b110000) ? ~four : four;
 
     always @(*) begin
+        four_value     = 3'd0;
         four_alternate = 1'b0;
         four_primary   = 1'b0;
+        four_class     = 2'd0;
         case (four_code)
             4'b1011, 4'b0100: four_value = 3'd0;
             4'b1001:          four_value = 3'd1;
@@ -99,20 +147,21 @@ module link_decode (
             4'b0110:          four_value = 3'd6;
             4'b1110, 4'b0001: begin four_value = 3'd7; four_primary = 1'b1; end
             4'b0111, 4'b1000: begin four_value = 3'd7; four_alternate = 1'b1; end
-            default:          four_value = 3'd0;
         endcase
         case (four)
             4'b1011, 4'b1101, 4'b1110, 4'b0111: four_class = 2'd1;
             4'b0100, 4'b0010, 4'b0001, 4'b1000: four_class = 2'd2;
             4'b0000, 4'b1111:                   four_class = 2'd3;
-            default:                            four_class = 2'd0;
         endcase
     end
+    /* verilator lint_on CASEINCOMPLETE */
 
     // =========================================================================
     // Stage 1: sub-block lookup
     // =========================================================================
     reg       s1_valid;
+    reg       s1_lane;
+    reg       s1_misplaced;
     reg [4:0] s1_six_value;
     reg [2:0] s1_four_value;
     reg [1:0] s1_six_class;
@@ -132,7 +181,9 @@ module link_decode (
         if (rst)
             s1_valid <= 1'b0;
         else
-            s1_valid <= symbol_valid;
+            s1_valid <= s0_valid;
+        s1_lane       <= s0_lane;
+        s1_misplaced  <= s0_misplaced;
         s1_six_value  <= six_value;
         s1_four_value <= four_value;
         s1_six_class  <= six_class;
@@ -154,76 +205,111 @@ module link_decode (
     // =========================================================================
     // Stage 2: classify
     // =========================================================================
+    // Each sub-block either forces the disparity after it (set, level) or
+    // keeps it, and is wrong at one running disparity (error_positive,
+    // error_negative). The 4b rules are taken against the disparity after
+    // the 6b block.
     reg       s2_valid;
+    reg       s2_lane;
+    reg       s2_misplaced;
     reg [7:0] s2_byte;
-    reg [1:0] s2_six_class;
-    reg [1:0] s2_four_class;
-    reg       s2_six_high;
-    reg       s2_six_low;
-    reg       s2_four_high;
-    reg       s2_four_low;
     reg       s2_control;
     reg       s2_bad;
-    reg       s2_need_negative;
-    reg       s2_need_positive;
+    reg       s2_six_set, s2_six_level, s2_six_error_positive, s2_six_error_negative;
+    reg       s2_four_set, s2_four_level, s2_four_error_positive, s2_four_error_negative;
+
+    // Alternate 7 is data only after 17, 18, 20 (negative) or 11, 13, 14
+    // (positive), and the primary 7 is illegal exactly there.
+    wire need_negative = !s1_k28 && ((s1_alternate && s1_x_negative) || (s1_primary && s1_x_positive));
+    wire need_positive = !s1_k28 && ((s1_alternate && s1_x_positive) || (s1_primary && s1_x_negative));
 
     always @(posedge clk) begin
         if (rst)
             s2_valid <= 1'b0;
         else
             s2_valid <= s1_valid;
-        s2_byte       <= {s1_four_value, s1_six_value};
-        s2_six_class  <= s1_six_class;
-        s2_four_class <= s1_four_class;
-        s2_six_high   <= s1_six_high;
-        s2_six_low    <= s1_six_low;
-        s2_four_high  <= s1_four_high;
-        s2_four_low   <= s1_four_low;
-        s2_control    <= s1_k28 || (s1_alternate && s1_x_control);
+        s2_lane      <= s1_lane;
+        s2_misplaced <= s1_misplaced;
+        s2_byte      <= {s1_four_value, s1_six_value};
+        s2_control   <= s1_k28 || (s1_alternate && s1_x_control);
+        s2_bad       <= (s1_six_class == 2'd3) || (s1_four_class == 2'd3) ||
+                        (s1_k28 && s1_primary) ||
+                        (!s1_k28 && s1_alternate && !s1_x_control && !s1_x_negative && !s1_x_positive);
 
-        // Alternate 7 is data only after 17, 18, 20 (negative) or 11, 13, 14
-        // (positive), and the primary 7 is illegal exactly there.
-        s2_bad           <= (s1_six_class == 2'd3) || (s1_four_class == 2'd3) ||
-                            (s1_k28 && s1_primary) ||
-                            (!s1_k28 && s1_alternate && !s1_x_control &&
-                             !s1_x_negative && !s1_x_positive);
-        s2_need_negative <= !s1_k28 && ((s1_alternate && s1_x_negative) ||
-                                        (s1_primary && s1_x_positive));
-        s2_need_positive <= !s1_k28 && ((s1_alternate && s1_x_positive) ||
-                                        (s1_primary && s1_x_negative));
+        s2_six_set             <= (s1_six_class == 2'd1) || (s1_six_class == 2'd2) ||
+                                  s1_six_high || s1_six_low;
+        s2_six_level           <= (s1_six_class == 2'd1) || s1_six_high;
+        s2_six_error_positive  <= (s1_six_class == 2'd1) || s1_six_low;
+        s2_six_error_negative  <= (s1_six_class == 2'd2) || s1_six_high;
+
+        s2_four_set            <= (s1_four_class == 2'd1) || (s1_four_class == 2'd2) ||
+                                  s1_four_high || s1_four_low;
+        s2_four_level          <= (s1_four_class == 2'd1) || s1_four_high;
+        s2_four_error_positive <= (s1_four_class == 2'd1) || s1_four_low || need_negative;
+        s2_four_error_negative <= (s1_four_class == 2'd2) || s1_four_high || need_positive;
     end
 
     // =========================================================================
-    // Stage 3: running disparity
+    // Stage 3: running disparity per lane
     // =========================================================================
-    reg  disparity;   // 1 positive
+    reg  [1:0] disparity;   // 1 positive
 
-    wire six_wrong = (s2_six_class == 2'd1 && disparity) ||
-                     (s2_six_class == 2'd2 && !disparity) ||
-                     (s2_six_high && !disparity) || (s2_six_low && disparity);
-    wire middle    = (s2_six_class == 2'd1) ? 1'b1 :
-                     (s2_six_class == 2'd2) ? 1'b0 :
-                     s2_six_high ? 1'b1 : s2_six_low ? 1'b0 : disparity;
-    wire four_wrong = (s2_four_class == 2'd1 && middle) ||
-                      (s2_four_class == 2'd2 && !middle) ||
-                      (s2_four_high && !middle) || (s2_four_low && middle) ||
-                      (s2_need_negative && middle) || (s2_need_positive && !middle);
-    wire ending    = (s2_four_class == 2'd1) ? 1'b1 :
-                     (s2_four_class == 2'd2) ? 1'b0 :
-                     s2_four_high ? 1'b1 : s2_four_low ? 1'b0 : middle;
+    wire running    = disparity[s2_lane];
+    wire six_wrong  = running ? s2_six_error_positive : s2_six_error_negative;
+    wire middle     = s2_six_set ? s2_six_level : running;
+    wire four_wrong = middle ? s2_four_error_positive : s2_four_error_negative;
+    wire ending     = s2_four_set ? s2_four_level : middle;
 
     always @(posedge clk) begin
         if (rst) begin
-            out_valid <= 1'b0;
-            disparity <= 1'b0;
+            out_valid <= 2'b00;
+            disparity <= 2'b00;
         end else begin
-            out_valid <= s2_valid;
+            out_valid <= {s2_valid && s2_lane, s2_valid && !s2_lane};
             if (s2_valid)
-                disparity <= ending;
+                disparity[s2_lane] <= ending;
         end
         out_byte    <= s2_byte;
         out_control <= s2_control;
-        out_error   <= s2_bad || six_wrong || four_wrong;
+        out_error   <= s2_bad || six_wrong || four_wrong || s2_misplaced;
+
+        // start symbols K27.7 and K23.7 for the lane pairing
+        out_start   <= s2_control && (s2_byte == 8'hFB || s2_byte == 8'hF7);
+        out_mark    <= s2_byte == 8'hF7;
     end
+
+    // =========================================================================
+    // Error score per lane
+    // =========================================================================
+    // The score rises by one per code error and falls by one per 16 clean
+    // symbols. A lane fails when it reaches FAIL_SCORE. The score is a cycle
+    // behind the symbol, so failed comes straight from it to keep the lane's
+    // timing of a failure.
+    reg [3:0] score [0:1];
+    reg [3:0] clean [0:1];
+
+    integer k;
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            if (rst) begin
+                score[k] <= 4'd0;
+                clean[k] <= 4'd0;
+            end else begin
+                if (out_valid[k]) begin
+                    if (out_error) begin
+                        clean[k] <= 4'd0;
+                        if (score[k] != 4'd15)
+                            score[k] <= score[k] + 4'd1;
+                    end else begin
+                        clean[k] <= clean[k] + 4'd1;
+                        if (clean[k] == 4'd15 && score[k] != 4'd0)
+                            score[k] <= score[k] - 4'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign failed = {score[1] >= FAIL_SCORE, score[0] >= FAIL_SCORE};
 
 endmodule

@@ -44,7 +44,7 @@ module link_fifo #(
     reg  [ADDR_BITS:0] read_gray_sync;
     reg  [ADDR_BITS:0] read_seen;
 
-    reg  [ADDR_BITS:0] used;
+    wire [ADDR_BITS:0] occupancy = write_pointer - read_seen;
 
     always @(posedge wr_clk) begin
         if (wr_en && !wr_full)
@@ -59,7 +59,6 @@ module link_fifo #(
             read_gray_meta  <= {(ADDR_BITS+1){1'b0}};
             read_gray_sync  <= {(ADDR_BITS+1){1'b0}};
             read_seen       <= {(ADDR_BITS+1){1'b0}};
-            used            <= {(ADDR_BITS+1){1'b0}};
             wr_full         <= 1'b0;
         end else begin
             read_gray_meta <= read_gray;
@@ -75,18 +74,18 @@ module link_fifo #(
                 write_pointer <= write_pointer + 1'b1;
             end
 
-            // Occupancy and full are registered in turn, so full lags by two
-            // cycles. Words come at most every eight cycles, and the limit
-            // keeps two words spare.
-            used    <= write_pointer - read_seen;
-            wr_full <= (used >= DEPTH - 3);
+            // Full is worked out from the registered read pointer copy, so it
+            // lags the write pointer by a cycle. Words come at most every
+            // eight cycles, and the limit keeps two words spare.
+            wr_full <= (occupancy >= DEPTH - 3);
         end
     end
 
     // =========================================================================
     // Read side
     // =========================================================================
-    wire available = (read_pointer != write_seen);
+    // both pointers are compared in Gray code
+    wire available = (read_gray != write_seen);
     wire move      = memory_valid && (!rd_valid || rd_ready);
     wire fetch     = available && (!memory_valid || move);
 
@@ -108,7 +107,7 @@ module link_fifo #(
             write_gray_meta <= write_gray;
             write_gray_sync <= write_gray_meta;
             if (!rd_freeze)
-                write_seen  <= gray_to_binary(write_gray_sync);
+                write_seen  <= write_gray_sync;
 
             if (fetch) begin
                 read_pointer <= read_pointer + 1'b1;

@@ -10,13 +10,17 @@ module link_frame (
     input       [7:0] lane0_byte,
     input             lane0_control,
     input             lane0_error,
+    input             lane0_start,
+    input             lane0_mark,
     input             lane1_valid,
     input       [7:0] lane1_byte,
     input             lane1_control,
     input             lane1_error,
+    input             lane1_start,
+    input             lane1_mark,
 
-    output reg        fifo_write,
-    output reg [35:0] fifo_word,
+    output            fifo_write,
+    output     [35:0] fifo_word,
     output reg        fifo_commit,
     output reg        fifo_discard,
     input             fifo_full,
@@ -28,26 +32,25 @@ module link_frame (
     output reg        event_full
 );
 
-    localparam [7:0] START_FRAME = 8'hFB;
-    localparam [7:0] START_MARK  = 8'hF7;
-
     // =========================================================================
     // Lane queues
     // =========================================================================
-    // Entries are {error, control, byte}.
-    reg  [9:0] queue0 [0:3];
-    reg  [9:0] queue1 [0:3];
+    // Entries are {mark, start, error, control, byte}. Start marks K27.7 and
+    // K23.7, and mark tells K23.7 from K27.7.
+    reg  [11:0] queue0 [0:3];
+    reg  [11:0] queue1 [0:3];
     reg  [1:0] head0, tail0, head1, tail1;
     reg  [2:0] count0, count1;
 
-    wire [9:0] front0 = queue0[head0];
-    wire [9:0] front1 = queue1[head1];
+    wire [11:0] front0 = queue0[head0];
+    wire [11:0] front1 = queue1[head1];
 
     // The queue fronts are looked at through registers one cycle old, and no
     // decision is taken in the cycle after a pop or a flush, when they are
     // stale.
     reg  [9:0] front0_q, front1_q;
     reg        start0, start1;
+    reg        mark0, mark1;
     reg        both, only0_full, only1_full;
     reg        popped;
     reg        engine_busy;
@@ -60,10 +63,12 @@ module link_frame (
     wire pop1    = pair || drop1;
 
     always @(posedge clk) begin
-        front0_q   <= front0;
-        front1_q   <= front1;
-        start0     <= front0[8] && (front0[7:0] == START_FRAME || front0[7:0] == START_MARK);
-        start1     <= front1[8] && (front1[7:0] == START_FRAME || front1[7:0] == START_MARK);
+        front0_q   <= front0[9:0];
+        front1_q   <= front1[9:0];
+        start0     <= front0[10];
+        start1     <= front1[10];
+        mark0      <= front0[11];
+        mark1      <= front1[11];
         both       <= (count0 != 3'd0) && (count1 != 3'd0);
         only0_full <= (count0 == 3'd4) && (count1 == 3'd0);
         only1_full <= (count1 == 3'd4) && (count0 == 3'd0);
@@ -72,9 +77,9 @@ module link_frame (
 
     always @(posedge clk) begin
         if (lane0_valid)
-            queue0[tail0] <= {lane0_error, lane0_control, lane0_byte};
+            queue0[tail0] <= {lane0_mark, lane0_start, lane0_error, lane0_control, lane0_byte};
         if (lane1_valid)
-            queue1[tail1] <= {lane1_error, lane1_control, lane1_byte};
+            queue1[tail1] <= {lane1_mark, lane1_start, lane1_error, lane1_control, lane1_byte};
     end
 
     always @(posedge clk) begin
@@ -121,8 +126,8 @@ module link_frame (
         if (pair) begin
             pair0            <= front0_q[7:0];
             pair1            <= front1_q[7:0];
-            pair_start_frame <= front0_q[9:0] == {2'b01, START_FRAME} && front1_q[9:0] == {2'b01, START_FRAME};
-            pair_start_mark  <= front0_q[9:0] == {2'b01, START_MARK} && front1_q[9:0] == {2'b01, START_MARK};
+            pair_start_frame <= start0 && !mark0 && !front0_q[9] && start1 && !mark1 && !front1_q[9];
+            pair_start_mark  <= start0 && mark0 && !front0_q[9] && start1 && mark1 && !front1_q[9];
             pair_data        <= front0_q[9:8] == 2'b00 && front1_q[9:8] == 2'b00;
         end
     end
@@ -194,14 +199,23 @@ module link_frame (
 
     wire [15:0] crc_next = crc_byte(crc, byte_value);
 
+    // The word goes to the FIFO in the cycle of its last byte, straight from
+    // the gather register. Bytes past the data enter the gather as zero, so
+    // the last word of a time mark is written with the last CRC byte and
+    // carries its two zero bytes without a multiplexer.
+    wire [7:0] data_byte = at_data ? byte_value : 8'h00;
+    wire       word_last = is_mark ? at_last : at_data_end;
+
+    assign fifo_write = !rst && byte_valid && at_word && !fifo_full && !overflow;
+    assign fifo_word  = {at_first, word_last, is_mark, 1'b0, gather, data_byte};
+
     // flags of the next byte, from equality tests on this byte's index
     wire next_data_end = is_mark ? (index == 7'd4) : (index == 7'd62);
     wire next_last     = is_mark ? (index == 7'd6) : (index == 7'd64);
     wire next_data     = at_data && !at_data_end;
-    wire next_word     = next_data && (index[1:0] == 2'd2 || (is_mark && index == 7'd4));
+    wire next_word     = (index[1:0] == 2'd2) && (next_data || is_mark);
 
     always @(posedge clk) begin
-        fifo_write   <= 1'b0;
         fifo_commit  <= 1'b0;
         fifo_discard <= 1'b0;
         event_frame  <= 1'b0;
@@ -241,18 +255,9 @@ module link_frame (
                 at_first    <= index == 7'd2;
                 at_data_end <= next_data_end;
                 at_last     <= next_last;
-                if (at_data)
-                    gather <= {gather[15:0], byte_value};
-                if (at_word) begin
-                    if (fifo_full) begin
-                        overflow <= 1'b1;
-                    end else if (!overflow) begin
-                        fifo_write <= 1'b1;
-                        fifo_word  <= {at_first, at_data_end, is_mark, 1'b0,
-                                       is_mark && at_data_end ? {gather[7:0], byte_value, 16'h0000}
-                                                              : {gather, byte_value}};
-                    end
-                end
+                gather      <= {gather[15:0], data_byte};
+                if (at_word && fifo_full)
+                    overflow <= 1'b1;
             end
 
             // CRC over the whole frame leaves zero

@@ -7,8 +7,7 @@ module link_lane #(
     parameter [6:0] DELAY_HIGH  = 7'd114,
     parameter [4:0] WALK_TAPS   = 5'd25,
     parameter [2:0] VOTE_LIMIT  = 3'd4,
-    parameter [3:0] MOVE_HOLD   = 4'd3,
-    parameter [3:0] FAIL_SCORE  = 4'd8
+    parameter [3:0] MOVE_HOLD   = 4'd3
 ) (
     input            pad,
     input            eclk,
@@ -18,13 +17,11 @@ module link_lane #(
     input            restart,
     input            search,
 
-    output reg       sym_valid,
-    output reg [7:0] sym_byte,
-    output reg       sym_control,
-    output reg       sym_error,
+    output reg       symbol_valid,
+    output reg [9:0] symbol,
+    output           symbol_misplaced,
 
     output reg       locked,
-    output reg       failed,
     output reg       slip_extra,
     output reg       slip_fewer
 );
@@ -176,6 +173,11 @@ module link_lane #(
     reg  walk_step;
     reg  walk_turn;
 
+    wire tap_track_up   = decide_up && room_up;
+    wire tap_track_down = decide_down && room_down;
+    wire tap_change     = walk_step || tap_track_up || tap_track_down;
+    wire tap_down       = walk_step ? !walk_up : !tap_track_up;
+
     always @(posedge clk) begin
         if (rst || restart) begin
             filter          <= 4'sd0;
@@ -234,16 +236,18 @@ module link_lane #(
             if (hold != 4'd0 && move_state == 2'd0 && walk_state == TRACK)
                 hold <= hold - 4'd1;
 
+            // one tap per move, in the direction given to the delay line
+            if (tap_change)
+                tap <= tap + (tap_down ? 7'h7F : 7'h01);
+
             // tracking step or start of a walk
             if (decide_up || decide_down) begin
                 if (decide_up && room_up) begin
                     delay_direction <= 1'b0;
-                    tap             <= tap + 7'd1;
                     move_state      <= 2'd1;
                     hold            <= MOVE_HOLD;
                 end else if (decide_down && room_down) begin
                     delay_direction <= 1'b1;
-                    tap             <= tap - 7'd1;
                     move_state      <= 2'd1;
                     hold            <= MOVE_HOLD;
                 end else begin
@@ -257,7 +261,6 @@ module link_lane #(
             // walk half a sample, swap roles, walk again
             if (walk_step) begin
                 delay_direction <= !walk_up;
-                tap             <= walk_up ? tap + 7'd1 : tap - 7'd1;
                 move_state      <= 2'd1;
                 walk_left       <= walk_left - 5'd1;
             end else if (walk_turn) begin
@@ -327,18 +330,18 @@ module link_lane #(
     reg        emit;
     reg  [1:0] pick;
     reg [11:0] shift_f;
-    reg        symbol_misplaced;
+    reg        symbol_misplaced_f;
 
     always @(posedge clk) begin
         shift_f <= shift_e;
         if (rst || restart) begin
-            locked           <= 1'b0;
-            held             <= 4'd0;
-            emit             <= 1'b0;
-            symbol_misplaced <= 1'b0;
+            locked             <= 1'b0;
+            held               <= 4'd0;
+            emit               <= 1'b0;
+            symbol_misplaced_f <= 1'b0;
         end else if (!locked) begin
-            emit             <= 1'b0;
-            symbol_misplaced <= 1'b0;
+            emit               <= 1'b0;
+            symbol_misplaced_f <= 1'b0;
             if (search && comma != 3'b000) begin
                 locked <= 1'b1;
                 emit   <= 1'b1;
@@ -350,97 +353,35 @@ module link_lane #(
             pick <= position;
             held <= complete ? {2'b00, position} : total[3:0];
             // a comma off the symbol boundary counts as a code error
-            symbol_misplaced <= (comma[0] && !(complete && position == 2'd0)) ||
-                                (comma[1] && !(complete && position == 2'd1)) ||
-                                (comma[2] && !(complete && position == 2'd2));
+            symbol_misplaced_f <= (comma[0] && !(complete && position == 2'd0)) ||
+                                  (comma[1] && !(complete && position == 2'd1)) ||
+                                  (comma[2] && !(complete && position == 2'd2));
         end
     end
 
     // =========================================================================
     // Stage G: symbol
     // =========================================================================
-    reg       symbol_valid;
-    reg [9:0] symbol;
-    reg       misplaced_g;
+    // A comma off the boundary counts against the next symbol, so every
+    // misplaced flag since the last symbol goes out with it. The symbol is
+    // held until the next one, which the shared decoder relies on.
+    reg misplaced_g;
+    reg misplaced_since;
 
     always @(posedge clk) begin
         if (rst || restart) begin
-            symbol_valid <= 1'b0;
-            misplaced_g  <= 1'b0;
+            symbol_valid    <= 1'b0;
+            misplaced_g     <= 1'b0;
+            misplaced_since <= 1'b0;
         end else begin
-            symbol_valid <= emit;
-            misplaced_g  <= symbol_misplaced;
+            symbol_valid    <= emit;
+            misplaced_g     <= symbol_misplaced_f;
+            misplaced_since <= (misplaced_since || misplaced_g) && !symbol_valid;
         end
-        symbol <= (pick == 2'd2) ? shift_f[11:2] : (pick == 2'd1) ? shift_f[10:1] : shift_f[9:0];
+        if (emit)
+            symbol <= (pick == 2'd2) ? shift_f[11:2] : (pick == 2'd1) ? shift_f[10:1] : shift_f[9:0];
     end
 
-    // =========================================================================
-    // Stage H: decode
-    // =========================================================================
-    wire       decoded_valid;
-    wire [7:0] decoded_byte;
-    wire       decoded_control;
-    wire       decoded_error;
-    reg  [2:0] misplaced_line;
-    reg        misplaced_held;
-
-    link_decode decoder (
-        .clk          (clk),
-        .rst          (rst || restart),
-        .symbol_valid (symbol_valid),
-        .symbol       (symbol),
-        .out_valid    (decoded_valid),
-        .out_byte     (decoded_byte),
-        .out_control  (decoded_control),
-        .out_error    (decoded_error)
-    );
-
-    // a misplaced comma is held until the next decoded symbol
-    wire misplaced_now = misplaced_line[2] || misplaced_held;
-
-    always @(posedge clk) begin
-        if (rst || restart) begin
-            misplaced_line <= 3'd0;
-            misplaced_held <= 1'b0;
-        end else begin
-            misplaced_line <= {misplaced_line[1:0], misplaced_g};
-            misplaced_held <= misplaced_now && !decoded_valid;
-        end
-    end
-
-    // =========================================================================
-    // Stage I: output and error score
-    // =========================================================================
-    // The score rises by one per code error and falls by one per 16 clean
-    // symbols. The lane fails when it reaches FAIL_SCORE.
-    reg [3:0] score;
-    reg [3:0] clean;
-    wire      any_error = decoded_error || misplaced_now;
-
-    always @(posedge clk) begin
-        if (rst || restart) begin
-            sym_valid <= 1'b0;
-            score     <= 4'd0;
-            clean     <= 4'd0;
-            failed    <= 1'b0;
-        end else begin
-            sym_valid <= decoded_valid;
-            if (decoded_valid) begin
-                if (any_error) begin
-                    clean <= 4'd0;
-                    if (score != 4'd15)
-                        score <= score + 4'd1;
-                end else begin
-                    clean <= clean + 4'd1;
-                    if (clean == 4'd15 && score != 4'd0)
-                        score <= score - 4'd1;
-                end
-            end
-            failed <= (score >= FAIL_SCORE);
-        end
-        sym_byte    <= decoded_byte;
-        sym_control <= decoded_control;
-        sym_error   <= any_error;
-    end
+    assign symbol_misplaced = misplaced_g || misplaced_since;
 
 endmodule

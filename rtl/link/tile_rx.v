@@ -19,6 +19,10 @@ module tile_rx #(
     input         fifo_ready,
     output        rx_aligned,
 
+    input         events_take,
+    output [35:0] events_counts,
+    output        events_ready,
+
     input         cfg_wr,
     input         cfg_rd,
     input  [23:0] cfg_addr,
@@ -90,42 +94,63 @@ module tile_rx #(
     // =========================================================================
     wire       restart;
     wire       search;
-    wire [1:0] lane_valid, lane_control, lane_error, lane_locked, lane_failed;
+    wire [1:0] lane_locked, lane_failed, lane_symbol_valid, lane_misplaced;
     wire [1:0] lane_slip_extra, lane_slip_fewer;
-    wire [7:0] lane0_byte, lane1_byte;
+    wire [9:0] lane0_symbol, lane1_symbol;
 
     link_lane lane0 (
-        .pad         (tile_lane_p[0]),
-        .eclk        (eclk),
-        .clk         (link_clk),
-        .rst         (link_rst),
-        .restart     (restart),
-        .search      (search),
-        .sym_valid   (lane_valid[0]),
-        .sym_byte    (lane0_byte),
-        .sym_control (lane_control[0]),
-        .sym_error   (lane_error[0]),
-        .locked      (lane_locked[0]),
-        .failed      (lane_failed[0]),
-        .slip_extra  (lane_slip_extra[0]),
-        .slip_fewer  (lane_slip_fewer[0])
+        .pad              (tile_lane_p[0]),
+        .eclk             (eclk),
+        .clk              (link_clk),
+        .rst              (link_rst),
+        .restart          (restart),
+        .search           (search),
+        .symbol_valid     (lane_symbol_valid[0]),
+        .symbol           (lane0_symbol),
+        .symbol_misplaced (lane_misplaced[0]),
+        .locked           (lane_locked[0]),
+        .slip_extra       (lane_slip_extra[0]),
+        .slip_fewer       (lane_slip_fewer[0])
     );
 
     link_lane lane1 (
-        .pad         (tile_lane_p[1]),
-        .eclk        (eclk),
-        .clk         (link_clk),
-        .rst         (link_rst),
-        .restart     (restart),
-        .search      (search),
-        .sym_valid   (lane_valid[1]),
-        .sym_byte    (lane1_byte),
-        .sym_control (lane_control[1]),
-        .sym_error   (lane_error[1]),
-        .locked      (lane_locked[1]),
-        .failed      (lane_failed[1]),
-        .slip_extra  (lane_slip_extra[1]),
-        .slip_fewer  (lane_slip_fewer[1])
+        .pad              (tile_lane_p[1]),
+        .eclk             (eclk),
+        .clk              (link_clk),
+        .rst              (link_rst),
+        .restart          (restart),
+        .search           (search),
+        .symbol_valid     (lane_symbol_valid[1]),
+        .symbol           (lane1_symbol),
+        .symbol_misplaced (lane_misplaced[1]),
+        .locked           (lane_locked[1]),
+        .slip_extra       (lane_slip_extra[1]),
+        .slip_fewer       (lane_slip_fewer[1])
+    );
+
+    // =========================================================================
+    // Decoder
+    // =========================================================================
+    wire [1:0] lane_valid;
+    wire [7:0] lane_byte;
+    wire       lane_control, lane_error, lane_start, lane_mark;
+
+    link_decode decoder (
+        .clk             (link_clk),
+        .rst             (link_rst || restart),
+        .lane0_valid     (lane_symbol_valid[0]),
+        .lane0_symbol    (lane0_symbol),
+        .lane0_misplaced (lane_misplaced[0]),
+        .lane1_valid     (lane_symbol_valid[1]),
+        .lane1_symbol    (lane1_symbol),
+        .lane1_misplaced (lane_misplaced[1]),
+        .out_valid       (lane_valid),
+        .out_byte        (lane_byte),
+        .out_control     (lane_control),
+        .out_error       (lane_error),
+        .out_start       (lane_start),
+        .out_mark        (lane_mark),
+        .failed          (lane_failed)
     );
 
     // =========================================================================
@@ -152,44 +177,44 @@ module tile_rx #(
         retrain_toggle_seen <= retrain_toggle_sync;
     end
 
+    // the timer restarts on entry to SETTLE, LOCK and CHECK
+    wire timer_clear = link_rst || (state == LOAD) ||
+                       (state == SETTLE && timer[SETTLE_BITS]) ||
+                       (state == LOCK && lane_locked == 2'b11);
+
+    always @(posedge link_clk) begin
+        if (timer_clear)
+            timer <= {LOCK_BITS{1'b0}};
+        else
+            timer <= timer + 1'b1;
+    end
+
     always @(posedge link_clk) begin
         event_retrain <= 1'b0;
         if (link_rst) begin
             state <= LOAD;
-            timer <= {LOCK_BITS{1'b0}};
         end else begin
-            timer <= timer + 1'b1;
             case (state)
-                LOAD: begin
+                LOAD:
                     state <= SETTLE;
-                    timer <= {LOCK_BITS{1'b0}};
-                end
-                SETTLE: begin
-                    if (timer[SETTLE_BITS]) begin
+                SETTLE:
+                    if (timer[SETTLE_BITS])
                         state <= LOCK;
-                        timer <= {LOCK_BITS{1'b0}};
-                    end
-                end
-                LOCK: begin
-                    if (lane_locked == 2'b11) begin
+                LOCK:
+                    if (lane_locked == 2'b11)
                         state <= CHECK;
-                        timer <= {LOCK_BITS{1'b0}};
-                    end else if (&timer) begin
+                    else if (&timer)
                         state <= LOAD;
-                    end
-                end
-                CHECK: begin
+                CHECK:
                     if (lane_trouble || lane_locked != 2'b11)
                         state <= LOAD;
                     else if (timer[CHECK_BITS])
                         state <= ALIGNED;
-                end
-                default: begin
+                default:
                     if (lane_trouble || retrain_request) begin
                         state         <= LOAD;
                         event_retrain <= 1'b1;
                     end
-                end
             endcase
         end
     end
@@ -215,13 +240,17 @@ module tile_rx #(
         .rst           (write_rst),
         .aligned       (aligned),
         .lane0_valid   (lane_valid[0]),
-        .lane0_byte    (lane0_byte),
-        .lane0_control (lane_control[0]),
-        .lane0_error   (lane_error[0]),
+        .lane0_byte    (lane_byte),
+        .lane0_control (lane_control),
+        .lane0_error   (lane_error),
+        .lane0_start   (lane_start),
+        .lane0_mark    (lane_mark),
         .lane1_valid   (lane_valid[1]),
-        .lane1_byte    (lane1_byte),
-        .lane1_control (lane_control[1]),
-        .lane1_error   (lane_error[1]),
+        .lane1_byte    (lane_byte),
+        .lane1_control (lane_control),
+        .lane1_error   (lane_error),
+        .lane1_start   (lane_start),
+        .lane1_mark    (lane_mark),
         .fifo_write    (fifo_write),
         .fifo_word     (fifo_word),
         .fifo_commit   (fifo_commit),
@@ -253,31 +282,31 @@ module tile_rx #(
     );
 
     // =========================================================================
-    // Event crossings
+    // Event counts
     // =========================================================================
     reg  [1:0] code_error;
     always @(posedge link_clk) begin
-        code_error[0] <= aligned && lane_valid[0] && lane_error[0];
-        code_error[1] <= aligned && lane_valid[1] && lane_error[1];
+        code_error[0] <= aligned && lane_valid[0] && lane_error;
+        code_error[1] <= aligned && lane_valid[1] && lane_error;
     end
 
-    localparam EVENTS = 12;
-    wire [EVENTS-1:0] link_events = {lane_slip_fewer, lane_slip_extra, code_error, event_retrain,
-                                     event_full, event_short, event_crc, event_mark, event_frame};
-    wire [3*EVENTS-1:0] dp_counts;
-
-    genvar e;
-    generate
-        for (e = 0; e < EVENTS; e = e + 1) begin : crossing
-            link_event_sync sync (
-                .src_clk   (link_clk),
-                .src_event (link_events[e]),
-                .dst_clk   (dp_clk),
-                .dst_rst   (dp_rst),
-                .dst_count (dp_counts[3*e+2:3*e])
-            );
-        end
-    endgenerate
+    link_event_count events (
+        .link_clk      (link_clk),
+        .link_reset    (link_reset_long),
+        .event_frame   (event_frame),
+        .event_mark    (event_mark),
+        .event_crc     (event_crc),
+        .event_code    (code_error),
+        .event_short   (event_short),
+        .event_full    (event_full),
+        .event_retrain (event_retrain),
+        .slip_extra    (lane_slip_extra),
+        .slip_fewer    (lane_slip_fewer),
+        .dp_clk        (dp_clk),
+        .take          (events_take),
+        .counts        (events_counts),
+        .ready         (events_ready)
+    );
 
     // =========================================================================
     // Status levels
@@ -296,92 +325,18 @@ module tile_rx #(
     assign fifo_valid = fifo_valid_raw && !read_rst;
 
     // =========================================================================
-    // Counters and configuration
+    // Status and control registers
     // =========================================================================
-    wire        selected = (cfg_addr[23:20] == 4'h6) && (cfg_addr[19:16] == TILE) &&
-                           (cfg_addr[15:4] == 12'h001);
-    wire        control_write = cfg_wr && (cfg_addr[23:20] == 4'h6) && (cfg_addr[19:16] == TILE) &&
-                                (cfg_addr[15:0] == 16'h0001);
-    wire        status_read   = cfg_rd && (cfg_addr[23:20] == 4'h6) && (cfg_addr[19:16] == TILE) &&
-                                (cfg_addr[15:0] == 16'h0000);
+    // The counters of every tile are kept in link_counters.
+    wire tile_low      = (cfg_addr[23:16] == {4'h6, TILE}) && (cfg_addr[15:1] == 15'd0);
+    wire control_write = cfg_wr && tile_low && cfg_addr[0];
+    wire status_read   = cfg_rd && tile_low && !cfg_addr[0] && !dp_rst;
 
-    // The counters sit in distributed RAM and are brought up to date one at
-    // a time, each every eight cycles, from small pending sums. A counter whose
-    // valid bit is clear reads as zero, which is how resets and clears act.
-    reg  [31:0] counter [0:7];
-    reg  [7:0]  pending [0:7];
-    reg  [7:0]  counter_valid;
-    reg  [2:0]  turn;
-    reg  [31:0] read_data;
-    wire [2:0]  slot  = cfg_addr[2:0];
-    wire        clear = cfg_wr && selected && !cfg_addr[3];
-
-    wire [4:0] add_code  = {2'b00, dp_counts[20:18]} + {2'b00, dp_counts[23:21]};
-    wire [4:0] add_slips = {2'b00, dp_counts[26:24]} + {2'b00, dp_counts[29:27]} -
-                           {2'b00, dp_counts[32:30]} - {2'b00, dp_counts[35:33]};
-
-    reg  [4:0] delta [0:7];
-    always @(posedge dp_clk) begin
-        delta[0] <= {2'b00, dp_counts[2:0]};
-        delta[1] <= {2'b00, dp_counts[5:3]};
-        delta[2] <= {2'b00, dp_counts[8:6]};
-        delta[3] <= add_code;
-        delta[4] <= {2'b00, dp_counts[11:9]};
-        delta[5] <= {2'b00, dp_counts[14:12]};
-        delta[6] <= {2'b00, dp_counts[17:15]};
-        delta[7] <= add_slips;
-    end
-
-    // update in two steps: sum the pending count, then add it to the counter
-    reg  [7:0]  turn_sum;
-    reg  [31:0] turn_base;
-    reg  [2:0]  turn_last;
-    reg         turn_kept;
-
+    reg status_reading;
     always @(posedge dp_clk)
-        counter[turn_last] <= turn_base + {{24{turn_sum[7]}}, turn_sum};
+        status_reading <= status_read;
 
-    integer c;
-    always @(posedge dp_clk) begin
-        turn_sum  <= pending[turn] + {{3{delta[turn][4]}}, delta[turn]};
-        turn_base <= counter_valid[turn] ? counter[turn] : 32'd0;
-        turn_last <= turn;
-        if (dp_rst) begin
-            turn          <= 3'd0;
-            turn_kept     <= 1'b0;
-            counter_valid <= 8'd0;
-            for (c = 0; c < 8; c = c + 1)
-                pending[c] <= 8'd0;
-        end else begin
-            turn      <= turn + 3'd1;
-            turn_kept <= !(clear && slot == turn);
-            if (turn_kept)
-                counter_valid[turn_last] <= 1'b1;
-            for (c = 0; c < 8; c = c + 1) begin
-                if (turn == c[2:0])
-                    pending[c] <= 8'd0;
-                else
-                    pending[c] <= pending[c] + {{3{delta[c][4]}}, delta[c]};
-                if (clear && slot == c[2:0]) begin
-                    pending[c]       <= 8'd0;
-                    counter_valid[c] <= 1'b0;
-                end
-            end
-        end
-    end
-
-    always @(posedge dp_clk) begin
-        if (dp_rst)
-            read_data <= 32'd0;
-        else if (cfg_rd && selected && !cfg_addr[3])
-            read_data <= counter_valid[slot] ? counter[slot] : 32'd0;
-        else if (status_read)
-            read_data <= {29'd0, status_sync[2:1], aligned_dp};
-        else
-            read_data <= 32'd0;
-    end
-
-    assign cfg_rdata = read_data;
+    assign cfg_rdata = status_reading ? {29'd0, status_sync[2:1], aligned_dp} : 32'd0;
 
     always @(posedge dp_clk) begin
         if (control_write && cfg_wdata[0])

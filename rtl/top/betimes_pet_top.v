@@ -88,7 +88,7 @@ module betimes_pet_top #(
     wire [31:0] cfg_wdata;
     wire [31:0] cfg_rdata_rx      [0:15];
     wire [31:0] cfg_rdata_builder, cfg_rdata_estimator, cfg_rdata_pce;
-    wire [31:0] cfg_rdata_completion, cfg_rdata_output;
+    wire [31:0] cfg_rdata_completion, cfg_rdata_output, cfg_rdata_link_counters;
 
     wire [31:0] cfg_rdata_chain [0:16];
     wire [31:0] cfg_rdata = cfg_rdata_chain[16];
@@ -96,7 +96,7 @@ module betimes_pet_top #(
     wire [31:0] cfg_rdata_correct [0:3];
 
     assign cfg_rdata_chain[0] = cfg_rdata_builder | cfg_rdata_estimator | cfg_rdata_pce |
-                                cfg_rdata_completion | cfg_rdata_output |
+                                cfg_rdata_completion | cfg_rdata_output | cfg_rdata_link_counters |
                                 cfg_rdata_correct[0] | cfg_rdata_correct[1] |
                                 cfg_rdata_correct[2] | cfg_rdata_correct[3];
 
@@ -143,6 +143,8 @@ module betimes_pet_top #(
     wire [1727:0] hit_wdata;
     wire [15:0]   link_fifo_valid, link_fifo_ready;
     wire [575:0]  link_fifo_data;
+    wire [15:0]   link_events_take, link_events_ready;
+    wire [575:0]  link_events_counts;
 
     genvar tile;
     generate
@@ -160,17 +162,33 @@ module betimes_pet_top #(
                 .fifo_valid  (link_fifo_valid[tile]),
                 .fifo_data   (link_fifo_data[36 * tile + 35 : 36 * tile]),
                 .fifo_ready  (link_fifo_ready[tile]),
-                .rx_aligned  (rx_aligned[tile]),
-                .cfg_wr      (cfg_wr),
-                .cfg_rd      (cfg_rd),
-                .cfg_addr    (cfg_addr),
-                .cfg_wdata   (cfg_wdata),
-                .cfg_rdata   (cfg_rdata_rx[tile])
+                .rx_aligned    (rx_aligned[tile]),
+                .events_take   (link_events_take[tile]),
+                .events_counts (link_events_counts[36 * tile + 35 : 36 * tile]),
+                .events_ready  (link_events_ready[tile]),
+                .cfg_wr        (cfg_wr),
+                .cfg_rd        (cfg_rd),
+                .cfg_addr      (cfg_addr),
+                .cfg_wdata     (cfg_wdata),
+                .cfg_rdata     (cfg_rdata_rx[tile])
             );
 
             assign cfg_rdata_chain[tile + 1] = cfg_rdata_chain[tile] | cfg_rdata_rx[tile];
         end
     endgenerate
+
+    // counters of all sixteen receivers
+    link_counters receiver_counters (
+        .clk           (dp_clk),
+        .rst           (dp_rst),
+        .events_take   (link_events_take),
+        .events_counts (link_events_counts),
+        .events_ready  (link_events_ready),
+        .cfg_wr        (cfg_wr),
+        .cfg_rd        (cfg_rd),
+        .cfg_addr      (cfg_addr),
+        .cfg_rdata     (cfg_rdata_link_counters)
+    );
 
     // four tiles per correction engine
     genvar group;

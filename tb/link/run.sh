@@ -3,8 +3,15 @@
 # run.sh  Receiver testbench over tile clock offsets, jitter and skew
 # -----------------------------------------------------------------------------
 # Run from the repository root. Icarus is used because the primitive models
-# rely on transport delays. Usage: tb/link/run.sh [build folder]
+# rely on transport delays.
+#   tb/link/run.sh [build folder]            every case
+#   tb/link/run.sh --plants [build folder]   every planted fault must fail
 set -e
+plants_only=0
+if [ "${1:-}" = "--plants" ]; then
+    plants_only=1
+    shift
+fi
 out=${1:-build/tb_link}
 mkdir -p "$out"
 
@@ -18,13 +25,62 @@ fast200skew -200 100 12000 19
 jitter150 50 150 7000 5
 jitter200 -150 200 -10000 15"
 
-failed=0
-while read -r name ppm jitter skew seed; do
-    iverilog -g2012 -o "$out/$name.vvp" -s tb_tile_rx \
+# build and run one case on the RTL in a folder
+run_case() {
+    local rtl=$1 dir=$2 name=$3 ppm=$4 jitter=$5 skew=$6 seed=$7
+    iverilog -g2012 -o "$dir/$name.vvp" -s tb_tile_rx \
         -P tb_tile_rx.PPM="$ppm" -P tb_tile_rx.JITTER="$jitter" \
         -P tb_tile_rx.SKEW="$skew" -P tb_tile_rx.SEED="$seed" \
-        tb/link/tb_tile_rx.sv tb/primitives/DELAYF.v tb/primitives/IDDRX2F.v rtl/link/*.v
-    if vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1; then
+        tb/link/tb_tile_rx.sv tb/primitives/DELAYF.v tb/primitives/IDDRX2F.v "$rtl"/*.v &&
+    vvp -n "$dir/$name.vvp" > "$dir/$name.log" 2>&1 &&
+    grep -q "tile_rx: [0-9]* passed, 0 failed" "$dir/$name.log"
+}
+
+# -----------------------------------------------------------------------------
+# Planted faults: name, file, sed script
+# -----------------------------------------------------------------------------
+plants() {
+cat <<'PLANTS'
+counts_kept_at_snapshot|link_event_count.v|s/^            {frames, marks, crcs, codes, cuts, fulls, retrains, slips} <= 36'd0;/            {frames, marks, crcs, codes, cuts, fulls, retrains, slips} <= {frames_next, marks_next, crcs_next, codes_next, cuts_next, fulls_next, retrains_next, slips_next};/
+snapshot_never_taken|link_counters.v|s/^                        events_take\[tile_a\] <= 1'b1;/                        events_take[tile_a] <= 1'b0;/
+slips_not_signed|link_counters.v|s/^            default: tile_value = {{4{tile_counts\[35\]}}, tile_counts\[35:32\]};/            default: tile_value = {4'd0, tile_counts[35:32]};/
+no_first_pass|link_counters.v|s/^                kill_a  <= first_pass;/                kill_a  <= 1'b0;/
+read_before_first_pass|link_counters.v|s/^    wire host_valid = host_read \&\& ({1'b0, host_index} < zeroed);/    wire host_valid = host_read;/
+lane1_lost_at_meeting|link_decode.v|s/^            spare_valid <= lane1_valid \&\& lane0_valid;/            spare_valid <= 1'b0;/
+mark_end_word_lost|link_frame.v|s/^    wire next_word     = (index\[1:0\] == 2'd2) \&\& (next_data || is_mark);/    wire next_word     = (index[1:0] == 2'd2) \&\& next_data;/
+PLANTS
+}
+
+failed=0
+
+if [ "$plants_only" = 1 ]; then
+    for name in $(plants | cut -d'|' -f1); do
+        file=$(plants | grep "^$name|" | cut -d'|' -f2)
+        dir="$out/plant_$name"
+        rm -rf "$dir"
+        mkdir -p "$dir/rtl"
+        cp rtl/link/*.v "$dir/rtl/"
+        plants | grep "^$name|" | cut -d'|' -f3- > "$dir/fault.sed"
+        sed -i -f "$dir/fault.sed" "$dir/rtl/$file"
+        if cmp -s "rtl/link/$file" "$dir/rtl/$file"; then
+            echo "FAIL $name: sed script no longer matches $file"
+            failed=$((failed + 1))
+        elif run_case "$dir/rtl" "$dir" slow100 100 40 3000 1; then
+            echo "FAIL $name: not caught"
+            failed=$((failed + 1))
+        elif [ ! -s "$dir/slow100.log" ]; then
+            echo "FAIL $name: did not build"
+            failed=$((failed + 1))
+        else
+            echo "pass $name: caught ($(grep -m 1 'FAIL\|timed out\|error' "$dir/slow100.log" || echo 'no pass line'))"
+        fi
+    done
+    test "$failed" -eq 0
+    exit
+fi
+
+while read -r name ppm jitter skew seed; do
+    if run_case rtl/link "$out" "$name" "$ppm" "$jitter" "$skew" "$seed"; then
         echo "$name: $(grep 'passed' "$out/$name.log")"
     else
         echo "$name: FAILED, see $out/$name.log"

@@ -36,7 +36,11 @@ module tb_tile_rx;
     reg         cfg_wr = 1'b0, cfg_rd = 1'b0;
     reg  [23:0] cfg_addr = 24'd0;
     reg  [31:0] cfg_wdata = 32'd0;
-    wire [31:0] cfg_rdata;
+    wire [31:0] cfg_rdata_status, cfg_rdata_counters;
+    wire [31:0] cfg_rdata = cfg_rdata_status | cfg_rdata_counters;
+    wire [15:0] events_take;
+    wire [35:0] events_counts;
+    wire        events_ready;
 
     tile_rx #(.TILE(TILE)) dut (
         .tile_lane_p (lanes),
@@ -48,12 +52,28 @@ module tb_tile_rx;
         .fifo_valid  (fifo_valid),
         .fifo_data   (fifo_data),
         .fifo_ready  (fifo_ready),
-        .rx_aligned  (rx_aligned),
-        .cfg_wr      (cfg_wr),
-        .cfg_rd      (cfg_rd),
-        .cfg_addr    (cfg_addr),
-        .cfg_wdata   (cfg_wdata),
-        .cfg_rdata   (cfg_rdata)
+        .rx_aligned    (rx_aligned),
+        .events_take   (events_take[TILE]),
+        .events_counts (events_counts),
+        .events_ready  (events_ready),
+        .cfg_wr        (cfg_wr),
+        .cfg_rd        (cfg_rd),
+        .cfg_addr      (cfg_addr),
+        .cfg_wdata     (cfg_wdata),
+        .cfg_rdata     (cfg_rdata_status)
+    );
+
+    // the other fifteen tiles never offer a snapshot
+    link_counters counters (
+        .clk           (dp_clk),
+        .rst           (dp_rst),
+        .events_take   (events_take),
+        .events_counts ({540'd0, events_counts} << (36 * TILE)),
+        .events_ready  ({15'd0, events_ready} << TILE),
+        .cfg_wr        (cfg_wr),
+        .cfg_rd        (cfg_rd),
+        .cfg_addr      (cfg_addr),
+        .cfg_rdata     (cfg_rdata_counters)
     );
 
     integer errors = 0;
@@ -320,7 +340,9 @@ module tb_tile_rx;
         reg [31:0] value;
         cfg_read(offset, value);
         checks++;
-        if ($signed(value) < low || $signed(value) > high)
+        if ($isunknown(value))
+            fail($sformatf("%s counter unknown (%h)", name, value));
+        else if ($signed(value) < low || $signed(value) > high)
             fail($sformatf("%s counter %0d, expected %0d to %0d", name, $signed(value), low, high));
         else
             $display("counter %-10s %0d", name, $signed(value));
@@ -537,15 +559,15 @@ module tb_tile_rx;
     end
 
     // progress trace with +trace
-    always @(dut.lane0.score)
+    always @(dut.decoder.score[0])
         if ($test$plusargs("trace"))
-            $display("%0t score0 %0d tap %0d role %b walk %0d shift %b held %0d", $time, dut.lane0.score,
+            $display("%0t score0 %0d tap %0d role %b walk %0d shift %b held %0d", $time, dut.decoder.score[0],
                      dut.lane0.tap, dut.lane0.role, dut.lane0.walk_state, dut.lane0.shift, dut.lane0.held);
 
     always @(negedge link_clk)
-        if ($test$plusargs("trace") && (dut.lane_valid[0] && dut.lane_error[0] || dut.lane_valid[1] && dut.lane_error[1]))
+        if ($test$plusargs("trace") && (dut.lane_valid[0] && dut.lane_error || dut.lane_valid[1] && dut.lane_error))
             $display("%0t code error lanes %b%b tap %0d role %b walk %0d bits %0d", $time,
-                     dut.lane_error[1] & dut.lane_valid[1], dut.lane_error[0] & dut.lane_valid[0],
+                     dut.lane_error & dut.lane_valid[1], dut.lane_error & dut.lane_valid[0],
                      dut.lane0.tap, dut.lane0.role, dut.lane0.walk_state, dut.lane0.bit_count);
 
     initial begin
@@ -553,10 +575,10 @@ module tb_tile_rx;
             forever begin
                 #2us;
                 $display("%0t lanes %b smp %b votes %0d filt %0d hold %0d load %0d", $time, lanes, dut.lane0.samples, dut.lane0.votes, dut.lane0.filter, dut.lane0.hold, dut.lane0.load_count);
-                $display("%0t count0 %0d evt %b dpc %h", $time, dut.counter[0], dut.link_events, dut.dp_counts);
+                $display("%0t frames %0d ready %b", $time, counters.bank[8 * TILE], events_ready);
                 $display("%0t state %0d locked %b%b failed %b%b tap %0d %0d role %b%b aligned %b",
                          $time, dut.state, dut.lane1.locked, dut.lane0.locked,
-                         dut.lane1.failed, dut.lane0.failed, dut.lane0.tap, dut.lane1.tap,
+                         dut.lane_failed[1], dut.lane_failed[0], dut.lane0.tap, dut.lane1.tap,
                          dut.lane1.role, dut.lane0.role, rx_aligned);
             end
     end
@@ -564,7 +586,7 @@ module tb_tile_rx;
     always @(posedge link_clk)
         if ($test$plusargs("trace") && dut.state == 4 && (dut.lane_trouble || dut.retrain_request))
             $display("%0t leaving aligned: failed %b request %b score %0d %0d", $time, dut.lane_failed,
-                     dut.retrain_request, dut.lane0.score, dut.lane1.score);
+                     dut.retrain_request, dut.decoder.score[0], dut.decoder.score[1]);
 
     initial begin
         #5ms;

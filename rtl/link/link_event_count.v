@@ -1,0 +1,106 @@
+// -----------------------------------------------------------------------------
+// link_event_count.v  Link event counts handed to dp by snapshot
+// -----------------------------------------------------------------------------
+module link_event_count (
+    input            link_clk,
+    input            link_reset,
+    input            event_frame,
+    input            event_mark,
+    input            event_crc,
+    input      [1:0] event_code,
+    input            event_short,
+    input            event_full,
+    input            event_retrain,
+    input      [1:0] slip_extra,
+    input      [1:0] slip_fewer,
+
+    input             dp_clk,
+    input             take,
+    output     [35:0] counts,
+    output reg        ready
+);
+
+    // =========================================================================
+    // Link side counts and snapshot
+    // =========================================================================
+    // None of the handshake or count registers has a reset, so a reset on
+    // either side never loses or invents a count. A snapshot copies every
+    // count with this cycle's events and restarts them from zero. The widths
+    // hold the most events that fit between two snapshots.
+    reg  [1:0] frames,  frames_hold;
+    reg  [4:0] marks,   marks_hold;
+    reg  [4:0] crcs,    crcs_hold;
+    reg  [7:0] codes,   codes_hold;
+    reg  [5:0] cuts,    cuts_hold;
+    reg  [4:0] fulls,   fulls_hold;
+    reg        retrains, retrains_hold;
+    reg  [3:0] slips,   slips_hold;
+
+    reg        request;
+    reg        request_meta, request_sync, request_seen;
+    reg        acknowledge_meta, acknowledge_sync;
+    reg        counting;
+
+    initial begin
+        {frames, marks, crcs, codes, cuts, fulls, retrains, slips} = 36'd0;
+        {frames_hold, marks_hold, crcs_hold, codes_hold} = 20'd0;
+        {cuts_hold, fulls_hold, retrains_hold, slips_hold} = 16'd0;
+        {request, request_meta, request_sync, request_seen} = 4'd0;
+        {acknowledge_meta, acknowledge_sync, counting} = 3'd0;
+    end
+
+    // Every event source is cleared by the link reset, so nothing is lost by
+    // ignoring the sources while it lasts. This keeps the counts clean of the
+    // unknown values of the first cycles after power-up in simulation.
+    wire snapshot = request_sync ^ request_seen;
+
+    wire [1:0] code_step = {1'b0, event_code[0]} + {1'b0, event_code[1]};
+    wire [3:0] slip_step = {3'd0, slip_extra[0]} + {3'd0, slip_extra[1]} -
+                           {3'd0, slip_fewer[0]} - {3'd0, slip_fewer[1]};
+
+    always @(posedge link_clk)
+        counting <= !link_reset;
+
+    wire [1:0] frames_next   = frames   + {1'd0, counting && event_frame};
+    wire [4:0] marks_next    = marks    + {4'd0, counting && event_mark};
+    wire [4:0] crcs_next     = crcs     + {4'd0, counting && event_crc};
+    wire [7:0] codes_next    = codes    + (counting ? {6'd0, code_step} : 8'd0);
+    wire [5:0] cuts_next     = cuts     + {5'd0, counting && event_short};
+    wire [4:0] fulls_next    = fulls    + {4'd0, counting && event_full};
+    wire       retrains_next = retrains + (counting && event_retrain);
+    wire [3:0] slips_next    = slips    + (counting ? slip_step : 4'd0);
+
+    always @(posedge link_clk) begin
+        request_meta <= request;
+        request_sync <= request_meta;
+        request_seen <= request_sync;
+        if (snapshot) begin
+            {frames_hold, marks_hold, crcs_hold, codes_hold} <=
+                {frames_next, marks_next, crcs_next, codes_next};
+            {cuts_hold, fulls_hold, retrains_hold, slips_hold} <=
+                {cuts_next, fulls_next, retrains_next, slips_next};
+            {frames, marks, crcs, codes, cuts, fulls, retrains, slips} <= 36'd0;
+        end else begin
+            {frames, marks, crcs, codes, cuts, fulls, retrains, slips} <=
+                {frames_next, marks_next, crcs_next, codes_next,
+                 cuts_next, fulls_next, retrains_next, slips_next};
+        end
+    end
+
+    // =========================================================================
+    // dp side
+    // =========================================================================
+    // request_seen doubles as the acknowledge, since it changes in the same
+    // edge as the hold registers. The snapshot is stable while ready is high.
+    always @(posedge dp_clk) begin
+        acknowledge_meta <= request_seen;
+        acknowledge_sync <= acknowledge_meta;
+        if (take)
+            request <= !request;
+        ready <= (acknowledge_sync == request) && !take;
+    end
+
+    assign counts = {slips_hold, retrains_hold, fulls_hold, cuts_hold,
+                     codes_hold, crcs_hold, marks_hold, frames_hold};
+
+endmodule
