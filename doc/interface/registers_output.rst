@@ -39,4 +39,8 @@ again by dp. Disabling capture keeps the region and its fill count, and
 enabling it again continues after the last full burst. The region starts from
 record 0 again only after a dp reset.
 
+The counters are folded into their 32-bit words by a sweep, so a read can
+lag the events it counts by up to 13 dp cycles (104 ns). No event is lost
+(Specification, section 10.1).
+
 All other addresses of the range read as zero and ignore writes.

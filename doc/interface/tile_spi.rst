@@ -39,4 +39,6 @@ reset of the register domain ends a transfer with CS_n high.
 A TX write to a busy tile is dropped and sets the tile's OVERRUN flag, and the
 transfer in progress goes on unchanged. The next accepted TX write clears
 OVERRUN and DONE. RX holds the word of the last finished transfer until the
-next one finishes, and a reset of the register domain clears it.
+last bit period of the next one, and a reset of the register domain clears
+it. The new word is written within two reg_clk cycles before DONE is set, so
+a host that has seen DONE always reads the new word.

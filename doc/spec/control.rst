@@ -42,6 +42,19 @@ Respond                             1          1
 Total for a bridge access           10 to 12   28
 ==================================  =========  ==========
 
+The global counters (BRIDGE_ERRORS and TDC_WRITES to REQUESTS) and the RX
+words of the sixteen tile ports are kept in one block RAM in reg_clk, the
+counters at their own register offsets and the RX word of tile t at word
+16 + t. The engine reads the RAM in the cycle in which it takes a request,
+from the payload that the slave holds, and registers the word in the decode
+cycle, so a local access takes no more cycles than before. A counter is
+advanced by a read-modify-write of four cycles that never uses the RAM in
+the cycle of a host read. A request raises at most two counts, so both are
+written within ten cycles, long before the next request is taken. A read
+therefore returns every count of the requests served before it, as a
+counter register would. A word that has not been written since the last reg
+reset reads as zero, which gives the reset values of the counters and of RX.
+
 With reg_clk at 25 MHz and host_sck at up to 25 MHz, 28 cycles fit in the 33
 periods between request points. They also fit in the 30 periods that a read
 leaves between its request point and the load point, which are the 32 dummy
@@ -178,13 +191,49 @@ The monitor also counts sync pulses since the last dp reset (SYNC_COUNT).
 11.5 Tile SPI Masters
 ---------------------
 
-The sixteen masters share one bit phase counter in reg_clk, so every SCK pin
+The sixteen ports share one bit phase counter in reg_clk, so every SCK pin
 runs at reg_clk / 4 (6.25 MHz) and in step. A host write to a tile's TX
-register loads the word and starts the transfer at the next bit boundary. The
-master shifts 32 bits each way and keeps the received word in the tile's RX
-register until the next transfer ends. A TX write while the tile is busy is
-dropped and flagged. The pin timing is given in the Interfaces, Tile SPI
-Ports.
+register starts the transfer at the next bit boundary. The port shifts 32
+bits each way, and the received word becomes the tile's RX word at the end
+of the transfer. A TX write while the tile is busy is dropped and flagged.
+The pin timing is given in the Interfaces, Tile SPI Ports.
+
+Each port keeps its pins, its transfer state and its flags in flip-flops.
+The shift words are held by four shift engines, each with one block RAM.
+Engine e serves ports 4e to 4e+3, and port 4e+p in the reg_clk cycle of bit
+phase p. In that slot the engine shifts in the MISO bit that the port took
+at the last bit boundary and gives the port its MOSI bit for the next one,
+which the port drives at the boundary. The RAM word is read two cycles ahead
+of the slot and written back at its end. The states of a port are given in
+the table below.
+
+=======  ===================================================  ===========
+State    Bit period                                           Engine slot
+=======  ===================================================  ===========
+IDLE     CS_n high, waits for a TX write                      MOSI 0
+LEAD     CS_n low, first SCK edge follows in 1.5 T            Loads TX
+FIRST    First data bit, no MISO bit taken yet                 MOSI bit 30
+BITS     Data bits 2 to 32                                    Shifts
+TRAIL    CS_n low for T after the last falling SCK edge        Writes RX
+=======  ===================================================  ===========
+
+The engine loads the TX word from the register engine's write data in the
+LEAD period, at most eight cycles after the write. The write data hold until
+the next request is taken, at least 30 cycles later. The ports share a 5-bit
+count of bit boundaries instead of a bit counter each. A port notes the
+count as it leaves LEAD, and its 32 data bits end when the count comes back
+to that value.
+
+The received word is written to the RX word of the tile in the slot of the
+TRAIL period, after the last falling SCK edge and before CS_n rises. It
+therefore reaches the RAM between two cycles before and one cycle after
+DONE is set, and an RX read in those cycles returns the old or the new word.
+Every host request is at least 30 cycles after the one before, so a host
+that has seen DONE always reads the new word. Two transfers never end in
+the same cycle, because TX writes come from separate host requests and every
+transfer takes exactly 34 bit periods. If a received word lands on the RAM
+word of a request in the cycle in which the engine takes that request, the
+request waits one cycle.
 
 The SCK rate follows from the loop through the tile. MISO is sampled 40 ns
 after the rising SCK edge, 120 ns after the falling edge on which the tile
@@ -272,16 +321,20 @@ MHz.
 =========  =========  ======  ======  ======  ======
 Clock      Frequency  Target  Seed 1  Seed 2  Seed 3
 =========  =========  ======  ======  ======  ======
-dp_clk     125        166.7   195.2   185.3   201.8
-reg_clk    25         33.3    132.5   132.9   130.3
-host_sck   25         33.3    104.8   92.0    96.9
-ref_clk    100        133.3   755.3   755.9   737.5
+dp_clk     125        166.7   221.3   211.5   219.1
+reg_clk    25         33.3    143.1   134.8   152.7
+host_sck   25         33.3    94.6    99.6    108.1
+ref_clk    100        133.3   768.6   768.6   766.3
 =========  =========  ======  ======  ======  ======
 
 The host_sck figures cover the half-cycle paths from the rising to the falling
-edge. The longest cross-domain path is 2.43 ns, well inside the one
-destination cycle that each crossing leaves for settling. The unit uses 2,836
-logic cells, 2,245 flip-flops and no EBR.
+edge. The longest cross-domain path is 6.27 ns, from the held request payload
+to the address of the register RAM, well inside the reg_clk cycle that the
+payload has to settle before the engine uses it. The unit uses 1,755
+logic cells, 1,333 flip-flops in 92 clock, enable and reset sets, and 5
+DP16KD (one register RAM and four shift engines). Before the shift engines
+and the register RAM it used 2,923 logic cells, 2,245 flip-flops in 172 sets
+and no DP16KD.
 
 11.9 Verification
 -----------------
@@ -330,9 +383,11 @@ Tile SPI transfer of 31 bits                           Transfer length at the pi
 MOSI without a reset value                             Outputs known after reset
 =====================================================  =======================================
 
-In the Verilator line coverage of this testbench, every line of the unit is
+In the Verilator line coverage of this testbench, every line of the unit was
 reached except the default branches of its three state machines and of the
-monitor register decode. Not covered are host_sck above 25 MHz, metastability
+monitor register decode. That coverage was measured before the shift engines
+and the register RAM were introduced and has not been measured again. Not
+covered are host_sck above 25 MHz, metastability
 itself, the clock selector and PLL (the testbench checks only the order of
 link_pll_rst and dcsc_sel) and the real tile ASIC, whose SPI output delay is
 assumed.

@@ -50,6 +50,25 @@ hr_*               13         out/io  HyperRAM pins of the Interfaces, HyperRAM
 The reset bridges and the hr_rd reset synchronizer are inside the unit, so
 the top level connects only the plain domain resets.
 
+Every FIFO and staging buffer of the path is held in block RAM (18 DP16KD),
+except the 8-entry read word FIFO of the HyperRAM controller, which is in LUT
+RAM. A FIFO write is registered once before the RAM, and the Gray write
+pointer is published in the cycle of the RAM write. The list-mode FIFO and
+the command FIFO take their data a cycle after the write strobe, straight
+from flops of the spill engine, because the staging RAM output is too slow
+to pass a multiplexer in the same cycle.
+
+The nine event counters of the output registers (Interfaces, section 3.8)
+share one 16-word LUT RAM. Each source keeps a 4-bit count of its own
+(13 bits for BUS_RESET_DROPS, which adds a whole queue level at once), and a
+sweep folds one count per dp cycle into its 32-bit word, reading the word in
+one cycle and writing the sum in the next. A host read takes the RAM read
+port for its cycle and the sweep waits. The bridge reads at most once every
+five dp cycles, so every count is folded at least every 12 cycles. No source
+gives more than one event per cycle, so a count stays below 13, and a queue
+level is at most 2,064 records. A register read can therefore lag its events
+by up to 13 dp cycles (104 ns), and no event is lost.
+
 10.2 Routing of Singles
 -----------------------
 
@@ -125,6 +144,11 @@ registered bus_ready is high, and it always finishes a record once started.
 A record of a queue is removed from that queue's FIFO only when its verdict
 is known, so the dp side counts every unaccepted record as occupied.
 
+A queue FIFO fetches its next record only while its RAM output holds none,
+and moves it to its output register only while that is empty. That gives one
+record every two bus cycles and keeps both enables off the sender's decision
+path. A queue never starts records faster than that.
+
 The verdict of a record is the registered bus_reject in the fifth cycle after
 its first word left the sender register (section 5 of the Interfaces gives
 the same instant at the pins). A rejected record is sent again before any
@@ -153,8 +177,10 @@ through another. A write command is a header and 16 data records, and the
 controller starts the burst only when the whole burst is in its FIFO, because
 a HyperRAM write cannot pause. A read command is a header, and the
 controller starts it only when the response FIFO has room for 17 words, so
-the read never pauses either. The bus transactions, latency and pins are
-given in the Interfaces, HyperRAM.
+the read never pauses either. Both FIFOs fetch one entry every two cycles at
+most, which is twice the record rate of a burst (one 64-bit record every four
+hr cycles). The bus transactions, latency and pins are given in the
+Interfaces, HyperRAM.
 
 CS# is driven through an ODDRX1F on hr_clk, D0 first. A command starts with
 D0 high and D1 low, so CS# falls in the middle of the cycle, and every close
@@ -344,25 +370,30 @@ top-level testbench reports the same pulses.
 --------------------------
 
 Out of context (tb/output/ooc.sh) the unit was placed with targets a third
-above each clock. The results for four seeds are given in the table below.
+above each clock. The results for three seeds are given in the table below,
+and every seed meets every target.
 
 =======  ============  ============  ============  ============
 Seed     dp_clk        hr_clk        bus_clk       hr_rd_clk
 =======  ============  ============  ============  ============
 Target   166.7 MHz     133.3 MHz     66.7 MHz      133.3 MHz
-1        170.4 MHz     173.3 MHz     186.8 MHz     431.2 MHz
-2        177.6 MHz     165.7 MHz     190.9 MHz     435.0 MHz
-3        167.7 MHz     170.1 MHz     187.3 MHz     435.5 MHz
-4        160.2 MHz     171.2 MHz     180.9 MHz     427.2 MHz
+1        188.2 MHz     177.3 MHz     176.2 MHz     444.8 MHz
+2        176.9 MHz     180.1 MHz     179.9 MHz     418.1 MHz
+3        181.4 MHz     174.1 MHz     172.4 MHz     423.0 MHz
 =======  ============  ============  ============  ============
 
-Seed 4 misses the dp target by 4 %, on the staging read that follows a
-bypass decision. Every seed meets 125 MHz. The out-of-context copy replaces
-the DDR cells by flops and splits the tristate pins, because nextpnr cannot
-pack them without pads.
+The out-of-context copy replaces the DDR cells by flops and splits the
+tristate pins, because nextpnr cannot pack them without pads. The flop that
+stands in for an ODDRX1F takes D0 or D1, so the bus data, which drive both
+halves, keep their path to the pins. An earlier copy took D0 xor D1, which
+made the bus data constant and let synthesis remove the list-mode FIFO and
+the logic behind it, and it read the HyperRAM data back from the output
+pins. Figures from that copy are not comparable with these.
 
-Synthesis gives 3,178 LUT4, 439 CCU2C, 2,561 flip-flops, 8 DP16KD and 152
-TRELLIS_DPR16X4, which nextpnr counts as 4,459 LUT4 in all (logic, carry and
-RAM). That is 11 % above the 4,000 that the Requirements estimate for the
-output bus, spill and capture together, and about 470 LUT4 of it is the read
-phase training.
+Nextpnr counts 3,519 logic cells (every LUT4, both halves of each CCU2C and
+the LUT RAM slices), 2,520 flip-flops in 121 clock, enable and reset sets,
+12 LUT RAM write ports and 18 DP16KD. The corrected flow gave 5,246 logic
+cells, 2,620 flip-flops, 152 LUT RAM write ports and 8 DP16KD for the unit
+before its FIFOs and staging buffers moved to block RAM and its counters to
+the counter RAM. The unit is now 12 % below the 4,000 LUT4 that the
+Requirements estimate for the output bus, spill and capture together.

@@ -76,7 +76,9 @@ module control #(
     wire [31:0]  bridge_rdata;
     wire [15:0]  spi_start;
     wire [31:0]  spi_tx_data;
-    wire [511:0] spi_rx_data;
+    wire         spi_rx_write;
+    wire [3:0]   spi_rx_tile;
+    wire [31:0]  spi_rx_word;
     wire [15:0]  spi_busy;
     wire [15:0]  spi_done;
     wire [15:0]  spi_overrun;
@@ -102,7 +104,9 @@ module control #(
         .bridge_rdata   (bridge_rdata),
         .spi_start      (spi_start),
         .spi_tx_data    (spi_tx_data),
-        .spi_rx_data    (spi_rx_data),
+        .spi_rx_write   (spi_rx_write),
+        .spi_rx_tile    (spi_rx_tile),
+        .spi_rx_word    (spi_rx_word),
         .spi_busy       (spi_busy),
         .spi_done       (spi_done),
         .spi_overrun    (spi_overrun),
@@ -123,7 +127,9 @@ module control #(
         .rst      (reg_rst),
         .start    (spi_start),
         .tx_data  (spi_tx_data),
-        .rx_data  (spi_rx_data),
+        .rx_write (spi_rx_write),
+        .rx_tile  (spi_rx_tile),
+        .rx_word  (spi_rx_word),
         .busy     (spi_busy),
         .done     (spi_done),
         .overrun  (spi_overrun),
@@ -137,22 +143,24 @@ module control #(
     // Configuration bridge, dp side
     // =====================================================================
     wire [31:0] monitor_rdata;
+    wire        monitor_select;
 
     control_bridge_dp bridge (
-        .clk       (dp_clk),
-        .rst       (dp_rst),
-        .request   (bridge_request),
-        .write     (bridge_write),
-        .addr      (bridge_addr),
-        .wdata     (bridge_wdata),
-        .ack       (bridge_ack),
-        .ready     (bridge_ready),
-        .rdata     (bridge_rdata),
-        .cfg_wr    (cfg_wr),
-        .cfg_rd    (cfg_rd),
-        .cfg_addr  (cfg_addr),
-        .cfg_wdata (cfg_wdata),
-        .cfg_rdata (cfg_rdata | monitor_rdata)
+        .clk         (dp_clk),
+        .rst         (dp_rst),
+        .request     (bridge_request),
+        .write       (bridge_write),
+        .addr        (bridge_addr),
+        .wdata       (bridge_wdata),
+        .ack         (bridge_ack),
+        .ready       (bridge_ready),
+        .rdata       (bridge_rdata),
+        .cfg_wr      (cfg_wr),
+        .cfg_rd      (cfg_rd),
+        .cfg_addr    (cfg_addr),
+        .cfg_wdata   (cfg_wdata),
+        .cfg_monitor (monitor_select),
+        .cfg_rdata   (cfg_rdata | monitor_rdata)
     );
 
     // =====================================================================
@@ -168,7 +176,8 @@ module control #(
         .rst          (dp_rst),
         .force_local  (force_local),
         .cfg_rd       (cfg_rd),
-        .cfg_addr     (cfg_addr),
+        .cfg_select   (monitor_select),
+        .cfg_addr     (cfg_addr[2:0]),
         .cfg_rdata    (monitor_rdata),
         .dcsc_sel     (dcsc_sel),
         .link_pll_rst (link_pll_rst),

@@ -18,6 +18,7 @@ module control_bridge_dp (
     output reg        cfg_rd,
     output reg [23:0] cfg_addr,
     output reg [31:0] cfg_wdata,
+    output reg        cfg_monitor,
     input      [31:0] cfg_rdata
 );
 
@@ -46,7 +47,8 @@ module control_bridge_dp (
             cfg_wr    <= 1'b0;
             cfg_rd    <= 1'b0;
             cfg_addr  <= 24'd0;
-            cfg_wdata <= 32'd0;
+            cfg_wdata   <= 32'd0;
+            cfg_monitor <= 1'b0;
         end else begin
             cfg_wr <= 1'b0;
             cfg_rd <= 1'b0;
@@ -62,6 +64,9 @@ module control_bridge_dp (
                 if (request_seen) begin
                     cfg_addr  <= addr;
                     cfg_wdata <= wdata;
+                    // Monitor words 0x000100 to 0x000107, decoded here so
+                    // the monitor read port sees one flop
+                    cfg_monitor <= addr[23:3] == 21'h000020;
                     cfg_wr    <= write;
                     cfg_rd    <= !write;
                     state     <= write ? ACK : READ;

@@ -13,7 +13,8 @@ module control_ref_monitor #(
     input             force_local,
 
     input             cfg_rd,
-    input      [23:0] cfg_addr,
+    input             cfg_select,
+    input      [2:0]  cfg_addr,
     output reg [31:0] cfg_rdata,
 
     output reg        dcsc_sel,
@@ -47,8 +48,8 @@ module control_ref_monitor #(
     always @(posedge ref_clk) begin
         divider    <= divider + 3'd1;
         sync_shift <= {sync_shift[1:0], sync_p};
-        if (sync_shift[1] && !sync_shift[2])
-            sync_toggle <= !sync_toggle;
+        // No enable, so the toggle is one LUT in front of its flop
+        sync_toggle <= sync_toggle ^ (sync_shift[1] && !sync_shift[2]);
     end
 
     // =====================================================================
@@ -142,18 +143,30 @@ module control_ref_monitor #(
     reg        target;
     reg [16:0] timer;
     reg [4:0]  good_windows;
+    reg        return_ready;
     reg [31:0] losses;
     reg [31:0] returns;
     reg [31:0] sync_count;
 
+    wire [4:0] good_windows_up = good_windows + {4'd0, good_windows != RETURN_WINDOWS};
+
     assign ref_present = (state == RUN_REF);
+
+    // The switch timer runs in HOLD and SETTLE only. Every way into HOLD,
+    // and into SETTLE from START, comes from a state that holds it at zero,
+    // and it runs on from HOLD into SETTLE.
+    always @(posedge clk)
+        if (rst || !(state == HOLD || state == SETTLE))
+            timer <= 17'd0;
+        else
+            timer <= timer + 17'd1;
 
     always @(posedge clk) begin
         if (rst) begin
             state        <= START;
             target       <= 1'b0;
-            timer        <= 17'd0;
             good_windows <= 5'd0;
+            return_ready <= 1'b0;
             dcsc_sel     <= 1'b0;
             link_pll_rst <= 1'b1;
             epoch_valid  <= 1'b0;
@@ -161,10 +174,12 @@ module control_ref_monitor #(
             returns      <= 32'd0;
             sync_count   <= 32'd0;
         end else begin
-            if (window_end)
-                good_windows <= (window_good && !local_seen)
-                                ? good_windows + {4'd0, good_windows != RETURN_WINDOWS}
-                                : 5'd0;
+            // return_ready follows good_windows == RETURN_WINDOWS as a flop
+            if (window_end) begin
+                good_windows <= (window_good && !local_seen) ? good_windows_up : 5'd0;
+                return_ready <= window_good && !local_seen
+                                && good_windows_up == RETURN_WINDOWS;
+            end
 
             // Epoch
             if (sync_pulse)
@@ -176,7 +191,6 @@ module control_ref_monitor #(
             // First window decides which input the PLLs start from
             START:
                 if (window_end) begin
-                    timer <= 17'd0;
                     if (window_good && !local_seen) begin
                         epoch_valid <= 1'b1;
                         state       <= SETTLE;
@@ -187,37 +201,31 @@ module control_ref_monitor #(
                     end
                 end
 
-            HOLD: begin
-                timer <= timer + 17'd1;
+            HOLD:
                 if (timer == SWITCH_LAST) begin
                     dcsc_sel <= target;
                     state    <= SETTLE;
                 end
-            end
 
-            SETTLE: begin
-                timer <= timer + 17'd1;
+            SETTLE:
                 if (timer == RESET_LAST) begin
                     link_pll_rst <= 1'b0;
                     state        <= target ? RUN_LOCAL : RUN_REF;
                 end
-            end
 
             RUN_REF:
                 if (stalled || local_seen || (window_end && window_bad)) begin
                     target       <= 1'b1;
                     epoch_valid  <= 1'b0;
                     link_pll_rst <= 1'b1;
-                    timer        <= 17'd0;
                     losses       <= losses + 32'd1;
                     state        <= HOLD;
                 end
 
             RUN_LOCAL:
-                if (good_windows == RETURN_WINDOWS && !local_seen) begin
+                if (return_ready && !local_seen) begin
                     target       <= 1'b0;
                     link_pll_rst <= 1'b1;
-                    timer        <= 17'd0;
                     returns      <= returns + 32'd1;
                     state        <= HOLD;
                 end
@@ -232,17 +240,17 @@ module control_ref_monitor #(
     // Monitor registers
     // ---------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst || !cfg_rd || cfg_addr[23:8] != 16'h0001) begin
+        if (rst || !cfg_rd || !cfg_select) begin
             cfg_rdata <= 32'd0;
         end else begin
-            case (cfg_addr[7:0])
-            8'h00:   cfg_rdata <= {23'd0, local_seen, link_pll_rst, dcsc_sel,
+            case (cfg_addr)
+            3'h0:    cfg_rdata <= {23'd0, local_seen, link_pll_rst, dcsc_sel,
                                    epoch_valid, ref_present, 1'b0, state};
-            8'h01:   cfg_rdata <= {24'd0, window_count};
-            8'h02:   cfg_rdata <= {27'd0, good_windows};
-            8'h03:   cfg_rdata <= losses;
-            8'h04:   cfg_rdata <= returns;
-            8'h05:   cfg_rdata <= sync_count;
+            3'h1:    cfg_rdata <= {24'd0, window_count};
+            3'h2:    cfg_rdata <= {27'd0, good_windows};
+            3'h3:    cfg_rdata <= losses;
+            3'h4:    cfg_rdata <= returns;
+            3'h5:    cfg_rdata <= sync_count;
             default: cfg_rdata <= 32'd0;
             endcase
         end

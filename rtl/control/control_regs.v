@@ -28,7 +28,9 @@ module control_regs (
     // Tile SPI
     output reg [15:0] spi_start,
     output     [31:0] spi_tx_data,
-    input      [511:0] spi_rx_data,
+    input             spi_rx_write,
+    input      [3:0]  spi_rx_tile,
+    input      [31:0] spi_rx_word,
     input      [15:0] spi_busy,
     input      [15:0] spi_done,
     input      [15:0] spi_overrun,
@@ -92,6 +94,8 @@ module control_regs (
     reg [3:0]  timer;
 
     wire [3:0] unit      = address[23:20];
+    wire       host_turn;
+    wire       rx_collision;
     wire       monitor   = (unit == 4'h0) && (address[19:8] == 12'h001);
     wire       to_bridge = monitor || (unit >= 4'h1 && unit <= 4'h6);
 
@@ -119,7 +123,7 @@ module control_regs (
         end else begin
             case (state)
             S_IDLE:
-                if (host_seen != serving) begin
+                if (host_turn && !rx_collision) begin
                     serving <= host_seen;
                     write   <= host_write;
                     address <= host_addr;
@@ -200,32 +204,16 @@ module control_regs (
     // Global registers
     // ---------------------------------------------------------------------
     reg [31:0] scratch;
-    reg [31:0] bridge_errors;
     reg [1:0]  last_status;
-    reg [31:0] requests;
-    reg [31:0] tdc_writes;
-    reg [31:0] gain_writes;
-    reg [31:0] weight_writes;
-    reg [31:0] map_writes;
-    reg [31:0] crystal_gain_writes;
     reg [3:0]  reset_timer;
-
-    wire write_done = bridge_done && write;
 
     always @(posedge clk) begin
         if (rst) begin
-            force_local         <= 1'b0;
-            scratch             <= 32'd0;
-            soft_reset          <= 8'd0;
-            reset_timer         <= 4'd0;
-            bridge_errors       <= 32'd0;
-            last_status         <= 2'd0;
-            requests            <= 32'd0;
-            tdc_writes          <= 32'd0;
-            gain_writes         <= 32'd0;
-            weight_writes       <= 32'd0;
-            map_writes          <= 32'd0;
-            crystal_gain_writes <= 32'd0;
+            force_local <= 1'b0;
+            scratch     <= 32'd0;
+            soft_reset  <= 8'd0;
+            reset_timer <= 4'd0;
+            last_status <= 2'd0;
         end else begin
             if (write_global && address[19:0] == 20'h00002)
                 force_local <= wdata[0];
@@ -242,35 +230,134 @@ module control_regs (
                 soft_reset <= 8'd0;
             end
 
-            if (state == S_RESPOND)
-                requests <= requests + 32'd1;
-
-            if (bridge_refused || bridge_timeout) begin
-                bridge_errors <= bridge_errors + 32'd1;
-                last_status   <= {bridge_timeout, bridge_refused};
-            end else if (bridge_done) begin
+            if (bridge_refused || bridge_timeout)
+                last_status <= {bridge_timeout, bridge_refused};
+            else if (bridge_done)
                 last_status <= 2'd0;
-            end
+        end
+    end
 
-            // Table write counters
-            if (write_done && address[23:20] == 4'h1 && address[15:11] == 5'd0)
-                tdc_writes <= tdc_writes + 32'd1;
-            if (write_done && address[23:20] == 4'h1 && address[15:4] == 12'h080)
-                gain_writes <= gain_writes + 32'd1;
-            if (write_done && address[23:7] == 17'h06002)
-                weight_writes <= weight_writes + 32'd1;
-            if (write_done && address[23:14] == 10'h104)
-                map_writes <= map_writes + 32'd1;
-            if (write_done && address[23:12] == 12'h420)
-                crystal_gain_writes <= crystal_gain_writes + 32'd1;
+    // ---------------------------------------------------------------------
+    // Counter and RX bank
+    // ---------------------------------------------------------------------
+    // One block RAM holds the 32-bit counters at their register offsets
+    // (6 and 8 to 13) and the RX word of tile t at 16 + t. The counters are
+    // advanced by one read-modify-write at a time. A request raises at most
+    // two counts, and the next request is at least 30 cycles away, so each
+    // pending bit is folded in long before it can be raised again. A word
+    // not yet written since the reset reads as zero.
+    localparam [3:0] COUNT_ERRORS   = 4'h6,
+                     COUNT_REQUESTS = 4'hD;
+
+    (* ram_style = "block", no_rw_check *)
+    reg [31:0] bank [0:31];
+    reg [31:0] bank_q;
+    reg [31:0] bank_live;
+    reg [15:0] count_pending;
+    reg [15:0] count_event;
+
+    localparam [1:0] F_IDLE  = 2'd0,
+                     F_READ  = 2'd1,
+                     F_ADD   = 2'd2,
+                     F_WRITE = 2'd3;
+
+    reg [1:0]  fold_state;
+    reg [3:0]  fold_index;
+    reg [31:0] fold_sum;
+    reg [3:0]  fold_first;
+
+    wire write_done = bridge_done && write;
+
+    always @(*) begin
+        count_event = 16'd0;
+        count_event[COUNT_ERRORS]   = bridge_refused || bridge_timeout;
+        count_event[8]              = write_done && address[23:20] == 4'h1
+                                      && address[15:11] == 5'd0;
+        count_event[9]              = write_done && address[23:20] == 4'h1
+                                      && address[15:4] == 12'h080;
+        count_event[10]             = write_done && address[23:7] == 17'h06002;
+        count_event[11]             = write_done && address[23:14] == 10'h104;
+        count_event[12]             = write_done && address[23:12] == 12'h420;
+        count_event[COUNT_REQUESTS] = state == S_RESPOND;
+
+        fold_first = 4'd0;
+        if (count_pending[COUNT_ERRORS])
+            fold_first = COUNT_ERRORS;
+        else if (count_pending[8])
+            fold_first = 4'd8;
+        else if (count_pending[9])
+            fold_first = 4'd9;
+        else if (count_pending[10])
+            fold_first = 4'd10;
+        else if (count_pending[11])
+            fold_first = 4'd11;
+        else if (count_pending[12])
+            fold_first = 4'd12;
+        else if (count_pending[COUNT_REQUESTS])
+            fold_first = COUNT_REQUESTS;
+    end
+
+    // The host read takes the RAM in the cycle in which the engine takes the
+    // request, straight from the held payload, and the fold never reads or
+    // writes in that cycle, so no read that is used meets a write. A
+    // received word always writes at once and the fold waits for it. A
+    // received word that lands on the requested word holds the request
+    // back a cycle.
+    wire [3:0] tile         = address[7:4];
+    wire [4:0] host_word    = host_addr[23:20] == 4'h7 ? {1'b1, host_addr[7:4]}
+                                                       : {1'b0, host_addr[3:0]};
+    wire [4:0] bank_addr    = host_turn ? host_word : {1'b0, fold_index};
+    wire       fold_write   = fold_state == F_WRITE && !host_turn && !spi_rx_write;
+
+    assign host_turn    = state == S_IDLE && host_seen != serving;
+    assign rx_collision = spi_rx_write && {1'b1, spi_rx_tile} == host_word;
+
+    always @(posedge clk) begin
+        if (spi_rx_write)
+            bank[{1'b1, spi_rx_tile}] <= spi_rx_word;
+        else if (fold_write)
+            bank[{1'b0, fold_index}] <= fold_sum + 32'd1;
+        bank_q <= bank[bank_addr];
+    end
+
+    always @(posedge clk) begin
+        if (fold_state == F_ADD)
+            fold_sum <= bank_live[{1'b0, fold_index}] ? bank_q : 32'd0;
+
+        if (rst) begin
+            count_pending <= 16'd0;
+            bank_live     <= 32'd0;
+            fold_state    <= F_IDLE;
+            fold_index    <= 4'd0;
+        end else begin
+            count_pending <= count_pending | count_event;
+            if (spi_rx_write)
+                bank_live[{1'b1, spi_rx_tile}] <= 1'b1;
+            case (fold_state)
+            F_IDLE:
+                if (count_pending != 16'd0) begin
+                    fold_index <= fold_first;
+                    fold_state <= F_READ;
+                end
+            F_READ:
+                if (!host_turn) begin
+                    count_pending[fold_index] <= count_event[fold_index];
+                    fold_state                <= F_ADD;
+                end
+            F_ADD:
+                fold_state <= F_WRITE;
+            default:
+                if (fold_write) begin
+                    bank_live[{1'b0, fold_index}] <= 1'b1;
+                    fold_state                    <= F_IDLE;
+                end
+            endcase
         end
     end
 
     // ---------------------------------------------------------------------
     // Tile SPI writes
     // ---------------------------------------------------------------------
-    wire [3:0] tile = address[7:4];
-
     assign spi_tx_data = wdata;
 
     always @(posedge clk) begin
@@ -289,6 +376,12 @@ module control_regs (
     reg [31:0] tile_rdata;
 
     wire [31:0] status_word = {25'd0, status_seen};
+    reg  [31:0] bank_word;
+
+    // Read data from the RAM, registered in S_DECODE
+    always @(posedge clk)
+        bank_word <= bank_live[{unit == 4'h7, unit == 4'h7 ? tile : address[3:0]}]
+                     ? bank_q : 32'd0;
 
     always @(*) begin
         case (address[19:0])
@@ -298,14 +391,9 @@ module control_regs (
         20'h00003: global_rdata = scratch;
         20'h00004: global_rdata = {24'd0, soft_reset};
         20'h00005: global_rdata = status_word;
-        20'h00006: global_rdata = bridge_errors;
         20'h00007: global_rdata = {30'd0, last_status};
-        20'h00008: global_rdata = tdc_writes;
-        20'h00009: global_rdata = gain_writes;
-        20'h0000A: global_rdata = weight_writes;
-        20'h0000B: global_rdata = map_writes;
-        20'h0000C: global_rdata = crystal_gain_writes;
-        20'h0000D: global_rdata = requests;
+        20'h00006, 20'h00008, 20'h00009, 20'h0000A, 20'h0000B, 20'h0000C, 20'h0000D:
+                   global_rdata = bank_word;
         default:   global_rdata = 32'd0;
         endcase
 
@@ -314,7 +402,7 @@ module control_regs (
         else if (address[19:8] != 12'h000)
             tile_rdata = 32'd0;
         else case (address[3:0])
-            4'h1:    tile_rdata = spi_rx_data[tile*32 +: 32];
+            4'h1:    tile_rdata = bank_word;
             4'h2:    tile_rdata = {29'd0, spi_overrun[tile], spi_done[tile], spi_busy[tile]};
             default: tile_rdata = 32'd0;
         endcase

@@ -4,7 +4,10 @@
 
 module output_async_fifo #(
     parameter WIDTH      = 66,
-    parameter DEPTH_LOG2 = 5
+    parameter DEPTH_LOG2 = 5,
+    parameter BLOCK_RAM  = 1,
+    parameter LATE_DATA  = 0,
+    parameter EAGER      = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -26,7 +29,6 @@ module output_async_fifo #(
     // Storage
     // =========================================================================
 
-    reg  [WIDTH-1:0]      memory [0:DEPTH-1];
     reg  [WIDTH-1:0]      memory_q;
 
     reg  [DEPTH_LOG2:0]   wr_bin;
@@ -34,9 +36,48 @@ module output_async_fifo #(
     reg  [DEPTH_LOG2:0]   rd_bin;
     reg  [DEPTH_LOG2:0]   rd_gray;
 
-    always @(posedge wr_clk)
-        if (wr_en && !wr_rst)
-            memory[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    // Writes are registered once before the RAM, and the Gray pointer is
+    // published in the same cycle as the write. With LATE_DATA the writer
+    // gives the data a cycle after wr_en from its own flops.
+    reg                   store_en;
+    reg  [DEPTH_LOG2-1:0] store_addr;
+    reg  [WIDTH-1:0]      store_data;
+
+    always @(posedge wr_clk) begin
+        store_en   <= wr_en && !wr_rst;
+        store_addr <= wr_bin[DEPTH_LOG2-1:0];
+        store_data <= wr_data;
+    end
+
+    wire [WIDTH-1:0] store_word = LATE_DATA ? wr_data : store_data;
+
+    wire fetch_en;
+
+    generate
+        if (BLOCK_RAM) begin : block
+            // The pointers never let a read meet a write on one entry
+            (* ram_style = "block", no_rw_check *)
+            reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (store_en)
+                    memory[store_addr] <= store_word;
+
+            always @(posedge rd_clk)
+                if (fetch_en)
+                    memory_q <= memory[rd_bin[DEPTH_LOG2-1:0]];
+        end else begin : distributed
+            reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (store_en)
+                    memory[store_addr] <= store_word;
+
+            always @(posedge rd_clk)
+                if (fetch_en)
+                    memory_q <= memory[rd_bin[DEPTH_LOG2-1:0]];
+        end
+    endgenerate
 
     // =========================================================================
     // Write side
@@ -60,10 +101,9 @@ module output_async_fifo #(
             rd_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
             rd_bin_seen  <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
-            if (wr_en) begin
-                wr_bin  <= wr_bin_next;
-                wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
-            end
+            if (wr_en)
+                wr_bin <= wr_bin_next;
+            wr_gray <= wr_bin ^ (wr_bin >> 1);
             wr_free <= DEPTH[DEPTH_LOG2:0] - (wr_bin - rd_bin_seen)
                        - {{DEPTH_LOG2{1'b0}}, wr_en};
         end
@@ -79,7 +119,13 @@ module output_async_fifo #(
     reg  [DEPTH_LOG2:0] wr_bin_seen;
     reg                 fetched;
     wire                out_free  = !rd_valid || rd_take;
-    wire                can_fetch = (rd_bin != wr_bin_seen) && !(fetched && !out_free);
+    // Unless EAGER, an entry is fetched only while the RAM output holds
+    // none, so the RAM enable never waits on the reader. That gives one
+    // entry per two cycles, which is enough for readers of whole records.
+    wire                can_fetch = (rd_bin != wr_bin_seen)
+                                    && !(fetched && !(EAGER && out_free));
+
+    assign fetch_en = can_fetch;
     wire [DEPTH_LOG2:0] rd_bin_next = rd_bin + {{DEPTH_LOG2{1'b0}}, 1'b1};
 
     // entries behind the output register
@@ -89,8 +135,6 @@ module output_async_fifo #(
         wr_gray_meta <= wr_gray;
         wr_gray_sync <= wr_gray_meta;
         wr_bin_seen  <= gray_to_bin(wr_gray_sync);
-        if (can_fetch)
-            memory_q <= memory[rd_bin[DEPTH_LOG2-1:0]];
         if (rd_rst) begin
             rd_bin       <= {(DEPTH_LOG2+1){1'b0}};
             rd_gray      <= {(DEPTH_LOG2+1){1'b0}};

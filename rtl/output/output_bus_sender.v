@@ -61,8 +61,10 @@ module output_bus_sender #(
     reg          back_replay;
     reg  [63:0]  back_hold;
 
-    wire live_verdict = live_busy && live_wait == 3'd0;
-    wire back_verdict = back_busy && back_wait == 3'd0;
+    // The verdict cycle is flagged a cycle ahead, which keeps it off the
+    // record start path
+    reg  live_verdict;
+    reg  back_verdict;
 
     assign live_commit = live_verdict && !reject_q;
     assign back_commit = back_verdict && !reject_q;
@@ -127,15 +129,18 @@ module output_bus_sender #(
 
     always @(posedge clk)
         if (rst || live_rst) begin
-            live_busy   <= 1'b0;
-            live_wait   <= 3'd0;
-            live_replay <= 1'b0;
+            live_busy    <= 1'b0;
+            live_wait    <= 3'd0;
+            live_replay  <= 1'b0;
+            live_verdict <= 1'b0;
         end else if (start_live) begin
+            live_verdict <= 1'b0;
             live_busy   <= 1'b1;
             live_wait   <= VERDICT[2:0];
             live_replay <= 1'b0;
             live_hold   <= live_record;
         end else begin
+            live_verdict <= live_busy && live_wait == 3'd1;
             if (live_busy && live_wait != 3'd0)
                 live_wait <= live_wait - 3'd1;
             if (live_verdict) begin
@@ -146,15 +151,18 @@ module output_bus_sender #(
 
     always @(posedge clk)
         if (rst || back_rst) begin
-            back_busy   <= 1'b0;
-            back_wait   <= 3'd0;
-            back_replay <= 1'b0;
+            back_busy    <= 1'b0;
+            back_wait    <= 3'd0;
+            back_replay  <= 1'b0;
+            back_verdict <= 1'b0;
         end else if (start_back) begin
+            back_verdict <= 1'b0;
             back_busy   <= 1'b1;
             back_wait   <= VERDICT[2:0];
             back_replay <= 1'b0;
             back_hold   <= back_again ? back_hold : back_data;
         end else begin
+            back_verdict <= back_busy && back_wait == 3'd1;
             if (back_busy && back_wait != 3'd0)
                 back_wait <= back_wait - 3'd1;
             if (back_verdict) begin

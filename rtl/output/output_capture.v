@@ -20,14 +20,16 @@ module output_capture (
     output reg  [63:0]   read_data,
     input  wire          burst_done,
 
-    output reg  [31:0]   frames_lost,
-    output reg  [31:0]   frames_taken
+    output reg           frame_lost,
+    output reg           frame_taken
 );
 
     // =========================================================================
     // Staging, two bursts
     // =========================================================================
 
+    // Block RAM, read only on staged entries, never on the one being written
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0]  stage [0:31];
     reg  [5:0]   stage_wr;
     reg  [5:0]   stage_rd;
@@ -36,11 +38,16 @@ module output_capture (
 
     reg          stage_write;
     reg  [63:0]  stage_word;
+    reg  [63:0]  stage_out;
 
+    // The RAM output is registered once more, because its clock-to-out
+    // leaves no room for the command multiplexer. The index runs a cycle
+    // ahead to make up for it.
     always @(posedge clk) begin
         if (stage_write)
             stage[stage_wr[4:0]] <= stage_word;
-        read_data <= stage[stage_rd[4:0] + {1'b0, read_index}];
+        stage_out <= stage[stage_rd[4:0] + {1'b0, read_index}];
+        read_data <= stage_out;
     end
 
     assign burst_ready = stage_count >= 6'd16;
@@ -77,11 +84,13 @@ module output_capture (
             room         <= 1'b1;
             stage_write  <= 1'b0;
             stage_word   <= 64'd0;
-            frames_lost  <= 32'd0;
-            frames_taken <= 32'd0;
+            frame_lost   <= 1'b0;
+            frame_taken  <= 1'b0;
         end else begin
             time_count  <= time_count + 32'd1;
             stage_write <= 1'b0;
+            frame_lost  <= 1'b0;
+            frame_taken <= 1'b0;
             if (stage_write)
                 stage_wr <= stage_wr + 6'd1;
             if (burst_done)
@@ -97,12 +106,12 @@ module output_capture (
                 stage_write  <= 1'b1;
                 stage_word   <= {4'hA, tile, mark, 7'd0, lost_since, time_count};
                 lost_since   <= 16'd0;
-                frames_taken <= frames_taken + 32'd1;
+                frame_taken  <= 1'b1;
                 in_frame     <= 1'b1;
                 half         <= 1'b1;
                 first_half   <= tap_data[31:0];
             end else if (tap_valid && first_word && enable) begin
-                frames_lost <= frames_lost + 32'd1;
+                frame_lost <= 1'b1;
                 if (lost_since != 16'hFFFF)
                     lost_since <= lost_since + 16'd1;
             end

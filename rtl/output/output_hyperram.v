@@ -115,7 +115,6 @@ module output_hyperram #(
     reg  [4:0]   records_left;
     reg  [1:0]   word_index;
     reg  [63:0]  record;
-    reg  [47:0]  command;
 
     reg          cs_d0;
     reg          cs_d1;
@@ -169,13 +168,15 @@ module output_hyperram #(
 
     // Steps from the present phase to the middle of a run that ends at
     // last and is length long, modulo 48.
+    // Both sides of the wrap are formed at once for timing, and the one
+    // that stays inside 0 to 47 is taken.
     function [5:0] centre;
         input [5:0] last;
         input [5:0] length;
-        reg   [6:0] place;
+        reg   [5:0] half;
         begin
-            place = {1'b0, last} + 7'd48 - {1'b0, (length - 6'd1) >> 1};
-            centre = place >= 7'd48 ? place[5:0] - 6'd48 : place[5:0];
+            half   = (length - 6'd1) >> 1;
+            centre = last >= half ? last - half : last + 6'd48 - half;
         end
     endfunction
 
@@ -185,6 +186,28 @@ module output_hyperram #(
         ca_word = {read, 1'b0, 1'b1, 10'd0, record_address[19:1],
                    13'd0, record_address[0], 2'b00};
     endfunction
+
+    // The command is sent from is_read and address, which hold from the
+    // start of the transaction, one 16-bit part per cycle
+    wire [47:0] ca_now  = ca_word(is_read, address);
+    wire [15:0] ca_part = cycle[1:0] == 2'd0 ? ca_now[47:32] :
+                          cycle[1:0] == 2'd1 ? ca_now[31:16] : ca_now[15:0];
+
+    // Training reads are checked a word at a time against the part of the
+    // pattern that the word carries, a cycle after the word, before S_DONE
+    // stores the result
+    wire [63:0] pattern      = records_left == 5'd2 ? PATTERN_0 : PATTERN_1;
+    wire [15:0] pattern_word = word_index == 2'd3 ? pattern[63:48] :
+                               word_index == 2'd0 ? pattern[47:32] :
+                               word_index == 2'd1 ? pattern[31:16] : pattern[15:0];
+
+    reg         check_valid;
+    reg  [15:0] check_diff;
+
+    always @(posedge clk) begin
+        check_valid <= !rst && state == S_READ && word_take;
+        check_diff  <= word_data ^ pattern_word;
+    end
 
     // =========================================================================
     // Sequencer
@@ -204,7 +227,6 @@ module output_hyperram #(
             next_record  <= 64'd0;
             next_ready   <= 1'b0;
             fetch_left   <= 5'd0;
-            command      <= 48'd0;
             cs_d0        <= 1'b1;
             cs_d1        <= 1'b1;
             dq_d0        <= 8'd0;
@@ -250,6 +272,9 @@ module output_hyperram #(
                 fetch_left  <= fetch_left - 5'd1;
             end
 
+            if (check_valid && check_diff != 16'd0)
+                train_match <= 1'b0;
+
             // training steps between transactions
             phase_step <= 1'b0;
             if (!trained && state == S_IDLE)
@@ -273,10 +298,13 @@ module output_hyperram #(
                         end
                     end
 
-                    // Two rounds over the results find a run that wraps.
+                    // Two rounds over the results find a run that wraps. The
+                    // results rotate, so bit 47 always holds the phase of
+                    // scan_slot.
                     T_SCAN: begin
                         scan_index <= scan_index + 7'd1;
-                        if (train_pass[scan_slot]) begin
+                        train_pass <= {train_pass[46:0], train_pass[47]};
+                        if (train_pass[47]) begin
                             if (run_length != 6'd48)
                                 run_length <= run_length + 6'd1;
                             if (run_length + 6'd1 > best_length && run_length != 6'd48) begin
@@ -334,7 +362,6 @@ module output_hyperram #(
                     records_left <= 5'd2;
                     fetch_left   <= train_state == T_READ ? 5'd0 : 5'd2;
                     word_index   <= 2'd3;
-                    command      <= ca_word(train_state == T_READ, TRAIN_ADDR);
                     cs_d1        <= 1'b0;
                     train_match  <= 1'b1;
                 end else if (start_write || start_read) begin
@@ -346,7 +373,6 @@ module output_hyperram #(
                     records_left <= cmd_data[36:32] + 5'd1;
                     fetch_left   <= start_read ? 5'd0 : cmd_data[36:32] + 5'd1;
                     word_index   <= 2'd3;
-                    command      <= ca_word(start_read, cmd_data[19:0]);
                     cs_d1        <= 1'b0;
                 end
             end
@@ -359,10 +385,8 @@ module output_hyperram #(
                 cs_d0 <= 1'b0;
                 cs_d1 <= 1'b0;
                 if (cycle <= 8'd2) begin
-                    dq_oe   <= 1'b1;
-                    dq_d0   <= command[47:40];
-                    dq_d1   <= command[39:32];
-                    command <= {command[31:0], 16'd0};
+                    dq_oe          <= 1'b1;
+                    {dq_d0, dq_d1} <= ca_part;
                 end else begin
                     dq_oe <= 1'b0;
                     state      <= is_read ? S_READ : S_WRITE;
@@ -411,9 +435,6 @@ module output_hyperram #(
                         rsp_wr       <= trained;
                         rsp_data     <= {is_capture ? RSP_CAPTURE_DATA : RSP_SPILL_DATA,
                                          record[47:0], word_data};
-                        if ({record[47:0], word_data}
-                            != (records_left == 5'd2 ? PATTERN_0 : PATTERN_1))
-                            train_match <= 1'b0;
                         address      <= address + 20'd1;
                         records_left <= records_left - 5'd1;
                         if (records_left == 5'd1)
@@ -447,7 +468,8 @@ module output_hyperram #(
             S_DONE: begin
                 if (!is_read) begin
                     rsp_wr   <= trained;
-                    rsp_data <= {is_capture ? RSP_CAPTURE_DONE : RSP_SPILL_DONE, 64'd0};
+                    // dp reads no data with a done response
+                    rsp_data[65:64] <= is_capture ? RSP_CAPTURE_DONE : RSP_SPILL_DONE;
                     state    <= S_IDLE;
                     if (!trained)
                         train_state <= T_READ;
@@ -456,13 +478,12 @@ module output_hyperram #(
                         state      <= S_COMMAND;
                         cycle      <= 8'd0;
                         word_index <= 2'd3;
-                        command    <= ca_word(1'b1, address);
                         cs_d1      <= 1'b0;
                     end
                 end else begin
                     state <= S_IDLE;
                     if (!trained) begin
-                        train_pass[train_phase] <= train_match;
+                        train_pass              <= {train_pass[46:0], train_match};
                         train_state             <= T_STEP;
                         step_wait               <= 5'd0;
                     end
@@ -560,7 +581,9 @@ module output_hyperram #(
 
     output_async_fifo #(
         .WIDTH      (16),
-        .DEPTH_LOG2 (3)
+        .DEPTH_LOG2 (3),
+        .BLOCK_RAM  (0),
+        .EAGER      (1)
     ) read_words (
         .wr_clk   (rd_clk),
         .wr_rst   (rd_rst),

@@ -6,7 +6,8 @@
 // Fetch runs ahead of commit, so the published read pointer is the commit
 // pointer and the dp side sees every unaccepted record as occupied.
 module output_queue_fifo #(
-    parameter DEPTH_LOG2 = 11
+    parameter DEPTH_LOG2 = 11,
+    parameter LATE_DATA  = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -30,6 +31,9 @@ module output_queue_fifo #(
     // Storage
     // =========================================================================
 
+    // Block RAM even for the 16-record live queue, and the pointers never
+    // let a read meet a write on one entry
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0]           memory [0:DEPTH-1];
     reg  [63:0]           memory_q;
 
@@ -39,9 +43,22 @@ module output_queue_fifo #(
     reg  [DEPTH_LOG2:0]   commit_bin;
     reg  [DEPTH_LOG2:0]   commit_gray;
 
-    always @(posedge wr_clk)
-        if (wr_en && !wr_rst)
-            memory[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    // Writes are registered once before the RAM, and the Gray pointer is
+    // published in the same cycle as the write. With LATE_DATA the writer
+    // gives the data a cycle after wr_en from its own flops.
+    reg                   store_en;
+    reg  [DEPTH_LOG2-1:0] store_addr;
+    reg  [63:0]           store_data;
+
+    wire [63:0] store_word = LATE_DATA ? wr_data : store_data;
+
+    always @(posedge wr_clk) begin
+        store_en   <= wr_en && !wr_rst;
+        store_addr <= wr_bin[DEPTH_LOG2-1:0];
+        store_data <= wr_data;
+        if (store_en)
+            memory[store_addr] <= store_word;
+    end
 
     // =========================================================================
     // Write side
@@ -73,10 +90,9 @@ module output_queue_fifo #(
             commit_gray_sync <= {(DEPTH_LOG2+1){1'b0}};
             commit_seen      <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
-            if (wr_en) begin
-                wr_bin  <= wr_bin_next;
-                wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
-            end
+            if (wr_en)
+                wr_bin <= wr_bin_next;
+            wr_gray <= wr_bin ^ (wr_bin >> 1);
             wr_level <= level_next;
             wr_free  <= wr_en ? free_write : free_hold;
             wr_room  <= wr_en ? free_write != {(DEPTH_LOG2+1){1'b0}}
@@ -93,8 +109,13 @@ module output_queue_fifo #(
 
     reg  [DEPTH_LOG2:0] wr_seen;
     reg                 fetched;
-    wire                out_free  = !rd_valid || rd_take;
-    wire                can_fetch = (fetch_bin != wr_seen) && !(fetched && !out_free);
+    // A record is fetched only while the RAM output holds none, and moves
+    // to the output register only while that is empty, so neither enable
+    // waits on the sender. A record reaches the output two cycles after a
+    // take, and a queue starts a record at most every sixth cycle, so the
+    // cycles this adds are never seen.
+    wire                can_fetch = (fetch_bin != wr_seen) && !fetched;
+    wire                move      = fetched && !rd_valid;
     wire [DEPTH_LOG2:0] commit_next = commit_bin + {{DEPTH_LOG2{1'b0}}, 1'b1};
 
     always @(posedge rd_clk) begin
@@ -103,6 +124,8 @@ module output_queue_fifo #(
         wr_seen      <= gray_to_bin(wr_gray_sync);
         if (can_fetch)
             memory_q <= memory[fetch_bin[DEPTH_LOG2-1:0]];
+        if (move)
+            rd_data <= memory_q;
         if (rd_rst) begin
             fetch_bin    <= {(DEPTH_LOG2+1){1'b0}};
             commit_bin   <= {(DEPTH_LOG2+1){1'b0}};
@@ -115,14 +138,13 @@ module output_queue_fifo #(
         end else begin
             if (can_fetch)
                 fetch_bin <= fetch_bin + {{DEPTH_LOG2{1'b0}}, 1'b1};
-            if (out_free) begin
-                rd_valid <= fetched;
-                if (fetched)
-                    rd_data <= memory_q;
-            end
+            if (rd_take)
+                rd_valid <= 1'b0;
+            else if (move)
+                rd_valid <= 1'b1;
             if (can_fetch)
                 fetched <= 1'b1;
-            else if (out_free)
+            else if (move)
                 fetched <= 1'b0;
             if (rd_commit) begin
                 commit_bin  <= commit_next;

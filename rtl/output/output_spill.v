@@ -15,14 +15,14 @@ module output_spill #(
     input  wire [63:0]   single_data,
     output wire          single_ready,
 
-    // live and list-mode FIFO write sides
+    // live and list-mode FIFO write sides, list data a cycle after list_wr
     input  wire          live_room,
     output wire          live_wr,
     input  wire [11:0]   list_free,
     output wire          list_wr,
     output wire [63:0]   list_wdata,
 
-    // dp to hr commands, hr to dp responses
+    // dp to hr commands with data a cycle after cmd_wr, hr to dp responses
     input  wire          link_rst,
     input  wire [5:0]    cmd_free,
     output wire          cmd_wr,
@@ -37,7 +37,7 @@ module output_spill #(
     input  wire [63:0]   capture_data,
     output wire          capture_done,
     output wire          capture_full,
-    output reg  [19:0]   capture_fill,
+    output wire [19:0]   capture_fill,
     input  wire          capture_read,
     input  wire [19:0]   capture_read_addr,
     output reg  [63:0]   capture_read_data,
@@ -69,6 +69,8 @@ module output_spill #(
     reg  [RING_LOG2-4:0] ring_wr;
     reg  [RING_LOG2:0]   ring_rd;
 
+    // Block RAM, read only on staged entries, never on the one being written
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0]  stage [0:31];
     reg  [5:0]   stage_wr;
     reg  [5:0]   stage_rd;
@@ -87,6 +89,7 @@ module output_spill #(
     reg          stream_source;
     reg          stream_valid;
     reg  [4:0]   read_left;
+    reg          read_idle;
 
     reg          header_valid;
     reg  [1:0]   header_kind;
@@ -96,6 +99,10 @@ module output_spill #(
 
     reg          capture_busy;
     reg  [19:0]  capture_wr;
+
+    // The region fills from its base, so the fill count is the write
+    // address less the base
+    assign capture_fill = capture_wr - CAPTURE_BASE;
     reg  [19:0]  capture_lookup;
     reg          capture_read_wait;
     reg          capture_read_issued;
@@ -158,7 +165,7 @@ module output_spill #(
 
     wire want_write   = !write_busy && stage_burst && !take_bypass && ring_room
                         && cmd_room_burst;
-    wire want_read    = read_left == 5'd0 && !back_valid && !ring_empty
+    wire want_read    = read_idle && !back_valid && !ring_empty
                         && list_room_burst && cmd_room;
     wire want_lookup  = capture_read_wait && !capture_read_issued && cmd_room;
     wire want_capture = !capture_busy && capture_ready && !capture_full
@@ -186,21 +193,34 @@ module output_spill #(
 
     // A response still seen in the first cycle of an hr reset was sent
     // before it and is taken as usual.
-    wire spill_data_ok   = spill_data && read_left != 5'd0;
+    wire spill_data_ok   = spill_data && !read_idle;
     wire spill_done_ok   = spill_done && write_busy;
     wire capture_ack_ok  = capture_ack && capture_busy;
     wire capture_back_ok = capture_back && capture_read_issued;
 
     assign capture_done  = capture_ack_ok;
-    assign capture_index = 4'd0 - stream_left[3:0];
+
+    // Capture records are read two cycles ahead of the stream word
+    assign capture_index = stream_left == 5'd0 ? 4'd0 : 4'd1 - stream_left[3:0];
 
     // =========================================================================
     // List-mode FIFO port
     // =========================================================================
 
     assign list_wr    = bypass_valid || back_valid || route_list;
-    assign list_wdata = bypass_valid ? stage_q :
-                        back_valid   ? back_data   : single_data;
+    // The FIFO takes its data a cycle after list_wr, so the staging RAM
+    // output goes straight into a flop and the choice is made after it
+    reg  [63:0]  stage_hold;
+    reg  [63:0]  list_hold;
+    reg          list_staged;
+
+    always @(posedge clk) begin
+        stage_hold  <= stage_q;
+        list_hold   <= back_valid ? back_data : single_data;
+        list_staged <= bypass_valid;
+    end
+
+    assign list_wdata = list_staged ? stage_hold : list_hold;
 
     // =========================================================================
     // Command port
@@ -209,9 +229,18 @@ module output_spill #(
     // A header is written in the cycle after its issue, and stream words
     // follow from the cycle after that, so the two never meet.
     assign cmd_wr   = (header_valid || stream_valid) && !link_rst;
-    assign cmd_data = header_valid
-                      ? {header_kind, header_tag, 27'd0, header_len, 12'd0, header_addr}
-                      : {CMD_DATA, stream_source ? capture_data : stage_q};
+    // Command data also follow cmd_wr by a cycle
+    reg  [65:0]  command_hold;
+    reg          command_staged;
+
+    always @(posedge clk) begin
+        command_hold   <= header_valid ? {header_kind, header_tag, 27'd0, header_len,
+                                          12'd0, header_addr}
+                                       : {CMD_DATA, capture_data};
+        command_staged <= !header_valid && !stream_source;
+    end
+
+    assign cmd_data = command_staged ? {CMD_DATA, stage_hold} : command_hold;
 
     // =========================================================================
     // Staging memory
@@ -306,6 +335,52 @@ module output_spill #(
     // Sequencing
     // =========================================================================
 
+    // The kind of command is noted in every cycle in the priority of the
+    // issue signals, and the header is formed from it in the next cycle,
+    // when header_valid follows an issue. The fields it takes do not move
+    // at the issue edge, because each is held by the busy or valid flag
+    // that its issue requires to be clear. The one exception is a new host
+    // capture address in the issue cycle, and that read is issued again.
+    localparam [1:0] PICK_WRITE   = 2'd0,
+                     PICK_READ    = 2'd1,
+                     PICK_LOOKUP  = 2'd2,
+                     PICK_CAPTURE = 2'd3;
+
+    reg  [1:0] header_pick;
+
+    always @(posedge clk)
+        header_pick <= want_write  ? PICK_WRITE  :
+                       want_read   ? PICK_READ   :
+                       want_lookup ? PICK_LOOKUP : PICK_CAPTURE;
+
+    always @(*)
+        case (header_pick)
+            PICK_WRITE: begin
+                header_kind = CMD_WRITE;
+                header_tag  = 1'b0;
+                header_len  = 4'd15;
+                header_addr = {{(20-RING_LOG2){1'b0}}, ring_wr[RING_LOG2-5:0], 4'd0};
+            end
+            PICK_READ: begin
+                header_kind = CMD_READ;
+                header_tag  = 1'b0;
+                header_len  = read_len[3:0] - 4'd1;
+                header_addr = {{(20-RING_LOG2){1'b0}}, ring_rd[RING_LOG2-1:0]};
+            end
+            PICK_LOOKUP: begin
+                header_kind = CMD_READ;
+                header_tag  = 1'b1;
+                header_len  = 4'd0;
+                header_addr = capture_lookup;
+            end
+            default: begin
+                header_kind = CMD_WRITE;
+                header_tag  = 1'b1;
+                header_len  = 4'd15;
+                header_addr = capture_wr;
+            end
+        endcase
+
     always @(posedge clk)
         if (rst) begin
             ring_wr             <= {(RING_LOG2-3){1'b0}};
@@ -320,21 +395,17 @@ module output_spill #(
             stream_source       <= 1'b0;
             stream_valid        <= 1'b0;
             read_left           <= 5'd0;
+            read_idle           <= 1'b1;
             capture_busy        <= 1'b0;
             capture_wr          <= CAPTURE_BASE;
             capture_lookup      <= CAPTURE_BASE;
             capture_at_end      <= 1'b0;
-            capture_fill        <= 20'd0;
             capture_read_wait   <= 1'b0;
             capture_read_issued <= 1'b0;
             capture_read_done   <= 1'b0;
             capture_read_data   <= 64'd0;
             stream_idle         <= 1'b1;
             header_valid        <= 1'b0;
-            header_kind         <= 2'd0;
-            header_tag          <= 1'b0;
-            header_len          <= 4'd0;
-            header_addr         <= 20'd0;
             protocol_error      <= 1'b0;
         end else begin
             header_valid   <= 1'b0;
@@ -368,30 +439,15 @@ module output_spill #(
                 stream_left   <= 5'd16;
                 stream_addr   <= stage_rd[4:0];
                 stream_source <= 1'b0;
-                header_kind   <= CMD_WRITE;
-                header_tag    <= 1'b0;
-                header_len    <= 4'd15;
-                header_addr   <= {{(20-RING_LOG2){1'b0}}, ring_wr[RING_LOG2-5:0], 4'd0};
             end else if (issue_read) begin
-                read_left   <= read_len;
-                header_kind <= CMD_READ;
-                header_tag  <= 1'b0;
-                header_len  <= read_len[3:0] - 4'd1;
-                header_addr <= {{(20-RING_LOG2){1'b0}}, ring_rd[RING_LOG2-1:0]};
+                read_left <= read_len;
+                read_idle <= 1'b0;
             end else if (issue_capture_read) begin
                 capture_read_issued <= 1'b1;
-                header_kind         <= CMD_READ;
-                header_tag          <= 1'b1;
-                header_len          <= 4'd0;
-                header_addr         <= capture_lookup;
             end else if (issue_capture) begin
                 capture_busy  <= 1'b1;
                 stream_left   <= 5'd16;
                 stream_source <= 1'b1;
-                header_kind   <= CMD_WRITE;
-                header_tag    <= 1'b1;
-                header_len    <= 4'd15;
-                header_addr   <= capture_wr;
             end
 
             // responses
@@ -399,6 +455,7 @@ module output_spill #(
             if (spill_data_ok) begin
                 back_data <= rsp_data[63:0];
                 read_left <= read_left - 5'd1;
+                read_idle <= read_left == 5'd1;
             end
             if (spill_done_ok) begin
                 write_busy <= 1'b0;
@@ -408,7 +465,6 @@ module output_spill #(
             if (capture_ack_ok) begin
                 capture_busy <= 1'b0;
                 capture_wr     <= capture_wr + 20'd16;
-                capture_fill   <= capture_fill + 20'd16;
                 capture_at_end <= capture_wr + 20'd16 > CAPTURE_END - 20'd15;
             end
             if (capture_back_ok) begin
@@ -430,6 +486,7 @@ module output_spill #(
                 stream_left         <= 5'd0;
                 stream_valid        <= 1'b0;
                 read_left           <= 5'd0;
+                read_idle           <= 1'b1;
                 capture_busy        <= 1'b0;
                 capture_read_issued <= 1'b0;
                 header_valid        <= 1'b0;

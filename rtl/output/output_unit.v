@@ -187,7 +187,8 @@ module output_unit (
     );
 
     output_queue_fifo #(
-        .DEPTH_LOG2 (11)
+        .DEPTH_LOG2 (11),
+        .LATE_DATA  (1)
     ) list_fifo (
         .wr_clk    (dp_clk),
         .wr_rst    (queue_dp_hold),
@@ -306,8 +307,8 @@ module output_unit (
         .protocol_error    (protocol_error)
     );
 
-    wire [31:0] frames_lost;
-    wire [31:0] frames_taken;
+    wire        frame_lost;
+    wire        frame_taken;
 
     output_capture capture (
         .clk          (dp_clk),
@@ -321,8 +322,8 @@ module output_unit (
         .read_index   (capture_index),
         .read_data    (capture_data),
         .burst_done   (capture_done),
-        .frames_lost  (frames_lost),
-        .frames_taken (frames_taken)
+        .frame_lost   (frame_lost),
+        .frame_taken  (frame_taken)
     );
 
     wire        hr_cmd_valid;
@@ -335,7 +336,8 @@ module output_unit (
 
     output_async_fifo #(
         .WIDTH      (66),
-        .DEPTH_LOG2 (5)
+        .DEPTH_LOG2 (5),
+        .LATE_DATA  (1)
     ) commands (
         .wr_clk   (dp_clk),
         .wr_rst   (link_dp_hold),
@@ -451,18 +453,32 @@ module output_unit (
     wire timeout_event = toggles_seen[1] != toggles_last[1];
 
     // =========================================================================
-    // Counters
+    // Counter bank
     // =========================================================================
 
-    reg  [31:0] live_count;
-    reg  [31:0] backlog_count;
+    // Every event counter of the register map keeps a few bits of its own
+    // and is folded into a 32-bit word of one LUT RAM by a sweep that
+    // visits one counter per cycle, reading it in one cycle and writing the
+    // sum in the next. A host read takes the RAM read port for its cycle and
+    // the sweep waits. With nine counters and a bridge access
+    // every fourth cycle at most, a counter is folded at least every 12
+    // cycles, and no source gives more than one event per cycle, so the
+    // 4-bit counts never wrap. BUS_RESET_DROPS adds a whole queue level at
+    // once and keeps 13 bits.
+    localparam SOURCES = 9;
+
+    localparam [3:0] BANK_LIVE     = 4'd0,
+                     BANK_BACKLOG  = 4'd1,
+                     BANK_DROPS    = 4'd5,
+                     BANK_REJECTS  = 4'd6,
+                     BANK_HR       = 4'd7,
+                     BANK_PROTOCOL = 4'd8,
+                     BANK_ERRORS   = 4'd9,
+                     BANK_FRAMES   = 4'd14,
+                     BANK_LOST     = 4'd15;
+
     reg  [18:0] ring_peak;
-    reg  [31:0] reset_drops;
-    reg  [31:0] reject_count;
-    reg  [31:0] hr_reset_count;
-    reg  [31:0] error_count;
-    reg  [31:0] timeout_count;
-    reg  [16:0] queue_level;
+    reg  [12:0] queue_level;
     reg         queue_rise;
     reg         queue_swallow;
     reg         queue_rst_last;
@@ -470,15 +486,8 @@ module output_unit (
 
     always @(posedge dp_clk)
         if (dp_rst) begin
-            live_count     <= 32'd0;
-            backlog_count  <= 32'd0;
             ring_peak      <= 19'd0;
-            reset_drops    <= 32'd0;
-            reject_count   <= 32'd0;
-            hr_reset_count <= 32'd0;
-            error_count    <= 32'd0;
-            timeout_count  <= 32'd0;
-            queue_level    <= 17'd0;
+            queue_level    <= 13'd0;
             queue_rise     <= 1'b0;
             queue_swallow  <= 1'b0;
             queue_rst_last <= 1'b1;
@@ -489,25 +498,92 @@ module output_unit (
 
             // The FIFO levels in the first reset cycle still hold every
             // earlier write, and a write during the reset is swallowed.
-            queue_level    <= {12'd0, live_level} + {5'd0, list_level};
+            queue_level    <= {8'd0, live_level} + {1'd0, list_level};
             queue_rise     <= queue_dp_hold && !queue_rst_last;
             queue_swallow  <= queue_dp_hold && (live_wr || list_wr);
-            reset_drops    <= reset_drops + (queue_rise ? {15'd0, queue_level} : 32'd0)
-                              + {31'd0, queue_swallow};
-            if (link_dp_hold && !link_rst_last)
-                hr_reset_count <= hr_reset_count + 32'd1;
-            if (live_wr)
-                live_count <= live_count + 32'd1;
-            if (single_valid && single_ready && !live_wr)
-                backlog_count <= backlog_count + 32'd1;
             if (ring_level > ring_peak)
                 ring_peak <= ring_level;
-            if (reject_event)
-                reject_count <= reject_count + 32'd1;
-            if (protocol_error)
-                error_count <= error_count + 32'd1;
-            if (timeout_event)
-                timeout_count <= timeout_count + 32'd1;
+        end
+
+    // Events, in sweep order
+    wire [SOURCES-1:0] events = {
+        frame_lost,
+        frame_taken,
+        timeout_event,
+        protocol_error,
+        link_dp_hold && !link_rst_last,
+        reject_event,
+        single_valid && single_ready && !live_wr,
+        live_wr,
+        1'b0
+    };
+
+    wire [3:0] bank_index [0:SOURCES-1];
+    assign bank_index[0] = BANK_DROPS;
+    assign bank_index[1] = BANK_LIVE;
+    assign bank_index[2] = BANK_BACKLOG;
+    assign bank_index[3] = BANK_REJECTS;
+    assign bank_index[4] = BANK_HR;
+    assign bank_index[5] = BANK_PROTOCOL;
+    assign bank_index[6] = BANK_ERRORS;
+    assign bank_index[7] = BANK_FRAMES;
+    assign bank_index[8] = BANK_LOST;
+
+    reg  [3:0]  pending [0:SOURCES-1];
+    reg  [12:0] drops_pending;
+    reg  [3:0]  sweep;
+    reg  [3:0]  fold_index;
+    reg  [15:0] bank_live;
+    reg  [31:0] bank [0:15];
+
+    // Second stage of the fold
+    reg         fold_valid;
+    reg  [3:0]  fold_at;
+    reg  [31:0] fold_old;
+    reg  [12:0] fold_add;
+
+    // Host address to bank word: 0x10 to 0x19 keep their low bits, 0x06 and
+    // 0x07 move to 14 and 15
+    wire [3:0]  host_index = cfg_addr[4] ? cfg_addr[3:0] : {1'b1, cfg_addr[2:0]};
+    wire        host_turn  = cfg_rd && selected;
+    wire        fold       = !host_turn;
+    wire [3:0]  read_index = host_turn ? host_index : fold_index;
+    wire [31:0] bank_word  = bank_live[read_index] ? bank[read_index] : 32'd0;
+    wire [3:0]  sweep_next = sweep == SOURCES - 1 ? 4'd0 : sweep + 4'd1;
+
+    always @(posedge dp_clk) begin
+        if (fold_valid)
+            bank[fold_at] <= fold_old + {19'd0, fold_add};
+        fold_at  <= fold_index;
+        fold_old <= bank_word;
+        fold_add <= sweep == 4'd0 ? drops_pending : {9'd0, pending[sweep]};
+    end
+
+    integer source;
+
+    always @(posedge dp_clk)
+        if (dp_rst) begin
+            for (source = 0; source < SOURCES; source = source + 1)
+                pending[source] <= 4'd0;
+            drops_pending <= 13'd0;
+            sweep         <= 4'd0;
+            fold_index    <= bank_index[0];
+            fold_valid    <= 1'b0;
+            bank_live     <= 16'd0;
+        end else begin
+            for (source = 0; source < SOURCES; source = source + 1)
+                pending[source] <= (fold && sweep == source[3:0] ? 4'd0 : pending[source])
+                                   + {3'd0, events[source]};
+            drops_pending <= (fold && sweep == 4'd0 ? 13'd0 : drops_pending)
+                             + (queue_rise ? queue_level : 13'd0)
+                             + {12'd0, queue_swallow};
+            fold_valid <= fold;
+            if (fold_valid)
+                bank_live[fold_at] <= 1'b1;
+            if (fold) begin
+                sweep      <= sweep_next;
+                fold_index <= bank_index[sweep_next];
+            end
         end
 
     // =========================================================================
@@ -526,18 +602,12 @@ module output_unit (
                 20'h00004: cfg_rdata <= {26'd0, train_seen, stage_level != 6'd0,
                                          ring_level != 19'd0, capture_full, capture_read_done};
                 20'h00005: cfg_rdata <= {12'd0, capture_fill};
-                20'h00006: cfg_rdata <= frames_taken;
-                20'h00007: cfg_rdata <= frames_lost;
-                20'h00010: cfg_rdata <= live_count;
-                20'h00011: cfg_rdata <= backlog_count;
                 20'h00012: cfg_rdata <= {13'd0, ring_level};
                 20'h00013: cfg_rdata <= {13'd0, ring_peak};
                 20'h00014: cfg_rdata <= {20'd0, list_level};
-                20'h00015: cfg_rdata <= reset_drops;
-                20'h00016: cfg_rdata <= reject_count;
-                20'h00017: cfg_rdata <= hr_reset_count;
-                20'h00018: cfg_rdata <= error_count;
-                20'h00019: cfg_rdata <= timeout_count;
+                20'h00006, 20'h00007, 20'h00010, 20'h00011, 20'h00015,
+                20'h00016, 20'h00017, 20'h00018, 20'h00019:
+                           cfg_rdata <= bank_word;
                 default:   cfg_rdata <= 32'd0;
             endcase
 

@@ -65,12 +65,12 @@ echo "PASS: testbench, Verilator"
 mutants=(
     "control_bridge_dp.v|if (!request_seen) begin|if (1'b1) begin"
     "control_ref_monitor.v|if (sync_pulse && !target)|if (sync_pulse)"
-    "control_ref_monitor.v|link_pll_rst <= 1'b1;\n                    timer        <= 17'd0;\n                    losses|link_pll_rst <= 1'b0;\n                    timer        <= 17'd0;\n                    losses"
+    "control_ref_monitor.v|link_pll_rst <= 1'b1;\n                    losses|link_pll_rst <= 1'b0;\n                    losses"
     "control_ref_monitor.v|RETURN_WINDOWS = 5'd16|RETURN_WINDOWS = 5'd1"
     "control_host_spi.v|LOAD_BIT = 7'd64|LOAD_BIT = 7'd63"
     "control_regs.v|if (!rst && state == S_RESPOND)|if (rst || state == S_RESPOND)"
     "control_regs.v|READY_WAIT     = 4'd8|READY_WAIT     = 4'd0"
-    "control_spi_master.v|bit_index == 5'd31|bit_index == 5'd30"
+    "control_spi_master.v|last_beat <= beat;|last_beat <= beat - 5'd1;"
     "control_spi_master.v|spi_mosi  <= 1'b0;\n        end else begin|spi_mosi  <= spi_mosi;\n        end else begin"
 )
 

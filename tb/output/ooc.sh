@@ -21,9 +21,9 @@ sed -i \
     -e 's/^    inout  wire          hr_rwds,/    output wire          hr_rwds,\n    input  wire          hr_rwds_in,/' \
     -e 's/^    inout  wire \[7:0\]    hr_dq$/    output wire [7:0]    hr_dq,\n    input  wire [7:0]    hr_dq_in/' \
     -e 's/assign hr_dq\[i\] = dq_drive ? dq_out\[i\] : 1.bz;/assign hr_dq[i] = dq_out[i];/' \
-    -e 's/IDDRX1F in_cell (.D(hr_dq\[i\])/IDDRX1F in_cell (.D(hr_dq_in[i])/' \
+    -e 's/output_ddr_in in_cell (.D(hr_dq\[i\])/output_ddr_in in_cell (.D(hr_dq_in[i])/' \
     -e 's/assign hr_rwds = rwds_drive ? rwds_out : 1.bz;/assign hr_rwds = rwds_out;/' \
-    -e 's/IDDRX1F rwds_in_cell (.D(hr_rwds)/IDDRX1F rwds_in_cell (.D(hr_rwds_in)/' \
+    -e 's/output_ddr_in rwds_in_cell (.D(hr_rwds)/output_ddr_in rwds_in_cell (.D(hr_rwds_in)/' \
     "$build/rtl/output_hyperram.v"
 sed -i \
     -e 's/^    inout  wire           hr_rwds,/    output wire           hr_rwds,\n    input  wire           hr_rwds_in,/' \
@@ -31,12 +31,15 @@ sed -i \
     -e 's/^        .hr_rwds      (hr_rwds),/        .hr_rwds      (hr_rwds),\n        .hr_rwds_in   (hr_rwds_in),\n        .hr_dq_in     (hr_dq_in),/' \
     "$build/rtl/output_unit.v"
 grep -q hr_dq_in "$build/rtl/output_unit.v" || { echo "ooc.sh: port split failed"; exit 1; }
+[ "$(grep -c 'D(hr_dq_in\[i\])\|D(hr_rwds_in)' "$build/rtl/output_hyperram.v")" = 2 ] \
+    || { echo "ooc.sh: read capture not moved to the input ports"; exit 1; }
 
 # Out of context there are no pads either, so the DDR cells are timed as
-# plain flops on the same clocks.
+# plain flops on the same clocks. The bus cells take one bit on both halves,
+# so D0 and D1 are ORed rather than XORed to keep the bus data path alive.
 cat > "$build/rtl/ddr_flops.v" <<'CELLS'
 module ooc_oddr (input SCLK, input RST, input D0, input D1, output reg Q);
-    always @(posedge SCLK) Q <= D0 ^ D1;
+    always @(posedge SCLK) Q <= D0 | D1;
 endmodule
 module ooc_iddr (input D, input SCLK, input RST, output reg Q0, output reg Q1);
     always @(posedge SCLK) begin

@@ -75,7 +75,7 @@ plants() {
 cat <<'EOF'
 fifo_first_in_drain|output_spill.v|second_stall|s/^    wire direct_ok   = ring_empty \&\& stage_clear \&\& list_room;/    wire direct_ok   = list_room;/
 no_bypass_stall|output_spill.v|bypass_end|s/^    wire stage_clear = stage_empty \&\& !bypass_valid;/    wire stage_clear = stage_empty;/
-no_read_back_stall|output_spill.v|drain_reset|s/^    wire want_read    = read_left == 5'd0 \&\& !back_valid \&\& !ring_empty/    wire want_read    = read_left == 5'd0 \&\& !ring_empty/
+no_read_back_stall|output_spill.v|drain_reset|s/^    wire want_read    = read_idle \&\& !back_valid \&\& !ring_empty/    wire want_read    = read_idle \&\& !ring_empty/
 backlog_before_live|output_bus_sender.v|stall|s/^    wire start_live = slot_free \&\& ready_q \&\& live_ready;/    wire start_live = slot_free \&\& ready_q \&\& live_ready \&\& !back_ready;/
 backlog_before_live|output_bus_sender.v|stall|s/^    wire start_back = slot_free \&\& ready_q \&\& back_ready \&\& !live_ready;/    wire start_back = slot_free \&\& ready_q \&\& back_ready;/
 no_replay|output_bus_sender.v|reject|s/^    wire live_again = live_replay || (live_verdict \&\& reject_q);/    wire live_again = 1'b0;/
