@@ -40,5 +40,6 @@ A TX write to a busy tile is dropped and sets the tile's OVERRUN flag, and the
 transfer in progress goes on unchanged. The next accepted TX write clears
 OVERRUN and DONE. RX holds the word of the last finished transfer until the
 last bit period of the next one, and a reset of the register domain clears
-it. The new word is written within two reg_clk cycles before DONE is set, so
-a host that has seen DONE always reads the new word.
+it. The new word is written between two reg_clk cycles before and one cycle
+after DONE is set. A register read takes longer than that, so a host that has
+seen DONE always reads the new word.
