@@ -15,6 +15,8 @@ module tb_lane #(
 
     localparam [9:0] K28_5_NEGATIVE = 10'h0FA;
     localparam [9:0] K28_5_POSITIVE = 10'h305;
+    localparam [9:0] K23_7_NEGATIVE = 10'h3A8;
+    localparam [9:0] K23_7_POSITIVE = 10'h057;
 
     reg [9:0] stream [0:MAX_SYMBOLS-1];
     integer   length = 0;
@@ -146,6 +148,8 @@ module tb_lane #(
                         #(at_ns - $realtime);
                     serial = symbol[9 - bit_index];
                 end
+                if (LANE == 0 && (symbol == K23_7_NEGATIVE || symbol == K23_7_POSITIVE))
+                    tb_top.last_mark_ns[TILE] = $realtime;
                 if (k >= 0 && k < length)
                     symbols_sent = symbols_sent + 1;
                 k = k + 1;

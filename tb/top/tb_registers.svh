@@ -221,9 +221,13 @@ endtask
 // Each domain is reset alone through SOFT_RESET while singles are in flight.
 // Singles of events from 25 us before the reset to 15 us after the design
 // is aligned and out of reset again may be lost, and are excused by a window.
+// A tile whose receiver or merge state was reset rejoins only at its next
+// time mark, so for dp and link resets the window runs to 15 us after the
+// last of those tiles has sent one.
 localparam integer RESET_DOMAINS = 8;
 localparam real    LOSS_BEFORE_NS = 25.0e3;
 localparam real    LOSS_AFTER_NS  = 15.0e3;
+localparam real    MARK_WAIT_NS   = 200.0e3;
 
 function automatic integer reset_bit(input integer step);
     case (step)
@@ -330,8 +334,12 @@ endtask
 task automatic run_resets;
     integer step;
     integer number;
+    integer tile;
+    integer first_tile;
+    integer last_tile;
     real    start_ns;
     real    back_ns;
+    real    rejoin_ns;
     begin
         if (resets != 0) begin
 `ifdef TB_NETLIST
@@ -362,9 +370,24 @@ task automatic run_resets;
                     errors = errors + 1;
                     $display("tb_top: ERROR not aligned 1.2 ms after the reset of domain bit %0d", number);
                 end
-                singles.close_window(periods_of(back_ns + LOSS_AFTER_NS));
-                $display("tb_top: reset of domain bit %0d at %.2f us, back at %.2f us",
-                         number, (start_ns - zero_ns) / 1.0e3, (back_ns - zero_ns) / 1.0e3);
+                rejoin_ns = back_ns;
+                if (number == 0 || number >= 4) begin
+                    first_tile = (number == 0) ? 0 : 4 * (number - 4);
+                    last_tile  = (number == 0) ? 15 : first_tile + 3;
+                    for (tile = first_tile; tile <= last_tile; tile = tile + 1)
+                        while (tb_top.last_mark_ns[tile] < back_ns && $realtime - back_ns < MARK_WAIT_NS)
+                            #(100.0);
+                    if ($realtime - back_ns >= MARK_WAIT_NS) begin
+                        errors = errors + 1;
+                        $display("tb_top: ERROR no time mark from tiles %0d to %0d within %.0f us of the reset of domain bit %0d",
+                                 first_tile, last_tile, MARK_WAIT_NS / 1.0e3, number);
+                    end
+                    rejoin_ns = $realtime;
+                end
+                singles.close_window(periods_of(rejoin_ns + LOSS_AFTER_NS));
+                $display("tb_top: reset of domain bit %0d at %.2f us, back at %.2f us, rejoined at %.2f us",
+                         number, (start_ns - zero_ns) / 1.0e3, (back_ns - zero_ns) / 1.0e3,
+                         (rejoin_ns - zero_ns) / 1.0e3);
             end
 `endif
         end

@@ -23,6 +23,12 @@ module tb_top;
     real    reset_first_us   = 30.0;
     real    reset_spacing_us = 32.0;
     integer errors      = 0;
+
+    // last time mark start sent by each tile, set by its lane 0 driver
+    real    last_mark_ns [0:15];
+    initial
+        for (int tile_index = 0; tile_index < 16; tile_index++)
+            last_mark_ns[tile_index] = -1.0;
     bit     timebase_ready = 1'b0;
     real    zero_ns;
     real    long_stall_from_us;
