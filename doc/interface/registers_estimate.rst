@@ -42,4 +42,6 @@ is configured and are not changed by a reset. They are write-only, and their
 addresses read as zero. A weight write reaches the lanes one cycle after the
 bus write. The settings GATE_M and GATE_D take effect from the next event to
 enter a lane's hold bank, and the window from the next event to leave the
-position unit. The counters wrap at 2^32.
+position unit. The counters wrap at 2^32. A lane counter shows a result or a
+truncated event at most 18 dp cycles after the lane writes the result or
+takes the event into its hold bank.

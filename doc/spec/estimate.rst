@@ -34,33 +34,48 @@ the sorter, the hold bank and the sum can each hold a different event.
 ===================  =========================================================
 Stage                Content
 ===================  =========================================================
-Input buffer         2,048 key beats of 26 bits in 3 EBR, show-ahead output
-Sorter               32 cells of 24-bit keys behind one broadcast register
+Input buffer         2,048 beats of 18 bits in 2 EBR, show-ahead output
+Sorter               31 cells of 16-bit times behind one broadcast register
 Hold bank            32 times of 16 bits that rotate during the gate search
-Weight bank          16 weights of 18 bits, fetched from the lane's table
-Sum                  16 multipliers, a four-level adder tree, round and clamp
+Weight operands      16 weights of 18 bits, fetched from the lane's table
+Sum                  16 multipliers, a two-stage adder tree, round and clamp
 ===================  =========================================================
 
 The input buffer holds 32 events of 64 keys. key_ready is low while the
-buffer is full or rst is high.
+buffer is full or rst is high. The buffer keeps the last and empty bits and
+the time, key bits 23:8. Tile and pixel (key bits 7:0) only decide the order
+of equal times, and the kept times t(0) to t(n - 1) are the same for every
+order of equal times, so the lane sorts on the time alone and every result is
+the one that section 7.1 gives.
 
 7.6 Sorter and Hold Bank
 ------------------------
 
 The sorter takes one beat per cycle into its broadcast register. In the next
-cycle every cell compares its key with the broadcast key, and the new key is
-inserted in front of the first cell that holds a larger key or no key. The
-cells behind it shift by one place, and the key in cell 31 is lost, so the
-cells keep the 32 smallest keys of the event in ascending order. An empty
-beat clears the cells and inserts nothing. The broadcast register and its
-strobes exist in four copies, one per group of eight cells, to limit fanout.
+cycle every cell compares its time with the broadcast time, and the new time
+is inserted in front of the first cell that holds a larger time or no time.
+The cells behind it shift by one place, and the time in the last cell is
+lost, so the cells keep the smallest times of the event in ascending order.
+An empty beat clears the cells and inserts nothing. The broadcast register
+and its strobes exist in four copies, one per group of eight cells, to limit
+fanout.
+
+There are 31 cells, because t(31) is never used. The gate reads times up to
+t(22) and the sum times up to t(30). The key count n still counts to 32.
+
+Every empty cell holds a copy of the last kept time t(n - 1). A time at or
+above t(n - 1) is therefore written to every empty cell, while a smaller time
+shifts the empty cells with the others. The test against t(n - 1) is made one
+cycle ahead, against the last time that the current insertion leaves, so that
+the cells take it from a flop.
 
 The first beat of an event enters the broadcast register only when the cells
 hold no event that still waits for the hold bank. The cells therefore never
 stall, and one cycle is lost between events. One cycle after the last beat
 enters the broadcast register the cells hold the sorted event, and they are
-copied into the hold bank in the next cycle if the hold bank is free. The
-hold bank takes bits 23:8 of each key, with the key count n (0 to 32).
+copied into the hold bank in the next cycle if the hold bank is free. Place
+31 of the hold bank takes a second copy of cell 30. The key count n (0 to 32)
+is copied with the times.
 
 7.7 Gate Search
 ---------------
@@ -75,48 +90,80 @@ rotations), so that place i then holds t(j + i). The search never needs a
 second copy of the times because the overflow case returns to rotation 0.
 
 M and D are copied from the settings when the event enters the hold bank, so
-a register write takes effect from the next event. Two more cycles pick the
-last statistic t(j + m - 1) and the mask of places below m, with
-m = min(16, n - j). An event with n = 0 gets all statistics zero.
+a register write takes effect from the next event. No selection follows the
+search. Because the empty cells hold copies of t(n - 1), place i already
+holds t(min(j + i, n - 1)), which is statistic x(i) of section 7.3 for
+i = 0 to 15. An event with n = 0 has the gate-overflow flag, and its t_est
+is forced to zero in the result register.
 
 7.8 Weight Fetch and Sum
 ------------------------
 
 The lane takes one bin at a time into a bin register. bin_ready is low from
-the cycle after a bin is taken until its 16 weights have been read. The table
-holds 128 weights of 18 bits in one EBR, addressed by bin x 16 + i, and is
-read one weight per cycle into the weight bank. The fetch overlaps the gate
-search, and the weight bank is held until the sum of its event starts.
+the cycle after a bin is taken until its 16 weights have been written to the
+operand registers. The table holds 128 weights of 18 bits in one EBR,
+addressed by bin x 16 + i, and is read one weight per cycle. Each weight
+passes one flop after the EBR, because of the EBR's clock to output time, and
+is then written into the operand register of its own multiplier. The fetch
+overlaps the gate search. The next fetch begins only after the sum has
+started, so the weights stay in place until the products are formed.
 
-The sum starts when the gate search is done, the weight bank is full and the
-result register is empty. The statistics and the weights are copied into
-operand registers whose only load is their multiplier, so that the placer can
-put them beside the DSP row. The 16 products are formed in MULT18X18D blocks
-inferred from the multiplications, and a register after each product does the
-same on the output side. The tree adds in four registered levels to the
-38-bit sum of section 7.3, which cannot overflow for 16-bit times and 18-bit
-weights. Rounding and the clamp follow, and res_valid rises 9 cycles after the
-sum starts. The hold bank is free again in the cycle after the sum starts.
+The sum starts when the gate search is done, the weights are in place and
+the result register is empty. Places 0 to 15 of the hold bank are copied into
+operand registers whose only load is their multiplier, so that the placer
+can put them beside the DSP row. The 16 products are formed in MULT18X18D
+blocks inferred from the multiplications. Each product passes two registers,
+the first beside its multiplier and the second beside the tree, because the
+multipliers of one lane can be placed far apart in the DSP rows of the
+four-lane block. The tree adds the 38-bit sum of section 7.3, which cannot
+overflow for 16-bit times and 18-bit weights, in two registered stages of two
+adder levels each. Two levels fit in one cycle because their carry chains
+overlap. Rounding and the clamp are formed in the result register, and
+res_valid rises 6 cycles after the sum starts. The hold bank is free again in
+the cycle after the sum starts. The gate-overflow flag and the zero-key flag
+of the event are read when the result is written, because they change only
+at the end of the next gate search, 32 cycles or more after the sum starts.
 
 7.9 Lane Rates and Latency
 --------------------------
 
 An event of k keys occupies the sorter for k + 1 cycles and the hold bank for
-about 36 + j cycles, and the two overlap. The measured rates with res_ready
-always high are given in the table below.
+about 34 + j cycles, and the two overlap. The rates measured in the lane
+testbench (600 events per lane of k keys each, res_ready always high) are
+given in the table below.
 
 ==================  ==============  ==================
 Keys per event      Cycles per      Events per second
                     event           per lane
 ==================  ==============  ==================
-64                  65.3            1.91 M
-16                  37.3            3.35 M
-1                   37.1            3.37 M
+64                  65.1            1.92 M
+16                  35.2            3.56 M
+1                   35.0            3.57 M
 ==================  ==============  ==================
 
 At 4 Mcps each lane receives 1 M events/s, so the lanes run at about half of
 their rate with 64 keys per event. The latency from the last key taken by an
-idle lane to the result transfer is 51 + j cycles (0.41 us to 0.53 us).
+idle lane to the result transfer is 46 + j cycles (0.37 us to 0.49 us).
+
+7.10 Lane Counters
+------------------
+
+The counters LANE_EVENTS, LANE_OVERFLOWS and LANE_TRUNCATED of the four lanes
+are kept in one bank of 16 words of 32 bits in distributed RAM in the module
+estimator. Word 4k + c holds counter c of lane k, in the order of the register
+map. A lane strobes a counter for one cycle when it writes a result or copies
+an event of more than 32 keys into its hold bank. The strobe sets a pending
+bit, and a sweep visits one word per cycle, so every word is visited once in
+16 cycles. The visit reads the word, and the next cycle writes it back plus
+one if its pending bit was set. A count therefore shows at most 18 cycles
+after its strobe.
+
+No count is lost, because a lane strobes each counter at most once per hold
+bank cycle. The hold bank takes an event only after the sum of the previous
+one has started and keeps it for at least 34 cycles, which is longer than the
+16-cycle sweep. Each word has a valid bit that a dp reset clears, and a word
+reads as zero until its first count, so the bank needs no clearing pass.
+LANE_BUFFER_PEAK stays a register in each lane.
 
 .. position-part
 

@@ -68,9 +68,9 @@ module estimator #(
     // Lanes
     // =========================================================================
 
-    wire [127:0] event_count;
-    wire [127:0] overflow_count;
-    wire [127:0] truncated_count;
+    wire [3:0]   count_event;
+    wire [3:0]   count_overflow;
+    wire [3:0]   count_truncated;
     wire [47:0]  buffer_peak;
 
     genvar lane;
@@ -95,13 +95,60 @@ module estimator #(
                 .weight_wr        (weight_wr),
                 .weight_addr      (weight_addr),
                 .weight_wdata     (weight_wdata),
-                .event_count      (event_count[lane*32 +: 32]),
-                .overflow_count   (overflow_count[lane*32 +: 32]),
-                .truncated_count  (truncated_count[lane*32 +: 32]),
+                .count_event      (count_event[lane]),
+                .count_overflow   (count_overflow[lane]),
+                .count_truncated  (count_truncated[lane]),
                 .buffer_peak      (buffer_peak[lane*12 +: 12])
             );
         end
     endgenerate
+
+    // =========================================================================
+    // Counter bank
+    // =========================================================================
+
+    // Word 4k + c holds counter c of lane k, as in the register map. A sweep
+    // visits one word per cycle and adds its pending strobe, so a count shows
+    // at most 18 cycles after its strobe. A lane strobes each counter at most
+    // once per hold bank cycle (34 cycles or more), so no strobe finds its
+    // pending bit still set. Words of counter 3 are never written.
+    reg  [31:0]  count_memory [0:15];
+    reg  [15:0]  count_valid;
+    reg  [15:0]  pending;
+    reg  [3:0]   sweep;
+    reg  [3:0]   swept_word;
+    reg  [31:0]  swept_count;
+    reg          swept_strobe;
+
+    wire [15:0]  strobe = {1'b0, count_truncated[3], count_overflow[3], count_event[3],
+                           1'b0, count_truncated[2], count_overflow[2], count_event[2],
+                           1'b0, count_truncated[1], count_overflow[1], count_event[1],
+                           1'b0, count_truncated[0], count_overflow[0], count_event[0]};
+
+    // Read, then add and write back in the next cycle. The sweep returns to
+    // a word only after 16 cycles, so the write never meets a read of it.
+    always @(posedge clk) begin
+        swept_word  <= sweep;
+        swept_count <= count_valid[sweep] ? count_memory[sweep] : 32'd0;
+        if (swept_strobe)
+            count_memory[swept_word] <= swept_count + 32'd1;
+    end
+
+    // A word reads as zero until its first count after a reset, so the bank
+    // needs no clearing pass
+    always @(posedge clk)
+        if (rst) begin
+            count_valid  <= 16'd0;
+            pending      <= 16'd0;
+            sweep        <= 4'd0;
+            swept_strobe <= 1'b0;
+        end else begin
+            sweep        <= sweep + 1'b1;
+            pending      <= strobe | (pending & ~(16'd1 << sweep));
+            swept_strobe <= pending[sweep];
+            if (swept_strobe)
+                count_valid[swept_word] <= 1'b1;
+        end
 
     // =========================================================================
     // Register read
@@ -117,12 +164,10 @@ module estimator #(
         else if (cfg_addr[19:0] == 20'h00001)
             read_value = {16'd0, gate_d};
         else if (cfg_addr[19:4] == 16'h0001)
-            case (cfg_addr[1:0])
-                2'd0: read_value = event_count[read_lane*32 +: 32];
-                2'd1: read_value = overflow_count[read_lane*32 +: 32];
-                2'd2: read_value = truncated_count[read_lane*32 +: 32];
-                2'd3: read_value = {20'd0, buffer_peak[read_lane*12 +: 12]};
-            endcase
+            if (cfg_addr[1:0] == 2'd3)
+                read_value = {20'd0, buffer_peak[read_lane*12 +: 12]};
+            else if (count_valid[cfg_addr[3:0]])
+                read_value = count_memory[cfg_addr[3:0]];
     end
 
     always @(posedge clk)

@@ -9,7 +9,9 @@ module estimator_lane #(
     input  wire          rst,
 
     input  wire          key_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [25:0]   key_beat,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire          key_ready,
 
     input  wire          bin_valid,
@@ -26,9 +28,9 @@ module estimator_lane #(
     input  wire [6:0]    weight_addr,
     input  wire [17:0]   weight_wdata,
 
-    output reg  [31:0]   event_count,
-    output reg  [31:0]   overflow_count,
-    output reg  [31:0]   truncated_count,
+    output wire          count_event,
+    output wire          count_overflow,
+    output wire          count_truncated,
     output reg  [11:0]   buffer_peak
 );
 
@@ -38,19 +40,22 @@ module estimator_lane #(
     // Input buffer
     // =========================================================================
 
+    // The buffer keeps {last, empty, time}. Tile and pixel only order equal
+    // times, which leaves every kept time and every result unchanged, so
+    // they are dropped here.
     wire          beat_valid;
-    wire [25:0]   beat;
+    wire [17:0]   beat;
     wire          advance;
     wire [11:0]   buffer_level;
 
     estimate_fifo #(
-        .WIDTH      (26),
+        .WIDTH      (18),
         .DEPTH_LOG2 (11)
     ) input_buffer (
         .clk        (clk),
         .rst        (rst),
         .in_valid   (key_valid),
-        .in_data    (key_beat),
+        .in_data    ({key_beat[25:24], key_beat[23:8]}),
         .in_ready   (key_ready),
         .out_valid  (beat_valid),
         .out_data   (beat),
@@ -69,8 +74,9 @@ module estimator_lane #(
     reg           cast_empty;
     reg           in_event;
 
-    reg  [767:0]  cell_keys;
-    reg  [31:0]   cell_valid;
+    reg  [495:0]  cell_times;
+    reg  [30:0]   cell_valid;
+    reg  [15:0]   last_time;
     reg  [5:0]    key_count;
     reg           key_overrun;
     reg           sorted;
@@ -94,20 +100,19 @@ module estimator_lane #(
         end else begin
             cast_valid <= cast_load;
             if (cast_load)
-                in_event <= !beat[25];
+                in_event <= !beat[17];
         end
 
-    always @(posedge clk)
-        if (cast_load) begin
-            cast_empty <= beat[24];
-            cast_last  <= beat[25];
-            cast_first <= !in_event;
-        end
+    always @(posedge clk) begin
+        cast_empty <= beat[16];
+        cast_last  <= beat[17];
+        cast_first <= !in_event;
+    end
 
     // Per-group broadcast copies
-    // Each group of eight cells gets its own copy of the broadcast key and
+    // Each group of eight cells gets its own copy of the broadcast time and
     // strobes to limit fanout. The keep attribute stops the copies merging.
-    reg  [95:0]   group_key;
+    reg  [63:0]   group_time;
     reg  [3:0]    group_first;
     reg  [3:0]    group_insert;
     reg  [3:0]    group_clear;
@@ -115,11 +120,10 @@ module estimator_lane #(
     generate
         for (i = 0; i < 4; i = i + 1) begin : groups
             (* keep *)
-            always @(posedge clk)
-                if (cast_load) begin
-                    group_key[i*24 +: 24] <= beat[23:0];
-                    group_first[i]        <= !in_event;
-                end
+            always @(posedge clk) begin
+                group_time[i*16 +: 16] <= beat[15:0];
+                group_first[i]         <= !in_event;
+            end
 
             (* keep *)
             always @(posedge clk)
@@ -127,30 +131,69 @@ module estimator_lane #(
                     group_insert[i] <= 1'b0;
                     group_clear[i]  <= 1'b0;
                 end else begin
-                    group_insert[i] <= cast_load && !beat[24];
-                    group_clear[i]  <= cast_load && beat[24];
+                    group_insert[i] <= cast_load && !beat[16];
+                    group_clear[i]  <= cast_load && beat[16];
                 end
         end
     endgenerate
 
-    // Compare and insert
-    wire [31:0] below;
-    wire [31:0] cell_live;
+    // Append test
+    // Empty cells hold copies of the last kept time, so that the statistics
+    // past the last key need no selection later. A time at or above the last
+    // one is written to every empty cell, otherwise the empty cells shift.
+    // The test is made one cycle ahead against the next last time, so that
+    // the cells see it from a flop.
+    wire          first_live = cell_valid[0] && !group_first[0];
+    wire          next_live  = group_insert[0] || (cell_valid[0] && !group_clear[0]) ||
+                               (group_clear[0] && first_live);
+    reg  [3:0]    group_append;
+    wire          append = group_append[0];
+
+    always @(posedge clk)
+        if (group_insert[0] && append)
+            last_time <= group_time[15:0];
+
+    wire          beat_below_cast = beat[15:0] < group_time[15:0];
+    wire          beat_below_last = beat[15:0] < last_time;
+    wire          next_append     = in_event ? !(next_live && ((group_insert[0] && append) ? beat_below_cast
+                                                                                           : beat_below_last))
+                                             : 1'b1;
 
     generate
-        for (i = 0; i < 32; i = i + 1) begin : cells
-            wire [23:0] key       = group_key[(i / 8)*24 +: 24];
-            wire [23:0] stored    = cell_keys[i*24 +: 24];
-            wire [23:0] left      = (i == 0) ? key : cell_keys[((i == 0) ? 0 : i - 1)*24 +: 24];
+        for (i = 0; i < 4; i = i + 1) begin : appends
+            (* keep *)
+            always @(posedge clk)
+                group_append[i] <= next_append;
+        end
+    endgenerate
+
+    // Compare and insert
+    // Cell 31 is left out because time 31 never reaches the gate (times up
+    // to 22) or a statistic (times up to 30).
+    wire [30:0] below;
+    wire [30:0] cell_live;
+    wire [30:0] smaller;
+
+    generate
+        for (i = 0; i < 31; i = i + 1) begin : cells
+            wire [15:0] time_in   = group_time[(i / 8)*16 +: 16];
+            wire [15:0] stored    = cell_times[i*16 +: 16];
+            wire [15:0] left      = (i == 0) ? time_in : cell_times[((i == 0) ? 0 : i - 1)*16 +: 16];
             wire        from_left = (i == 0) ? 1'b0 : below[(i == 0) ? 0 : i - 1];
             wire        left_live = (i == 0) ? 1'b1 : cell_live[(i == 0) ? 0 : i - 1];
 
+            // A live cell has a live left neighbour, so its shift is the
+            // neighbour's compare alone
+            wire        take_left = cell_live[i] ? ((i == 0) ? 1'b0 : smaller[(i == 0) ? 0 : i - 1])
+                                                 : !group_append[i / 8];
+
             assign cell_live[i] = cell_valid[i] && !group_first[i / 8];
-            assign below[i]     = !cell_live[i] || (key < stored);
+            assign smaller[i]   = time_in < stored;
+            assign below[i]     = !cell_live[i] || smaller[i];
 
             always @(posedge clk)
                 if (group_insert[i / 8] && below[i])
-                    cell_keys[i*24 +: 24] <= from_left ? left : key;
+                    cell_times[i*16 +: 16] <= take_left ? left : time_in;
 
             always @(posedge clk)
                 if (rst)
@@ -196,6 +239,7 @@ module estimator_lane #(
     reg  [15:0]   event_d;
 
     reg           gate_run;
+    reg           gate_done;
     reg  [5:0]    turn;
     reg           found;
     reg  [3:0]    gate_j;
@@ -217,11 +261,12 @@ module estimator_lane #(
         else if (rotate && last_turn)
             rotate_copy <= 4'd0;
 
+    // Place 31 takes a copy of cell 30 and is never read
     generate
         for (i = 0; i < 32; i = i + 1) begin : hold
             always @(posedge clk)
                 if (hold_load)
-                    hold_times[i*16 +: 16] <= cell_keys[i*24 + 8 +: 16];
+                    hold_times[i*16 +: 16] <= cell_times[((i < 31) ? i : 30)*16 +: 16];
                 else if (rotate_copy[i / 8])
                     hold_times[i*16 +: 16] <= hold_times[((i + 1) % 32)*16 +: 16];
         end
@@ -273,14 +318,6 @@ module estimator_lane #(
     end
 
     always @(posedge clk)
-        if (rst)
-            gate_run <= 1'b0;
-        else if (hold_load)
-            gate_run <= 1'b1;
-        else if (gate_run && !rotate)
-            gate_run <= 1'b0;
-
-    always @(posedge clk)
         final_turn <= 6'd31 + {2'b00, found ? gate_j : 4'd0};
 
     always @(posedge clk)
@@ -296,45 +333,35 @@ module estimator_lane #(
             end
         end
 
-    // Statistic selection
-    localparam PHASE_GATE = 2'd0,
-               PHASE_LAST = 2'd1,
-               PHASE_FILL = 2'd2,
-               PHASE_WAIT = 2'd3;
-
-    reg  [1:0]    phase;
-    reg  [3:0]    last_index;
-    reg  [15:0]   last_time;
-    reg  [15:0]   keep_mask;
+    // Event state
+    // The flags of an event stay put until the next gate search ends, at
+    // least 32 cycles after its sum starts, so the sum reads them at its end.
     reg           event_overflow;
+    reg           event_empty;
     wire          sum_start;
-    wire [5:0]    kept = found ? hold_n - {2'b00, gate_j} : hold_n;
 
     always @(posedge clk)
         if (rst) begin
             hold_busy <= 1'b0;
-            phase     <= PHASE_GATE;
+            gate_run  <= 1'b0;
+            gate_done <= 1'b0;
         end else if (hold_load) begin
             hold_busy <= 1'b1;
-            phase     <= PHASE_GATE;
-        end else if (hold_busy)
-            case (phase)
-                PHASE_GATE: if (gate_run && !rotate) phase <= PHASE_LAST;
-                PHASE_LAST: phase <= PHASE_FILL;
-                PHASE_FILL: phase <= PHASE_WAIT;
-                PHASE_WAIT: if (sum_start) hold_busy <= 1'b0;
-            endcase
-
-    always @(posedge clk)
-        if (hold_busy && phase == PHASE_LAST) begin
-            event_overflow <= !found;
-            last_index     <= (kept > 6'd16) ? 4'd15 : kept[3:0] - 1'b1;
+            gate_run  <= 1'b1;
+            gate_done <= 1'b0;
+        end else begin
+            if (gate_run && !rotate) begin
+                gate_run  <= 1'b0;
+                gate_done <= 1'b1;
+            end
+            if (sum_start)
+                hold_busy <= 1'b0;
         end
 
     always @(posedge clk)
-        if (hold_busy && phase == PHASE_FILL) begin
-            last_time <= (hold_n == 6'd0) ? 16'd0 : hold_times[last_index*16 +: 16];
-            keep_mask <= (hold_n == 6'd0) ? 16'd0 : 16'hffff >> (4'd15 - last_index);
+        if (gate_run && !rotate) begin
+            event_overflow <= !found;
+            event_empty    <= hold_n == 6'd0;
         end
 
     // =========================================================================
@@ -343,16 +370,17 @@ module estimator_lane #(
 
     reg           bin_full;
     reg  [2:0]    bin_held;
+    reg           fetch_busy;
     reg           fetching;
     reg  [3:0]    fetch_index;
-    reg           fetch_pending;
-    reg  [4:0]    fetched;
+    reg           fetch_first;
+    reg  [15:0]   weight_slot;
     reg           weights_ready;
 
     (* ram_style = "block", no_rw_check *)
     reg  [17:0]   weight_table [0:127];
     reg  [17:0]   weight_read;
-    reg  [287:0]  weight_bank;
+    reg  [17:0]   weight_data;
 
     initial $readmemh({TABLE_DIR, "/weights.hex"}, weight_table);
 
@@ -360,20 +388,27 @@ module estimator_lane #(
         if (weight_wr)
             weight_table[weight_addr] <= weight_wdata;
 
-    always @(posedge clk)
+    // The table output feeds one flop before it fans out to the 16 operand
+    // registers, because the block RAM clock to output time is 4.26 ns.
+    always @(posedge clk) begin
         if (fetching)
             weight_read <= weight_table[{bin_held, fetch_index}];
+        weight_data <= weight_read;
+    end
 
     assign bin_ready = !rst && !bin_full;
 
-    wire fetch_start = bin_full && !weights_ready && !fetching && !fetch_pending;
-    wire fetch_done  = fetch_pending && fetched == 5'd15;
+    // weight_slot marks the operand register that takes weight_data
+    wire fetch_start = bin_full && !weights_ready && !fetch_busy;
+    wire fetch_done  = weight_slot[15];
 
     always @(posedge clk)
         if (rst) begin
             bin_full      <= 1'b0;
+            fetch_busy    <= 1'b0;
             fetching      <= 1'b0;
-            fetch_pending <= 1'b0;
+            fetch_first   <= 1'b0;
+            weight_slot   <= 16'd0;
             weights_ready <= 1'b0;
         end else begin
             if (bin_valid && bin_ready) begin
@@ -383,18 +418,21 @@ module estimator_lane #(
                 bin_full <= 1'b0;
 
             if (fetch_start) begin
+                fetch_busy  <= 1'b1;
                 fetching    <= 1'b1;
                 fetch_index <= 4'd0;
-                fetched     <= 5'd0;
-            end else if (fetching) begin
-                fetch_index <= fetch_index + 1'b1;
-                if (fetch_index == 4'd15)
-                    fetching <= 1'b0;
+            end else begin
+                if (fetching) begin
+                    fetch_index <= fetch_index + 1'b1;
+                    if (fetch_index == 4'd15)
+                        fetching <= 1'b0;
+                end
+                if (fetch_done)
+                    fetch_busy <= 1'b0;
             end
 
-            fetch_pending <= fetching;
-            if (fetch_pending)
-                fetched <= fetched + 1'b1;
+            fetch_first <= fetching && fetch_index == 4'd0;
+            weight_slot <= {weight_slot[14:0], fetch_first};
 
             if (fetch_done)
                 weights_ready <= 1'b1;
@@ -402,25 +440,23 @@ module estimator_lane #(
                 weights_ready <= 1'b0;
         end
 
-    // Weight 0 enters first and ends in the lowest slot
-    always @(posedge clk)
-        if (fetch_pending)
-            weight_bank <= {weight_read, weight_bank[287:18]};
-
     // =========================================================================
     // Weighted sum
     // =========================================================================
 
     reg           sum_busy;
-    reg  [7:0]    stage_valid;
-    reg  [7:0]    stage_overflow;
+    reg  [4:0]    stage_valid;
 
-    assign sum_start = hold_busy && phase == PHASE_WAIT && weights_ready &&
-                       !sum_busy && !res_valid;
+    assign sum_start = hold_busy && gate_done && weights_ready && !sum_busy && !res_valid;
 
     // Operands and products
-    reg  [543:0]  products;
+    // Each weight is written straight into its operand register. The next
+    // fetch starts after the sum has started, so the weights are still in
+    // place when the products are formed. Two registers follow each product,
+    // the first beside its multiplier and the second beside the tree, because
+    // the multipliers of a lane can be placed far apart in the DSP rows.
     reg  [543:0]  products_near;
+    reg  [543:0]  products;
 
     generate
         for (i = 0; i < 16; i = i + 1) begin : multiply
@@ -428,10 +464,10 @@ module estimator_lane #(
             reg  signed [17:0]  operand_w;
 
             always @(posedge clk) begin
-                if (sum_start) begin
-                    operand_x <= keep_mask[i] ? hold_times[i*16 +: 16] : last_time;
-                    operand_w <= weight_bank[i*18 +: 18];
-                end
+                if (sum_start)
+                    operand_x <= hold_times[i*16 +: 16];
+                if (weight_slot[i])
+                    operand_w <= weight_data;
                 products_near[i*34 +: 34] <= operand_w * $signed({1'b0, operand_x});
                 products[i*34 +: 34]      <= products_near[i*34 +: 34];
             end
@@ -439,91 +475,86 @@ module estimator_lane #(
     endgenerate
 
     // Adder tree
-    reg  [279:0]          sums_8;
+    // The first two levels share one register stage, because their carry
+    // chains overlap and fit in one cycle. The second add carries a constant
+    // low bit (1 + 0, dropped again), which stops Yosys from merging the three
+    // adds into a carry-save tree of LUTs that costs 64 more LUTs per group.
     reg  [143:0]          sums_4;
-    reg  [73:0]           sums_2;
     reg  signed [37:0]    sum_1;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  signed [37:0]    rounded;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
-        for (i = 0; i < 8; i = i + 1) begin : add_8
-            always @(posedge clk)
-                sums_8[i*35 +: 35] <= $signed(products[(2*i)*34 +: 34]) +
-                                      $signed(products[(2*i+1)*34 +: 34]);
-        end
         for (i = 0; i < 4; i = i + 1) begin : add_4
+            wire signed [34:0] low  = $signed(products[(4*i)*34 +: 34]) +
+                                      $signed(products[(4*i+1)*34 +: 34]);
+            wire signed [34:0] high = $signed(products[(4*i+2)*34 +: 34]) +
+                                      $signed(products[(4*i+3)*34 +: 34]);
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire signed [36:0] both = {low[34], low, 1'b1} + {high[34], high, 1'b0};
+            /* verilator lint_on UNUSEDSIGNAL */
+
             always @(posedge clk)
-                sums_4[i*36 +: 36] <= $signed(sums_8[(2*i)*35 +: 35]) +
-                                      $signed(sums_8[(2*i+1)*35 +: 35]);
-        end
-        for (i = 0; i < 2; i = i + 1) begin : add_2
-            always @(posedge clk)
-                sums_2[i*37 +: 37] <= $signed(sums_4[(2*i)*36 +: 36]) +
-                                      $signed(sums_4[(2*i+1)*36 +: 36]);
+                sums_4[i*36 +: 36] <= both[36:1];
         end
     endgenerate
 
+    // The last two levels also share a stage, with the same constant low bit
+    wire signed [36:0] sum_low  = $signed(sums_4[35:0]) + $signed(sums_4[71:36]);
+    wire signed [36:0] sum_high = $signed(sums_4[107:72]) + $signed(sums_4[143:108]);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [38:0] sum_both = {sum_low[36], sum_low, 1'b1} + {sum_high[36], sum_high, 1'b0};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // The 38-bit sum cannot overflow for 16-bit times and 18-bit weights
-    always @(posedge clk) begin
-        sum_1   <= $signed(sums_2[36:0]) + $signed(sums_2[73:37]);
-        rounded <= sum_1 + 38'sd32768;
-    end
+    always @(posedge clk)
+        sum_1 <= sum_both[38:1];
 
     // Pipeline control
     always @(posedge clk)
         if (rst) begin
-            stage_valid <= 8'd0;
+            stage_valid <= 5'd0;
             sum_busy    <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[6:0], sum_start};
+            stage_valid <= {stage_valid[3:0], sum_start};
             if (sum_start)
                 sum_busy <= 1'b1;
-            else if (stage_valid[7])
+            else if (stage_valid[4])
                 sum_busy <= 1'b0;
         end
 
-    always @(posedge clk)
-        stage_overflow <= {stage_overflow[6:0], event_overflow};
-
     // Round and clamp
-    wire [15:0] estimate = rounded[37]          ? 16'd0
-                         : (|rounded[36:32])    ? 16'hffff
-                         :                        rounded[31:16];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [37:0] rounded = sum_1 + 38'sd32768;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [15:0] estimate = (event_empty || rounded[37]) ? 16'd0
+                         : (|rounded[36:32])            ? 16'hffff
+                         :                                rounded[31:16];
 
     always @(posedge clk)
         if (rst)
             res_valid <= 1'b0;
-        else if (stage_valid[7])
+        else if (stage_valid[4])
             res_valid <= 1'b1;
         else if (res_ready)
             res_valid <= 1'b0;
 
     always @(posedge clk)
-        if (stage_valid[7])
-            res_data <= {stage_overflow[7], estimate};
+        if (stage_valid[4])
+            res_data <= {event_overflow, estimate};
 
     // =========================================================================
     // Counters
     // =========================================================================
 
+    // The counters themselves sit in a shared bank of the estimator
+    assign count_event     = stage_valid[4];
+    assign count_overflow  = stage_valid[4] && event_overflow;
+    assign count_truncated = hold_load && key_overrun;
+
     always @(posedge clk)
-        if (rst) begin
-            event_count     <= 32'd0;
-            overflow_count  <= 32'd0;
-            truncated_count <= 32'd0;
-            buffer_peak     <= 12'd0;
-        end else begin
-            if (stage_valid[7]) begin
-                event_count <= event_count + 1'b1;
-                if (stage_overflow[7])
-                    overflow_count <= overflow_count + 1'b1;
-            end
-            if (hold_load && key_overrun)
-                truncated_count <= truncated_count + 1'b1;
-            if (buffer_level > buffer_peak)
-                buffer_peak <= buffer_level;
-        end
+        if (rst)
+            buffer_peak <= 12'd0;
+        else if (buffer_level > buffer_peak)
+            buffer_peak <= buffer_level;
 
 endmodule

@@ -130,9 +130,14 @@ suite rtl/estimate rtl
 # second is a sed expression that must change it.
 mutants=(
     "estimator_lane.v|s/pass_valid  <= diff_valid \&\& diff <= event_d;/pass_valid  <= diff_valid \&\& diff < event_d;/"
-    "estimator_lane.v|s/rounded <= sum_1 + 38'sd32768;/rounded <= sum_1 + 38'sd16384;/"
+    "estimator_lane.v|s/rounded = sum_1 + 38'sd32768;/rounded = sum_1 + 38'sd16384;/"
     "estimator_lane.v|s/count_base != 6'd32/count_base != 6'd31/"
+    "estimator_lane.v|s/: !group_append\[i \/ 8\];/: 1'b1;/"
+    "estimator_lane.v|s/(event_empty || rounded\[37\])/(rounded[37])/"
+    "estimator_lane.v|s/operand_w <= weight_data;/operand_w <= weight_read;/"
     "estimator.v|s/DEFAULT_M = 4'd3;/DEFAULT_M = 4'd4;/"
+    "estimator.v|s/pending      <= strobe | (pending/pending      <= strobe \& (pending/"
+    "estimator.v|s/count_valid\[sweep\] ? count_memory/count_valid[swept_word] ? count_memory/"
     "estimate_fifo.v|s/(stored\[0\] \&\& !issue)/stored[0]/"
     "estimate_fifo.v|s/credits       <= 3'd4;/credits       <= 3'd2;/"
     "pce.v|s/quo_x + 7'd4;/quo_x + 7'd3;/"

@@ -122,3 +122,116 @@ The registered multipliers are no longer inferred and need a simulation model
 with register modes, and in the four-lane block they gain little on one seed,
 so they were left out. Hold times, the full device and more seeds were not
 run.
+
+## Area and flip-flop reduction
+
+The lanes were then made smaller, because the full device is short of slices.
+The aim was at most 3,100 TRELLIS_COMB and 3,000 flip-flops per lane with its
+input buffer, without a change of function, with the lane at 160 MHz or more
+on seed 1 or 2 and the four-lane block at 150 MHz or more. The baseline lane
+was run again on the committed code and gave the figures of run 13. The
+changes were the following:
+
+1. The lane sorts on the 16-bit time alone. Tile and pixel only order equal
+   times, which leaves every kept time unchanged, so the input buffer keeps
+   18 bits in 2 EBR and the cells compare 16 bits. Cell 31 was dropped,
+   because t(31) is never read.
+2. Empty cells hold copies of the last kept time, so the last-statistic
+   selection, the keep mask and their two cycles are gone. The append test
+   is made one cycle ahead so that the cells see it from a flop.
+3. Each weight goes from the table through one flop straight into its
+   operand register, which removes the 288-flop weight bank. The table
+   output is registered in the fabric first (run 15 failed on the 4.26 ns
+   clock to output time of the EBR).
+4. The first two and the last two adder levels each share a register stage.
+   Yosys turns a chain of adds into a carry-save tree of LUTs, so the second
+   add of each pair carries a constant low bit (1 + 0) that stops the merge.
+   Without it the lane took 3,208 and 3,536 TRELLIS_COMB (runs 18 and 19).
+5. The lane counters moved into one bank of 16 words in distributed RAM in
+   estimator, updated by a sweep of 16 cycles. The read-modify-write first
+   limited the block to 140.73 MHz and was split into two cycles.
+
+One register after each product was enough for the lane alone, but not for
+the four-lane block, whose multipliers are spread over the DSP rows. The
+product register was then placed beside the tree, as in run 20 with seed 1:
+
+```
+Info:      logic  3.07  4.66 Source lanes[0].estimator_lane.multiply[10].operand_x_MULT18X18D_B9.P18
+Info:    routing  2.16  6.82 Net lanes[0].estimator_lane.multiply[10].operand_x_MULT18X18D_B9_P9[18] (88,58) -> (55,59)
+ERROR: Max frequency for clock 'clk': 146.65 MHz (FAIL at 166.00 MHz)
+```
+
+Feeding the multipliers from the hold bank without operand registers was
+worse (runs 21 and 23). The final code keeps two registers after each
+product, the first beside the multiplier and the second beside the tree, and
+so keeps the operand registers.
+
+The table below gives the lane runs in order, seed 1 and seed 2, with the
+sizes of the lane after placement (seed 1).
+
+| Run | Change | Lane, MHz | Estimator, MHz | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 14 | Baseline, run 13 code | 165.67 (1), 163.85 (2) | | 4,033 | 4,389 |
+| 15 | Steps 1 to 3, one register per product, rounding in the result register | 160.15 (1), 149.66 (2) | | 2,963 | 3,168 |
+| 16 | Table output through a fabric flop | 166.50 (1), 154.97 (2) | | 2,965 | 3,188 |
+| 17 | Append test one cycle ahead | 159.97 (1), 164.47 (2) | 145.90 (1) | 2,985 | 3,192 |
+| 18 | First two levels shared, carry-save tree | 166.14 (1), 165.40 (2) | | 3,208 | 2,911 |
+| 19 | The same with keep on the pair sums | 165.81 (1), 165.26 (2) | | 3,536 | 2,911 |
+| 20 | The same with a constant low bit | 163.43 (1), 167.98 (2) | 146.65 (1), 123.00 (2) | 2,985 | 2,911 |
+| 21 | Run 17 without operand registers for the times | 151.63 (1), 161.79 (2) | 115.70 (1) | 2,989 | 2,935 |
+| 22 | Counter bank, two registers per product, last two levels shared (final) | 168.58 (1), 168.58 (2) | 165.13 (1), 156.30 (2) | 2,877 | 3,285 |
+| 23 | Run 22 without operand registers for the times | 168.55 (1), 164.12 (2) | 130.68 (1) | 2,877 | 3,028 |
+
+Run 22 with the last two adder levels in stages of their own gave 164.39 MHz
+for the block (seed 1). The sizes after synthesis (`synth_ecp5 -nowidelut
+-noflatten`) and after placement (seed 1) are given in the table below.
+
+| Unit | LUT4 | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_COMB after placement | TRELLIS_FF after placement |
+|---|---|---|---|---|---|---|
+| estimator_lane, before | 2,101 | 761 | 4,215 | 1 | | |
+| estimate_fifo of a lane, before | 128 | 18 | 174 | 3 | | |
+| Lane with its buffer, before | | | | 4 | 4,033 | 4,389 |
+| estimator_lane, after | 1,318 | 587 | 3,151 | 1 | | |
+| estimate_fifo of a lane, after | 104 | 18 | 134 | 2 | | |
+| Lane with its buffer, after | | | | 3 | 2,877 | 3,285 |
+| estimator (four lanes), before | | | | 16 | 16,541 | 17,634 |
+| estimator (four lanes), after | | | | 12 | 11,830 | 13,291 |
+
+The estimator top level itself grew from 407 LUT4 and 78 flip-flops to 232
+LUT4, 19 CCU2C, 16 TRELLIS_DPR16X4 and 151 flip-flops with the counter bank.
+The control sets of the four-lane block rose from 310 (41 of one flip-flop)
+to 352 (49), while the slices that they need at least fell from 8,854 to
+6,683, counted with scripts/flow/control_sets.py on the synthesized netlist.
+
+The flip-flop aim of 3,000 per lane is not met. The final lane has 3,285,
+of which 1,632 are the operand and product registers of the multipliers. The
+versions with one product register (2,911) or without operand registers for
+the times (3,028) met or nearly met it, but brought the four-lane block to
+146.65 MHz and 130.68 MHz. Hold times and the full device were not run.
+
+The unit testbenches pass with all 15 planted faults caught. Five of them are
+new: the copies in empty cells, the zero-key result, the weight slot timing
+and two in the counter sweep. The short top-level scenario passes. The
+resets scenario fails with one mismatch:
+
+```
+tb_checker: ERROR single 286 (live queue) at           1053941559 does not match
+    received 80061508b8a2dde0  time 24912 periods + 558 u  crystal 651  energy 478 keV  untimed 0 late 0 pile-up 0 gate 0
+    nearest 80061507f0a2df50  time 24912 periods + 508 u  crystal 651  energy 501 keV  untimed 0 late 0 pile-up 0 gate 0
+tb_checker: 333 received (0 late), 401 expected, 0 missing, 123 excused, 54 unchecked, 1 mismatches
+```
+
+The single comes 15.5 us after the link reset of bank 2 and 0.48 us after
+the end of its excused window, and its energy differs as well as its time.
+The energy does not pass through the lanes, so the event reached the
+position unit with other tile hits than the model's. The committed code
+passes the same scenario with 55 unchecked singles and no mismatch, and the
+278 singles matched in both runs are equal bit for bit. The two runs part
+at the first reset (93.76 us against 94.16 us), which waits for the ready
+line of the coincidence-board model, and that line follows the arrival of
+singles, which the shorter lane latency moves. In a repeat of the failing
+run with a monitor on the lane ports (a private copy of the testbench), all
+496 lane results equal the reference of tb/estimate/lane_vectors.py on the
+keys, bins, weights and settings that each lane received, and a result
+changed by hand in the record was reported. The cause upstream of the
+estimator was not found.
