@@ -306,8 +306,9 @@ tile hit (four words) in four cycles.
 ----------------------------
 
 A tile becomes inactive and is counted in its drop counter when its receiver
-loses alignment, or when its FIFO is empty and its last time has not changed
-for 500 dp cycles (4.0 us, set by a register). The time-out covers the
+loses alignment, or when its FIFO has stayed empty for 500 dp cycles (4.0
+us, set by a register). The silence counters are checked every 16 cycles, so
+a tile goes inactive 4 to 34 cycles after the time-out ends. The time-out covers the
 time-mark interval (1 us), an ASIC conversion during which no mark is sent
 (1 us *(assumed)*), two frames (1.7 us) and a margin. The 2.7 us of the plan
 drops busy tiles that have no fault, because the gap between two entries of a

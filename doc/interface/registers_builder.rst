@@ -32,7 +32,7 @@ Offset    Name         Access  Reset       Effect
                                            first join after a reset counts
 ========  ===========  ======  ==========  ==============================================
 
-Every counter wraps. A per-tile counter shows its events at most 20 dp cycles
+Every counter wraps. A per-tile counter shows its events at most 21 dp cycles
 late, so a read can miss the latest ones. Other addresses of the range read as
 zero and ignore writes. Bits above the widths given read as zero, and writes to
 the counters are ignored. A change of WINDOW or PILEUP_GUARD takes effect at

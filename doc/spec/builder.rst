@@ -34,10 +34,12 @@ phase 0 of the merge round only. Each tile keeps the top of its next two
 entries (mark flag, untimed flag, merge time and pixel bits 15:14) in
 registers, the head and the next head.
 
-hit_room is high while at least three slots are free, counted from a free
-index one cycle old and without the entry started in the same cycle. A writer
-can therefore act on it one cycle late and still never overfill the FIFO.
-hit_room is low in every cycle in which rst is high.
+hit_room is high while at least three slots are free, counted from completed
+entries only. At most two entries complete in the two cycles before a writer
+acts on it, so a writer can act on it one cycle late and still never overfill
+the FIFO. The slot index moves on after the last word of an entry, and the
+commit index follows it one cycle later. hit_room is low in every cycle in
+which rst is high.
 
 6.6 Merge Pipeline
 ------------------
@@ -85,11 +87,10 @@ A released hit is moved as four words in phases 0 to 3, and a released mark
 is discarded. Its slot is freed after its last word is read. The read data of
 each FIFO is registered once, beside its EBR, and is zero unless it holds a
 row of the moved entry or a prefetched top. The merge therefore selects the
-moved tile by an OR of all sixteen read registers, registered once per group
-of four tiles. Prefetched tops reach the OR only together with word 0, whose
-top is cleared there and taken from the decision registers. The window
-receives the words of a hit on four consecutive cycles, starting four cycles
-after the pop.
+moved tile by an OR of all sixteen read registers straight into its token
+register. Prefetched tops reach the OR only together with word 0, whose top
+is replaced there by the decision registers. The window receives the words of
+a hit on four consecutive cycles, starting three cycles after the pop.
 
 6.7 Activity, Silence and Rejoin
 --------------------------------
@@ -111,10 +112,17 @@ merge drops the decision of phase 3. The drain rate of 31 M entries/s is above
 anything a link can deliver.
 
 A tile goes inactive when its receiver loses alignment or when its silence
-counter runs out. The counter is loaded with the silence time-out while the
-tile is inactive, while its FIFO holds an entry and when an entry with a new
-merge time is committed, and counts down otherwise. The tile goes inactive
-three cycles after the register value has elapsed. A value of zero disables
+counter runs out. The sixteen silence counters are kept in one LUT RAM and
+share one subtractor, which visits one tile per cycle. A tile marks a hold in
+every cycle in which it is inactive or its FIFO holds an entry. A committed
+entry stays in the FIFO for several cycles, so a change of the last time of
+section 6.2 always shows as a hold and needs no compare of its own. A visit
+that finds a hold since the previous visit loads the silence time-out, and any
+other visit steps the counter down by 16. The tile goes inactive between 4 and
+34 cycles after the register value has elapsed, because the counter is
+stepped only once every 16 cycles. It never goes inactive earlier than the
+register value, so a healthy tile keeps the margin of section 6.2, and the
+default time-out of 500 cycles acts within 4.3 us. A value of zero disables
 the time-out.
 
 6.8 Stall Rules
@@ -144,7 +152,8 @@ Y and the timestamps. Three rules complete section 6.3:
 
 Events are numbered in closing order from zero after a reset, and event n goes
 to lane n mod 4. The pile-up flag compares with the start time of the previous
-event even when that event was closed by a flush.
+event even when that event was closed by a flush. The header queue holds 16
+headers in four EBR.
 
 6.10 Key Generation
 -------------------
@@ -152,17 +161,24 @@ event even when that event was closed by a flush.
 Each lane has a hit buffer of 128 hits in three EBR and a queue of 16 event
 descriptors. The window stage computes the 16-bit key times of a hit while its
 words pass (six adders) and writes three rows per hit: the valid mask, the
-tile and the times of pixels 0 to 3, then pixels 4 to 9, then 10 to 15. A hit
-without a valid pixel is not buffered. On close it pushes the number of
-buffered hits of the event to the lane's descriptor queue.
+tile, the times of pixels 0 to 3 and a flag set when pixel 0 is the only valid
+pixel, then pixels 4 to 9, then 10 to 15. A hit without a valid pixel is not
+buffered. On close it pushes the number of buffered hits of the event to the
+lane's descriptor queue.
 
 A lane serializer takes one descriptor, then that many hits. It steps through
 the sixteen pixel positions of a hit at one position per cycle and sends a
 beat for every valid pixel, and it stops after the last valid pixel. The last
 beat of the last hit carries last. An event with no buffered hit sends one
 beat with last and empty set. A hit costs one extra cycle to load and an event
-two cycles to start, so a hit of 16 valid pixels takes 17 cycles. The next hit
-is read from the buffer while the current one is sent (five cycles), and the
+two cycles to start, so a hit of 16 valid pixels takes 17 cycles.
+
+The serializer holds one buffer row in registers. Row 0 is read while the
+serializer waits, rows 1 and 2 are read while the row before them is sent, and
+the slot is freed once its last row is taken or its last valid pixel is sent.
+Row 0 of the next slot is then read at once, so the next hit can be taken in
+the following cycle. A slot is read one cycle after its commit at the
+earliest, because a row written in the cycle of its read is not seen. The
 beats pass a four-entry queue, so key_ready drives only the output register.
 
 6.11 Throughput
@@ -201,12 +217,14 @@ The merge run released an entry every 3.93 cycles. The burst run, at the
 -------------
 
 The per-tile counters (lost hits, drops, rejoins) count in three-bit
-registers, and a sweep adds one tile per cycle into the full counters. A
-counter read therefore shows events that are at most 20 cycles old. A tile
-counts at most five events of one kind between two visits of the sweep, which
-three bits hold. The global counters (events built, events closed full) count
-directly. Every counter is cleared by a dp reset and wraps. The register map
-is in the Interfaces, register map.
+registers, and a sweep adds one tile per cycle into the full counters, which
+are kept in one LUT RAM. A register read uses the read port of that RAM and
+holds every stage of the sweep for its cycle. Reads come at most once in 20
+cycles, so two visits of a tile are at most 17 cycles apart and a counter read
+shows events that are at most 21 cycles old. A tile counts at most five events
+of one kind between two visits, which three bits hold. The global counters
+(events built, events closed full) count directly. Every counter is cleared by
+a dp reset and wraps. The register map is in the Interfaces, register map.
 
 6.13 Verification
 -----------------

@@ -4,7 +4,8 @@
 
 module builder_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter BLOCK = 0
 ) (
     input  wire               clk,
     input  wire               rst,
@@ -20,20 +21,36 @@ module builder_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
-    reg  [WIDTH-1:0]      store [0:DEPTH-1];
     reg  [DEPTH_LOG2:0]   write_index;
     reg  [DEPTH_LOG2:0]   read_index;
 
     wire                  load = write_index != read_index && (!out_valid || out_ready);
     wire                  leave = out_valid && out_ready;
 
-    always @(posedge clk)
-        if (push)
-            store[write_index[DEPTH_LOG2-1:0]] <= push_data;
+    // A wide FIFO goes into block RAM, whose read register is the output
+    generate
+        if (BLOCK) begin : block_store
+            (* ram_style = "block", no_rw_check *) reg  [WIDTH-1:0]  store [0:DEPTH-1];
 
-    always @(posedge clk)
-        if (load)
-            out_data <= store[read_index[DEPTH_LOG2-1:0]];
+            always @(posedge clk)
+                if (push)
+                    store[write_index[DEPTH_LOG2-1:0]] <= push_data;
+
+            always @(posedge clk)
+                if (load)
+                    out_data <= store[read_index[DEPTH_LOG2-1:0]];
+        end else begin : lut_store
+            reg  [WIDTH-1:0]  store [0:DEPTH-1];
+
+            always @(posedge clk)
+                if (push)
+                    store[write_index[DEPTH_LOG2-1:0]] <= push_data;
+
+            always @(posedge clk)
+                if (load)
+                    out_data <= store[read_index[DEPTH_LOG2-1:0]];
+        end
+    endgenerate
 
     // Level counts the output register too
     always @(posedge clk)

@@ -25,73 +25,31 @@ module builder_key_lane (
     // Hit buffer
     // =========================================================================
 
-    // One hit per four-row slot: row 0 {mask, tile, times 0-3}, row 1 times
-    // 4-9, row 2 times 10-15
+    // One hit per four-row slot: row 0 {single, mask, tile, times 0-3}, row 1
+    // times 4-9, row 2 times 10-15. Single marks a hit whose only valid pixel
+    // is pixel 0.
     (* no_rw_check *) reg  [95:0]   buffer [0:511];
     reg  [7:0]    write_slot;
     reg  [7:0]    read_slot;
+    reg  [1:0]    read_row;
+    reg  [7:0]    next_slot;
+    reg  [1:0]    next_row;
+    reg  [95:0]   buffer_rd;
 
     always @(posedge clk)
         if (wr)
             buffer[{write_slot[6:0], wr_row}] <= wr_data;
 
-    reg           loading;
-    reg  [1:0]    load_row;
-    reg  [95:0]   buffer_rd;
-    reg           reading;
-    reg  [1:0]    reading_row;
+    // The read address is the next state of the read pointer, so the read
+    // data always shows the row that the pointer names
+    always @(posedge clk)
+        buffer_rd <= buffer[{next_slot[6:0], next_row}];
 
     always @(posedge clk)
-        buffer_rd <= buffer[{read_slot[6:0], load_row}];
-
-    // Staged hit
-    reg           staged;
-    reg  [83:0]   stage_row0;
-    reg  [95:0]   stage_row1;
-    reg  [95:0]   stage_row2;
-    wire          take;
-
-    always @(posedge clk)
-        if (rst) begin
+        if (rst)
             write_slot <= 8'd0;
-            read_slot  <= 8'd0;
-            loading    <= 1'b0;
-            load_row   <= 2'd0;
-            reading    <= 1'b0;
-            staged     <= 1'b0;
-        end else begin
-            if (wr_commit)
-                write_slot <= write_slot + 8'd1;
-
-            if (!loading && !reading && !staged && read_slot != write_slot) begin
-                loading  <= 1'b1;
-                load_row <= 2'd0;
-            end else if (loading) begin
-                load_row <= load_row + 2'd1;
-                if (load_row == 2'd2) begin
-                    loading   <= 1'b0;
-                    read_slot <= read_slot + 8'd1;
-                end
-            end
-
-            reading <= loading;
-            if (reading && reading_row == 2'd2)
-                staged <= 1'b1;
-            else if (take)
-                staged <= 1'b0;
-        end
-
-    always @(posedge clk) begin
-        reading_row <= load_row;
-        if (reading) begin
-            if (reading_row == 2'd0)
-                stage_row0 <= buffer_rd[83:0];
-            if (reading_row == 2'd1)
-                stage_row1 <= buffer_rd;
-            if (reading_row == 2'd2)
-                stage_row2 <= buffer_rd;
-        end
-    end
+        else if (wr_commit)
+            write_slot <= write_slot + 8'd1;
 
     // =========================================================================
     // Event descriptors
@@ -128,26 +86,84 @@ module builder_key_lane (
     reg           in_event;
     reg  [4:0]    hits_left;
     reg           current;
+    reg           slot_held;
     reg           last_hit;
     reg  [15:0]   mask;
     reg  [3:0]    pixel;
+    reg           pixel_nine;
+    reg           mask_done;
+    reg  [2:0]    field;
     reg  [3:0]    tile;
-    reg  [255:0]  times;
+    reg  [95:0]   row_data;
 
+    reg           staged;
     reg           beat_valid;
     reg  [25:0]   beat;
     reg           beat_room;
-    wire          advance = !beat_valid || beat_room;
-    wire          mask_done = mask[15:1] == 15'd0;
+    wire          advance   = !beat_valid || beat_room;
+    wire          take      = advance && !current && in_event && hits_left != 5'd0 && staged;
+    wire          step      = advance && current;
+    wire          row_end   = pixel == 4'd3 || pixel == 4'd9;
+    wire          slot_done = step && slot_held && (pixel_nine || mask_done);
 
-    assign take      = advance && !current && in_event && hits_left != 5'd0 && staged;
     assign desc_take = advance && !current && !in_event && desc_valid;
+
+    // Read pointer. Row 1 is read from the cycle after the take and row 2
+    // once pixel 4 is reached, both from registers and well before they are
+    // needed. The slot is given back once its last row or last pixel is
+    // taken, and row 0 of the next slot is read in that same cycle.
+    wire [7:0]    read_after = read_slot + 8'd1;
+
+    always @(*) begin
+        next_slot = read_slot;
+        next_row  = read_row;
+        if (slot_done) begin
+            next_slot = read_after;
+            next_row  = 2'd0;
+        end else if (current && slot_held && read_row == 2'd0)
+            next_row = 2'd1;
+        else if (current && slot_held && read_row == 2'd1 && pixel == 4'd4)
+            next_row = 2'd2;
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            read_slot <= 8'd0;
+            read_row  <= 2'd0;
+        end else begin
+            read_slot <= next_slot;
+            read_row  <= next_row;
+        end
+
+    // Row 0 of the read slot is staged once the slot was committed before the
+    // read, because a row written in the cycle of its read is not seen. The
+    // flag is formed from the next pointer to keep it off the take path.
+    always @(posedge clk)
+        if (rst)
+            staged <= 1'b0;
+        else if (slot_done)
+            staged <= read_after != write_slot;
+        else
+            staged <= read_slot != write_slot && read_row == 2'd0 && !slot_held && !take;
+
+    reg  [15:0]   field_time;
+
+    always @(*)
+        case (field)
+            3'd0:    field_time = row_data[95:80];
+            3'd1:    field_time = row_data[79:64];
+            3'd2:    field_time = row_data[63:48];
+            3'd3:    field_time = row_data[47:32];
+            3'd4:    field_time = row_data[31:16];
+            default: field_time = row_data[15:0];
+        endcase
 
     always @(posedge clk)
         if (rst) begin
             beat_valid <= 1'b0;
             in_event   <= 1'b0;
             current    <= 1'b0;
+            slot_held  <= 1'b0;
             hits_left  <= 5'd0;
         end else if (advance) begin
             beat_valid <= 1'b0;
@@ -155,8 +171,11 @@ module builder_key_lane (
                 beat_valid <= mask[0];
                 if (mask_done)
                     current <= 1'b0;
+                if (slot_done)
+                    slot_held <= 1'b0;
             end else if (take) begin
                 current   <= 1'b1;
+                slot_held <= 1'b1;
                 hits_left <= hits_left - 5'd1;
             end else if (in_event && hits_left == 5'd0)
                 in_event <= 1'b0;
@@ -172,17 +191,25 @@ module builder_key_lane (
     always @(posedge clk)
         if (advance) begin
             if (current) begin
-                beat     <= {last_hit && mask_done, 1'b0, times[255 - 16*pixel -: 16], tile, pixel};
-                mask     <= {1'b0, mask[15:1]};
-                pixel    <= pixel + 4'd1;
+                beat       <= {last_hit && mask_done, 1'b0, field_time, tile, pixel};
+                mask       <= {1'b0, mask[15:1]};
+                mask_done  <= mask[15:2] == 14'd0;
+                pixel      <= pixel + 4'd1;
+                pixel_nine <= pixel == 4'd8;
+                field      <= row_end ? 3'd0 : field + 3'd1;
+                if (row_end)
+                    row_data <= buffer_rd;
             end else if (take) begin
-                last_hit <= hits_left == 5'd1;
-                mask     <= stage_row0[83:68];
-                tile     <= stage_row0[67:64];
-                pixel    <= 4'd0;
-                times    <= {stage_row0[63:0], stage_row1, stage_row2};
+                last_hit   <= hits_left == 5'd1;
+                mask       <= buffer_rd[83:68];
+                mask_done  <= buffer_rd[84];
+                tile       <= buffer_rd[67:64];
+                pixel      <= 4'd0;
+                pixel_nine <= 1'b0;
+                field      <= 3'd2;
+                row_data   <= buffer_rd;
             end else if (desc_take)
-                beat     <= {2'b11, 24'd0};
+                beat       <= {2'b11, 24'd0};
         end
 
     // Output queue, so key_ready drives only the output register

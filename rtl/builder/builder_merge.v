@@ -12,6 +12,7 @@ module builder_merge (
     input  wire [1727:0]    read_data,
 
     output reg  [15:0]      pop_low,
+    output reg  [15:0]      pop_leaf,
     output reg              released,
     output reg  [27:0]      rel_time,
 
@@ -159,8 +160,13 @@ module builder_merge (
             wire pop_next = TILE[3] ? pick_high && high_go && high[7:4] == TILE
                                     : pick_low && low_go && low[7:4] == TILE;
 
-            always @(posedge clk)
-                pop_low[t] <= rst || !pop_next;
+            // The leaf multiplexer of the tile gets its own copy of the pop,
+            // stored true while the other copy is stored inverted, so
+            // synthesis keeps both
+            always @(posedge clk) begin
+                pop_low[t]  <= rst || !pop_next;
+                pop_leaf[t] <= !rst && pop_next;
+            end
         end
     endgenerate
 
@@ -208,52 +214,41 @@ module builder_merge (
     wire [35:0]   issue_top   = {rel_mark, rel_untimed, rel_tile, rel_time, rel_mask};
 
     // Token pipeline, aligned with the tile read data
-    reg  [2:0]    stage_valid;
-    reg  [3:0]    stage_type  [0:2];
+    reg  [1:0]    stage_valid;
+    reg  [3:0]    stage_type  [0:1];
 
     always @(posedge clk)
         if (rst) begin
-            stage_valid <= 3'd0;
+            stage_valid <= 2'd0;
             token_valid <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[1:0], issue_valid};
-            token_valid <= stage_valid[2];
+            stage_valid <= {stage_valid[0], issue_valid};
+            token_valid <= stage_valid[1];
         end
 
     always @(posedge clk) begin
         stage_type[0] <= {issue_type, phase};
         stage_type[1] <= stage_type[0];
-        stage_type[2] <= stage_type[1];
     end
 
-    // Read data OR, one register per group of four tiles. A tile drives its
-    // read data only for a popped entry or a prefetch. Prefetch tops arrive
-    // with word 0 only, in phase 2, and are cleared there.
-    reg  [71:0]   group_body [0:3];
-    reg  [35:0]   group_top  [0:3];
+    // Read data OR over the sixteen tiles. A tile drives its read data only
+    // for a popped entry or a prefetch. Prefetch tops arrive with word 0
+    // only, in phase 2, and word 0 takes its top from the decision registers,
+    // which still hold the released entry in that phase.
+    reg  [107:0]  any;
 
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : groups
-            wire [107:0] any = read_data[432*g +: 108] | read_data[432*g+108 +: 108]
-                             | read_data[432*g+216 +: 108] | read_data[432*g+324 +: 108];
+    integer tile;
 
-            always @(posedge clk) begin
-                group_body[g] <= any[71:0];
-                group_top[g]  <= (phase == 2'd2) ? 36'd0 : any[107:72];
-            end
-        end
-    endgenerate
-
-    // Word 0 is formed in phase 3, while the decision registers still hold
-    // the released entry, so its top is taken from them
-    wire [35:0]   word_top = (phase == 2'd3) ? issue_top : 36'd0;
+    always @(*) begin
+        any = 108'd0;
+        for (tile = 0; tile < 16; tile = tile + 1)
+            any = any | read_data[108*tile +: 108];
+    end
 
     always @(posedge clk) begin
-        token_type <= stage_type[2][3:2];
-        token_word <= stage_type[2][1:0];
-        token_data <= {group_top[0] | group_top[1] | group_top[2] | group_top[3] | word_top,
-                       group_body[0] | group_body[1] | group_body[2] | group_body[3]};
+        token_type <= stage_type[1][3:2];
+        token_word <= stage_type[1][1:0];
+        token_data <= {(phase == 2'd2) ? issue_top : any[107:72], any[71:0]};
     end
 
 endmodule

@@ -8,14 +8,16 @@ module builder_tile_queue #(
     input  wire           clk,
     input  wire           rst,
 
-    input  wire [15:0]    silence_limit,
     input  wire           aligned,
+    input  wire           timeout,
+    output reg            silence_hold,
 
     input  wire           hit_wr,
     input  wire [107:0]   hit_wdata,
     output reg            hit_room,
 
     input  wire           pop,
+    input  wire           pop_leaf,
     input  wire           release_load,
     input  wire [27:0]    release_time,
     output wire [33:0]    leaf,
@@ -31,14 +33,13 @@ module builder_tile_queue #(
     // Write side
     // =========================================================================
 
-    // Entries take fixed four-row slots, a time mark uses row 0 only
+    // Entries take fixed four-row slots, a time mark uses row 0 only. The
+    // slot index moves on after the last word, so it addresses every word of
+    // the entry, and the commit index follows it a cycle later.
     reg  [1:0]    in_word;
     reg  [7:0]    alloc_index;
-    reg  [6:0]    in_slot;
 
-    wire          in_start = hit_wr && in_word == 2'd0;
-    wire          in_end   = hit_wr && (in_word == 2'd3 || (in_word == 2'd0 && hit_wdata[107]));
-    wire [6:0]    in_addr_slot = in_start ? alloc_index[6:0] : in_slot;
+    wire          in_end = hit_wr && (in_word == 2'd3 || (in_word == 2'd0 && hit_wdata[107]));
 
     always @(posedge clk)
         if (rst) begin
@@ -46,20 +47,11 @@ module builder_tile_queue #(
             alloc_index <= 8'd0;
         end else if (hit_wr) begin
             in_word <= in_end ? 2'd0 : in_word + 2'd1;
-            if (in_start)
+            if (in_end)
                 alloc_index <= alloc_index + 8'd1;
         end
 
-    always @(posedge clk)
-        if (in_start)
-            in_slot <= alloc_index[6:0];
-
-    // Entry words go straight into the EBR and only the commit is delayed
-    wire [8:0]    wr_addr = {in_addr_slot, in_word};
-    reg           wr_commit;
-
-    always @(posedge clk)
-        wr_commit <= in_end && !rst;
+    wire [8:0]    wr_addr = {alloc_index[6:0], in_word};
 
     // A slot is never read while it is written, so no collision logic is built
     (* no_rw_check *) reg  [71:0]   body_mem [0:511];
@@ -71,31 +63,11 @@ module builder_tile_queue #(
             top_mem[wr_addr]  <= hit_wdata[107:72];
         end
 
-    // Commit and last time. The time is compared when the entry starts, and
-    // the result waits for the commit.
+    // Commit
     reg  [7:0]    commit_index;
-    reg  [27:0]   last_time;
-    reg           time_new;
-    reg           last_changed;
 
     always @(posedge clk)
-        if (rst) begin
-            last_time <= 28'd0;
-            time_new  <= 1'b0;
-        end else if (in_start) begin
-            last_time <= hit_wdata[101:74];
-            time_new  <= hit_wdata[101:74] != last_time;
-        end
-
-    always @(posedge clk)
-        if (rst) begin
-            commit_index <= 8'd0;
-            last_changed <= 1'b0;
-        end else begin
-            last_changed <= wr_commit && time_new;
-            if (wr_commit)
-                commit_index <= commit_index + 8'd1;
-        end
+        commit_index <= rst ? 8'd0 : alloc_index;
 
     // =========================================================================
     // Read side
@@ -189,8 +161,6 @@ module builder_tile_queue #(
             fetch_2     <= 1'b0;
             head_valid  <= 1'b0;
             next_valid  <= 1'b0;
-            head_word   <= 32'd0;
-            next_word   <= 32'd0;
         end else begin
             fetch_1 <= fetch;
             fetch_2 <= fetch_1;
@@ -198,45 +168,42 @@ module builder_tile_queue #(
                 fetch_index <= fetch_index + 8'd1;
             if (pop_now)
                 pop_index <= pop_index + 8'd1;
-
-            // The next word mirrors the head while it is empty, so a pop
-            // keeps the last popped time as the head time of an empty queue.
-            if (pop_now && push) begin
+            if (pop_now && push)
                 head_valid <= 1'b1;
-                head_word  <= next_valid ? next_word : push_word;
-                next_word  <= push_word;
-            end else if (pop_now) begin
+            else if (pop_now) begin
                 head_valid <= next_valid;
-                head_word  <= next_word;
                 next_valid <= 1'b0;
             end else if (push) begin
-                if (head_valid) begin
+                if (head_valid)
                     next_valid <= 1'b1;
-                    next_word  <= push_word;
-                end else begin
+                else
                     head_valid <= 1'b1;
-                    head_word  <= push_word;
-                    next_word  <= push_word;
-                end
             end
         end
+
+    // The next word mirrors the head while it is empty, so a pop keeps the
+    // last popped time as the head time of an empty queue
+    always @(posedge clk) begin
+        if (pop_now || (push && !head_valid))
+            head_word <= (pop_now && (next_valid || !push)) ? next_word : push_word;
+        if (push)
+            next_word <= push_word;
+    end
 
     // A popped tile shows its next head at once, so stage 1 of the tree
     // compares the state after the pop
     wire [33:0]   head_leaf = {active, head_time, !head_valid || rejoin_inc, head_word[31:30], head_word[1:0]};
     wire [33:0]   next_leaf = {active, next_word[29:2], !next_valid, next_word[31:30], next_word[1:0]};
 
-    assign leaf = pop ? next_leaf : head_leaf;
+    assign leaf = pop_leaf ? next_leaf : head_leaf;
 
-    // Free slots for the writer. The free index is a cycle old and the entry
-    // started in this cycle is not counted, so room needs three free slots.
-    reg  [7:0]    free_index;
+    // Free slots for the writer. Only completed entries are counted, so room
+    // needs three free slots.
+    wire [7:0]    free_index = top_busy ? move_index : pop_index;
     wire [7:0]    used = alloc_index - free_index;
 
-    always @(posedge clk) begin
-        free_index <= top_busy ? move_index : pop_index;
-        hit_room   <= !rst && used < 8'd126;
-    end
+    always @(posedge clk)
+        hit_room <= !rst && used < 8'd126;
 
     // =========================================================================
     // Activity, drain and rejoin
@@ -269,22 +236,13 @@ module builder_tile_queue #(
 
     assign drain_pop = drain_go;
 
-    // Silence time-out, counting down from the register value
-    reg  [15:0]   silence_left;
-    reg           silence_hold;
-    reg           silence_off;
-    reg           timeout;
+    // Silence hold, for the shared time-out sweep. A committed entry keeps
+    // the FIFO from being empty for several cycles, so a change of the last
+    // time always shows as a hold and needs no compare of its own.
     wire          fifo_empty = commit_index == pop_index;
 
-    always @(posedge clk) begin
-        silence_hold <= rst || idle || !fifo_empty || last_changed;
-        silence_off  <= silence_limit == 16'd0;
-        if (silence_hold)
-            silence_left <= silence_limit;
-        else if (silence_left != 16'd0)
-            silence_left <= silence_left - 16'd1;
-        timeout <= !rst && !silence_off && !silence_hold && silence_left == 16'd0;
-    end
+    always @(posedge clk)
+        silence_hold <= rst || idle || !fifo_empty;
 
     // The activity flag is kept twice, one copy beside the merge and one
     // beside the queue, because each has a large fan-out at its own end. The

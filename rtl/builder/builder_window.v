@@ -46,7 +46,6 @@ module builder_window (
     reg           open;
     reg           have_prev;
     reg  [27:0]   start;
-    reg  [27:0]   start_end;
 
     wire [27:0]   token_time = token_data[101:74];
 
@@ -56,7 +55,6 @@ module builder_window (
     reg  [1:0]    step_word;
     reg  [107:0]  step_data;
     reg  [27:0]   since;
-    reg  [27:0]   past_end;
 
     always @(posedge clk)
         if (rst) begin
@@ -75,7 +73,6 @@ module builder_window (
         step_word <= token_word;
         step_data <= token_data;
         since     <= token_time - start;
-        past_end  <= token_time - start_end;
     end
 
     reg           held_hit;
@@ -99,12 +96,16 @@ module builder_window (
             held_flush <= step_flush;
         end
 
+    // The release point has reached s + W when W <= since < 2^27 + W, and
+    // W is below 64, so both tests share one short compare
+    wire          below_window = since[26:6] == 21'd0 && since[5:0] < window;
+
     always @(posedge clk) begin
         held_word   <= step_word;
         held_data   <= step_data;
-        held_inside <= open && since[27:6] == 22'd0 && since[5:0] < window;
+        held_inside <= open && !since[27] && below_window;
         held_piled  <= have_prev && since[27:16] == 12'd0 && since[15:0] < guard;
-        held_reach  <= past_end < 28'h8000000;
+        held_reach  <= since[27] == below_window;
         held_since  <= since[5:0];
     end
 
@@ -113,6 +114,7 @@ module builder_window (
     // =========================================================================
 
     reg  [4:0]    count;
+    reg           full;
     reg  [4:0]    buffered;
     reg           untimed;
     reg           pileup;
@@ -138,10 +140,7 @@ module builder_window (
     wire          closes    = open && ((held_head && !held_inside) ||
                                        (held_mark && held_reach) ||
                                        held_flush ||
-                                       (held_hit && held_word == 2'd2 && count == 5'd16));
-
-    always @(posedge clk)
-        start_end <= start + {22'd0, window};
+                                       (held_hit && held_word == 2'd2 && full));
 
     always @(posedge clk)
         if (rst) begin
@@ -150,6 +149,7 @@ module builder_window (
             start     <= 28'd0;
             lane      <= 2'd0;
             count     <= 5'd0;
+            full      <= 1'b0;
         end else begin
             if (closes) begin
                 open <= 1'b0;
@@ -160,8 +160,11 @@ module builder_window (
                 have_prev <= 1'b1;
                 start     <= held_data[101:74];
                 count     <= 5'd1;
-            end else if (joins)
+                full      <= 1'b0;
+            end else if (joins) begin
                 count <= count + 5'd1;
+                full  <= count == 5'd15;
+            end
         end
 
     always @(posedge clk) begin
@@ -197,12 +200,12 @@ module builder_window (
     // the event, before the next event overwrites that state
     wire          head_push   = !rst && closes;
     wire [114:0]  head_word   = {start, untimed, pileup, count, sum_e, sum_x, sum_y};
-    wire          closed_full = count == 5'd16;
     wire [4:0]    head_level;
 
     builder_fifo #(
         .WIDTH      (115),
-        .DEPTH_LOG2 (4)
+        .DEPTH_LOG2 (4),
+        .BLOCK      (1)
     ) headers (
         .clk        (clk),
         .rst        (rst),
@@ -223,7 +226,7 @@ module builder_window (
             desc_push <= closes;
             if (head_push)
                 events_built <= events_built + 32'd1;
-            if (head_push && closed_full)
+            if (head_push && full)
                 events_full <= events_full + 32'd1;
         end
 
@@ -250,6 +253,9 @@ module builder_window (
         end
     endfunction
 
+    // Row 0 also flags a hit whose only valid pixel is pixel 0, so the lane
+    // needs no logic between its buffer output and its end-of-hit flag
+    wire          hit_single = hit_mask[15:1] == 15'd0;
     wire          body = held_hit && held_word != 2'd0;
     wire          first_row = held_word == 2'd1;
 
@@ -273,7 +279,7 @@ module builder_window (
         lane_commit <= !rst && body && hit_keep && held_word == 2'd3;
         lane_sel    <= hit_lane;
         lane_row    <= held_word - 2'd1;
-        lane_wdata  <= first_row ? {12'd0, hit_mask, hit_tile, times[63:0]} : times;
+        lane_wdata  <= first_row ? {11'd0, hit_single, hit_mask, hit_tile, times[63:0]} : times;
     end
 
 endmodule

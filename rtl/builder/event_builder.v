@@ -66,6 +66,7 @@ module event_builder (
     // =========================================================================
 
     wire [15:0]   pop_low;
+    wire [15:0]   pop_leaf;
     wire          released;
     wire [27:0]   rel_time;
     wire [543:0]  leaf;
@@ -75,6 +76,8 @@ module event_builder (
     wire [15:0]   drop_inc;
     wire [15:0]   rejoin_inc;
     wire [15:0]   queue_room;
+    wire [15:0]   silence_hold;
+    wire [15:0]   timeout;
 
     genvar t;
     generate
@@ -84,12 +87,14 @@ module event_builder (
             ) queue (
                 .clk            (clk),
                 .rst            (rst),
-                .silence_limit  (silence_limit),
                 .aligned        (rx_aligned[t]),
+                .timeout        (timeout[t]),
+                .silence_hold   (silence_hold[t]),
                 .hit_wr         (hit_wr[t]),
                 .hit_wdata      (hit_wdata[108*t +: 108]),
                 .hit_room       (queue_room[t]),
                 .pop            (!pop_low[t]),
+                .pop_leaf       (pop_leaf[t]),
                 .release_load   (released),
                 .release_time   (rel_time),
                 .leaf           (leaf[34*t +: 34]),
@@ -101,6 +106,14 @@ module event_builder (
             );
         end
     endgenerate
+
+    builder_silence silence (
+        .clk            (clk),
+        .rst            (rst),
+        .limit          (silence_limit),
+        .hold           (silence_hold),
+        .timeout        (timeout)
+    );
 
     // Ports stay closed in the first cycle of a reset too
     assign hit_room = rst ? 16'd0 : queue_room;
@@ -123,6 +136,7 @@ module event_builder (
         .room           (room),
         .read_data      (read_data),
         .pop_low        (pop_low),
+        .pop_leaf       (pop_leaf),
         .released       (released),
         .rel_time       (rel_time),
         .token_valid    (token_valid),
@@ -206,6 +220,7 @@ module event_builder (
     // =========================================================================
 
     wire          tile_hit  = unit_hit && cfg_addr[19:8] == 12'h001;
+    wire          read_valid;
     wire [31:0]   read_lost;
     wire [15:0]   read_drop;
     wire [15:0]   read_rejoin;
@@ -217,7 +232,9 @@ module event_builder (
         .lost_inc       (lost_inc),
         .drop_inc       (drop_inc),
         .rejoin_inc     (rejoin_inc),
+        .read_now       (cfg_rd),
         .read_tile      (cfg_addr[7:4]),
+        .read_valid     (read_valid),
         .read_lost      (read_lost),
         .read_drop      (read_drop),
         .read_rejoin    (read_rejoin)
@@ -225,7 +242,7 @@ module event_builder (
 
     always @(*) begin
         read_value = 32'd0;
-        if (tile_hit)
+        if (tile_hit && read_valid)
             case (cfg_addr[3:0])
                 4'h0:    read_value = read_lost;
                 4'h1:    read_value = {16'd0, read_drop};

@@ -165,3 +165,95 @@ LUT RAM served by one shared datapath. Fmax fell from
 159 to 165 MHz to 152 to 157 MHz, which still clears 150 MHz but leaves less
 than the third of margin over 125 MHz that the full device takes back. Hold
 was not checked, and ports were not timed against their drivers.
+
+## 6. Second Area Reduction
+
+The unit was reduced a second time, again with its ports and the function of
+the specification unchanged. Runs 21 to 31 of the table below record the
+steps on seed 1 unless a seed is named. Every step was followed by the
+sixteen runs of `tb/builder/run_tests.sh`, which give the same merge,
+throughput and burst rates as before. The six planted faults of
+`tb/builder/plant_bugs.sh` were caught on the netlists of runs 21 (key lane
+only), 25, 29 and 31, and the top-level short and resets scenarios passed on
+runs 29 and 31.
+
+| Run | Change | Fmax (MHz) | Logic cells | FFs | EBR | LUT RAM cells |
+|-----|--------|------------|-------------|-----|-----|---------------|
+| 20  | Start of this round | 151.98 | 10,657 | 9,699 | 60 | 97 |
+| 21  | Key lane holds one buffer row, silence counters in one swept LUT RAM, two-word head ring, reach test taken from the window's since | 141.30 | 8,793 | 7,754 | 60 | 101 |
+| 22  | Head and next registers restored, one counter store whose reads hold the sweep | 142.55 | 9,203 | 7,722 | 60 | 85 |
+| 23  | Silence expiry registered, header queue in block RAM | 149.28 | 9,064 | 7,612 | 64 | 56 |
+| 24  | Read data ORed over all sixteen tiles into the token register | 143.25 | 8,987 | 7,175 | 64 | 56 |
+| 25  | Slot index moved on after the last word with the commit index as its copy, lane staged flag registered | 147.34 | 8,720 | 7,035 | 64 | 56 |
+| 26  | Last-time compare removed, free index no longer registered | 150.88 | 8,293 | 6,411 | 64 | 56 |
+| 27  | Lane end-of-hit and pixel-9 flags registered | 128.17 | 8,334 | 6,419 | 64 | 56 |
+| 28  | End-of-hit flag for a single-pixel hit written into row 0 of the lane buffer (seed 2) | 142.63 | 8,276 | 6,419 | 64 | 56 |
+| 29  | Full-event flag registered in the window | 149.43 | 8,296 | 6,420 | 64 | 56 |
+| 30  | Own pop copy for the leaf multiplexer of each tile | 137.82 | 8,348 | 6,436 | 64 | 56 |
+| 31  | Lane rows 1 and 2 requested from registers, not from the take | 151.24 | 8,330 | 6,436 | 64 | 56 |
+
+Most of the saving came from state that was kept twice or not at all needed.
+Each key lane copied a whole hit (532 flip-flops) before sending it and
+selected its key time from 256 bits. It now reads the buffer one row at a
+time, keeps one 96-bit row and selects from six fields. The sixteen 16-bit
+silence counters became one LUT RAM that a subtractor visits once every 16
+cycles, so a time-out now acts 4 to 34 cycles after the register value
+instead of 3. The 28-bit last-time register and compare of each tile went,
+because a committed entry always keeps the FIFO from being empty for several
+cycles, and that condition already reloads the silence counter. The slot
+index of the write side now moves on after the last word, so it addresses
+every word of an entry and the commit index is a one-cycle copy of it. The
+counter store is one LUT RAM instead of two, and a register read holds the
+sweep for its cycle. The header queue moved into four EBR. The group
+registers of the read-data OR (432 flip-flops) went, and the window takes
+its reach test from the start-time difference it already forms.
+
+Three steps lost speed and were repaired. The head ring of run 21 removed
+the input multiplexer of the head register, but its leaf select depended on
+the queue fill and added a LUT level to the stage-1 compare, so run 22
+restored the head and next registers. The silence expiry and the lane read
+pointer each reached a block RAM pin or a fan-out through several LUT levels,
+and were registered in runs 23 to 27. Run 27 computed the end-of-hit flag from
+the buffer output, whose clock-to-output delay alone takes most of a cycle:
+
+```
+Info:   clk-to-q  4.26  4.26 Source lanes[1].lane.buffer.0.1.DOB17
+Info:    routing  1.75  7.17 Net lanes[1].lane.mask_done_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D[2]
+Info: Max frequency for clock 'clk': 128.17 MHz (FAIL at 166.00 MHz)
+```
+
+Run 28 writes that flag into row 0 from the window instead. Its seed 2 then
+failed on the header push, which reached the write enable of the header EBR
+through the full-event compare, and run 29 registers that compare. Run 29
+reached 157.08 MHz on seed 2 but 149.43 MHz on seed 1, in the stage-1
+compare. Run 30 gave the leaf multiplexer its own pop register and exposed
+the lane read address once more (take to row address, 7.26 ns). Run 31 asks
+for rows 1 and 2 from registered conditions, which leaves only the end of a
+slot on that path, and the stage-1 compare is again the slowest path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tiles[4].queue.rejoin_inc_TRELLIS_FF_Q.Q
+Info:    routing  1.18  2.83 Net tiles[4].queue.next_valid_LUT4_C_Z[0]
+Info:    routing  1.18  6.31 Net merge.pairs[2].pick_right
+Info: Max frequency for clock 'clk': 151.24 MHz (FAIL at 166.00 MHz)
+```
+
+The final figures are given in the table below.
+
+| Version | Seed | Fmax (MHz) | Logic cells | FFs | EBR | LUT RAM cells |
+|---------|------|------------|-------------|-----|-----|---------------|
+| Before  | 1    | 151.98     | 10,657      | 9,699 | 60 | 97 |
+| Before  | 2    | 156.81     | 10,657      | 9,699 | 60 | 97 |
+| After   | 1    | 151.24     | 8,330       | 6,436 | 64 | 56 |
+| After   | 2    | 155.42     | 8,330       | 6,436 | 64 | 56 |
+
+The flip-flop target of 6,500 is met. The logic-cell target of 5,500 is not
+met, at 8,330. The sixteen tile queues still take about 230 logic cells
+each, in their index counters, room subtraction, rejoin compare, read
+addresses and the head and leaf multiplexers, and the merge about 1,400, of
+which about 580 form the read-data OR. Nextpnr counts about 700 cells more
+than the LUT4, CCU2C and LUT RAM cells of Yosys, mostly at the ends of the
+170 carry chains. Reaching 5,500 needs the per-tile read side behind one
+shared datapath, which changes the round timing of the merge. The header
+queue adds four EBR to the budget (64 in the unit). Hold was not checked, and
+ports were not timed against their drivers.
