@@ -24,10 +24,12 @@ cfg_*           bus        in/out  Configuration bus, range 0x1
 ==============  =========  ======  ==============================================
 
 The four hit_wdata fields carry the same word, and hit_wr selects the tile.
-Each tile has its timestamp table in two EBR of 2048 x 9, initialized from
+hit_wdata is defined only in a cycle in which a hit_wr bit is set. Each tile
+has its timestamp table in two EBR of 2048 x 9, initialized from
 TABLE_DIR/tdc_tile<T>.hex, and its count gains in LUT RAM, initialized from
-TABLE_DIR/gain_tile<T>.hex. The engine reads the table of the tile whose
-pixel it is correcting.
+TABLE_DIR/gain_tile<T>.hex. All four timestamp tables are read for every
+pixel. The tables of the other three tiles return zero, so their outputs are
+ORed.
 
 5.8 Frame Service
 -----------------
@@ -43,19 +45,40 @@ The two header words give the sequence check, the untimed flag and the merge
 time. The 14 payload words give the 16 pixel records. Words 8 and 15 complete
 two pixels, and the second is taken in the next cycle, which is kept free of
 words after word 8. Pixels pass a four-entry queue with an output register
-and a five-stage pipeline (table read, EBR output register, sum and product,
-clamp and moment weights, slots and sums) at one pixel per cycle. Pixel 0 of
-a frame leaves the queue at least two cycles after pixel 15 of the frame
-before, so the entry writer reads the timestamp slots before they are
-overwritten. A host read of a gain or a host write of a timestamp entry
-holds the queue for its cycle, so a table write lands between two pixel
-reads.
+and a five-stage pipeline (table read, EBR output register and count product,
+sum, clamp with the moment products and E, entry memory with X and Y) at one
+pixel per cycle.
+Pixel 0 of a frame leaves the queue at least two cycles after pixel 15 of the
+frame before, so no pixel is written in the two cycles that write word 0 and
+Y of the entry. Every host access holds the queue for its cycle, so a table
+write lands between two pixel reads and a gain read finds the gain tables'
+read port free.
 
-The entry writer sends words 0 to 3 of a hit in four consecutive cycles
-after the last pixel. A time mark entry is sent in a cycle that no hit word
-uses. A tile becomes eligible again once the last word of its entry is
-loaded. hit_room then leaves out at most a time mark started in that cycle,
-which the three-slot margin of the merge FIFO covers.
+Every word of an entry passes an entry memory of three EBR (16 rows of 108
+bits, one write and one read port), and the EBR output is loaded into the
+hit_wdata register without a select. Rows 0 to 7 are {buffer, word} of a
+hit, and the pixels of a frame go to the buffer that the frame before did
+not use. Row 8 holds a time mark. Words 2 and 3 take six timestamps each in
+18-bit lanes of two bytes. The timestamps of word 1 start at bit 83, so a
+pixel of word 1 is written together with the low six bits of the pixel
+before, and bits 17:15 of pixel 0 are written with Y. The cycles of a hit
+entry, counted from the cycle after its last pixel (step 0), are given in
+the table below.
+
+======  ==================================================================
+Step    Action
+======  ==================================================================
+0       Word 0 written (header, valid mask, E, X)
+1       Y and bits 17:15 of pixel 0 written, row of word 0 read
+2 to 4  Rows of words 1 to 3 read, each loaded into hit_wdata a step later
+3 to 6  Words 0 to 3 on hit_wdata with their hit_wr bit
+======  ==================================================================
+
+A time mark is written in a cycle without a pixel and outside steps 0 to 3
+of a hit, read in the next cycle and shown on hit_wdata two cycles later. A
+tile becomes eligible again once the last word of its entry is loaded into
+the hit_wdata register. hit_room then leaves out at most a time mark started
+in that cycle, which the three-slot margin of the merge FIFO covers.
 
 5.9 Time Marks and Holdover Offsets
 -----------------------------------
@@ -79,7 +102,11 @@ Step    Action
 ======  ========================================================================
 
 A mark takes about 16 cycles from its selection to its entry. The mark entry
-uses the offset after its own update.
+uses the offset after its own update. The offset memory has one read port,
+which a host read of any address takes first. A read step (2, 6 and the
+capture read) then waits one cycle. In step 7 only bits 30:17 of the low
+product are kept, because its low 17 bits never carry into bit 20 of the
+rounded sum, so the 2^19 rounding term is added as 4 at bit 17.
 
 When epoch_valid falls, every tile whose O is valid owes O0 = O. The debt is
 kept as a pending flag. A hit of a tile with a pending flag uses an offset of
@@ -89,9 +116,13 @@ while no tile is eligible. An epoch loss in the cycle of an O write leaves O0
 at the value before that write.
 
 A hit takes the holdover offset with its first word. An epoch loss or an
-alignment loss in that cycle applies from the next one. The untimed flag is
-taken from epoch_valid in the cycle in which the first word is read, and L
-of a mark in the same cycle.
+alignment loss in that cycle applies from the next one. The offset itself is
+fetched from the offset memory in the first cycle after the frame's
+selection without a host read. The sequencer stays idle from the selection
+to the end of a hit frame, so the fetched value is the one at the first
+word. A host access takes four dp cycles (section 11.2), so the fetch is
+done by the first word. The untimed flag is taken from epoch_valid in the
+cycle in which the first word is read, and L of a mark in the same cycle.
 
 5.10 Throughput
 ---------------
@@ -110,8 +141,9 @@ Group, 4 Mcps burst                     72 M cycles/s        125 M cycles/s
 Any tile, link limit                    1.176 M frames/s     6.9 M frames/s
 ======================================  ===================  ===================
 
-The testbench measures 17.88 cycles per frame with all four tiles sending
-back to back. A tile sends time marks only while it has no hits, so a mark
+The testbench measures 17.96 cycles per frame with all four tiles sending
+back to back. A time mark waits for a cycle without a pixel, which back to
+back frames leave only after the pixel path drains. A tile sends time marks only while it has no hits, so a mark
 never competes with a busy tile of its own. With every tile at the link
 limit, each of its frames or marks taking at most 18 cycles, the group needs
 85 M cycles/s.
@@ -128,13 +160,14 @@ State                   Width  Storage
 Sequence last           16     LUT RAM
 Flags                   5      Registers (sequence known, O valid, O0 valid, O0
                                owed, entry in progress)
-O, O0, holdover offset  32     Offset memory, LUT RAM with a read copy
-Holdover offset copy    28     LUT RAM, read with the first word of a hit
+O, O0, holdover offset  32     Offset memory, LUT RAM with one read port
 Counters                32     Counter memory, LUT RAM with a read copy
 Pending stall count     6      Registers
 ======================  =====  ==================================================
 
-A counter changes by a read-modify-write of the counter memory. Hit, mark and
+A counter changes by a read-modify-write of the counter memory. The host
+reads a copy that takes the same writes, because an address select in front
+of the read-modify-write loop costs a third of a cycle. Hit, mark and
 lost-hit counts are single events, at most one of each kind outstanding, and
 the stall counts wait in their pending registers until a rotation over the
 four stall counters collects them. The events are at least four cycles apart
@@ -181,36 +214,41 @@ tile shows a word, has no entry in progress and has no room.
 -------------------------
 
 The figures of one group (FIRST_TILE = 4) from yosys synth_ecp5 -nowidelut
-and nextpnr-ecp5 out of context at 166 MHz are given in the table below.
+and nextpnr-ecp5 out of context at 166 MHz are given in the table below
+(runs/ooc-correct, final run).
 
 =====================================  ============  ============
 Figure                                 Group         Budget
 =====================================  ============  ============
-LUT4                                   1772
-CCU2C                                  229
-TRELLIS_DPR16X4                        80
-LUT4 + 2 x CCU2C + DPR16X4             2310          2400
-Flip-flops                             1479          1800
-DP16KD                                 8
-MULT18X18D                             2
+LUT4                                   1356
+CCU2C                                  198
+TRELLIS_DPR16X4                        65
+LUT4 + 2 x CCU2C + DPR16X4             1817          2400
+Flip-flops                             1088          1100
+TRELLIS_COMB after packing             2220          1900
+DP16KD                                 11
+MULT18X18D                             4
 =====================================  ============  ============
 
-nextpnr packs the group into 2800 TRELLIS_COMB and 80 TRELLIS_RAMW. Out of
-context (--placer static) the group reaches the maximum frequencies in the
-table below.
+The 1900 TRELLIS_COMB budget is not met. The count gains and the counter
+memory stay in LUT RAM, because the host read data is registered in the
+cycle of cfg_rd (section 11.2) and an EBR read takes a cycle more. The
+flip-flops fall into 69 control sets. Out of context (--placer static) the
+group reaches the maximum frequencies in the table below.
 
 ======  ==========
 Seed    Fmax
 ======  ==========
-1       170.9 MHz
-2       171.4 MHz
-3       178.1 MHz
-4       167.3 MHz
+1       177.4 MHz
+2       165.4 MHz
+3       178.7 MHz
+4       171.8 MHz
 ======  ==========
 
-The slowest paths are the EBR output register (4.26 ns clock-to-out), the
-two MULT18X18D paths (3.07 ns in the multiplier) and the stall-count clear,
-all near 5.7 ns.
+The slowest paths run through the MULT18X18D (3.07 ns in the multiplier)
+and end near 5.6 ns, except on seed 2, where the count multiplier's gain
+operand is placed 1.7 ns from it (6.05 ns). Seed 2 misses 166 MHz by
+0.02 ns.
 
 5.14 Verification
 -----------------
@@ -235,10 +273,10 @@ below.
 ======  ======  ===========  ======  =========================
 Seed    Result  Words        Checks  Cycles per hit frame
 ======  ======  ===========  ======  =========================
-1       pass    14071        15639   17.88
-2       pass    14096        15688   17.88
-3       pass    14182        15915   17.88
-4       pass    14066        15725   17.88
+1       pass    14097        15853   17.96
+2       pass    13919        15785   17.96
+3       pass    14058        15763   17.96
+4       pass    14123        15809   17.96
 ======  ======  ===========  ======  =========================
 
 tb/correct_group/plant_bugs.sh applies the faults in the table below to
@@ -254,6 +292,9 @@ capture_race   Epoch loss in the O write cycle ignored
 no_clear       Counter clears ignored
 sequence_gap   Lost-hit count off by one
 epoch_untimed  Untimed flag from the tag only
-no_steal       Gain read does not hold the queue
+no_steal       Host read does not hold the queue
 no_sweep       Counters not cleared after a reset
+hold_fetch     Holdover offset never fetched for a hit
+word_one       Low bits of the pixel before not kept for word 1
+lane_bytes     One byte enable missing for pixels 4 and 10
 =============  =========================================================

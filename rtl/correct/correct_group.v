@@ -43,7 +43,7 @@ module correct_group #(
                      REG_BASE    = 2'd1,
                      REG_HOLD    = 2'd2;
 
-    integer j, k, n;
+    integer i, j, k, m, n;
 
     // =========================================================================
     // Configuration decode
@@ -90,6 +90,30 @@ module correct_group #(
     reg [3:0] base_valid;
     reg [3:0] base_pending;     // O0 = O owed since the last epoch loss
     reg [3:0] inflight;
+
+    // =========================================================================
+    // Offset sequencer states
+    // =========================================================================
+    localparam [4:0] SEQ_IDLE       = 5'd0,
+                     SEQ_STEP       = 5'd1,
+                     SEQ_READ_O     = 5'd2,
+                     SEQ_ERROR      = 5'd3,
+                     SEQ_NEW_O      = 5'd4,
+                     SEQ_WRITE_O    = 5'd5,
+                     SEQ_WRITE_BASE = 5'd6,
+                     SEQ_READ_BASE  = 5'd7,
+                     SEQ_DRIFT      = 5'd8,
+                     SEQ_MULT_LOW   = 5'd9,
+                     SEQ_MULT_HIGH  = 5'd10,
+                     SEQ_ROUND      = 5'd11,
+                     SEQ_WRITE_HOLD = 5'd12,
+                     SEQ_ENTRY      = 5'd13,
+                     SEQ_CAP_READ   = 5'd14,
+                     SEQ_CAP_BASE   = 5'd15,
+                     SEQ_CAP_HOLD   = 5'd16;
+
+    reg  [4:0]  sequencer;
+    reg  [1:0]  job_tile;
 
     // =========================================================================
     // Frame selection and link FIFO reads
@@ -149,15 +173,19 @@ module correct_group #(
 
     // Room for the word after this one is counted without the pops of this
     // cycle, which keeps the bus decode and the selection out of the ready
-    // path.
-    wire [3:0] index_after = take ? word_index + 4'd1 : word_index;
-    wire [3:0] pixel_room  = {1'b0, pixel_count} + {3'd0, pixel_push} +
-                             {3'd0, (take && word_index >= 4'd2) || spare_load} + {3'd0, index_after >= 4'd2};
+    // path. The room is formed for both outcomes of take, and take picks
+    // one at the end.
     wire [2:0] header_room = {1'b0, header_count} + {2'd0, header_push};
-    wire       room_after  = (index_after == 4'd1) ? header_room < 3'd2 :
-                             (index_after >= 4'd2) ? pixel_room <= 4'd4 && !(take && word_index == 4'd8) :
-                             1'b1;
-    wire [3:0] ready_next  = in_frame ? ((!last_take && room_after) ? 4'd1 << current : 4'd0) :
+    wire [3:0] room_held   = {1'b0, pixel_count} + {3'd0, pixel_push} + {3'd0, spare_load} +
+                             {3'd0, word_index >= 4'd2};
+    wire [3:0] room_taken  = {1'b0, pixel_count} + {3'd0, pixel_push} +
+                             {3'd0, word_index >= 4'd2 || spare_load} + 4'd1;
+    wire       ready_held  = (word_index == 4'd1) ? header_room < 3'd2 :
+                             (word_index >= 4'd2) ? room_held <= 4'd4 : 1'b1;
+    wire       ready_taken = (word_index == 4'd0) ? header_room < 3'd2 :
+                             word_index != 4'd15 && !(word_index == 4'd1 && frame_mark) &&
+                             word_index != 4'd8 && room_taken <= 4'd4;
+    wire [3:0] ready_next  = in_frame ? ((take ? ready_taken : ready_held) ? 4'd1 << current : 4'd0) :
                              select ? 4'd1 << pick : 4'd0;
 
     always @(posedge dp_clk) begin
@@ -188,7 +216,6 @@ module correct_group #(
     reg  [1:0] word_tile;
     reg        word_mark;
     reg        word_epoch;
-    reg [25:0] word_time;
     reg [31:0] word_data;
     reg [27:0] word_prev;
 
@@ -199,7 +226,6 @@ module correct_group #(
             word_tile   <= current;
             word_mark   <= (word_index == 4'd0) ? current_data[33] : frame_mark;
             word_epoch  <= epoch_valid;
-            word_time   <= local_time;
             word_data   <= current_data[31:0];
         end
         if (word_valid)
@@ -218,6 +244,12 @@ module correct_group #(
     reg [11:0] mark_coarse_high;
     reg [25:0] mark_time;
 
+    // L of a mark is taken with the first word of every frame. No word is
+    // read while a mark job runs, so the value holds until the job is done.
+    always @(posedge dp_clk)
+        if (take && word_index == 4'd0)
+            mark_time <= local_time;
+
     always @(posedge dp_clk) begin
         if (hit_first) begin
             frame_untimed <= hit_untimed;
@@ -227,7 +259,6 @@ module correct_group #(
             frame_untimed    <= word_data[31] || !word_epoch;
             frame_parity     <= word_data[24];
             mark_coarse_high <= word_data[11:0];
-            mark_time        <= word_time;
         end
     end
 
@@ -243,16 +274,31 @@ module correct_group #(
     // =========================================================================
     // Hit headers
     // =========================================================================
-    // The offset of a hit is taken with its first word, so the subtraction
-    // below starts from a register.
-    reg  [27:0] hold_copy [0:3];
+    // The holdover offset of the frame's tile is fetched from the offset
+    // memory after the selection, in a cycle without a host read. The
+    // sequencer stays idle from the selection to the end of a hit frame, so
+    // the value equals the one at the first word, which decides its use.
     reg  [27:0] hit_hold;
+    reg         hold_fetch;
     wire        hold_apply  = hit_untimed && offset_valid[word_tile] && base_valid[word_tile] &&
                               !base_pending[word_tile];
+    wire        hold_read;
+    wire [31:0] offset_value;
 
-    always @(posedge dp_clk)
-        if (hit_first)
-            hit_hold <= hold_apply ? hold_copy[word_tile] : 28'd0;
+    always @(posedge dp_clk) begin
+        if (dp_rst)
+            hold_fetch <= 1'b0;
+        else if (select)
+            hold_fetch <= 1'b1;
+        else if (hold_read)
+            hold_fetch <= 1'b0;
+        // A host read takes at least four cycles, so the fetch is done by
+        // the first word at the latest.
+        if (hit_first && !hold_apply)
+            hit_hold <= 28'd0;
+        else if (hold_read)
+            hit_hold <= offset_value[27:0];
+    end
 
     wire [27:0] hit_time = {word_data[27] ^ frame_parity, word_data[26:0]} - hit_hold;
 
@@ -299,19 +345,12 @@ module correct_group #(
         end
     end
 
-    reg  [27:0] pixel_record;
-
-    always @(*)
-        case (pixel_position)
-            3'd0:    pixel_record = word_data[31:4];
-            3'd1:    pixel_record = {word_prev[3:0], word_data[31:8]};
-            3'd2:    pixel_record = {word_prev[7:0], word_data[31:12]};
-            3'd3:    pixel_record = {word_prev[11:0], word_data[31:16]};
-            3'd4:    pixel_record = {word_prev[15:0], word_data[31:20]};
-            3'd5:    pixel_record = {word_prev[19:0], word_data[31:24]};
-            3'd6:    pixel_record = {word_prev[23:0], word_data[31:28]};
-            default: pixel_record = word_prev[27:0];
-        endcase
+    // Position p takes bits 4p + 31 to 4p + 4 of {word_prev, word_data},
+    // shifted in three steps
+    wire [55:0] record_bits  = {word_prev, word_data[31:4]};
+    wire [39:0] record_16    = pixel_position[2] ? record_bits[55:16] : record_bits[39:0];
+    wire [31:0] record_8     = pixel_position[1] ? record_16[39:8] : record_16[31:0];
+    wire [27:0] pixel_record = pixel_position[0] ? record_8[31:4] : record_8[27:0];
 
     wire record_push = word_valid && !word_mark && word_number >= 4'd2;
 
@@ -329,20 +368,25 @@ module correct_group #(
     reg  [33:0] pixel_front;
     wire [1:0]  front_tile  = pixel_front[33:32];
     wire [3:0]  front_pixel = pixel_front[31:28];
+    reg         front_first;
+    reg         front_last;
     reg  [1:0]  frame_gap;
 
     // Pixel 0 of a frame waits two cycles behind pixel 15 of the frame
-    // before, so the entry writer has read the timestamp slots in time. A
-    // host table access holds the queue for its cycle.
-    assign pixel_pop   = front_valid && !gain_read && !tdc_write &&
-                         !(front_pixel == 4'd0 && frame_gap != 2'd0);
+    // before, which leaves the entry memory free for word 0 and Y. Every
+    // host access holds the queue for its cycle. That covers the table
+    // accesses without their address decode.
+    assign pixel_pop   = front_valid && !cfg_rd && !cfg_wr && !(front_first && frame_gap != 2'd0);
     assign queue_pop   = pixel_count != 3'd0 && (!front_valid || pixel_pop);
 
     always @(posedge dp_clk) begin
         if (pixel_push)
             pixel_queue[pixel_tail] <= {word_tile, group_high, pixel_position, pixel_record};
-        if (queue_pop)
+        if (queue_pop) begin
             pixel_front <= pixel_queue[pixel_head];
+            front_first <= pixel_queue[pixel_head][31:28] == 4'd0;
+            front_last  <= pixel_queue[pixel_head][31:28] == 4'd15;
+        end
     end
 
     always @(posedge dp_clk) begin
@@ -359,7 +403,7 @@ module correct_group #(
                 pixel_tail <= pixel_tail + 2'd1;
             if (queue_pop)
                 pixel_head <= pixel_head + 2'd1;
-            if (pixel_pop && front_pixel == 4'd15)
+            if (pixel_pop && front_last)
                 frame_gap <= 2'd2;
             else if (frame_gap != 2'd0)
                 frame_gap <= frame_gap - 2'd1;
@@ -371,7 +415,7 @@ module correct_group #(
     // =========================================================================
     wire [71:0] tdc_read;
     wire [71:0] gain_all;
-    wire [5:0]  gain_address = gain_read ? {cfg_tile, cfg_addr[3:0]} : {front_tile, front_pixel};
+    wire [5:0]  gain_address = cfg_rd ? {cfg_tile, cfg_addr[3:0]} : {front_tile, front_pixel};
 
     genvar g;
     generate
@@ -403,7 +447,12 @@ module correct_group #(
             always @(posedge dp_clk) begin
                 if (tdc_write && cfg_tile == g)
                     tdc_table[cfg_addr[10:0]] <= cfg_wdata[17:0];
-                if (pixel_pop)
+                // The EBR of the other tiles read zero, so stage 3 ORs them.
+                // The reset leaves out pixel_pop, which is late, because an
+                // output is only used in the cycle after a pop.
+                if (front_tile != g)
+                    tdc_data <= 18'd0;
+                else if (pixel_pop)
                     tdc_data <= tdc_table[{front_pixel, pixel_front[18:12]}];
             end
 
@@ -443,45 +492,37 @@ module correct_group #(
             s1_tile   <= front_tile;
             s1_pixel  <= front_pixel;
             s1_timing <= pixel_front[27:19];
-            s1_count  <= pixel_front[11:0];
+            s1_count  <= pixel_front[27] ? pixel_front[11:0] : 12'd0;
             s1_gain   <= gain_value;
         end
     end
 
     // Stage 2: register the four EBR outputs before the tile select,
-    // because their clock-to-out is most of a cycle
+    // because their clock-to-out is most of a cycle. The count product is
+    // formed here as well, so its register can sit by the multiplier and
+    // stage 3 only copies it towards the moment multipliers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [29:0] product = s1_count * s1_gain;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg        s2_valid;
     reg  [1:0] s2_tile;
     reg  [3:0] s2_pixel;
     reg  [8:0] s2_timing;
-    reg [11:0] s2_count;
-    reg [17:0] s2_gain;
+    reg [15:0] s2_product;
     reg [71:0] s2_tables;
 
     always @(posedge dp_clk) begin
-        s2_valid  <= s1_valid && !dp_rst;
-        s2_tile   <= s1_tile;
-        s2_pixel  <= s1_pixel;
-        s2_timing <= s1_timing;
-        s2_count  <= s1_count;
-        s2_gain   <= s1_gain;
-        s2_tables <= tdc_read;
+        s2_valid   <= s1_valid && !dp_rst;
+        s2_tile    <= s1_tile;
+        s2_pixel   <= s1_pixel;
+        s2_timing  <= s1_timing;
+        s2_product <= product[29:14];
+        s2_tables  <= tdc_read;
     end
 
-    // Stage 3: sum and product
-    reg [17:0] s2_table;
+    // Stage 3: sum
+    wire [17:0] s2_table = s2_tables[17:0] | s2_tables[35:18] | s2_tables[53:36] | s2_tables[71:54];
 
-    always @(*)
-        case (s2_tile)
-            2'd0:    s2_table = s2_tables[17:0];
-            2'd1:    s2_table = s2_tables[35:18];
-            2'd2:    s2_table = s2_tables[53:36];
-            default: s2_table = s2_tables[71:54];
-        endcase
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [29:0] product = s2_count * s2_gain;
-    /* verilator lint_on UNUSEDSIGNAL */
     reg        s3_valid;
     reg  [3:0] s3_column;
     reg  [3:0] s3_row;
@@ -497,101 +538,200 @@ module correct_group #(
         s3_pixel   <= s2_pixel;
         s3_fired   <= s2_timing[8];
         s3_sum     <= {3'b000, s2_timing[5:0], s2_timing[7:6], 8'd0} + {1'b0, s2_table};
-        s3_product <= product[29:14];
+        if (s2_valid)
+            s3_product <= s2_product;
     end
 
-    // Stage 4: clamp and weight
+    // Stage 4: clamp, weight and E
     // The count product never exceeds 65535 after the shift, so it needs no
-    // clamp. The moments take c gx and c gy by shift and add.
-    function [19:0] weighted(input [15:0] count, input [3:0] weight);
-        weighted = ({20{weight[0]}} & {4'd0, count}) + ({20{weight[1]}} & {3'd0, count, 1'b0}) +
-                   ({20{weight[2]}} & {2'd0, count, 2'b00}) + ({20{weight[3]}} & {1'd0, count, 3'b000});
-    endfunction
+    // clamp. c gx and c gy take one multiplier each, and an unfired pixel
+    // has a zero count from stage 1 on, so its products are zero as well.
+    wire [19:0] moment_x = s3_product * s3_column;
+    wire [19:0] moment_y = s3_product * s3_row;
 
     reg        s4_valid;
     reg  [3:0] s4_pixel;
     reg        s4_fired;
     reg [17:0] s4_time;
-    reg [15:0] s4_count;
     reg [19:0] s4_count_x;
     reg [19:0] s4_count_y;
+    reg [19:0] sum_e;
+    reg        frame_done;
 
     always @(posedge dp_clk) begin
         s4_valid   <= s3_valid && !dp_rst;
         s4_pixel   <= s3_pixel;
         s4_fired   <= s3_fired;
         s4_time    <= !s3_fired ? 18'd0 : s3_sum[18] ? 18'h3FFFF : s3_sum[17:0];
-        s4_count   <= s3_fired ? s3_product : 16'd0;
-        s4_count_x <= s3_fired ? weighted(s3_product, s3_column) : 20'd0;
-        s4_count_y <= s3_fired ? weighted(s3_product, s3_row) : 20'd0;
+        s4_count_x <= moment_x;
+        s4_count_y <= moment_y;
     end
 
-    // Stage 5: slots and moments
-    reg [17:0] slot [0:15];
+    // E is summed a stage ahead of X and Y and cleared after word 0 is
+    // written, one cycle before pixel 0 of the next frame reaches stage 3.
+    always @(posedge dp_clk)
+        if (dp_rst || frame_done)
+            sum_e <= 20'd0;
+        else if (s3_valid)
+            sum_e <= sum_e + {4'd0, s3_product};
+
+    // Stage 5: timestamps and moments
     reg [15:0] valid_mask;
-    reg [19:0] sum_e;
     reg [23:0] sum_x;
     reg [23:0] sum_y;
-    reg        frame_done;
+    reg  [5:0] previous_low;
+    reg  [2:0] first_high;
+    reg        y_write;
 
-    wire first = s4_pixel == 4'd0;
-
+    // Pixels arrive in order 0 to 15, so the mask shifts in from the top.
+    // The sums are cleared in the Y cycle after their last use, at least
+    // one cycle before pixel 0 of the next frame.
     always @(posedge dp_clk) begin
         frame_done <= s4_valid && s4_pixel == 4'd15 && !dp_rst;
         if (s4_valid) begin
-            slot[s4_pixel]       <= s4_time;
-            valid_mask[s4_pixel] <= s4_fired;
-            sum_e <= (first ? 20'd0 : sum_e) + {4'd0, s4_count};
-            sum_x <= (first ? 24'd0 : sum_x) + {4'd0, s4_count_x};
-            sum_y <= (first ? 24'd0 : sum_y) + {4'd0, s4_count_y};
+            valid_mask   <= {s4_fired, valid_mask[15:1]};
+            previous_low <= s4_time[5:0];
         end
+        if (s4_valid && s4_pixel == 4'd0)
+            first_high <= s4_time[17:15];
+
+        if (dp_rst || y_write) begin
+            sum_x <= 24'd0;
+            sum_y <= 24'd0;
+        end else if (s4_valid) begin
+            sum_x <= sum_x + {4'd0, s4_count_x};
+            sum_y <= sum_y + {4'd0, s4_count_y};
+        end
+    end
+
+    // =========================================================================
+    // Entry memory
+    // =========================================================================
+    // Every word of an entry is written into one 108-bit row of three EBR
+    // and read back into out_word, so the EBR output drives a flop with no
+    // select in between. Rows {buffer, word} hold the hits, with the pixels
+    // of the next frame going to the other buffer, and row 8 a time mark.
+    //
+    // Words 2 and 3 take six timestamps in 18-bit lanes, two bytes each.
+    // The timestamps of word 1 start at bit 83 and share a byte with their
+    // neighbour, so each one is written together with the low six bits of
+    // the pixel before, and bits 17:15 of pixel 0 wait for Y.
+    localparam [3:0] MARK_ROW = 4'd8;
+
+    reg  [3:0]   hit_write;
+    reg  [2:0]   write_step;
+    reg  [1:0]   mark_step;
+    reg          fill_buffer;
+    reg          write_buffer;
+    reg  [1:0]   write_tile;
+    reg          mark_ready;
+    reg          mark_load;
+    reg  [30:0]  mark_entry;
+    reg  [107:0] out_word;
+
+    wire [1:0]  head_tile   = header_front[30:29];
+    // A mark takes a write cycle without a pixel, and its read, load and
+    // output cycles follow those of a hit from step 4 on. The load is
+    // decided a cycle ahead from the values that frame_done, write_step,
+    // s4_valid and mark_ready will take, because it steers the write row.
+    wire        mark_ready_next = sequencer == SEQ_WRITE_HOLD || (mark_ready && !mark_load);
+
+    always @(posedge dp_clk)
+        mark_load <= !dp_rst && mark_ready_next && !(s4_valid && s4_pixel == 4'd15) && !frame_done &&
+                     write_step != 3'd1 && write_step != 3'd2 && !s3_valid;
+
+    wire        entry_end   = write_step == 3'd5 || mark_step == 2'd2;
+    wire [1:0]  end_tile    = write_step == 3'd5 ? write_tile : mark_entry[30:29];
+
+    assign header_pop = frame_done;
+
+    // write sources, in priority order
+    wire         head_write  = frame_done || mark_load;
+    reg          data_head;
+    reg          data_low;
+    wire         pixel_low   = s4_pixel < 4'd4;
+    wire [1:0]   pixel_word  = pixel_low ? 2'd1 : (s4_pixel < 4'd10) ? 2'd2 : 2'd3;
+
+    wire [30:0]  head_fields = frame_done ? header_front : mark_entry;
+    wire [107:0] head_word   = {!frame_done, head_fields[28], GROUP[3:2], head_fields[30:29],
+                                head_fields[27:0],
+                                {74{frame_done}} & {valid_mask, sum_e, sum_x, 14'd0}};
+    wire [107:0] low_word    = {sum_y, y_write ? first_high : s4_time[17:15], s4_time[14:6], previous_low,
+                                s4_time[17:6], previous_low, s4_time[17:6], previous_low,
+                                s4_time, 12'd0};
+    wire [107:0] lane_word   = {6{s4_time}};
+
+    reg  [11:0]  pixel_bytes;
+
+    always @(*)
+        case (s4_pixel)
+            4'd0:           pixel_bytes = 12'b0001_0000_0000;
+            4'd1:           pixel_bytes = 12'b0000_1100_0000;
+            4'd2:           pixel_bytes = 12'b0000_0011_0000;
+            4'd3:           pixel_bytes = 12'b0000_0000_1111;
+            4'd4,  4'd10:   pixel_bytes = 12'b1100_0000_0000;
+            4'd5,  4'd11:   pixel_bytes = 12'b0011_0000_0000;
+            4'd6,  4'd12:   pixel_bytes = 12'b0000_1100_0000;
+            4'd7,  4'd13:   pixel_bytes = 12'b0000_0011_0000;
+            4'd8,  4'd14:   pixel_bytes = 12'b0000_0000_1100;
+            default:        pixel_bytes = 12'b0000_0000_0011;
+        endcase
+
+    wire [3:0]   entry_row   = !head_write ? {1'b0, y_write ? write_buffer : fill_buffer,
+                                             y_write ? 2'd1 : pixel_word} :
+                               frame_done ? {1'b0, fill_buffer, 2'd0} : MARK_ROW;
+    wire [11:0]  entry_bytes = head_write ? 12'hFFF : y_write ? 12'hE00 :
+                               s4_valid ? pixel_bytes : 12'h000;
+    // The data selects come from flops a cycle ahead and leave out
+    // mark_load, because each drives 108 select inputs. Word 0 is the data
+    // whenever no Y or pixel is written.
+    wire [107:0] entry_data  = data_head ? head_word : data_low ? low_word : lane_word;
+
+    always @(posedge dp_clk) begin
+        y_write   <= frame_done && !dp_rst;
+        data_head <= (s4_valid && s4_pixel == 4'd15) || !(frame_done || s3_valid);
+        data_low  <= frame_done || s3_pixel < 4'd4;
+    end
+
+    wire [3:0]   read_row    = (mark_step == 2'd1) ? MARK_ROW : {1'b0, write_buffer, write_step[1:0] - 2'd1};
+
+    (* ram_style = "block", no_rw_check *) reg [107:0] entry_memory [0:15];
+    reg  [107:0] entry_read;
+
+    always @(posedge dp_clk) begin
+        for (i = 0; i < 12; i = i + 1)
+            if (entry_bytes[i])
+                entry_memory[entry_row][9 * i +: 9] <= entry_data[9 * i +: 9];
+        entry_read <= entry_memory[read_row];
     end
 
     // =========================================================================
     // Entry writer
     // =========================================================================
-    reg  [3:0]   hit_write;
-    reg          write_1, write_2, write_3;
-    reg  [1:0]   write_tile;
-    reg          mark_ready;
-    reg  [30:0]  mark_entry;
-    reg  [107:0] out_word;
-
-    wire [1:0]  head_tile   = header_front[30:29];
-    wire        hit_writing = frame_done || write_1 || write_2 || write_3;
-    wire        mark_load   = mark_ready && !hit_writing;
-    wire        entry_end   = write_3 || mark_load;
-    wire [1:0]  end_tile    = write_3 ? write_tile : mark_entry[30:29];
-
-    assign header_pop = frame_done;
-
-    // word 0 of a hit or a time mark
-    wire [30:0]  head_fields = frame_done ? header_front : mark_entry;
-    wire [107:0] head_word   = {!frame_done, head_fields[28], GROUP[3:2], head_fields[30:29],
-                                head_fields[27:0],
-                                {74{frame_done}} & {valid_mask, sum_e, sum_x, 14'd0}};
-
+    // A hit writes word 0 in the frame_done cycle (step 0) and Y in step 1,
+    // reads its four rows in steps 1 to 4 and shows them on hit_wdata in
+    // steps 3 to 6. A mark is read in the cycle after its write and shown
+    // two cycles later.
     always @(posedge dp_clk) begin
         if (dp_rst) begin
-            write_1   <= 1'b0;
-            write_2   <= 1'b0;
-            write_3   <= 1'b0;
-            hit_write <= 4'd0;
+            write_step  <= 3'd0;
+            mark_step   <= 2'd0;
+            fill_buffer <= 1'b0;
+            hit_write   <= 4'd0;
         end else begin
-            write_1   <= frame_done;
-            write_2   <= write_1;
-            write_3   <= write_2;
-            hit_write <= frame_done ? 4'd1 << head_tile :
-                         (write_1 || write_2 || write_3) ? 4'd1 << write_tile :
-                         mark_load ? 4'd1 << mark_entry[30:29] : 4'd0;
+            write_step  <= frame_done ? 3'd1 : (write_step == 3'd0 || write_step == 3'd5) ? 3'd0 :
+                           write_step + 3'd1;
+            mark_step   <= mark_load ? 2'd1 : (mark_step == 2'd1) ? 2'd2 : 2'd0;
+            if (frame_done)
+                fill_buffer <= !fill_buffer;
+            hit_write   <= (write_step >= 3'd2) ? 4'd1 << write_tile :
+                           (mark_step == 2'd2) ? 4'd1 << mark_entry[30:29] : 4'd0;
         end
-        if (frame_done)
-            write_tile <= head_tile;
-
-        out_word <= ({108{frame_done || mark_load}} & head_word) |
-                    ({108{write_1}} & {sum_y, slot[0], slot[1], slot[2], slot[3], 12'd0}) |
-                    ({108{write_2}} & {slot[4], slot[5], slot[6], slot[7], slot[8], slot[9]}) |
-                    ({108{write_3}} & {slot[10], slot[11], slot[12], slot[13], slot[14], slot[15]});
+        if (frame_done) begin
+            write_tile   <= head_tile;
+            write_buffer <= fill_buffer;
+        end
+        out_word <= entry_read;
     end
 
     assign hit_wr    = dp_rst ? 4'd0 : hit_write;
@@ -618,7 +758,8 @@ module correct_group #(
     // One read-modify-write port folds the count events and the pending
     // stall counts into the counters. Its user and address are chosen a
     // cycle ahead. The configuration bus reads a copy that takes the same
-    // writes, so a counter reads at most a few cycles late.
+    // writes, because an address select in front of the read-modify-write
+    // loop costs a third of a cycle.
     localparam [1:0] USE_ROTATE = 2'd0,
                      USE_LOST   = 2'd1,
                      USE_ENTRY  = 2'd2,
@@ -636,17 +777,20 @@ module correct_group #(
     // count events, at most one of each kind outstanding
     reg         lost_valid;
     reg  [1:0]  lost_tile;
-    reg  [15:0] lost_amount;
     reg         entry_valid;
     reg  [3:0]  entry_address;
     reg         clear_valid;
     reg  [3:0]  clear_address;
+    reg         gap_known;
+    reg  [1:0]  gap_tile;
+    reg  [15:0] gap_amount;
     reg  [5:0]  pending_stalls [0:3];
     wire [3:0]  stall_now = fifo_valid & ~hit_room & ~inflight;
 
     wire [3:0]  lost_address = {KIND_LOST, lost_tile};
     wire [31:0] count_value  = count_memory[count_address];
     wire [31:0] count_sum    = (count_zero ? 32'd0 : count_value) + {16'd0, count_amount};
+    wire [31:0] count_shown  = count_copy[{cfg_kind, cfg_tile}];
 
     always @(posedge dp_clk)
         if (!dp_rst) begin
@@ -682,7 +826,7 @@ module correct_group #(
                 count_use     <= USE_LOST;
                 count_address <= lost_address;
                 count_zero    <= 1'b0;
-                count_amount  <= lost_amount;
+                count_amount  <= gap_amount;
             end else if (next_entry) begin
                 count_use     <= USE_ENTRY;
                 count_address <= entry_address;
@@ -704,9 +848,6 @@ module correct_group #(
 
     // new events
     // the gap is registered before it becomes a count event
-    reg         gap_known;
-    reg  [1:0]  gap_tile;
-    reg  [15:0] gap_amount;
 
     always @(posedge dp_clk) begin
         gap_known <= hit_first && sequence_valid[word_tile] && !dp_rst;
@@ -738,7 +879,6 @@ module correct_group #(
             if (lost_new) begin
                 lost_valid  <= 1'b1;
                 lost_tile   <= gap_tile;
-                lost_amount <= gap_amount;
             end else if (count_use == USE_LOST || (clear_now && count_address == lost_address)) begin
                 lost_valid <= 1'b0;
             end
@@ -767,56 +907,42 @@ module correct_group #(
     // =========================================================================
     // Offset memory
     // =========================================================================
-    // O, O0 and the holdover offset of each tile. The configuration bus
-    // reads a copy, so the sequencer never waits.
+    // O, O0 and the holdover offset of each tile, with one read port. A
+    // host read of any address takes it first, and a sequencer read step
+    // then waits a cycle. The hit header fetch uses it while the sequencer
+    // is idle.
     reg  [31:0] offset_memory [0:15];
-    reg  [31:0] offset_copy   [0:15];
     wire        sequencer_write;
     wire [3:0]  sequencer_address;
     wire [31:0] sequencer_data;
+    wire        sequencer_idle = sequencer == SEQ_IDLE;
 
-    wire [31:0] offset_value = offset_memory[sequencer_address];
-    wire [31:0] offset_shown = offset_copy[{cfg_addr[1:0] - 2'd1, cfg_tile}];
+    wire [1:0]  sequencer_register = sequencer_idle ? REG_HOLD :
+                                     sequencer == SEQ_READ_BASE ? REG_BASE : REG_OFFSET;
+    wire [3:0]  offset_port = cfg_rd ? {cfg_addr[1:0] - 2'd1, cfg_tile} : {sequencer_register, job_tile};
+
+    assign offset_value = offset_memory[offset_port];
+    assign hold_read    = hold_fetch && in_frame && !cfg_rd;
 
     always @(posedge dp_clk)
-        if (sweeping || sequencer_write) begin
+        if (sweeping || sequencer_write)
             offset_memory[sweeping ? rotation : sequencer_address] <= sweeping ? 32'd0 : sequencer_data;
-            offset_copy[sweeping ? rotation : sequencer_address]   <= sweeping ? 32'd0 : sequencer_data;
-        end
 
     // =========================================================================
     // Offset sequencer
     // =========================================================================
-    localparam [4:0] SEQ_IDLE       = 5'd0,
-                     SEQ_STEP       = 5'd1,
-                     SEQ_READ_O     = 5'd2,
-                     SEQ_ERROR      = 5'd3,
-                     SEQ_NEW_O      = 5'd4,
-                     SEQ_WRITE_O    = 5'd5,
-                     SEQ_WRITE_BASE = 5'd6,
-                     SEQ_READ_BASE  = 5'd7,
-                     SEQ_DRIFT      = 5'd8,
-                     SEQ_MULT_LOW   = 5'd9,
-                     SEQ_MULT_HIGH  = 5'd10,
-                     SEQ_ROUND      = 5'd11,
-                     SEQ_WRITE_HOLD = 5'd12,
-                     SEQ_ENTRY      = 5'd13,
-                     SEQ_CAP_READ   = 5'd14,
-                     SEQ_CAP_BASE   = 5'd15,
-                     SEQ_CAP_HOLD   = 5'd16;
 
-    reg  [4:0]  sequencer;
-    reg  [1:0]  job_tile;
     reg         job_mark;
-    reg         job_untimed;
-    reg  [27:0] job_coarse;
-    reg         job_parity;
-    reg  [25:0] job_time;
+    // The mark's header fields stay in the word stage during its job,
+    // because no word is read until the sequencer is idle again.
+    wire        job_untimed = frame_untimed;
+    wire [27:0] job_coarse  = {mark_coarse_high, word_data[31:16]};
+    wire        job_parity  = frame_parity;
     reg  [27:0] job_step;
     reg         job_known;
     reg  [31:0] work_data;
     reg  [31:0] work_value;
-    reg  [30:0] product_low;
+    reg  [13:0] product_low;
     reg  [30:0] product_high;
 
     wire [1:0] pending_tile  = base_pending[0] ? 2'd0 : base_pending[1] ? 2'd1 :
@@ -851,12 +977,14 @@ module correct_group #(
     assign sequencer_data    = work_data;
 
     // One multiplier takes the low 17 bits and then the signed high 15 bits
-    // of the drift, from a register.
+    // of the drift, from a register. The low 17 bits of the low product
+    // cannot carry into bit 20 of the rounded sum, so only bits 30:17 are
+    // kept, and 2^19 becomes 4 at bit 17.
     reg  signed [17:0] multiplier_in;
     wire        [31:0] drift = work_data - work_value;
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] multiplier_out = multiplier_in * 18'sd13107;
-    wire        [47:0] hold_product   = {product_high, 17'd0} + {17'd0, product_low} + 48'd524288;
+    wire        [30:0] hold_product   = product_high + {17'd0, product_low} + 31'd4;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire hold_gate = job_offset && job_base && !job_pending;
@@ -874,27 +1002,27 @@ module correct_group #(
                 if (mark_start) begin
                     job_tile    <= word_tile;
                     job_mark    <= 1'b1;
-                    job_untimed <= frame_untimed;
-                    job_parity  <= frame_parity;
-                    job_coarse  <= {mark_coarse_high, word_data[31:16]};
-                    job_time    <= mark_time;
                     sequencer   <= SEQ_STEP;
                 end else if (capture_start) begin
                     job_tile  <= pending_tile;
                     job_mark  <= 1'b0;
                     sequencer <= SEQ_CAP_READ;
+                end else if (select) begin
+                    // the hit header fetch addresses the offset memory with it
+                    job_tile  <= pick;
                 end
 
             // d = 5 mark_coarse - L, kept modulo 2^28
             SEQ_STEP: begin
-                job_step  <= {job_coarse[25:0], 2'b00} + job_coarse - {job_time, 2'b00};
+                job_step  <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
                 sequencer <= SEQ_READ_O;
             end
 
-            SEQ_READ_O: begin
-                work_data <= offset_value;
-                sequencer <= SEQ_ERROR;
-            end
+            SEQ_READ_O:
+                if (!cfg_rd) begin
+                    work_data <= offset_value;
+                    sequencer <= SEQ_ERROR;
+                end
 
             SEQ_ERROR: begin
                 work_value <= {job_step, 4'd0} - work_data;
@@ -916,10 +1044,11 @@ module correct_group #(
             SEQ_WRITE_BASE:
                 sequencer <= SEQ_READ_BASE;
 
-            SEQ_READ_BASE: begin
-                work_value <= offset_value;
-                sequencer  <= SEQ_DRIFT;
-            end
+            SEQ_READ_BASE:
+                if (!cfg_rd) begin
+                    work_value <= offset_value;
+                    sequencer  <= SEQ_DRIFT;
+                end
 
             SEQ_DRIFT: begin
                 work_value    <= drift;
@@ -928,7 +1057,7 @@ module correct_group #(
             end
 
             SEQ_MULT_LOW: begin
-                product_low   <= multiplier_out[30:0];
+                product_low   <= multiplier_out[30:17];
                 multiplier_in <= {{3{work_value[31]}}, work_value[31:17]};
                 sequencer     <= SEQ_MULT_HIGH;
             end
@@ -939,7 +1068,7 @@ module correct_group #(
             end
 
             SEQ_ROUND: begin
-                work_data <= {4'd0, hold_product[47:20]};
+                work_data <= {4'd0, hold_product[30:3]};
                 sequencer <= SEQ_WRITE_HOLD;
             end
 
@@ -955,10 +1084,11 @@ module correct_group #(
                 if (mark_load)
                     sequencer <= SEQ_IDLE;
 
-            SEQ_CAP_READ: begin
-                work_data <= offset_value;
-                sequencer <= SEQ_CAP_BASE;
-            end
+            SEQ_CAP_READ:
+                if (!cfg_rd) begin
+                    work_data <= offset_value;
+                    sequencer <= SEQ_CAP_BASE;
+                end
 
             SEQ_CAP_BASE: begin
                 work_data <= 32'd0;
@@ -974,13 +1104,6 @@ module correct_group #(
         end
     end
 
-    // holdover copy read by hit headers
-    wire hold_write = sequencer == SEQ_WRITE_HOLD || sequencer == SEQ_CAP_HOLD;
-
-    always @(posedge dp_clk)
-        if (hold_write)
-            hold_copy[job_tile] <= work_data[27:0];
-
     // =========================================================================
     // Per-tile flag updates
     // =========================================================================
@@ -993,11 +1116,11 @@ module correct_group #(
     reg [3:0] base_pending_next;
 
     always @(*) begin
-        for (n = 0; n < 4; n = n + 1) begin
-            offset_valid_next[n]  = rx_aligned[n] && (offset_valid[n] || (offset_commit && job_tile == n[1:0]));
-            base_valid_next[n]    = base_valid[n] || ((base_capture || base_load) && job_tile == n[1:0]);
-            base_pending_next[n]  = (base_capture && job_tile == n[1:0]) ? 1'b0 :
-                                    base_pending[n] || (epoch_fall && offset_valid[n]);
+        for (m = 0; m < 4; m = m + 1) begin
+            offset_valid_next[m]  = rx_aligned[m] && (offset_valid[m] || (offset_commit && job_tile == m[1:0]));
+            base_valid_next[m]    = base_valid[m] || ((base_capture || base_load) && job_tile == m[1:0]);
+            base_pending_next[m]  = (base_capture && job_tile == m[1:0]) ? 1'b0 :
+                                    base_pending[m] || (epoch_fall && offset_valid[m]);
         end
     end
 
@@ -1030,33 +1153,31 @@ module correct_group #(
     // Configuration reads
     // =========================================================================
     reg [31:0] read_data;
+    reg [17:0] read_gain;
 
-    reg  [3:0] hold_shown;
-
-    always @(posedge dp_clk)
-        hold_shown <= dp_rst ? 4'd0 : offset_valid_next & base_valid_next & ~base_pending_next;
-
+    wire [3:0] hold_shown   = offset_valid & base_valid & ~base_pending;
     wire       hold_visible = hold_shown[cfg_tile];
     wire [4:0] status_bits  = {sequence_valid[cfg_tile], base_valid[cfg_tile] || base_pending[cfg_tile],
                                offset_valid[cfg_tile], epoch_valid, rx_aligned[cfg_tile]};
 
-    always @(posedge dp_clk) begin
+    // The read decodes are exclusive. Entries read as zero until the sweep
+    // after a reset is done.
+    wire show_count  = count_read && !sweep_late;
+    wire show_offset = offset_read && !sweep_late && !(cfg_addr[1:0] == 2'd3 && !hold_visible);
+
+    // A gain read has a register of its own, because the gain tables'
+    // address also comes from the pixel queue and makes the longer path.
+    always @(posedge dp_clk)
         if (dp_rst) begin
             read_data <= 32'd0;
+            read_gain <= 18'd0;
         end else begin
-            read_data <= 32'd0;
-            if (gain_read)
-                read_data <= {14'd0, gain_value};
-            if (status_read)
-                read_data <= {27'd0, status_bits};
-            // entries read as zero until the sweep after a reset is done
-            if (count_read && !sweep_late)
-                read_data <= count_copy[{cfg_kind, cfg_tile}];
-            if (offset_read && !sweep_late && !(cfg_addr[1:0] == 2'd3 && !hold_visible))
-                read_data <= offset_shown;
+            read_data <= ({32{status_read}} & {27'd0, status_bits}) |
+                         ({32{show_count}}  & count_shown) |
+                         ({32{show_offset}} & offset_value);
+            read_gain <= gain_read ? gain_value : 18'd0;
         end
-    end
 
-    assign cfg_rdata = read_data;
+    assign cfg_rdata = read_data | {14'd0, read_gain};
 
 endmodule

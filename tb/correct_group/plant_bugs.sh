@@ -36,12 +36,15 @@ plant() {
 }
 
 plant frame_gap      "frame_gap <= 2'd2;"                        "frame_gap <= 2'd0;"
-plant rounding       "48'd524288"                                "48'd0"
+plant rounding       "31'd4;"                                   "31'd0;"
 plant column_order   "s3_column  <= {s2_tile, s2_pixel\[1:0\]};"  "s3_column  <= {s2_pixel[1:0], s2_tile};"
 plant capture_race   "(epoch_fall \&\& job_offset)"               "1'b0"
 plant no_clear       "clear_valid   <= 1'b1;"                    "clear_valid   <= 1'b0;"
 plant sequence_gap   "+ ~sequence_last\[word_tile\]"              "- sequence_last[word_tile]"
 plant epoch_untimed  "word_data\[15\] || !word_epoch"             "word_data[15]"
-plant no_steal       "front_valid \&\& !gain_read \&\&"             "front_valid \&\&"
+plant no_steal       "front_valid \&\& !cfg_rd \&\&"                "front_valid \&\&"
 plant no_sweep       "count_zero    <= sweeping;"                "count_zero    <= 1'b0;"
+plant hold_fetch     "hold_fetch <= 1'b1;"                       "hold_fetch <= 1'b0;"
+plant word_one       "previous_low <= s4_time\[5:0\];"            "previous_low <= 6'd0;"
+plant lane_bytes     "pixel_bytes = 12'b1100_0000_0000;"        "pixel_bytes = 12'b0100_0000_0000;"
 exit $status
