@@ -23,6 +23,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --report "$out/report.json" \
     --placed-svg "$out/placed.svg" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
+# small picture of the placement for the run record
+if [ -s "$out/placed.svg" ]; then
+    rsvg-convert -w 800 -b white "$out/placed.svg" -o "$out/placed.png" || true
+fi
 echo "$status" > "$out/exit_code"
 echo "$stamp" > "$out/inputs.sha256"
 exit "$status"
