@@ -2,14 +2,13 @@
 # -----------------------------------------------------------------------------
 # placement_png.py  Placement picture coloured by unit
 # -----------------------------------------------------------------------------
-"""Draw the placed cells of a nextpnr-ecp5 netlist (--write JSON) as a small
-PNG, one pixel block per tile, coloured by the unit that holds most of the
+"""Draw the placed cells listed by dump_placement.py ("cell bel" per line) as
+a small PNG, one pixel block per tile, coloured by the unit that holds most of the
 tile's cells. The unit is taken from the top-level instance name that
 begins the flattened cell name."""
 
 import argparse
 import collections
-import json
 import re
 import struct
 import sys
@@ -55,25 +54,24 @@ def write_png(path, width, height, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="nextpnr --write JSON")
+    parser.add_argument("placement", help="placement list from dump_placement.py")
     parser.add_argument("png")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)
-
     tiles = collections.defaultdict(collections.Counter)
     placed = 0
-    for module in design["modules"].values():
-        for name, cell in module.get("cells", {}).items():
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-            match = BEL.match(bel)
+    with open(args.placement) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit("placement_png: unparsed line: " + line.strip())
+            match = BEL.match(fields[1])
             if not match:
                 continue
             placed += 1
-            tiles[(int(match.group(1)), int(match.group(2)))][unit_of(name)] += 1
+            tiles[(int(match.group(1)), int(match.group(2)))][unit_of(fields[0])] += 1
     if placed == 0:
-        sys.exit("placement_png: no placed cell in " + args.netlist)
+        sys.exit("placement_png: no placed cell in " + args.placement)
 
     width = max(x for x, _ in tiles) + 1
     height = max(y for _, y in tiles) + 1

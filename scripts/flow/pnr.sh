@@ -8,7 +8,7 @@ seed=$2
 out=$3
 mkdir -p "$out"
 
-stamp=$(cat "$json" constraints/betimes_pet.lpf scripts/flow/pnr.sh | sha256sum | cut -d' ' -f1)-$seed
+stamp=$(cat "$json" constraints/betimes_pet.lpf scripts/flow/pnr.sh scripts/flow/dump_placement.py | sha256sum | cut -d' ' -f1)-$seed
 if [ -s "$out/exit_code" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     exit "$(cat "$out/exit_code")"
 fi
@@ -16,16 +16,16 @@ rm -f "$out/inputs.sha256"
 
 # Timing failure is not allowed: nextpnr exits non-zero on a missed clock.
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+PLACEMENT_OUT="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf constraints/betimes_pet.lpf \
     --placer static --seed "$seed" \
     --textcfg "$out/betimes_pet.config" \
     --report "$out/report.json" \
-    --placed-svg "$out/placed.svg" \
+    --pre-route scripts/flow/dump_placement.py \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 # small picture of the placement for the run record
-if [ -s "$out/placed.svg" ]; then
-    rsvg-convert -w 800 -b white "$out/placed.svg" -o "$out/placed.png" || true
+if [ -s "$out/placement.txt" ]; then
+    python3 scripts/flow/placement_png.py "$out/placement.txt" "$out/placement.png" > "$out/placement_units.txt"
 fi
 echo "$status" > "$out/exit_code"
 echo "$stamp" > "$out/inputs.sha256"
