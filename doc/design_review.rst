@@ -165,3 +165,14 @@ reason and what covers it.
    * - Raw capture taken from the link FIFO read side in dp
      - One crossing (dp to hr) instead of one per link clock
      - tb/output capture scenario
+   * - Receiver counters of all sixteen tiles in one EBR bank in dp, fed by
+       a snapshot handshake from each receiver
+     - The design filled 87% of the logic cells and did not place
+     - tb/link, top-level short scenario (counters bit-exact)
+   * - Four tile SPI shift engines, each serving four ports in turn
+     - Logic cells, as above
+     - tb/control
+   * - Output FIFOs and staging buffers in block RAM, correction entries in
+       block RAM, estimator counters in one LUT RAM bank
+     - Logic cells, as above. The EBR count rises from 148 to 177 of 208
+     - tb/output, tb/correct_group, tb/estimate

@@ -118,20 +118,23 @@ burst runs report the measured latency per single.
 12.7 Resources
 --------------
 
-The memory and multiplier counts of the synthesized design are given in the
-table below. The event builder holds 12 EBR more than the plan, as per-lane
-hit buffers for key generation.
+The memory and multiplier counts of the synthesized design (commit 5e16891,
+Yosys synth_ecp5) are given in the table below. The plan's 148 EBR grew to 177
+when units moved counters, queues and staging buffers out of LUT RAM to make
+the design fit the device's logic cells. The event builder holds 16 EBR more
+than the plan, as per-lane hit buffers and a header queue.
 
 ========================================  =====  ===========
 Unit                                      EBR    MULT18X18D
 ========================================  =====  ===========
-Receivers, link FIFO                      16     0
-Correction, TDC tables                    32     8
-Event builder, merge FIFOs and buffers    60     0
-Estimator lanes, buffers and weights      16     64
+Receivers, link FIFOs and counter bank    18     0
+Correction, TDC tables and entries        44     16
+Event builder, merge FIFOs and buffers    64     0
+Estimator lanes, buffers and weights      12     64
 Position, crystal, energy                 16     2
-Output, list-mode and crossing FIFOs      8      0
-Total, of 208 and 156                     148    74
+Output, list-mode and crossing FIFOs      18     0
+Registers, tile SPI engines               5      0
+Total, of 208 and 156                     177    82
 ========================================  =====  ===========
 
 12.8 Reference Loss, Resets and Silence
