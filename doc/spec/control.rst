@@ -37,9 +37,9 @@ Step                                Typical    Worst case
 Synchronize the request count       2 to 3     3
 Take and decode the request         2          2
 Wait for dp ready                   1          9
-Bridge round trip or time-out       4 to 5     13
+Bridge round trip or time-out       4 to 6     13
 Respond                             1          1
-Total for a bridge access           10 to 12   28
+Total for a bridge access           10 to 13   28
 ==================================  =========  ==========
 
 The global counters (BRIDGE_ERRORS and TDC_WRITES to REQUESTS) and the RX
@@ -70,12 +70,17 @@ The bridge carries one access from reg_clk to the dp configuration bus with a
 four-phase request and acknowledge. The reg side sets the address, write data
 and direction, and raises the request one cycle later, so the payload has
 settled when dp samples it. The dp side synchronizes the request with two
-flops, drives one cfg_wr or cfg_rd, takes cfg_rdata in the cycle after cfg_rd
-and raises the acknowledge with the read data held. The reg side synchronizes
+flops and drives one cfg_wr or cfg_rd. The top level registers the bus once
+on its way to each group of units (fourteen copies, one per receiver bank,
+correction engine and datapath unit) and the ORed read data once on its way
+back, because the units span the die. A unit answers in the cycle after it
+sees cfg_rd, and the bridge takes cfg_rdata three cycles after it drove
+cfg_rd and raises the acknowledge with the read data held. The reg side synchronizes
 the acknowledge, takes the read data and drops the request, and the dp side
-then drops the acknowledge. A dp access takes four dp cycles from the request
-being seen to the acknowledge. The dp side ORs the reference monitor's own
-registers into cfg_rdata, so the top level ORs only the datapath units.
+then drops the acknowledge. A dp read takes six dp cycles from the request
+being seen to the acknowledge, and a write two. The dp side ORs the reference monitor's own
+registers into cfg_rdata, delayed by two cycles to meet the units' data, so
+the top level ORs only the datapath units.
 
 After its reset, the dp side raises a ready level only once it has seen the
 request low. A request that is open across a dp reset is therefore never

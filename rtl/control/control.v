@@ -145,6 +145,16 @@ module control #(
     wire [31:0] monitor_rdata;
     wire        monitor_select;
 
+    // The monitor's read data is delayed to meet the units' data, which
+    // passes two bus registers in the top level
+    reg  [31:0] monitor_held;
+    reg  [31:0] monitor_late;
+
+    always @(posedge dp_clk) begin
+        monitor_held <= monitor_rdata;
+        monitor_late <= monitor_held;
+    end
+
     control_bridge_dp bridge (
         .clk         (dp_clk),
         .rst         (dp_rst),
@@ -160,7 +170,7 @@ module control #(
         .cfg_addr    (cfg_addr),
         .cfg_wdata   (cfg_wdata),
         .cfg_monitor (monitor_select),
-        .cfg_rdata   (cfg_rdata | monitor_rdata)
+        .cfg_rdata   (cfg_rdata | monitor_late)
     );
 
     // =====================================================================

@@ -25,8 +25,10 @@ module control_bridge_dp (
     localparam [2:0] WAIT_IDLE = 3'd0,
                      IDLE      = 3'd1,
                      READ      = 3'd2,
-                     CAPTURE   = 3'd3,
-                     ACK       = 3'd4;
+                     TO_UNITS  = 3'd3,
+                     RETURN    = 3'd4,
+                     CAPTURE   = 3'd5,
+                     ACK       = 3'd6;
 
     wire request_seen;
 
@@ -72,7 +74,15 @@ module control_bridge_dp (
                     state     <= write ? ACK : READ;
                 end
 
+            // The bus is registered once on the way to the units and once
+            // on the way back
             READ:
+                state <= TO_UNITS;
+
+            TO_UNITS:
+                state <= RETURN;
+
+            RETURN:
                 state <= CAPTURE;
 
             CAPTURE: begin

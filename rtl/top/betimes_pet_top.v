@@ -91,7 +91,7 @@ module betimes_pet_top #(
     wire [31:0] cfg_rdata_completion, cfg_rdata_output, cfg_rdata_link_counters;
 
     wire [31:0] cfg_rdata_chain [0:16];
-    wire [31:0] cfg_rdata = cfg_rdata_chain[16];
+    reg  [31:0] cfg_rdata;
 
     wire [31:0] cfg_rdata_correct [0:3];
 
@@ -99,6 +99,41 @@ module betimes_pet_top #(
                                 cfg_rdata_completion | cfg_rdata_output | cfg_rdata_link_counters |
                                 cfg_rdata_correct[0] | cfg_rdata_correct[1] |
                                 cfg_rdata_correct[2] | cfg_rdata_correct[3];
+
+    // The bus is registered once on the way to each group of units and once
+    // on the way back, because the units span the die. The bridge waits two
+    // more cycles for read data to match.
+    localparam STAGES = 14;
+    localparam STAGE_COUNTERS = 8, STAGE_BUILDER = 9, STAGE_ESTIMATOR = 10,
+               STAGE_PCE = 11, STAGE_COMPLETION = 12, STAGE_OUTPUT = 13;
+
+    wire [STAGES-1:0]    stage_wr, stage_rd;
+    wire [24*STAGES-1:0] stage_addr;
+    // the counter bank takes no write data
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32*STAGES-1:0] stage_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : cfg_stages
+            cfg_stage copy (
+                .clk       (dp_clk),
+                .rst       (dp_rst),
+                .in_wr     (cfg_wr),
+                .in_rd     (cfg_rd),
+                .in_addr   (cfg_addr),
+                .in_wdata  (cfg_wdata),
+                .out_wr    (stage_wr[stage]),
+                .out_rd    (stage_rd[stage]),
+                .out_addr  (stage_addr[24 * stage +: 24]),
+                .out_wdata (stage_wdata[32 * stage +: 32])
+            );
+        end
+    endgenerate
+
+    always @(posedge dp_clk)
+        cfg_rdata <= cfg_rdata_chain[16];
 
     // =========================================================================
     // Registers, tile SPI and reference monitor
@@ -166,10 +201,10 @@ module betimes_pet_top #(
                 .events_take   (link_events_take[tile]),
                 .events_counts (link_events_counts[36 * tile + 35 : 36 * tile]),
                 .events_ready  (link_events_ready[tile]),
-                .cfg_wr        (cfg_wr),
-                .cfg_rd        (cfg_rd),
-                .cfg_addr      (cfg_addr),
-                .cfg_wdata     (cfg_wdata),
+                .cfg_wr        (stage_wr[tile / 4]),
+                .cfg_rd        (stage_rd[tile / 4]),
+                .cfg_addr      (stage_addr[24 * (tile / 4) +: 24]),
+                .cfg_wdata     (stage_wdata[32 * (tile / 4) +: 32]),
                 .cfg_rdata     (cfg_rdata_rx[tile])
             );
 
@@ -184,9 +219,9 @@ module betimes_pet_top #(
         .events_take   (link_events_take),
         .events_counts (link_events_counts),
         .events_ready  (link_events_ready),
-        .cfg_wr        (cfg_wr),
-        .cfg_rd        (cfg_rd),
-        .cfg_addr      (cfg_addr),
+        .cfg_wr        (stage_wr[STAGE_COUNTERS]),
+        .cfg_rd        (stage_rd[STAGE_COUNTERS]),
+        .cfg_addr      (stage_addr[24 * (STAGE_COUNTERS) +: 24]),
         .cfg_rdata     (cfg_rdata_link_counters)
     );
 
@@ -208,10 +243,10 @@ module betimes_pet_top #(
                 .hit_wr      (hit_wr[4 * group + 3 : 4 * group]),
                 .hit_wdata   (hit_wdata[432 * group + 431 : 432 * group]),
                 .hit_room    (hit_room[4 * group + 3 : 4 * group]),
-                .cfg_wr      (cfg_wr),
-                .cfg_rd      (cfg_rd),
-                .cfg_addr    (cfg_addr),
-                .cfg_wdata   (cfg_wdata),
+                .cfg_wr      (stage_wr[4 + group]),
+                .cfg_rd      (stage_rd[4 + group]),
+                .cfg_addr    (stage_addr[24 * (4 + group) +: 24]),
+                .cfg_wdata   (stage_wdata[32 * (4 + group) +: 32]),
                 .cfg_rdata   (cfg_rdata_correct[group])
             );
         end
@@ -236,10 +271,10 @@ module betimes_pet_top #(
     event_builder builder (
         .clk        (dp_clk),
         .rst        (dp_rst),
-        .cfg_wr     (cfg_wr),
-        .cfg_rd     (cfg_rd),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
+        .cfg_wr     (stage_wr[STAGE_BUILDER]),
+        .cfg_rd     (stage_rd[STAGE_BUILDER]),
+        .cfg_addr   (stage_addr[24 * (STAGE_BUILDER) +: 24]),
+        .cfg_wdata  (stage_wdata[32 * (STAGE_BUILDER) +: 32]),
         .cfg_rdata  (cfg_rdata_builder),
         .rx_aligned (rx_aligned),
         .hit_wr     (hit_wr),
@@ -258,10 +293,10 @@ module betimes_pet_top #(
     ) lanes (
         .clk       (dp_clk),
         .rst       (dp_rst),
-        .cfg_wr    (cfg_wr),
-        .cfg_rd    (cfg_rd),
-        .cfg_addr  (cfg_addr),
-        .cfg_wdata (cfg_wdata),
+        .cfg_wr    (stage_wr[STAGE_ESTIMATOR]),
+        .cfg_rd    (stage_rd[STAGE_ESTIMATOR]),
+        .cfg_addr  (stage_addr[24 * (STAGE_ESTIMATOR) +: 24]),
+        .cfg_wdata (stage_wdata[32 * (STAGE_ESTIMATOR) +: 32]),
         .cfg_rdata (cfg_rdata_estimator),
         .key_valid (key_valid),
         .key_beat  (key_beat),
@@ -279,10 +314,10 @@ module betimes_pet_top #(
     ) position (
         .clk        (dp_clk),
         .rst        (dp_rst),
-        .cfg_wr     (cfg_wr),
-        .cfg_rd     (cfg_rd),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
+        .cfg_wr     (stage_wr[STAGE_PCE]),
+        .cfg_rd     (stage_rd[STAGE_PCE]),
+        .cfg_addr   (stage_addr[24 * (STAGE_PCE) +: 24]),
+        .cfg_wdata  (stage_wdata[32 * (STAGE_PCE) +: 32]),
         .cfg_rdata  (cfg_rdata_pce),
         .head_valid (head_valid),
         .head_data  (head_data),
@@ -298,10 +333,10 @@ module betimes_pet_top #(
     completion join_results (
         .clk          (dp_clk),
         .rst          (dp_rst),
-        .cfg_wr       (cfg_wr),
-        .cfg_rd       (cfg_rd),
-        .cfg_addr     (cfg_addr),
-        .cfg_wdata    (cfg_wdata),
+        .cfg_wr       (stage_wr[STAGE_COMPLETION]),
+        .cfg_rd       (stage_rd[STAGE_COMPLETION]),
+        .cfg_addr     (stage_addr[24 * (STAGE_COMPLETION) +: 24]),
+        .cfg_wdata    (stage_wdata[32 * (STAGE_COMPLETION) +: 32]),
         .cfg_rdata    (cfg_rdata_completion),
         .res_valid    (res_valid),
         .res_data     (res_data),
@@ -328,10 +363,10 @@ module betimes_pet_top #(
         .hr_rd_clk        (hr_rd_clk),
         .hr_rd_phase_step (hr_rd_phase_step),
         .hr_rd_phase_late (hr_rd_phase_late),
-        .cfg_wr           (cfg_wr),
-        .cfg_rd           (cfg_rd),
-        .cfg_addr         (cfg_addr),
-        .cfg_wdata        (cfg_wdata),
+        .cfg_wr           (stage_wr[STAGE_OUTPUT]),
+        .cfg_rd           (stage_rd[STAGE_OUTPUT]),
+        .cfg_addr         (stage_addr[24 * (STAGE_OUTPUT) +: 24]),
+        .cfg_wdata        (stage_wdata[32 * (STAGE_OUTPUT) +: 32]),
         .cfg_rdata        (cfg_rdata_output),
         .single_valid     (single_valid),
         .single_data      (single_data),

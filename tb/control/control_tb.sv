@@ -108,7 +108,22 @@ module control_tb;
     logic [31:0] dummy_rdata;
     int          dummy_writes;
 
-    assign cfg_rdata = dummy_rdata;
+    // The top level registers the bus once on the way to the units and once
+    // on the way back, and so does this testbench.
+    logic        unit_wr, unit_rd;
+    logic [23:0] unit_addr;
+    logic [31:0] unit_wdata;
+    logic [31:0] returned_rdata;
+
+    assign cfg_rdata = returned_rdata;
+
+    always @(posedge dp_clk) begin
+        unit_wr        <= dp_rst ? 1'b0 : cfg_wr;
+        unit_rd        <= dp_rst ? 1'b0 : cfg_rd;
+        unit_addr      <= cfg_addr;
+        unit_wdata     <= cfg_wdata;
+        returned_rdata <= dummy_rdata;
+    end
 
     always @(posedge dp_clk) begin
         dummy_rdata <= 32'd0;
@@ -117,18 +132,18 @@ module control_tb;
                 dummy_setting[i] <= 32'h1000 + i;
             dummy_writes <= 0;
         end else begin
-            if (cfg_wr && cfg_addr[23:2] == 22'h080000) begin
-                dummy_setting[cfg_addr[1:0]] <= cfg_wdata;
+            if (unit_wr && unit_addr[23:2] == 22'h080000) begin
+                dummy_setting[unit_addr[1:0]] <= unit_wdata;
                 dummy_writes <= dummy_writes + 1;
             end
-            if (cfg_wr && cfg_addr[23:4] == 20'h41000) begin
-                dummy_table[cfg_addr[3:0]] <= cfg_wdata;
+            if (unit_wr && unit_addr[23:4] == 20'h41000) begin
+                dummy_table[unit_addr[3:0]] <= unit_wdata;
                 dummy_writes <= dummy_writes + 1;
             end
-            if (cfg_rd && cfg_addr[23:2] == 22'h080000)
-                dummy_rdata <= dummy_setting[cfg_addr[1:0]];
-            if (cfg_rd && cfg_addr[23:4] == 20'h41000)
-                dummy_rdata <= dummy_table[cfg_addr[3:0]];
+            if (unit_rd && unit_addr[23:2] == 22'h080000)
+                dummy_rdata <= dummy_setting[unit_addr[1:0]];
+            if (unit_rd && unit_addr[23:4] == 20'h41000)
+                dummy_rdata <= dummy_table[unit_addr[3:0]];
         end
     end
 
