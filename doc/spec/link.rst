@@ -29,8 +29,8 @@ cfg_*           bus    in/out  Configuration bus, STATUS and CONTROL of the tile
 
 The parameter TILE (0 to 15) selects the tile's register range. Every lane has
 its own DELAYF (DEL_MODE "USER_DEFINED", DEL_VALUE 64) and IDDRX2F. The
-IDDRX2F reset is link_rst, and its ALIGNWD input is unused because the word
-phase is handled in the fabric.
+IDDRX2F reset is the receiver's own copy of link_rst (section 4.7), and its
+ALIGNWD input is unused because the word phase is handled in the fabric.
 
 4.2 Sampling and Eye Tracking
 -----------------------------
@@ -122,7 +122,7 @@ State     Action                                              Leaves when
 LOAD      DELAYF reloaded to tap 64 (LOADN low for 7 cycles)  Next cycle
 SETTLE    Eye tracking runs, no word search                   1,024 cycles
 LOCK      Word search on both lanes                           Both lanes locked,
-                                                              or 65,536 cycles
+                                                              or 65,537 cycles
 CHECK     Both lanes decode                                   512 cycles without
                                                               a lane failing
 ALIGNED   Frames are assembled, rx_aligned is high            A lane fails, or a
@@ -130,7 +130,10 @@ ALIGNED   Frames are assembled, rx_aligned is high            A lane fails, or a
 ========  ==================================================  ===================
 
 A lane that fails or unlocks in CHECK, or a LOCK that times out, returns to
-LOAD. Leaving ALIGNED counts one retrain. Training takes about 8 us plus the
+LOAD. Leaving ALIGNED counts one retrain. The state register is one-hot, and
+the lane locks, the LOCK time-out and the retrain request are registered once
+before the state uses them. CHECK is therefore entered two cycles after both
+lanes lock, and the word search starts one cycle after LOCK is entered. Training takes about 8 us plus the
 wait for the first K28.5 pair, so a receiver is aligned again well within
 1 ms. Word alignment needs idle pairs between frames. The tile is assumed to
 send at least one K28.5 pair within every 500 us *(assumed ASIC behaviour)*.
@@ -156,7 +159,8 @@ time mark of 4. Any other pair with a control symbol or a code error ends a
 frame in progress as cut short, and a start pair inside a frame cuts it short
 and starts the next. The CRC-16/CCITT-FALSE register runs over every byte of
 the frame including the two CRC bytes, and a frame passes when it ends at
-zero. Payload bytes are packed four to a word of section 4 and written to the
+zero. The zero test is split over two cycles, so a frame is committed or
+dropped three link cycles after its last byte. Payload bytes are packed four to a word of section 4 and written to the
 FIFO as they complete.
 
 4.6 Frame FIFO and Crossings
@@ -167,9 +171,11 @@ write pointer and a published pointer. Words are written at the write pointer,
 and only a frame that passes its CRC copies the write pointer into the
 published pointer, whose Gray code crosses to dp. A frame that fails, is cut
 short or meets a full FIFO sets the write pointer back to the published one,
-so dp never sees any of its words. The FIFO counts as full at 509 words,
-because the full flag is registered from a read pointer copy that lags the
-read side by several cycles, and words are at least eight cycles apart.
+so dp never sees any of its words. The FIFO counts as full at 509 words. The
+full flag is registered from an occupancy register, two cycles behind the
+write pointer, and from a read pointer copy that lags the read side by several
+cycles. Words are at least eight cycles apart, so at most one word is written
+while the flag is stale.
 
 The read side presents the oldest published word with fifo_valid and holds
 it until fifo_ready. The crossings of tile_rx are given in the table below.
@@ -183,7 +189,7 @@ Aligned, lane locks   link to dp      Two flops, quasi-static levels
 Event snapshot        link to dp      Request and acknowledge toggles, two flops each
 Retrain request       dp to link      Toggle, two flops and edge detect
 Read side busy        dp to link      Registered level, two flops
-link reset            link to dp      Stretched to 16 link cycles, two flops
+link reset            link to dp      link_rst or its stretched copy, two flops
 ====================  ==============  ===================================================
 
 Every counted event in the link domain steps a narrow count of its own. When
@@ -213,6 +219,40 @@ reset before the other has entered it, also for a reset of one cycle. The lanes
 stay aligned through a dp reset, and the first complete frame after it is
 delivered. In every cycle in which dp_rst is high, fifo_valid and rx_aligned
 are low.
+
+Each receiver registers link_rst in a flip-flop of its own, marked keep so
+that Yosys does not merge the copies of the four receivers that share one
+reset synchronizer. The long route from the synchronizer then ends at one
+flip-flop per receiver, and every link-side register of the receiver acts on
+the reset one link cycle later than on link_rst itself. The copy powers up
+asserted, because the event counts have no reset and must not sample the
+unknown state of the first cycles. The training state machine drives one
+restart copy per lane and one for the decoder from its next state. Each copy
+equals the LOAD state, which the reset forces, so it reaches the reset inputs
+of its logic with no gate in between.
+
+The reset that crosses to dp is link_rst itself or its stretched register
+copy (16 link cycles). link_rst is taken directly, because the reset
+synchronizer asserts it without a clock while a link PLL relocks. A register
+copy would then stay low, and dp would leave its reset and read the stale
+published words of the stopped write side.
+
+The link-side delays of the reset and of the pipeline registers in the
+control paths are given in the table below, in link cycles.
+
+==================================  ======  ==============================================
+Event                               Cycles  Measured from
+==================================  ======  ==============================================
+Receiver copy of link_rst           1       link_rst rising or falling
+Lane and decoder restart            2       link_rst rising, held while LOAD lasts
+Stretched reset to dp               0       link_rst rising, also without a clock
+Write side of the FIFO in reset     3       link_rst rising
+Frame committed or dropped          3       Last byte of the frame
+Full flag                           2       Write pointer
+CHECK entered                       2       Both lanes locked
+LOAD entered on a retrain request   2       Edge detect of the request toggle
+Bit slip in the event counts        2       Slip of a lane, other events take 1
+==================================  ======  ==============================================
 
 4.8 Counter Bank
 ----------------

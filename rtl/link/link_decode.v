@@ -34,6 +34,7 @@ module link_decode #(
     reg       s0_valid;
     reg       s0_lane;
     reg       s0_misplaced;
+    reg       s0_flip;
     reg [9:0] s0_code;
 
     always @(posedge clk) begin
@@ -47,6 +48,7 @@ module link_decode #(
         spare_misplaced <= lane1_misplaced;
         s0_lane         <= !lane0_valid;
         s0_code         <= lane0_valid ? lane0_symbol : lane1_symbol;
+        s0_flip         <= (lane0_valid ? lane0_symbol[9:4] : lane1_symbol[9:4]) == 6'b110000;
         s0_misplaced    <= lane0_valid ? lane0_misplaced :
                            spare_valid ? spare_misplaced : lane1_misplaced;
     end
@@ -129,8 +131,9 @@ module link_decode #(
         endcase
     end
 
-    // K28 after 110000 carries the complemented fghj of the data table
-    wire [3:0] four_code = (six == 6'b110000) ? ~four : four;
+    // K28 after 110000 carries the complemented fghj of the data table. The
+    // test is made a stage early, so the 4b table sees five inputs.
+    wire [3:0] four_code = s0_flip ? ~four : four;
 
     always @(*) begin
         four_value     = 3'd0;
@@ -216,7 +219,8 @@ module link_decode #(
     reg       s2_control;
     reg       s2_bad;
     reg       s2_six_set, s2_six_level, s2_six_error_positive, s2_six_error_negative;
-    reg       s2_four_set, s2_four_level, s2_four_error_positive, s2_four_error_negative;
+    reg       s2_four_error_positive, s2_four_error_negative;
+    reg       s2_end_set, s2_end_level;
 
     // Alternate 7 is data only after 17, 18, 20 (negative) or 11, 13, 14
     // (positive), and the primary 7 is illegal exactly there.
@@ -242,11 +246,18 @@ module link_decode #(
         s2_six_error_positive  <= (s1_six_class == 2'd1) || s1_six_low;
         s2_six_error_negative  <= (s1_six_class == 2'd2) || s1_six_high;
 
-        s2_four_set            <= (s1_four_class == 2'd1) || (s1_four_class == 2'd2) ||
-                                  s1_four_high || s1_four_low;
-        s2_four_level          <= (s1_four_class == 2'd1) || s1_four_high;
         s2_four_error_positive <= (s1_four_class == 2'd1) || s1_four_low || need_negative;
         s2_four_error_negative <= (s1_four_class == 2'd2) || s1_four_high || need_positive;
+
+        // disparity after the whole symbol, when either sub-block sets it
+        s2_end_set             <= (s1_six_class == 2'd1) || (s1_six_class == 2'd2) ||
+                                  s1_six_high || s1_six_low ||
+                                  (s1_four_class == 2'd1) || (s1_four_class == 2'd2) ||
+                                  s1_four_high || s1_four_low;
+        s2_end_level           <= ((s1_four_class == 2'd1) || (s1_four_class == 2'd2) ||
+                                   s1_four_high || s1_four_low) ?
+                                  ((s1_four_class == 2'd1) || s1_four_high) :
+                                  ((s1_six_class == 2'd1) || s1_six_high);
     end
 
     // =========================================================================
@@ -258,7 +269,7 @@ module link_decode #(
     wire six_wrong  = running ? s2_six_error_positive : s2_six_error_negative;
     wire middle     = s2_six_set ? s2_six_level : running;
     wire four_wrong = middle ? s2_four_error_positive : s2_four_error_negative;
-    wire ending     = s2_four_set ? s2_four_level : middle;
+    wire ending     = s2_end_set ? s2_end_level : running;
 
     always @(posedge clk) begin
         if (rst) begin

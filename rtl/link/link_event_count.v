@@ -55,8 +55,20 @@ module link_event_count (
     wire snapshot = request_sync ^ request_seen;
 
     wire [1:0] code_step = {1'b0, event_code[0]} + {1'b0, event_code[1]};
-    wire [3:0] slip_step = {3'd0, slip_extra[0]} + {3'd0, slip_extra[1]} -
-                           {3'd0, slip_fewer[0]} - {3'd0, slip_fewer[1]};
+    // The slip step is registered first and counted a cycle late, which
+    // keeps the four-input sum off the path into the count. Clearing it
+    // during the link reset matches the counting flag of the next cycle.
+    reg  [3:0] slip_step;
+
+    initial slip_step = 4'd0;
+
+    always @(posedge link_clk) begin
+        if (link_reset)
+            slip_step <= 4'd0;
+        else
+            slip_step <= {3'd0, slip_extra[0]} + {3'd0, slip_extra[1]} -
+                         {3'd0, slip_fewer[0]} - {3'd0, slip_fewer[1]};
+    end
 
     always @(posedge link_clk)
         counting <= !link_reset;
@@ -68,7 +80,7 @@ module link_event_count (
     wire [5:0] cuts_next     = cuts     + {5'd0, counting && event_short};
     wire [4:0] fulls_next    = fulls    + {4'd0, counting && event_full};
     wire       retrains_next = retrains + (counting && event_retrain);
-    wire [3:0] slips_next    = slips    + (counting ? slip_step : 4'd0);
+    wire [3:0] slips_next    = slips    + slip_step;
 
     always @(posedge link_clk) begin
         request_meta <= request;

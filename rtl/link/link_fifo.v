@@ -43,8 +43,7 @@ module link_fifo #(
     reg  [ADDR_BITS:0] read_gray_meta;
     reg  [ADDR_BITS:0] read_gray_sync;
     reg  [ADDR_BITS:0] read_seen;
-
-    wire [ADDR_BITS:0] occupancy = write_pointer - read_seen;
+    reg  [ADDR_BITS:0] occupancy;
 
     always @(posedge wr_clk) begin
         if (wr_en && !wr_full)
@@ -59,6 +58,7 @@ module link_fifo #(
             read_gray_meta  <= {(ADDR_BITS+1){1'b0}};
             read_gray_sync  <= {(ADDR_BITS+1){1'b0}};
             read_seen       <= {(ADDR_BITS+1){1'b0}};
+            occupancy       <= {(ADDR_BITS+1){1'b0}};
             wr_full         <= 1'b0;
         end else begin
             read_gray_meta <= read_gray;
@@ -74,10 +74,11 @@ module link_fifo #(
                 write_pointer <= write_pointer + 1'b1;
             end
 
-            // Full is worked out from the registered read pointer copy, so it
-            // lags the write pointer by a cycle. Words come at most every
-            // eight cycles, and the limit keeps two words spare.
-            wr_full <= (occupancy >= DEPTH - 3);
+            // Full is worked out from a registered occupancy, so it lags the
+            // write pointer by two cycles. Words come at most every eight
+            // cycles, and the limit keeps two words spare.
+            occupancy <= write_pointer - read_seen;
+            wr_full   <= (occupancy >= DEPTH - 3);
         end
     end
 

@@ -82,6 +82,33 @@ module link_frame (
             queue1[tail1] <= {lane1_mark, lane1_start, lane1_error, lane1_control, lane1_byte};
     end
 
+    // Both outcomes of a pop are formed first and kept as LUT outputs, so
+    // the pop decision only selects between them in the last level.
+    (* keep *) wire [2:0] count0_kept   = lane0_valid ? count_up(count0) : count0;
+    (* keep *) wire [2:0] count0_popped = lane0_valid ? count0 : count_down(count0);
+    (* keep *) wire [2:0] count1_kept   = lane1_valid ? count_up(count1) : count1;
+    (* keep *) wire [2:0] count1_popped = lane1_valid ? count1 : count_down(count1);
+
+    function [2:0] count_up;
+        input [2:0] count;
+        case (count)
+            3'd0:    count_up = 3'd1;
+            3'd1:    count_up = 3'd2;
+            3'd2:    count_up = 3'd3;
+            default: count_up = 3'd4;
+        endcase
+    endfunction
+
+    function [2:0] count_down;
+        input [2:0] count;
+        case (count)
+            3'd4:    count_down = 3'd3;
+            3'd3:    count_down = 3'd2;
+            3'd2:    count_down = 3'd1;
+            default: count_down = 3'd0;
+        endcase
+    endfunction
+
     always @(posedge clk) begin
         if (rst || !aligned) begin
             head0  <= 2'd0;
@@ -95,12 +122,12 @@ module link_frame (
                 tail0 <= tail0 + 2'd1;
             if (pop0)
                 head0 <= head0 + 2'd1;
-            count0 <= count0 + {2'b0, lane0_valid} - {2'b0, pop0};
+            count0 <= pop0 ? count0_popped : count0_kept;
             if (lane1_valid)
                 tail1 <= tail1 + 2'd1;
             if (pop1)
                 head1 <= head1 + 2'd1;
-            count1 <= count1 + {2'b0, lane1_valid} - {2'b0, pop1};
+            count1 <= pop1 ? count1_popped : count1_kept;
         end
     end
 
@@ -191,6 +218,8 @@ module link_frame (
     reg [23:0] gather;
     reg        overflow;
     reg        finish;
+    reg        judge;
+    reg  [3:0] crc_left;
     reg        at_data;
     reg        at_word;
     reg        at_first;
@@ -224,6 +253,7 @@ module link_frame (
         event_short  <= 1'b0;
         event_full   <= 1'b0;
         finish       <= 1'b0;
+        judge        <= 1'b0;
 
         if (rst) begin
             index <= 7'd0;
@@ -260,9 +290,13 @@ module link_frame (
                     overflow <= 1'b1;
             end
 
-            // CRC over the whole frame leaves zero
-            if (finish) begin
-                if (crc != 16'h0000) begin
+            // CRC over the whole frame leaves zero. The test is split over
+            // two cycles, nibbles first, to keep the wide OR off the path
+            // into the event and FIFO controls.
+            judge    <= finish;
+            crc_left <= {crc[15:12] != 4'h0, crc[11:8] != 4'h0, crc[7:4] != 4'h0, crc[3:0] != 4'h0};
+            if (judge) begin
+                if (crc_left != 4'h0) begin
                     fifo_discard <= 1'b1;
                     event_crc    <= 1'b1;
                 end else if (overflow) begin

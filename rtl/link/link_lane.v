@@ -14,6 +14,7 @@ module link_lane #(
     input            clk,
     input            rst,
 
+    // restart is a registered level that also covers rst
     input            restart,
     input            search,
 
@@ -99,7 +100,7 @@ module link_lane #(
     endfunction
 
     always @(posedge clk) begin
-        if (rst || restart) begin
+        if (restart) begin
             role       <= 1'b0;
             bit_count  <= 2'd0;
             votes      <= 3'sd0;
@@ -165,10 +166,16 @@ module link_lane #(
     reg              room_down;
 
     // tracking is one cycle old, which only delays the first votes after a
-    // move; the decision register clears the filter before it can fire twice.
+    // move. The filter is cleared by the decision register, a cycle after
+    // the limit, and the decision is held off in that cycle so it cannot
+    // fire twice. The filter then briefly holds up to 5.
     wire signed [3:0] filter_next = filter + {votes[2], votes};
-    wire              limit_up    = (filter_next >=  $signed({1'b0, VOTE_LIMIT}));
-    wire              limit_down  = (filter_next <= -$signed({1'b0, VOTE_LIMIT}));
+    // The limits are tested per vote value against the old filter, so no
+    // adder sits in front of the decision.
+    wire              limit_up    = (votes == 3'sd2 && filter >=  $signed({1'b0, VOTE_LIMIT - 3'd2})) ||
+                                    (votes == 3'sd1 && filter >=  $signed({1'b0, VOTE_LIMIT - 3'd1}));
+    wire              limit_down  = (votes == -3'sd2 && filter <= -$signed({1'b0, VOTE_LIMIT - 3'd2})) ||
+                                    (votes == -3'sd1 && filter <= -$signed({1'b0, VOTE_LIMIT - 3'd1}));
     // walk steps are decided a cycle ahead and never twice in a row
     reg  walk_step;
     reg  walk_turn;
@@ -179,7 +186,7 @@ module link_lane #(
     wire tap_down       = walk_step ? !walk_up : !tap_track_up;
 
     always @(posedge clk) begin
-        if (rst || restart) begin
+        if (restart) begin
             filter          <= 4'sd0;
             tracking        <= 1'b0;
             walk_step       <= 1'b0;
@@ -227,9 +234,9 @@ module link_lane #(
             room_down   <= tap > DELAY_LOW;
             tracking    <= (hold == 4'd0) && (walk_state == TRACK) && (move_state == 2'd0) &&
                            (load_count == 3'd0) && !decide_up && !decide_down;
-            decide_up   <= tracking && limit_up;
-            decide_down <= tracking && limit_down;
-            if (!tracking || limit_up || limit_down)
+            decide_up   <= tracking && !decide_up && !decide_down && limit_up;
+            decide_down <= tracking && !decide_up && !decide_down && limit_down;
+            if (!tracking || decide_up || decide_down)
                 filter <= 4'sd0;
             else
                 filter <= filter_next;
@@ -290,7 +297,7 @@ module link_lane #(
             2'd3:    shift <= {shift[8:0],  bits[2:0]};
             default: shift <= shift;
         endcase
-        if (rst || restart)
+        if (restart)
             shift_count <= 2'd0;
         else
             shift_count <= bit_count;
@@ -300,18 +307,35 @@ module link_lane #(
     // Stage E: comma search
     // =========================================================================
     localparam [9:0] COMMA_NEGATIVE = 10'b0011111010;
-    localparam [9:0] COMMA_POSITIVE = 10'b1100000101;
 
     reg [11:0] shift_e;
     reg  [1:0] count_e;
     reg  [2:0] comma_e;
 
+    // A comma is looked for only where its last bit is new in this cycle.
+    // The two commas are complements, so each window is compared in chunks
+    // for all zeros or all ones against one of them. keep holds the chunk
+    // flags as LUT outputs, which gives three levels where Yosys and ABC
+    // otherwise build four.
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : search_window
+            wire [9:0] difference = shift[9+k:k] ^ COMMA_NEGATIVE;
+            (* keep *) wire zero_low  = (difference[3:0] == 4'h0);
+            (* keep *) wire ones_low  = (difference[3:0] == 4'hF);
+            (* keep *) wire zero_mid  = (difference[7:4] == 4'h0);
+            (* keep *) wire ones_mid  = (difference[7:4] == 4'hF);
+            (* keep *) wire zero_high = (difference[9:8] == 2'b00) && (shift_count > k);
+            (* keep *) wire ones_high = (difference[9:8] == 2'b11) && (shift_count > k);
+
+            always @(posedge clk)
+                comma_e[k] <= (zero_low && zero_mid && zero_high) || (ones_low && ones_mid && ones_high);
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        shift_e    <= shift;
-        comma_e[0] <= shift[9:0]  == COMMA_NEGATIVE || shift[9:0]  == COMMA_POSITIVE;
-        comma_e[1] <= shift[10:1] == COMMA_NEGATIVE || shift[10:1] == COMMA_POSITIVE;
-        comma_e[2] <= shift[11:2] == COMMA_NEGATIVE || shift[11:2] == COMMA_POSITIVE;
-        if (rst || restart)
+        shift_e <= shift;
+        if (restart)
             count_e <= 2'd0;
         else
             count_e <= shift_count;
@@ -320,42 +344,57 @@ module link_lane #(
     // =========================================================================
     // Stage F: word alignment
     // =========================================================================
-    wire [2:0] comma = comma_e & {count_e > 2'd2, count_e > 2'd1, count_e > 2'd0};
+    // held is one-hot over the bits of the current symbol already received.
+    // Adding the new bits is then a rotation, and the symbol ends k bits
+    // before the newest bit when held + count_e is 10 + k. No adder or
+    // compare sits between the count and the flags.
+    reg  [9:0] held;
 
-    reg  [3:0] held;          // bits of the current symbol already received
-    wire [4:0] total    = {1'b0, held} + {3'b0, count_e};
-    wire       complete = (total >= 5'd10);
-    wire [1:0] position = total[1:0] - 2'd2;      // total - 10 for total 10..12
+    wire count_one   = (count_e == 2'd1);
+    wire count_two   = (count_e == 2'd2);
+    wire count_three = (count_e == 2'd3);
+
+    wire end_0    = (count_one && held[9]) || (count_two && held[8]) || (count_three && held[7]);
+    wire end_1    = (count_two && held[9]) || (count_three && held[8]);
+    wire end_2    = count_three && held[9];
+    wire complete = end_0 || end_1 || end_2;
+
+    wire [9:0] held_next = (count_e == 2'd0) ? held :
+                           count_one         ? {held[8:0], held[9]} :
+                           count_two         ? {held[7:0], held[9:8]} :
+                                               {held[6:0], held[9:7]};
 
     reg        emit;
     reg  [1:0] pick;
     reg [11:0] shift_f;
     reg        symbol_misplaced_f;
 
+    // kept as one LUT, so the lock decision stays three levels deep
+    (* keep *) wire lock_now = search && (comma_e != 3'b000);
+
     always @(posedge clk) begin
         shift_f <= shift_e;
-        if (rst || restart) begin
+        if (restart) begin
             locked             <= 1'b0;
-            held               <= 4'd0;
+            held               <= 10'd1;
             emit               <= 1'b0;
             symbol_misplaced_f <= 1'b0;
         end else if (!locked) begin
             emit               <= 1'b0;
             symbol_misplaced_f <= 1'b0;
-            if (search && comma != 3'b000) begin
+            pick               <= comma_e[2] ? 2'd2 : comma_e[1] ? 2'd1 : 2'd0;
+            if (lock_now) begin
                 locked <= 1'b1;
                 emit   <= 1'b1;
-                pick   <= comma[2] ? 2'd2 : comma[1] ? 2'd1 : 2'd0;
-                held   <= comma[2] ? 4'd2 : comma[1] ? 4'd1 : 4'd0;
+                held   <= comma_e[2] ? 10'd4 : comma_e[1] ? 10'd2 : 10'd1;
             end
         end else begin
             emit <= complete;
-            pick <= position;
-            held <= complete ? {2'b00, position} : total[3:0];
+            pick <= end_2 ? 2'd2 : end_1 ? 2'd1 : 2'd0;
+            held <= held_next;
             // a comma off the symbol boundary counts as a code error
-            symbol_misplaced_f <= (comma[0] && !(complete && position == 2'd0)) ||
-                                  (comma[1] && !(complete && position == 2'd1)) ||
-                                  (comma[2] && !(complete && position == 2'd2));
+            symbol_misplaced_f <= (comma_e[0] && !end_0) || (comma_e[1] && !end_1) ||
+                                  (comma_e[2] && !end_2);
         end
     end
 
@@ -369,7 +408,7 @@ module link_lane #(
     reg misplaced_since;
 
     always @(posedge clk) begin
-        if (rst || restart) begin
+        if (restart) begin
             symbol_valid    <= 1'b0;
             misplaced_g     <= 1'b0;
             misplaced_since <= 1'b0;

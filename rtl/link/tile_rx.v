@@ -33,6 +33,26 @@ module tile_rx #(
 );
 
     // =========================================================================
+    // Local link reset
+    // =========================================================================
+    // Every receiver takes its own registered copy of link_rst, so the long
+    // route from the reset synchronizer ends in one flip-flop per receiver
+    // and the local fan-out starts from a register. keep stops Yosys from
+    // merging the copies of receivers that share a synchronizer, and it must
+    // sit on the always block, because on the register alone the copies are
+    // still merged. Every link side register therefore enters and leaves
+    // reset one cycle after link_rst. The copy powers up asserted, because
+    // the event counts have no reset and must not sample the unknown state of
+    // the first cycles.
+    reg link_rst_local;
+
+    initial link_rst_local = 1'b1;
+
+    (* keep *)
+    always @(posedge link_clk)
+        link_rst_local <= link_rst;
+
+    // =========================================================================
     // Reset bridge
     // =========================================================================
     // Each side of the FIFO stays in reset while the other side's reset is
@@ -45,15 +65,22 @@ module tile_rx #(
     reg        write_rst;
     reg        flush_pending;
     reg        mid_frame;
+    reg        link_reset_long;
 
-    wire link_reset_long = link_rst || (link_stretch != 4'd0);
-    wire dp_reset_long   = dp_rst || (dp_stretch != 3'd0);
+    initial link_reset_long = 1'b1;
 
+    wire dp_reset_long = dp_rst || (dp_stretch != 3'd0);
+
+    // The stretched reset is a register. dp also takes link_rst itself,
+    // because the synchronizer asserts it without a clock while the link PLL
+    // relocks, and the stopped register copy would then let dp read stale
+    // published words.
     always @(posedge link_clk) begin
-        if (link_rst)
+        if (link_rst_local)
             link_stretch <= 4'd15;
         else if (link_stretch != 4'd0)
             link_stretch <= link_stretch - 4'd1;
+        link_reset_long  <= link_rst_local || (link_stretch != 4'd0);
         dp_reset_in_link <= {dp_reset_in_link[0], read_busy};
     end
 
@@ -62,7 +89,7 @@ module tile_rx #(
             dp_stretch <= 3'd7;
         else if (dp_stretch != 3'd0)
             dp_stretch <= dp_stretch - 3'd1;
-        link_reset_in_dp <= {link_reset_in_dp[0], link_reset_long};
+        link_reset_in_dp <= {link_reset_in_dp[0], link_rst || link_reset_long};
     end
 
     // A dp reset clears the read side at once. A link reset flushes it only
@@ -92,8 +119,12 @@ module tile_rx #(
     // =========================================================================
     // Lanes
     // =========================================================================
-    wire       restart;
-    wire       search;
+    // restart copies, one per lane and one for the decoder, so that no
+    // reset net spans the whole receiver
+    reg lane0_restart;
+    reg lane1_restart;
+    reg decode_restart;
+    reg search;
     wire [1:0] lane_locked, lane_failed, lane_symbol_valid, lane_misplaced;
     wire [1:0] lane_slip_extra, lane_slip_fewer;
     wire [9:0] lane0_symbol, lane1_symbol;
@@ -102,8 +133,8 @@ module tile_rx #(
         .pad              (tile_lane_p[0]),
         .eclk             (eclk),
         .clk              (link_clk),
-        .rst              (link_rst),
-        .restart          (restart),
+        .rst              (link_rst_local),
+        .restart          (lane0_restart),
         .search           (search),
         .symbol_valid     (lane_symbol_valid[0]),
         .symbol           (lane0_symbol),
@@ -117,8 +148,8 @@ module tile_rx #(
         .pad              (tile_lane_p[1]),
         .eclk             (eclk),
         .clk              (link_clk),
-        .rst              (link_rst),
-        .restart          (restart),
+        .rst              (link_rst_local),
+        .restart          (lane1_restart),
         .search           (search),
         .symbol_valid     (lane_symbol_valid[1]),
         .symbol           (lane1_symbol),
@@ -137,7 +168,7 @@ module tile_rx #(
 
     link_decode decoder (
         .clk             (link_clk),
-        .rst             (link_rst || restart),
+        .rst             (decode_restart),
         .lane0_valid     (lane_symbol_valid[0]),
         .lane0_symbol    (lane0_symbol),
         .lane0_misplaced (lane_misplaced[0]),
@@ -156,31 +187,33 @@ module tile_rx #(
     // =========================================================================
     // Training
     // =========================================================================
-    localparam [2:0] LOAD = 3'd0, SETTLE = 3'd1, LOCK = 3'd2, CHECK = 3'd3, ALIGNED = 3'd4;
-
-    reg  [2:0]           state;
+    // One-hot states, so every next-state term is a short sum of registers.
+    // Lock, lane agreement and the retrain request are registered once more
+    // ahead of the state, which delays those decisions by one cycle.
+    reg                  in_load, in_settle, in_lock, in_check, in_aligned;
     reg  [LOCK_BITS-1:0] timer;
+    reg                  lock_timeout;
+    reg                  both_locked;
     reg                  retrain_toggle_meta, retrain_toggle_sync, retrain_toggle_seen;
+    reg                  retrain_request;
     reg                  event_retrain;
-    wire                 retrain_request = retrain_toggle_sync ^ retrain_toggle_seen;
-    wire                 lane_trouble    = lane_failed[0] || lane_failed[1];
     reg                  retrain_toggle;
 
     initial retrain_toggle = 1'b0;
-
-    assign restart = (state == LOAD);
-    assign search  = (state == LOCK) || (state == CHECK) || (state == ALIGNED);
 
     always @(posedge link_clk) begin
         retrain_toggle_meta <= retrain_toggle;
         retrain_toggle_sync <= retrain_toggle_meta;
         retrain_toggle_seen <= retrain_toggle_sync;
+        retrain_request     <= retrain_toggle_sync ^ retrain_toggle_seen;
+        both_locked         <= (lane_locked == 2'b11);
+        lock_timeout        <= &timer;
     end
 
     // the timer restarts on entry to SETTLE, LOCK and CHECK
-    wire timer_clear = link_rst || (state == LOAD) ||
-                       (state == SETTLE && timer[SETTLE_BITS]) ||
-                       (state == LOCK && lane_locked == 2'b11);
+    wire timer_clear = link_rst_local || in_load ||
+                       (in_settle && timer[SETTLE_BITS]) ||
+                       (in_lock && both_locked);
 
     always @(posedge link_clk) begin
         if (timer_clear)
@@ -189,43 +222,47 @@ module tile_rx #(
             timer <= timer + 1'b1;
     end
 
+    // next state
+    wire lane_trouble = lane_failed[0] || lane_failed[1];
+    wire leave_lock   = in_lock && !both_locked && lock_timeout;
+    wire leave_check  = in_check && (lane_trouble || !both_locked);
+    wire leave_align  = in_aligned && (lane_trouble || retrain_request);
+    wire load_next    = link_rst_local || leave_lock || leave_check || leave_align;
+    wire settle_next  = !link_rst_local && (in_load || (in_settle && !timer[SETTLE_BITS]));
+    wire lock_next    = !link_rst_local && ((in_settle && timer[SETTLE_BITS]) ||
+                                            (in_lock && !both_locked && !lock_timeout));
+    wire check_next   = !link_rst_local && ((in_lock && both_locked) ||
+                                            (in_check && !leave_check && !timer[CHECK_BITS]));
+    wire aligned_next = !link_rst_local && ((in_check && !leave_check && timer[CHECK_BITS]) ||
+                                            (in_aligned && !leave_align));
+
+    // Each copy of restart equals in_load and reaches its LSR inputs with no
+    // gate in between. search follows the state a cycle late, which is safe
+    // because a lane unlocks only through restart and restart wins over it.
     always @(posedge link_clk) begin
-        event_retrain <= 1'b0;
-        if (link_rst) begin
-            state <= LOAD;
-        end else begin
-            case (state)
-                LOAD:
-                    state <= SETTLE;
-                SETTLE:
-                    if (timer[SETTLE_BITS])
-                        state <= LOCK;
-                LOCK:
-                    if (lane_locked == 2'b11)
-                        state <= CHECK;
-                    else if (&timer)
-                        state <= LOAD;
-                CHECK:
-                    if (lane_trouble || lane_locked != 2'b11)
-                        state <= LOAD;
-                    else if (timer[CHECK_BITS])
-                        state <= ALIGNED;
-                default:
-                    if (lane_trouble || retrain_request) begin
-                        state         <= LOAD;
-                        event_retrain <= 1'b1;
-                    end
-            endcase
-        end
+        in_load       <= load_next;
+        in_settle     <= settle_next;
+        in_lock       <= lock_next;
+        in_check      <= check_next;
+        in_aligned    <= aligned_next;
+        event_retrain <= !link_rst_local && leave_align;
+        search        <= in_lock || in_check || in_aligned;
+    end
+
+    (* keep *)
+    always @(posedge link_clk) begin
+        lane0_restart  <= load_next;
+        lane1_restart  <= load_next;
+        decode_restart <= load_next;
     end
 
     // pipeline register ahead of the frame logic
     reg aligned;
     always @(posedge link_clk) begin
-        if (link_rst)
+        if (link_rst_local)
             aligned <= 1'b0;
         else
-            aligned <= (state == ALIGNED) && !lane_trouble && !retrain_request;
+            aligned <= in_aligned && !lane_trouble && !retrain_request;
     end
 
     // =========================================================================

@@ -576,15 +576,16 @@ module tb_tile_rx;
                 #2us;
                 $display("%0t lanes %b smp %b votes %0d filt %0d hold %0d load %0d", $time, lanes, dut.lane0.samples, dut.lane0.votes, dut.lane0.filter, dut.lane0.hold, dut.lane0.load_count);
                 $display("%0t frames %0d ready %b", $time, counters.bank[8 * TILE], events_ready);
-                $display("%0t state %0d locked %b%b failed %b%b tap %0d %0d role %b%b aligned %b",
-                         $time, dut.state, dut.lane1.locked, dut.lane0.locked,
+                $display("%0t state %b locked %b%b failed %b%b tap %0d %0d role %b%b aligned %b",
+                         $time, {dut.in_aligned, dut.in_check, dut.in_lock, dut.in_settle, dut.in_load},
+                         dut.lane1.locked, dut.lane0.locked,
                          dut.lane_failed[1], dut.lane_failed[0], dut.lane0.tap, dut.lane1.tap,
                          dut.lane1.role, dut.lane0.role, rx_aligned);
             end
     end
 
     always @(posedge link_clk)
-        if ($test$plusargs("trace") && dut.state == 4 && (dut.lane_trouble || dut.retrain_request))
+        if ($test$plusargs("trace") && dut.in_aligned && (dut.lane_trouble || dut.retrain_request))
             $display("%0t leaving aligned: failed %b request %b score %0d %0d", $time, dut.lane_failed,
                      dut.retrain_request, dut.decoder.score[0], dut.decoder.score[1]);
 

@@ -108,3 +108,104 @@ come from one tile placed alone with stand-ins for the I/O cells, and the
 sixteen-tile figure is their multiple, not a run of the whole device. Hold
 timing and the routed delays of the new crossings (snapshot handshake and
 hold registers) were not extracted.
+
+## Receiver at 200 MHz on the full device
+
+The first full place and route of the design (nextpnr-ecp5 0.11.1, static
+placer, seed 1) missed the link clocks, 151.88 MHz on the left side and
+174.22 MHz on the right against 200 MHz. Two kinds of path were at fault:
+
+```
+Info:   clk-to-q  0.40  0.40 Source clocks.reset_link_7.rst_TRELLIS_FF_Q.Q
+Info:    routing  3.60  4.00 Net link_rst[0] (82,31) -> (28,4)
+Info:      logic  0.18  4.18 Source tiles[2].receiver.decoder.rst_LUT4_Z.F
+Info:      logic  0.18  5.37 Source tiles[2].receiver.lane0.slip_fewer_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:      setup  0.29  6.58 Source tiles[2].receiver.lane0.slip_fewer_TRELLIS_FF_Q.LSR
+ERROR: Max frequency for clock '$glbnet$link_clk_left': 151.88 MHz (FAIL at 200.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source tiles[14].receiver.lane1.count_e_TRELLIS_FF_Q.Q
+Info:      logic  0.35  1.85 Source tiles[14].receiver.lane1.held_LUT4_A_Z_CCU2C_S0$CCU2_COMB0.FCO
+Info:      logic  0.18  5.62 Source tiles[14].receiver.lane1.symbol_misplaced_f_TRELLIS_FF_Q_DI_LUT4_Z.F
+ERROR: Max frequency for clock '$glbnet$link_clk_right': 174.22 MHz (FAIL at 200.00 MHz)
+```
+
+The reset of four receivers crossed the die from the reset synchronizer and
+then passed the `rst || restart` gate in front of every lane flip-flop. Each
+receiver now registers link_rst in a flip-flop of its own, and the training
+state machine drives three registered restart copies (one per lane and one for
+the decoder) from its next state, so every LSR input is driven from a local
+register. The copies carry `keep` on their always blocks. On the registers
+alone Yosys still merged them: a four-receiver netlist had one copy of
+link_rst instead of four, and one restart flip-flop per tile for both lanes.
+With the attribute on the always blocks it has four of each. The training
+states are one-hot, and the lane locks, the LOCK time-out and the retrain
+request are registered once more ahead of them.
+
+The word alignment added the new bit count to the bits held with a carry
+chain and then tested the sum. The bits held are now one-hot over the ten bit
+positions of a symbol, so the count rotates them and the boundary flags are
+simple products, and the comma qualification by the count moved one stage
+earlier.
+
+Each following run removed the path that the last one reported, and a depth
+listing of the netlist found the others of the same kind. They are the zero
+test of the frame CRC (now over two cycles), the sum of the sub-block
+disparities (preset in the stage before), the loop filter limit (tested per
+vote value and cleared by the decision register), and the FIFO full flag (from
+a registered occupancy). The list also has the comma compare (chunk flags kept
+as LUT outputs), the lock decision (one kept LUT), the lane queue counts (both
+outcomes kept, the pop selects) and the slip count (step registered). The
+K28 complement test of the 4b table moved to the stage ahead of it. The
+specification, sections 4.4 to 4.7, gives the cycles that these changes add.
+
+The first version of these changes passed the receiver testbench and the
+short top-level scenario but failed the resets scenario with 7 mismatched
+singles, while the committed tree passed it. The singles were up to 90 us old.
+A dp reset in that scenario also makes the link PLLs relock, so link_clk stops
+while the reset synchronizer asserts link_rst without a clock. The crossing to
+dp had been moved onto the registered copy, which stayed low with the clock
+stopped, so dp left its reset and read the stale published words of the
+stopped write side. dp now takes link_rst itself besides the stretched copy,
+as before, and the scenario passes. The receiver testbench never stops
+link_clk, which is why it did not catch this.
+
+The table below gives the runs of this section in order, one tile_rx with the
+I/O stand-ins at 266 MHz, seed 1 and, where run, seed 2.
+
+| Run | Change | COMB | FF | RAMW | EBR | link_clk, MHz | dp_clk, MHz |
+|---|---|---|---|---|---|---|---|
+| 10 | Committed receiver, run again | 1,039 | 767 | 6 | 1 | 239.41 (1) | 195.62 (1) |
+| 11 | Reset copy, restart copies, one-hot bits held | 1,075 | 783 | 6 | 1 | 218.39 (1) | 195.39 (1) |
+| 12 | One-hot training states | 1,074 | 785 | 6 | 1 | 245.82 (1) | 195.39 (1) |
+| 13 | CRC test over two cycles, disparity preset, vote flags | 1,100 | 798 | 6 | 1 | 239.92 (1) | 194.97 (1) |
+| 14 | Filter cleared by the decision, vote flags removed | 1,092 | 790 | 6 | 1 | 263.78 (1) | 197.08 (1) |
+| 15 | Registered FIFO occupancy, pick set before the lock | 1,075 | 800 | 6 | 1 | 268.67 (1) | 189.25 (1) |
+| 16 | Comma chunk flags kept | 1,082 | 800 | 6 | 1 | 253.04 (1) | 194.02 (1) |
+| 17 | Lock decision kept | 1,090 | 800 | 6 | 1 | 254.97 (1), 257.00 (2) | 194.97 (1), 190.80 (2) |
+| 18 | Queue counts selected, slip step registered | 1,098 | 804 | 6 | 1 | 262.19 (1), 253.23 (2) | 194.89 (1), 189.75 (2) |
+| 19 | K28 test a stage early, slip step cleared in reset | 1,094 | 805 | 6 | 1 | 269.03 (1) | 190.77 (1) |
+| 20 | Copies kept on the always blocks, link_rst to dp (final) | 1,098 | 807 | 6 | 1 | 270.49 (1), 277.93 (2) | 190.84 (1), 187.79 (2) |
+
+The final tile_rx is 59 TRELLIS_COMB and 40 flip-flops larger than the
+committed one, and sixteen receivers grow by about 940 TRELLIS_COMB. Its link
+clock is now limited by the 6b lookup of the shared decoder, four LUT levels
+from the stage 0 register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source decoder.s0_code_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  3.58 Source decoder.s1_six_low_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_3.F
+Info:      setup  0.00  3.70 Source decoder.s1_six_value_TRELLIS_FF_Q_1.DI
+Info: Max frequency for clock 'link_clk': 270.49 MHz (PASS at 266.00 MHz)
+```
+
+### Not met or not checked
+
+The figures are out of context, one tile with stand-ins for the I/O cells.
+The full device has not been placed and routed again with these changes, so
+the 200 MHz of both link clocks on the device is not shown. Some paths of four
+LUT levels remain in the link domain: the 6b and 4b decoder tables, the
+running disparity into the error flag, the walk and hold counters of the
+tracking loop, and the pop of the lane queues into their counts. The route
+from the reset synchronizer to each receiver's copy of link_rst is still a
+single cycle across the die, and its placement decides whether it fits. The
+dp path of the receiver stays at 188 to 191 MHz, above its 166 MHz aim.
