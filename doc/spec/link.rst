@@ -16,6 +16,7 @@ tile_lane_p     2      in      Lane pads, straight to the DELAYF of each lane
 eclk            1      in      Bank edge clock, 400 MHz, IDDRX2F ECLK
 link_clk        1      in      Bank SCLK, 200 MHz, from CLKDIVF
 link_rst        1      in      Link domain reset, synchronous to link_clk
+link_rst_relay  1      in      link_rst after one relay register of the bank
 dp_clk, dp_rst  1, 1   in      dp clock and its synchronous reset
 fifo_valid      1      out     Word of section 4 valid (dp)
 fifo_data       36     out     Word of section 4
@@ -220,11 +221,13 @@ stay aligned through a dp reset, and the first complete frame after it is
 delivered. In every cycle in which dp_rst is high, fifo_valid and rx_aligned
 are low.
 
-Each receiver registers link_rst in a flip-flop of its own, marked keep so
-that Yosys does not merge the copies of the four receivers that share one
-reset synchronizer. The long route from the synchronizer then ends at one
-flip-flop per receiver, and every link-side register of the receiver acts on
-the reset one link cycle later than on link_rst itself. The copy powers up
+The top level relays link_rst through one register per bank, and each
+receiver registers the relayed reset in a flip-flop of its own, marked keep
+so that Yosys does not merge the copies of the four receivers that share one
+reset synchronizer. The route from the synchronizer across the die is then
+cut in two and ends at one flip-flop per receiver, and every link-side
+register of the receiver acts on the reset two link cycles later than on
+link_rst itself. The copy powers up
 asserted, because the event counts have no reset and must not sample the
 unknown state of the first cycles. The training state machine drives one
 restart copy per lane and one for the decoder from its next state. Each copy
@@ -243,10 +246,10 @@ control paths are given in the table below, in link cycles.
 ==================================  ======  ==============================================
 Event                               Cycles  Measured from
 ==================================  ======  ==============================================
-Receiver copy of link_rst           1       link_rst rising or falling
-Lane and decoder restart            2       link_rst rising, held while LOAD lasts
+Receiver copy of link_rst           2       link_rst rising or falling
+Lane and decoder restart            3       link_rst rising, held while LOAD lasts
 Stretched reset to dp               0       link_rst rising, also without a clock
-Write side of the FIFO in reset     3       link_rst rising
+Write side of the FIFO in reset     4       link_rst rising
 Frame committed or dropped          3       Last byte of the frame
 Full flag                           2       Write pointer
 CHECK entered                       2       Both lanes locked
@@ -281,7 +284,11 @@ counts for the next visit. Every counter read or clear by the host holds the
 sweep for one dp cycle, so no host read meets a write of the sweep, and the
 write port is free for the clear, which writes zero and voids any update of
 that word already in the sweep. The sweep period P is therefore 128 dp cycles
-plus one per host access of the counters.
+plus one per host access of the counters. The snapshot and ready level of the
+visited tile are selected in two levels, first one of four receivers into a
+register per bank in the cycle before the word is read, then one of the four
+banks, because the receivers sit at both edges of the die. A snapshot changes
+only after its take, so the early selection reads the same values.
 
 The packed snapshot and the width of each count are given in the table below.
 The widths hold every event that can occur between two snapshots. The register

@@ -79,9 +79,25 @@ module link_counters (
     // Stage a holds the op whose bank word is on the read port, stage b the
     // op that is written at the end of the cycle. The first pass after a
     // reset writes zero everywhere and throws the snapshots away.
+    // The tile is selected in two levels, because the receivers sit at both
+    // edges of the die. The first level keeps one register per bank and is
+    // loaded with the op that enters stage a. A snapshot and its ready level
+    // change only several cycles after the take, so reading them a cycle
+    // early changes nothing.
+    reg  [35:0] bank_counts [0:3];
+    reg  [3:0]  bank_ready;
+    integer     side;
+
+    always @(posedge clk)
+        if (advance)
+            for (side = 0; side < 4; side = side + 1) begin
+                bank_counts[side] <= events_counts[36 * (4 * side + {30'd0, slot[4:3]}) +: 36];
+                bank_ready[side]  <= events_ready[4 * side + {30'd0, slot[4:3]}];
+            end
+
     wire [3:0]  tile_a      = index_a[6:3];
-    wire        tile_ready  = events_ready[tile_a];
-    wire [35:0] tile_counts = events_counts[36 * tile_a +: 36];
+    wire        tile_ready  = bank_ready[tile_a[3:2]];
+    wire [35:0] tile_counts = bank_counts[tile_a[3:2]];
     wire        ready_a     = (index_a[2:0] == 3'd0) ? tile_ready : visit_ready;
     reg  [7:0]  tile_value;
 

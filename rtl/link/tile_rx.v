@@ -11,6 +11,7 @@ module tile_rx #(
     input         eclk,
     input         link_clk,
     input         link_rst,
+    input         link_rst_relay,
     input         dp_clk,
     input         dp_rst,
 
@@ -35,13 +36,14 @@ module tile_rx #(
     // =========================================================================
     // Local link reset
     // =========================================================================
-    // Every receiver takes its own registered copy of link_rst, so the long
-    // route from the reset synchronizer ends in one flip-flop per receiver
-    // and the local fan-out starts from a register. keep stops Yosys from
+    // Every receiver takes its own registered copy of the bank's relayed
+    // link reset (one register in the top level between the synchronizer
+    // and the four receivers of the bank), so the route across the die is
+    // cut in two and the local fan-out starts from a register. keep stops Yosys from
     // merging the copies of receivers that share a synchronizer, and it must
     // sit on the always block, because on the register alone the copies are
     // still merged. Every link side register therefore enters and leaves
-    // reset one cycle after link_rst. The copy powers up asserted, because
+    // reset two cycles after link_rst. The copy powers up asserted, because
     // the event counts have no reset and must not sample the unknown state of
     // the first cycles.
     reg link_rst_local;
@@ -50,7 +52,7 @@ module tile_rx #(
 
     (* keep *)
     always @(posedge link_clk)
-        link_rst_local <= link_rst;
+        link_rst_local <= link_rst_relay;
 
     // =========================================================================
     // Reset bridge

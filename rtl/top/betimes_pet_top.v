@@ -181,6 +181,26 @@ module betimes_pet_top #(
     wire [15:0]   link_events_take, link_events_ready;
     wire [575:0]  link_events_counts;
 
+    // One relay register per bank between the link reset synchronizer and
+    // the bank's receivers, because the route across the die exceeds a link
+    // clock period. keep stops the relays from merging.
+    reg [1:0] link_rst_relay_left;
+    reg [1:0] link_rst_relay_right;
+    wire [3:0] link_rst_relay = {link_rst_relay_right, link_rst_relay_left};
+
+    initial begin
+        link_rst_relay_left  = 2'b11;
+        link_rst_relay_right = 2'b11;
+    end
+
+    (* keep *)
+    always @(posedge link_clk_left)
+        link_rst_relay_left <= link_rst[1:0];
+
+    (* keep *)
+    always @(posedge link_clk_right)
+        link_rst_relay_right <= link_rst[3:2];
+
     genvar tile;
     generate
         for (tile = 0; tile < 16; tile = tile + 1) begin : tiles
@@ -191,7 +211,8 @@ module betimes_pet_top #(
                 .tile_lane_p (tile_lane_p[2 * tile + 1 : 2 * tile]),
                 .eclk        (tile < 8 ? link_eclk_left : link_eclk_right),
                 .link_clk    (tile < 8 ? link_clk_left : link_clk_right),
-                .link_rst    (link_rst[tile / 4]),
+                .link_rst       (link_rst[tile / 4]),
+                .link_rst_relay (link_rst_relay[tile / 4]),
                 .dp_clk      (dp_clk),
                 .dp_rst      (dp_rst),
                 .fifo_valid  (link_fifo_valid[tile]),

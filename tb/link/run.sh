@@ -48,7 +48,7 @@ no_first_pass|link_counters.v|s/^                kill_a  <= first_pass;/        
 read_before_first_pass|link_counters.v|s/^    wire host_valid = host_read \&\& ({1'b0, host_index} < zeroed);/    wire host_valid = host_read;/
 lane1_lost_at_meeting|link_decode.v|s/^            spare_valid <= lane1_valid \&\& lane0_valid;/            spare_valid <= 1'b0;/
 mark_end_word_lost|link_frame.v|s/^    wire next_word     = (index\[1:0\] == 2'd2) \&\& (next_data || is_mark);/    wire next_word     = (index[1:0] == 2'd2) \&\& next_data;/
-reset_copy_stuck|tile_rx.v|s/^        link_rst_local <= link_rst;/        link_rst_local <= 1'b0;/
+reset_copy_stuck|tile_rx.v|s/^        link_rst_local <= link_rst_relay;/        link_rst_local <= 1'b0;/
 crc_verdict_skipped|link_frame.v|s/^            judge    <= finish;/            judge    <= 1'b0;/
 held_not_rotated|link_lane.v|s/^            held <= held_next;/            held <= held;/
 PLANTS

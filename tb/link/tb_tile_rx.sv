@@ -19,6 +19,11 @@ module tb_tile_rx;
     reg link_clk = 1'b0;
     reg dp_clk = 1'b0;
     reg link_rst = 1'b1;
+
+    // relay register of the top level
+    reg link_rst_relay = 1'b1;
+    always @(posedge link_clk)
+        link_rst_relay <= link_rst;
     reg dp_rst = 1'b1;
 
     always #1250 eclk = !eclk;
@@ -46,7 +51,8 @@ module tb_tile_rx;
         .tile_lane_p (lanes),
         .eclk        (eclk),
         .link_clk    (link_clk),
-        .link_rst    (link_rst),
+        .link_rst       (link_rst),
+        .link_rst_relay (link_rst_relay),
         .dp_clk      (dp_clk),
         .dp_rst      (dp_rst),
         .fifo_valid  (fifo_valid),
