@@ -245,6 +245,8 @@ The merge times start near the 2^28 wrap. Each run checks the following:
   the final time-out.
 - No entry starts while its FIFO is full, and no port is ready or valid during
   reset.
+- No output port reaches an input port other than rst without passing a flop,
+  checked on the netlist elaborated by Yosys (tb/estimate/port_paths.py).
 
 The runs are given in the table below.
 

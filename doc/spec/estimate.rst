@@ -41,8 +41,13 @@ Weight operands      16 weights of 18 bits, fetched from the lane's table
 Sum                  16 multipliers, a two-stage adder tree, round and clamp
 ===================  =========================================================
 
-The input buffer holds 32 events of 64 keys. key_ready is low while the
-buffer is full or rst is high. The buffer keeps the last and empty bits and
+The input buffer holds 32 events of 64 keys. It takes each beat into an
+input register and writes it to the EBR in the next cycle, so key_valid
+reaches one flop only. key_ready comes from a flop that is decided one cycle
+ahead as if a beat arrived in every cycle in which key_ready was high. Near
+full it can therefore stay low for one cycle while an entry is free, but the
+whole buffer is used. key_ready is low while the buffer is full or rst is
+high. The buffer keeps the last and empty bits and
 the time, key bits 23:8. Tile and pixel (key bits 7:0) only decide the order
 of equal times, and the kept times t(0) to t(n - 1) are the same for every
 order of equal times, so the lane sorts on the time alone and every result is
@@ -143,7 +148,8 @@ Keys per event      Cycles per      Events per second
 
 At 4 Mcps each lane receives 1 M events/s, so the lanes run at about half of
 their rate with 64 keys per event. The latency from the last key taken by an
-idle lane to the result transfer is 46 + j cycles (0.37 us to 0.49 us).
+idle lane to the result transfer is 47 + j cycles (0.38 us to 0.50 us),
+one cycle of it in the input register.
 
 7.10 Lane Counters
 ------------------
@@ -188,10 +194,13 @@ info_data       53         out     Event result, layout in section 9.1
 info_ready      1          in      Event result taken
 ==============  =========  ======  ============================================
 
-The header is taken only while the divider is idle. Two restoring dividers
-then form 8X / E and 8Y / E, one quotient bit per cycle. A quotient of 128
-or more is detected first and gives bin 127, and so does a quotient of 124
-to 127 after the offset of 4. The division takes 9 cycles after the header.
+The header is taken into a header register while that register is empty,
+so head_ready comes from a flop, and the divider takes it from there when
+idle. Two restoring dividers then form 8X / E and 8Y / E, one quotient bit
+per cycle. A quotient of 128 or more is detected first and gives bin 127, and
+so does a quotient of 124 to 127 after the offset of 4. The division takes 9 cycles after the divider
+takes the header, which is one cycle after head_valid and head_ready meet
+when the divider is idle.
 
 The lookup pipeline reads the crystal map, registers the crystal, reads the
 crystal gain and registers it once for each multiplier, because the EBR
@@ -203,8 +212,10 @@ runs, so the unit takes one event every 10 cycles (12.5 M events/s).
 
 The result register offers the bin to lane n mod 4 and the event result to
 completion at the same time. The two transfers complete independently, and
-the register is free when both are done. The lane pointer starts at lane 0
-after a reset.
+the register is free when both are done. bin_valid and info_valid come
+straight from flops, and each ready only clears its own valid, so no output
+port of pce depends on an input port other than rst in the same cycle. The
+lane pointer starts at lane 0 after a reset.
 
 .. completion-part
 
@@ -243,12 +254,34 @@ Bits     Width  Field
 9:0      10     Energy, keV
 =======  =====  ================================================
 
-Event results wait in a queue of 32 entries in distributed RAM. Completion
-reads the lanes in rotation from lane 0 after a reset. It joins the head of
-the queue with the result of the current lane when both are valid and, for
-an event inside the window, the single register is free or being emptied.
-An event outside the window is consumed without a single. The single
-register is loaded in the cycle after the join.
+Event results wait in a queue of 32 entries in distributed RAM, which has
+the input register of the lane input buffer (section 7.5). Each lane result
+is first taken into a result register of its own, and res_ready of
+lane k is high exactly while that register is empty and rst is low.
+Completion reads the result registers in rotation from lane 0 after a reset.
+It joins the head of the queue with the result register of the current lane
+when both are valid and, for an event inside the window, the spare entry of
+the output stage is empty. An event outside the window is consumed without a
+single.
+
+The output stage holds two singles, the single register and a spare. A
+joined single goes to the single register when that register is free or
+being emptied, and otherwise to the spare, which moves to the single register
+before any later single. single_ready therefore only enables the output
+stage, and no output port of completion depends on an input port other than
+rst in the same cycle. The latencies are given in the table below.
+
+==========================================  =======
+Step                                        Cycles
+==========================================  =======
+res_valid of a lane to its result register  1
+Result register to the join                 0 or more
+Join to single_valid                        1
+==========================================  =======
+
+A lane result with its event already at the head of the queue is offered as
+a single two cycles after its res_valid rises. A lane can hand over one
+result every two cycles, far more than its rate of section 7.9.
 
 The order of events cannot deadlock. The oldest event not yet joined always
 has its keys in its lane and its bin either delivered or at the head of the
@@ -271,3 +304,27 @@ The counters count up from zero after a reset and wrap at 2^32. An event of
 E = 0 is also counted as outside the window when its energy of 0 keV is below
 the window. Writes to a table from the host are not read back, and reads of a
 table address return zero.
+
+9.3 Port Paths
+--------------
+
+Every ready and valid output of estimator, pce and completion comes from a
+flop, gated only by rst, so no combinational path runs through two of these
+units or from them into the builder or output_unit. The stages that cut
+these paths are given in the table below.
+
+===============  ==============================  =============  =======
+Boundary         Stage                           Port           Cycles
+===============  ==============================  =============  =======
+Builder to lane  Input register of the buffer    key_valid      1
+Builder to pce   Header register                 head_valid     1
+pce to lanes     Bin registers, one per lane     bin_valid      0
+pce to queue     Input register of the queue     info_valid     1
+Lane to join     Result register per lane        res_valid      1
+Join to output   Two-entry output stage          single_ready   0
+===============  ==============================  =============  =======
+
+The column of cycles gives the latency that the stage adds. tb/estimate/run.sh
+elaborates each unit with Yosys and fails when any output port reaches an
+input port other than rst without passing a flop (tb/estimate/port_paths.py). The same script checks event_builder and
+output_unit in their own testbench runs.

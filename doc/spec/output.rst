@@ -72,8 +72,13 @@ by up to 13 dp cycles (104 ns), and no event is lost.
 10.2 Routing of Singles
 -----------------------
 
-A single is routed in the cycle in which completion offers it, by the first
-rule of the table below that holds.
+A single from completion first enters an input stage of two registers, the
+entry register and a spare, which moves to the entry register before any
+later single. single_ready is high while the spare is empty and dp_rst is
+low, so it comes from a flop, and the routing starts from flops of the unit
+rather than from completion. The stage adds one dp cycle to every single
+that finds it empty. A single is routed in the cycle in which the entry
+register offers it, by the first rule of the table below that holds.
 
 ====  ==========================================  ==========================
 Rule  Condition                                   Destination
@@ -82,7 +87,7 @@ Rule  Condition                                   Destination
 2     Ring empty, staging empty, no staging       List-mode FIFO
       record in flight, FIFO room
 3     Staging not full                            Staging tail
-4     None of the above                           single_ready low
+4     None of the above                           Held in the entry register
 ====  ==========================================  ==========================
 
 The live queue fills only while the board holds ready low or the bus is
@@ -90,8 +95,8 @@ saturated, so the stall is detected without crossing bus_ready into dp.
 Rule 2 lets a stalled single into the FIFO only while nothing older waits in
 the ring or in staging. While the ring holds any record, newly stalled
 singles are appended behind it, so a second stall during the drain keeps the
-backlog in order. single_ready depends only on registers and is low in every
-cycle in which rst is high.
+backlog in order. The routing ready depends only on registers and is low in
+every cycle in which rst is high.
 
 10.3 Spill Ring
 ---------------
@@ -320,8 +325,10 @@ ready skid, and the testbench measures the live latency. The HyperRAM model
 fails a scenario on any CS# high time below tCSHI (10 ns), and a rise and fall
 of CS# in one time step counts as a high time of zero. Two rules are
 checked inside the unit: a backlog record never starts while a live record is
-ready, and the list-mode FIFO port never has two writers. The scenarios and
-their results are given in the table below.
+ready, and the list-mode FIFO port never has two writers. The run also fails
+when an output port reaches an input port other than dp_rst without passing
+a flop (tb/estimate/port_paths.py). The scenarios and their results are
+given in the table below.
 
 =============  ===============================================  ==========================
 Scenario       Case                                             Result
@@ -377,10 +384,16 @@ and every seed meets every target.
 Seed     dp_clk        hr_clk        bus_clk       hr_rd_clk
 =======  ============  ============  ============  ============
 Target   166.7 MHz     133.3 MHz     66.7 MHz      133.3 MHz
-1        188.2 MHz     177.3 MHz     176.2 MHz     444.8 MHz
-2        176.9 MHz     180.1 MHz     179.9 MHz     418.1 MHz
-3        181.4 MHz     174.1 MHz     172.4 MHz     423.0 MHz
+1        170.2 MHz     169.4 MHz     188.8 MHz     373.4 MHz
+2        170.8 MHz     171.6 MHz     180.4 MHz     390.0 MHz
+3        179.3 MHz     164.8 MHz     176.2 MHz     467.7 MHz
 =======  ============  ============  ============  ============
+
+The input stage of section 10.2 lowered dp_clk from 188.2 MHz to 170.2 MHz
+on seed 1. The worst dp path of seeds 1 and 2 is now the block RAM output of
+the response FIFO into its read register (4.26 ns clock to output and 1.6 ns
+of routing). The stage does not touch that path, so the loss is taken to be
+one of placement, which was not investigated further.
 
 The out-of-context copy replaces the DDR cells by flops and splits the
 tristate pins, because nextpnr cannot pack them without pads. The flop that
@@ -390,10 +403,9 @@ made the bus data constant and let synthesis remove the list-mode FIFO and
 the logic behind it, and it read the HyperRAM data back from the output
 pins. Figures from that copy are not comparable with these.
 
-Nextpnr counts 3,519 logic cells (every LUT4, both halves of each CCU2C and
-the LUT RAM slices), 2,520 flip-flops in 121 clock, enable and reset sets,
-12 LUT RAM write ports and 18 DP16KD. The corrected flow gave 5,246 logic
-cells, 2,620 flip-flops, 152 LUT RAM write ports and 8 DP16KD for the unit
+Nextpnr counts 3,593 logic cells (every LUT4, both halves of each CCU2C and
+the LUT RAM slices), 2,650 flip-flops, 12 LUT RAM write ports and 18 DP16KD.
+The corrected flow gave 5,246 logic cells, 2,620 flip-flops, 152 LUT RAM write ports and 8 DP16KD for the unit
 before its FIFOs and staging buffers moved to block RAM and its counters to
-the counter RAM. The unit is now 12 % below the 4,000 LUT4 that the
+the counter RAM. The unit is now 10 % below the 4,000 LUT4 that the
 Requirements estimate for the output bus, spill and capture together.

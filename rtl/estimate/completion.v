@@ -57,15 +57,45 @@ module completion (
     wire [9:0]    event_energy  = queue_data[9:0];
 
     // =========================================================================
+    // Lane result registers
+    // =========================================================================
+
+    // Each lane result is taken into a register of its own before the join,
+    // so res_ready is a flop and the join never waits on a lane's logic.
+    reg  [3:0]    held_valid;
+    reg  [67:0]   held_data;
+    wire [3:0]    held_take;
+
+    assign res_ready = ~held_valid & {4{!rst}};
+
+    always @(posedge clk)
+        if (rst)
+            held_valid <= 4'd0;
+        else
+            held_valid <= (held_valid & ~held_take) | (res_valid & ~held_valid);
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : result_slots
+            always @(posedge clk)
+                if (res_valid[slot] && !held_valid[slot])
+                    held_data[slot*17 +: 17] <= res_data[slot*17 +: 17];
+        end
+    endgenerate
+
+    // =========================================================================
     // Join in lane rotation
     // =========================================================================
 
+    // The join writes into a two-entry output stage and waits only on the
+    // spare entry, so single_ready reaches nothing but the stage enables.
     reg  [1:0]    lane;
-    wire [16:0]   lane_result = res_data[lane*17 +: 17];
-    wire          output_free = !single_valid || single_ready;
+    reg           spare_valid;
+    reg  [63:0]   spare_data;
+    wire [16:0]   lane_result = held_data[lane*17 +: 17];
 
-    assign queue_take = queue_valid && res_valid[lane] && (!event_inside || output_free);
-    assign res_ready  = {4{queue_take}} & (4'd1 << lane);
+    assign queue_take = queue_valid && held_valid[lane] && (!event_inside || !spare_valid);
+    assign held_take  = {4{queue_take}} & (4'd1 << lane);
 
     always @(posedge clk)
         if (rst)
@@ -75,19 +105,28 @@ module completion (
 
     // List-mode single, late bit left clear
     wire [37:0] event_time = {event_start, 10'd0} + {22'd0, lane_result[15:0]};
+    wire [63:0] joined     = {event_time, event_crystal, event_energy,
+                              event_untimed, 1'b0, event_pileup, lane_result[16]};
+    wire        join_out   = queue_take && event_inside;
+    wire        out_free   = !single_valid || single_ready;
 
     always @(posedge clk)
-        if (rst)
+        if (rst) begin
             single_valid <= 1'b0;
-        else if (queue_take && event_inside)
-            single_valid <= 1'b1;
-        else if (single_ready)
-            single_valid <= 1'b0;
+            spare_valid  <= 1'b0;
+        end else if (out_free) begin
+            single_valid <= spare_valid || join_out;
+            spare_valid  <= 1'b0;
+        end else if (join_out)
+            spare_valid  <= 1'b1;
 
     always @(posedge clk)
-        if (queue_take && event_inside)
-            single_data <= {event_time, event_crystal, event_energy,
-                            event_untimed, 1'b0, event_pileup, lane_result[16]};
+        if (out_free)
+            single_data <= spare_valid ? spare_data : joined;
+
+    always @(posedge clk)
+        if (join_out && !spare_valid)
+            spare_data <= joined;
 
     // =========================================================================
     // Counters and register read

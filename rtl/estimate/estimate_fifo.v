@@ -35,31 +35,66 @@ module estimate_fifo #(
     // no pointer arithmetic.
     reg [DEPTH_LOG2:0]     stored;
     reg                    not_empty;
-    reg                    full;
 
-    wire push = in_valid && in_ready;
+    // -- Input register ---------------------------------------------------------
+
+    // A word is taken into a register and written a cycle later, so in_valid
+    // reaches one flop only. in_ready is decided a cycle ahead as if a word
+    // arrived whenever it was ready, so near full it can stay low for one
+    // cycle while an entry is free.
+    reg                    staged;
+    reg [WIDTH-1:0]        staged_data;
+    reg                    room;
+
+    wire push = staged;
     wire issue;
 
-    assign in_ready = !rst && !full;
+    assign in_ready = !rst && room;
     assign level    = stored;
+
+    // The next count plus room must stay below DEPTH. The count moves by at
+    // most one, so the test is a choice of three constant compares on stored.
+    localparam [DEPTH_LOG2:0] LIMIT_3 = DEPTH - 3;
+    localparam [DEPTH_LOG2:0] LIMIT_2 = DEPTH - 2;
+    localparam [DEPTH_LOG2:0] LIMIT_1 = DEPTH - 1;
+
+    wire below_3 = stored <= LIMIT_3;
+    wire below_2 = stored <= LIMIT_2;
+    wire below_1 = stored <= LIMIT_1;
+    reg  room_next;
+
+    always @(*)
+        case ({room, push, issue})
+            3'b110:  room_next = below_3;
+            3'b101:  room_next = below_1;
+            3'b100,
+            3'b111:  room_next = below_2;
+            3'b010:  room_next = below_2;
+            3'b001:  room_next = 1'b1;
+            default: room_next = below_1;
+        endcase
+
+    always @(posedge clk) begin
+        staged      <= in_valid && in_ready;
+        staged_data <= in_data;
+    end
 
     always @(posedge clk)
         if (push)
-            memory[write_pointer] <= in_data;
+            memory[write_pointer] <= staged_data;
 
     always @(posedge clk)
         if (rst) begin
             write_pointer <= 0;
             stored        <= 0;
             not_empty     <= 1'b0;
-            full          <= 1'b0;
+            room          <= 1'b1;
         end else begin
             if (push)
                 write_pointer <= write_pointer + 1'b1;
             stored    <= stored + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, issue};
             not_empty <= push || (|stored[DEPTH_LOG2:1]) || (stored[0] && !issue);
-            full      <= (stored == DEPTH && !issue) ||
-                         (stored == DEPTH - 1'b1 && push && !issue);
+            room      <= room_next;
         end
 
     // -- Prefetch stage ---------------------------------------------------------

@@ -43,9 +43,6 @@ module pce #(
     reg  [9:0]   window_low;
     reg  [9:0]   window_high;
 
-    // Tile count and upper write bits are not used here
-    wire unused_bits = &{1'b0, cfg_wdata[31:18], head_data[84:80]};
-
     always @(posedge clk)
         if (rst) begin
             window_low  <= DEFAULT_LOW;
@@ -81,14 +78,34 @@ module pce #(
     reg           sat_y;
     wire          lookup_take;
 
-    assign head_ready = !rst && div_state == DIV_IDLE;
+    // The header waits in a register of its own, so head_valid reaches no
+    // divider logic in its cycle
+    reg           head_full;
+    reg  [114:0]  head_held;
+
+    // Tile count and upper write bits are not used here
+    wire unused_bits = &{1'b0, cfg_wdata[31:18], head_held[84:80]};
+
+    assign head_ready = !rst && !head_full;
+
+    always @(posedge clk)
+        if (rst)
+            head_full <= 1'b0;
+        else if (head_valid && head_ready)
+            head_full <= 1'b1;
+        else if (div_state == DIV_IDLE)
+            head_full <= 1'b0;
+
+    always @(posedge clk)
+        if (head_ready)
+            head_held <= head_data;
 
     always @(posedge clk)
         if (rst)
             div_state <= DIV_IDLE;
         else
             case (div_state)
-                DIV_IDLE:  if (head_valid) div_state <= DIV_CHECK;
+                DIV_IDLE:  if (head_full) div_state <= DIV_CHECK;
                 DIV_CHECK: div_state <= DIV_STEP;
                 DIV_STEP:  if (div_step == 3'd6) div_state <= DIV_DONE;
                 DIV_DONE:  if (lookup_take) div_state <= DIV_IDLE;
@@ -105,14 +122,14 @@ module pce #(
     always @(posedge clk)
         case (div_state)
             DIV_IDLE:
-                if (head_valid) begin
-                    div_start   <= head_data[114:87];
-                    div_untimed <= head_data[86];
-                    div_pileup  <= head_data[85];
-                    div_energy  <= head_data[79:56];
-                    rem_x       <= {head_data[55:28], 3'b000};
-                    rem_y       <= {head_data[27:0], 3'b000};
-                    divisor     <= {head_data[79:56], 6'd0};
+                if (head_full) begin
+                    div_start   <= head_held[114:87];
+                    div_untimed <= head_held[86];
+                    div_pileup  <= head_held[85];
+                    div_energy  <= head_held[79:56];
+                    rem_x       <= {head_held[55:28], 3'b000};
+                    rem_y       <= {head_held[27:0], 3'b000};
+                    divisor     <= {head_held[79:56], 6'd0};
                 end
             DIV_CHECK: begin
                 sat_x    <= rem_x >= {divisor, 1'b0};
@@ -234,44 +251,35 @@ module pce #(
     // Result and energy bin
     // =========================================================================
 
-    reg           out_full;
-    reg           bin_sent;
-    reg           info_sent;
+    // The bin and the event result leave through registers of their own, so
+    // each ready reaches one flop and neither waits on the other port.
+    reg  [3:0]    bin_pending;
+    reg           info_pending;
     reg  [1:0]    lane;
     reg  [2:0]    out_bin;
     reg  [52:0]   out_info;
 
-    assign out_load = look_done && !out_full;
+    assign out_load = look_done && bin_pending == 4'd0 && !info_pending;
 
     wire in_window = energy >= window_low && energy <= window_high;
 
-    wire bin_move  = |(bin_valid & bin_ready);
-    wire info_move = info_valid && info_ready;
-    wire out_clear = out_full && (bin_sent || bin_move) && (info_sent || info_move);
-
-    assign bin_valid  = {4{out_full && !bin_sent}} & (4'd1 << lane);
+    assign bin_valid  = bin_pending;
     assign bin        = {4{out_bin}};
-    assign info_valid = out_full && !info_sent;
+    assign info_valid = info_pending;
     assign info_data  = out_info;
 
     always @(posedge clk)
         if (rst) begin
-            out_full  <= 1'b0;
-            bin_sent  <= 1'b0;
-            info_sent <= 1'b0;
-            lane      <= 2'd0;
+            bin_pending  <= 4'd0;
+            info_pending <= 1'b0;
+            lane         <= 2'd0;
         end else if (out_load) begin
-            out_full  <= 1'b1;
-            bin_sent  <= 1'b0;
-            info_sent <= 1'b0;
-        end else if (out_clear) begin
-            out_full  <= 1'b0;
-            lane      <= lane + 1'b1;
+            bin_pending  <= 4'd1 << lane;
+            info_pending <= 1'b1;
+            lane         <= lane + 1'b1;
         end else begin
-            if (bin_move)
-                bin_sent <= 1'b1;
-            if (info_move)
-                info_sent <= 1'b1;
+            bin_pending  <= bin_pending & ~bin_ready;
+            info_pending <= info_pending && !info_ready;
         end
 
     always @(posedge clk)

@@ -32,6 +32,15 @@ else
     status=1
 fi
 
+# Ready and valid outputs come from flops, apart from rst
+if python3 tb/estimate/port_paths.py "$build/paths" event_builder "$rtl"/*.v --ignore rst --expect 0 \
+        > "$build/paths.log" 2>&1; then
+    echo "PASS ports"
+else
+    echo "FAIL ports, see $build/paths.log"
+    status=1
+fi
+
 for run in normal:1 burst:2 fast:3 throughput:4 merge:5 silence:6 late:7 align:8 reset:9 \
            normal:11 burst:12 fast:13 silence:16 late:17 align:18; do
     scenario=${run%:*}

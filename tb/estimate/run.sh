@@ -23,7 +23,7 @@ result() {
     fi
 }
 
-for tool in verilator iverilog vvp python3; do
+for tool in verilator iverilog vvp python3 yosys; do
     command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 for table in weights crystal_map crystal_gain; do
@@ -70,9 +70,11 @@ vectors chain_vectors.py chain    --seed 10 --events 1500
 # -----------------------------------------------------------------------------
 compile() {
     local rtl=$1 top=$2 out=$3
+    local table_option=-GTABLE_DIR="\"$tables\""
+    [ $top != fifo_tb ] || table_option=
     rm -rf "$out"
     verilator --binary -j 2 --timing -Wno-fatal -Mdir "$out" --top-module $top \
-        -GTABLE_DIR="\"$tables\"" tb/estimate/$top.sv "$rtl"/*.v -o sim > "$out.log" 2>&1
+        $table_option tb/estimate/$top.sv "$rtl"/*.v -o sim > "$out.log" 2>&1
 }
 
 simulate() {
@@ -87,10 +89,21 @@ suite() {
     local lanes=$build/$tag/estimator pces=$build/$tag/pce_completion
     local v=$build/vectors
     mkdir -p "$build/$tag"
+    # Every ready and valid output must come from flops, apart from rst
+    for top in completion pce estimator; do
+        python3 tb/estimate/port_paths.py "$build/$tag/paths" $top "$rtl"/*.v --ignore rst --expect 0 \
+            > "$build/$tag/paths_$top.log" 2>&1
+        result $? "$tag $top ports without combinational paths"
+    done
     iverilog -g2005 -o "$build/$tag/reset_x.vvp" -s reset_x_tb tb/estimate/reset_x_tb.v "$rtl"/*.v \
         > "$build/$tag/reset_x_compile.log" 2>&1 \
         && simulate vvp "$build/$tag/reset_x.log" -n "$build/$tag/reset_x.vvp"
     result $? "$tag four-state outputs after reset"
+    if compile "$rtl" fifo_tb "$build/$tag/fifo"; then
+        simulate "$build/$tag/fifo/sim" "$build/$tag/fifo.log"; result $? "$tag input FIFO order and room"
+    else
+        result 1 "$tag compile fifo_tb"
+    fi
     if compile "$rtl" estimator_tb "$lanes"; then
         simulate "$lanes/sim" "$lanes-random.log" +vectors=$v/random +stall=0;  result $? "$tag lanes random, no stall"
         simulate "$lanes/sim" "$lanes-stall.log"  +vectors=$v/random +stall=35 +seed=3; result $? "$tag lanes random, stalls"
@@ -140,11 +153,20 @@ mutants=(
     "estimator.v|s/count_valid\[sweep\] ? count_memory/count_valid[swept_word] ? count_memory/"
     "estimate_fifo.v|s/(stored\[0\] \&\& !issue)/stored[0]/"
     "estimate_fifo.v|s/credits       <= 3'd4;/credits       <= 3'd2;/"
+    "estimate_fifo.v|s/3'b110:  room_next = below_3;/3'b110:  room_next = below_2;/"
     "pce.v|s/quo_x + 7'd4;/quo_x + 7'd3;/"
     "pce.v|s/out_bin  <= energy\[9:7\];/out_bin  <= energy[8:6];/"
     "completion.v|s/event_untimed, 1'b0, event_pileup/event_pileup, 1'b0, event_untimed/"
     "completion.v|s/lane <= 2'd0;/lane <= lane;/"
+    "completion.v|s/single_data <= spare_valid ? spare_data : joined;/single_data <= joined;/"
+    "completion.v|s/assign res_ready = ~held_valid/assign res_ready = ~(held_valid \& res_valid)/"
+    "pce.v|s/assign info_valid = info_pending;/assign info_valid = info_pending \&\& !info_ready;/"
 )
+
+# Equivalent mutant, kept out of the list: joining on
+# (!event_inside || !single_valid || single_ready) instead of the spare entry.
+# The spare then never fills, because it fills only on a join while the
+# single register is held, so the unit behaves as before.
 
 if [ "$mode" = mutants ]; then
     number=0

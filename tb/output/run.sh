@@ -15,7 +15,7 @@ out=${OUTPUT_TB_BUILD:-$root/build/tb_output}
 mkdir -p "$out"
 primitives=${OUTPUT_TB_PRIMITIVES:-$root/tb/primitives}
 
-for tool in verilator iverilog vvp; do
+for tool in verilator iverilog vvp python3 yosys; do
     command -v "$tool" >/dev/null || { echo "run.sh: $tool not found"; exit 1; }
 done
 
@@ -143,6 +143,18 @@ else
         fi
         grep -v '^- ' "$run_log" | sed 's/^/    /' | tail -n 4
     done
+
+    # single_ready must come from flops, apart from the dp reset
+    if python3 "$root/tb/estimate/port_paths.py" "$out/paths" output_unit "$root"/rtl/output/*.v \
+            "$root/rtl/top/reset_bridge.v" "$root/rtl/top/reset_sync.v" "$root/rtl/top/level_sync.v" \
+            "$primitives/ODDRX1F.v" "$primitives/IDDRX1F.v" --ignore dp_rst --expect 0 \
+            > "$out/paths.log" 2>&1; then
+        echo "pass ports"
+        passed=$((passed + 1))
+    else
+        echo "FAIL ports (see $out/paths.log)"
+        failed=$((failed + 1))
+    fi
 
     # four-state run, which also checks for unknown control outputs
     if four_state "$root/rtl/output" "$out/four_state"; then

@@ -133,6 +133,18 @@ module tb_output_unit;
     int   limit;
     int   gap_max;
 
+    // Offers that reach the routing in the cycle after a staged single left
+    // by bypass
+    int   bypass_offers;
+    logic bypass_last;
+    initial bypass_offers = 0;
+
+    always @(posedge dp_clk) begin
+        if (bypass_last && dut.spill.single_valid)
+            bypass_offers++;
+        bypass_last <= dut.spill.take_bypass && dut.spill.stage_count == 1;
+    end
+
     function automatic logic [63:0] make_single(int seq);
         logic [31:0] s = seq;
         return {s, (s ^ 32'h5A5A_0000) & 32'hFFFF_FFF8};
@@ -360,13 +372,21 @@ module tb_output_unit;
             board.reject_live_percent = 100;
             for (int round = 0; round < 4; round++) begin
                 int accepted;
-                while (dut.spill.stage_count != 1 || single_valid)
-                    send(1, 0);
+                while (dut.spill.stage_count != 1 || single_valid || dut.entry_valid)
+                    if (single_valid || dut.entry_valid)
+                        @(posedge dp_clk);
+                    else
+                        send(1, 0);
                 accepted = board.accepted[1];
+                // The input stage of the unit delays an offer by one cycle, so
+                // the single is offered in the cycle before the bypass, which
+                // is known from list_free a cycle ahead of list_room.
                 fork
                     begin
                         do @(negedge dp_clk);
-                        while (!(dut.spill.take_bypass && dut.spill.stage_count == 1));
+                        while (!(dut.spill.list_free >= 12'd19 && !dut.spill.list_room
+                                 && dut.spill.stage_count == 1 && dut.spill.ring_empty
+                                 && !dut.spill.write_busy && !dut.spill.bypass_valid));
                         limit = limit + 1;
                     end
                     begin
@@ -382,6 +402,11 @@ module tb_output_unit;
             board.hold_ready_low      = 1'b0;
             wait_drained(2000);
             check_all(0, next_seq - 1, 0, scenario);
+            $display("%0d of 4 offers in the cycle after a bypass", bypass_offers);
+            if (bypass_offers < 4) begin
+                $display("FAIL: the offers missed the bypass cycle");
+                failures++;
+            end
         end
 
         // ---------------------------------------------------------------------
@@ -678,6 +703,7 @@ module tb_output_unit;
     // =========================================================================
     // Internal rules
     // =========================================================================
+
 
     // The live-first choice and the single FIFO write port are checked inside
     // the unit, because a bus-side view cannot tell a tie from a late record.
