@@ -146,6 +146,41 @@ module output_unit (
         end
 
     // =========================================================================
+    // Input stage
+    // =========================================================================
+
+    // Singles pass a two-entry register stage before they are routed. The
+    // routing reaches several LUT levels into the spill flags, so it starts
+    // from flops of this unit, and single_ready comes from a flop of the stage.
+    reg         entry_valid;
+    reg  [63:0] entry_data;
+    reg         entry_spare_valid;
+    reg  [63:0] entry_spare;
+    wire        entry_ready;
+
+    wire        entry_arrive = single_valid && single_ready;
+    wire        entry_free   = !entry_valid || entry_ready;
+
+    assign single_ready = !dp_rst && !entry_spare_valid;
+
+    always @(posedge dp_clk)
+        if (dp_rst) begin
+            entry_valid       <= 1'b0;
+            entry_spare_valid <= 1'b0;
+        end else if (entry_free) begin
+            entry_valid       <= entry_spare_valid || entry_arrive;
+            entry_spare_valid <= 1'b0;
+        end else if (entry_arrive)
+            entry_spare_valid <= 1'b1;
+
+    always @(posedge dp_clk) begin
+        if (entry_free)
+            entry_data <= entry_spare_valid ? entry_spare : single_data;
+        if (!entry_spare_valid)
+            entry_spare <= single_data;
+    end
+
+    // =========================================================================
     // Live queue and list-mode FIFO
     // =========================================================================
 
@@ -172,7 +207,7 @@ module output_unit (
         .wr_clk    (dp_clk),
         .wr_rst    (queue_dp_hold),
         .wr_en     (live_wr),
-        .wr_data   (single_data),
+        .wr_data   (entry_data),
         /* verilator lint_off PINCONNECTEMPTY */
         .wr_free   (),
         /* verilator lint_on PINCONNECTEMPTY */
@@ -277,9 +312,9 @@ module output_unit (
     output_spill spill (
         .clk               (dp_clk),
         .rst               (dp_rst),
-        .single_valid      (single_valid),
-        .single_data       (single_data),
-        .single_ready      (single_ready),
+        .single_valid      (entry_valid),
+        .single_data       (entry_data),
+        .single_ready      (entry_ready),
         .live_room         (live_room),
         .live_wr           (live_wr),
         .list_free         (queue_dp_hold ? 12'd0 : list_free),
@@ -513,7 +548,7 @@ module output_unit (
         protocol_error,
         link_dp_hold && !link_rst_last,
         reject_event,
-        single_valid && single_ready && !live_wr,
+        entry_valid && entry_ready && !live_wr,
         live_wr,
         1'b0
     };
