@@ -63,18 +63,20 @@ record in runs/ holds the report lines behind each implementation figure.
 | Item | Figure | Source |
 |---|---|---|
 | Frozen pinout, every port on a legal ball and bank | 137 ports, checked by scripts/pinout.py and tb/top/check_constraints.py | commit 63e0c05 |
-| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model, latency 5.3 us mean, 5.6 us max | tb/top short in the CI dry run of commit 7e1fb70 |
-| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario (2 Mcps steady set): 333 singles received, 0 mismatches, 123 excused inside the reset windows, every domain back within 27 us, latency 6.1 us mean and 9.0 us max over 278 checked singles | tb/top resets in the CI dry run of commit 7e1fb70 |
+| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model, latency 5.30 us mean, 5.63 us max | tb/top short in the CI dry run of commit 0ed8f32 |
+| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario (2 Mcps steady set): 333 singles received, 0 mismatches, 131 excused inside the reset windows, every domain back within 27 us and every reset tile rejoined within 25 us after that, latency 6.06 us mean and 8.55 us max over 270 checked singles | tb/top resets in the CI dry run of commit 0ed8f32 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%) | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
 | Unit testbenches with planted faults | control, receiver, correction, builder, estimator, output, primitives | `make test` |
+| Whole design placed and routed on the LFE5U-85F-8BG756 with the frozen pinout | 52,527 of 83,640 TRELLIS_COMB (62%), 41,341 FF (49%), 177 of 208 DP16KD, 82 of 156 MULT18X18D, 4 PLLs, 137 I/O; seeds 2, 3 and 4 routed, seed 1 stopped in routing after 72 minutes | runs/pnr-third, commit 5e16891 |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 12 test suites, synthesis and pack, 3 planted faults caught, 514 s | CI dry run of commit 0ed8f32 |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| Full-device place and route of every clock | not reached: placement stopped in legalisation at 92% (first run) and at 87% of the LUT cells (second run: four static seeds, the heap and the SA placer) | runs/pnr-first, runs/pnr-second |
-| Out-of-context margin of a third over each clock | missed by the builder (152-157 MHz), the estimator block (152 MHz), one lane (164-166 MHz), the receiver (221 MHz at 200 MHz) and one output seed (160 MHz) | runs/ooc-builder, runs/ooc-lane, doc/spec sections 4, 10 |
+| Every clock met on the device | not met: dp_clk 88.15 to 95.07 MHz of 125, link_clk_left 128.17 to 146.84 MHz and link_clk_right 136.99 to 156.76 MHz of 200 on seeds 2 to 4; every other clock met | runs/pnr-third, commit 5e16891 |
+| Out-of-context margin of a third over each clock | met by the receiver (270.49 and 277.93 MHz at 200 MHz), a lane (168.58 MHz), the control unit and the output path on seed 1; missed by the event builder (151.24 to 155.42 MHz), the four-lane estimator block (156.30 to 165.13 MHz), pce (163.7 MHz) and one correction seed (165.37 MHz) | runs/ooc-link, runs/ooc-lane, runs/ooc-builder, runs/ooc-correct |
 | Release scenarios (2 Mcps, 4 Mcps burst, 10 ms stall, reference loss, silence), coverage, netlist smoke test, four-state run | not run | doc/verification.rst |
 
 ## Known Issues
@@ -82,22 +84,23 @@ record in runs/ holds the report lines behind each implementation figure.
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **Timing closure on the device is not shown.** The first full place and
-   route (runs/pnr-first) did not finish placement at 92% of the LUT cells.
-   The design was then cut to 87% (four shared correction engines, a smaller
-   event builder), and the second run (runs/pnr-second) also stopped in
-   placement on all four seeds and with the heap and SA placers. Besides the
-   LUT count, the 57,748 flip-flops fall into 3,002 distinct clock, enable
-   and reset sets, which limits how they pair in slices. No clock
-   has an achieved frequency on the device yet, and no bitstream exists.
-2. **LUT counts above the Requirements' estimates.** Receivers about 1,450 per
-   tile against 900, event builder 10,657 against 4,000. The estimates are
-   not targets, but the device is full. The next step is per-tile state of
-   the builder in LUT RAM behind one datapath, and a leaner receiver decode.
-3. **Out-of-context margins.** The event builder reaches 152 to 157 MHz, the
-   four-lane estimator block 152 MHz (limited by routing into the multiplier
-   row), the receiver 221 MHz at its 200 MHz clock, the output dp path 160 to
-   178 MHz. Each is above its clock but short of the third of margin.
+1. **Timing closure on the device.** The design places and routes (runs/pnr-third,
+   commit 5e16891, 62% of the logic cells), but dp_clk reaches 88 to 95 MHz of
+   125 MHz and the link clocks 128 to 157 MHz of 200 MHz on the three seeds
+   that finished. The committed seed 1 did not finish routing in 72 minutes. The worst paths ran through unit ports (configuration decode
+   shared across units, the counter bank's selection across the die, the
+   dp unit handshakes) and along the link reset's route from its synchronizer
+   to the die edge. The fixes that followed are listed in the run record. No
+   bitstream that meets timing exists.
+2. **LUT counts above the Requirements' estimates.** One receiver takes 1,098
+   TRELLIS_COMB out of context against 900, four correction engines 2,220 each
+   (8,880 against 4,800) and the event builder 8,330 against 4,000. The
+   estimates are not targets. The design now fits with 38% of the logic cells
+   free.
+3. **Out-of-context margins.** The event builder reaches 151 to 155 MHz and
+   a correction engine 165 to 179 MHz against the 166 MHz aim, and the
+   four-lane estimator block 156 to 165 MHz. Each is above its clock but not
+   all by a third.
 4. **Latency in 4 Mcps bursts.** A centre tile queues up to 60 frames in its
    ASIC, so singles of a burst can reach the bus about 58 us after their last
    hit. The Requirements ask for no loss in the burst and for 20 us, and at
@@ -124,19 +127,31 @@ its reason.
    holdover stability, the sync period and the PLL minimum reset pulse are
    assumed and marked so in the documents. The IDDRX2F sample order follows
    public ECP5 DDR PHY code, not the vendor guide, which could not be read.
-10. **Hold timing.** Nextpnr reports hold only in part, so the crossing delays
-    and hold margins of the routed design are not yet extracted.
+10. **Crossings and hold.** Nextpnr 0.11.1 checks hold inside each clock and
+    printed no violation, but it does not time the paths between clocks. Their
+    routed maximum delays (up to 8.9 ns from a link clock to dp_clk) are in the
+    logs and have not yet been compared with the bound of each crossing.
 11. **Weak checks found.** In a trial draw of planted faults, the control
     testbench missed an off-by-one on SWITCH_LAST (control_ref_monitor.v) and
     a double increment of tdc_writes (control_regs.v). Planted fault M004 is
     equivalent and M005 is caught only by a time-out (doc/verification.rst
-    section 7). The planted-fault rows of the table were run once in a scratch
-    clone before the table was committed.
+    section 7). The receiver testbench never stops link_clk, so the case of a
+    dp reset that relocks the link PLLs while link_rst is held is covered
+    only by the top-level resets scenario.
 12. **Lint waiver.** link_lane.v uses its reset both synchronously and
-    asynchronously (Verilator SYNCASYNCNET), waived in `make lint`.
+    asynchronously (Verilator SYNCASYNCNET, the IDDRX2F reset), waived in
+    `make lint`.
 13. **HyperRAM CS# at power-up.** CS# is low from configuration until the
     first two hr_clk edges while CK may already toggle, so the device could
     see a partial command before the first reset of the controller.
 14. **CI tools.** .ci/run installs Debian's basic packages and pytest; Yosys,
     nextpnr-ecp5, ecppack, Verilator and Icarus come with the machine image
     and a missing one fails its step.
+15. **Repeated FIFO code.** The Gray-pointer async FIFO is written separately
+    in link_fifo, output_async_fifo, output_queue_fifo, estimate_fifo and
+    builder_fifo, and one shared module should serve them.
+16. **Resets scenario window.** A tile whose receiver or merge state was reset
+    rejoins only at its next time mark, so the resets scenario excuses singles
+    up to 15 us after the last affected tile's first mark. Under 2 Mcps that
+    mark came 24.6 us after alignment for one bank, and the excused windows
+    are correspondingly long.
