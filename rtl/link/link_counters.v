@@ -84,16 +84,29 @@ module link_counters (
     // loaded with the op that enters stage a. A snapshot and its ready level
     // change only several cycles after the take, so reading them a cycle
     // early changes nothing.
+    // The selects are written with constant part-selects, because Yosys
+    // builds a shifter with a multiplier for a computed base.
     reg  [35:0] bank_counts [0:3];
     reg  [3:0]  bank_ready;
-    integer     side;
 
-    always @(posedge clk)
-        if (advance)
-            for (side = 0; side < 4; side = side + 1) begin
-                bank_counts[side] <= events_counts[36 * (4 * side + {30'd0, slot[4:3]}) +: 36];
-                bank_ready[side]  <= events_ready[4 * side + {30'd0, slot[4:3]}];
-            end
+    genvar side;
+    generate
+        for (side = 0; side < 4; side = side + 1) begin : banks
+            wire [143:0] counts = events_counts[144 * side +: 144];
+            wire [3:0]   ready  = events_ready[4 * side +: 4];
+
+            always @(posedge clk)
+                if (advance) begin
+                    case (slot[4:3])
+                        2'd0:    bank_counts[side] <= counts[35:0];
+                        2'd1:    bank_counts[side] <= counts[71:36];
+                        2'd2:    bank_counts[side] <= counts[107:72];
+                        default: bank_counts[side] <= counts[143:108];
+                    endcase
+                    bank_ready[side] <= ready[slot[4:3]];
+                end
+        end
+    endgenerate
 
     wire [3:0]  tile_a      = index_a[6:3];
     wire        tile_ready  = bank_ready[tile_a[3:2]];
