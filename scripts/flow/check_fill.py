@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_fill.py  Logic-cell fill limit of the packed design
+# -----------------------------------------------------------------------------
+"""Fail when the packed design fills more than the limit of the device's
+TRELLIS_COMB cells. Placement stalled at 87% and 92%, and at 62% routing
+already took up to 91 minutes on one seed (runs/pnr-first to pnr-third), so
+70% is the ceiling the design is held to."""
+
+import re
+import sys
+
+LIMIT = 0.70
+LINE = re.compile(r"Info:\s+TRELLIS_COMB:\s+(\d+)/\s*(\d+)\s+\d+%")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_fill.py NEXTPNR_LOG")
+    with open(sys.argv[1], errors="replace") as handle:
+        found = LINE.findall(handle.read())
+    if not found:
+        sys.exit("check_fill: no TRELLIS_COMB line in " + sys.argv[1])
+    used, total = (int(value) for value in found[0])
+    share = used / total
+    print(f"check_fill: TRELLIS_COMB {used} of {total} ({100 * share:.1f}%), limit {100 * LIMIT:.0f}%")
+    if share > LIMIT:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
