@@ -63,19 +63,19 @@ record in runs/ holds the report lines behind each implementation figure.
 | Item | Figure | Source |
 |---|---|---|
 | Frozen pinout, every port on a legal ball and bank | 137 ports, checked by scripts/pinout.py and tb/top/check_constraints.py | commit 63e0c05 |
-| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model, latency 5.30 us mean, 5.63 us max | tb/top short in the CI dry run of commit 0ed8f32 |
-| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario (2 Mcps steady set): 333 singles received, 0 mismatches, 131 excused inside the reset windows, every domain back within 27 us and every reset tile rejoined within 25 us after that, latency 6.06 us mean and 8.55 us max over 270 checked singles | tb/top resets in the CI dry run of commit 0ed8f32 |
+| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model, latency 5.30 us mean, 5.63 us max | tb/top short in the CI dry run of commit adbf919 |
+| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario (2 Mcps steady set): 333 singles received, 0 mismatches, 131 excused inside the reset windows, every domain back within 27 us and every reset tile rejoined within 25 us after that, latency 6.06 us mean and 8.55 us max over 270 checked singles | tb/top resets in the CI dry run of commit adbf919 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%) | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
 | Unit testbenches with planted faults | control, receiver, correction, builder, estimator, output, primitives | `make test` |
-| Whole design placed and routed on the LFE5U-85F-8BG756 with the frozen pinout | 52,527 of 83,640 TRELLIS_COMB (62%), 41,341 FF (49%), 177 of 208 DP16KD, 82 of 156 MULT18X18D, 4 PLLs, 137 I/O; seeds 2, 3 and 4 routed, seed 1 stopped in routing after 72 minutes | runs/pnr-third, commit 5e16891 |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 12 test suites, synthesis and pack, 3 planted faults caught, 514 s | CI dry run of commit 0ed8f32 |
+| Whole design placed and routed on the LFE5U-85F-8BG756 with the frozen pinout | 53,993 of 83,640 TRELLIS_COMB (64%), 43,262 FF (51%), 177 of 208 DP16KD, 82 of 156 MULT18X18D, 4 PLLs, 137 I/O; routing of seeds 2 to 4 took 17 to 21 minutes, seed 1 not finished | runs/pnr-fourth, commit 7df3e4c (first routed in runs/pnr-third, commit 5e16891) |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 12 test suites, synthesis and pack (64.6% of the logic cells, limit 70%), 3 planted faults caught, 533 s | CI dry run of commit adbf919 |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| Every clock met on the device | not met: dp_clk 88.15 to 95.07 MHz of 125, link_clk_left 128.17 to 146.84 MHz and link_clk_right 136.99 to 156.76 MHz of 200 on seeds 2 to 4; every other clock met | runs/pnr-third, commit 5e16891 |
+| Every clock met on the device | not met: dp_clk 90.03 to 99.08 MHz of 125, link_clk_left 156.23 to 188.82 MHz and link_clk_right 160.28 to 199.68 MHz of 200 on seeds 2 to 4 (seed 1 unrouted); every other clock met | runs/pnr-fourth, commit 7df3e4c |
 | Out-of-context margin of a third over each clock | met by the receiver (270.49 and 277.93 MHz at 200 MHz), a lane (168.58 MHz), the control unit and the output path on seed 1; missed by the event builder (151.24 to 155.42 MHz), the four-lane estimator block (156.30 to 165.13 MHz), pce (163.7 MHz) and one correction seed (165.37 MHz) | runs/ooc-link, runs/ooc-lane, runs/ooc-builder, runs/ooc-correct |
 | Release scenarios (2 Mcps, 4 Mcps burst, 10 ms stall, reference loss, silence), coverage, netlist smoke test, four-state run | not run | doc/verification.rst |
 
@@ -84,19 +84,21 @@ record in runs/ holds the report lines behind each implementation figure.
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **Timing closure on the device.** The design places and routes (runs/pnr-third,
-   commit 5e16891, 62% of the logic cells), but dp_clk reaches 88 to 95 MHz of
-   125 MHz and the link clocks 128 to 157 MHz of 200 MHz on the three seeds
-   that finished. The committed seed 1 did not finish routing in 72 minutes. The worst paths ran through unit ports (configuration decode
-   shared across units, the counter bank's selection across the die, the
-   dp unit handshakes) and along the link reset's route from its synchronizer
-   to the die edge. The fixes that followed are listed in the run record. No
-   bitstream that meets timing exists.
+1. **Timing closure on the device.** The design places and routes at 64% of
+   the logic cells (runs/pnr-fourth, commit 7df3e4c), but dp_clk reaches 90 to
+   99 MHz of 125 MHz and the link clocks 156 to 200 MHz of 200 MHz on the three
+   seeds that finished. The worst dp_clk path on every seed starts at the dp
+   reset register and runs through a receiver's read reset and the link
+   FIFO's valid gate into a correction engine; the worst link paths are the
+   event-count snapshot handshake and the FIFO pointer logic inside a
+   receiver. The next steps are in the run record. The committed seed 1 did
+   not finish routing in either run (router1 congestion), and no bitstream
+   that meets timing exists.
 2. **LUT counts above the Requirements' estimates.** One receiver takes 1,098
    TRELLIS_COMB out of context against 900, four correction engines 2,220 each
    (8,880 against 4,800) and the event builder 8,330 against 4,000. The
-   estimates are not targets. The design now fits with 38% of the logic cells
-   free.
+   estimates are not targets. The design now fits with 36% of the logic cells
+   free, and the pack step fails above 70%.
 3. **Out-of-context margins.** The event builder reaches 151 to 155 MHz and
    a correction engine 165 to 179 MHz against the 166 MHz aim, and the
    four-lane estimator block 156 to 165 MHz. Each is above its clock but not
@@ -129,8 +131,9 @@ its reason.
    public ECP5 DDR PHY code, not the vendor guide, which could not be read.
 10. **Crossings and hold.** Nextpnr 0.11.1 checks hold inside each clock and
     printed no violation, but it does not time the paths between clocks. Their
-    routed maximum delays (up to 8.9 ns from a link clock to dp_clk) are in the
-    logs and have not yet been compared with the bound of each crossing.
+    routed maximum delays (up to 3.94 ns from a link clock to dp_clk in
+    runs/pnr-fourth, 8.91 ns in runs/pnr-third) are in the logs and have not
+    yet been compared with the bound of each crossing.
 11. **Weak checks found.** In a trial draw of planted faults, the control
     testbench missed an off-by-one on SWITCH_LAST (control_ref_monitor.v) and
     a double increment of tdc_writes (control_regs.v). Planted fault M004 is
