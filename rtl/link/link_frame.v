@@ -6,18 +6,14 @@ module link_frame (
     input             rst,
     input             aligned,
 
+    // One decoded symbol per cycle, tagged with the lane it came from
     input             lane0_valid,
-    input       [7:0] lane0_byte,
-    input             lane0_control,
-    input             lane0_error,
-    input             lane0_start,
-    input             lane0_mark,
     input             lane1_valid,
-    input       [7:0] lane1_byte,
-    input             lane1_control,
-    input             lane1_error,
-    input             lane1_start,
-    input             lane1_mark,
+    input       [7:0] symbol_byte,
+    input             symbol_control,
+    input             symbol_error,
+    input             symbol_start,
+    input             symbol_mark,
 
     output            fifo_write,
     output     [35:0] fifo_word,
@@ -77,9 +73,9 @@ module link_frame (
 
     always @(posedge clk) begin
         if (lane0_valid)
-            queue0[tail0] <= {lane0_mark, lane0_start, lane0_error, lane0_control, lane0_byte};
+            queue0[tail0] <= {symbol_mark, symbol_start, symbol_error, symbol_control, symbol_byte};
         if (lane1_valid)
-            queue1[tail1] <= {lane1_mark, lane1_start, lane1_error, lane1_control, lane1_byte};
+            queue1[tail1] <= {symbol_mark, symbol_start, symbol_error, symbol_control, symbol_byte};
     end
 
     // Both outcomes of a pop are formed first and kept as LUT outputs, so
