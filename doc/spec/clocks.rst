@@ -215,6 +215,10 @@ L9    link_clk_left    dp_clk           Event count snapshot    held       from:
       link_clk_right
 L10   link_clk_left    async            DELAYF LOADN, MOVE,     async      tile_lane_p[*]$tr_io$IOL                       -
       link_clk_right                    DIRECTION
+L11   dp_clk           link_clk_left    Read side in reset      level      tiles[*].receiver.read_reset_in_link           -
+                       link_clk_right
+L12   link_clk_left    dp_clk           FIFO write side         level      tiles[*].receiver.cleared_in_dp                -
+      link_clk_right                    cleared
 O1    dp_clk bus_clk   dp_clk bus_clk   Live queue and list-    gray       output_path.live_queue.*gray_meta              -
                                         mode FIFO pointers                 output_path.list_fifo.*gray_meta
 O2    dp_clk hr_clk    dp_clk hr_clk    Spill command and       gray       output_path.commands.*gray_meta                -
@@ -521,8 +525,9 @@ take, and the enables of the output come from flip-flops alone.
 While rd_freeze is high the read side keeps its copy of the write pointer,
 so it delivers only words that it had seen before the freeze, and words
 published during the freeze stay invisible until one cycle after it falls.
-The receiver freezes the read side during a link flush, so it finishes the
-frame that the correction unit has started from words already seen.
+No instance of the design uses the freeze at present. The receiver finishes
+a frame that the correction unit has started by keeping the write pointers
+published until its read side is in reset (section 4.7).
 
 Each side has its own synchronous reset, which clears its pointers, its
 copy of the other side's pointer and its flags. The rule of each port is

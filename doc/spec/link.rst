@@ -229,12 +229,19 @@ the link reset lasts, because every source is cleared by it.
 ----------
 
 A link reset reloads both delay lines and retrains the receiver, and its
-stretched copy (16 link cycles) reaches dp through the reset bridge. If dp has
-started to read a frame at that moment, it reads the rest of that frame from
-the words already published, with its copy of the write pointer frozen, and
-the read side is cleared after the last word. The correction unit therefore
-never sees a frame cut in two. The write side stays in reset until the read
-side is through, so the FIFO is emptied on both sides.
+stretched copy (16 link cycles) reaches dp through the reset bridge. The frame
+assembly is held in reset at once and its unfinished frame is discarded, but
+the FIFO write side keeps its pointers and goes on publishing the committed
+words, one per link cycle. If dp has started to read a frame at that moment,
+it reads the rest of that frame, and the read side is cleared after the last
+word. The correction unit therefore never sees a frame cut in two. The write
+pointers are cleared only after the write side has seen the read side in
+reset (two flip-flops, crossing L11), and the read side leaves reset only
+after it has seen them cleared (crossing L12), so the FIFO is emptied on both
+sides and no pointer moves while the other side reads it. A frame whose
+publication the reset cut short is completed when the link clock runs again,
+so while the link PLL relocks the correction engine waits for it (about
+10 us after a reference switch).
 
 A dp reset clears the counters and the read side at once, and holds the write
 side of the FIFO and the frame assembly in reset through the bridge. The read

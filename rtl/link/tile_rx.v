@@ -68,6 +68,10 @@ module tile_rx #(
     reg        flush_pending;
     reg        mid_frame;
     reg        link_reset_long;
+    reg        read_rst_copy;
+    reg  [1:0] read_reset_in_link;
+    reg        fifo_clear;
+    reg  [1:0] cleared_in_dp;
 
     initial link_reset_long = 1'b1;
 
@@ -102,28 +106,38 @@ module tile_rx #(
     end
 
     // A dp reset clears the read side at once. A link reset flushes it only
-    // between frames: a frame that dp has started to read is finished from
-    // words already published, with the write pointer copy frozen, so the
-    // correction unit never sees a frame cut in two. The write side stays in
-    // reset until the read side is through, and takes its reset one cycle
-    // late to keep the fan-out off the link clock's critical path.
+    // between frames: a frame that dp has started to read is finished, so the
+    // correction unit never sees a frame cut in two. The frame assembly is
+    // held in reset and its unfinished frame discarded at once, but the FIFO
+    // write side keeps publishing the committed words one by one until the
+    // read side is in reset. Only then are the write pointers cleared, and
+    // the read side leaves reset after it has seen them cleared. A frame
+    // whose publication the reset cut short is therefore always completed,
+    // after the link clock returns if the link PLL was relocking.
     wire flush_wanted = link_reset_in_dp[1] || flush_pending;
     wire read_rst     = dp_reset_long || (flush_wanted && !mid_frame);
 
     always @(posedge dp_clk) begin
-        read_busy <= dp_reset_long || flush_wanted;
-        if (dp_rst)
-            flush_pending <= 1'b0;
-        else
-            flush_pending <= flush_wanted && (mid_frame || link_reset_in_dp[1]);
+        read_busy     <= dp_reset_long || flush_wanted;
+        read_rst_copy <= read_rst;
+        cleared_in_dp <= {cleared_in_dp[0], fifo_clear};
+        flush_pending <= (flush_wanted && (mid_frame || link_reset_in_dp[1])) ||
+                         (read_rst && !cleared_in_dp[1]);
         if (read_rst)
             mid_frame <= 1'b0;
         else if (fifo_valid && fifo_ready)
             mid_frame <= !fifo_data[34];
     end
 
-    always @(posedge link_clk)
-        write_rst <= link_reset_long || dp_reset_in_link[1];
+    // Both resets are registered, so the fan-out stays off the link clock's
+    // critical path, and fall in the same cycle.
+    wire write_hold = link_reset_long || dp_reset_in_link[1];
+
+    always @(posedge link_clk) begin
+        read_reset_in_link <= {read_reset_in_link[0], read_rst_copy};
+        write_rst          <= write_hold;
+        fifo_clear         <= write_hold && read_reset_in_link[1];
+    end
 
     // =========================================================================
     // Lanes
@@ -314,18 +328,18 @@ module tile_rx #(
         .EAGER      (1)
     ) fifo (
         .wr_clk     (link_clk),
-        .wr_rst     (write_rst),
+        .wr_rst     (fifo_clear),
         .wr_en      (fifo_write),
         .wr_data    (fifo_word),
         .wr_commit  (fifo_commit),
-        .wr_discard (fifo_discard),
+        .wr_discard (fifo_discard || write_rst),
         .wr_full    (fifo_full),
         .wr_free    (),
         .wr_level   (),
         .wr_room    (),
         .rd_clk     (dp_clk),
         .rd_rst     (read_rst),
-        .rd_freeze  (flush_wanted),
+        .rd_freeze  (1'b0),
         .rd_valid   (fifo_valid_raw),
         .rd_data    (fifo_data),
         .rd_take    (fifo_ready),

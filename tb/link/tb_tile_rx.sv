@@ -11,6 +11,7 @@ module tb_tile_rx;
     parameter integer SEED     = 1;
     parameter integer FRAMES   = 120;
     parameter integer TILE     = 5;
+    parameter integer STOP_FRAMES = 8;     // frames waiting in the FIFO when link_clk stops
 
     // =========================================================================
     // Clocks and resets
@@ -26,7 +27,9 @@ module tb_tile_rx;
         link_rst_relay <= link_rst;
     reg dp_rst = 1'b1;
 
-    always #1250 eclk = !eclk;
+    // The edge clock stops low while the link PLL relocks, so link_clk stops too
+    reg link_clocks_on = 1'b1;
+    always #1250 eclk = link_clocks_on ? !eclk : 1'b0;
     always @(posedge eclk) link_clk <= !link_clk;
     always #4000 dp_clk = !dp_clk;
 
@@ -335,6 +338,7 @@ module tb_tile_rx;
     // =========================================================================
     bit [35:0] received[$];
     integer    frames_seen = 0, marks_seen = 0;
+    integer    words_taken = 0;
 
     function automatic bit same(input frame_t f);
         if (f[16*36 +: 5] != received.size()) return 0;
@@ -354,6 +358,7 @@ module tb_tile_rx;
                 received.delete();
             end
             received.push_back(fifo_data);
+            words_taken = words_taken + 1;
             if (fifo_data[34]) begin
                 head = (expected.size() != 0) ? expected[0] : 0;
                 while (expected.size() != 0 && head[16*36 + 5] && !same(head)) begin
@@ -453,10 +458,40 @@ module tb_tile_rx;
     // =========================================================================
     integer  sequence_number = 0;
     reg      ready_random = 1'b0;
+    integer  stop_words;
+    time     restart_time;
 
     always @(posedge dp_clk)
         if (ready_random)
             fifo_ready <= ($urandom_range(9) != 0);
+
+    task automatic queue_frames(input int count, input int fault);
+        for (int n = 0; n < count; n++) begin
+            queue_frame(0, sequence_number[15:0], 0, fault);
+            sequence_number++;
+        end
+    endtask
+
+    task automatic link_reset_case(input bit in_frame, input string label);
+        queue_frames(20, 1);
+        #3us;
+        if (in_frame)
+            @(posedge dut.mid_frame);
+        @(posedge link_clk) link_rst <= 1'b1;
+        repeat (4) @(posedge link_clk);
+        link_rst <= 1'b0;
+        checks++;
+        #200ns;
+        if (rx_aligned)
+            fail($sformatf("aligned during %s", label));
+        wait_aligned(200);
+        drain(100);
+        queue_frames(10, 0);
+        drain(100);
+        checks++;
+        if (expected.size() != 0)
+            fail($sformatf("%0d frames not received after %s", expected.size(), label));
+    endtask
 
     initial begin
         reg [31:0] value;
@@ -526,10 +561,7 @@ module tb_tile_rx;
         // FIFO full: reader stalls while frames arrive
         ready_random = 1'b0;
         fifo_ready   = 1'b0;
-        for (int n = 0; n < 40; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 1);
-            sequence_number++;
-        end
+        queue_frames(40, 1);
         while (slots.size() != 0) #1us;
         #2us;
         ready_random = 1'b1;
@@ -547,10 +579,7 @@ module tb_tile_rx;
         if (rx_aligned)
             fail("alignment kept after forced retrain");
         wait_aligned(200);
-        for (int n = 0; n < 20; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 0);
-            sequence_number++;
-        end
+        queue_frames(20, 0);
         drain(100);
         expect_counter(16'h0016, "retrain", 1, 1);
 
@@ -562,10 +591,7 @@ module tb_tile_rx;
             fail("alignment kept on noise");
         garbage = 1'b0;
         wait_aligned(300);
-        for (int n = 0; n < 20; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 0);
-            sequence_number++;
-        end
+        queue_frames(20, 0);
         drain(100);
         checks++;
         if (expected.size() != 0)
@@ -573,34 +599,14 @@ module tb_tile_rx;
         expect_counter(16'h0016, "retrain", 2, 2);
 
         // link reset alone in mid-traffic
-        for (int n = 0; n < 20; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 1);
-            sequence_number++;
-        end
-        #3us;
-        @(posedge link_clk) link_rst <= 1'b1;
-        repeat (4) @(posedge link_clk);
-        link_rst <= 1'b0;
-        checks++;
-        #200ns;
-        if (rx_aligned)
-            fail("aligned during link reset");
-        wait_aligned(200);
-        drain(100);
-        for (int n = 0; n < 10; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 0);
-            sequence_number++;
-        end
-        drain(100);
-        checks++;
-        if (expected.size() != 0)
-            fail($sformatf("%0d frames not received after link reset", expected.size()));
+        link_reset_case(1'b0, "link reset");
+
+        // link reset while dp reads a frame whose words are still being
+        // published, so the rest of the frame must still reach dp
+        link_reset_case(1'b1, "link reset in a frame");
 
         // dp reset alone in mid-traffic; counters restart at zero
-        for (int n = 0; n < 20; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 1);
-            sequence_number++;
-        end
+        queue_frames(20, 1);
         // words wait in the FIFO when the reset comes
         ready_random = 1'b0;
         fifo_ready   = 1'b0;
@@ -624,14 +630,58 @@ module tb_tile_rx;
         if (cfg_rdata !== 32'd0)
             fail($sformatf("frames counter %0d right after dp reset", cfg_rdata));
         drain(100);
-        for (int n = 0; n < 10; n++) begin
-            queue_frame(0, sequence_number[15:0], 0, 0);
-            sequence_number++;
-        end
+        queue_frames(10, 0);
         drain(100);
         checks++;
         if (expected.size() != 0)
             fail($sformatf("%0d frames not received after dp reset", expected.size()));
+        expect_counter(16'h0016, "retrain", 0, 0);
+
+        // link_clk stopped for a link PLL relock
+        // link_rst rises without a clock edge, as the reset synchronizer
+        // raises it, and falls on a link_clk edge after the clocks resume.
+        // The published frames wait in the FIFO, and the last one is cut.
+        for (int offset = 16'h0010; offset <= 16'h0017; offset++)
+            cfg_write(offset[15:0], 32'd0);
+        ready_random = 1'b0;
+        fifo_ready   = 1'b0;
+        for (int n = 0; n <= STOP_FRAMES; n++) begin
+            queue_frame(0, sequence_number[15:0], 0, 0);
+            sequence_number++;
+        end
+        while (slots.size() > 18)
+            #10ns;
+        expected.delete();
+        stop_words = words_taken;
+        link_clocks_on = 1'b0;
+        #100ns;
+        link_rst = 1'b1;
+        #1us;
+        checks++;
+        if (rx_aligned)
+            fail("aligned while link_clk is stopped");
+        ready_random = 1'b1;
+        #4us;
+        checks++;
+        if (words_taken != stop_words)
+            fail($sformatf("%0d stale words delivered while link_clk was stopped", words_taken - stop_words));
+        link_clocks_on = 1'b1;
+        restart_time = $time;
+        #3us;
+        @(posedge link_clk) link_rst <= 1'b0;
+        wait_aligned(1000);
+        checks++;
+        $display("aligned %0.1f us after link_clk restarted", ($time - restart_time) / 1.0e6);
+        if (words_taken != stop_words)
+            fail($sformatf("%0d stale words delivered after link_clk restarted", words_taken - stop_words));
+        queue_frames(10, 0);
+        drain(100);
+        checks++;
+        if (expected.size() != 0)
+            fail($sformatf("%0d frames not received after link_clk restarted", expected.size()));
+        expect_counter(16'h0010, "frames", STOP_FRAMES + 10, STOP_FRAMES + 10);
+        expect_counter(16'h0012, "crc", 0, 0);
+        expect_counter(16'h0015, "full", 0, 0);
         expect_counter(16'h0016, "retrain", 0, 0);
 
         $display("frames %0d, marks %0d received", frames_seen, marks_seen);
