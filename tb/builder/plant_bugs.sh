@@ -3,17 +3,22 @@
 # plant_bugs.sh  Planted faults that the builder testbench must catch
 # -----------------------------------------------------------------------------
 #
-# Usage: tb/builder/plant_bugs.sh [build folder]
+# Usage: tb/builder/plant_bugs.sh [build folder] [fault names]
 # Each fault is applied to a copy of rtl/builder. The script fails when a fault
 # does not apply, when its run still passes, or when the run fails without the
-# symptom given for the fault.
+# symptom given for the fault. Names after the folder select faults.
 
 set -u
 build=${1:-build/tb_builder_bugs}
+[ $# -gt 0 ] && shift
+selected=" $* "
 status=0
 
 plant() {
     name=$1 file=$2 from=$3 to=$4 scenario=$5 symptom=${6:-}
+    if [ "$selected" != "  " ] && [ "${selected#* $name }" = "$selected" ]; then
+        return
+    fi
     copy="$build/$name/rtl"
     rm -rf "$build/$name"
     mkdir -p "$copy"
@@ -45,4 +50,5 @@ plant room_margin    builder_tile_queue.v "!used\\[7\\] \\&\\& used\\[6:1\\] != 
 plant short_silence  event_builder.v      "DEFAULT_SILENCE = 16'd800"             "DEFAULT_SILENCE = 16'd500"       crc 'dropped 2 times'
 plant loss_drain     builder_tile_queue.v 'idle \&\& idle_compared \&\& '         'idle \&\& '                        sweep 'popped an empty head queue'
 plant no_return      event_builder.v      "epoch_valid \&\& !epoch_held \&\& epoch_low == 11'h7FF" "1'b0"                 epoch 'released after'
+plant slots_kept     builder_key_lane.v   "slots_used <= slots_used - 8'd1;"      "slots_used <= slots_used - 8'd0;" normal 'no progress'
 exit $status

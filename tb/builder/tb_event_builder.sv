@@ -84,6 +84,12 @@ module tb_event_builder;
             $display("ERROR %0d: %s", cycle, text);
     endtask
 
+    // Verdicts of the whole run are printed past the message limit
+    task automatic fail_run(input string text);
+        errors++;
+        $display("ERROR %0d: %s", cycle, text);
+    endtask
+
     // =========================================================================
     // Tile streams
     // =========================================================================
@@ -373,7 +379,13 @@ module tb_event_builder;
                 fail($sformatf("tile %0d: rejoin compare differs from the release point", t));
     end
 
+    wire  [7:0]     lane_slots [4];
+    wire  [3:0]     lane_room;
+
     for (genvar k = 0; k < 4; k++) begin : lane_forms
+        assign lane_slots[k] = dut.lanes[k].lane.slots_used;
+        assign lane_room[k]  = dut.lanes[k].lane.room;
+
         always @(posedge clk)
             if (!rst) begin
                 if (dut.lanes[k].lane.slot_ending !== (dut.lanes[k].lane.current && dut.lanes[k].lane.slot_held &&
@@ -730,17 +742,30 @@ module tb_event_builder;
     // Run
     // =========================================================================
 
+    // A run that holds work and moves nothing for this long has stalled, so
+    // it ends at once. The scenarios pause for a few thousand cycles at most.
+    localparam int STALL_LIMIT = 20000;
+
     task automatic wait_idle();
         longint quiet;
+        longint last_move;
         quiet = 0;
+        last_move = cycle;
         while (quiet < 3000) begin
             @(posedge clk);
             quiet++;
+            if (dut.token_valid || (key_valid & key_ready) != 0 || (head_valid && head_ready))
+                last_move = cycle;
             if (dut.token_valid || key_valid != 0 || head_valid || hit_wr != 0)
                 quiet = 0;
             for (int t = 0; t < TILES; t++)
                 if (pending[t].size() != 0)
                     quiet = 0;
+            if (cycle - last_move > STALL_LIMIT) begin
+                fail_run($sformatf("no progress: nothing released or taken for %0d cycles with work queued",
+                                   STALL_LIMIT));
+                break;
+            end
             if (cycle > 5000000) begin
                 fail("time-out waiting for the unit to drain");
                 break;
@@ -778,6 +803,12 @@ module tb_event_builder;
         int          total_released;
         expect_register(24'h200003, ref_events, "events built");
         expect_register(24'h200004, ref_full, "events closed full");
+
+        // Drained lanes
+        for (int k = 0; k < 4; k++)
+            if (lane_slots[k] !== 8'd0 || lane_room[k] !== 1'b1)
+                fail_run($sformatf("lane drain: lane %0d holds %0d slots with room %b at the end of the run",
+                                   k, lane_slots[k], lane_room[k]));
         if (expect_head.size() != 0)
             fail($sformatf("%0d headers never came out", expect_head.size()));
         for (int k = 0; k < 4; k++)
