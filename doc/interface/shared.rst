@@ -25,6 +25,27 @@ The detailed rules are in the specification sections named.
        bank, and the energy window applies from the next event to leave the
        position unit.
      - Interfaces 3.6, 3.7
+   * - Counter read while a count of an earlier request is still being
+       added to the register RAM
+     - The read returns every count of the requests served before it. A
+       count not yet written to the RAM is added to the returned word.
+     - Specification 11.1
+   * - Host request taken in the cycle in which a counter update would read
+       or write the register RAM
+     - The request is taken, and the counter update follows one cycle later.
+       Every count and the register written by the host are exact.
+     - Specification 11.1
+   * - Received tile SPI word and a counter update written to the register
+       RAM in the same cycle
+     - The received word is written, and the counter update one cycle later.
+       Both are kept.
+     - Specification 11.1, 11.5
+   * - RX read of a tile whose transfer ends while the read is served
+     - The read returns the old or the new word, never a mix of both. A word
+       that lands in the cycle in which the read is taken holds the read back
+       one cycle, and the new word is returned. After a reg reset the old
+       word is zero. A host that has seen DONE reads the new word.
+     - Interfaces 4.3, specification 11.5
    * - Host read or write while dp is in reset
      - The bridge refuses the access, sets the error bit of LAST_STATUS and
        counts it in BRIDGE_ERRORS. Nothing is replayed after the reset.

@@ -48,10 +48,15 @@ counters at their own register offsets and the RX word of tile t at word
 16 + t. The engine reads the RAM in the cycle in which it takes a request,
 from the payload that the slave holds, and registers the word in the decode
 cycle, so a local access takes no more cycles than before. A counter is
-advanced by a read-modify-write of four cycles that never uses the RAM in
-the cycle of a host read. A request raises at most two counts, so both are
-written within ten cycles, long before the next request is taken. A read
-therefore returns every count of the requests served before it, as a
+advanced by a read-modify-write of four cycles (the fold) that never uses
+the RAM in the cycle in which a request is taken. A request raises at most
+two counts, and both are written within ten cycles of its response, before
+the next response can raise them again. Two requests are taken at least 32
+cycles apart, so after a bridge access at the worst case of the table above
+the next request can be taken eight cycles after the response, while a count
+is still in the fold. A count that is pending or in the fold's add or write
+cycle when a read takes the RAM is added to the word in the decode cycle. A
+read therefore returns every count of the requests served before it, as a
 counter register would. A word that has not been written since the last reg
 reset reads as zero, which gives the reset values of the counters and of RX.
 

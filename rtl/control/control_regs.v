@@ -243,9 +243,9 @@ module control_regs (
     // One block RAM holds the 32-bit counters at their register offsets
     // (6 and 8 to 13) and the RX word of tile t at 16 + t. The counters are
     // advanced by one read-modify-write at a time. A request raises at most
-    // two counts, and the next request is at least 30 cycles away, so each
-    // pending bit is folded in long before it can be raised again. A word
-    // not yet written since the reset reads as zero.
+    // two counts, and both are folded in within ten cycles of its response,
+    // before the next response can raise them again. A word not yet written
+    // since the reset reads as zero.
     localparam [3:0] COUNT_ERRORS   = 4'h6,
                      COUNT_REQUESTS = 4'hD;
 
@@ -311,6 +311,18 @@ module control_regs (
 
     assign host_turn    = state == S_IDLE && host_seen != serving;
     assign rx_collision = spi_rx_write && {1'b1, spi_rx_tile} == host_word;
+
+    // After a slow bridge access the next read can be taken while a count of
+    // its word is still pending or in the fold's add or write cycle. That
+    // count is not yet in the RAM word, so it is added in the decode cycle.
+    // It is registered every cycle, as bank_q is, so both come from the take.
+    wire fold_holds     = (fold_state == F_ADD || fold_state == F_WRITE)
+                          && {1'b0, fold_index} == host_word;
+    wire count_waits    = !host_word[4] && count_pending[host_word[3:0]];
+    reg  [1:0] read_unfolded;
+
+    always @(posedge clk)
+        read_unfolded <= {1'b0, fold_holds} + {1'b0, count_waits};
 
     always @(posedge clk) begin
         if (spi_rx_write)
@@ -380,8 +392,8 @@ module control_regs (
 
     // Read data from the RAM, registered in S_DECODE
     always @(posedge clk)
-        bank_word <= bank_live[{unit == 4'h7, unit == 4'h7 ? tile : address[3:0]}]
-                     ? bank_q : 32'd0;
+        bank_word <= (bank_live[{unit == 4'h7, unit == 4'h7 ? tile : address[3:0]}]
+                      ? bank_q : 32'd0) + {30'd0, read_unfolded};
 
     always @(*) begin
         case (address[19:0])

@@ -17,14 +17,25 @@ for tool in verilator iverilog vvp make g++; do
 done
 
 # ---------------------------------------------------------------------------
-# Testbench on one copy of the RTL
+# Testbenches on one copy of the RTL
 # ---------------------------------------------------------------------------
-simulate() {
-    local rtl=$1 log=$2
-    iverilog -g2012 -o "$build/tb.vvp" -s control_tb tb/control/control_tb.sv "$rtl"/*.v \
+BENCHES="control_tb regs_collision_tb"
+
+run_bench() {
+    local top=$1 rtl=$2 log=$3
+    iverilog -g2012 -o "$build/$top.vvp" -s "$top" "tb/control/$top.sv" "$rtl"/*.v \
         > "$log" 2>&1 || return 1
-    timeout 300 vvp -n "$build/tb.vvp" >> "$log" 2>&1 || return 1
+    timeout 300 vvp -n "$build/$top.vvp" >> "$log" 2>&1 || return 1
     grep -q "^TEST PASSED" "$log" && ! grep -q " FAIL" "$log"
+}
+
+# Logs are $1.<bench>.log, and the first failing bench ends the run
+simulate() {
+    local rtl=$1 base=$2 top
+    rm -f "$base".*.log
+    for top in $BENCHES; do
+        run_bench "$top" "$rtl" "$base.$top.log" || return 1
+    done
 }
 
 # ---------------------------------------------------------------------------
@@ -37,24 +48,26 @@ if ! verilator --lint-only -Wall --top-module control rtl/control/*.v > "$build/
 fi
 echo "PASS: lint"
 
-if ! simulate rtl/control "$build/tb.log"; then
-    grep -E "FAIL|error" "$build/tb.log" | head -20
-    echo "FAIL: testbench"
+if ! simulate rtl/control "$build/tb"; then
+    grep -E "FAIL|error" "$build"/tb.*.log | head -20
+    echo "FAIL: testbench, Icarus"
     exit 1
 fi
-echo "PASS: testbench, Icarus"
+echo "PASS: testbenches, Icarus"
 
 # Second simulator
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module control_tb \
-        -Mdir "$build/verilator" tb/control/control_tb.sv rtl/control/*.v > "$build/verilator.log" 2>&1 \
-    || ! timeout 300 "$build/verilator/Vcontrol_tb" > "$build/tb_verilator.log" 2>&1 \
-    || ! grep -q "^TEST PASSED" "$build/tb_verilator.log" \
-    || grep -q " FAIL" "$build/tb_verilator.log"; then
-    grep -E "FAIL|rror" "$build/verilator.log" "$build/tb_verilator.log" | head -20
-    echo "FAIL: testbench, Verilator"
-    exit 1
-fi
-echo "PASS: testbench, Verilator"
+for top in $BENCHES; do
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+            -Mdir "$build/verilator_$top" "tb/control/$top.sv" rtl/control/*.v > "$build/verilator_$top.log" 2>&1 \
+        || ! timeout 300 "$build/verilator_$top/V$top" > "$build/tb_verilator_$top.log" 2>&1 \
+        || ! grep -q "^TEST PASSED" "$build/tb_verilator_$top.log" \
+        || grep -q " FAIL" "$build/tb_verilator_$top.log"; then
+        grep -E "FAIL|rror" "$build/verilator_$top.log" "$build/tb_verilator_$top.log" | head -20
+        echo "FAIL: $top, Verilator"
+        exit 1
+    fi
+done
+echo "PASS: testbenches, Verilator"
 
 [ "$mode" = mutants ] || exit 0
 
@@ -77,6 +90,8 @@ mutants=(
     "control_regs.v|bank[{1'b0, fold_index}] <= fold_sum + 32'd1;|bank[{1'b0, fold_index}] <= fold_sum + ((fold_index == 4'd8) ? 32'd2 : 32'd1);"
     "control_regs.v|address[23:7] == 17'h06002|address[23:7] == 17'h06003"
     "control_regs.v|address[23:12] == 12'h420|address[23:12] == 12'h421"
+    "control_regs.v|fold_state == F_WRITE && !host_turn|fold_state == F_WRITE || !host_turn"
+    "control_regs.v|if (host_turn && !rx_collision) begin|if (host_turn) begin"
 )
 
 missed=0
@@ -98,11 +113,11 @@ EOF
         missed=1
         continue
     fi
-    if simulate "$copy" "$build/mutant.log"; then
+    if simulate "$copy" "$build/mutant"; then
         echo "FAIL: mutant survived: $file: $find"
         missed=1
     else
-        first=$(grep -m1 -E "FAIL" "$build/mutant.log" | sed 's/^ *//')
+        first=$(cat "$build"/mutant.*.log | grep -m1 -E "FAIL" | sed 's/^ *//')
         echo "PASS: mutant caught: $file: $find -> ${first:-no result}"
     fi
 done
