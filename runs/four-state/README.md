@@ -89,3 +89,25 @@ start-up, reference loss and long stalls were not seen in four-state
 simulation. run_top.py stops a run after 1,500 s by default, and the run needs
 about 1,700 s of one core, so `make test-top-icarus` fails by its time limit
 unless the limit is raised.
+
+## Run on commit 8551367
+
+`make test-top-icarus` was run on commit 8551367 from a clean tree, with the
+start values of the toggle flops that commit f18903f added and the time limit
+of 3,600 s that the Makefile now gives. It passed in 2,566 s of wall time on a
+loaded machine. The domains left reset at the same times as before, 6 of 6
+singles arrived with 0 mismatches, all 116 counters matched, and the watcher
+found no unknown sample:
+
+```
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+tb_unknown_outputs: 0 unknown samples; samples bus 70612, hr 141228, reg 35305, dp 176536
+tb_top: 1 bus cycles with valid not low during power-up
+run_top: short          icarus    PASS (exit 0, verdict PASS, 2566 s)
+```
+
+The power-up line counts bus cycles before the bus reset ends, which tb_top
+reports but does not judge, because the flops of the device start at zero.
+The tb_host.sv race of run 1 did not appear with the repository's testbench
+of this commit. The later RTL changes of the link FIFO reset bridge and the
+counter fold were not run in four-state simulation.
