@@ -344,7 +344,10 @@ payload has to settle before the engine uses it. The unit uses 1,755
 logic cells, 1,333 flip-flops in 92 clock, enable and reset sets, and 5
 DP16KD (one register RAM and four shift engines). Before the shift engines
 and the register RAM it used 2,923 logic cells, 2,245 flip-flops in 172 sets
-and no DP16KD.
+and no DP16KD. With the count forwarded to a read that meets the fold
+(section 11.1, commit 376f4fe), reg_clk reached 124.33 and 117.04 MHz on
+seeds 1 and 2 with 1,837 logic cells. The other figures of the table were
+not measured again.
 
 11.9 Verification
 -----------------
@@ -376,8 +379,16 @@ dp reset with the reference stopped             First window selects loc_100
 Release of the resets                           No unknown output
 ==============================================  ==============================================
 
-With tb/control/run.sh BUILD mutants, nine planted bugs are run, and the
-testbench fails on each, as given in the table below.
+A second testbench, tb/control/regs_collision_tb.sv, drives control_regs
+alone with request points at the shortest spacing that the host port allows
+(33 reg_clk cycles), table writes whose dp side answers late or times out, and
+RX words landing at set offsets. It checks every counter read against the
+requests served before it and every RX read against the old and the new word,
+and fails if a kind of meeting never happened. tb/control/run.sh runs both
+testbenches under Icarus and Verilator.
+
+With tb/control/run.sh BUILD mutants, seventeen planted bugs are run, and the
+testbenches fail on each, as given in the table below.
 
 =====================================================  =======================================
 Planted bug                                            First failing check
@@ -391,6 +402,15 @@ Response count moves during a reg reset                Read across reg reset rep
 No wait for dp ready                                   Write just after dp reset
 Tile SPI transfer of 31 bits                           Transfer length at the pins
 MOSI without a reset value                             Outputs known after reset
+HOLD one dp cycle short (SWITCH_LAST)                  HOLD length before the selector change
+PLL reset one dp cycle long (RESET_LAST)               PLL release after SETTLE
+TDC_WRITES counted twice in the fold                   TDC table write count
+WEIGHT_WRITES decoded at the wrong address             WEIGHT_WRITES after a weight write
+CRYSTAL_GAIN_WRITES decoded at the wrong address       CRYSTAL_GAIN_WRITES after a gain write
+Fold write with and/or swapped                         REQUESTS read after a late table write
+RX collision ignored                                   RX read meeting its RX write after a
+                                                       reg reset
+Fold count not forwarded to a meeting read             REQUESTS read after a late table write
 =====================================================  =======================================
 
 In the Verilator line coverage of this testbench, every line of the unit was

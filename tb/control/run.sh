@@ -92,6 +92,7 @@ mutants=(
     "control_regs.v|address[23:12] == 12'h420|address[23:12] == 12'h421"
     "control_regs.v|fold_state == F_WRITE && !host_turn|fold_state == F_WRITE || !host_turn"
     "control_regs.v|if (host_turn && !rx_collision) begin|if (host_turn) begin"
+    "control_regs.v|read_unfolded <= {1'b0, fold_holds} + {1'b0, count_waits};|read_unfolded <= {1'b0, count_waits};"
 )
 
 missed=0
