@@ -142,6 +142,12 @@ CS# high between transactions, tCSHI        10 ns           45 ns *(assumed)*
 CS# low limit for refresh, tCSM             4 us            *(assumed)*
 ==========================================  ==============  ==========
 
+Read data are edge-aligned with RWDS. RWDS moves tCKD after each CK edge,
+and DQ may change at any time within tDSS before and tDSH after each RWDS
+edge, so a sample is valid only outside that 0.9 ns window *(assumed)*. The
+top-level testbench's device model drives RWDS 4.0 ns after each CK edge and
+DQ with a wrong byte inside the window, so that training meets the same eye.
+
 Writes have margin at a fixed phase because CK is launched 90 degrees after
 the data from the same PLL. Reads do not. The read eye of 4.1 ns moves with
 tCKD over 4.5 ns, and hr_rd_clk samples at points 5 ns apart, so no fixed

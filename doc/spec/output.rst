@@ -214,12 +214,19 @@ closed and the rest of it is read again.
 
 The hr_rd phase is trained after every hr reset, before the first command
 is served. The controller writes two known records at record address
-0xFFFFE, reads them back at each of the 48 phases of hr_rd (one step every 16
-cycles, section 13.7), and then steps to the middle of the longest circular
-run of clean reads. A read that times out in training counts as unclean and
-is not repeated. Training takes about 30 us. If no phase reads cleanly,
-STATUS bit 5 is set and the phase stays where it started. The two records
-are outside both regions, so training never touches ring or capture data.
+0xFFFFE and reads them back at each of the 48 phases of hr_rd (one step every
+16 cycles, section 13.7). Phases p and p + 24 place the rising-edge and the
+falling-edge capture flops on the same two points of the 10 ns data period,
+so the eye repeats every 24 phases. A phase of the 24 counts as clean only
+when both of its reads were clean, and the controller then steps to the
+middle of the longest circular run of clean phases. Without that fold a data
+edge that is seen at only one of the two phases, because of clock jitter or
+a window narrower than one step, leaves a run of up to 47 phases whose middle
+is the other phase, on the data edge. A read that times out in training
+counts as unclean and is not repeated. Training takes about 30 us. If no
+phase reads cleanly, STATUS bit 5 is set and the phase stays where it
+started. The two records are outside both regions, so training never touches
+ring or capture data.
 
 10.6 Raw Capture
 ----------------
@@ -335,7 +342,11 @@ of CS# in one time step counts as a high time of zero. It also fails a write
 burst that does not end on a record boundary, except around an hr reset. Its
 RWDS between CA and the read data is low, held high or released, as chosen
 by +rwds_latency (Interfaces, HyperRAM). A scenario also fails when the read
-phase training has not found a clean phase. Two rules are checked inside the
+phase training has not found a clean phase, or when the trained sample points
+of hr_rd lie less than 1 ns from the model's invalid read data, less the
+jitter of hr_rd. The testbench places every hr_rd edge from a running edge
+time that each phase step moves by 208.3 ps, and +rd_jitter_ps adds a random
+offset of up to that amount to every edge. Two rules are checked inside the
 unit: a backlog record never starts while a live record is
 ready, and the list-mode FIFO port never has two writers. The run also fails
 when an output port reaches an input port other than dp_rst without passing
@@ -364,10 +375,14 @@ drain_reset    Bus reset while the ring drains                  Pass, drops equa
 dp_reset       dp reset with a full backlog                     Pass
 capture        60 frames of tile 3, read back by register       Pass, 32 frames compared
 RWDS held      basic, stall, stall at a tCKD of 4.0 ns,         Pass, 20 clean phases of
-high           hr_reset and capture with the latency flag       48 in each, as with RWDS
+high           hr_reset and capture with the latency flag       24 in each, as with RWDS
                held until the preamble                          low
 RWDS           stall with RWDS released until the preamble      Pass, 20 clean phases
 released
+jitter         stall with no invalid read window, 60 ps of      Pass, 23 clean phases of
+               hr_rd jitter and a tCKD of 2.45 ns, which puts   24, samples 2.39 ns clear
+               the samples of phases 0 and 24 50 ps after a     of a data change
+               data change
 four_state     basic, stall, hr_reset and stall with RWDS       Pass
                released under Icarus, no unknown control
                output after reset
@@ -383,6 +398,15 @@ tCKD of 2.5 ns and a close that raises CS# for half a cycle only. A read
 capture that takes words before any low RWDS sample is caught by stall with
 RWDS held high. The capture scenario does not finish under Icarus
 and runs only in Verilator.
+
+The jitter scenario reproduces the loss of read words seen at the top level.
+The controller before the fold of section 10.5 took the middle of the longest
+run over all 48 phases. On this scenario it found 47 clean phases, trained
+both samples to 50 ps after a data change, inside the jitter, and the board
+received corrupt ring records with words lost. Over +rd_seed values 1 to 8 that
+controller failed four (1, 3, 7 and 8, one of them with no edge seen at all)
+and the present one passed all eight. Every trained phase in the table above
+lies at least 1.9 ns from the invalid read data.
 
 The results above were obtained with an ODDRX1F model whose output is a
 register written on both clock edges (OUTPUT_TB_PRIMITIVES names its folder).

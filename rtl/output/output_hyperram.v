@@ -77,6 +77,12 @@ module output_hyperram #(
     // After every reset two known records are written, then read at each of
     // the 48 hr_rd phases. The phase moves to the middle of the longest run
     // of clean reads before the first command is served.
+    //
+    // Phases p and p + 24 put the two capture flops on the same two points of
+    // the data period, so the eye repeats every 24 phases. A phase counts as
+    // clean only when both reads were clean. Without that fold a data edge
+    // seen at one of the two phases only, through jitter, leaves a run of up
+    // to 47 whose middle is the other one, right on a data edge.
     localparam [2:0] T_WRITE = 3'd0;
     localparam [2:0] T_READ  = 3'd1;
     localparam [2:0] T_STEP  = 3'd2;
@@ -90,8 +96,9 @@ module output_hyperram #(
     reg  [2:0]   train_state;
     reg  [5:0]   train_phase;
     reg  [47:0]  train_pass;
+    reg  [23:0]  eye;
     reg          train_match;
-    reg  [6:0]   scan_index;
+    reg  [5:0]   scan_index;
     reg  [5:0]   run_length;
     reg  [5:0]   best_length;
     reg  [5:0]   best_end;
@@ -100,7 +107,7 @@ module output_hyperram #(
 
     assign phase_late = 1'b1;
 
-    wire [5:0] scan_slot = scan_index >= 7'd48 ? scan_index[5:0] - 6'd48 : scan_index[5:0];
+    wire [5:0] scan_slot = scan_index >= 6'd24 ? scan_index - 6'd24 : scan_index;
 
 
     // =========================================================================
@@ -168,16 +175,16 @@ module output_hyperram #(
     assign cmd_take = start_write || start_read || drop_data || fetch;
 
     // Steps from the present phase to the middle of a run that ends at
-    // last and is length long, modulo 48.
+    // last and is length long, modulo 24.
     // Both sides of the wrap are formed at once for timing, and the one
-    // that stays inside 0 to 47 is taken.
+    // that stays inside 0 to 23 is taken.
     function [5:0] centre;
         input [5:0] last;
         input [5:0] length;
         reg   [5:0] half;
         begin
             half   = (length - 6'd1) >> 1;
-            centre = last >= half ? last - half : last + 6'd48 - half;
+            centre = last >= half ? last - half : last + 6'd24 - half;
         end
     endfunction
 
@@ -249,8 +256,9 @@ module output_hyperram #(
             train_state  <= T_WRITE;
             train_phase  <= 6'd0;
             train_pass   <= 48'd0;
+            eye          <= 24'd0;
             train_match  <= 1'b0;
-            scan_index   <= 7'd0;
+            scan_index   <= 6'd0;
             run_length   <= 6'd0;
             best_length  <= 6'd0;
             best_end     <= 6'd0;
@@ -288,7 +296,8 @@ module output_hyperram #(
                             if (train_phase == 6'd47) begin
                                 train_phase <= 6'd0;
                                 train_state <= T_SCAN;
-                                scan_index  <= 7'd0;
+                                eye         <= train_pass[47:24] & train_pass[23:0];
+                                scan_index  <= 6'd0;
                                 run_length  <= 6'd0;
                                 best_length <= 6'd0;
                                 best_end    <= 6'd0;
@@ -299,23 +308,23 @@ module output_hyperram #(
                         end
                     end
 
-                    // Two rounds over the results find a run that wraps. The
-                    // results rotate, so bit 47 always holds the phase of
-                    // scan_slot.
+                    // Two rounds over the folded results find a run that
+                    // wraps. The results rotate, so bit 23 always holds the
+                    // phase of scan_slot.
                     T_SCAN: begin
-                        scan_index <= scan_index + 7'd1;
-                        train_pass <= {train_pass[46:0], train_pass[47]};
-                        if (train_pass[47]) begin
-                            if (run_length != 6'd48)
+                        scan_index <= scan_index + 6'd1;
+                        eye        <= {eye[22:0], eye[23]};
+                        if (eye[23]) begin
+                            if (run_length != 6'd24)
                                 run_length <= run_length + 6'd1;
-                            if (run_length + 6'd1 > best_length && run_length != 6'd48) begin
+                            if (run_length + 6'd1 > best_length && run_length != 6'd24) begin
                                 best_length <= run_length + 6'd1;
                                 best_end    <= scan_slot;
                             end
                         end else begin
                             run_length <= 6'd0;
                         end
-                        if (scan_index == 7'd95) begin
+                        if (scan_index == 6'd47) begin
                             train_state <= T_MOVE;
                             step_wait   <= 5'd0;
                         end

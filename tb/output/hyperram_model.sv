@@ -49,10 +49,12 @@ module hyperram_model #(
 
     // CK to DQ and RWDS delay, +tckd_ps=N to change it. Read data are wrong
     // for T_SETTLE after each change, so a sample too near an edge fails.
+    // +settle_ps=0 leaves no invalid window at all.
     time         T_CKD;
     time         T_DQLZ;
     time         T_SETTLE;
     int          tckd_ps;
+    int          settle_ps;
 
     // RWDS between the command and the read data, +rwds_latency=low|high|z.
     // low drives it low from the third CA cycle. high holds the latency flag
@@ -64,6 +66,8 @@ module hyperram_model #(
         errors = 0;
         if (!$value$plusargs("tckd_ps=%d", tckd_ps))
             tckd_ps = 1500;
+        if (!$value$plusargs("settle_ps=%d", settle_ps))
+            settle_ps = T_SETTLE_PS;
         if (!$value$plusargs("rwds_latency=%s", rwds_latency))
             rwds_latency = "low";
         if (rwds_latency != "low" && rwds_latency != "high" && rwds_latency != "z") begin
@@ -72,7 +76,7 @@ module hyperram_model #(
         end
         T_CKD    = tckd_ps * 1ps;
         T_DQLZ   = T_DQLZ_PS * 1ps;
-        T_SETTLE = T_SETTLE_PS * 1ps;
+        T_SETTLE = settle_ps * 1ps;
         dq_en    = 1'b0;
         rwds_en  = 1'b0;
         dq_out   = 8'h00;

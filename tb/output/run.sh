@@ -24,6 +24,11 @@ scenarios="basic stall stall+tckd_ps=2500 stall+tckd_ps=4000 bypass bypass_end s
 # The same reads with RWDS held high or released during the read latency
 scenarios="$scenarios basic+rwds_latency=high stall+rwds_latency=high stall+tckd_ps=4000+rwds_latency=high hr_reset+rwds_latency=high capture+rwds_latency=high stall+rwds_latency=z"
 
+# No invalid read window, hr_rd jitter of 60 ps and a tCKD that puts the
+# samples of phases 0 and 24 50 ps after a data change, so that training can
+# see that edge at one of the two phases only
+scenarios="$scenarios stall+settle_ps=0+rd_jitter_ps=60+tckd_ps=2450"
+
 # -----------------------------------------------------------------------------
 # Build and run
 # -----------------------------------------------------------------------------

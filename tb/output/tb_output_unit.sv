@@ -21,9 +21,37 @@ module tb_output_unit;
     always @(hr_clk) hr_ck_clk <= #2500 hr_clk;
 
     // hr_rd starts at 180 degrees and moves 1/48 of a period later on each
-    // phase step, as PLL LR does.
-    real rd_delay = 5000.0;
-    always @(hr_clk) hr_rd_clk <= #(rd_delay) hr_clk;
+    // phase step, as PLL LR does. +rd_jitter_ps=N moves every edge by a
+    // random amount of up to N ps either way, from its own seed
+    // (+rd_seed=S), so that the sequence does not depend on the stimulus.
+    real    rd_delay = 5000.0;
+    int     rd_jitter_ps = 0;
+    integer rd_seed = 1;
+
+    initial begin
+        if ($value$plusargs("rd_jitter_ps=%d", rd_jitter_ps)) ;
+        if ($value$plusargs("rd_seed=%d", rd_seed)) ;
+    end
+
+    function automatic int rd_jitter();
+        if (rd_jitter_ps == 0)
+            return 0;
+        return $random(rd_seed) % (rd_jitter_ps + 1);
+    endfunction
+
+    // Each edge is placed from a running edge time, which a step moves on,
+    // so the clock never loses an edge at the step across a whole period.
+    // The delay is rounded to whole picoseconds, because Verilator stops on
+    // a blocking delay that starts at a fractional time.
+    real rd_next = 10000.0;
+    int  rd_wait;
+
+    always begin
+        rd_wait = int'(rd_next) + rd_jitter() - int'($realtime);
+        #(rd_wait);
+        hr_rd_clk = !hr_rd_clk;
+        rd_next = rd_next + 5000.0;
+    end
 
     logic dp_rst  = 1'b1;
     logic bus_rst = 1'b1;
@@ -103,6 +131,7 @@ module tb_output_unit;
     always @(posedge hr_clk)
         if (hr_rd_phase_step) begin
             rd_delay = rd_delay + (hr_rd_phase_late ? 10000.0 / 48.0 : -10000.0 / 48.0);
+            rd_next  = rd_next + (hr_rd_phase_late ? 10000.0 / 48.0 : -10000.0 / 48.0);
             if (rd_delay >= 10000.0)
                 rd_delay = rd_delay - 10000.0;
             if (rd_delay < 0.0)
@@ -577,10 +606,17 @@ module tb_output_unit;
         $display("shortest CS# high %0d ps", memory.shortest_high);
 
         // read phase training, RWDS during latency set by +rwds_latency
-        $display("read phase: %0d clean phases of 48, run ends at %0d, RWDS %0s in latency",
+        $display("read phase: %0d clean phases of 24, run ends at %0d, RWDS %0s in latency",
                  dut.hyperram.best_length, dut.hyperram.best_end, memory.rwds_latency);
         if (!dut.hyperram.trained || dut.hyperram.train_failed) begin
             $display("FAIL: read phase training did not finish");
+            failures++;
+        end
+        value = eye_margin();
+        $display("read phase: samples at %0d and %0d ps, %0d ps clear of the invalid read data",
+                 int'(rd_delay), int'(rd_delay + 5000.0) % 10000, int'(value));
+        if (int'(value) < 1000) begin
+            $display("FAIL: trained read phase less than 1 ns from a data change");
             failures++;
         end
         if (memory.errors != 0) begin
@@ -594,6 +630,38 @@ module tb_output_unit;
             $display("FAIL %s: %0d failures", scenario, failures);
         $finish;
     end
+
+    // =========================================================================
+    // Eye margin of the trained phase
+    // =========================================================================
+
+    // Read data change tCKD after each CK edge (hr_clk + 2.5 ns) and are
+    // wrong for the settle time. The two sample points of hr_rd are compared
+    // with both invalid windows on the 10 ns circle, less the jitter.
+    function automatic int eye_margin();
+        int sample [2];
+        int start  [2];
+        int margin;
+        int past;
+        int ahead;
+        sample[0] = int'(rd_delay) % 10000;
+        sample[1] = (sample[0] + 5000) % 10000;
+        start[0]  = (2500 + memory.tckd_ps) % 10000;
+        start[1]  = (7500 + memory.tckd_ps) % 10000;
+        margin    = 10000;
+        foreach (sample[s])
+            foreach (start[w]) begin
+                past   = (sample[s] - start[w] + 10000) % 10000;
+                ahead  = (start[w] - sample[s] + 10000) % 10000;
+                if (past <= memory.settle_ps)
+                    margin = 0;
+                else if (past - memory.settle_ps < margin)
+                    margin = past - memory.settle_ps;
+                if (ahead < margin)
+                    margin = ahead;
+            end
+        return margin > rd_jitter_ps ? margin - rd_jitter_ps : 0;
+    endfunction
 
     // =========================================================================
     // Capture scenario
