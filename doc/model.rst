@@ -30,6 +30,7 @@ sample.py          Isolated events through the bit-exact datapath
 tables.py          Calibration table generators and hex files
 resolution.py      Fixed-point against double-precision timing resolution
 scenario.py        Stimulus sets for the top-level testbench
+trace.py           Reader of a testbench trace for the second pass
 =================  ===========================================================
 
 Every command is run from the repository root. The model tests run in about
@@ -185,6 +186,16 @@ RTL. The silence time-out, the drops and the rejoins depend on the real
 arrival times, and the generator reports every such decision that a shift of
 0.6 us (or a rejoin margin below 20 reference periods) could turn over. The
 committed stimulus sets have none.
+
+The merge also takes the aligned level of each receiver as a list of
+changes (``datapath.merge(..., alignment=[(time, tile, level)])``) and the
+times at which the epoch returns. A tile that loses alignment leaves the merge
+at once and its queued entries are drained as lost (specification, section
+6.2). The cycles of these changes and the L stamps of the time marks depend on
+the phase of dp_clk against the tiles, so the retrain and reference scenarios
+take them from a trace of the run in a second pass,
+``python3 -m model.scenario NAME OUTDIR --trace FILE`` (Verification, section
+2.3). Without a trace, the changes are estimated from the stimulus.
 
 4.2 Readings of the specification
 ---------------------------------
@@ -526,6 +537,9 @@ test_physics.py      Tile hits per event, photoelectric fraction, photon time
 test_scenario.py     The committed short set equals a fresh generation, every
                      stream keeps its running disparity, and the counters agree
                      with a decode of the streams
+test_trace.py        Trace reader and its timebase, a trace without its end
+                     line fails, marks and losses applied, queued hits of a
+                     tile that loses alignment drained as lost
 test_resolution.py   FWHM estimator on a Gaussian, fixed-point resolution
 ===================  ==========================================================
 

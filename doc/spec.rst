@@ -276,6 +276,14 @@ its own update, and a timed hit uses zero. Every quantity is modular, so the
 offset stays correct through the wraps of L (every 0.54 s), of the coarse
 time and of O.
 
+L counts cycles of dp_clk, which runs from the local oscillator, so the
+holdover offsets map every tile onto the local clock and not onto the
+reference. Holdover event times therefore drift against the reference by the
+oscillator's own offset, one period in 200 us at 50 ppm, alike for every
+tile, and events stay whole. The cycle of each stamp depends on the phase of
+dp_clk against the tile, so the bit-exact model takes L from a trace of the
+run when it predicts holdover singles (Verification, section 2.3).
+
 L, O, O0, their flags and the last epoch state are kept through a dp reset.
 They are cleared only at configuration, with the epoch taken as valid. A dp
 reset 1 s into a loss would otherwise leave tiles at 50 ppm with 10,000

@@ -95,10 +95,12 @@ value of 800 dp cycles (6.4 us), which the model uses as its default.
 
 The check flag of singles_info.txt is 1 for a single that must arrive exactly
 and 0 for one that may be missing. Flag 2 marks a single whose last hit lies
-between a reference loss and the next sync pulse. The model's holdover event
-times are not yet shown to equal the RTL's (README, Known Issues), so only its
-crystal, energy and untimed flag are compared, with the closest open single of that
-kind within 64 places of the queue pointer. It must still arrive.
+between a reference loss and the next sync pulse in a set written without a
+trace (section 2.3). Its event time depends on the L stamps of the RTL, so
+only its crystal, energy and untimed flag are compared, with the closest open
+single of that kind within 64 places of the queue pointer. It must still
+arrive. The second pass of a traced scenario writes no flag 2, so its
+holdover singles are compared in every bit.
 
 A lane outage is made in two places. The testbench holds both lanes of the
 tile low from the cut to the return. The model lets the tile send nothing
@@ -138,8 +140,84 @@ received.txt             Every single the board took: record, late flag,
 hyperram.txt             HyperRAM words written and read, every 20 us
 capture_dump.txt         Capture region, one 64-bit record per line
 capture_registers.txt    Records read through the capture registers
+trace.txt                Trace of a traced scenario (section 2.3)
+traced/                  Expected files of the model's second pass and its
+                         trace check (trace_check.txt), from run_top.py
 report.txt               Figures and misses of section 4.2, from run_top.py
 =======================  =====================================================
+
+2.3 Traced scenarios
+--------------------
+
+Three inputs of the datapath cannot be derived from the stimulus: the dp
+cycle in which a receiver's aligned level changes, the cycle in which
+epoch_valid changes, and the local time L with which the correction engine
+stamps each time mark. L counts cycles of dp_clk, which runs from the local
+oscillator at its own offset and wander, so a model that takes L from the
+arrival time in reference time gets other holdover offsets than the RTL. The
+retrain, ref_loss and ref_reset scenarios are therefore checked against a
+trace. Their expected singles and counters come from a second model pass
+that reads these inputs from the run itself, and not from the stimulus
+alone.
+
+With ``+traced=1`` the testbench writes trace.txt into the result folder.
+Times are simulation ns. The lines are given in the table below.
+
+======================================  ==========================================
+Line                                    Written
+======================================  ==========================================
+timebase ZERO PPM WANDER_PPM WANDER_US  Once, the map from model time to
+                                        simulation time of section 1.2
+aligned TILE LEVEL TIME                 At every change of the tile's aligned
+                                        level in dp
+epoch LEVEL TIME                        At every change of epoch_valid
+dp_reset LEVEL TIME                     At every change of dp_rst
+mark TILE PARITY COARSE L OFFSET TIME   At the holdover offset write of every
+                                        mark job that wrote O, with the L stamp
+                                        (2 ns steps modulo 2^28), the low 28
+                                        bits of the mark's coarse time and the
+                                        holdover offset of its entry
+counter NAME TILE INCREMENT             At the closing counter reading
+window LOW HIGH                         At the end, for every window of the
+                                        checker, reset windows included
+end TIME                                At the end of the run
+======================================  ==========================================
+
+After the run, run_top.py calls
+``python3 -m model.scenario NAME OUTDIR --trace trace.txt``. The second pass
+generates the same stimulus and changes only the following:
+
+- Each time mark takes the L of its trace line, found by tile, epoch parity
+  and coarse time. A mark without a line is removed, because it never
+  updated O in the RTL.
+- An entry belongs to an invalid epoch when its traced time (a mark) or its
+  arrival time (a hit) lies where epoch_valid was low.
+- The merge drops a tile at every traced fall of its aligned level, drains
+  its queue as lost hits and lets it rejoin only while it is aligned. The
+  tile's first entry after the fall marks it as realigned for the offset
+  rule.
+- The merge takes an epoch return at every traced rise of epoch_valid after
+  at least 2,048 cycles without it.
+
+run_top.py then matches every single of received.txt with the second pass by
+the rules of section 3 and compares the traced counter increments with its
+counters.txt. The in-simulation checker still compares with the first pass
+and prints its counts, but in a traced run its singles do not enter the
+verdict.
+
+The trace is checked as well. A traced run fails when the trace has no end
+line or no mark, when a traced mark is not in the stimulus, when a mark of
+the stimulus has no line although its tile was aligned (from 5 us before a
+fall of the aligned level to 1 us after the rise) and no dp reset was within
+1 us, or when the holdover offset of a traced mark differs from the model's
+for the same L. The rules of the correction engine and the merge are
+therefore checked in every bit, while the cycles of the alignment and epoch
+changes and the stamp of L are taken from the RTL. The stamp is checked by
+tb/correct_group (marks waiting behind the frames of other tiles), and the
+top level checks only that a tile is aligned again within 1 ms of its lanes'
+return. ``python3 tb/top/run_top.py --scenario NAME --build DIR --recheck``
+repeats the checks on the files of an earlier run, and ``--trace FILE``
+makes them use another trace, which is how a wrong trace is shown to fail.
 
 3. Checks
 =========
@@ -280,6 +358,14 @@ Untimed flag      ref_loss, ref_reset          A single of epoch 1 with its even
 Outage            ref_loss, retrain            The tile stays aligned through the cut, is not
                                                aligned 1 ms after its lanes return, or aligns
                                                only after its frames resume
+Traced singles    retrain, ref_loss,           A received single matches no open single of the
+                  ref_reset                    second pass and lies in no window, or a single of
+                                               the second pass with flag 1 and outside every
+                                               window never arrives (section 2.3)
+Traced counters   retrain, ref_loss            A traced increment differs from the second pass
+                                               where it gives a value, or none was traced
+Trace             retrain, ref_loss,           The trace fails one of its checks of section 2.3
+                  ref_reset
 ================  ===========================  ==================================================
 
 The report also gives the delivered singles rate, the mean, 99.9th percentile
@@ -509,8 +595,9 @@ M004  tap_valid resets to 1 instead of 0. It differs only while dp_rst is high
 7.5 Weak checks
 ---------------
 
-A trial draw of planted faults found three weak checks. The state of each is
-given in the table below.
+A trial draw of planted faults found three weak checks, and three more paths
+were left unprovoked by the unit testbenches. The state of each is given in
+the table below.
 
 ==============  ========================================  ===============================
 Fault           Finding                                   Check now
@@ -525,9 +612,23 @@ counted twice   after nine mixed writes                   read after each single
                                                           both ends of its range and just
                                                           outside it, and after three
                                                           back-to-back writes
-M005            The scenario runs of tb/builder end       Unchanged. The four-state reset
-                through the drain time-out of the         bench fails by its own checks
-                testbench
+M005, M007      The scenario runs of tb/builder end       A run that releases no entry
+                through the drain time-out of the         and takes no key or header for
+                testbench                                 20,000 cycles with work queued
+                                                          ends at once and fails. Every
+                                                          key lane must hold no slot at
+                                                          the end of a run
+fold_write      The control testbench never takes a       A counter read, a host write
+with && and     request or receives an RX word in the     and an RX word meet the last
+|| exchanged    cycles of a counter fold                  cycles of the fold
+                                                          (section 7.6)
+rx_collision    The control testbench never reads an RX   An RX read meets the RX write
+ignored         word in the cycle in which it is written  of its tile, also in the first
+                                                          access after a reg reset
+                                                          (section 7.6)
+link_clk        The receiver testbench never stops        Every receiver case stops
+stopped         link_clk                                  link_clk with frames waiting in
+                                                          the FIFO (section 7.7)
 ==============  ========================================  ===============================
 
 The tdc_writes register of the trial no longer exists, because the global
@@ -546,11 +647,133 @@ Under M005 at commit 3ff8c68, tb/builder/run_tests.sh fails after 343 s
 without reaching its own time limit. The four-state reset bench fails on its
 checks (no event built, one unknown output). Every Verilator scenario first
 reaches the drain time-out of the testbench at 5,000,000 cycles and only then
-reports its counter errors (lost hits, drops). The event builder testbench was
-not changed, so its scenario runs still rely on that time-out. The fix of
-review finding B1 later removed the faulty line of M005, so the row left the
-table and M007 (rtl/builder/builder_key_lane.v, const_dec) was drawn with
-seed 2112 in its place.
+reports its counter errors (lost hits, drops). The fix of review finding B1
+later removed the faulty line of M005, so the row left the table and M007
+(rtl/builder/builder_key_lane.v, const_dec) was drawn with seed 2112 in its
+place.
+
+M007 keeps the slot count of a key lane from falling, so the lane reports no
+room after 125 slots and the unit stalls. The testbench compared the count
+with the slot pointers in every cycle, but its runs still waited for the drain
+time-out, and the planted-fault step of CI caught M007 only by its time limit.
+The progress check now ends such a run about 20,000 cycles after the stall.
+Under M007, tb/builder/run_tests.sh fails in 87 s (94 s without the fault),
+and ``scripts/mutate.py run M007`` reports the row caught by exit status.
+Every scenario fails except merge (seed 5), whose hits have no valid pixel
+and take no slot.
+With the pointer comparison removed from a copy of the testbench, the normal,
+burst and fast scenarios still fail, by the progress check between cycles
+25,355 and 28,684 and by the lane drain check. The same fault is the
+slots_kept entry of tb/builder/plant_bugs.sh.
+
+7.6 Register RAM collisions
+---------------------------
+
+The register RAM of control_regs.v serves the host read, which takes the
+word in the cycle in which the engine takes a request, the counter fold (read,
+add and write in four cycles), and the RX words of the tile SPI engines.
+tb/control/regs_collision_tb.sv drives control_regs alone. Its request points
+are at least 33 reg_clk cycles apart, because the host timing of the
+interface puts at least 1,338 ns (33.45 host_sck periods) between two request
+points, for a read cut after its request point. Its dp side becomes ready 8
+to 12 cycles after the request point, near the end of the engine's wait for
+it, and then times out or answers one cycle before the time-out. The fold of
+the two counts that such an access raises ends just before the next request
+can be taken, and an RX word in the fold's write cycle holds it one cycle
+longer. The cases and the outcomes checked are given in the table below. The
+outcomes are those of the register map (Interfaces, sections 3.2 and 3.4) and
+of the register path (Specification, sections 11.1 and 11.5). The table of
+meeting requests in the interface has no row for these cases.
+
+=============================================  =================================
+Case                                           Outcome checked
+=============================================  =================================
+REQUESTS read 33 or 34 cycles after a table    The count of every request
+write whose dp is ready 8 to 12 cycles late,   served before it, and never a
+with no RX word or one landing 24 to 37        word of another counter
+cycles after the write
+Host write to SCRATCH 33 or 34 cycles after    REQUESTS, TDC_WRITES and
+such a write, with an RX word of tile 3        BRIDGE_ERRORS exact. SCRATCH and
+landing 24 to 37 cycles after it               RX hold the new words
+RX read of tile 9 whose take meets the RX      The old word (zero after the
+write of that tile, before and after a reg     reset) or the new word
+reset
+=============================================  =================================
+
+The bench counts the meetings that it produced and fails unless each kind
+occurred. Each run had 4 counter reads and 2 host writes taken in the add or
+write cycle of a fold, 36 RX writes in its write cycle and 2 RX writes on the
+word being taken, under Icarus and under Verilator.
+
+The unfaulted control_regs.v fails the first case in 4 of 300 reads, so
+tb/control/run.sh fails. When dp was ready 10 cycles after the request point,
+the write timed out or was answered late, and an RX word landed 29 or 33
+cycles after it, the REQUESTS read 33 cycles later was taken in the write
+cycle of the fold and returned one less than the requests served before it
+(for example 447 for 448). The next read returns the full count. The register
+path states that both counts of a request are written long before the next
+request is taken, which does not hold for a bridge access that waits for
+ready and then runs to the end of its time-out.
+
+The two faults were planted in copies, with the results given in the table
+below. Both are part of ``tb/control/run.sh BUILD mutants``, which runs only
+once the unfaulted testbenches pass.
+
+==================================  ============================================
+Fault                               Failing checks
+==================================  ============================================
+fold_write with && and ||           REQUESTS read 33 cycles after a table write
+exchanged                           returned 81, no count of REQUESTS near 164.
+                                    No counter read or host write met the fold
+Request taken without waiting for   RX read meeting its RX write after a reg
+a colliding RX write                reset returned d0000012, expected 00000000
+                                    or e0000012
+==================================  ============================================
+
+With && and || exchanged, the fold writes its last sum into the next counter's
+word during the read and add cycles, and a read taken then returns that word.
+An RX write that meets the fold's write cycle drops the fold's write, but the
+faulty fold writes the word again in the next idle cycle, so the counts at the
+end of the second case stay exact. Without the wait, a read that meets the RX
+write of its word returns the old word in simulation, which the specification
+allows. The fault shows only in the first RX write after a reg reset, when the
+RAM still holds the word from before the reset and the read returns it.
+
+7.7 Receiver clock stop
+-----------------------
+
+Every case of tb/link ends with a stop of link_clk, as when the link PLL
+relocks. The reader stops taking words, eight hit frames are published to
+the FIFO, and eclk and link_clk stop in the middle of a ninth frame. link_rst
+rises 100 ns later without a clock edge, as the reset synchronizer raises it,
+and the reader resumes 1 us after that. The clocks run again 5 us after the
+stop, link_rst falls on a link_clk edge 3 us later, and ten frames follow the
+alignment. The checks are given in the table below.
+
+==================  ============================================================
+Check               Fails when
+==================  ============================================================
+Alignment           rx_aligned is high 1 us after link_rst rises
+Stale frames        A word is delivered during the stop or before the receiver
+                    is aligned again, or a frame delivered after the restart is
+                    not the next one sent after it
+Retrain             The receiver is not aligned 1 ms after the restart
+Frames              One of the ten frames after the restart is missing or
+                    differs
+Counters            FRAMES differs from 18 (the eight published frames and the
+                    ten after the restart), or CRC_ERRORS, FULL_DROPS or
+                    RETRAINS is not zero
+==================  ============================================================
+
+RETRAINS stays at zero because the event counts ignore their sources while the
+link reset lasts (Specification, section 4.6). In every case the receiver was
+aligned again 11.0 us after the clocks restarted. Two faults planted in copies
+of tile_rx.v are caught by the stop and passed the receiver testbench without
+it. When dp takes only the registered copy of the link reset
+(stopped_reset_missed), rx_aligned stays high through the stop and the eight
+published frames (128 words) are delivered. When rx_aligned is not forced low
+by the read-side reset (aligned_kept_while_stopped), it stays high through the
+stop. Both are entries of ``tb/link/run.sh --plants``.
 
 8. Continuous Integration and Release
 =====================================
@@ -684,6 +907,55 @@ two discarded tile hits remain. In ref_loss the events are no longer split,
 and 2,653 of 2,860 holdover singles equal the model in crystal, energy and
 flag, while 269 are missing and 265 differ, spread through the holdover. In
 ref_reset 23 singles are missing and 24 differ.
+
+The remaining holdover differences came from L. The traced L of every mark
+ran ahead of the L that the model took from the arrival time by 49 ppm, the
+offset of the testbench's local oscillator against its reference, and each
+stamp also carries the phase of dp_clk against the tile (one to two cycles
+of spread). In ref_loss the RTL's holdover offsets were 0 to 12 periods
+below the model's, and at any time within one or two periods of each other
+on all tiles, so events stayed whole while their times differed, and the
+per-tile steps of a period moved hits near the edge of the window into other
+events. With the
+model taking L from the trace (section 2.3), the three scenarios were run
+again with the testbench of this document on commit 8551367 and on commit
+09c3dd4, which finishes a frame that a link reset cut in mid-publication.
+The results are given in the table below.
+
+==========  ==================================  ==================================
+Scenario    Commit 8551367                      Commit 09c3dd4
+==========  ==================================  ==================================
+retrain     PASS, 844 of 844 singles exact,     PASS, the same figures
+            163 counters equal (LOST_HITS of
+            tile 5 up by 75, two inactive
+            hits), aligned 2.70 us after the
+            lanes returned
+ref_loss    FAIL, 5,301 marks never updated O   PASS, 3,520 received, 0 wrong,
+            from 121 us on, FULL_DROPS of       0 missing, 2,909 of 2,967
+            tiles 8 to 14 up by 1,736 to 1,879  holdover singles exact, 11,018
+                                                mark offsets equal, 48 counters
+                                                equal, latency at most 9.15 us
+ref_reset   FAIL, 250 marks of tiles 0 to 3     PASS, 687 received, 0 wrong,
+            never updated O after the return    0 missing, 278 of 335 holdover
+                                                singles exact, 2,436 mark
+                                                offsets equal
+==========  ==================================  ==================================
+
+On commit 8551367 a correction engine stopped for good when a link reset
+reached a receiver while dp read a frame whose words were not all published,
+and the three other tiles of its group stopped behind it. In ref_reset the
+engine of tiles 0 to 3 stopped at word 14 of a frame of tile 1 when the
+reference returned. In that run the singles alone still matched, because the
+second pass removes the marks that never reached the offset sequencer, and
+only the check of the missing marks failed it.
+
+A wrong trace fails the check. Without the alignment loss of tile 5, retrain
+fails with two wrong singles, two missing and INACTIVE_HITS of tile 5 at 2
+against 0. With one mark line of tile 7 removed, it fails on that mark. With
+the L of tile 3's holdover marks in ref_reset one cycle late, 64 mark offsets
+differ, 29 singles are wrong and 29 missing, and with the same change on
+tile 9 from 500 us to 1,000 us in ref_loss, 58 offsets differ and 118 singles
+are wrong (runs of commit 09c3dd4).
 
 9.4 Coverage
 ------------

@@ -109,7 +109,9 @@ def entries_from_hits(hits, tag):
 
 def correct(entries, tables, counters, local_time=None):
     """Corrected fields of every received entry, section 5 of the
-    specification. Entries are grouped by tile in arrival order."""
+    specification. Entries are grouped by tile in arrival order. L comes
+    from local_time, else from the entries' own local_time, else from the
+    arrival times."""
     tile = entries["tile"]
     valid = entries["valid"]
     pixel = np.arange(16)[None, :]
@@ -136,12 +138,14 @@ def correct(entries, tables, counters, local_time=None):
     # Untimed flag and holdover offset
     untimed = ((entries["tag"] >> 7) & 1 == 1) | entries["epoch_invalid"]
     offset = np.zeros(len(tile), dtype=np.int64)
+    if local_time is None:
+        local_time = entries.get("local_time")
     if untimed.any():
         offset = holdover_offsets(entries, untimed, local_time)
     mt = (entries["coarse"] + (entries["tag"] & 1) * (1 << 27) - offset) & MT_MASK
 
     return dict(entries, ts=ts, counts=counts, energy=energy, x_moment=x_moment,
-                y_moment=y_moment, untimed=untimed, mt=mt)
+                y_moment=y_moment, untimed=untimed, mt=mt, holdover=offset)
 
 
 def signed32(value):
@@ -223,7 +227,7 @@ def holdover_offsets(entries, untimed, local_time):
 # Merge
 # =============================================================================
 
-def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_returns=()):
+def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_returns=(), alignment=()):
     """Release order of the entries, section 6.1 and 6.2.
 
     Entries arrive at the merge at their arrival time (ps). Decisions take
@@ -231,7 +235,8 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
     are in merge time order. Returns the indices of released entries in
     order, with marks included. trace, when given, collects the drops,
     rejoins and quiet intervals with their margins. epoch_returns lists the
-    times (ps) at which the merge sees the epoch return."""
+    times (ps) at which the merge sees the epoch return, and alignment the
+    changes (time, tile, level) of the receivers' aligned levels."""
     tile = fields["tile"]
     mt = fields["mt"]
     kind = fields["kind"]
@@ -249,7 +254,9 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
     dropped_at = [None] * 16
     untimed = fields.get("untimed", np.zeros(len(tile), dtype=bool))
     need_timed = [False] * 16
-    returns = sorted(epoch_returns)
+    aligned = [True] * 16
+    events = sorted([(when, 0, -1, 1) for when in epoch_returns] +
+                    [(when, 1, t, level) for when, t, level in alignment])
 
     def empty(t):
         return heads[t] >= len(queues[t])
@@ -259,7 +266,7 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
         while not empty(t) and not active[t]:
             index = queues[t][heads[t]]
             heads[t] += 1
-            if (kind[index] == 1 and (release_point is None or later(mt[index], release_point))
+            if (kind[index] == 1 and aligned[t] and (release_point is None or later(mt[index], release_point))
                     and not (need_timed[t] and untimed[index])):
                 active[t] = True
                 need_timed[t] = False
@@ -290,6 +297,13 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
             release_point = int(mt[best])
             released.append(best)
 
+    def drop(when, t):
+        active[t] = False
+        counters["drops"][t] += 1
+        dropped_at[t] = when
+        if trace is not None:
+            trace.append((when, t, "drop", 0))
+
     def check_silence(until):
         # Tiles that time out before the next arrival, in time order
         while True:
@@ -298,18 +312,20 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
             if not due:
                 return
             when, t = min(due)
-            active[t] = False
-            counters["drops"][t] += 1
-            dropped_at[t] = when
-            if trace is not None:
-                trace.append((when, t, "drop", 0))
+            drop(when, t)
             release_all(when)
+
+    def alignment_change(when, t, level):
+        # A tile that loses alignment leaves at once and its queue is drained
+        aligned[t] = bool(level)
+        if not level and active[t]:
+            drop(when, t)
+        drain_inactive(t)
+        release_all(when)
 
     def epoch_return(when):
         # Holdover entries go as lost hits and every tile waits for a timed mark
         nonlocal release_point
-        if settings.silence is not None:
-            check_silence(when)
         for t in range(16):
             if active[t]:
                 active[t] = False
@@ -323,10 +339,19 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
             drain_inactive(t)
         release_all(when)
 
+    def timed_events(until):
+        while events and events[0][0] <= until:
+            when, what, t, level = events.pop(0)
+            if settings.silence is not None:
+                check_silence(when)
+            if what == 0:
+                epoch_return(when)
+            else:
+                alignment_change(when, t, level)
+
     for index in order:
         now = arrival[index]
-        while returns and returns[0] <= now:
-            epoch_return(returns.pop(0))
+        timed_events(now)
         if settings.silence is not None:
             check_silence(now)
         t = tile[index]
@@ -342,8 +367,7 @@ def merge(fields, settings, counters, inactive_at_start=(), trace=None, epoch_re
         last[t] = int(mt[index])
         drain_inactive(t)
         release_all(now)
-    while returns:
-        epoch_return(returns.pop(0))
+    timed_events(np.inf)
     if settings.silence is not None:
         check_silence(np.inf)
     return np.array(released, dtype=np.int64)
@@ -449,13 +473,15 @@ def single_word(start, t_est, crystal, energy, untimed, pileup, overflow, late=F
             int(pileup) << 1 | int(overflow))
 
 
-def run(entries, tables, settings=None, counters=None, inactive_at_start=()):
+def run(entries, tables, settings=None, counters=None, inactive_at_start=(), epoch_returns=(), alignment=()):
     """Singles and counters of received entries. Returns (singles, events,
-    fields, counters); every event dict gets its lane and position results."""
+    fields, counters); every event dict gets its lane and position results.
+    epoch_returns and alignment pass to the merge."""
     settings = settings or Settings()
     counters = counters if counters is not None else new_counters()
     fields = correct(entries, tables, counters)
-    released = merge(fields, settings, counters, inactive_at_start)
+    released = merge(fields, settings, counters, inactive_at_start, epoch_returns=epoch_returns,
+                     alignment=alignment)
     events = build_events(fields, released, settings)
     singles = []
     for event in events:

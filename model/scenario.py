@@ -10,6 +10,7 @@ import numpy as np
 from model import asic as asic_model
 from model import datapath, link, physics
 from model import params as p
+from model import trace as testbench_trace
 from model.tables import read_tables
 
 RECEIVE_LATENCY_PS = 300e3
@@ -22,8 +23,9 @@ RISK_REJOIN_PERIODS = 20
 CHUNK_PS = 100e6
 CHUNK_OVERLAP_PS = 1e6
 CAPTURE_TILE = 5
-SETS = ("short", "resets", "steady", "burst", "stall", "ref_loss", "ref_reset", "retrain", "silence",
-        "errors", "access")
+SYNC_LATENCY_PS = 100e3
+SETS = ("short", "resets", "steady", "burst", "stall", "stall_short", "ref_loss", "ref_reset", "retrain",
+        "silence", "errors", "access")
 
 
 # =============================================================================
@@ -80,6 +82,9 @@ def definition(name):
     elif name == "stall":
         base.update(seed=15, stop=14000e6, rates=[(2e6, 13990e6, 2.0e6)], capture=True,
                     stalls=((50e6, 10050e6), (10900e6, 11400e6)))
+    elif name == "stall_short":
+        base.update(seed=15, stop=4800e6, rates=[(2e6, 4790e6, 2.0e6)], capture=True,
+                    stalls=((50e6, 3500e6), (3550e6, 3750e6)))
     elif name == "ref_loss":
         # Tiles alternate between +50 and -50 ppm in holdover, and tile 6
         # loses its lanes for 10 us in the middle of it
@@ -123,7 +128,10 @@ def event_times(rng, spec):
 # Generation
 # =============================================================================
 
-def generate(name):
+def generate(name, trace_path=None):
+    """Stimulus and expected results of one set. With trace_path, the second
+    pass takes the alignment changes, epoch changes and mark stamps of a
+    testbench trace instead of the estimates from the stimulus."""
     spec = definition(name)
     rng = np.random.default_rng(spec["seed"])
     stop = spec["stop"]
@@ -291,16 +299,49 @@ def generate(name):
             received.append((tile, arrival, kind, payload))
 
     entries = entries_from_received(received, spec)
+    timing = estimated_timing(spec)
+    problems = []
+    if trace_path is not None:
+        entries, timing, problems = testbench_trace.apply(entries, testbench_trace.read(trace_path))
     settings = datapath.Settings()
     singles, events, fields, counters = datapath.run(entries, tables, settings, counters,
-                                                     inactive_at_start=range(16))
+                                                     inactive_at_start=range(16), **timing)
     trace = []
-    datapath.merge(fields, settings, datapath.new_counters(), range(16), trace)
+    datapath.merge(fields, settings, datapath.new_counters(), range(16), trace, **timing)
     capture = [(arrival, kind, payload) for tile, arrival, kind, payload in sorted(received)
                if tile == CAPTURE_TILE]
     return dict(spec=spec, lanes=lanes, streams=streams, singles=singles, events=events, fields=fields,
                 counters=counters, code_errors=code_errors, capture=capture, stop=stop,
-                risks=timing_risks(trace, settings, stop))
+                risks=timing_risks(trace, settings, stop), traced=trace_path is not None,
+                problems=problems)
+
+
+def estimated_timing(spec):
+    """Epoch returns and alignment changes as far as the stimulus tells
+    them: the return at the sync pulse, and a lane outage from its cut to
+    the return of the lanes."""
+    returns = [spec["resync"] + SYNC_LATENCY_PS] if spec["ref_off"] is not None else []
+    alignment = []
+    for tile, cuts in spec["lane_cut"].items():
+        for low, high, _ in cuts:
+            alignment += [(low, tile, 0), (high, tile, 1)]
+    return dict(epoch_returns=returns, alignment=sorted(alignment))
+
+
+def offset_check(result):
+    """Holdover offset of every traced mark against the model's."""
+    fields = result["fields"]
+    rows = np.flatnonzero((fields["kind"] == 1) & (fields.get("mark_offset", np.full(len(fields["kind"]), -1)) >= 0))
+    differ = rows[fields["holdover"][rows] != fields["mark_offset"][rows]]
+    lines = [f"marks traced                 {rows.size:6d}, {rows.size - differ.size} holdover offsets equal "
+             f"to the model, {int((fields['holdover'][rows] != 0).sum())} of them not zero"]
+    for index in differ[:8]:
+        lines.append(f"MISS mark of tile {fields['tile'][index]} at {fields['arrival'][index] / 1e6:.3f} us: "
+                     f"holdover offset {fields['mark_offset'][index]} in the RTL, "
+                     f"{fields['holdover'][index]} in the model")
+    if differ.size > 8:
+        lines.append(f"MISS {differ.size - 8} more marks with another holdover offset")
+    return lines
 
 
 def widest_gaps(records, count):
@@ -415,8 +456,9 @@ def excused_intervals(spec):
 def check_flag(result, event):
     """1 exact, 2 crystal, energy and untimed flag only, 0 excused.
 
-    The holdover offset rule of the RTL differs from the model's, so event
-    times between the loss and the next sync are not compared."""
+    Without the L stamps of a trace, the model's holdover offsets can differ
+    from the RTL's by a period, so event times between the loss and the next
+    sync are compared only in a traced pass."""
     spec = result["spec"]
     if spec["ref_off"] is None:
         return 1
@@ -425,7 +467,7 @@ def check_flag(result, event):
     for low, high, window_epoch in excused_intervals(spec):
         if epoch == window_epoch and low <= last <= high:
             return 0
-    if epoch == 1 and last > spec["ref_off"]:
+    if epoch == 1 and last > spec["ref_off"] and not result.get("traced"):
         return 2
     return 1
 
@@ -528,9 +570,20 @@ def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.scenario")
     parser.add_argument("name", choices=SETS)
     parser.add_argument("outdir")
+    parser.add_argument("--trace", help="testbench trace of a run, for the second pass")
     args = parser.parse_args()
-    result = generate(args.name)
-    write(result, args.outdir, f"python3 -m model.scenario {args.name} {args.outdir}")
+    try:
+        result = generate(args.name, args.trace)
+    except testbench_trace.TraceError as error:
+        print(f"model.scenario: {error}")
+        return 2
+    command = f"python3 -m model.scenario {args.name} {args.outdir}"
+    write(result, args.outdir, command + (f" --trace {args.trace}" if args.trace else ""))
+    if args.trace:
+        lines = ["MISS " + problem for problem in result["problems"]] + offset_check(result)
+        with open(os.path.join(args.outdir, "trace_check.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
     counters = result["counters"]
     print(f"{args.name}: {len(result['singles'])} singles, {counters['events']} events, "
           f"{int(counters['rx_frames'].sum())} frames, {int(counters['rx_marks'].sum())} marks")

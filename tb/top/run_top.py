@@ -29,10 +29,14 @@ SCENARIOS = {
                   {"burst": (100.0, 200.0)}),
     "stall":     ("stall",     ["+stall_per_mille=0", "+reject_per_mille=20", "+capture=1", RELEASE_ZERO],
                   17000, 43200, {"bound": True, "stall": True}),
-    "ref_loss":  ("ref_loss",  ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", RELEASE_ZERO],
-                  4800, 14400, {"bound": True, "reference": True}),
-    "retrain":   ("retrain",   ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", RELEASE_ZERO],
-                  2600, 5400, {"bound": True}),
+    "stall_short": ("stall_short", ["+stall_per_mille=0", "+reject_per_mille=20", "+capture=1", RELEASE_ZERO],
+                    8000, 14400, {"bound": True, "stall": True, "stalled_minimum": 4000}),
+    "ref_loss":  ("ref_loss",  ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                RELEASE_ZERO],
+                  4800, 14400, {"bound": True, "reference": True, "traced": True}),
+    "retrain":   ("retrain",   ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                RELEASE_ZERO],
+                  2600, 5400, {"bound": True, "traced": True}),
     "silence":   ("silence",   ["+stall_per_mille=20", "+reject_per_mille=20", RELEASE_ZERO],
                   2200, 3600, {"bound": True}),
     "errors":    ("errors",    ["+stall_per_mille=20", "+reject_per_mille=20", RELEASE_ZERO],
@@ -40,8 +44,8 @@ SCENARIOS = {
     "access":    ("access",    ["+stall_per_mille=20", "+reject_per_mille=300", "+access=1", "+zero_us=1400"],
                   2600, 5400, {"bound": True}),
     "ref_reset": ("ref_reset", ["+stall_per_mille=20", "+reject_per_mille=20", "+resets=1",
-                                "+reset_domains=1", "+reset_first_us=200", RELEASE_ZERO],
-                  2600, 5400, {"reference": True}),
+                                "+reset_domains=1", "+reset_first_us=200", "+traced=1", RELEASE_ZERO],
+                  2600, 5400, {"reference": True, "traced": True}),
 }
 CI_SCENARIOS = ["short", "resets"]
 RELEASE_SCENARIOS = list(SCENARIOS)
@@ -329,7 +333,7 @@ def latency_line(label, values):
             f"99.9% {percentile(values, 0.999):7.2f} us  max {max(values):7.2f} us")
 
 
-def analyse(name, checks, stimulus, folder, log):
+def analyse(name, checks, stimulus, folder, log, trace=None):
     """Figures and scenario checks from the files of one run. Returns the
     number of misses, each printed with its reason."""
     lines = []
@@ -342,6 +346,9 @@ def analyse(name, checks, stimulus, folder, log):
 
     received = read_received(folder)
     info = read_info(stimulus)
+    if checks.get("traced"):
+        received, info, traced_misses = traced_check(name, folder, trace or folder / "trace.txt", lines)
+        misses += traced_misses
     actions = read_actions(stimulus)
     end_us = max(at for at, action in actions if action == "end")
     text = Path(log).read_text(errors="replace")
@@ -391,7 +398,8 @@ def analyse(name, checks, stimulus, folder, log):
         if len(stalls) < 2:
             miss("the stimulus set holds fewer than two bus stalls")
         else:
-            misses += stall_checks(stalls, received, matched, info, folder, text, lines)
+            misses += stall_checks(stalls, received, matched, info, folder, text, lines,
+                                   checks.get("stalled_minimum", 10000))
         misses += capture_checks(stimulus, folder, lines)
 
     # Reference loss: untimed until the sync after the return, timed after it
@@ -406,6 +414,8 @@ def analyse(name, checks, stimulus, folder, log):
         lines.append(f"{'singles in holdover':28s} {len(holdover):6d}, {timed_in_holdover} without the untimed flag")
         lines.append(f"{'singles after the sync':28s} {len(after):6d}, {untimed_after} with the untimed flag")
         lines.append(f"{'holdover singles matched':28s} {loose:6d} on crystal, energy and untimed flag")
+        exact = sum(1 for row in holdover if row[2] >= 0 and info[row[2]][1] == 1)
+        lines.append(f"{'holdover singles exact':28s} {exact:6d} of {len(holdover)}")
         if timed_in_holdover:
             miss(f"{timed_in_holdover} singles in holdover without the untimed flag")
         if untimed_after:
@@ -420,7 +430,123 @@ def analyse(name, checks, stimulus, folder, log):
     return misses
 
 
-def stall_checks(stalls, received, matched, info, folder, text, lines):
+# -----------------------------------------------------------------------------
+# Traced scenarios
+# -----------------------------------------------------------------------------
+LOOSE_REACH = 64
+SHOW = 8
+
+
+def traced_check(name, folder, trace_path, lines):
+    """Singles and counters of a traced run against the model's second pass,
+    which takes the run's alignment changes, epoch changes and mark stamps.
+    Returns the received rows matched again, the check flags and the number
+    of misses."""
+    sys.path.insert(0, str(ROOT))
+    from model import trace as testbench_trace
+
+    misses = 0
+    expected_folder = folder / "traced"
+    log = folder / "traced.log"
+    log.write_text("")
+    if not Path(trace_path).is_file():
+        lines.append(f"MISS no trace at {trace_path}")
+        return [], [], 1
+    command = [sys.executable, "-m", "model.scenario", SCENARIOS[name][0], expected_folder,
+               "--trace", trace_path]
+    if run(command, log, limit=1800) != 0:
+        lines.append(f"MISS the model's second pass failed: {tail(log, 3)}")
+        return [], [], 1
+    for line in (expected_folder / "trace_check.txt").read_text().splitlines():
+        lines.append(line)
+        misses += line.startswith("MISS")
+
+    trace = testbench_trace.read(trace_path)
+    expected = [int(line, 16) for line in (expected_folder / "singles.hex").read_text().split()]
+    info = read_info(expected_folder)
+    if len(info) != len(expected) or not expected:
+        lines.append(f"MISS {len(expected)} expected singles and {len(info)} check flags")
+        return [], [], misses + 1
+    # Reference periods since the sync without the epoch bit, as in tb_checker
+    windows = list(trace["windows"])
+    for line in (expected_folder / "windows.txt").read_text().splitlines():
+        low, high = line.split()
+        windows.append((int(low, 16) >> 10 & (2**27 - 1), int(high, 16) >> 10 & (2**27 - 1)))
+
+    def in_window(record):
+        periods = record >> 36 & (2**27 - 1)
+        return any(low <= periods <= high for low, high in windows)
+
+    # Matching as in tb_checker: each queue in event order from its pointer
+    seen = [False] * len(expected)
+    pointers = {0: 0, 1: 0}
+    rows = []
+    wrong = unchecked = loose = 0
+    for record, late, _, arrival, _ in read_received(folder):
+        masked = record & ~4
+        start = pointers[late]
+        found = next((k for k in range(start, len(expected)) if not seen[k] and expected[k] == masked), -1)
+        if found < 0:
+            found = next((k for k in range(max(0, start - LOOSE_REACH), min(len(expected), start + LOOSE_REACH))
+                          if not seen[k] and info[k][1] == 2 and expected[k] >> 3 & (2**23 - 1) ==
+                          record >> 3 & (2**23 - 1)), -1)
+            loose += found >= 0
+        latency = -1.0
+        if found >= 0:
+            seen[found] = True
+            pointers[late] = max(pointers[late], found + 1)
+            sent = trace["timebase"].zero_ns + arrival * 1e3
+            latency = (sent - float(trace["timebase"].to_sim(info[found][0] * 1e6))) / 1e3
+        elif in_window(record):
+            unchecked += 1
+        else:
+            wrong += 1
+            if wrong <= SHOW:
+                lines.append(f"MISS single {len(rows) + 1} ({'late' if late else 'live'} queue) at "
+                             f"{arrival:.3f} us does not match: {describe(record)}")
+                nearest = min((k for k in range(len(expected)) if not seen[k]),
+                              key=lambda k: abs((expected[k] >> 26) - (record >> 26)), default=None)
+                if nearest is not None:
+                    lines.append(f"     nearest open expected single {nearest}: {describe(expected[nearest])}")
+        rows.append((record, late, found, arrival, latency))
+    missing = [k for k in range(len(expected)) if not seen[k] and info[k][1] != 0 and not in_window(expected[k])]
+    excused = sum(1 for k in range(len(expected)) if not seen[k]) - len(missing)
+    for k in missing[:SHOW]:
+        lines.append(f"MISS expected single {k} never arrived: {describe(expected[k])}")
+    lines.append(f"{'traced check':28s} {len(rows)} received, {len(expected)} expected, {len(missing)} missing, "
+                 f"{excused} excused, {unchecked} unchecked, {wrong} mismatches, {loose} loose matches")
+    misses += (wrong > 0) + (len(missing) > 0)
+
+    # Counters read by the testbench against the second pass
+    counted = wrong_counters = 0
+    traced_counters = trace["counters"]
+    for line in (expected_folder / "counters.txt").read_text().splitlines():
+        counter, tile, value = line.split()
+        if int(value) < 0:
+            continue
+        seen_value = traced_counters.get((counter, int(tile)))
+        if seen_value is None:
+            continue
+        counted += 1
+        if seen_value != int(value):
+            wrong_counters += 1
+            lines.append(f"MISS counter {counter} tile {tile} went up by {seen_value}, expected {value}")
+    if "+resets=1" not in SCENARIOS[name][1]:
+        lines.append(f"{'traced counters':28s} {counted:6d} compared, {wrong_counters} wrong")
+        if counted == 0:
+            lines.append("MISS no counter was traced")
+            misses += 1
+    misses += wrong_counters > 0
+    return rows, info, misses
+
+
+def describe(record):
+    return (f"{record:016x} time {record >> 36 & (2**27 - 1)} periods + {record >> 26 & 1023} u, "
+            f"crystal {record >> 14 & 4095}, energy {record >> 4 & 1023} keV, untimed {record >> 3 & 1}, "
+            f"late {record >> 2 & 1}, pile-up {record >> 1 & 1}, gate {record & 1}")
+
+
+def stall_checks(stalls, received, matched, info, folder, text, lines, stalled_minimum):
     misses = 0
     (first_from, first_to), (second_from, second_to) = stalls[0], stalls[1]
     margin = 25.0
@@ -440,7 +566,7 @@ def stall_checks(stalls, received, matched, info, folder, text, lines):
         if count:
             misses += 1
             lines.append(f"MISS {count} singles of the stall {what}")
-    if len(stalled) < 10000:
+    if len(stalled) < stalled_minimum:
         misses += 1
         lines.append(f"MISS only {len(stalled)} singles in the stall")
 
@@ -635,6 +761,26 @@ def selftest(build, sim, jobs):
     return wrong
 
 
+def recheck(names, build, kind, trace):
+    """Checks of section 4.2 on the files of an earlier run."""
+    failures = 0
+    for name in names:
+        model_set, _, _, _, checks = SCENARIOS[name]
+        folder = build / name
+        run_log = folder / f"{kind}.log"
+        if not run_log.is_file():
+            fail(f"{run_log} is missing, nothing to check again")
+        verdicts = re.findall(r"^tb_top: (PASS|FAIL)\b.*$", run_log.read_text(errors="replace"), re.M)
+        stimulus = stimulus_folder(model_set, build, folder / "recheck.log")
+        misses = analyse(name, checks, stimulus, folder, run_log, Path(trace).resolve() if trace else None)
+        good = verdicts == ["PASS"] and misses == 0
+        verdict = verdicts[-1] if verdicts else "no verdict"
+        print(f"run_top: {name:14s} {kind:9s} {'PASS' if good else 'FAIL'} (checked again, verdict {verdict}, "
+              f"{misses} misses)")
+        failures += not good
+    return 1 if failures else 0
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -655,6 +801,9 @@ def main():
                         help="pass only if every run ends in a checker FAIL verdict")
     parser.add_argument("--selftest", action="store_true",
                         help="run the checker and board model on scripted bus traffic")
+    parser.add_argument("--recheck", action="store_true",
+                        help="check the results of an earlier run in the build folder again, without simulating")
+    parser.add_argument("--trace", default=None, help="with --recheck, the trace file to use instead of the run's")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -670,6 +819,8 @@ def main():
         if name not in SCENARIOS:
             fail(f"unknown scenario {name}")
     kind = "netlist" if args.netlist else args.sim
+    if args.recheck:
+        sys.exit(recheck(names, build, kind, args.trace))
     log = build / f"{kind}-build.log"
     log.write_text("")
 

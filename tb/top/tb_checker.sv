@@ -38,6 +38,10 @@ module tb_checker #(
     integer passed_by_late = 0;
     integer errors    = 0;
 
+    // A traced run takes its verdict on the singles from run_top.py, which
+    // compares received.txt with the model's second pass
+    bit     traced    = 1'b0;
+
     // Latency of each single
     real    latency_max_us = 0.0;
     real    latency_sum_us = 0.0;
@@ -309,6 +313,10 @@ module tb_checker #(
             if (latency_file != 0)
                 $fclose(latency_file);
             failures = errors + missing;
+            if (traced) begin
+                $display("tb_checker: the counts above are against the untraced model, and the singles are judged after the run");
+                failures = 0;
+            end
         end
     endtask
 

@@ -6,7 +6,8 @@
 
 module tb_hyperram #(
     parameter integer LATENCY_BASE = 1,     // latency counted from the second CA cycle
-    parameter real    TCKD_NS      = 4.0,   // clock edge to read data and RWDS
+    parameter real    TCKD_NS      = 4.0,   // clock edge to RWDS, assumed
+    parameter real    DQ_SKEW_NS   = 0.45,  // DQ to RWDS, tDSS and tDSH, assumed
     parameter real    TCSHI_NS     = 10.0,
     parameter real    TCSM_NS      = 4000.0,
     parameter integer WORDS        = 4194304
@@ -46,6 +47,16 @@ module tb_hyperram #(
     reg       rwds_out = 1'b0;
     assign dq   = dq_oe   ? dq_out   : 8'hzz;
     assign rwds = rwds_oe ? rwds_out : 1'bz;
+
+    // Read data window and sample margin
+    reg [7:0] dq_last           = 8'h00;
+    bit       read_data         = 1'b0;
+    bit       sample_watch      = 1'b0;
+    real      change_ns [0:3]   = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+    integer   change_next       = 0;
+    integer   samples           = 0;
+    integer   samples_in_window = 0;
+    real      closest_ns        = 1.0e9;
 
     // =========================================================================
     // Latency from CR0
@@ -129,6 +140,7 @@ module tb_hyperram #(
     always @(posedge cs_n) begin
         dq_oe   <= #(TCKD_NS) 1'b0;
         rwds_oe <= #(TCKD_NS) 1'b0;
+        read_data = 1'b0;
         if (edge_index > 0 && edge_index < 6)
             protocol_error("deselected during command-address");
         if (data_edge >= 0 && edge_index > data_edge && ((edge_index - data_edge) % 2) != 0)
@@ -177,16 +189,12 @@ module tb_hyperram #(
                 end else if (edge_index >= data_edge) begin
                     if (((edge_index - data_edge) % 2) == 0) begin
                         word_buffer = read_word(word_address);
-                        dq_out   <= #(TCKD_NS) word_buffer[15:8];
-                        rwds_out <= #(TCKD_NS) 1'b1;
+                        read_byte(word_buffer[15:8], 1'b1);
                     end else begin
-                        dq_out   <= #(TCKD_NS) word_buffer[7:0];
-                        rwds_out <= #(TCKD_NS) 1'b0;
+                        read_byte(word_buffer[7:0], 1'b0);
                         words_read = words_read + 1;
                         next_address;
                     end
-                    dq_oe   <= #(TCKD_NS) 1'b1;
-                    rwds_oe <= #(TCKD_NS) 1'b1;
                 end
             end
 
@@ -210,6 +218,56 @@ module tb_hyperram #(
                 edge_index = edge_index + 1;
         end
     end
+
+    // =========================================================================
+    // Read data valid window
+    // =========================================================================
+    // RWDS moves tCKD after each CK edge, and DQ may change anywhere within
+    // DQ_SKEW_NS of that RWDS edge. Inside the window DQ carries a byte unlike
+    // both its neighbours, so a capture clock that samples there reads wrong.
+    task automatic read_byte(input [7:0] value, input bit strobe);
+        reg [7:0] settling;
+        begin
+            settling = (~value != dq_last) ? ~value : ~value ^ 8'h01;
+            dq_last  = value;
+            dq_oe    <= #(TCKD_NS - DQ_SKEW_NS) 1'b1;
+            dq_out   <= #(TCKD_NS - DQ_SKEW_NS) settling;
+            dq_out   <= #(TCKD_NS + DQ_SKEW_NS) value;
+            rwds_oe  <= #(TCKD_NS) 1'b1;
+            rwds_out <= #(TCKD_NS) strobe;
+            change_ns[change_next] = $realtime + TCKD_NS;
+            change_next = (change_next + 1) % 4;
+            read_data = 1'b1;
+        end
+    endtask
+
+    // =========================================================================
+    // Read sample margin
+    // =========================================================================
+    // The testbench reports each edge of the FPGA's read capture clock, and
+    // the distance to the nearest RWDS edge of the read data is kept. A
+    // sample inside the DQ window is a protocol error.
+    task automatic note_sample;
+        real    distance;
+        integer k;
+        begin
+            if (sample_watch && read_data && cs_n === 1'b0) begin
+                samples = samples + 1;
+                for (k = 0; k < 4; k = k + 1) begin
+                    distance = $realtime - change_ns[k];
+                    if (distance < 0.0)
+                        distance = -distance;
+                    if (distance < closest_ns)
+                        closest_ns = distance;
+                    if (distance <= DQ_SKEW_NS) begin
+                        samples_in_window = samples_in_window + 1;
+                        protocol_error($sformatf("read sample %.3f ns from an RWDS edge, inside the DQ window",
+                                                 distance));
+                    end
+                end
+            end
+        end
+    endtask
 
     // =========================================================================
     // Address sequence and access

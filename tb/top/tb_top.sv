@@ -24,6 +24,7 @@ module tb_top;
     integer faults      = 0;
     integer access      = 0;
     integer finish_on_fail = 0;
+    integer traced      = 0;
     real    reset_first_us   = 30.0;
     real    reset_spacing_us = 32.0;
     integer errors      = 0;
@@ -226,6 +227,89 @@ module tb_top;
             if (`UNKNOWN(hr_ck))                     control_unknown("hr_ck");
             if (!host_cs_n && `UNKNOWN(host_miso))   control_unknown("host_miso");
         end
+
+    // =========================================================================
+    // Trace for the model's second pass
+    // =========================================================================
+    // The cycles of alignment changes, epoch changes and dp resets, and the
+    // L stamp of every time mark that updates O, cannot be derived from the
+    // stimulus, so a traced scenario writes them here. Times are simulation
+    // ns, and the time base line lets the model map them to its own time.
+    integer trace_file = 0;
+
+    task automatic open_trace;
+        begin
+            trace_file = $fopen({results, "trace.txt"}, "w");
+            if (trace_file == 0) begin
+                $display("tb_top: ERROR cannot open %0strace.txt", results);
+                errors = errors + 1;
+            end else begin
+                $fdisplay(trace_file, "timebase %.3f %.6f %.6f %.6f", zero_ns, ref_ppm, ref_wander_ppm,
+                          ref_wander_us);
+            end
+            singles.traced = 1'b1;
+        end
+    endtask
+
+    task automatic close_trace;
+        integer k;
+        begin
+            if (trace_file != 0) begin
+                for (k = 0; k < singles.window_count; k = k + 1)
+                    $fdisplay(trace_file, "window %0d %0d", singles.window_low[k], singles.window_high[k]);
+                $fdisplay(trace_file, "end %.3f", $realtime);
+                $fclose(trace_file);
+                trace_file = 0;
+            end
+        end
+    endtask
+
+`ifndef TB_NETLIST
+    reg [15:0] trace_aligned = 16'd0;
+    reg        trace_epoch   = 1'b0;
+    reg        trace_reset   = 1'b0;
+
+    always @(posedge dut.dp_clk)
+        if (trace_file != 0) begin
+            for (int t = 0; t < 16; t++)
+                if (dut.rx_aligned[t] !== trace_aligned[t])
+                    $fdisplay(trace_file, "aligned %0d %0d %.3f", t, dut.rx_aligned[t], $realtime);
+            if (dut.epoch_valid !== trace_epoch)
+                $fdisplay(trace_file, "epoch %0d %.3f", dut.epoch_valid, $realtime);
+            if (dut.dp_rst !== trace_reset)
+                $fdisplay(trace_file, "dp_reset %0d %.3f", dut.dp_rst, $realtime);
+            trace_aligned <= dut.rx_aligned;
+            trace_epoch   <= dut.epoch_valid;
+            trace_reset   <= dut.dp_rst;
+        end
+
+    // One line per O update, written at the offset write of the same job
+    // so that it carries the holdover offset of the mark entry too
+    genvar trace_group;
+    generate
+        for (trace_group = 0; trace_group < 4; trace_group = trace_group + 1) begin : trace_marks
+            reg [63:0] job;
+            real       job_ns;
+
+            always @(posedge dut.dp_clk)
+                if (trace_file != 0) begin
+                    if (dut.groups[trace_group].correction.offset_commit) begin
+                        job    <= {2'd0, dut.groups[trace_group].correction.job_tile,
+                                   dut.groups[trace_group].correction.job_parity,
+                                   dut.groups[trace_group].correction.job_coarse,
+                                   dut.groups[trace_group].correction.mark_time, 2'b00, 3'd0};
+                        job_ns <= $realtime;
+                    end
+                    if (dut.groups[trace_group].correction.sequencer == 5'd12)
+                        $fdisplay(trace_file, "mark %0d %0d %0d %0d %0d %.3f",
+                                  4 * trace_group + job[61:60], job[59], job[58:31], job[30:3],
+                                  (dut.groups[trace_group].correction.job_untimed &&
+                                   dut.groups[trace_group].correction.hold_gate) ?
+                                  dut.groups[trace_group].correction.work_data[27:0] : 28'd0, job_ns);
+                end
+        end
+    endgenerate
+`endif
 
     // =========================================================================
     // Stimulus files
@@ -624,6 +708,11 @@ module tb_top;
                     errors = errors + 1;
                 end else if (!after) begin
                     counter_before[k] = value;
+                end else if (traced != 0) begin
+                    // compared by run_top.py against the model's second pass
+                    if (trace_file != 0)
+                        $fdisplay(trace_file, "counter %0s %0d %0d", counter_name[k], counter_tile[k],
+                                  (value - counter_before[k]) & mask);
                 end else if (counter_expect[k] >= 0) begin
                     increment = (value - counter_before[k]) & mask;
                     compared = compared + 1;
@@ -634,12 +723,61 @@ module tb_top;
                     end
                 end
             end
-            if (after)
+            if (after && traced != 0)
+                $display("tb_top: %0d counters traced for the model's second pass", counter_count);
+            else if (after)
                 $display("tb_top: %0d counters compared", compared);
         end
     endtask
 
     `include "tb_registers.svh"
+
+    // =========================================================================
+    // HyperRAM read phase training
+    // =========================================================================
+    // STATUS of the output unit over the host port: bit 4 trained, bit 5 no
+    // clean phase. One capture record is read back at set-up, so that the
+    // memory model sees the trained hr_rd edges against read data in every
+    // scenario. The model counts a sample inside its DQ window as an error.
+    task automatic check_read_training(input bit closing);
+        reg [31:0] status;
+        integer    polls;
+        begin
+            host.config_read(OUTPUT_STATUS, status);
+            if (host.last_error || !status[4] || status[5]) begin
+                errors = errors + 1;
+                $display("tb_top: ERROR read phase not trained, output STATUS %08h", status);
+            end
+            if (!closing) begin
+                memory.sample_watch = 1'b1;
+                host.config_write(CAPTURE_ADDRESS, 32'd0);
+                status = 32'd0;
+                for (polls = 0; polls < 64 && !status[0]; polls = polls + 1)
+                    host.config_read(OUTPUT_STATUS, status);
+                if (!status[0]) begin
+                    errors = errors + 1;
+                    $display("tb_top: ERROR the read-back of capture record 0 did not finish");
+                end
+            end else begin
+`ifndef TB_NETLIST
+                $display("tb_top: hr_rd edges at least %.3f ns from an RWDS edge over %0d read samples, DQ window %.2f ns either side",
+                         memory.closest_ns, memory.samples, memory.DQ_SKEW_NS);
+                if (memory.samples == 0) begin
+                    errors = errors + 1;
+                    $display("tb_top: ERROR no hr_rd edge was compared with the read data");
+                end
+`else
+                $display("tb_top: hr_rd edges not compared with the read data in the netlist run");
+`endif
+            end
+        end
+    endtask
+
+`ifndef TB_NETLIST
+    always @(dut.hr_rd_clk)
+        if (dut.output_path.hyperram.trained)
+            memory.note_sample;
+`endif
 
     // =========================================================================
     // Scenario
@@ -658,6 +796,7 @@ module tb_top;
         if ($value$plusargs("faults=%d", faults)) ;
         if ($value$plusargs("access=%d", access)) ;
         if ($value$plusargs("finish_on_fail=%d", finish_on_fail)) ;
+        if ($value$plusargs("traced=%d", traced)) ;
         if ($value$plusargs("reset_first_us=%f", reset_first_us)) ;
         if ($value$plusargs("reset_spacing_us=%f", reset_spacing_us)) ;
         zero_ns = zero_us * 1.0e3;
@@ -684,6 +823,8 @@ module tb_top;
             load_faults;
         load_lanes;
         singles.open_latency({results, "received.txt"});
+        if (traced != 0)
+            open_trace;
         if (plant == "wrong_record")
             singles.plant_wrong_record(singles.expected_count / 2);
         timebase_ready = 1'b1;
@@ -706,6 +847,7 @@ module tb_top;
             host.config_write(CAPTURE_CONTROL, 32'h1 | (CAPTURE_TILE << 4));
         read_counters(1'b0);
         read_output_counters(1'b0);
+        check_read_training(1'b0);
         control_watch = 1'b1;
         if ($realtime > zero_ns - 1.0e3) begin
             $display("tb_top: ERROR set-up ran past time zero, raise +zero_us");
@@ -736,6 +878,7 @@ module tb_top;
         end else begin
             $display("tb_top: counters not compared, a dp reset clears them");
         end
+        check_read_training(1'b1);
         finish_run;
     end
 
@@ -804,6 +947,7 @@ module tb_top;
 
     task automatic finish_run;
         begin
+            close_trace;
             singles.finish(failures);
             failures = failures + errors + memory.errors + board.errors + host.errors +
                        unknown_outputs + tile_errors();

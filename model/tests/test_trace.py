@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# test_trace.py  Alignment losses and testbench traces in the model
+# -----------------------------------------------------------------------------
+import numpy as np
+import pytest
+
+from model import datapath
+from model import trace as testbench_trace
+
+
+def flat_fields(mts, tiles, kinds, arrivals):
+    count = len(mts)
+    return dict(mt=np.array(mts, dtype=np.int64), tile=np.array(tiles), kind=np.array(kinds),
+                arrival=np.array(arrivals, dtype=float), untimed=np.zeros(count, dtype=bool))
+
+
+def blank_entries(rows):
+    count = len(rows)
+    entries = dict(kind=np.array([row[1] for row in rows]), tile=np.array([row[0] for row in rows]),
+                   tag=np.full(count, 1), coarse=np.array([row[2] for row in rows]),
+                   arrival=np.array([row[3] for row in rows], dtype=float))
+    return entries
+
+
+# =============================================================================
+# Alignment loss in the merge
+# =============================================================================
+
+def test_alignment_loss_discards_queued_hits():
+    # Tile 1 queues hits at mt 20 and 30 behind tile 0, whose next entry
+    # comes only at 3 us. Tile 1 loses alignment at 1 us, so both hits are
+    # lost, and its mark of mt 60 at 1.5 us cannot rejoin while the receiver
+    # is down. The mark of mt 70 after the realignment rejoins it, and its
+    # hit of mt 90 then waits for tile 0.
+    fields = flat_fields([10, 20, 30, 60, 40, 70, 80, 90],
+                         tiles=[0, 1, 1, 1, 0, 1, 0, 1],
+                         kinds=[0, 0, 0, 1, 0, 1, 1, 0],
+                         arrivals=[0.0, 0.1e6, 0.2e6, 1.5e6, 3e6, 2.5e6, 3.1e6, 3.2e6])
+    counters = datapath.new_counters()
+    released = datapath.merge(fields, datapath.Settings(silence=None), counters,
+                              inactive_at_start=range(2, 16),
+                              alignment=[(1e6, 1, 0), (2e6, 1, 1)])
+    assert list(fields["mt"][released]) == [10, 40, 80]
+    assert counters["inactive_hits"][1] == 2
+    assert counters["drops"][1] == 1
+
+    # Without the loss the silence time-out comes after tile 0 released them
+    counters = datapath.new_counters()
+    released = datapath.merge(fields, datapath.Settings(silence=None), counters,
+                              inactive_at_start=range(2, 16))
+    assert list(fields["mt"][released][:3]) == [10, 20, 30]
+    assert counters["inactive_hits"][1] == 0
+
+
+# =============================================================================
+# Trace files
+# =============================================================================
+
+def write_trace(path, lines):
+    path.write_text("timebase 1000000.000 15.000000 4.000000 400.000000\n" + "\n".join(lines) + "\n")
+
+
+def test_timebase_round_trip():
+    timebase = testbench_trace.Timebase(1e6, 15.0, 4.0, 400.0)
+    model_ps = np.array([0.0, 123.456e6, 2.7e9])
+    assert np.allclose(timebase.to_model(timebase.to_sim(model_ps)), model_ps, atol=1e-3)
+
+
+def test_trace_without_end_fails(tmp_path):
+    write_trace(tmp_path / "trace.txt", ["mark 0 1 10 100 0 1000100.000"])
+    with pytest.raises(testbench_trace.TraceError):
+        testbench_trace.read(tmp_path / "trace.txt")
+    write_trace(tmp_path / "trace.txt", ["mark 0 1 10", "end 1000200.000"])
+    with pytest.raises(testbench_trace.TraceError):
+        testbench_trace.read(tmp_path / "trace.txt")
+
+
+def test_apply_marks_and_losses(tmp_path):
+    # Tile 0 sends marks at 1, 2, 3 and 4 us and loses alignment from 2.5 to
+    # 2.8 us. Tile 1 sends marks at 1 and 2 us, and its second one is
+    # missing from the trace although it was aligned.
+    rows = [(0, 1, 100, 1.0e6), (0, 1, 200, 2.0e6), (0, 1, 300, 3.0e6), (0, 1, 400, 4.0e6),
+            (1, 1, 105, 1.0e6), (1, 1, 205, 2.0e6)]
+    entries = blank_entries(rows)
+    sim = testbench_trace.Timebase(1e6, 15.0, 4.0, 400.0).to_sim
+    lines = [f"aligned 0 0 {sim(2.5e6):.3f}", f"aligned 0 1 {sim(2.8e6):.3f}",
+             f"epoch 0 {sim(3.5e6):.3f}"]
+    lines += [f"mark 0 1 {coarse} {coarse * 5 + 7} 0 {sim(arrival + 1e5):.3f}"
+              for _, _, coarse, arrival in rows[:4] if coarse != 300]
+    lines += [f"mark 1 1 105 532 0 {sim(1.1e6):.3f}", f"mark 2 1 999 0 0 {sim(1.1e6):.3f}",
+              f"end {sim(5e6):.3f}"]
+    write_trace(tmp_path / "trace.txt", lines)
+    entries, events, problems = testbench_trace.apply(entries, testbench_trace.read(tmp_path / "trace.txt"))
+
+    # The mark of 3 us came 0.2 us after the realignment and is excused
+    assert list(entries["coarse"]) == [100, 200, 400, 105]
+    assert list(entries["local_time"]) == [507, 1007, 2007, 532]
+    assert list(entries["realigned"]) == [False, False, True, False]
+    assert list(entries["epoch_invalid"]) == [False, False, True, False]
+    assert [(tile, level) for _, tile, level in events["alignment"]] == [(0, 0), (0, 1)]
+    assert events["epoch_returns"] == []
+    assert len(problems) == 2
+    assert "tile 1" in problems[0] and "(2, 1, 999)" in problems[1]

@@ -1,0 +1,189 @@
+# -----------------------------------------------------------------------------
+# trace.py  Testbench trace for the model's second pass
+# -----------------------------------------------------------------------------
+import math
+
+import numpy as np
+
+ALIGN_BEFORE_PS = 5e6
+ALIGN_AFTER_PS = 1e6
+RESET_MARGIN_PS = 1e6
+RETURN_CYCLES = 2048
+DP_CYCLE_PS = 8000.0
+
+
+class TraceError(Exception):
+    pass
+
+
+class Timebase:
+    """Map between model time (ps of the scanner reference) and simulation
+    time (ns), the same map as model_to_sim of the testbench."""
+
+    def __init__(self, zero_ns, ppm, wander_ppm, wander_us):
+        self.zero_ns = zero_ns
+        self.scale = 1.0 + ppm * 1e-6
+        self.wander = wander_ppm * 1e-6
+        self.period_ns = wander_us * 1e3
+
+    def to_sim(self, model_ps):
+        t_ns = np.asarray(model_ps, dtype=float) * 1e-3
+        phase = 2 * math.pi * t_ns / self.period_ns
+        return (self.zero_ns + t_ns * self.scale
+                - self.wander * self.period_ns / (2 * math.pi) * (np.cos(phase) - 1.0))
+
+    def to_model(self, sim_ns):
+        sim_ns = np.asarray(sim_ns, dtype=float)
+        t_ns = (sim_ns - self.zero_ns) / self.scale
+        for _ in range(4):
+            phase = 2 * math.pi * t_ns / self.period_ns
+            slope = self.scale + self.wander * np.sin(phase)
+            t_ns = t_ns - (self.to_sim(t_ns * 1e3) - sim_ns) / slope
+        return t_ns * 1e3
+
+
+def read(path):
+    """Events of a trace file, with every time in model ps."""
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("timebase "):
+        raise TraceError(f"{path}: no time base line")
+    timebase = Timebase(*[float(value) for value in lines[0].split()[1:5]])
+    result = dict(timebase=timebase, aligned=[], epoch=[], dp_reset=[], marks=[], counters={},
+                  windows=[], end=None)
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        try:
+            kind = words[0]
+            if kind == "aligned" and len(words) == 4:
+                result["aligned"].append((float(timebase.to_model(float(words[3]))), int(words[1]),
+                                          int(words[2])))
+            elif kind in ("epoch", "dp_reset") and len(words) == 3:
+                result[kind].append((float(timebase.to_model(float(words[2]))), int(words[1])))
+            elif kind == "mark" and len(words) == 7:
+                tile, parity, coarse, local_time, offset = [int(word) for word in words[1:6]]
+                result["marks"].append(dict(tile=tile, parity=parity, coarse=coarse, local_time=local_time,
+                                            offset=offset,
+                                            time=float(timebase.to_model(float(words[6])))))
+            elif kind == "counter" and len(words) == 4:
+                result["counters"][(words[1], int(words[2]))] = int(words[3])
+            elif kind == "window" and len(words) == 3:
+                result["windows"].append((int(words[1]), int(words[2])))
+            elif kind == "end" and len(words) == 2:
+                result["end"] = float(words[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise TraceError(f"{path}: unreadable line {number}: {line}")
+    if result["end"] is None:
+        raise TraceError(f"{path}: no end line, the run did not finish")
+    if not result["marks"]:
+        raise TraceError(f"{path}: no time mark was traced")
+    return result
+
+
+def intervals(changes, tile=None, low=0):
+    """Intervals (ps) in which a traced level equals low. The level starts
+    at the other value."""
+    spans = []
+    begin = None
+    level = 1 - low
+    for event in changes:
+        when, value = (event[0], event[-1]) if tile is None else (event[0], event[2])
+        if tile is not None and event[1] != tile:
+            continue
+        if value == low and level != low:
+            begin = when
+        elif value != low and level == low:
+            spans.append((-np.inf if begin is None else begin, when))
+        level = value
+    if level == low:
+        spans.append((-np.inf if begin is None else begin, np.inf))
+    return spans
+
+
+def epoch_returns(trace):
+    """Rises of epoch_valid after at least 2,048 dp cycles without it."""
+    return [high for low, high in intervals(trace["epoch"])
+            if high > 0 and high != np.inf and high - low >= RETURN_CYCLES * DP_CYCLE_PS]
+
+
+def alignment_changes(trace):
+    """(time, tile, level) from time zero on. Earlier changes are left out,
+    because the set-up waits until every tile is aligned."""
+    return [(when, tile, value) for when, tile, value in trace["aligned"] if when >= 0]
+
+
+def apply(entries, trace):
+    """Entries of the model's first pass with the traced L stamps, epoch
+    states and alignment losses. Marks that never updated O in the RTL are
+    removed. Returns the entries, the events for the merge and a list of
+    problems, each a sentence."""
+    problems = []
+    tile = entries["tile"]
+    kind = entries["kind"]
+    count = len(tile)
+    arrival = entries["arrival"]
+
+    # Marks by tile, epoch parity and coarse time
+    traced = {}
+    for mark in trace["marks"]:
+        key = (mark["tile"], mark["parity"], mark["coarse"])
+        traced[key] = mark
+    keep = np.ones(count, dtype=bool)
+    local_time = 4 * np.floor(arrival / DP_CYCLE_PS).astype(np.int64)
+    when = arrival.copy()
+    mark_offset = np.full(count, -1, dtype=np.int64)
+    found = set()
+    unaligned = {t: intervals(trace["aligned"], tile=t) for t in range(16)}
+    resets = intervals(trace["dp_reset"], low=1)
+    missing = []
+    for index in np.flatnonzero(kind == 1):
+        key = (int(tile[index]), int(entries["tag"][index]) & 1, int(entries["coarse"][index]) & 0xFFFFFFF)
+        mark = traced.get(key)
+        if mark is None:
+            keep[index] = False
+            excused = (any(low - ALIGN_BEFORE_PS <= arrival[index] <= high + ALIGN_AFTER_PS
+                           for low, high in unaligned[int(tile[index])]) or
+                       any(low - RESET_MARGIN_PS <= arrival[index] <= high + RESET_MARGIN_PS
+                           for low, high in resets))
+            if not excused and arrival[index] < trace_end_ps(trace):
+                missing.append((arrival[index], int(tile[index])))
+            continue
+        found.add(key)
+        local_time[index] = mark["local_time"]
+        when[index] = mark["time"]
+        mark_offset[index] = mark["offset"]
+    unknown = [key for key in traced if key not in found]
+    if missing:
+        first = min(missing)
+        problems.append(f"{len(missing)} time marks of the stimulus never updated O while their tile was "
+                        f"aligned, the first of tile {first[1]} at {first[0] / 1e6:.3f} us")
+    if unknown:
+        problems.append(f"{len(unknown)} traced time marks are not in the stimulus, the first "
+                        f"{unknown[0]}")
+
+    # Epoch state of every entry at its traced time (marks) or arrival (hits)
+    invalid = np.zeros(count, dtype=bool)
+    for low, high in intervals(trace["epoch"]):
+        invalid |= (when >= low) & (when < high)
+    entries = dict(entries, local_time=local_time, epoch_invalid=invalid, mark_offset=mark_offset)
+
+    # First entry of each tile after each traced alignment loss
+    realigned = np.zeros(count, dtype=bool)
+    for t in range(16):
+        rows = np.flatnonzero((tile == t) & keep)
+        for low, _ in unaligned[t]:
+            if low < 0:
+                continue
+            later = rows[when[rows] >= low]
+            if later.size:
+                realigned[later[0]] = True
+    entries["realigned"] = realigned
+
+    entries = {name: value[keep] for name, value in entries.items()}
+    events = dict(epoch_returns=epoch_returns(trace), alignment=alignment_changes(trace))
+    return entries, events, problems
+
+
+def trace_end_ps(trace):
+    return float(trace["timebase"].to_model(trace["end"]))
