@@ -117,3 +117,60 @@ of 48 phases as clean (20 at unit level), because the top-level memory model
 has no invalid window around its data changes, so the trained phase can sit
 on a data edge. This cause is not confirmed. The full 10 ms scenario was not
 run again, and the testbench does not check the training status bit.
+
+## Read training fix
+
+A trace of a 4 ms stall at top level showed the cause of the lost words.
+Training took 47 of 48 phases as clean, and only phase 7 failed, with a
+sample 3.919 ns after a CK edge while the data changed at 4.0 ns. Phases p
+and p + 24 put the two capture flops on the same two points of the 10 ns
+period, so the eye repeats every 24 phases. The controller took the middle of
+the longest clean run over all 48 phases, which was phase 31, the twin of the
+failing phase, and sampled 36 to 42 ps before a data change. PLL jitter then
+moved samples across the change, and 81 of 1,496 ring reads each lost one
+word. Capture pairs words by RWDS edges, so a lost word shifts the rest of the
+record without a read time-out.
+
+Commit fe5e88b takes a phase as clean only when it and its twin both read
+clean, and centres the longest run modulo 24. Commit 29c9616 gives the
+top-level memory model a data-valid window (RWDS 4.0 ns after each CK edge, a
+wrong byte within 0.45 ns of each RWDS edge, assumed figures of the interface
+budget), checks every hr_rd sample against that window, and reads the
+training bits of STATUS over the host port. The 4 ms set was run with each
+RTL against each memory model, as given in the table below.
+
+| RTL | Memory model | Result |
+|---|---|---|
+| 8551367 | 8551367 | 810 of 3,202 stalled singles missing, then a time-out |
+| 8551367 | 29c9616 | pass, 5,279 singles, closest sample 2.333 ns from a data change |
+| fe5e88b | 8551367 | pass, 5,279 singles |
+| fe5e88b | 29c9616 | pass, 5,279 singles |
+
+The full stall set was then run with `python3 tb/top/run_top.py --scenario
+stall --build BUILD` in a private tree of commit 8551367 with the files of
+fe5e88b and 29c9616 that concern the HyperRAM, and passed in 5,025 s:
+
+```
+tb_top: read phase trained, hr_rd edges at least 2.326 ns from an RWDS edge over 112710 samples, DQ window 0.45 ns either side
+tb_checker: 18747 received (13998 late), 18747 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+singles of the 10 ms stall    13268, 0 missing, 0 without the late flag, 0 before ready returned
+backlog drained                2333.8 us after ready returned (13998 late singles)
+latency, live in the drain     2442 singles  mean    6.23 us  99.9%    9.13 us  max   10.58 us
+capture                        9860 frames compared, 922 lost, 0 wrong, 10787 sent by tile 5
+run_top: stall          verilator PASS (exit 0, verdict PASS, 5025 s)
+```
+
+| Quantity | 3ff8c68 | 8551367 with the training fix |
+|---|---|---|
+| Stalled singles delivered once, late, after ready | 13,268, 2,005 exact | 13,268, all exact |
+| Singles equal to the model | 6,795 of 18,747 | 18,747 of 18,747 |
+| RING_PEAK, RING_LEVEL at the second stall | 11,280, 4,784 | 11,280, 4,800 |
+| Backlog drained after ready returned | 2,334 us | 2,333.8 us |
+| Live singles in the drain, maximum latency | 10.50 us | 10.58 us |
+| HyperRAM, stall and drain | 51.0 and 115.3 MB/s | 51.0 and 115.6 MB/s |
+| Capture frames equal, lost | 9,892, 888 | 9,860, 922 |
+
+The capture loss of about one frame in twelve remains (README, Known Issues).
+A word lost at the capture is still not detected or counted by the RTL, and
+training that sees no data edge at all leaves the phase 12 steps from its
+start without a flag.
