@@ -97,3 +97,88 @@ of the event window can join a different event in the two. That is the
 likely cause of the rest, and it was not confirmed. The local time of a mark
 in the model comes from its arrival time in the stimulus, not from the cycle
 at which the RTL sees it at the FIFO head, which is the next place to look.
+
+## Third and fourth runs, traced, on commit 8551367
+
+The cause of the holdover residue was found by comparing the L stamp of every
+time mark in the RTL with the L that the model took from the arrival time.
+L counts cycles of dp_clk, which runs from the local oscillator, and the
+traced L ran ahead of the model's by 66.7 steps of 2 ns over the 2.7 ms of
+the run, 49 ppm, the offset of the testbench's oscillator against its
+reference. Each stamp also carries the phase of dp_clk against the tile, a
+spread of 4 to 12 steps. The holdover offsets of the RTL were 0 to 12 periods
+below the model's, within a period of each other on all tiles, so events
+stayed whole while their times differed (70 exact of 2,860), and the per-tile
+steps of one period moved hits near the edge of the window into other events.
+
+| Window of the run | L of the RTL minus L of the model | Untimed marks with another offset |
+|---|---|---|
+| 100 to 200 us | 499,596.7 steps | 113 of 377 |
+| 1,000 to 1,100 us | 499,619.1 steps | 380 of 380 |
+| 2,200 to 2,300 us | 499,649.2 steps | 434 of 434 |
+
+The model cannot know these cycles from the stimulus, so the scenario is now
+traced: the testbench writes the cycles of the alignment and epoch changes
+and the L stamp and holdover offset of every mark into trace.txt, and
+run_top.py compares the singles and counters with a second model pass over
+that trace (Verification, section 2.3). The comparison is trace-driven. The
+model also takes the traced epoch return into its merge (finding B2). Both
+runs were started with
+
+```
+python3 tb/top/run_top.py --scenario ref_loss --build BUILD
+```
+
+in private trees with the traced testbench, runner and model of commit 29c9616. The third run,
+on commit 8551367, failed. Both right-hand correction engines stopped at the
+loss and never read a frame again:
+
+```
+MISS 5301 time marks of the stimulus never updated O while their tile was aligned, the first of tile 14 at 121.191 us
+MISS counter full_drops tile 8 went up by 1763, expected 0
+run_top: ref_loss       verilator FAIL (checked again, verdict PASS, 2 misses)
+```
+
+The engines were waiting for the rest of a frame that a link reset had cut
+in mid-publication while the link PLLs relocked, which commit 09c3dd4 fixes
+in the receiver. The fourth run, on commit 09c3dd4 with the same testbench,
+runner and model, passed:
+
+```
+marks traced                  11018, 11018 holdover offsets equal to the model, 4819 of them not zero
+traced check                 3520 received, 3522 expected, 0 missing, 2 excused, 0 unchecked, 0 mismatches, 0 loose matches
+traced counters                  48 compared, 0 wrong
+latency, live singles          3520 singles  mean    6.20 us  99.9%    8.85 us  max    9.15 us
+singles in holdover            2967, 0 without the untimed flag
+singles after the sync          392, 0 with the untimed flag
+holdover singles exact         2909 of 2967
+tb_top: tile 6 lanes cut at 1000.0 us, back at 1010.0 us, aligned again 2.70 us after their return
+run_top: ref_loss       verilator PASS (exit 0, verdict PASS, 1300 s, ...)
+```
+
+| Quantity | 505aca3 | 8551367 | 09c3dd4 |
+|---|---|---|---|
+| Singles received | 3,539 | 1,960 | 3,520 |
+| Holdover singles compared | crystal, energy, flag | every bit | every bit |
+| Singles wrong and missing | 265 and 269 | 0 and 0, with 5,301 marks lost | 0 and 0 |
+| Holdover singles exact | 70 | | 2,909 of 2,967 |
+| Mark offsets equal to the model | | 5,710 of 5,710 | 11,018 of 11,018 |
+| Untimed flags wrong | 0 | 0 | 0 |
+| Latency, maximum | 9.16 us | 8.58 us | 9.15 us |
+
+A wrong trace fails the check. With the L of tile 9's marks from 500 us to
+1,000 us one dp cycle late, 58 mark offsets differ and 118 singles are wrong.
+
+The line "holdover singles exact" counts the singles that the live checker
+matched in every bit against the first, untraced pass. The traced check
+compares every single with the second pass, and found none wrong.
+
+## Not checked
+
+The cycles of
+the alignment and epoch changes and of the L stamps come from the RTL, and
+only their consequences are checked. The 60 us after the loss and after the
+return and the 25 us after the sync are still excused (3 singles excused,
+1 unchecked). Counters other than CRC_ERRORS, CUT_FRAMES and FULL_DROPS are
+not predicted. A sync pulse inside the 35 us return
+window (finding B2) is not in the scenario.

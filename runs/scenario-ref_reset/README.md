@@ -61,3 +61,67 @@ holdover singles matched        244 on crystal, energy and untimed flag
 ## Not checked
 
 Counters are not compared, because the dp reset clears them.
+
+## Third and fourth runs, traced, on commit 8551367
+
+The scenario is now traced like ref_loss: the model takes the L stamp of every
+mark, the alignment and epoch changes and the epoch return from the run's
+trace, and run_top.py compares the singles with that second pass in every
+bit (Verification, section 2.3). The dp reset forces every aligned level low
+for its duration, so the second pass drops every tile at the reset as the
+RTL does. Both runs were started with
+
+```
+python3 tb/top/run_top.py --scenario ref_reset --build BUILD
+```
+
+in private trees with the traced testbench, runner and model of commit 29c9616. The third run,
+on commit 8551367, failed. When the reference
+returned, tiles 0, 2 and 3 lost alignment at 394.33 us and tile 1 only at
+405.90 us, and the correction engine of tiles 0 to 3 stopped at word 14 of a
+frame of tile 1 and never read a frame again:
+
+```
+MISS 250 time marks of the stimulus never updated O while their tile was aligned, the first of tile 1 at 415.698 us
+traced check                 636 received, 644 expected, 0 missing, 8 excused, 0 unchecked, 0 mismatches, 0 loose matches
+run_top: ref_reset      verilator FAIL (checked again, verdict PASS, 1 misses)
+```
+
+The singles alone matched, because the second pass removes the marks that
+never reached the offset sequencer, so the four tiles never rejoin in the
+model either. Only the check of the missing marks caught the stop. Its cause
+was the receiver's reset bridge, fixed by commit 09c3dd4 (runs/scenario-ref_loss).
+
+The fourth run, on commit 09c3dd4, passed:
+
+```
+tb_top: reset of domain bit 0 at 200.30 us, back at 231.51 us, rejoined at 251.11 us
+marks traced                   2436, 2436 holdover offsets equal to the model, 727 of them not zero
+traced check                 687 received, 695 expected, 0 missing, 8 excused, 0 unchecked, 0 mismatches, 0 loose matches
+singles in holdover             335, 0 without the untimed flag
+singles after the sync          247, 0 with the untimed flag
+holdover singles exact          278 of 335
+run_top: ref_reset      verilator PASS (exit 0, verdict PASS, 478 s, ...)
+```
+
+| Quantity | 505aca3 | 8551367 | 09c3dd4 |
+|---|---|---|---|
+| Singles received | 690 | 636 | 687 |
+| Holdover singles compared | crystal, energy, flag | every bit | every bit |
+| Singles wrong and missing | 24 and 23 | 0 and 0, with 250 marks lost | 0 and 0 |
+| Mark offsets equal to the model | | 2,184 of 2,184 | 2,436 of 2,436 |
+| Untimed flags wrong | 0 | 0 | 0 |
+| Latency, maximum | 8.18 us (3ff8c68) | | 10.59 us |
+
+With the L of tile 3's marks from 100 us to 350 us one dp cycle late, 64
+mark offsets differ, 29 singles are wrong and 29 are missing.
+
+The line "holdover singles exact" counts the singles that the live checker
+matched in every bit against the first, untraced pass. The traced check
+compares every single with the second pass, and found none wrong.
+
+## Not checked
+
+Counters are not compared, because the dp reset clears them. The singles
+within the reset window and within 60 us of the loss and the return are
+still excused.

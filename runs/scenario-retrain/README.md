@@ -83,3 +83,54 @@ tb_checker: 844 received (0 late), 844 expected, 2 missing, 0 excused, 0 uncheck
 The outage takes 100 us of idle symbols between the return of the lanes and
 the resume of the frames, so that the model knows which frames are lost. A
 tile that sends frames while its receiver retrains is not tested.
+
+## Third run, traced, on commit 8551367
+
+The model's merge now takes the alignment changes of each tile and drops a
+tile at once when it loses alignment, draining its queued hits as lost
+(specification, section 6.2). The cycle of the loss is not in the stimulus,
+so the run is traced: the testbench writes the cycle of every change of
+rx_aligned and the L stamp of every time mark into trace.txt, and run_top.py
+compares the singles and counters with a second model pass over that trace
+(Verification, section 2.3). The comparison is therefore trace-driven. The
+run was started with
+
+```
+python3 tb/top/run_top.py --scenario retrain --build BUILD
+```
+
+on commit 8551367 with the traced testbench, runner and model of commit 29c9616 in a private
+tree, and took 685 s. A run on commit 09c3dd4 gave the same figures. Tile 5 lost alignment 0.31 us after its lanes were
+cut. The two tile hits that were queued in its merge FIFO were drained as
+lost, as the RTL does, and every single and counter equals the second pass.
+
+```
+marks traced                   2624, 2624 holdover offsets equal to the model, 0 of them not zero
+traced check                 844 received, 844 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches, 0 loose matches
+traced counters                 163 compared, 0 wrong
+latency, live singles           844 singles  mean    6.20 us  99.9%    9.06 us  max    9.06 us
+tb_top: tile 5 lanes cut at 200.0 us, back at 230.0 us, aligned again 2.70 us after their return
+run_top: retrain        verilator PASS (checked again, verdict PASS, 0 misses)
+```
+
+| Quantity | 505aca3 | 8551367, traced |
+|---|---|---|
+| Singles wrong of 844 | 2 | 0 |
+| LOST_HITS of tile 5 (model 75) | 75 | 75 |
+| Builder lost hits of tile 5 | 2 (model 0) | 2 (model 2) |
+| Aligned again after the lanes returned | 2.70 us | 2.70 us |
+| Latency, maximum | 8.97 us | 9.06 us |
+
+The check fails on a wrong trace. With the alignment loss of tile 5 removed
+from the trace, the second pass drops the tile only at the silence time-out,
+and the recheck (`--recheck --trace FILE`) reports two wrong singles, two
+missing singles and INACTIVE_HITS of tile 5 at 2 against 0. With one mark
+line of tile 7 removed, it fails on that mark.
+
+## Not checked
+
+The detection time of the alignment loss is taken from the RTL, and only the
+realignment within 1 ms is checked against a bound. Moving the traced loss
+up to 0.6 us earlier changes no single in this run, because the two hits had
+waited about 3 us. The case of the first run, a tile that sends frames while its
+receiver retrains, is still not tested.
