@@ -92,3 +92,21 @@ ports of one block are left out of the RAM check where the RTL leaves their
 outcome open. The model check was run on its own before this run, and
 netlist_sources() in run_top.py runs it before every later export. The
 one-hour build limit of run_top.py is too short for a build with one job.
+
+## Run on commit cb7b04d
+
+`python3 tb/top/run_top.py --scenario short --netlist --jobs 4 --build BUILD`
+was run on commit cb7b04d from a clean tree, which is `make test-top-netlist`
+with four build jobs. Synthesis and the netlist export took about 13 minutes,
+the Verilator build 1,609 s of wall time (425.9 s of CPU on 4 threads, 4.66 GB
+allocated), inside the one-hour limit of run_top.py, and the simulation 601 s.
+It passed:
+
+```
+tb_top: 116 counters compared
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+run_top: short          netlist   PASS (exit 0, verdict PASS, 601 s)
+```
+
+The HyperRAM training rule of commit fe5e88b and the later RTL were not
+simulated as a netlist.
