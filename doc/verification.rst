@@ -279,8 +279,10 @@ maximum.
 
 The scenarios are given in the table below. The short and resets scenarios
 run in CI (``make test-top``). All of them run at a release
-(``make test-top-release``), and any one alone with
-``python3 tb/top/run_top.py --scenario NAME``. Each uses the stimulus set of
+(``make test-top-release``, six side by side on one binary, TOP_PARALLEL),
+and any one alone with ``python3 tb/top/run_top.py --scenario NAME``. The
+stall scenario sets the length of a release run at about 85 minutes. Each
+uses the stimulus set of
 its own name, and all rates are event rates of the model, with its tile
 sharing, dark counts, LYSO background and pile-up. Random bus stalls start
 with a 2 % chance per bus cycle and last up to 40 cycles, except in the short

@@ -3,6 +3,7 @@
 # run_top.py  Build and run the top-level testbench
 # -----------------------------------------------------------------------------
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -10,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -794,6 +796,7 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="collect RTL line coverage")
     parser.add_argument("--coverage-goal", type=float, default=90.0)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--parallel", type=int, default=1, help="scenarios run side by side")
     parser.add_argument("--time-limit", type=int, default=0,
                         help="wall-clock limit of each run in seconds, 0 for the scenario's own")
     parser.add_argument("--plant", default="", help="plant a fault in the run: wrong_record")
@@ -842,9 +845,11 @@ def main():
     else:
         image = build_icarus(sources, build / kind, log, defines)
 
-    failures = 0
-    coverage_files = []
-    for name in names:
+    # Scenarios share the binary and each runs in a folder of its own, so
+    # several can run side by side
+    printing = threading.Lock()
+
+    def run_scenario(name):
         model_set, plusargs, limit_us, wall_limit, checks = SCENARIOS[name]
         folder = build / name
         run_log = folder / f"{kind}.log"
@@ -865,7 +870,6 @@ def main():
             command = [binary] + plusargs + ["+verilator+rand+reset+2", "+verilator+seed+7"]
             if args.coverage:
                 command += [f"+verilator+coverage+file+{data}", "+finish_on_fail=1"]
-                coverage_files.append(data)
         else:
             command = ["vvp", "-n", image] + plusargs
         code, verdicts, seconds = simulate(command, run_log, args.time_limit or wall_limit)
@@ -877,11 +881,18 @@ def main():
             if checks and code in (0, 1) and verdicts:
                 misses = analyse(name, checks, stimulus, folder, run_log)
                 good = good and misses == 0
-        print(f"run_top: {name:14s} {kind:9s} {'PASS' if good else 'FAIL'} "
-              f"(exit {code}, verdict {verdict}, {seconds:.0f} s, log {run_log})")
+        report = (f"run_top: {name:14s} {kind:9s} {'PASS' if good else 'FAIL'} "
+                  f"(exit {code}, verdict {verdict}, {seconds:.0f} s, log {run_log})")
         if not good:
-            failures += 1
-            print(tail(run_log))
+            report += "\n" + tail(run_log)
+        with printing:
+            print(report, flush=True)
+        return good
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
+        results = list(pool.map(run_scenario, names))
+    failures = results.count(False)
+    coverage_files = [build / name / "coverage.dat" for name in names] if args.coverage else []
 
     if args.coverage:
         merged = build / "coverage.dat"
