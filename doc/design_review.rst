@@ -222,8 +222,8 @@ same way, with the results in section 4.
        beside them (block at 138 to 166 MHz out of context). A sum starts
        at most every 34 cycles
      - tb/estimate (bit-exact vectors, 22 planted faults), runs/ooc-lane
-   * - Every dp unit, receiver and configuration stage takes its own
-       registered copy of dp_rst, one cycle late alike
+   * - Every dp unit, receiver and configuration stage takes its own copy
+       of dp_rst through two registers, two cycles late alike
      - One reset net across the die started the worst dp_clk path
      - Top-level short and resets scenarios, runs/pnr-sixth
    * - One async FIFO module for the link and output crossings, with frame

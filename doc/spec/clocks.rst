@@ -96,7 +96,14 @@ carry a frequency through a LUT.
 
 Every domain has its own reset from a reset_sync (three flops, asserted
 asynchronously, released on the third rising edge of the domain clock). A
-unit receives it already synchronized, as a synchronous active-high reset. The
+unit receives it already synchronized, as a synchronous active-high reset.
+The lock of PLL LL reaches the dp synchronizer through two more flops, one
+beside the PLL and one relay, each set at once and released on a dp_clk
+edge, because the asynchronous route across the die was longer than a dp
+period. After a lock the dp reset is therefore released on the fifth dp_clk
+edge. Every dp unit, receiver and configuration stage takes dp_rst through
+two registers of its own, the second beside its loads, so every unit enters
+and leaves reset two cycles after dp_rst, all in the same cycle. The
 domains, their reset sources and the SOFT_RESET bit of each are given in the
 table below.
 
@@ -617,7 +624,8 @@ Fault            Change                                                 Run     
 ===============  =====================================================  =========  ====================================
 binary_crossing  Pointers cross in binary                               responses  wr_level 35 in a 32-word FIFO
 full_one_late    wr_full from DEPTH - 2 words                           link       19 words held, 16 plus 2 in output
-room_one_over    wr_free one too high                                   commands   wr_free and wr_level add to 33
+room_one_over    wr_room does not count the write of the cycle          commands   wr_free and wr_level add to 96
+free_one_late    wr_free does not count the write of the cycle          commands   wr_free and wr_level add to 33
 commit_jump      Gray pointer jumps to the commit pointer               link       Word published during a freeze seen
 freeze_ignored   rd_freeze has no effect                                link       Word published during a freeze seen
 freed_at_fetch   READ_COMMIT frees a word at its fetch                  live       wr_level below the uncommitted words

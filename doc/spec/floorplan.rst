@@ -45,6 +45,8 @@ lane0_mult    2-63      34       multipliers of lanes.lanes[0]         Adder tre
 lane1_mult    64-124    34       multipliers of lanes.lanes[1]         Adder tree beside its products
 lane2_mult    2-63      58       multipliers of lanes.lanes[2]         Adder tree beside its products
 lane3_mult    64-124    58       multipliers of lanes.lanes[3]         Adder tree beside its products
+dp_lock       2-6       88-93    clocks.reset_dp_lock, local_lock      Beside PLL LL, short asynchronous route
+                                                                       from its lock output (crossing K4)
 ============  ========  =======  ====================================  ==========================================
 
 14.2 Seeds and Held Cells
@@ -65,6 +67,14 @@ not finished after 86 minutes, and with only the receivers, or only their
 event snapshot and FIFO logic, after 17 minutes, against about 5 minutes for
 the whole static placement without held logic. FLOORPLAN_HOLD names the
 regions (or all) whose logic is held, for a run that can afford this time.
+
+A few cells are always held, because they are too few to slow the
+legaliser. The flop that catches the lock of PLL LL and the inverter in front
+of its reset sit in the dp_lock region, and the second dp reset register of
+each receiver (dp_resets[t].dp_rst_unit) sits in its bank region, because its
+route into the FIFO valid gate and on into the correction engine missed
+dp_clk. In the runs of the timing work some of them were placed one column
+outside their region.
 
 The I/O cells and the logic bound to them (IDDRX2F, DELAYF, ODDRX1F), the
 edge clocks and clock dividers, the PLLs and the global buffers keep their own

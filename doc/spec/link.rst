@@ -284,7 +284,7 @@ Frame committed or dropped          3       Last byte of the frame
 Full flag                           2       Write pointer
 CHECK entered                       2       Both lanes locked
 LOAD entered on a retrain request   2       Edge detect of the request toggle
-Bit slip in the event counts        2       Slip of a lane, other events take 1
+Bit slip in the event counts        3       Slip of a lane, other events take 2
 ==================================  ======  ==============================================
 
 4.8 Counter Bank

@@ -160,9 +160,10 @@ module async_fifo #(
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] read_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] read_gray_sync;
 
-    // The read pointer is decoded in two stages, the upper half first, since
-    // a ten-bit decode in one cycle missed the link clock. Seeing reads a
-    // cycle later only makes full come early.
+    // The read pointer is decoded in two stages, each half alone and then
+    // the parity of the upper half into the lower, since a ten-bit decode in
+    // one cycle missed the link clock. Seeing reads a cycle later only makes
+    // full come early.
     localparam [DEPTH_LOG2:0] UPPER = ~((ONE << ((DEPTH_LOG2 + 1) / 2)) - ONE);
     reg  [DEPTH_LOG2:0] read_upper;
     reg  [DEPTH_LOG2:0] read_lower;
@@ -183,8 +184,8 @@ module async_fifo #(
 `endif
             read_gray_sync <= read_gray_meta;
             read_upper     <= from_gray(read_gray_sync & UPPER);
-            read_lower     <= read_gray_sync & ~UPPER;
-            read_seen      <= read_upper ^ from_gray(read_lower);
+            read_lower     <= from_gray(read_gray_sync & ~UPPER);
+            read_seen      <= read_upper ^ read_lower;
         end
 
     generate
@@ -230,12 +231,16 @@ module async_fifo #(
             // only crosses safely one step at a time. The published pointer
             // therefore walks up to the commit pointer one entry per cycle.
             // The step test ignores a commit of the same cycle and resumes
-            // a cycle later, which keeps it one LUT level and an OR deep.
+            // a cycle later, which keeps it two LUT levels and an OR deep.
             reg                 step;
             reg  [DEPTH_LOG2:0] publish_pointer;
             reg  [DEPTH_LOG2:0] publish_ahead;
 
             wire [DEPTH_LOG2:0] publish_next = step ? publish_ahead : publish_pointer;
+
+            // one LUT per bit, then the OR, where Yosys and ABC otherwise
+            // chain the compare seven levels deep
+            (* keep *) wire [DEPTH_LOG2:0] publish_apart = publish_next ^ commit_pointer;
 
             always @(posedge wr_clk)
                 if (wr_rst) begin
@@ -244,7 +249,7 @@ module async_fifo #(
                     publish_ahead   <= ONE;
                     write_gray      <= ZERO;
                 end else begin
-                    step <= publish_next != commit_pointer;
+                    step <= publish_apart != ZERO;
                     if (step) begin
                         publish_pointer <= publish_ahead;
                         publish_ahead   <= publish_ahead + ONE;
@@ -258,14 +263,18 @@ module async_fifo #(
                 wr_room  = !wr_full;
             end
         end else begin : stream_writes
+            // write_ahead is kept one above write_count, so both outcomes of
+            // wr_en come from registers through one subtraction each. The
+            // free count is the distance to the read pointer with its top
+            // bit inverted, which needs no adder.
             reg  [DEPTH_LOG2:0] write_count;
+            reg  [DEPTH_LOG2:0] write_ahead;
 
-            wire [DEPTH_LOG2:0] count_next  = write_count + ONE;
-            // both outcomes of wr_en are formed, and wr_en only selects
+            wire [DEPTH_LOG2:0] read_limit  = read_seen ^ CAPACITY;
             wire [DEPTH_LOG2:0] level_hold  = write_count - read_seen;
-            wire [DEPTH_LOG2:0] level_write = count_next - read_seen;
-            wire [DEPTH_LOG2:0] free_hold   = CAPACITY - level_hold;
-            wire [DEPTH_LOG2:0] free_write  = CAPACITY - level_write;
+            wire [DEPTH_LOG2:0] level_write = write_ahead - read_seen;
+            wire [DEPTH_LOG2:0] free_hold   = read_limit - write_count;
+            wire [DEPTH_LOG2:0] free_write  = read_limit - write_ahead;
 
             always @(posedge wr_clk) begin
                 store_en   <= wr_en && !wr_rst;
@@ -276,17 +285,20 @@ module async_fifo #(
             always @(posedge wr_clk)
                 if (wr_rst) begin
                     write_count <= ZERO;
+                    write_ahead <= ONE;
                     write_gray  <= ZERO;
                     wr_free     <= ZERO;
                     wr_level    <= ZERO;
                     wr_room     <= 1'b0;
                 end else begin
-                    if (wr_en)
-                        write_count <= count_next;
+                    if (wr_en) begin
+                        write_count <= write_ahead;
+                        write_ahead <= write_ahead + ONE;
+                    end
                     write_gray <= to_gray(write_count);
                     wr_level   <= wr_en ? level_write : level_hold;
                     wr_free    <= wr_en ? free_write : free_hold;
-                    wr_room    <= wr_en ? free_write != ZERO : free_hold != ZERO;
+                    wr_room    <= wr_en ? write_ahead != read_limit : write_count != read_limit;
                 end
 
             always @(*)

@@ -60,76 +60,89 @@ module link_decode #(
     // =========================================================================
     // Code bits are abcdei fghj with bit a in code[9].
     // six_class: 0 balanced, 1 plus two, 2 minus two, 3 invalid.
-    reg  [4:0] six_value;
-    reg  [1:0] six_class;
-    reg        six_k28;
+    // The 6b table packs {value, class, K28, 000111, 111000, x negative,
+    // x positive, x control}.
+    localparam SIX_BITS = 13;
+
     reg  [2:0] four_value;
     reg  [1:0] four_class;
     reg        four_alternate;
     reg        four_primary;
 
-    wire [5:0] six  = code[9:4];
     wire [3:0] four = code[3:0];
 
     // The tables leave out a default branch on purpose. Yosys then keeps
     // them as logic instead of a ROM, whose address register it would move
     // behind the table and so into the path from the lanes.
     /* verilator lint_off CASEINCOMPLETE */
-    always @(*) begin
-        six_value = 5'd0;
-        six_class = 2'd3;
-        six_k28   = 1'b0;
-        case (six)
-            6'b100111: begin six_value = 5'd0;  six_class = 2'd1; end
-            6'b011000: begin six_value = 5'd0;  six_class = 2'd2; end
-            6'b011101: begin six_value = 5'd1;  six_class = 2'd1; end
-            6'b100010: begin six_value = 5'd1;  six_class = 2'd2; end
-            6'b101101: begin six_value = 5'd2;  six_class = 2'd1; end
-            6'b010010: begin six_value = 5'd2;  six_class = 2'd2; end
-            6'b110001: begin six_value = 5'd3;  six_class = 2'd0; end
-            6'b110101: begin six_value = 5'd4;  six_class = 2'd1; end
-            6'b001010: begin six_value = 5'd4;  six_class = 2'd2; end
-            6'b101001: begin six_value = 5'd5;  six_class = 2'd0; end
-            6'b011001: begin six_value = 5'd6;  six_class = 2'd0; end
-            6'b111000: begin six_value = 5'd7;  six_class = 2'd0; end
-            6'b000111: begin six_value = 5'd7;  six_class = 2'd0; end
-            6'b111001: begin six_value = 5'd8;  six_class = 2'd1; end
-            6'b000110: begin six_value = 5'd8;  six_class = 2'd2; end
-            6'b100101: begin six_value = 5'd9;  six_class = 2'd0; end
-            6'b010101: begin six_value = 5'd10; six_class = 2'd0; end
-            6'b110100: begin six_value = 5'd11; six_class = 2'd0; end
-            6'b001101: begin six_value = 5'd12; six_class = 2'd0; end
-            6'b101100: begin six_value = 5'd13; six_class = 2'd0; end
-            6'b011100: begin six_value = 5'd14; six_class = 2'd0; end
-            6'b010111: begin six_value = 5'd15; six_class = 2'd1; end
-            6'b101000: begin six_value = 5'd15; six_class = 2'd2; end
-            6'b011011: begin six_value = 5'd16; six_class = 2'd1; end
-            6'b100100: begin six_value = 5'd16; six_class = 2'd2; end
-            6'b100011: begin six_value = 5'd17; six_class = 2'd0; end
-            6'b010011: begin six_value = 5'd18; six_class = 2'd0; end
-            6'b110010: begin six_value = 5'd19; six_class = 2'd0; end
-            6'b001011: begin six_value = 5'd20; six_class = 2'd0; end
-            6'b101010: begin six_value = 5'd21; six_class = 2'd0; end
-            6'b011010: begin six_value = 5'd22; six_class = 2'd0; end
-            6'b111010: begin six_value = 5'd23; six_class = 2'd1; end
-            6'b000101: begin six_value = 5'd23; six_class = 2'd2; end
-            6'b110011: begin six_value = 5'd24; six_class = 2'd1; end
-            6'b001100: begin six_value = 5'd24; six_class = 2'd2; end
-            6'b100110: begin six_value = 5'd25; six_class = 2'd0; end
-            6'b010110: begin six_value = 5'd26; six_class = 2'd0; end
-            6'b110110: begin six_value = 5'd27; six_class = 2'd1; end
-            6'b001001: begin six_value = 5'd27; six_class = 2'd2; end
-            6'b001110: begin six_value = 5'd28; six_class = 2'd0; end
-            6'b101110: begin six_value = 5'd29; six_class = 2'd1; end
-            6'b010001: begin six_value = 5'd29; six_class = 2'd2; end
-            6'b011110: begin six_value = 5'd30; six_class = 2'd1; end
-            6'b100001: begin six_value = 5'd30; six_class = 2'd2; end
-            6'b101011: begin six_value = 5'd31; six_class = 2'd1; end
-            6'b010100: begin six_value = 5'd31; six_class = 2'd2; end
-            6'b001111: begin six_value = 5'd28; six_class = 2'd1; six_k28 = 1'b1; end
-            6'b110000: begin six_value = 5'd28; six_class = 2'd2; six_k28 = 1'b1; end
-        endcase
-    end
+    function [SIX_BITS-1:0] six_table;
+        input [5:0] six;
+        reg   [4:0] six_value;
+        reg   [1:0] six_class;
+        reg         six_k28;
+        begin
+            six_value = 5'd0;
+            six_class = 2'd3;
+            six_k28   = 1'b0;
+            case (six)
+                6'b100111: begin six_value = 5'd0;  six_class = 2'd1; end
+                6'b011000: begin six_value = 5'd0;  six_class = 2'd2; end
+                6'b011101: begin six_value = 5'd1;  six_class = 2'd1; end
+                6'b100010: begin six_value = 5'd1;  six_class = 2'd2; end
+                6'b101101: begin six_value = 5'd2;  six_class = 2'd1; end
+                6'b010010: begin six_value = 5'd2;  six_class = 2'd2; end
+                6'b110001: begin six_value = 5'd3;  six_class = 2'd0; end
+                6'b110101: begin six_value = 5'd4;  six_class = 2'd1; end
+                6'b001010: begin six_value = 5'd4;  six_class = 2'd2; end
+                6'b101001: begin six_value = 5'd5;  six_class = 2'd0; end
+                6'b011001: begin six_value = 5'd6;  six_class = 2'd0; end
+                6'b111000: begin six_value = 5'd7;  six_class = 2'd0; end
+                6'b000111: begin six_value = 5'd7;  six_class = 2'd0; end
+                6'b111001: begin six_value = 5'd8;  six_class = 2'd1; end
+                6'b000110: begin six_value = 5'd8;  six_class = 2'd2; end
+                6'b100101: begin six_value = 5'd9;  six_class = 2'd0; end
+                6'b010101: begin six_value = 5'd10; six_class = 2'd0; end
+                6'b110100: begin six_value = 5'd11; six_class = 2'd0; end
+                6'b001101: begin six_value = 5'd12; six_class = 2'd0; end
+                6'b101100: begin six_value = 5'd13; six_class = 2'd0; end
+                6'b011100: begin six_value = 5'd14; six_class = 2'd0; end
+                6'b010111: begin six_value = 5'd15; six_class = 2'd1; end
+                6'b101000: begin six_value = 5'd15; six_class = 2'd2; end
+                6'b011011: begin six_value = 5'd16; six_class = 2'd1; end
+                6'b100100: begin six_value = 5'd16; six_class = 2'd2; end
+                6'b100011: begin six_value = 5'd17; six_class = 2'd0; end
+                6'b010011: begin six_value = 5'd18; six_class = 2'd0; end
+                6'b110010: begin six_value = 5'd19; six_class = 2'd0; end
+                6'b001011: begin six_value = 5'd20; six_class = 2'd0; end
+                6'b101010: begin six_value = 5'd21; six_class = 2'd0; end
+                6'b011010: begin six_value = 5'd22; six_class = 2'd0; end
+                6'b111010: begin six_value = 5'd23; six_class = 2'd1; end
+                6'b000101: begin six_value = 5'd23; six_class = 2'd2; end
+                6'b110011: begin six_value = 5'd24; six_class = 2'd1; end
+                6'b001100: begin six_value = 5'd24; six_class = 2'd2; end
+                6'b100110: begin six_value = 5'd25; six_class = 2'd0; end
+                6'b010110: begin six_value = 5'd26; six_class = 2'd0; end
+                6'b110110: begin six_value = 5'd27; six_class = 2'd1; end
+                6'b001001: begin six_value = 5'd27; six_class = 2'd2; end
+                6'b001110: begin six_value = 5'd28; six_class = 2'd0; end
+                6'b101110: begin six_value = 5'd29; six_class = 2'd1; end
+                6'b010001: begin six_value = 5'd29; six_class = 2'd2; end
+                6'b011110: begin six_value = 5'd30; six_class = 2'd1; end
+                6'b100001: begin six_value = 5'd30; six_class = 2'd2; end
+                6'b101011: begin six_value = 5'd31; six_class = 2'd1; end
+                6'b010100: begin six_value = 5'd31; six_class = 2'd2; end
+                6'b001111: begin six_value = 5'd28; six_class = 2'd1; six_k28 = 1'b1; end
+                6'b110000: begin six_value = 5'd28; six_class = 2'd2; six_k28 = 1'b1; end
+            endcase
+            six_table = {six_value, six_class, six_k28,
+                         six == 6'b000111, six == 6'b111000,
+                         six == 6'b100011 || six == 6'b010011 || six == 6'b001011,
+                         six == 6'b110100 || six == 6'b101100 || six == 6'b011100,
+                         six == 6'b111010 || six == 6'b000101 || six == 6'b110110 ||
+                         six == 6'b001001 || six == 6'b101110 || six == 6'b010001 ||
+                         six == 6'b011110 || six == 6'b100001};
+        end
+    endfunction
 
     // K28 after 110000 carries the complemented fghj of the data table. The
     // test is made a stage early, so the 4b table sees five inputs.
@@ -160,6 +173,45 @@ module link_decode #(
     /* verilator lint_on CASEINCOMPLETE */
 
     // =========================================================================
+    // Part stage: 6b table split on its first two bits
+    // =========================================================================
+    // Every output of the 6b table is registered as its four cofactors over
+    // code[9:8], one LUT each, and stage 1 selects among them. The whole
+    // table in one stage was six LUT levels deep and missed the link clock.
+    reg                    part_valid;
+    reg                    part_lane;
+    reg                    part_misplaced;
+    reg  [1:0]             part_select;
+    reg  [4*SIX_BITS-1:0]  part_six;
+    reg  [2:0]             part_four_value;
+    reg  [1:0]             part_four_class;
+    reg                    part_four_high;
+    reg                    part_four_low;
+    reg                    part_alternate;
+    reg                    part_primary;
+
+    integer part;
+    always @(posedge clk) begin
+        if (rst)
+            part_valid <= 1'b0;
+        else
+            part_valid <= s0_valid;
+        part_lane       <= s0_lane;
+        part_misplaced  <= s0_misplaced;
+        part_select     <= code[9:8];
+        for (part = 0; part < 4; part = part + 1)
+            part_six[SIX_BITS * part +: SIX_BITS] <= six_table({part[1:0], code[7:4]});
+        part_four_value <= four_value;
+        part_four_class <= four_class;
+        part_four_high  <= (four == 4'b0011);
+        part_four_low   <= (four == 4'b1100);
+        part_alternate  <= four_alternate;
+        part_primary    <= four_primary;
+    end
+
+    wire [SIX_BITS-1:0] six_bits = part_six[SIX_BITS * part_select +: SIX_BITS];
+
+    // =========================================================================
     // Stage 1: sub-block lookup
     // =========================================================================
     reg       s1_valid;
@@ -184,25 +236,17 @@ module link_decode #(
         if (rst)
             s1_valid <= 1'b0;
         else
-            s1_valid <= s0_valid;
-        s1_lane       <= s0_lane;
-        s1_misplaced  <= s0_misplaced;
-        s1_six_value  <= six_value;
-        s1_four_value <= four_value;
-        s1_six_class  <= six_class;
-        s1_four_class <= four_class;
-        s1_six_high   <= (six == 6'b000111);
-        s1_six_low    <= (six == 6'b111000);
-        s1_four_high  <= (four == 4'b0011);
-        s1_four_low   <= (four == 4'b1100);
-        s1_k28        <= six_k28;
-        s1_alternate  <= four_alternate;
-        s1_primary    <= four_primary;
-        s1_x_negative <= (six == 6'b100011) || (six == 6'b010011) || (six == 6'b001011);
-        s1_x_positive <= (six == 6'b110100) || (six == 6'b101100) || (six == 6'b011100);
-        s1_x_control  <= (six == 6'b111010) || (six == 6'b000101) || (six == 6'b110110) ||
-                         (six == 6'b001001) || (six == 6'b101110) || (six == 6'b010001) ||
-                         (six == 6'b011110) || (six == 6'b100001);
+            s1_valid <= part_valid;
+        s1_lane       <= part_lane;
+        s1_misplaced  <= part_misplaced;
+        {s1_six_value, s1_six_class, s1_k28, s1_six_high, s1_six_low,
+         s1_x_negative, s1_x_positive, s1_x_control} <= six_bits;
+        s1_four_value <= part_four_value;
+        s1_four_class <= part_four_class;
+        s1_four_high  <= part_four_high;
+        s1_four_low   <= part_four_low;
+        s1_alternate  <= part_alternate;
+        s1_primary    <= part_primary;
     end
 
     // =========================================================================
@@ -218,15 +262,21 @@ module link_decode #(
     reg [7:0] s2_byte;
     reg       s2_control;
     reg       s2_bad;
-    reg       s2_six_error_positive, s2_six_error_negative;
-    reg       s2_middle_positive, s2_middle_negative;
-    reg       s2_four_error_positive, s2_four_error_negative;
+    reg       s2_wrong_positive, s2_wrong_negative;
     reg       s2_end_set, s2_end_level;
 
     // Alternate 7 is data only after 17, 18, 20 (negative) or 11, 13, 14
     // (positive), and the primary 7 is illegal exactly there.
     wire need_negative = !s1_k28 && ((s1_alternate && s1_x_negative) || (s1_primary && s1_x_positive));
     wire need_positive = !s1_k28 && ((s1_alternate && s1_x_positive) || (s1_primary && s1_x_negative));
+
+    wire six_error_positive  = (s1_six_class == 2'd1) || s1_six_low;
+    wire six_error_negative  = (s1_six_class == 2'd2) || s1_six_high;
+    wire middle_positive     = (s1_six_class == 2'd1) || s1_six_high ||
+                               ((s1_six_class != 2'd2) && !s1_six_low);
+    wire middle_negative     = (s1_six_class == 2'd1) || s1_six_high;
+    wire four_error_positive = (s1_four_class == 2'd1) || s1_four_low || need_negative;
+    wire four_error_negative = (s1_four_class == 2'd2) || s1_four_high || need_positive;
 
     always @(posedge clk) begin
         if (rst)
@@ -241,14 +291,12 @@ module link_decode #(
                         (s1_k28 && s1_primary) ||
                         (!s1_k28 && s1_alternate && !s1_x_control && !s1_x_negative && !s1_x_positive);
 
-        s2_six_error_positive  <= (s1_six_class == 2'd1) || s1_six_low;
-        s2_six_error_negative  <= (s1_six_class == 2'd2) || s1_six_high;
-        s2_middle_positive     <= (s1_six_class == 2'd1) || s1_six_high ||
-                                  ((s1_six_class != 2'd2) && !s1_six_low);
-        s2_middle_negative     <= (s1_six_class == 2'd1) || s1_six_high;
-
-        s2_four_error_positive <= (s1_four_class == 2'd1) || s1_four_low || need_negative;
-        s2_four_error_negative <= (s1_four_class == 2'd2) || s1_four_high || need_positive;
+        // symbol wrong at each starting disparity, formed here so that the
+        // running disparity of stage 3 only selects
+        s2_wrong_positive      <= six_error_positive ||
+                                  (middle_positive ? four_error_positive : four_error_negative);
+        s2_wrong_negative      <= six_error_negative ||
+                                  (middle_negative ? four_error_positive : four_error_negative);
 
         // disparity after the whole symbol, when either sub-block sets it
         s2_end_set             <= (s1_six_class == 2'd1) || (s1_six_class == 2'd2) ||
@@ -275,10 +323,8 @@ module link_decode #(
     reg  [1:0] known;
     reg  [1:0] wrong;
 
-    wire wrong_positive = s2_six_error_positive ||
-                          (s2_middle_positive ? s2_four_error_positive : s2_four_error_negative);
-    wire wrong_negative = s2_six_error_negative ||
-                          (s2_middle_negative ? s2_four_error_positive : s2_four_error_negative);
+    wire wrong_positive = s2_wrong_positive;
+    wire wrong_negative = s2_wrong_negative;
 
     wire running    = disparity[s2_lane];
     wire certain    = known[s2_lane];

@@ -73,32 +73,51 @@ module link_event_count (
     always @(posedge link_clk)
         request_done <= request_seen;
 
-    wire [1:0] code_step = {1'b0, event_code[0]} + {1'b0, event_code[1]};
-    // The slip step is registered first and counted a cycle late, which
-    // keeps the four-input sum off the path into the count. Clearing it
-    // during the link reset matches the counting flag of the next cycle.
+    // Every event is registered beside the counts before it is added, with
+    // the same reset gating as before. The sources sit in
+    // the framer and the lanes, and the counts are pulled toward the dp side,
+    // so the route between them missed the link clock with the adder behind
+    // it. An event of a snapshot cycle is counted in the next period.
+    reg        frame_seen, mark_seen, crc_seen, short_seen, full_seen, retrain_seen;
+    reg  [1:0] code_seen;
+    reg  [1:0] extra_seen, fewer_seen;
+
+    initial {frame_seen, mark_seen, crc_seen, short_seen, full_seen, retrain_seen} = 6'd0;
+    initial {code_seen, extra_seen, fewer_seen} = 6'd0;
+
+    always @(posedge link_clk) begin
+        counting     <= !link_reset;
+        frame_seen   <= counting && event_frame;
+        mark_seen    <= counting && event_mark;
+        crc_seen     <= counting && event_crc;
+        short_seen   <= counting && event_short;
+        full_seen    <= counting && event_full;
+        retrain_seen <= counting && event_retrain;
+        code_seen    <= counting ? event_code : 2'd0;
+        extra_seen   <= link_reset ? 2'd0 : slip_extra;
+        fewer_seen   <= link_reset ? 2'd0 : slip_fewer;
+    end
+
+    // The slip step is registered once more and counted a cycle after the
+    // other events, which keeps the four-input sum off the path into the
+    // count.
     reg  [3:0] slip_step;
 
     initial slip_step = 4'd0;
 
-    always @(posedge link_clk) begin
-        if (link_reset)
-            slip_step <= 4'd0;
-        else
-            slip_step <= {3'd0, slip_extra[0]} + {3'd0, slip_extra[1]} -
-                         {3'd0, slip_fewer[0]} - {3'd0, slip_fewer[1]};
-    end
-
     always @(posedge link_clk)
-        counting <= !link_reset;
+        slip_step <= {3'd0, extra_seen[0]} + {3'd0, extra_seen[1]} -
+                     {3'd0, fewer_seen[0]} - {3'd0, fewer_seen[1]};
 
-    wire [1:0] frames_next   = frames   + {1'd0, counting && event_frame};
-    wire [4:0] marks_next    = marks    + {4'd0, counting && event_mark};
-    wire [4:0] crcs_next     = crcs     + {4'd0, counting && event_crc};
-    wire [7:0] codes_next    = codes    + (counting ? {6'd0, code_step} : 8'd0);
-    wire [5:0] cuts_next     = cuts     + {5'd0, counting && event_short};
-    wire [4:0] fulls_next    = fulls    + {4'd0, counting && event_full};
-    wire       retrains_next = retrains + (counting && event_retrain);
+    wire [1:0] code_step = {1'b0, code_seen[0]} + {1'b0, code_seen[1]};
+
+    wire [1:0] frames_next   = frames   + {1'd0, frame_seen};
+    wire [4:0] marks_next    = marks    + {4'd0, mark_seen};
+    wire [4:0] crcs_next     = crcs     + {4'd0, crc_seen};
+    wire [7:0] codes_next    = codes    + {6'd0, code_step};
+    wire [5:0] cuts_next     = cuts     + {5'd0, short_seen};
+    wire [4:0] fulls_next    = fulls    + {4'd0, full_seen};
+    wire       retrains_next = retrains + retrain_seen;
     wire [3:0] slips_next    = slips    + slip_step;
 
     always @(posedge link_clk) begin

@@ -68,11 +68,33 @@ module link_lane #(
     // =========================================================================
     // Bit 0 is the oldest sample of the cycle.
     reg [3:0] samples;
-    reg [3:2] samples_last;
+    reg       sample_last;
 
     always @(posedge clk) begin
-        samples      <= {q3, q2, q1, q0};
-        samples_last <= samples[3:2];
+        samples     <= {q3, q2, q1, q0};
+        sample_last <= samples[3];
+    end
+
+    // The phase votes of both roles are formed here from the new samples,
+    // and stage B only picks one by role. The sample registers sit at the
+    // pad and stage B further in, and the votes after that route missed the
+    // link clock.
+    function signed [2:0] vote;
+        input transition;
+        input late;
+        vote = !transition ? 3'sd0 : late ? 3'sd1 : -3'sd1;
+    endfunction
+
+    wire [5:0] window = {q3, q2, q1, q0, samples[3:2]};   // window[0] is sample -2
+
+    reg signed [2:0] votes_even;    // role 0
+    reg signed [2:0] votes_odd;     // role 1
+
+    always @(posedge clk) begin
+        votes_even <= vote(window[0] ^ window[2], window[1] == window[2]) +
+                      vote(window[2] ^ window[4], window[3] == window[4]);
+        votes_odd  <= vote(window[1] ^ window[3], window[2] == window[3]) +
+                      vote(window[3] ^ window[5], window[4] == window[5]);
     end
 
     // =========================================================================
@@ -85,19 +107,6 @@ module link_lane #(
     reg [1:0] bit_count;
     reg [2:0] bits;
     reg signed [2:0] votes;     // up votes minus down votes
-
-    wire [5:0] window = {samples, samples_last[3:2]};   // window[0] is sample -2
-
-    wire transition_a = role ? (window[1] ^ window[3]) : (window[0] ^ window[2]);
-    wire edge_a_late  = role ? (window[2] == window[3]) : (window[1] == window[2]);
-    wire transition_b = role ? (window[3] ^ window[5]) : (window[2] ^ window[4]);
-    wire edge_b_late  = role ? (window[4] == window[5]) : (window[3] == window[4]);
-
-    function signed [2:0] vote;
-        input transition;
-        input late;
-        vote = !transition ? 3'sd0 : late ? 3'sd1 : -3'sd1;
-    endfunction
 
     always @(posedge clk) begin
         if (restart) begin
@@ -114,7 +123,7 @@ module link_lane #(
                 votes      <= 3'sd0;
                 if (!role) begin
                     bit_count  <= 2'd3;
-                    bits       <= {samples_last[3], samples[1], samples[3]};
+                    bits       <= {sample_last, samples[1], samples[3]};
                     slip_extra <= 1'b1;
                 end else begin
                     bit_count <= 2'd2;
@@ -134,7 +143,7 @@ module link_lane #(
             end else begin
                 bit_count  <= 2'd2;
                 bits       <= role ? {1'b0, samples[1], samples[3]} : {1'b0, samples[0], samples[2]};
-                votes      <= vote(transition_a, edge_a_late) + vote(transition_b, edge_b_late);
+                votes      <= role ? votes_odd : votes_even;
             end
         end
     end
@@ -383,10 +392,12 @@ module link_lane #(
             emit               <= 1'b0;
             symbol_misplaced_f <= 1'b0;
             pick               <= comma_e[2] ? 2'd2 : comma_e[1] ? 2'd1 : 2'd0;
+            // held is used only while locked, so it follows the commas in
+            // every unlocked cycle and lock_now stays off its enable
+            held               <= comma_e[2] ? 10'd4 : comma_e[1] ? 10'd2 : 10'd1;
             if (lock_now) begin
                 locked <= 1'b1;
                 emit   <= 1'b1;
-                held   <= comma_e[2] ? 10'd4 : comma_e[1] ? 10'd2 : 10'd1;
             end
         end else begin
             emit <= complete;

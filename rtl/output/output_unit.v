@@ -616,11 +616,13 @@ module output_unit (
 
     // Host address to bank word: 0x10 to 0x19 keep their low bits, 0x06 and
     // 0x07 move to 14 and 15
+    // The host reads the bank through a read port of its own, which keeps
+    // the address decode off the fold's read address.
     wire [3:0]  host_index = cfg_addr[4] ? cfg_addr[3:0] : {1'b1, cfg_addr[2:0]};
     wire        host_turn  = cfg_rd && selected;
     wire        fold       = !host_turn;
-    wire [3:0]  read_index = host_turn ? host_index : fold_index;
-    wire [31:0] bank_word  = bank_live[read_index] ? bank[read_index] : 32'd0;
+    wire [31:0] bank_word  = bank_live[fold_index] ? bank[fold_index] : 32'd0;
+    wire [31:0] host_word  = bank_live[host_index] ? bank[host_index] : 32'd0;
     wire [3:0]  sweep_next = sweep == SOURCES - 1 ? 4'd0 : sweep + 4'd1;
 
     always @(posedge dp_clk) begin
@@ -679,7 +681,7 @@ module output_unit (
                 20'h00014: cfg_rdata <= {20'd0, list_level};
                 20'h00006, 20'h00007, 20'h00010, 20'h00011, 20'h00015,
                 20'h00016, 20'h00017, 20'h00018, 20'h00019:
-                           cfg_rdata <= bank_word;
+                           cfg_rdata <= host_word;
                 default:   cfg_rdata <= 32'd0;
             endcase
 

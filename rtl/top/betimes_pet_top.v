@@ -103,31 +103,40 @@ module betimes_pet_top #(
     // =========================================================================
     // dp reset copies
     // =========================================================================
-    // Every dp unit, receiver and configuration stage takes its own registered
-    // copy of dp_rst, so that each copy is placed beside its loads. One reset
-    // net across the die was the worst dp_clk path. Every copy is one cycle
-    // late alike, so the units still enter and leave reset together.
+    // Every dp unit, receiver and configuration stage takes its own copy of
+    // dp_rst through two registers, the second placed beside its loads. One
+    // reset net across the die was the worst dp_clk path, and with a single
+    // register a receiver's copy still sat halfway to the synchronizer. The
+    // floorplan holds the receivers' second registers in their bank regions.
+    // Every copy is two cycles late alike, so the units still enter and leave
+    // reset together.
     localparam COPY_RX = 0, COPY_GROUP = 16, COPY_COUNTERS = 20, COPY_BUILDER = 21,
                COPY_ESTIMATOR = 22, COPY_PCE = 23, COPY_COMPLETION = 24,
                COPY_OUTPUT = 25, COPY_CONTROL = 26, COPY_STAGE = 27;
     localparam COPIES = 41;
 
     // Yosys merges the bits of one vector register with equal inputs even
-    // under keep, so each copy has an always block of its own.
+    // under keep, so each register has an always block of its own.
     wire [COPIES-1:0] dp_rst_copy;
 
     genvar copy;
     generate
         for (copy = 0; copy < COPIES; copy = copy + 1) begin : dp_resets
             reg dp_rst_q;
+            reg dp_rst_unit;
 
-            initial dp_rst_q = 1'b1;
+            initial dp_rst_q    = 1'b1;
+            initial dp_rst_unit = 1'b1;
 
             (* keep *)
             always @(posedge dp_clk)
                 dp_rst_q <= dp_rst;
 
-            assign dp_rst_copy[copy] = dp_rst_q;
+            (* keep *)
+            always @(posedge dp_clk)
+                dp_rst_unit <= dp_rst_q;
+
+            assign dp_rst_copy[copy] = dp_rst_unit;
         end
     endgenerate
 
@@ -200,6 +209,29 @@ module betimes_pet_top #(
     );
 
     assign host_miso = host_cs_n ? 1'bz : host_miso_data;
+
+    // Each correction engine and the builder take their own registered copy
+    // of epoch_valid, placed beside the loads, because the one net from the
+    // monitor to the four engines missed dp_clk. All copies are one cycle
+    // late alike, so the engines and the builder still see the epoch change
+    // in the same cycle.
+    localparam EPOCH_BUILDER = 4;
+    wire [4:0] epoch_valid_copy;
+
+    genvar epoch;
+    generate
+        for (epoch = 0; epoch < 5; epoch = epoch + 1) begin : epoch_copies
+            reg epoch_valid_q;
+
+            initial epoch_valid_q = 1'b0;
+
+            (* keep *)
+            always @(posedge dp_clk)
+                epoch_valid_q <= epoch_valid;
+
+            assign epoch_valid_copy[epoch] = epoch_valid_q;
+        end
+    endgenerate
 
     // =========================================================================
     // Tile receivers and correction
@@ -291,7 +323,7 @@ module betimes_pet_top #(
                 .fifo_data   (link_fifo_data[144 * group + 143 : 144 * group]),
                 .fifo_ready  (link_fifo_ready[4 * group + 3 : 4 * group]),
                 .rx_aligned  (rx_aligned[4 * group + 3 : 4 * group]),
-                .epoch_valid (epoch_valid),
+                .epoch_valid (epoch_valid_copy[group]),
                 .hit_wr      (hit_wr[4 * group + 3 : 4 * group]),
                 .hit_wdata   (hit_wdata[432 * group + 431 : 432 * group]),
                 .hit_room    (hit_room[4 * group + 3 : 4 * group]),
@@ -330,7 +362,7 @@ module betimes_pet_top #(
         .cfg_wdata  (stage_wdata[32 * (STAGE_BUILDER) +: 32]),
         .cfg_rdata  (cfg_rdata_builder),
         .rx_aligned  (rx_aligned),
-        .epoch_valid (epoch_valid),
+        .epoch_valid (epoch_valid_copy[EPOCH_BUILDER]),
         .hit_wr     (hit_wr),
         .hit_wdata  (hit_wdata),
         .hit_room   (hit_room),

@@ -344,9 +344,32 @@ module clock_reset (
         .rst         (reg_por)
     );
 
+    // The lock is caught by a flop of its own beside PLL LL and passed on by
+    // a relay flop, each set at once and released on a dp_clk edge. The route
+    // from the PLL corner to the synchronizer then becomes two timed dp_clk
+    // paths, since the direct asynchronous route across the die exceeded a
+    // dp period and a single timed hop did too.
+    (* keep *) reg reset_dp_lock;
+    (* keep *) reg reset_dp_relay;
+
+    initial reset_dp_lock  = 1'b1;
+    initial reset_dp_relay = 1'b1;
+
+    always @(posedge dp_clk or negedge local_lock)
+        if (!local_lock)
+            reset_dp_lock <= 1'b1;
+        else
+            reset_dp_lock <= 1'b0;
+
+    always @(posedge dp_clk or posedge reset_dp_lock)
+        if (reset_dp_lock)
+            reset_dp_relay <= 1'b1;
+        else
+            reset_dp_relay <= 1'b0;
+
     reset_sync reset_dp (
         .clk         (dp_clk),
-        .async_reset (~local_lock | soft_reset[0]),
+        .async_reset (reset_dp_relay | soft_reset[0]),
         .rst         (dp_rst)
     );
 

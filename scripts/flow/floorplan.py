@@ -36,6 +36,7 @@ REGIONS = [
     ("lane1_mult",     64,  34, 124,  34, "mult"),
     ("lane2_mult",      2,  58,  63,  58, "mult"),
     ("lane3_mult",     64,  58, 124,  58, "mult"),
+    ("dp_lock",         2,  88,   6,  93, "anchor"),
 ]
 
 # ----------------------------------------------------------------------------
@@ -48,6 +49,8 @@ GROUP_REGIONS = ("correct_ul", "correct_ll", "correct_ur", "correct_lr")
 
 RULES = [("tiles[%d].receiver." % tile, "rx_bank%d" % (7, 6, 2, 3)[tile // 4])
          for tile in range(16)]
+RULES += [("dp_resets[%d].dp_rst_unit" % tile, "rx_bank%d" % (7, 6, 2, 3)[tile // 4])
+          for tile in range(16)]
 RULES += [("groups[%d].correction." % group, GROUP_REGIONS[group]) for group in range(4)]
 RULES += [("builder.tiles[%d]." % tile, None) for tile in range(16)]
 RULES += [
@@ -55,6 +58,8 @@ RULES += [
     ("receiver_counters.",               "builder"),
     ("output_path.",                     "output"),
     ("registers.",                       "output"),
+    ("clocks.reset_dp_lock",             "dp_lock"),
+    ("clocks.local_lock",                "dp_lock"),
     ("clocks.",                          "output"),
     ("position.",                        "pce"),
     ("join_results.",                    "pce"),
@@ -62,6 +67,15 @@ RULES += [
 ]
 RULES += [("lanes.lanes[%d]." % lane, "lane%d" % lane) for lane in range(4)]
 
+# A few cells are always held, whatever FLOORPLAN_HOLD says. The flop that
+# catches the lock of PLL LL, and the inverter that Yosys puts in front of its
+# reset, sit in the corner beside the PLL, so that the asynchronous route from
+# the lock output stays short (crossing row K4). The last dp reset register
+# of each receiver stays in its bank region, because its route into the FIFO
+# valid gate and on into the correction engine missed dp_clk.
+ALWAYS_HELD = ["clocks.reset_dp_lock", "clocks.local_lock"]
+ALWAYS_HELD += ["dp_resets[%d].dp_rst_unit" % tile for tile in range(16)]
+#
 # By default no logic is held. The static placer spreads cells without regard
 # to regions and its strict legaliser then pulls each held cell in by random
 # search. That did not finish within 86 minutes with every unit held, nor
@@ -120,6 +134,7 @@ def rule_of(name):
 # ----------------------------------------------------------------------------
 check_overlap()
 logic_regions = [region[0] for region in REGIONS if region[5] == "logic"]
+anchors = [region[0] for region in REGIONS if region[5] == "anchor"]
 held = logic_regions if HOLD == ["all"] else HOLD
 unknown = [name for name in held if name not in logic_regions]
 if unknown:
@@ -139,9 +154,11 @@ for cell_name, cell in ctx.cells:
     if cell.bel is not None:
         continue
 
-    if cell_type in LOGIC_TYPES and region is not None:
+    if cell_type in LOGIC_TYPES and region in anchors:
+        ctx.constrainCellToRegion(cell_name, region)
+    elif cell_type in LOGIC_TYPES and region is not None:
         demand[region][cell_type] = demand[region].get(cell_type, 0) + 1
-        if region in held:
+        if region in held or prefix in ALWAYS_HELD:
             ctx.constrainCellToRegion(cell_name, region)
     elif cell_type == "MULT18X18D" and region is not None and region.startswith("lane"):
         ctx.constrainCellToRegion(cell_name, region + "_mult")
@@ -200,6 +217,8 @@ for cell_name, cell, region in blocks:
 lines = ["%-12s %-13s %7s %7s %6s" % ("region", "type", "cells", "sites", "fill")]
 overfull = []
 for name, *_, kind in REGIONS:
+    if kind == "anchor":
+        continue
     types = LOGIC_TYPES[:2] if kind == "logic" else ("MULT18X18D",)
     for cell_type in types:
         cells = demand[name].get(cell_type, 0)

@@ -69,7 +69,8 @@ cat <<'PLANTS'
 binary_crossing|responses|s/^        to_gray = value ^ (value >> 1);/        to_gray = value;/
 binary_crossing|responses|s/^                from_gray\[bit_index\] = ^(gray >> bit_index);/                from_gray[bit_index] = gray[bit_index];/
 full_one_late|link|s/^    localparam \[DEPTH_LOG2:0\] FULL_AT  = CAPACITY - 3;/    localparam [DEPTH_LOG2:0] FULL_AT  = CAPACITY - 2;/
-room_one_over|commands|s/^            wire \[DEPTH_LOG2:0\] free_write  = CAPACITY - level_write;/            wire [DEPTH_LOG2:0] free_write  = CAPACITY + ONE - level_write;/
+room_one_over|commands|s/^                    wr_room    <= wr_en ? write_ahead != read_limit : write_count != read_limit;/                    wr_room    <= write_count != read_limit;/
+free_one_late|commands|s/^                    wr_free    <= wr_en ? free_write : free_hold;/                    wr_free    <= free_hold;/
 commit_jump|link|s/^                    write_gray <= to_gray(publish_next);/                    write_gray <= to_gray(commit_pointer);/
 freeze_ignored|link|s/^            if (!rd_freeze)$/            if (1'b1)/
 freed_at_fetch|live|s/^                end else if (rd_commit) begin/                end else if (fetch) begin/

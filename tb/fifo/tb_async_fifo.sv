@@ -273,6 +273,10 @@ module tb_async_fifo #(
             if (READ_COMMIT && wr_level < written - freed)
                 fail($sformatf("wr_level %0d below %0d words written and not committed",
                                wr_level, written - freed));
+            // a writer that trusts wr_free never overflows
+            if (!FRAMES && wr_free + held > DEPTH + (READ_COMMIT ? 0 : 2))
+                fail($sformatf("wr_free %0d above the %0d entries free", wr_free,
+                               DEPTH + (READ_COMMIT ? 0 : 2) - held));
             if (wr_full)
                 full_cycles++;
         end
