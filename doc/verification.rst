@@ -210,7 +210,10 @@ line or no mark, when a traced mark is not in the stimulus, when a mark of
 the stimulus has no line although its tile was aligned (from 5 us before a
 fall of the aligned level to 1 us after the rise) and no dp reset was within
 1 us, or when the holdover offset of a traced mark differs from the model's
-for the same L. The rules of the correction engine and the merge are
+for the same L. The offset of a mark whose O update lies within 100 ns
+before a rise of dp_rst is not compared, because the testbench reads it a few
+cycles after the update, when the reset may already have cleared it, and the
+reset drops the mark's entry anyway. The rules of the correction engine and the merge are
 therefore checked in every bit, while the cycles of the alignment and epoch
 changes and the stamp of L are taken from the RTL. The stamp is checked by
 tb/correct_group (marks waiting behind the frames of other tiles), and the

@@ -8,6 +8,7 @@ import numpy as np
 ALIGN_BEFORE_PS = 5e6
 ALIGN_AFTER_PS = 1e6
 RESET_MARGIN_PS = 1e6
+JOB_MARGIN_PS = 100e3
 RETURN_CYCLES = 2048
 DP_CYCLE_PS = 8000.0
 
@@ -152,7 +153,11 @@ def apply(entries, trace):
         found.add(key)
         local_time[index] = mark["local_time"]
         when[index] = mark["time"]
-        mark_offset[index] = mark["offset"]
+        # The traced offset is read a few cycles after the O update, so for
+        # an update just before a dp reset it can show the reset instead.
+        # The reset drops the mark's entry, and its offset is not compared.
+        if not any(low - JOB_MARGIN_PS <= mark["time"] < low for low, _ in resets):
+            mark_offset[index] = mark["offset"]
     unknown = [key for key in traced if key not in found]
     if missing:
         first = min(missing)

@@ -789,7 +789,7 @@ def recheck(names, build, kind, trace):
 def main():
     parser = argparse.ArgumentParser(description="Top-level testbench runner")
     parser.add_argument("--scenario", default="ci",
-                        help="scenario name, 'ci' or 'release'")
+                        help="scenario name, names joined by commas, 'ci' or 'release'")
     parser.add_argument("--sim", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--build", default=os.environ.get("TOP_BUILD", "build/top"))
     parser.add_argument("--netlist", action="store_true", help="simulate the synthesized netlist")
@@ -817,7 +817,7 @@ def main():
         print(f"run_top: self-test {len(SELFTEST_CASES) - wrong} right, {wrong} wrong")
         sys.exit(1 if wrong else 0)
     groups = {"ci": CI_SCENARIOS, "release": RELEASE_SCENARIOS}
-    names = groups.get(args.scenario, [args.scenario])
+    names = groups.get(args.scenario, args.scenario.split(","))
     for name in names:
         if name not in SCENARIOS:
             fail(f"unknown scenario {name}")
