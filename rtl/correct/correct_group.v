@@ -76,6 +76,9 @@ module correct_group #(
     reg        configured = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
+    // Yosys merged these registers of the four engines into one set, whose
+    // nets then crossed the die, so keep holds a set per engine.
+    (* keep *)
     always @(posedge dp_clk) begin
         local_time <= local_time + 26'd1;
         epoch_last <= epoch_valid;
