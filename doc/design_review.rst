@@ -279,9 +279,9 @@ faults found are given in the table below.
        entries are drained as lost hits (specification, section 6.2). A sync
        pulse inside the 35 us return window is not handled
      - tb/builder epoch runs, a model test with four tiles switching near
-       2^27 within 2 us, planted fault no_return. The model's run does not yet
-       pass the return times, so the top-level reference-loss scenarios do
-       not cover it
+       2^27 within 2 us, planted fault no_return. The traced model takes the
+       return times of the run, so the top-level ref_loss and ref_reset
+       scenarios cover the flush at a return (runs/scenario-ref_loss)
    * - B3
      - A dp reset during a reference loss clears L, O and O0, and the first
        marks set O0 = O. After 1 s at +-50 ppm the tiles keep an offset of
