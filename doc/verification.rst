@@ -291,48 +291,57 @@ sharing, dark counts, LYSO background and pile-up. Random bus stalls start
 with a 2 % chance per bus cycle and last up to 40 cycles, except in the short
 scenario (5 %) and the burst and stall scenarios (none).
 
-==========  ================================================  ==========  =======
-Scenario    Content                                           Rejects     Run
-==========  ================================================  ==========  =======
-short       Nine events in 20 us, one CRC error (tile 5),     15 %        CI
-            one frame cut short (tile 9), two tiles without
-            hits, drifting clocks
-resets      300 us at 2 Mcps with a reset of each of the      5 %         CI
-            eight clock domains in mid-traffic and an access
-            in the first cycle after each reset ends
-steady      1.2 ms at 2 Mcps, the first 100 us taken as       2 %         release
-            warm-up
-burst       4 Mcps from 100 us to 200 us inside 2 Mcps from   none        release
-            2 us to 400 us
-stall       14 ms at 2 Mcps. The board holds ready low from   2 %         release
-            50 us to 10,050 us and again from 10,900 us to
-            11,400 us, while the ring still drains. Raw
-            capture of tile 5 is on throughout
-ref_loss    2.7 ms at 2 Mcps. ref_clk and sync stop from      2 %         release
-            100 us to 2,300 us, the tiles run at +50 ppm
-            (even) and -50 ppm (odd) in holdover, and the
-            next sync comes at 2,400 us. The lanes of tile 6
-            are cut from 1,000 us to 1,010 us
-retrain     600 us at 2 Mcps, the lanes of tile 5 cut from    2 %         release
-            200 us to 230 us
-silence     150 us at 2 Mcps, tile 5 silent from 30 us to     2 %         release
-            40 us
-errors      400 us at 2 Mcps. Tile 5 sends 20 frames with a   2 %         release
-            CRC error, six of them where the loss leaves the
-            longest gap before a hit frame that held back
-            the next mark (up to 4.3 us), 8 frames with a
-            code error and 5 code errors between frames
-access      150 us at 2 Mcps. Before time zero the host       30 %        release
-            reaches one register of every block, writes and
-            reads back a setting in each block that has one,
-            and checks the reset value of every setting it
-            reads
-ref_reset   600 us at 2 Mcps, the reference stopped from      2 %         release
-            60 us to 360 us and a dp reset at 200 us
-==========  ================================================  ==========  =======
+===========  ================================================  ==========  =======
+Scenario     Content                                           Rejects     Run
+===========  ================================================  ==========  =======
+short        Nine events in 20 us, one CRC error (tile 5),     15 %        CI
+             one frame cut short (tile 9), two tiles without
+             hits, drifting clocks
+resets       300 us at 2 Mcps with a reset of each of the      5 %         CI
+             eight clock domains in mid-traffic and an access
+             in the first cycle after each reset ends
+steady       1.2 ms at 2 Mcps, the first 100 us taken as       2 %         release
+             warm-up
+burst        4 Mcps from 100 us to 200 us inside 2 Mcps from   none        release
+             2 us to 400 us
+stall        14 ms at 2 Mcps. The board holds ready low from   2 %         release
+             50 us to 10,050 us and again from 10,900 us to
+             11,400 us, while the ring still drains. Raw
+             capture of tile 5 is on throughout
+stall_short  4.8 ms at 2 Mcps, ready low from 50 us to         2 %         release
+             3,500 us and from 3,550 us to 3,750 us, capture
+             of tile 5 on
+ref_loss     2.7 ms at 2 Mcps. ref_clk and sync stop from      2 %         release
+             100 us to 2,300 us, the tiles run at +50 ppm
+             (even) and -50 ppm (odd) in holdover, and the
+             next sync comes at 2,400 us. The lanes of tile 6
+             are cut from 1,000 us to 1,010 us
+retrain      600 us at 2 Mcps, the lanes of tile 5 cut from    2 %         release
+             200 us to 230 us
+silence      150 us at 2 Mcps, tile 5 silent from 30 us to     2 %         release
+             40 us
+errors       400 us at 2 Mcps. Tile 5 sends 20 frames with a   2 %         release
+             CRC error, six of them where the loss leaves the
+             longest gap before a hit frame that held back
+             the next mark (up to 4.3 us), 8 frames with a
+             code error and 5 code errors between frames
+access       150 us at 2 Mcps. Before time zero the host       30 %        release
+             reaches one register of every block, writes and
+             reads back a setting in each block that has one,
+             and checks the reset value of every setting it
+             reads
+ref_reset    600 us at 2 Mcps, the reference stopped from      2 %         release
+             60 us to 360 us and a dp reset at 200 us
+===========  ================================================  ==========  =======
 
 Every scenario writes two words to each of the sixteen tile SPI ports and
-reads both back through the host (section 3).
+reads both back through the host (section 3). At set-up and at the end it
+also reads the read training bits of the output unit's STATUS over the host
+port, which must show the phase trained and no training failure, and it reads
+one capture record, so that every scenario has HyperRAM reads. The top-level
+memory model drives RWDS 4.0 ns after each CK edge and a wrong byte within
+0.45 ns of each RWDS edge, and every hr_rd edge after training must fall
+outside that window (the assumed figures of Interfaces, section 6.5).
 
 4.2 Results of the release scenarios
 ------------------------------------
