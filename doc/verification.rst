@@ -508,9 +508,8 @@ checks them for unknown values during command-address and write data. The
 link domains drive no output. tb_top keeps its own check of the outputs on
 every local oscillator edge from the end of the set-up on.
 
-The run takes about 1,700 s of one core, more than the 1,500 s that
-run_top.py allows by default, so the release target needs a longer
-``--time-limit``.
+The run takes 1,700 to 2,600 s of one core, more than the 1,500 s that
+run_top.py allows by default, so ``make test-top-icarus`` gives it 3,600 s.
 
 7. Planted Faults
 =================
@@ -796,7 +795,7 @@ stop. Both are entries of ``tb/link/run.sh --plants``.
 ------
 
 .ci/run installs what a fresh machine may lack (make, git, coreutils and bc
-from Debian, pytest from PyPI) and runs the steps in the table below. Steps on
+from Debian, docutils and pytest from PyPI) and runs the steps in the table below. Steps on
 one line of the table run side by side. Each step has its own log under
 build/ci/logs and a time limit, and a step that times out fails. The last line
 printed is ``N passed, M failed``, and the exit status is non-zero on any
@@ -866,126 +865,68 @@ pin table row that disagrees with the LPF.
 9.3 Integrated design
 ---------------------
 
-The CI scenarios pass on commit c97fac5 with the testbench of this
-document: short with 6 of 6 singles and 116 counters equal to the model in
-371 s, and resets with all eight domain resets, 332 singles received, none
-wrong, 131 excused inside the windows and latency at most 9.02 us, in 331 s.
-The release scenarios were run at full length on
-commit 3ff8c68 with the testbench of this document and with the silence
-time-out default of 800 dp cycles in the model and the builder RTL, which
-was not yet committed. The results are given in the table below, and each
-run has its record in runs/scenario-NAME.
+Every scenario of section 4 was run at full length on commit 29c9616 with
+line coverage on, each in a process of its own from a clean tree of that
+commit. The results are given in the table below, and runs/scenario-release
+holds the report lines. The history of the failures that led here, on
+commits 3ff8c68, 505aca3, 8551367 and 09c3dd4, is in the record of each
+scenario (runs/scenario-NAME).
 
-==========  =======  ==============================================================
-Scenario    Verdict  Figures
-==========  =======  ==============================================================
-steady      PASS     1,637 of 1,637 singles bit-exact, 1.338 M singles/s after the
-                     warm-up, latency 6.13 us mean, 9.18 us at the 99.9th
-                     percentile and 9.48 us at most, every drop counter zero
-burst       PASS     563 of 563 singles bit-exact, every drop counter zero, burst
-                     singles 7.59 us mean and 9.30 us at most. The busiest tile
-                     sent 109 frames in the burst, below the 117.6 of the link, so
-                     the conflict of the specification's section 12.3 did not arise
-stall       FAIL     All 13,268 singles of the 10 ms stall arrived once, late and
-                     in order after ready returned, RING_PEAK 11,280, the ring held
-                     4,784 records when the second stall began, live singles in the
-                     drain 10.50 us at most, HyperRAM 115.3 MB/s at most. Every
-                     record read back from the HyperRAM was shifted by one 16-bit
-                     word (11,952 singles and the capture register reads). Capture
-                     lost 888 of 10,787 frames, 104 of them with no spill traffic
-ref_loss    FAIL     Untimed flags right in holdover and after the sync, tile 6
-                     aligned 2.70 us after its lanes returned. The RTL split events
-                     in holdover (median energy 413 keV against the model's 511)
-retrain     FAIL     Tile 5 aligned 2.70 us after its lanes returned. LOST_HITS
-                     rose by 0 against 75 (finding A2), and two tile hits queued
-                     at the alignment loss were discarded, which the model does not
-                     follow
-silence     PASS     214 singles bit-exact, drops, lost hits and rejoin equal to
-                     the model, latency 12.85 us at most
-errors      FAIL     20 CRC errors and 8 cut frames counted exactly, no false
-                     silence drop. The frame after a code error in the idle symbol
-                     before it was lost, five times, with 18 code errors counted
-                     for 13
-access      PASS     Every register block reached, 16 tile SPI ports, 91 rejects
-                     replayed, 213 singles bit-exact
-ref_reset   FAIL     dp reset at 200 us with the reference stopped, back in 31 us
-                     and every tile rejoined 20 us later, flags right, holdover
-                     singles split as in ref_loss
-==========  =======  ==============================================================
+===========  =======  ==============================================================
+Scenario     Verdict  Figures
+===========  =======  ==============================================================
+short        PASS     6 of 6 singles and 116 counters equal to the model
+resets       PASS     340 singles received, none wrong, 128 excused inside the
+                      reset windows
+steady       PASS     1,637 of 1,637 singles bit-exact, 1.338 M singles/s after the
+                      warm-up, latency 6.23 us mean, 9.00 us at the 99.9th
+                      percentile and 9.09 us at most, 164 counters equal
+burst        PASS     563 of 563 singles bit-exact, every drop counter zero, burst
+                      singles 7.69 us mean and 9.42 us at most
+stall        PASS     18,747 of 18,747 singles exact, 13,268 stalled singles
+                      once, late and after ready, RING_PEAK 11,280, drain 2,328.0
+                      us, live singles in the drain 10.58 us at most, HyperRAM
+                      115.3 MB/s at most, 9,873 capture frames equal, 909 lost
+stall_short  PASS     6,416 of 6,416 singles exact, 4,473 stalled singles once, late
+                      and after ready, RING_PEAK 2,480, live singles in the drain
+                      9.57 us at most, 3,365 capture frames equal, 289 lost
+ref_loss     PASS     3,520 received, none wrong or missing against the traced
+                      model, 11,018 of 11,018 mark offsets equal, 48 counters
+                      equal, flags right, latency at most 9.09 us
+retrain      PASS     844 of 844 singles and 163 counters equal to the traced
+                      model, LOST_HITS of tile 5 up by 75, aligned 2.70 us after the
+                      lanes returned
+silence      PASS     214 singles bit-exact, drops, lost hits and rejoin equal to
+                      the model, latency 12.85 us at most
+errors       PASS     530 singles bit-exact, 164 counters equal, CRC, cut-frame and
+                      code-error counts of tile 5 equal to the model
+access       PASS     Every register block reached, 16 tile SPI ports, 213 singles
+                      bit-exact
+ref_reset    PASS     684 received, none wrong or missing against the traced
+                      model, 2,434 of 2,434 mark offsets equal, flags right
+===========  =======  ==============================================================
 
-Commit 505aca3 keeps the correction unit's sequence reference through an
-alignment loss and gives the RTL and the model one holdover offset rule. The
-retrain, ref_loss and ref_reset scenarios were run again on it, and all three
-still fail. In retrain, LOST_HITS rose by 75 as the model predicts, and the
-two discarded tile hits remain. In ref_loss the events are no longer split,
-and 2,653 of 2,860 holdover singles equal the model in crystal, energy and
-flag, while 269 are missing and 265 differ, spread through the holdover. In
-ref_reset 23 singles are missing and 24 differ.
-
-The remaining holdover differences came from L. The traced L of every mark
-ran ahead of the L that the model took from the arrival time by 49 ppm, the
-offset of the testbench's local oscillator against its reference, and each
-stamp also carries the phase of dp_clk against the tile (one to two cycles
-of spread). In ref_loss the RTL's holdover offsets were 0 to 12 periods
-below the model's, and at any time within one or two periods of each other
-on all tiles, so events stayed whole while their times differed, and the
-per-tile steps of a period moved hits near the edge of the window into other
-events. With the
-model taking L from the trace (section 2.3), the three scenarios were run
-again with the testbench of this document on commit 8551367 and on commit
-09c3dd4, which finishes a frame that a link reset cut in mid-publication.
-The results are given in the table below.
-
-==========  ==================================  ==================================
-Scenario    Commit 8551367                      Commit 09c3dd4
-==========  ==================================  ==================================
-retrain     PASS, 844 of 844 singles exact,     PASS, the same figures
-            163 counters equal (LOST_HITS of
-            tile 5 up by 75, two inactive
-            hits), aligned 2.70 us after the
-            lanes returned
-ref_loss    FAIL, 5,301 marks never updated O   PASS, 3,520 received, 0 wrong,
-            from 121 us on, FULL_DROPS of       0 missing, 2,909 of 2,967
-            tiles 8 to 14 up by 1,736 to 1,879  holdover singles exact, 11,018
-                                                mark offsets equal, 48 counters
-                                                equal, latency at most 9.15 us
-ref_reset   FAIL, 250 marks of tiles 0 to 3     PASS, 687 received, 0 wrong,
-            never updated O after the return    0 missing, 278 of 335 holdover
-                                                singles exact, 2,436 mark
-                                                offsets equal
-==========  ==================================  ==================================
-
-On commit 8551367 a correction engine stopped for good when a link reset
-reached a receiver while dp read a frame whose words were not all published,
-and the three other tiles of its group stopped behind it. In ref_reset the
-engine of tiles 0 to 3 stopped at word 14 of a frame of tile 1 when the
-reference returned. In that run the singles alone still matched, because the
-second pass removes the marks that never reached the offset sequencer, and
-only the check of the missing marks failed it.
-
-A wrong trace fails the check. Without the alignment loss of tile 5, retrain
-fails with two wrong singles, two missing and INACTIVE_HITS of tile 5 at 2
-against 0. With one mark line of tile 7 removed, it fails on that mark. With
-the L of tile 3's holdover marks in ref_reset one cycle late, 64 mark offsets
-differ, 29 singles are wrong and 29 missing, and with the same change on
-tile 9 from 500 us to 1,000 us in ref_loss, 58 offsets differ and 118 singles
-are wrong (runs of commit 09c3dd4).
+On commit 95150c3, which adds the timing changes (every unit's reset two
+cycles and epoch_valid one cycle after the synchronizer, one more decoder
+stage), short, resets, steady, burst, retrain, ref_reset, silence, errors and
+access passed again (runs/scenario-release, section 5).
 
 9.4 Coverage
 ------------
 
-Line coverage merged over the burst, errors, retrain, silence, access,
-ref_reset and stall runs of commit 3ff8c68 reaches 96.3 % of the annotated
-RTL lines (3,297 of 3,423), and the stall run alone 94.8 %.
-runs/scenario-coverage lists the share and the lines not hit by unit. Two faults of the coverage count in run_top.py were found and
-fixed: lines hit a million times or more were dropped from the count, and
-files with every line hit were left out of the annotation, so both the share
-and the total were too low.
+Line coverage merged over the twelve runs of commit 29c9616 reaches 97.3 %
+of the annotated RTL lines (3,473 of 3,571). runs/scenario-release lists the
+share and the lines not hit by file. Two faults of the coverage count in
+run_top.py were found and fixed earlier: lines hit a million times or more
+were dropped from the count, and files with every line hit were left out of
+the annotation.
 
-9.5 Not yet run
----------------
+9.5 Four-state and netlist runs
+-------------------------------
 
-The four-state run is not among the results of this section. The netlist
-smoke test was built once from an earlier synthesis (60 minutes of Verilator on two
-cores) and ran the short scenario in 7.5 minutes, but that netlist produced
-no single and the cause was not found.
+The four-state run of section 6.3 passed on commit 8551367 in 2,566 s with
+no unknown sample (runs/four-state), and the netlist smoke test of section
+6.2 passed on commit cb7b04d, with a Verilator build of 1,609 s on four jobs
+(runs/netlist-smoke). The four-state run predates the link FIFO reset
+bridge, and neither run covers the training rule or the timing changes of
+the receivers and resets.

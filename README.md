@@ -58,164 +58,152 @@ only when the content of one of its inputs changes.
 
 The figures below come from the commits and runs named in each row. A run
 record in runs/ holds the report lines behind each implementation figure.
+The release scenarios of commit 29c9616 ran with line coverage on, one
+process each, from a clean tree of that commit.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Frozen pinout, every port on a legal ball and bank | 137 ports, checked by scripts/pinout.py and tb/top/check_constraints.py | commit 63e0c05 |
-| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | tb/top short in the CI dry run of commit b036110 |
-| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 345 singles received, 0 mismatches, 117 excused inside the reset windows | tb/top resets in the CI dry run of commit b036110 |
-| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.13 us mean, 9.18 us 99.9th percentile, 9.48 us max, every drop counter zero | runs/scenario-steady, commit 3ff8c68 with the testbench of d173a9f |
-| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, no single later than 9.30 us | runs/scenario-burst, same |
-| Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.85 us | runs/scenario-silence, same |
-| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 91 rejects replayed, 213 singles bit-exact | runs/scenario-access, same |
-| CRC and code errors counted exactly, no false silence drop | 20 CRC errors, 8 cut frames and 13 code errors on tile 5 equal to the model, 530 singles bit-exact | runs/scenario-errors, after commit ba2d21d in a private tree (see the record) |
-| Line coverage of at least 90% | 96.3% (3,297 of 3,423 RTL lines) merged over seven release runs | runs/scenario-coverage, commit 3ff8c68 |
-| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commit 3ff8c68 |
+| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | runs/scenario-release, commit 29c9616; CI dry run of commit 95150c3 |
+| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 340 singles received, 0 mismatches, 128 excused inside the reset windows | runs/scenario-release, commit 29c9616 |
+| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.23 us mean, 9.00 us 99.9th percentile, 9.09 us max, every drop counter zero | runs/scenario-release, commit 29c9616 |
+| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-release, commit 29c9616 |
+| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-stall, runs/scenario-release |
+| Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.57 us | runs/scenario-release, commit 29c9616 |
+| Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.85 us | runs/scenario-release, commit 29c9616 |
+| Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-release, commit 29c9616 |
+| Reference loss of 2.2 ms with a retrain in holdover | 3,520 singles, none wrong or missing against the traced model, 11,018 of 11,018 mark offsets equal, every holdover single untimed and every single after the sync timed | runs/scenario-release, commit 29c9616 |
+| dp reset with the reference stopped | 684 singles, none wrong or missing against the traced model, flags right | runs/scenario-release, commit 29c9616 |
+| CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-release, commit 29c9616 |
+| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-release, commit 29c9616 |
+| Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
+| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commit cb7b04d |
+| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles | runs/four-state, commit 8551367 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
-| Unit testbenches with planted faults | control, receiver and decoder, correction, builder, estimator, output, async FIFO, primitives, crossing checker | `make test` |
-| Whole design placed and routed on every seed with the frozen pinout | 55,832 of 83,640 TRELLIS_COMB (67%), 47,208 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 395 to 434 s per seed | runs/pnr-ninth, commit 25d30be |
-| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-ninth |
-| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 158.70 MHz (100), bus_clk 142.23 (50), reg_clk 132.28 (25), host_sck 100.58 (25), hr_rd_clk 431.03 (100), ref_clk 768.64 (100) | runs/pnr-ninth |
-| Crossings listed, synchronized and bounded | 33 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, 28 rows within their bounds on every seed | runs/pnr-ninth, scripts/flow/check_crossings.py |
-| Bitstream packs | ecppack packed the configuration of seed 1 | runs/pnr-ninth |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 14 test suites, synthesis and pack (66.9% of the logic cells, limit 70%), 3 planted faults caught (M007 by a time-out, Known Issues 19) | CI dry run of commit b036110, 634 s |
+| Unit testbenches with planted faults | control (17), receiver and decoder (16), correction, builder (10), estimator, output (13), async FIFO (8), primitives, crossing checker | `make test`, commit 95150c3 |
+| Whole design placed and routed on every seed with the frozen pinout | 56,232 of 83,640 TRELLIS_COMB (67.2%), 48,473 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 589 s on seed 1 | runs/pnr-eleventh, commit 95150c3 |
+| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds of each of commits fdb1653 and 95150c3 | runs/pnr-eleventh |
+| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 154.32 MHz (100), bus_clk 165.70 (50), reg_clk 105.44 (25), host_sck 101.69 (25), hr_rd_clk 319.80 (100), ref_clk 614.63 (100) | runs/pnr-eleventh, commit 95150c3 |
+| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 (PLL lock and SOFT_RESET into the reset synchronizers) included | runs/pnr-eleventh, scripts/flow/check_crossings.py |
+| Bitstream packs | ecppack packed the configuration of seed 1 in 3.8 s | runs/pnr-eleventh, commit 95150c3 |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 14 test suites, synthesis and pack (67.2% of the logic cells, limit 70%), 3 planted faults caught (M007 by the builder's progress and lane drain checks), 704 s | CI dry run of commit 95150c3 |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| dp_clk 125 MHz on the device | not met: 112.60 to 117.77 MHz on seeds 1 to 4 | runs/pnr-ninth, commit 25d30be |
-| Link clocks 200 MHz on the device | not met: link_clk_left 146.56 to 182.42 MHz, link_clk_right 148.10 to 180.64 MHz (202.35 on seed 4 of runs/pnr-eighth) | runs/pnr-ninth, runs/pnr-eighth |
-| Crossing row K4 (PLL lock and SOFT_RESET into the domain reset synchronizers) | 8.11 to 8.60 ns against 8.0 ns on seeds 1 to 4 | runs/pnr-ninth |
-| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (170.65 and 174.28) and the builder (180.31 and 181.62) on the seeds run; the receiver meets 266 MHz on one to three of four seeds | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link |
-| 10 ms stall with capture | failed: read-back shifted by one word (fixed in b71b942), then words lost from the 45th ring record in a shorter run | runs/scenario-stall |
-| Retrain, reference loss | failed, causes in Known Issues 6 | runs/scenario-retrain, runs/scenario-ref_loss, runs/scenario-ref_reset |
-| Four-state run on a commit | passed only in a private copy | runs/four-state |
+| dp_clk 125 MHz on the device | not met: 103.49 to 109.63 MHz on seeds 1 to 4 of commit 95150c3, 107.69 to 111.99 on fdb1653; met once, on seed 2 of version C of the tenth run (127.36) | runs/pnr-eleventh, runs/pnr-tenth |
+| Link clocks 200 MHz on the committed seed and one other | not met on the current commit: link_clk_left 179.28 to 202.92 MHz and link_clk_right 191.24 to 220.36 on 95150c3; both met on seeds 2 and 4 of fdb1653 and on seeds 1 to 3 of version E of the tenth run | runs/pnr-eleventh, runs/pnr-tenth |
+| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (170.65 and 174.28), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
+| Release runs on the current commit | short, resets, steady, burst, retrain, ref_reset, silence, errors and access pass on commit 95150c3; stall, stall_short and ref_loss were still running at this landing | runs/scenario-release |
 
 ## Known Issues
 
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **dp_clk on the device.** dp_clk reaches 112.60 to 117.77 MHz of 125 MHz
-   (runs/pnr-ninth, commit 25d30be). Four attempts are recorded, each with its
-   cause and fix: registered reset copies per unit (runs/pnr-fifth and
-   runs/pnr-sixth, 94 to 106 MHz), the units at 166 MHz out of context with
-   the common FIFO, the counter bank's registered write and a floorplan
-   (runs/pnr-seventh, 102.73 to 105.71 MHz), the staged capture tap select
-   (runs/pnr-eighth, 106.63 to 113.52 MHz) and the hit_room gate on the
-   engines' reset copies (runs/pnr-ninth). The remaining paths are dominated
-   by routing between units: the list-mode FIFO's free count in carry chains,
-   epoch_valid from the reference monitor into the correction engines, and a
-   receiver's FIFO valid into an engine's input decision. The static placer
-   cannot hold logic in regions (runs/floorplan), so the logic of a unit
-   spreads.
-2. **Link clocks on the device.** The link clocks reach 146.56 to 182.42 MHz
-   of 200 MHz after three recorded attempts (event-count snapshot on registers
-   in runs/pnr-fifth, the common FIFO with registered write controls and the
-   floorplan in runs/pnr-seventh, the two-stage Gray decode in
-   runs/pnr-eighth, where link_clk_right met 200 MHz on seed 4). The worst
-   paths lie inside one receiver: frame events into the event counters, a
-   lane's slip into the slip sum and the decoder's first stage, one to four
-   LUT levels with about 4 ns of route, because the receiver's cells spread
-   from its bank.
-3. **Crossing row K4.** The PLL lock and the SOFT_RESET bit reach the dp reset
-   synchronizer in 8.11 to 8.60 ns against the row's bound of one dp period
-   (8.0 ns) on all four seeds of runs/pnr-ninth. The assertion is asynchronous
-   and the release is retimed by the synchronizer, so a late arrival delays
-   the release by one cycle, but the bound is not met.
-4. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
-   on seed 3 before the fixes of commit 25d30be (171.61 and 174.67 MHz on
-   seeds 1 and 2, then 180.31 and 181.62), because one merge FIFO block RAM
-   was placed 43 columns from its first read register. Seed 3 was not run
-   again.
-5. **10 ms stall.** Every record read back from the HyperRAM, spill ring and
-   capture alike, arrived shifted by one 16-bit word in the run of commit
-   3ff8c68 (runs/scenario-stall): the controller's read window opened before
-   the first data edge and took the end of the RWDS latency flag of the
-   top-level memory model as a word. Commit b71b942 arms the window on a low
-   RWDS sample, and tb/output passes with RWDS low, held high and released,
-   but a shorter stall run at top level then lost about one word every 1 to 2
-   us from the 45th ring record on. Read-phase training took 47 of 48 phases
-   as clean against a memory model without an invalid window, cause not
-   confirmed. Everything else in the scenario held: 13,268 stalled singles
-   once, late and in order, HyperRAM at 51 MB/s in the stall and 115 MB/s in
-   the drain, live singles during the drain at most 10.50 us, capture frames
-   equal to those sent. The model's energy window leaves about 13,300 stalled
-   singles at 2 Mcps, not the 20,000 of the plan.
-6. **Retrain and reference loss scenarios.** In the retrain scenario the lost
-   count is right after finding A2 was fixed, but two singles differ because
-   the model has no alignment-loss event and keeps the two tile hits that the
-   RTL drops from the merge FIFO. In ref_loss and ref_reset about 5% of the
-   holdover singles differed from the model on commit 505aca3, cause not
-   confirmed. The model does not yet pass the epoch return times of finding B2
-   to its merge, so these scenarios are not expected to match around a return.
-   None of the three was run again after commit 25d30be.
-7. **Review findings open.** B2 does not handle a sync pulse inside the 35 us
+1. **dp_clk on the device.** dp_clk reaches 103.49 to 109.63 MHz of 125 MHz
+   on commit 95150c3 (runs/pnr-eleventh). Six recorded attempts lie behind
+   it (runs/pnr-fifth to runs/pnr-eleventh), each with its cause and fix, and
+   the best was seed 2 of version C in runs/pnr-tenth, which met every clock
+   (127.36 MHz). The remaining paths are set by placement more than by logic
+   depth: the same logic moved from 118.78 to 127.36 MHz down to 106.70 to
+   114.06 MHz when one relay flop was added. The worst path now runs from a
+   receiver's reset decision through its FIFO valid and the builder's room
+   flag into the correction engine's input choice, about 7 ns of route. The
+   next fix is a register stage where the FIFO valids and room flags enter
+   the engine's input choice. The static placer cannot hold logic in
+   regions (runs/floorplan), so the logic of a unit spreads.
+2. **Link clocks on the device.** Both link clocks met 200 MHz on seeds 1 to
+   3 of version E in runs/pnr-tenth, on seeds 2 and 4 of commit fdb1653, and
+   on no seed of commit 95150c3, whose receiver logic is the same as
+   fdb1653's. The committed seed 1 of the current commit misses
+   link_clk_right (196.12 MHz). The remaining paths are the link FIFO's
+   publish step, the decoder's running disparity loop and the framer's CRC
+   verdict, and their placement decides the figure.
+3. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
+   on seed 3 before the fixes of commit 25d30be (180.31 and 181.62 MHz on
+   seeds 1 and 2 after them), because one merge FIFO block RAM was placed 43
+   columns from its first read register. Seed 3 was not run again. The final
+   receiver was timed alone on one seed only.
+4. **Traced comparison.** The retrain, ref_loss and ref_reset scenarios are
+   compared with a second model pass that takes the cycles of the alignment
+   and epoch changes, the dp resets and the L stamps of the time marks from a
+   trace of the run (doc/verification.rst, section 2.3). Their consequences
+   are checked in every bit, their timing is not. The stamp is checked by
+   tb/correct_group, and only the realignment within 1 ms is checked against
+   a bound at top level. The holdover offset of a mark updated within 100 ns
+   before a dp reset is not compared. A tile that sends frames while its
+   receiver retrains is not tested.
+5. **Review findings open.** B2 does not handle a sync pulse inside the 35 us
    return window, because the merge entry carries no holdover bit. B6 is fixed
    only in part: O0 from the last O still drifts with the outage, to about 10
    periods for 1 ms at 100 ppm (doc/design_review.rst, section 4).
-8. **LUT counts above the Requirements' estimates.** One receiver takes 1,133
+6. **Singles rate.** At 2 Mcps of events the energy window of 250 to 750 keV
+   passes 1.338 M singles/s in the model and the RTL (steady scenario), and
+   the 4 Mcps burst passes about 1.8 M singles/s. The request's 2 million
+   singles per second and 128 Mb/s are therefore not shown by any run,
+   although the bus carries up to 12.5 M records/s. For the same reason a
+   10 ms stall at 2 Mcps leaves about 13,300 singles to spill, not the 20,000
+   of the plan.
+7. **LUT counts above the Requirements' estimates.** One receiver takes 1,166
    TRELLIS_COMB out of context against 900, a correction engine 2,307 (four
    against 4,800 for sixteen tiles) and the event builder 9,219 against 4,000.
-   The estimates are not targets. The pack step reads 66.9% of the logic cells
-   against its 70% limit (CI dry run of commit b036110).
-9. **Latency in 4 Mcps bursts.** The specification (section 12.3) derives up
+   The estimates are not targets. The whole design takes 67.2% of the logic
+   cells (runs/pnr-eleventh) against the pack step's limit of 70%.
+8. **Latency in 4 Mcps bursts.** The specification (section 12.3) derives up
    to 58 us for a centre tile that is in 4/9 of the events. With the model's
    hit map the busiest tile sent 109 frames in the 100 us burst, below the
-   link's 117.6, and no single took more than 9.30 us (runs/scenario-burst),
+   link's 117.6, and no single took more than 9.42 us (runs/scenario-release),
    so the conflict did not arise in the run.
-10. **Link reference selector.** The link PLLs take ref_clk or loc_100 through
-    a LUT, not the DCSC of the plan, because nextpnr 0.11.1 has no route from
-    a DCSC output to a PLL input. The PLLs are held in reset at every switch.
-    The jitter added by the fabric route to the PLL input is not known.
-11. **One edge clock per side.** Banks 7 and 6 share one ECLKSYNCB and
+9. **Link reference selector.** The link PLLs take ref_clk or loc_100 through
+   a LUT, not the DCSC of the plan, because nextpnr 0.11.1 has no route from
+   a DCSC output to a PLL input. The PLLs are held in reset at every switch.
+   The jitter added by the fabric route to the PLL input is not known.
+10. **One edge clock per side.** Banks 7 and 6 share one ECLKSYNCB and
     CLKDIVF, and banks 2 and 3 the other, because a CLKDIVF takes only ECLK0
     of its side.
-12. **Assumed device figures.** The HyperRAM timing, the sensor ASIC's frame,
-    conversion time and buffer, the tile's holdover stability, the sync period
-    and the PLL minimum reset pulse are assumed and marked so. The I/O budgets
-    (doc/interface/budgets.rst) take FPGA figures from the nextpnr timing
-    model, because the ECP5 data sheet's I/O tables could not be read. The
-    output bus return path misses its budget by 3.10 ns with the assumed 6 ns
-    board clock-to-output. HyperRAM CS# reaches its pin through fabric logic
-    that nextpnr does not time, with about 0.4 ns of estimated margin, and its
-    cells have no location constraint.
-13. **Weak checks.** The output planted fault cs_high_half_cycle is no longer
-    caught by the basic scenario (the same fault planted as cs_rises_late is
-    caught). The top-level checker no longer flags a late single that passes
-    an older open single, so a backlog record sent without the late flag is
-    not caught by order. The receiver testbench never stops link_clk. The
-    control testbench leaves two collision paths of control_regs.v unprovoked
-    (fold_write with and/or swapped, rx_collision). The receiver at 266 MHz
-    out of context meets on one or three of four seeds, depending on the
-    decoder's mapping.
-14. **Four-state and netlist runs.** The four-state Icarus run passed only in
-    a private copy with the toggle start values that commit f18903f then
-    added, and takes about 1,760 s. `make test-top-icarus` has not been run on
-    a commit. The netlist smoke test ran on commit 3ff8c68, and its Verilator
-    build needs more than an hour on one job.
+11. **Assumed device figures.** The HyperRAM timing (RWDS 4.0 ns after each
+    CK edge, data invalid 0.45 ns either side of each RWDS edge), the sensor
+    ASIC's frame, conversion time and buffer, the tile's holdover stability,
+    the sync period and the PLL minimum reset pulse are assumed and marked
+    so. The I/O budgets (doc/interface/budgets.rst) take FPGA figures from
+    the nextpnr timing model, because the ECP5 data sheet's I/O tables could
+    not be read. The output bus return path misses its budget by 3.10 ns with
+    the assumed 6 ns board clock-to-output. HyperRAM CS# reaches its pin
+    through fabric logic that nextpnr does not time, with about 0.4 ns of
+    estimated margin, and its cells have no location constraint.
+12. **Weak checks.** The top-level checker does not flag a late single that
+    passes an older open single (15 such passes in the stall runs), so a
+    backlog record sent without the late flag is not caught by order. The
+    pending-bit half of the counter fold forward is reached only with the
+    bridge time-out raised in a scratch copy. The tb/output jitter case fails
+    on the old training rule for 4 of 8 seeds. The builder's progress check
+    uses a limit of 20,000 cycles, a judgement and not a figure of the
+    specification. The receiver testbench stops link_clk without the
+    ECLKSYNCB and CLKDIVF restart sequence, and its planted fault that clears
+    the write pointers before the read side is in reset is not caught,
+    because the words of a published frame are still in the RAM.
+13. **HyperRAM read path.** A read word lost at the capture flops is not
+    detected or counted by the RTL, and read training that sees no data edge
+    at all leaves the phase 12 steps from its start without a flag.
+14. **Four-state and netlist runs.** The four-state run covers only the short
+    scenario and ran on commit 8551367, before the link FIFO reset bridge,
+    the counter fold forward, the training rule and the timing changes. The
+    netlist smoke test ran on commit cb7b04d, before the training rule and
+    the timing changes.
 15. **Capture losses.** Raw capture loses about one frame in twelve at 2 Mcps
-    even without spill traffic (888 of 10,787 in the stall run), each counted
+    even without spill traffic (922 of 10,787 in the stall run), each counted
     in CAPTURE_LOST.
 16. **Lint waiver.** link_lane.v uses its reset both synchronously and
     asynchronously (Verilator SYNCASYNCNET, the IDDRX2F reset), waived in
     `make lint`.
-17. **CI tools.** .ci/run installs Debian's basic packages and pytest. Yosys,
-    nextpnr-ecp5, ecppack, Verilator and Icarus come with the machine image
-    and a missing one fails its step.
+17. **CI tools.** .ci/run installs Debian's basic packages, docutils and
+    pytest. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus come with the
+    machine image, and a missing one fails its step.
 18. **Resets scenario window.** A tile whose receiver or merge state was reset
     rejoins only at its next time mark, so the resets scenario excuses singles
     up to 15 us after the last affected tile's first mark.
-19. **Planted faults in CI.** M005 left the table when finding B1 removed its
-    line, and M007 was drawn in its place (tests/mutations.tsv). The CI dry
-    run of commit a8e6d95 failed its planted-fault step on the removed line
-    before that draw. The dry run of commit b036110 caught M001, M006 and
-    M007, M007 only by the time-out of tb/builder, as M005 was before.
-20. **Top-level runs after the last fixes.** The release scenarios ran on
-    commits 3ff8c68 and 505aca3. None has run again since the decoder,
-    builder, correction and HyperRAM fixes, apart from errors, short and
-    resets.
