@@ -908,8 +908,8 @@ ref_reset    PASS     684 received, none wrong or missing against the traced
 
 On commit 95150c3, which adds the timing changes (every unit's reset two
 cycles and epoch_valid one cycle after the synchronizer, one more decoder
-stage), short, resets, steady, burst, retrain, ref_reset, silence, errors and
-access passed again (runs/scenario-release, section 5).
+stage), all twelve scenarios passed again, the 10 ms stall with 18,747 of
+18,747 singles exact (runs/scenario-release, section 5).
 
 9.4 Coverage
 ------------
@@ -924,9 +924,8 @@ the annotation.
 9.5 Four-state and netlist runs
 -------------------------------
 
-The four-state run of section 6.3 passed on commit 8551367 in 2,566 s with
-no unknown sample (runs/four-state), and the netlist smoke test of section
-6.2 passed on commit cb7b04d, with a Verilator build of 1,609 s on four jobs
-(runs/netlist-smoke). The four-state run predates the link FIFO reset
-bridge, and neither run covers the training rule or the timing changes of
-the receivers and resets.
+The four-state run of section 6.3 passed on commits 8551367 and 95150c3
+with no unknown sample (2,566 s and 2,369 s, runs/four-state), and the
+netlist smoke test of section 6.2 passed on commits cb7b04d and 95150c3,
+with Verilator builds of 1,609 s and 1,493 s on four jobs
+(runs/netlist-smoke).

@@ -59,7 +59,8 @@ only when the content of one of its inputs changes.
 The figures below come from the commits and runs named in each row. A run
 record in runs/ holds the report lines behind each implementation figure.
 The release scenarios of commit 29c9616 ran with line coverage on, one
-process each, from a clean tree of that commit.
+process each, from a clean tree of that commit, and all twelve passed again
+on commit 95150c3 without coverage.
 
 ### Met
 
@@ -78,9 +79,10 @@ process each, from a clean tree of that commit.
 | dp reset with the reference stopped | 684 singles, none wrong or missing against the traced model, flags right | runs/scenario-release, commit 29c9616 |
 | CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-release, commit 29c9616 |
 | Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-release, commit 29c9616 |
+| Every release scenario on the current commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain | runs/scenario-release, section 5 |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
-| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commit cb7b04d |
-| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles | runs/four-state, commit 8551367 |
+| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits cb7b04d and 95150c3 |
+| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,369 s | runs/four-state, commits 8551367 and 95150c3 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
 | Unit testbenches with planted faults | control (17), receiver and decoder (16), correction, builder (10), estimator, output (13), async FIFO (8), primitives, crossing checker | `make test`, commit 95150c3 |
@@ -98,7 +100,6 @@ process each, from a clean tree of that commit.
 | dp_clk 125 MHz on the device | not met: 103.49 to 109.63 MHz on seeds 1 to 4 of commit 95150c3, 107.69 to 111.99 on fdb1653; met once, on seed 2 of version C of the tenth run (127.36) | runs/pnr-eleventh, runs/pnr-tenth |
 | Link clocks 200 MHz on the committed seed and one other | not met on the current commit: link_clk_left 179.28 to 202.92 MHz and link_clk_right 191.24 to 220.36 on 95150c3; both met on seeds 2 and 4 of fdb1653 and on seeds 1 to 3 of version E of the tenth run | runs/pnr-eleventh, runs/pnr-tenth |
 | Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (170.65 and 174.28), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
-| Release runs on the current commit | short, resets, steady, burst, retrain, ref_reset, silence, errors and access pass on commit 95150c3; stall, stall_short and ref_loss were still running at this landing | runs/scenario-release |
 
 ## Known Issues
 
@@ -190,11 +191,10 @@ its reason.
 13. **HyperRAM read path.** A read word lost at the capture flops is not
     detected or counted by the RTL, and read training that sees no data edge
     at all leaves the phase 12 steps from its start without a flag.
-14. **Four-state and netlist runs.** The four-state run covers only the short
-    scenario and ran on commit 8551367, before the link FIFO reset bridge,
-    the counter fold forward, the training rule and the timing changes. The
-    netlist smoke test ran on commit cb7b04d, before the training rule and
-    the timing changes.
+14. **Four-state and netlist runs.** Both cover only the short scenario, so
+    domain resets after the start-up, reference loss and long stalls are not
+    seen in four-state or netlist simulation. The eye check of the HyperRAM
+    reads does not run on the netlist.
 15. **Capture losses.** Raw capture loses about one frame in twelve at 2 Mcps
     even without spill traffic (922 of 10,787 in the stall run), each counted
     in CAPTURE_LOST.

@@ -109,5 +109,18 @@ run_top: short          icarus    PASS (exit 0, verdict PASS, 2566 s)
 The power-up line counts bus cycles before the bus reset ends, which tb_top
 reports but does not judge, because the flops of the device start at zero.
 The tb_host.sv race of run 1 did not appear with the repository's testbench
-of this commit. The later RTL changes of the link FIFO reset bridge and the
-counter fold were not run in four-state simulation.
+of this commit. The later RTL changes were run on commit 95150c3 (below).
+
+## Run on commit 95150c3
+
+`make test-top-icarus` was run again on commit 95150c3, which adds the link
+FIFO reset bridge, the counter fold forward, the training rule and the timing
+changes, from a clean tree. It passed in 2,369 s:
+
+```
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, dp 177924
+```
+
+The domains leave reset two dp cycles later than before, which gives the
+slightly higher sample counts.

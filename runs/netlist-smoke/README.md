@@ -109,4 +109,16 @@ run_top: short          netlist   PASS (exit 0, verdict PASS, 601 s)
 ```
 
 The HyperRAM training rule of commit fe5e88b and the later RTL were not
-simulated as a netlist.
+simulated as a netlist in this run (see the run on commit 95150c3 below).
+
+## Run on commit 95150c3
+
+The same command on commit 95150c3, with the training rule and the timing
+changes, passed. The Verilator build took 1,493 s of wall time (363.1 s of
+CPU on 4 threads, 4.74 GB), and the simulation 635 s:
+
+```
+tb_top: 116 counters compared
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+run_top: short          netlist   PASS (exit 0, verdict PASS, 635 s)
+```

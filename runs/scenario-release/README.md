@@ -103,7 +103,7 @@ and default branches.
 The scenarios ran on commit 29c9616, before the timing changes of commits
 fdb1653 and 95150c3, which move every unit's reset two cycles and
 epoch_valid one cycle later and add a decoder stage. Their runs on commit
-95150c3 are in section 5. The 15 passes of an open live single by a late
+95150c3 are in section 5, without coverage. The 15 passes of an open live single by a late
 single in the stall runs are printed but not judged (README, Known Issues).
 
 ## 5. Runs on Commit 95150c3
@@ -123,3 +123,20 @@ its own), without coverage. The results are given in the table below.
 | silence | PASS | 762 s |
 | errors | PASS | 825 s |
 | access | PASS | 887 s |
+| stall_short | PASS | 2055 s |
+| ref_loss | PASS | 1473 s |
+| stall | PASS | 4738 s |
+
+Every scenario passed on commit 95150c3 as well. Lines of its stall run:
+
+```
+tb_checker: 18747 received (13998 late), 18747 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+singles of the 10 ms stall    13268, 0 missing, 0 without the late flag, 0 before ready returned
+backlog drained                2332.0 us after ready returned (13998 late singles)
+latency, live in the drain     2441 singles  mean    6.24 us  99.9%    9.15 us  max   10.60 us
+HyperRAM, drain              write   44.5 MB/s  read   71.8 MB/s  total  116.3 of 140 MB/s
+capture                        9899 frames compared, 881 lost, 0 wrong, 10787 sent by tile 5
+```
+
+The four-state and netlist smoke runs of commit 95150c3 are in
+runs/four-state and runs/netlist-smoke.
