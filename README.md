@@ -71,7 +71,7 @@ on commit 95150c3 without coverage.
 | Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 340 singles received, 0 mismatches, 128 excused inside the reset windows | runs/scenario-release, commit 29c9616 |
 | 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.23 us mean, 9.00 us 99.9th percentile, 9.09 us max, every drop counter zero | runs/scenario-release, commit 29c9616 |
 | 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-release, commit 29c9616 |
-| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-stall, runs/scenario-release |
+| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-release, commit 29c9616; runs/scenario-stall |
 | Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.57 us | runs/scenario-release, commit 29c9616 |
 | Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.85 us | runs/scenario-release, commit 29c9616 |
 | Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-release, commit 29c9616 |
