@@ -169,9 +169,11 @@ run_top: ref_loss       verilator PASS (exit 0, verdict PASS, 1300 s, ...)
 A wrong trace fails the check. With the L of tile 9's marks from 500 us to
 1,000 us one dp cycle late, 58 mark offsets differ and 118 singles are wrong.
 
-The line "holdover singles exact" counts the singles that the live checker
-matched in every bit against the first, untraced pass. The traced check
-compares every single with the second pass, and found none wrong.
+The line "holdover singles exact" counts the received holdover singles that
+the traced check matched to a single of the second pass with check flag 1.
+In the run of commit 29c9616 the other 58 of 2,967 matched singles of the
+excused windows after the loss and the return (check flag 0), and none was
+wrong.
 
 ## Not checked
 

@@ -116,9 +116,11 @@ run_top: ref_reset      verilator PASS (exit 0, verdict PASS, 478 s, ...)
 With the L of tile 3's marks from 100 us to 350 us one dp cycle late, 64
 mark offsets differ, 29 singles are wrong and 29 are missing.
 
-The line "holdover singles exact" counts the singles that the live checker
-matched in every bit against the first, untraced pass. The traced check
-compares every single with the second pass, and found none wrong.
+The line "holdover singles exact" counts the received holdover singles that
+the traced check matched to a single of the second pass with check flag 1.
+In the run of commit 29c9616, 53 of the other 54 matched singles of the
+excused windows (check flag 0), one lay unmatched inside a window, and none
+was wrong.
 
 ## Not checked
 
