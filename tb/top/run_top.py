@@ -237,12 +237,14 @@ def build_icarus(sources, folder, log, defines):
     return image
 
 
+def verdicts_of(log):
+    return re.findall(r"^tb_top: (PASS|FAIL)\b.*$", Path(log).read_text(errors="replace"), re.M)
+
+
 def simulate(command, log, limit):
     start = time.time()
     code = run(command, log, limit=limit)
-    text = Path(log).read_text(errors="replace")
-    verdicts = re.findall(r"^tb_top: (PASS|FAIL)\b.*$", text, re.M)
-    return code, verdicts, time.time() - start
+    return code, verdicts_of(log), time.time() - start
 
 
 # -----------------------------------------------------------------------------
@@ -772,7 +774,7 @@ def recheck(names, build, kind, trace):
         run_log = folder / f"{kind}.log"
         if not run_log.is_file():
             fail(f"{run_log} is missing, nothing to check again")
-        verdicts = re.findall(r"^tb_top: (PASS|FAIL)\b.*$", run_log.read_text(errors="replace"), re.M)
+        verdicts = verdicts_of(run_log)
         stimulus = stimulus_folder(model_set, build, folder / "recheck.log")
         misses = analyse(name, checks, stimulus, folder, run_log, Path(trace).resolve() if trace else None)
         good = verdicts == ["PASS"] and misses == 0
