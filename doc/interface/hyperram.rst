@@ -46,7 +46,7 @@ CA bits  Value
 47       1 for a read, 0 for a write
 46       0, memory space
 45       1, linear burst
-44:16    Word address bits 31:3, that is a[19:1] in 28:16
+44:16    Word address bits 31:3, that is a[19:1] in 34:16 and zero in 44:35
 15:3     Zero
 2:0      Word address bits 2:0, that is {a[0], 0, 0}
 =======  ====================================================

@@ -58,7 +58,9 @@ Address   Name                  Access  Reset        Effect
 0x00000A  WEIGHT_WRITES         R       0x00000000   Writes done to 0x300100 to 0x30017F
 0x00000B  MAP_WRITES            R       0x00000000   Writes done to 0x410000 to 0x413FFF
 0x00000C  CRYSTAL_GAIN_WRITES   R       0x00000000   Writes done to 0x420000 to 0x420FFF
-0x00000D  REQUESTS              R       0x00000000   Host requests served, of every kind
+0x00000D  REQUESTS              R       0x00000000   Host requests served, of every kind. The
+                                                     SOFT_RESET write that resets the reg domain
+                                                     is not counted after that reset
 ========  ====================  ======  ===========  ============================================
 
 The counters are 32 bits wide and wrap. A table write is counted only when the
@@ -109,7 +111,9 @@ Address   Name           Content
                          bit 6 DCSC_SEL, bit 7 LINK_PLL_RST, bit 8 FORCE_LOCAL
 0x000101  WINDOW_COUNT   Reference level changes in the last window, 8 bits
 0x000102  GOOD_WINDOWS   Good windows in a row, up to 16
-0x000103  LOSSES         Reference losses declared
+0x000103  LOSSES         Reference losses declared. The choice of loc_100 in
+                         START, with no reference at power-up or after a dp
+                         reset, is not counted
 0x000104  RETURNS        Reference returns declared
 0x000105  SYNC_COUNT     Sync pulses received
 ========  =============  =====================================================

@@ -19,7 +19,9 @@ Offset  Name         Access  Reset       Effect
 0x0014  CUT_FRAMES   RC      0x00000000  Frames cut short by a control symbol, a code
                                          error or a loss of alignment
 0x0015  FULL_DROPS   RC      0x00000000  Frames dropped because the FIFO was full
-0x0016  RETRAINS     RC      0x00000000  Losses of alignment, forced ones included
+0x0016  RETRAINS     RC      0x00000000  Losses of alignment and retrain requests. A
+                                         link reset (SOFT_RESET bits 4 to 7 or a link
+                                         PLL restart) is not counted
 0x0017  BIT_SLIPS    RC      0x00000000  Bits taken in addition (positive) or left out
                                          (negative) by both lanes, two's complement
 ======  ===========  ======  ==========  ================================================

@@ -35,9 +35,11 @@ Address   Name                  Access  Reset       Effect
 A capture read is done when READ_DONE is set, within a few microseconds of the write to
 CAPTURE_ADDRESS while no spill traffic runs. Spill writes and reads go first,
 so the host polls STATUS. A capture read that is cut by an hr reset is issued
-again by dp. Disabling capture keeps the region and its fill count, and
-enabling it again continues after the last full burst. The region starts from
-record 0 again only after a dp reset.
+again by dp. Disabling capture keeps the region and its fill count. Records
+staged at the disable stay staged, a full burst of them is still written, and
+the rest are written first when capture is enabled again, so the region
+continues without a gap. The region starts from record 0 again only after a
+dp reset.
 
 The counters are folded into their 32-bit words by a sweep, so a read can
 lag the events it counts by up to 13 dp cycles (104 ns). No event is lost

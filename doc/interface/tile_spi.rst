@@ -27,7 +27,9 @@ CS_n high between transfers                             T, at least
 Transfer, CS_n low to CS_n high                         34 T
 ======================================================  ===========
 
-MOSI changes together with the falling SCK edge. The tile must drive MISO
+The first bit is driven on MOSI 1 T after CS_n falls, 0.5 T before the first
+rising SCK edge, and every later bit changes together with the falling SCK
+edge. The tile must drive MISO
 after each falling SCK edge so that it is valid at the FPGA pin 0.75 T
 (120 ns) after that edge, less the input delay of the FPGA. MISO is read as
 zero while CS_n is high. SCK is low and MOSI is low between transfers, and a

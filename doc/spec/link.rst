@@ -74,8 +74,8 @@ the gearbox takes three bits, the last sample of the previous cycle and
 samples 1 and 3. A swap at the lower end moves it one sample later, and the
 swap from role 1 to role 0 takes one bit, sample 2. Every other cycle takes
 two bits. No bit is lost or taken twice. A tile that is slower than the local
-clock gives a three-bit cycle every second swap and a faster tile a one-bit
-cycle, both once per 12.5 us at 100 ppm.
+clock gives a one-bit cycle every second swap (BIT_SLIPS negative) and a
+faster tile a three-bit cycle (positive), both once per 12.5 us at 100 ppm.
 
 The tracking rate is kept at twice the needed figure. A loop that only just
 keeps up carries the lag it had after training into the next walk, and the
