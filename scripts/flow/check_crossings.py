@@ -15,6 +15,9 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 SECTION = "Clock-Domain Crossings"
 HEADER = ["ID", "From", "To", "Signals", "Kind", "Sink registers", "Reference"]
 KINDS = ("gray", "held", "handshake", "level", "reset", "async")
+# Kinds whose first destination flip-flop must see a source flip-flop, with
+# no logic between that could glitch
+BARE_KINDS = ("gray", "handshake", "level")
 FIELDS = 11
 
 FMAX_LINE = re.compile(
@@ -106,9 +109,13 @@ def clock_label(net):
 def read_paths(path):
     if not path.is_file():
         raise CheckError(f"{path} not found")
+    return parse_paths(path.read_text(), path)
+
+
+def parse_paths(content, path):
     records = []
     ended = False
-    for number, line in enumerate(path.read_text().splitlines(), 1):
+    for number, line in enumerate(content.splitlines(), 1):
         if line.startswith("# end "):
             ended = True
             match = re.match(r"# end \d+ cells \d+ nets (\d+) unresolved$", line)
@@ -162,7 +169,10 @@ def instance(crossing, record):
 
 
 def check_seed(crossings, records, periods):
-    """Return the table lines and the list of failures for one seed."""
+    """Return the table lines and the list of failures for one seed.
+
+    Without periods (a netlist before layout) no bound is judged.
+    """
     failures = []
     grouped = {crossing["id"]: [] for crossing in crossings}
     for record in records:
@@ -184,24 +194,42 @@ def check_seed(crossings, records, periods):
         grouped[owner["id"]].append(record)
 
     by_id = {crossing["id"]: crossing for crossing in crossings}
-    lines = [f"{'ID':5s} {'Kind':9s} {'Sinks':>5s} {'Figure':>8s} {'Bound':>8s}  "
+    lines = [f"{'ID':5s} {'Kind':9s} {'Sinks':>5s} {'Logic':>5s} {'Figure':>8s} {'Bound':>8s}  "
              f"{'Verdict':8s}  Clocks"]
     for crossing in crossings:
         found = grouped[crossing["id"]]
         if not found:
             failures.append(f"{crossing['id']}: missing, no routed path matches its registers")
-            lines.append(f"{crossing['id']:5s} {crossing['kind']:9s} {0:5d} {'-':>8s} {'-':>8s}  "
-                         f"{'MISSING':8s}  -")
+            lines.append(f"{crossing['id']:5s} {crossing['kind']:9s} {0:5d} {'-':>5s} {'-':>8s} "
+                         f"{'-':>8s}  {'MISSING':8s}  -")
             continue
         sources = sorted({record["from"] for record in found})
         sinks = sorted({record["to"] for record in found})
-        figure, bound, worst = judge(crossing, found, grouped, by_id, periods, failures)
-        verdict = "no bound" if bound is None else ("OK" if figure < bound else "OVER")
-        if verdict == "OVER":
-            failures.append(f"{crossing['id']}: {figure:.3f} ns against {bound:.3f} ns at {worst}")
-        bound_text = "-" if bound is None else f"{bound:.3f}"
-        lines.append(f"{crossing['id']:5s} {crossing['kind']:9s} {len(found):5d} "
-                     f"{figure:8.3f} {bound_text:>8s}  {verdict:8s}  "
+        levels = max(record["levels"] for record in found)
+
+        if periods is None:
+            figure_text, bound_text, verdict = "-", "-", "OK"
+        else:
+            figure, bound, worst = judge(crossing, found, grouped, by_id, periods, failures)
+            verdict = "no bound" if bound is None else ("OK" if figure < bound else "OVER")
+            if verdict == "OVER":
+                failures.append(f"{crossing['id']}: {figure:.3f} ns against {bound:.3f} ns at {worst}")
+            figure_text = f"{figure:.3f}"
+            bound_text = "-" if bound is None else f"{bound:.3f}"
+
+        # A decode or merge in front of the first flip-flop can glitch when
+        # two of its source bits change on one edge, and the glitch can be
+        # sampled. Held data and resets may pass logic.
+        if crossing["kind"] in BARE_KINDS:
+            for record in found:
+                if record["levels"]:
+                    failures.append(f"{crossing['id']}: logic between {record['source']} and "
+                                    f"{record['sink']}.{record['port']} ({record['levels']} "
+                                    f"level{'s' if record['levels'] > 1 else ''})")
+            if levels:
+                verdict = "LOGIC" if verdict in ("OK", "no bound") else verdict + ",LOGIC"
+        lines.append(f"{crossing['id']:5s} {crossing['kind']:9s} {len(found):5d} {levels:5d} "
+                     f"{figure_text:>8s} {bound_text:>8s}  {verdict:8s}  "
                      f"{','.join(sources)} -> {','.join(sinks)}")
     return lines, failures
 
@@ -288,11 +316,29 @@ def check(folder, crossings, paths=None, log=None):
     return check_seed(crossings, records, periods)
 
 
+def check_netlist(netlist, crossings):
+    """Every rule but the bounds, on a Yosys JSON netlist before layout."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import crossings as paths
+    if not netlist.is_file():
+        raise CheckError(f"{netlist} not found")
+    output = io.StringIO()
+    try:
+        paths.write_paths(output, *paths.read_json(netlist))
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{netlist}: {type(error).__name__} {error}") from None
+    records = parse_paths(output.getvalue(), netlist)
+    if not records:
+        raise CheckError(f"{netlist}: no crossing path found")
+    return check_seed(crossings, records, None)
+
+
 def selftest(cases):
     """Run the checker on the cases of tests/cases/crossings.
 
-    The case good.tsv must pass, and every other case must fail with the
-    message that expected.tsv gives for it.
+    A case whose name begins with good must pass, and every other case must
+    fail with the message that expected.tsv gives for it. A .json case is a
+    synthesized netlist and is checked without bounds.
     """
     crossings = read_list(cases / "list.rst")
     expected = {}
@@ -301,15 +347,20 @@ def selftest(cases):
             name, message = line.split("\t", 1)
             expected[name] = message
     failed = 0
-    for path in sorted(cases.glob("*.tsv")):
+    names = []
+    for path in sorted(cases.glob("*.tsv")) + sorted(cases.glob("*.json")):
         if path.name == "expected.tsv":
             continue
         try:
-            lines, failures = check(cases, crossings, path, cases / "clocks.txt")
+            if path.suffix == ".json":
+                lines, failures = check_netlist(path, crossings)
+            else:
+                lines, failures = check(cases, crossings, path, cases / "clocks.txt")
         except CheckError as error:
             failures = [str(error)]
         name = path.stem
-        if name == "good":
+        names.append(name)
+        if name.startswith("good"):
             ok = not failures
             outcome = "passes" if ok else "fails: " + "; ".join(failures)
         elif name not in expected:
@@ -320,7 +371,7 @@ def selftest(cases):
                 ("; ".join(failures) or "no failure")
         print(f"{'pass' if ok else 'FAIL'} {name} {outcome}")
         failed += 0 if ok else 1
-    missing = sorted(set(expected) - {path.stem for path in cases.glob("*.tsv")})
+    missing = sorted(set(expected) - set(names))
     for name in missing:
         print(f"FAIL {name}: expected.tsv names a case that does not exist")
     return 1 if failed or missing else 0
@@ -334,6 +385,8 @@ def main():
     parser.add_argument("--list", type=Path, default=ROOT / "doc/spec/clocks.rst")
     parser.add_argument("--selftest", action="store_true",
                         help="run on tests/cases/crossings instead")
+    parser.add_argument("--netlist", type=Path,
+                        help="check a synthesized Yosys JSON netlist, without bounds")
     args = parser.parse_args()
 
     if args.selftest:
@@ -342,14 +395,28 @@ def main():
         except (CheckError, OSError) as error:
             print(f"FAIL selftest: {error}")
             return 1
-    if args.out is None or not args.seeds:
-        parser.error("a place-and-route folder and at least one seed are needed")
+    if args.netlist is None and (args.out is None or not args.seeds):
+        parser.error("a place-and-route folder and at least one seed, or --netlist, are needed")
 
     try:
         crossings = read_list(args.list)
     except CheckError as error:
         print(f"check_crossings: {error}")
         return 1
+
+    if args.netlist is not None:
+        print(f"netlist {args.netlist}")
+        try:
+            lines, failures = check_netlist(args.netlist, crossings)
+        except CheckError as error:
+            print(f"  FAIL {error}")
+            return 1
+        for line in lines:
+            print("  " + line)
+        for failure in failures:
+            print(f"  FAIL {failure}")
+        print(f"  {len(failures)} failures")
+        return 1 if failures else 0
 
     failed = 0
     for seed in args.seeds:
