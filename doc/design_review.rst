@@ -221,7 +221,7 @@ same way, with the results in section 4.
      - With 64 multipliers the operand and product flops could not all sit
        beside them (block at 138 to 166 MHz out of context). A sum starts
        at most every 34 cycles
-     - tb/estimate (bit-exact vectors, 22 planted faults), runs/ooc-lane
+     - tb/estimate (bit-exact vectors, 23 planted faults), runs/ooc-lane
    * - Every dp unit, receiver and configuration stage takes its own copy
        of dp_rst through two registers, two cycles late alike
      - One reset net across the die started the worst dp_clk path
@@ -329,3 +329,69 @@ pipeline cycles, six more entries per merge FIFO while a tile is held), the
 merge compares (804 sweeps over drop and rejoin cycles), the reset copies,
 the capture tap and the counter bank forwarding.
 
+
+5. Review of the Epoch Rule
+===========================
+
+The O update was changed so that the first mark of a new epoch loads O = 16 d,
+and in an invalid epoch O0 as well, because the sync pulse restarts the
+tile's coarse count and the filter followed that jump by 1/16 per mark
+(specification, section 5.5). The L stamp of a mark is now copied in the
+cycle after its first word is read. One reading of the changed rule, with
+the model's HoldoverState and the correction testbench, worked cases through
+it. The faults found are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - A tile loses alignment 10 us before a sync pulse, the epoch is lost
+       10 us after it, and the tile realigns 500 us later. Its first mark
+       belongs to a new epoch in an invalid epoch, so it loads O0 and drops
+       the O0 of the old epoch that B6 keeps. At 100 ppm the offset is 0
+       against a drift of 5.07 periods.
+     - minor
+     - None. The O0 of the old epoch cannot be carried over without the
+       count that the tile had reached at the sync pulse. The limit is
+       stated in section 5.5
+     - Worked case in the review, not kept as a test
+   * - E2
+     - A tile sends no mark across two sync pulses, so its next mark has the
+       old parity, and the filter takes a jump of d of about 10^9. An epoch
+       loss 100 marks later leaves an offset of 9,947 periods against a
+       drift of 0.
+     - minor
+     - The whole epoch field (tag bits 6:0) of the mark that wrote O is kept
+       and compared
+     - tb/correct_group case two sync pulses without a mark, planted fault
+       epoch_parity
+   * - E3
+     - A tile leaves holdover at a sync pulse that the module ignores
+       (section 11.4). Its hits of the new epoch read before its first mark
+       of that epoch take the holdover offset of the old epoch, 11,000
+       periods off after 0.55 s at 200 ppm.
+     - minor
+     - An untimed hit of an epoch that differs from that of O takes no
+       offset
+     - tb/correct_group case hit before the first mark, planted fault
+       hit_epoch
+   * - E4
+     - The loss of drift between a reference loss and the first mark of the
+       new epoch was given as 0.01 periods for 100 us at 100 ppm. It is one
+       period, and a busy tile can send no mark for that long.
+     - minor
+     - Section 5.5 corrected
+     - None needed
+
+The other cases held: a normal sync pulse, a loss 5 us before and 0.5 us
+after a sync pulse, the sync pulse inside the return window for marks, an
+alignment loss across a sync pulse in a valid epoch, a dp reset across a sync
+pulse in holdover, hits in flight at a sync pulse, a mark job that meets an
+epoch loss, configuration followed by a mark of parity 1, and the stamp copy
+a cycle after the read.

@@ -224,8 +224,11 @@ settle them otherwise, and the model and stimulus sets then follow.
    stimulus sets assume that every tile is inactive at time zero.
 4. **Merge time of a mark in holdover.** A mark's merge time uses the same
    holdover offset as a hit, taken after the mark has updated O.
-5. **Stored offset.** O0 is stored when the first entry of the tile is read
-   while the epoch is invalid.
+5. **Stored offset and epoch of a mark.** O and O0 follow the rules of the
+   specification, section 5.5. The epoch parity of a mark is bit 0 of its
+   tag, and in a traced pass only a mark that updated O in the RTL counts as
+   the mark that last wrote O, because the others are removed before the
+   offsets are formed.
 6. **Lost frames.** A frame dropped by the receiver (CRC error or cut short)
    is counted by the receiver and again as a lost hit from the sequence gap
    at the tile's next frame.

@@ -250,29 +250,47 @@ enter the estimate. Every time mark updates O::
    e = (16 * d - O) mod 2^32                  (signed)
    O = (O + (e >>> 4)) mod 2^32               (arithmetic shift)
 
-The first mark after an alignment loss of the tile, or the first after
-configuration, loads O = 16 d without filtering.
+The first mark after configuration, the first after an alignment loss of
+the tile and the first of a new epoch load O = 16 d without filtering. A mark
+belongs to a new epoch when its epoch (tag bits 6:0) differs from that of the
+mark that last wrote the tile's O, because the sync pulse restarts the tile's
+coarse count and moves d by five times the count it had reached. The whole
+epoch field is compared, so a tile that sends no mark across two sync pulses
+is still seen to change epoch.
 
 The stored offset O0 is set by one rule. When the epoch becomes invalid,
 O0 takes the last O written, and it is unknown only for a tile that has had
-no O since configuration. While O0 is unknown and the epoch is invalid, the
-mark that loads O also loads O0 with the same value. An alignment loss makes
-O unknown but keeps its last value for O0, so a tile that is retraining when
+no O since configuration. While the epoch is invalid, a mark that loads O
+also loads O0 with the same value when O0 is unknown or the mark is the
+first of a new epoch, because an O0 of the old epoch differs from the new O
+by the jump of d. In a valid epoch the load of a new epoch leaves O0 as it
+is. An alignment loss makes O unknown but keeps its last value for O0, so a tile that is retraining when
 the epoch falls takes O0 from its O before the alignment loss. The error of
 that O0 is the tile's drift from its last mark to the epoch loss. Loading O0
 from the first mark after realignment would instead add the drift over the
 rest of the retrain, 5 periods for 500 us at 100 ppm, which is more than the
 event window. Note that the error grows with the time between the alignment
 loss and the epoch loss, so a link that stays down much longer than the
-1 ms retrain time leaves its tile with an O0 that is far off. A tile that
-retrains in holdover keeps its O0. An untimed hit or mark uses::
+1 ms retrain time leaves its tile with an O0 that is far off. A reference
+loss between a sync pulse and the tile's first mark of the new epoch gives O0
+from that mark, so the tile's drift from the loss to the mark is left out of
+its offsets, one period for 100 us at 100 ppm. A busy tile sends no mark
+during a 4 Mcps burst, so this error can take a quarter of the event window.
+A tile that retrains in holdover keeps its O0, unless its first mark
+belongs to a new epoch. The drift of a retrain across a sync pulse is then
+left out as well, 5 periods for 500 us at 100 ppm, because the O0 of the old
+epoch cannot be carried into the new one. An untimed hit or mark uses::
 
    drift           = (O - O0) mod 2^32                          (signed)
    holdover_offset = ((drift * 13107 + 2^19) >>> 20) mod 2^28   (reference periods)
 
 in its merge time while O and O0 are both known, and zero otherwise. The
 product divides the drift (in 2 ns steps times 16) by 80. A mark uses O after
-its own update, and a timed hit uses zero. Every quantity is modular, so the
+its own update, and a timed hit uses zero. An untimed hit of an epoch that
+differs from that of O uses zero too, because its coarse count has restarted
+since O was formed. Such a hit comes from a tile that left holdover at a
+sync pulse that the module ignored (section 11.4) and has sent no mark
+since. Every quantity is modular, so the
 offset stays correct through the wraps of L (every 0.54 s), of the coarse
 time and of O.
 
@@ -284,16 +302,16 @@ tile, and events stay whole. The cycle of each stamp depends on the phase of
 dp_clk against the tile, so the bit-exact model takes L from a trace of the
 run when it predicts holdover singles (Verification, section 2.3).
 
-L, O, O0, their flags and the last epoch state are kept through a dp reset.
-They are cleared only at configuration, with the epoch taken as valid. A dp
-reset 1 s into a loss would otherwise leave tiles at 50 ppm with 10,000
-periods between them until the next sync pulse. A dp reset still clears the
-sequence state, the counters and every frame and entry in progress, and no
-word is read or written while it is asserted. An offset job that has written
-O finishes its O0 and holdover offset writes through the reset, so the three
-stay consistent. Its mark entry is written only when the offset write falls
-after the reset. An epoch loss or an alignment loss during a dp reset takes
-effect as at any other time.
+L, O, O0, their flags, the epoch of O and the last epoch state are
+kept through a dp reset. They are cleared only at configuration, with the
+epoch taken as valid. A dp reset 1 s into a loss would otherwise leave tiles
+at 50 ppm with 10,000 periods between them until the next sync pulse. A dp
+reset still clears the sequence state, the counters and every frame and entry
+in progress, and no word is read or written while it is asserted. An offset
+job that has written O finishes its O0 and holdover offset writes through the
+reset, so the three stay consistent. Its mark entry is written only when the
+offset write falls after the reset. An epoch loss or an alignment loss during
+a dp reset takes effect as at any other time.
 
 5.6 Tile hit entry
 ------------------

@@ -165,6 +165,7 @@ class HoldoverState:
         self.offset = 0
         self.offset_known = False
         self.offset_held = False
+        self.epoch = 0
         self.base = 0
         self.base_known = False
 
@@ -177,20 +178,30 @@ class HoldoverState:
             self.base = self.offset
         self.base_known = self.offset_held
 
-    def mark(self, coarse, local_time, epoch_valid):
+    def mark(self, coarse, local_time, epoch_valid, epoch):
+        """O update by a mark with the epoch of its tag (bits 6:0). The first
+        mark of a new epoch loads O, because its coarse count restarted, and
+        in an invalid epoch it loads O0 as well."""
         step = ((5 * int(coarse) - int(local_time)) & 0xFFFFFFF) << 4
-        if self.offset_known:
+        epoch = int(epoch) & 0x7F
+        new_epoch = epoch != self.epoch
+        if self.offset_known and not new_epoch:
             self.offset = (self.offset + (signed32(step - self.offset) >> 4)) & 0xFFFFFFFF
         else:
-            self.offset = step
-            if not epoch_valid and not self.base_known:
+            if not epoch_valid and (new_epoch or (not self.offset_known and not self.base_known)):
                 self.base = step
                 self.base_known = True
+            self.offset = step
         self.offset_known = True
         self.offset_held = True
+        self.epoch = epoch
 
-    def holdover(self):
+    def holdover(self, epoch=None):
+        """Holdover offset of an entry, zero for a hit of an epoch that O has
+        not seen yet."""
         if not (self.offset_known and self.base_known):
+            return 0
+        if epoch is not None and int(epoch) & 0x7F != self.epoch:
             return 0
         return ((signed32(self.offset - self.base) * 13107 + (1 << 19)) >> 20) & MT_MASK
 
@@ -199,8 +210,9 @@ def holdover_offsets(entries, untimed, local_time):
     """Holdover offset of every entry, section 5.5. local_time gives L of
     every entry, in 2 ns steps, from the cycle in which its first word
     reaches the head of the link FIFO, on a count that a dp reset does not
-    restart. An entry with realigned set follows an alignment loss of its
-    tile. A dp reset (restart) changes none of the offsets."""
+    restart. The epoch of an entry is bits 6:0 of its tag. An entry with
+    realigned set follows an alignment loss of its tile. A dp reset
+    (restart) changes none of the offsets."""
     if local_time is None:
         local_time = 4 * np.floor(entries["arrival"] / DP_CYCLE_PS).astype(np.int64)
     count = len(untimed)
@@ -217,9 +229,10 @@ def holdover_offsets(entries, untimed, local_time):
                 state.epoch_loss()
             was_invalid = invalid
             if entries["kind"][index] == 1:
-                state.mark(entries["coarse"][index], local_time[index], not invalid)
+                state.mark(entries["coarse"][index], local_time[index], not invalid,
+                           int(entries["tag"][index]) & 0x7F)
             if untimed[index]:
-                offset[index] = state.holdover()
+                offset[index] = state.holdover(int(entries["tag"][index]) & 0x7F)
     return offset
 
 

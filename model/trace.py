@@ -125,7 +125,8 @@ def apply(entries, trace):
     count = len(tile)
     arrival = entries["arrival"]
 
-    # Marks by tile, epoch parity and coarse time
+    # Marks by tile, epoch parity and coarse time, so the tag of a kept mark
+    # carries the traced parity into the offset rule
     traced = {}
     for mark in trace["marks"]:
         key = (mark["tile"], mark["parity"], mark["coarse"])

@@ -93,8 +93,10 @@ Step    Action
 1       d = 5 mark_coarse - L, modulo 2^28
 2       Read O of the tile
 3       16 d - O
-4       New O, or 16 d for the first mark after configuration or an alignment loss
-5       Write O. If O0 is unknown and the epoch is invalid, O0 = O follows
+4       New O, or 16 d for the first mark after configuration, after an
+        alignment loss or of a new epoch
+5       Write O. In an invalid epoch, O0 = O follows if O and O0 were
+        unknown or the mark is the first of a new epoch
 6       Read O0, then form the drift O - O0
 7-8     Drift times 13107 in one MULT18X18D, low 17 bits and then high 15 bits
 9       Round to the holdover offset
@@ -136,11 +138,19 @@ cycle in which the first word is read.
 
 L of a mark comes from a time register per tile, loaded with the local time
 in the first cycle in which fifo_valid shows a first word of that tile, and
-copied when the first word is read. The ready flags are registered, so a
-first word is read at the earliest one cycle after it shows, and the
-register is always loaded by then. A mark that waits behind the frames of
-the other three tiles, for the sequencer or for hit_room keeps the L of its
-arrival at the head.
+copied in the cycle after the mark's first word is read. A tile keeps its
+ready flag from its selection until its frame is read, also while its link
+FIFO is empty. When a link reset empties the FIFO after the selection, the
+tile's next first word is therefore read in the cycle in which it shows and
+its time register is loaded, and the copy a cycle later takes the new value.
+Step 1 comes at least one cycle after the copy. A mark that waits behind the
+frames of the other three tiles, for the sequencer or for hit_room keeps the
+L of its arrival at the head.
+
+The epoch (tag bits 6:0) of the mark that last wrote O is kept per tile
+with the O flags. Step 1 compares it with the epoch of the mark, and step 4
+loads 16 d when they differ. In an invalid epoch step 5 then writes O0 as
+well. A hit whose epoch differs from that of O takes no holdover offset.
 
 5.10 Throughput
 ---------------
@@ -177,9 +187,10 @@ State                   Width  Storage
 ======================  =====  ==================================================
 Sequence last           16     LUT RAM
 Head time               26     Registers
-Flags                   7      Registers (sequence known, O valid, O written, O0
-                               valid, O0 owed, entry in progress, first word at
-                               the head)
+Flags                   7      Registers (sequence known, O valid, O written,
+                               O0 valid, O0 owed, entry in progress, first word
+                               at the head)
+Epoch of O              7      Registers
 O, O0, holdover offset  32     Offset memory, LUT RAM with one read port
 Counters                32     Counter memory, LUT RAM with a read copy
 Pending stall count     6      Registers
@@ -236,17 +247,17 @@ tile shows a word, has no entry in progress and has no room.
 
 The figures of one group (FIRST_TILE = 4) from yosys synth_ecp5 -nowidelut
 and nextpnr-ecp5 out of context at 166 MHz are given in the table below
-(runs/ooc-correct, run 25).
+(runs/ooc-correct, run 26).
 
 =====================================  ============  ============
 Figure                                 Group         Budget
 =====================================  ============  ============
-LUT4                                   1443
+LUT4                                   1420
 CCU2C                                  198
 TRELLIS_DPR16X4                        65
-LUT4 + 2 x CCU2C + DPR16X4             1904          2400
-Flip-flops                             1233          1100
-TRELLIS_COMB after packing             2307          1900
+LUT4 + 2 x CCU2C + DPR16X4             1881          2400
+Flip-flops                             1238          1100
+TRELLIS_COMB after packing             2284          1900
 DP16KD                                 11
 MULT18X18D                             4
 =====================================  ============  ============
@@ -265,14 +276,16 @@ the holdover state was kept through a dp reset.
 ======  ==========
 Seed    Fmax
 ======  ==========
-1       170.7 MHz
-2       174.3 MHz
+1       174.3 MHz
+2       173.6 MHz
 ======  ==========
 
-The slowest paths of both seeds end in a moment multiplier's output
-register (3.07 ns in the multiplier), at 5.86 and 5.74 ns. The same logic
-with one compare written as a range missed 166 MHz on both seeds in the
-reader's ready logic, so the margin lies within the spread of the placer.
+The slowest path of seed 1 runs from a ready flag through the take and the
+header room back into the ready flags (5.74 ns). That of seed 2 runs from
+the epoch edge through the sequencer's next state into the enable of the
+offset multiplier's input register (5.76 ns). An earlier version with one compare written as a range missed
+166 MHz on both seeds in the reader's ready logic (run 24), so the margin
+lies within the spread of the placer.
 
 5.14 Verification
 -----------------
@@ -282,74 +295,117 @@ tiles with random frames and time marks and checks every 108-bit word of
 every tile against a bit-exact reference written from sections 5.1 to 5.6.
 The reference follows the handshakes, and it takes from the design only the
 cycles of two sequencer steps (O written, mark entry formed), which the
-specification leaves open. The levels epoch_valid and rx_aligned change at
-the falling clock edge. The scenario runs throughput, gaps, sequence gaps,
-one tile with a five-slot merge FIFO draining at 1%, one tile with no room
-while the others finish, gain reads during traffic, an epoch loss with tiles
-in holdover and drifting, 40 epoch changes and 20 alignment losses at random
+specification leaves open. At every O write it also compares the design's L
+stamp with its own. The levels epoch_valid and rx_aligned change at the
+falling clock edge. The scenario runs throughput, gaps, sequence gaps, one
+tile with a five-slot merge FIFO draining at 1%, one tile with no room while
+the others finish, gain reads during traffic, an epoch loss with tiles in
+holdover and drifting, 40 epoch changes and 20 alignment losses at random
 cycles, table writes, counter clears and a dp reset in mid-traffic with a
-read in the first cycle after it. One epoch loss is placed in the cycle in
-which the sequencer writes a new O, and O0 must take the old O. Two
-directed cases follow the random losses. In the first, a tile retrains in holdover and its first mark waits
-at the head of its link FIFO behind two frames of each other tile, and its
-holdover offset must stay within one reference period of zero. In the
-second, a tile loses alignment, skips 13 sequence numbers and must count
-13 lost hits. In the third, a tile on a coarse time drifting by 100 ppm loses
-alignment 10 us before an epoch loss and realigns 500 us after it. In the
-fourth, a tile drifting by 200 ppm gets a dp reset 20,000 cycles into an
-epoch loss. In both, the holdover offset after the following marks must
-stay within 1.5 reference periods of the tile's drift since the loss. An
+read in the first cycle after it. Every return of the epoch flips the epoch
+parity of the tags, as a sync pulse does. One epoch loss is placed in the
+cycle in which the sequencer writes a new O, and O0 must take the old O. An
 epoch loss before the first mark of any tile makes the first marks load O0.
 Two dp resets of 3 and 12 cycles start in the cycle after an O write in
 holdover, so the job finishes its writes and its mark entry is once shown
-and once dropped. The run fails when a rare path (O0 owed in a mark, O0 settled
-when idle, O0 from the first mark, O0 dropped at an epoch loss without O, an
-epoch loss in an O write, a gain read holding the queue, a stall, a
-lost-hit event, O0 from the held O of a retraining tile, an epoch loss
-before the first O, a job running on in a dp reset) was not reached.
+and once dropped.
+
+The directed cases in the table below follow the random losses. Tiles that
+drift do so against the dp cycle, and their drift check requires the
+holdover offset after the following marks to stay within 1.5 reference
+periods of the tile's drift since the epoch loss.
+
+==========================  ==========================================  =================
+Case                        Stimulus                                    Check
+==========================  ==========================================  =================
+Retrain in holdover         A tile retrains in holdover, and its first  Offset within one
+                            mark waits at the head of its link FIFO     period of zero
+                            behind two frames of each other tile
+Lost hits in a retrain      A tile loses alignment and skips 13         13 lost hits
+                            sequence numbers
+Retrain across a loss       A tile drifting by 100 ppm loses alignment  Drift check
+                            10 us before an epoch loss and realigns
+                            500 us after it
+Reset in holdover           A tile drifting by 200 ppm gets a dp reset  Drift check
+                            20,000 cycles into an epoch loss
+Link reset after selection  In holdover, the link FIFO of a tile        Drift check, mark
+                            drifting by 100 ppm is emptied in the       read as it showed
+                            cycle after the engine chose the tile for
+                            a mark, and the tile loses alignment for
+                            16 us. Its first mark after the
+                            realignment is read in the cycle in which
+                            it shows
+Sync before a loss          Four tiles on the reference send a mark     Drift check of
+                            every 1 us. A sync pulse restarts their     every tile
+                            coarse counts from 46,330,724 with the
+                            other parity, the epoch is lost 54 marks
+                            later, and the tiles then drift by +200,
+                            -200, +100 and -100 ppm for 150 marks.
+                            Run again with the loss before the first
+                            mark of the new epoch
+Two sync pulses without     A tile's count restarts after 99,990,000    Drift check
+a mark                      periods and its epoch advances by two
+                            before its next mark, which has the old
+                            parity. The epoch is lost 100 marks later
+Hit before the first mark   A tile drifts by 200 ppm for 500 us in      Entry check, hit
+                            holdover, then its epoch advances, and a    of a new epoch
+                            hit of the new epoch is read before its     seen
+                            next mark
+==========================  ==========================================  =================
+
+The run fails when a rare path (O0 owed in a mark, O0 settled when idle, O0
+from the first mark, O0 dropped at an epoch loss without O, an epoch loss in
+an O write, a gain read holding the queue, a stall, a lost-hit event, O0
+from the held O of a retraining tile, an epoch loss before the first O, a
+job running on in a dp reset, a first word read in the cycle in which it
+shows, O and O0 loaded at a new epoch) was not reached. Untimed hits of an
+epoch that O has not seen also come from the random epoch changes, 58 to 70
+per seed.
 
 Each run writes a trace of the events that the offsets depend on (dp
 resets, epoch losses, alignment losses, O updates with the mark's coarse
-time and L, and the holdover offset of every hit and mark). The script
-tb/correct_group/check_model.py replays it through the model's
-HoldoverState and fails unless every offset is equal and some are not
-zero.
+time, L and epoch, and the holdover offset and epoch of every hit and the
+offset of every mark).
+The script tb/correct_group/check_model.py replays it through the model's
+HoldoverState and fails unless every offset is equal and some are not zero.
 
 tb/correct_group/run.sh runs tb/correct_group/test_model.py first, which
 checks the model's sequence and offset rules on worked cases, among them
-O crossing bit 31 and zero, and a model-level run of time marks every 1 us
-for 2.2 s from two tiles drifting by +50 and -50 ppm. It then runs four
-seeds of the testbench, with the results in the table below.
+O crossing bit 31 and zero, the first mark of a new epoch, and a model-level
+run of time marks every 1 us for 2.2 s from two tiles drifting by +50 and
+-50 ppm. It then runs four seeds of the testbench, with the results in the
+table below.
 
 ======  ======  ===========  ======  =========================  ===============
 Seed    Result  Words        Checks  Cycles per hit frame       Offsets equal
 ======  ======  ===========  ======  =========================  ===============
-1       pass    15506        17358   17.96                      5275
-2       pass    15478        17482   17.96                      5285
-3       pass    15552        17557   17.96                      5281
-4       pass    15568        17421   17.96                      5279
+1       pass    17784        19749   17.96                      7627
+2       pass    17859        19976   17.96                      7637
+3       pass    17930        20048   17.96                      7638
+4       pass    17843        19809   17.96                      7637
 ======  ======  ===========  ======  =========================  ===============
 
 With HOLDOVER_MS=2200, run.sh instead runs the testbench with time marks
 only for 2.2 s of simulated time. Each tile sends a mark every 1 us. The
 epoch is lost after 100 us, and the four tiles then drift by +50, -50, +100
 and -100 ppm. Tile 2 loses alignment 10 us before the loss, sends no marks
-and realigns 500 us after it, and a dp reset comes 10 ms into the loss. The coarse starts are chosen so that the coarse times pass
-2^27, 2^28 and 2^32, O passes bit 31 on one tile and zero on another, and L
-wraps four times. Every mark entry is checked bit for bit, and its holdover
-offset must stay within 1.5 reference periods of the tile's drift since the
-loss. The 10 ns coarse step between O and O0 and the rounding of the offset
-set that bound. The run had 8,799,490 marks and 8,799,096 offset checks, a
-largest error of 1.18 periods and 4 wraps of L, and took about 7 minutes
-with the build. It covers marks only, with one epoch loss, one alignment
-loss, one dp reset and no hit frames or host accesses.
+and realigns 500 us after it, and a dp reset comes 10 ms into the loss. The
+coarse starts are chosen so that the coarse times pass 2^27, 2^28 and 2^32,
+O passes bit 31 on one tile and zero on another, and L wraps four times.
+Every mark entry is checked bit for bit, and its holdover offset must stay
+within 1.5 reference periods of the tile's drift since the loss. The 10 ns
+coarse step between O and O0 and the rounding of the offset set that bound.
+The run had 8,799,490 marks and 8,799,096 offset checks, a largest error of
+1.18 periods and 4 wraps of L, and took about 7 minutes with the build. It
+covers marks only, with one epoch loss, one alignment loss, one dp reset and
+no hit frames or host accesses.
 
 tb/correct_group/plant_bugs.sh applies the faults in the table below to
 copies of the design. Each made a run fail.
 
-==============  =========================================================
+==============  ================================================================
 Fault           Change
-==============  =========================================================
+==============  ================================================================
 frame_gap       No gap between frames in the pixel queue
 rounding        Holdover offset without the 2^19 rounding term
 column_order    Tile and pixel bits swapped in gx
@@ -362,9 +418,14 @@ no_sweep        Counters not cleared after a reset
 hold_fetch      Holdover offset never fetched for a hit
 word_one        Low bits of the pixel before not kept for word 1
 lane_bytes      One byte enable missing for pixels 4 and 10
-late_stamp      L of a mark taken when its first word is read
+late_stamp      L of a mark taken in the cycle after its first word is read
 align_sequence  Sequence state cleared by an alignment loss
 reset_base      O0 valid flag cleared by a dp reset
 held_base       O0 owed at an epoch loss only while O is valid
 reset_job       Every offset job stopped by a dp reset
-==============  =========================================================
+stamp_take      L of a mark copied in the cycle in which its first word is read
+epoch_parity    Only the epoch parity compared by the O update
+epoch_ignored   Epoch ignored by the O update
+epoch_base      O0 not loaded by the first mark of a new epoch in holdover
+hit_epoch       Holdover offset of a hit taken whatever its epoch
+==============  ================================================================

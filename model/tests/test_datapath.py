@@ -79,6 +79,22 @@ def test_holdover_offset():
     assert list(fields["untimed"]) == [False, True, True]
 
 
+def test_holdover_offset_new_epoch():
+    # Marks at 1 us on the reference, a sync pulse that restarts the coarse
+    # count from 46,330,724 with parity 1, and an epoch loss two marks later.
+    # The mark after the loss moves d by 400, so O moves by 400 and the
+    # offset is 5.
+    entries = blank_entries(7)
+    entries["kind"][:] = [1, 1, 1, 1, 1, 1, 0]
+    entries["coarse"][:] = [46330524, 46330624, 46330724, 60, 160, 340, 350]
+    entries["tag"][:] = [0x00, 0x00, 0x00, 0x01, 0x01, 0x81, 0x81]
+    entries["epoch_invalid"][:] = [False] * 5 + [True] * 2
+    local_time = np.array([0, 500, 1000, 1500, 2000, 2500, 2600])
+    fields = datapath.correct(entries, nominal_tables(), datapath.new_counters())
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time)
+    assert list(offsets) == [0, 0, 0, 0, 0, 5, 5]
+
+
 # =============================================================================
 # Merge and window
 # =============================================================================

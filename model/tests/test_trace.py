@@ -101,3 +101,26 @@ def test_apply_marks_and_losses(tmp_path):
     assert events["epoch_returns"] == []
     assert len(problems) == 2
     assert "tile 1" in problems[0] and "(2, 1, 999)" in problems[1]
+
+
+def test_apply_across_a_sync_pulse(tmp_path):
+    # Tile 3 sends marks at 1 and 2 us before a sync pulse, at 3 and 4 us
+    # after it with parity 1 and a restarted coarse count, and at 5 us in
+    # holdover. The traced parity and L reach the offset rule, so the first
+    # mark of parity 1 loads O and the holdover offset is 5.
+    rows = [(3, 1, 46330524, 1.0e6), (3, 1, 46330624, 2.0e6), (3, 1, 60, 3.0e6), (3, 1, 160, 4.0e6),
+            (3, 1, 340, 5.0e6)]
+    entries = blank_entries(rows)
+    entries["tag"] = np.array([0x00, 0x00, 0x01, 0x01, 0x81])
+    sim = testbench_trace.Timebase(1e6, 15.0, 4.0, 400.0).to_sim
+    stamps = [0, 500, 1500, 2000, 2500]
+    lines = [f"epoch 0 {sim(4.5e6):.3f}"]
+    lines += [f"mark 3 {tag & 1} {coarse} {stamp} 0 {sim(arrival + 1e5):.3f}"
+              for (_, _, coarse, arrival), tag, stamp in zip(rows, entries["tag"], stamps)]
+    lines += [f"end {sim(6e6):.3f}"]
+    write_trace(tmp_path / "trace.txt", lines)
+    entries, _, problems = testbench_trace.apply(entries, testbench_trace.read(tmp_path / "trace.txt"))
+    assert problems == []
+    untimed = ((entries["tag"] >> 7) & 1 == 1) | entries["epoch_invalid"]
+    offsets = datapath.holdover_offsets(entries, untimed, entries["local_time"])
+    assert list(offsets) == [0, 0, 0, 0, 5]

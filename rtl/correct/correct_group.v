@@ -94,6 +94,7 @@ module correct_group #(
     /* verilator lint_off PROCASSINIT */
     reg [3:0] offset_valid = 4'd0;
     reg [3:0] offset_held  = 4'd0;  // O written since configuration
+    reg [27:0] offset_epoch = 28'd0;  // epoch tag of the mark that wrote O, 7 bits a tile
     reg [3:0] base_valid   = 4'd0;
     reg [3:0] base_pending = 4'd0;  // O0 = O owed since the last epoch loss
     /* verilator lint_on PROCASSINIT */
@@ -248,15 +249,18 @@ module correct_group #(
     // frame header fields
     wire       hit_untimed = word_data[15] || !word_epoch;
     reg        frame_untimed;
-    reg        frame_parity;
+    reg  [6:0] frame_epoch;
     reg [11:0] mark_coarse_high;
     reg [25:0] mark_time;
 
     // L is stamped per tile in the first cycle in which a first word shows
     // at the head of its link FIFO, because a mark can wait there for the
     // other tiles and the stamp at the read would be late by that wait. The
-    // stamp of the frame being read is copied at its first word and holds,
-    // because no word is read while a mark job runs.
+    // stamp is copied in the cycle after the mark's first word is read,
+    // because a selected tile whose FIFO a link reset emptied keeps its ready
+    // flag, and its next first word is then read in the cycle in which its
+    // stamp is written. No word is read while a mark job runs, so the copy
+    // holds.
     reg  [3:0]  head_seen;
     reg  [25:0] head_time [0:3];
     integer     h;
@@ -267,18 +271,18 @@ module correct_group #(
         for (h = 0; h < 4; h = h + 1)
             if (head_first[h] && !head_seen[h])
                 head_time[h] <= local_time;
-        if (take && word_index == 4'd0)
-            mark_time <= head_time[current];
+        if (mark_first)
+            mark_time <= head_time[word_tile];
     end
 
     always @(posedge dp_clk) begin
         if (hit_first) begin
             frame_untimed <= hit_untimed;
-            frame_parity  <= word_data[8];
+            frame_epoch   <= word_data[14:8];
         end
         if (mark_first) begin
             frame_untimed    <= word_data[31] || !word_epoch;
-            frame_parity     <= word_data[24];
+            frame_epoch      <= word_data[30:24];
             mark_coarse_high <= word_data[11:0];
         end
     end
@@ -301,8 +305,10 @@ module correct_group #(
     // the value equals the one at the first word, which decides its use.
     reg  [27:0] hit_hold;
     reg         hold_fetch;
+    // A hit of an epoch that O has not seen yet takes no offset, because
+    // its coarse count has restarted since O was formed
     wire        hold_apply  = hit_untimed && offset_valid[word_tile] && base_valid[word_tile] &&
-                              !base_pending[word_tile];
+                              !base_pending[word_tile] && word_data[14:8] == offset_epoch[7 * word_tile +: 7];
     wire        hold_read;
     wire [31:0] offset_value;
 
@@ -321,7 +327,7 @@ module correct_group #(
             hit_hold <= offset_value[27:0];
     end
 
-    wire [27:0] hit_time = {word_data[27] ^ frame_parity, word_data[26:0]} - hit_hold;
+    wire [27:0] hit_time = {word_data[27] ^ frame_epoch[0], word_data[26:0]} - hit_hold;
 
     // Entries are {tile, untimed, merge time}
     reg  [30:0] header_queue [0:1];
@@ -979,9 +985,11 @@ module correct_group #(
     // because no word is read until the sequencer is idle again.
     wire        job_untimed = frame_untimed;
     wire [27:0] job_coarse  = {mark_coarse_high, word_data[31:16]};
-    wire        job_parity  = frame_parity;
+    wire [6:0]  job_epoch   = frame_epoch;
+    wire        job_parity  = frame_epoch[0];
     reg  [27:0] job_step;
     reg         job_known;
+    reg         job_same_epoch;
     reg  [31:0] work_data;
     reg  [31:0] work_value;
     reg  [13:0] product_low;
@@ -1004,7 +1012,8 @@ module correct_group #(
     wire [1:0] job_tile_next = (sequencer == SEQ_IDLE) ? (mark_start ? word_tile : pending_tile) : job_tile;
 
     wire capture_first = job_pending || (epoch_fall && job_offset);
-    wire base_first    = !job_offset && !epoch_valid && !job_base;
+    // O0 of an older epoch is replaced, because the coarse count has restarted
+    wire base_first    = !epoch_valid && (!job_same_epoch || (!job_offset && !job_base));
 
     // An alignment loss after O was formed makes the job form it again.
     wire offset_stale  = job_known != job_offset;
@@ -1069,8 +1078,9 @@ module correct_group #(
 
             // d = 5 mark_coarse - L, kept modulo 2^28
             SEQ_STEP: begin
-                job_step  <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
-                sequencer <= SEQ_READ_O;
+                job_step       <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
+                job_same_epoch <= offset_epoch[7 * job_tile +: 7] == job_epoch;
+                sequencer      <= SEQ_READ_O;
             end
 
             SEQ_READ_O:
@@ -1084,9 +1094,11 @@ module correct_group #(
                 sequencer  <= SEQ_NEW_O;
             end
 
+            // A sync pulse restarts the tile's coarse count, so the first mark
+            // of a new epoch loads O like the first after an alignment loss.
             SEQ_NEW_O: begin
                 job_known <= job_offset;
-                work_data <= job_offset ?
+                work_data <= (job_offset && job_same_epoch) ?
                              work_data + {{4{work_value[31]}}, work_value[31:4]} : {job_step, 4'd0};
                 sequencer <= SEQ_WRITE_O;
             end
@@ -1197,6 +1209,8 @@ module correct_group #(
         job_offset   <= offset_valid_next[job_tile_next];
         job_base     <= base_valid_next[job_tile_next];
         job_pending  <= base_pending_next[job_tile_next];
+        if (offset_load)
+            offset_epoch[7 * job_tile +: 7] <= job_epoch;
     end
 
     always @(posedge dp_clk) begin

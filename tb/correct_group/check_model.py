@@ -21,13 +21,13 @@ def main(path):
                 state.epoch_loss()
         elif kind == "A" and len(values) == 1 and tile_ok:
             states[values[0]].alignment_loss()
-        elif kind == "M" and len(values) == 4 and tile_ok:
-            tile, coarse, local_time, epoch_valid = values
-            states[tile].mark(coarse, local_time, bool(epoch_valid))
+        elif kind == "M" and len(values) == 5 and tile_ok:
+            tile, coarse, local_time, epoch_valid, epoch = values
+            states[tile].mark(coarse, local_time, bool(epoch_valid), epoch)
             marks += 1
-        elif kind in ("H", "K") and len(values) == 2 and tile_ok:
-            tile, offset = values
-            model = states[tile].holdover()
+        elif (kind, len(values)) in (("H", 3), ("K", 2)) and tile_ok:
+            tile, offset = values[:2]
+            model = states[tile].holdover(*values[2:])
             compared += 1
             nonzero += offset != 0
             if model != offset:

@@ -88,6 +88,7 @@ module tb_correct_group;
     bit [35:0] words [4][$];
     int        gap_percent = 0;
     bit [3:0]  source_hold = 4'd0;
+    bit [3:0]  clear_on_select = 4'd0;
     longint    cycle;               // mirrors the local time of the device, which a reset keeps
 
     always @(posedge dp_clk)
@@ -97,6 +98,12 @@ module tb_correct_group;
         for (int t = 0; t < 4; t++) begin
             if (dp_rst) begin
                 fifo_valid[t] <= 1'b0;
+            end else if (clear_on_select[t] && dut.select && dut.pick == 2'(t)) begin
+                // a link reset empties the FIFO just after the engine chose the tile
+                fifo_valid[t] <= 1'b0;
+                words[t].delete();
+                sent[t].delete();
+                clear_on_select[t] = 1'b0;
             end else if (!fifo_valid[t] || fifo_ready[t]) begin
                 if (words[t].size() != 0 && !source_hold[t] && $urandom_range(99) >= gap_percent) begin
                     fifo_valid[t]              <= 1'b1;
@@ -204,6 +211,7 @@ module tb_correct_group;
     bit [31:0] base    [4];
     bit        offset_known [4];
     bit        offset_held  [4];
+    bit [6:0]  offset_epoch [4];
     bit        base_known   [4];
     bit        epoch_before = 1;
     int        word_count [4];
@@ -338,9 +346,12 @@ module tb_correct_group;
                         lost[t] += 16'(current[t].seq - last_sequence[t] - 16'd1);
                     last_sequence[t]  = current[t].seq;
                     sequence_known[t] = 1;
-                    hit_hold[t]       = holdover(t);
+                    hit_hold[t]       = (current[t].tag[6:0] == offset_epoch[t]) ? holdover(t) : 28'd0;
+                    if (current_untimed[t] && current[t].tag[6:0] != offset_epoch[t] &&
+                        offset_known[t] && base_known[t])
+                        seen_new_epoch_hit++;
                     if (trace_file != 0)
-                        $fdisplay(trace_file, "H %0d %0d", t, hit_hold[t]);
+                        $fdisplay(trace_file, "H %0d %0d %0d", t, hit_hold[t], current[t].tag[6:0]);
                 end
                 if (!current[t].mark && took_index == 1)
                     hit_entry(t, current[t], current_untimed[t], hit_hold[t]);
@@ -366,7 +377,7 @@ module tb_correct_group;
                         mark_wait[t]       = cycle - head_cycle[t];
                         mark_stamp[t]      = head_cycle[t];
                         if (head_cycle[t] == cycle)
-                            fail($sformatf("tile %0d: first word read in the cycle it showed", t));
+                            seen_fresh_read++;
                         if (current[t].mark && mark_wait[t] > longest_mark_wait)
                             longest_mark_wait = mark_wait[t];
                     end
@@ -414,25 +425,33 @@ module tb_correct_group;
                 t    = dut.job_tile;
                 step = {28'(5 * current[t].coarse[27:0] - mark_time[t]), 4'd0};
                 if (trace_file != 0)
-                    $fdisplay(trace_file, "M %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
-                              epoch_valid);
+                    $fdisplay(trace_file, "M %0d %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
+                              epoch_valid, current[t].tag[6:0]);
                 if (!current[t].mark)
                     fail("offset written without a time mark");
-                if (offset_known[t]) begin
+                if (dut.mark_time != mark_time[t][27:2])
+                    fail($sformatf("tile %0d: L stamp %0d, expected %0d", t, dut.mark_time, mark_time[t][27:2]));
+                if (offset_known[t] && current[t].tag[6:0] == offset_epoch[t]) begin
                     error     = step - offset[t];
                     offset[t] = offset[t] + {{4{error[31]}}, error[31:4]};
                 end else begin
-                    offset[t] = step;
-                    if (!epoch_valid && !base_known[t]) begin
+                    if (offset_known[t])
+                        seen_epoch_load++;
+                    if (!epoch_valid && (current[t].tag[6:0] != offset_epoch[t] ||
+                                         (!offset_known[t] && !base_known[t]))) begin
+                        if (current[t].tag[6:0] != offset_epoch[t])
+                            seen_epoch_base++;
                         base[t]       = step;
                         base_known[t] = 1;
                     end
+                    offset[t] = step;
                 end
                 if (offset[t][31] != offset_sign[t] && offset_known[t])
                     offset_turns[t]++;
                 offset_sign[t]  = offset[t][31];
                 offset_known[t] = 1;
                 offset_held[t]  = 1;
+                offset_epoch[t] = current[t].tag[6:0];
             end
 
             // alignment loss keeps the sequence state and the last O
@@ -521,6 +540,10 @@ module tb_correct_group;
     longint seen_write_race     = 0;
     longint seen_held_base      = 0;
     longint seen_job_in_reset   = 0;
+    longint seen_fresh_read     = 0;
+    longint seen_epoch_load     = 0;
+    longint seen_epoch_base     = 0;
+    longint seen_new_epoch_hit  = 0;
 
     always @(posedge dp_clk) begin
         if (!dp_rst) begin
@@ -562,12 +585,17 @@ module tb_correct_group;
                  seen_base_dropped, longest_mark_wait);
         $display("coverage: epoch losses in an O write %0d, O0 from the held O of a retraining tile %0d",
                  seen_write_race, seen_held_base);
-        $display("coverage: job cycles run on in a reset %0d", seen_job_in_reset);
+        $display("coverage: job cycles run on in a reset %0d, first words read as they showed %0d",
+                 seen_job_in_reset, seen_fresh_read);
+        $display("coverage: O loaded at a new epoch %0d, O0 loaded at a new epoch %0d",
+                 seen_epoch_load, seen_epoch_base);
+        $display("coverage: untimed hits of an epoch that O has not seen %0d", seen_new_epoch_hit);
         checks++;
         if (seen_untimed_offset == 0 || seen_capture_in_job == 0 || seen_capture_job == 0 ||
             seen_base_rule == 0 || seen_gain_steal == 0 || seen_port_conflict == 0 ||
             seen_stall == 0 || seen_lost_event == 0 || seen_base_dropped == 0 || seen_write_race == 0 ||
-            seen_held_base == 0 || seen_job_in_reset == 0)
+            seen_held_base == 0 || seen_job_in_reset == 0 || seen_fresh_read == 0 || seen_epoch_load == 0 ||
+            seen_epoch_base == 0)
             fail("a rare path was not exercised");
     endtask
 
@@ -682,13 +710,13 @@ module tb_correct_group;
     bit [31:0] tile_time [4];
     int        drift_rate [4] = '{3, 0, -2, 1};
     bit        holdover_tag [4];
-    bit        parity = 1'b1;
+    bit [6:0]  epoch_tag = 7'd1;
 
     task automatic traffic(input int count, input int mark_every, input int gap_every);
         for (int n = 0; n < count; n++) begin
             for (int t = 0; t < 4; t++) begin
                 bit [7:0] tag;
-                tag = {holdover_tag[t], 6'd0, parity};
+                tag = {holdover_tag[t], epoch_tag};
                 if (mark_every != 0 && $urandom_range(mark_every - 1) == 0) begin
                     send_mark(t, tag, tile_time[t]);
                 end else begin
@@ -739,14 +767,19 @@ module tb_correct_group;
         repeat (3000) @(posedge dp_clk);
         set_epoch(1'b1);
         holdover_tag = '{0, 0, 0, 0};
-        parity       = !parity;
+        epoch_tag    = epoch_tag + 7'd1;
     endtask
 
+    // every return of the epoch comes with a sync pulse, so the epoch advances
     task automatic epoch_toggles();
         for (int i = 0; i < 40; i++) begin
             repeat ($urandom_range(20, 300)) @(posedge dp_clk);
             set_epoch(!epoch_valid);
+            if (epoch_valid)
+                epoch_tag = epoch_tag + 7'd1;
         end
+        if (!epoch_valid)
+            epoch_tag = epoch_tag + 7'd1;
         set_epoch(1'b1);
     endtask
 
@@ -776,23 +809,35 @@ module tb_correct_group;
         return 32'(origin + (cycle * 4) / 5);
     endfunction
 
+    // Directed cases run without gaps on an idle engine and end in a valid
+    // epoch
+    int saved_gap;
+
+    task automatic directed_start();
+        saved_gap   = gap_percent;
+        gap_percent = 0;
+        wait_idle();
+    endtask
+
+    task automatic directed_end();
+        set_epoch(1'b1);
+        gap_percent = saved_gap;
+    endtask
+
     // After a retrain in holdover, the first mark loads O without filtering.
     // It waits behind the frames of the other three tiles, and its offset
     // must still match the stored one.
     task automatic retrain_in_holdover();
         longint    origin;
         reg [31:0] value;
-        int        saved_gap;
-        saved_gap   = gap_percent;
-        gap_percent = 0;
-        origin      = 5000000;
-        wait_idle();
+        origin = 5000000;
+        directed_start();
 
         set_aligned(0, 1'b0);
         repeat (4) @(posedge dp_clk);
         set_aligned(0, 1'b1);
         for (int n = 0; n < 24; n++) begin
-            send_mark(0, {7'd0, parity}, tied_coarse(origin));
+            send_mark(0, {1'b0, epoch_tag}, tied_coarse(origin));
             repeat (125) @(posedge dp_clk);
         end
         set_epoch(1'b0);
@@ -804,12 +849,12 @@ module tb_correct_group;
         longest_mark_wait = 0;
         for (int t = 1; t < 4; t++)
             for (int k = 0; k < 2; k++) begin
-                send_hit(t, sequence_number[t], {7'd0, parity}, tile_time[t]);
+                send_hit(t, sequence_number[t], {1'b0, epoch_tag}, tile_time[t]);
                 sequence_number[t]++;
                 tile_time[t] += 40;
             end
         repeat (6) @(posedge dp_clk);
-        send_mark(0, {1'b1, 6'd0, parity}, tied_coarse(origin));
+        send_mark(0, {1'b1, epoch_tag}, tied_coarse(origin));
         wait_idle();
 
         cfg_read(0, 16'h1007, value);
@@ -820,8 +865,7 @@ module tb_correct_group;
             fail("the mark after the retrain did not wait behind other frames");
         if ($signed(value[27:0]) > 1 || $signed(value[27:0]) < -1)
             fail("holdover offset after a retrain in holdover");
-        set_epoch(1'b1);
-        gap_percent = saved_gap;
+        directed_end();
     endtask
 
     // Marks of one tile on a coarse time that drifts by ppm against the dp
@@ -830,7 +874,7 @@ module tb_correct_group;
         for (int n = 0; n < count; n++) begin
             longint ticks;
             ticks = (cycle * 4) / 5;
-            send_mark(t, {!epoch_valid, 6'd0, parity}, 32'(origin + ticks + (ticks * ppm) / 1000000));
+            send_mark(t, {!epoch_valid, epoch_tag}, 32'(origin + ticks + (ticks * ppm) / 1000000));
             repeat (125) @(posedge dp_clk);
         end
     endtask
@@ -853,10 +897,7 @@ module tb_correct_group;
     // offset of a drifting tile keeps following its drift.
     task automatic reset_in_holdover();
         longint loss;
-        int     saved_gap;
-        saved_gap   = gap_percent;
-        gap_percent = 0;
-        wait_idle();
+        directed_start();
         set_aligned(1, 1'b0);
         set_aligned(1, 1'b1);
         drifting_marks(1, 7000000, 200, 24);
@@ -866,18 +907,149 @@ module tb_correct_group;
         device_reset(3);
         drifting_marks(1, 7000000, 200, 80);
         expect_drift(1, 200, loss, "reset in holdover");
-        set_epoch(1'b1);
-        gap_percent = saved_gap;
+        directed_end();
+    endtask
+
+    // A link reset empties the FIFO of tile 1 in the cycle after the engine
+    // chose it for a mark in holdover, so the engine waits on the tile with
+    // its ready flag up. The first mark after the realignment 16 us later is
+    // read in the cycle in which it shows and must take the L of that cycle.
+    task automatic reset_under_selection();
+        longint loss, fresh_before;
+        directed_start();
+        set_aligned(1, 1'b0);
+        set_aligned(1, 1'b1);
+        drifting_marks(1, 11000000, 100, 24);
+        set_epoch(1'b0);
+        loss = cycle;
+        drifting_marks(1, 11000000, 100, 40);
+
+        fresh_before       = seen_fresh_read;
+        clear_on_select[1] = 1'b1;
+        drifting_marks(1, 11000000, 100, 1);
+        checks++;
+        if (clear_on_select[1])
+            fail("tile 1 was not chosen for the mark to be cleared");
+        clear_on_select[1] = 1'b0;
+        set_aligned(1, 1'b0);
+        repeat (2000) @(posedge dp_clk);
+        set_aligned(1, 1'b1);
+        drifting_marks(1, 11000000, 100, 8);
+
+        expect_drift(1, 100, loss, "link reset under a selection");
+        checks++;
+        if (seen_fresh_read == fresh_before)
+            fail("the mark after the link reset was not read in the cycle it showed");
+        directed_end();
+    endtask
+
+    // Tile 2 sends no mark across two sync pulses, so the parity of its next
+    // mark is the old one. Its count restarts after 99,990,000 periods, the
+    // epoch is lost 100 marks later and the tile does not drift.
+    task automatic two_syncs_without_mark();
+        longint sync, loss;
+        directed_start();
+        set_aligned(2, 1'b0);
+        set_aligned(2, 1'b1);
+        sync = cycle + 24 * 125 + 1250;
+        for (int n = 0; n < 24; n++) begin
+            send_mark(2, {!epoch_valid, epoch_tag}, 32'((cycle * 4) / 5 - (sync * 4) / 5 + 99990000));
+            repeat (125) @(posedge dp_clk);
+        end
+        while (cycle < sync)
+            @(posedge dp_clk);
+        epoch_tag = epoch_tag + 7'd2;
+        repeat (1250) @(posedge dp_clk);
+        sync = cycle;
+        loss = -1;
+        for (int n = 0; n < 130; n++) begin
+            if (n == 100) begin
+                set_epoch(1'b0);
+                loss = cycle;
+            end
+            send_mark(2, {!epoch_valid, epoch_tag}, 32'((cycle * 4) / 5 - (sync * 4) / 5));
+            repeat (125) @(posedge dp_clk);
+        end
+        expect_drift(2, 0, loss, "two sync pulses without a mark");
+        directed_end();
+    endtask
+
+    // Tile 1 drifts by 200 ppm for 500 us in holdover, then a sync pulse that
+    // the module ignores restarts its count in the next epoch. A hit of the
+    // new epoch read before the tile's first mark of that epoch takes no
+    // holdover offset, which the entry check compares.
+    task automatic hit_before_first_mark();
+        longint loss, sync;
+        longint hits_before;
+        directed_start();
+        set_aligned(1, 1'b0);
+        set_aligned(1, 1'b1);
+        drifting_marks(1, 5000000, 0, 24);
+        set_epoch(1'b0);
+        loss = cycle;
+        for (int n = 0; n < 500; n++) begin
+            longint ticks;
+            ticks = (cycle * 4) / 5;
+            send_mark(1, {1'b1, epoch_tag}, 32'(5000000 + ticks + (((cycle - loss) * 4) / 5 * 200) / 1000000));
+            repeat (125) @(posedge dp_clk);
+        end
+        wait_idle();
+        hits_before = seen_new_epoch_hit;
+        epoch_tag   = epoch_tag + 7'd1;
+        sync        = cycle;
+        repeat (250) @(posedge dp_clk);
+        send_hit(1, sequence_number[1], {1'b0, epoch_tag}, 32'((cycle * 4) / 5 - (sync * 4) / 5));
+        sequence_number[1]++;
+        wait_idle();
+        checks++;
+        if (seen_new_epoch_hit == hits_before)
+            fail("no hit of a new epoch was read in holdover");
+        directed_end();
+    endtask
+
+    // Four tiles follow the reference with a mark every 1 us. A sync pulse
+    // restarts their coarse counts from 46,330,724 in the next epoch, the
+    // epoch is lost the given number of marks later, and the tiles then drift
+    // by +200, -200, +100 and -100 ppm. O0 must come from an O of the new
+    // epoch, also when the loss comes before the first mark of the new epoch.
+    task automatic sync_before_loss(input int after);
+        longint sync, loss;
+        int     ppm [4] = '{200, -200, 100, -100};
+        directed_start();
+        for (int t = 0; t < 4; t++) begin
+            set_aligned(t, 1'b0);
+            set_aligned(t, 1'b1);
+        end
+
+        sync = cycle + 24 * 125;
+        loss = -1;
+        for (int n = 0; n < 24 + after + 150; n++) begin
+            if (n == 24)
+                epoch_tag = epoch_tag + 7'd1;
+            if (n == 24 + after) begin
+                set_epoch(1'b0);
+                loss = cycle;
+            end
+            for (int t = 0; t < 4; t++) begin
+                longint coarse;
+                coarse = (cycle * 4) / 5 - (sync * 4) / 5 + (n < 24 ? 46330724 : 0);
+                if (loss >= 0)
+                    coarse += (((cycle - loss) * 4) / 5) * ppm[t] / 1000000;
+                send_mark(t, {!epoch_valid, epoch_tag}, 32'(coarse));
+            end
+            repeat (125) @(posedge dp_clk);
+        end
+
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, ppm[t], loss, $sformatf("sync %0d marks before a loss, tile %0d", after, t));
+        directed_end();
     endtask
 
     // A tile that loses alignment 10 us before the epoch loss and
     // realigns 500 us after it takes O0 from its last O.
     task automatic retrain_across_loss();
         longint loss;
-        int     saved_gap;
-        saved_gap   = gap_percent;
-        gap_percent = 0;
-        wait_idle();
+        directed_start();
         set_aligned(3, 1'b0);
         set_aligned(3, 1'b1);
         drifting_marks(3, 9000000, 100, 24);
@@ -889,8 +1061,7 @@ module tb_correct_group;
         set_aligned(3, 1'b1);
         drifting_marks(3, 9000000, 100, 8);
         expect_drift(3, 100, loss, "retrain across a loss");
-        set_epoch(1'b1);
-        gap_percent = saved_gap;
+        directed_end();
     endtask
 
     // A dp reset in the cycle after an O write lets the job finish its O0
@@ -922,7 +1093,7 @@ module tb_correct_group;
         wait_idle();
         lost_before = lost[2];
         for (int k = 0; k < 3; k++) begin
-            send_hit(2, sequence_number[2], {7'd0, parity}, tile_time[2]);
+            send_hit(2, sequence_number[2], {1'b0, epoch_tag}, tile_time[2]);
             sequence_number[2]++;
             tile_time[2] += 50;
         end
@@ -932,7 +1103,7 @@ module tb_correct_group;
         set_aligned(2, 1'b1);
         sequence_number[2] += 13;
         for (int k = 0; k < 2; k++) begin
-            send_hit(2, sequence_number[2], {7'd0, parity}, tile_time[2]);
+            send_hit(2, sequence_number[2], {1'b0, epoch_tag}, tile_time[2]);
             sequence_number[2]++;
             tile_time[2] += 50;
         end
@@ -990,7 +1161,7 @@ module tb_correct_group;
                 longint coarse;
                 coarse = origin[t] + longint'($floor(real'(elapsed) * 0.8 * (1.0 + 1.0e-6 * ppm[t])));
                 if (rx_aligned[t]) begin
-                    send_mark(t, {!epoch_valid, 6'd0, parity}, 32'(coarse));
+                    send_mark(t, {!epoch_valid, epoch_tag}, 32'(coarse));
                     marks++;
                 end
             end
@@ -1185,6 +1356,14 @@ module tb_correct_group;
         reset_in_offset_job(3);
         reset_in_offset_job(12);
         check_registers("reset in an offset job");
+
+        // a link reset under a selected tile, a loss soon after a sync pulse
+        reset_under_selection();
+        sync_before_loss(54);
+        sync_before_loss(0);
+        two_syncs_without_mark();
+        hit_before_first_mark();
+        check_registers("link reset and sync");
 
         // table writes take effect
         for (int t = 0; t < 4; t++)

@@ -31,9 +31,9 @@ def test_sequence_gap_through_realignment():
 def test_holdover_base_rules():
     # O0 from the first mark of an invalid epoch
     state = datapath.HoldoverState()
-    state.mark(1000, 4000, epoch_valid=False)
+    state.mark(1000, 4000, epoch_valid=False, epoch=0)
     assert (state.offset, state.base, state.base_known) == (16000, 16000, True)
-    state.mark(1002, 4000, epoch_valid=False)
+    state.mark(1002, 4000, epoch_valid=False, epoch=0)
     assert state.offset == 16010 and state.holdover() == 0
 
     # an epoch loss during a retrain takes O0 from the last O, and the first
@@ -41,9 +41,9 @@ def test_holdover_base_rules():
     state.alignment_loss()
     state.epoch_loss()
     assert (state.base, state.base_known) == (16010, True)
-    state.mark(1100, 4000, epoch_valid=False)
+    state.mark(1100, 4000, epoch_valid=False, epoch=0)
     assert (state.offset, state.base) == (16 * 1500, 16010)
-    state.mark(1300, 4000, epoch_valid=False)
+    state.mark(1300, 4000, epoch_valid=False, epoch=0)
     assert state.offset == 25000 and state.holdover() == 112
 
     # without any O since configuration, O0 is unknown until the next first mark
@@ -51,8 +51,53 @@ def test_holdover_base_rules():
     assert (state.offset_known, state.offset_held, state.base_known) == (False, False, False)
     state.epoch_loss()
     assert not state.base_known and state.holdover() == 0
-    state.mark(1100, 4000, epoch_valid=False)
+    state.mark(1100, 4000, epoch_valid=False, epoch=0)
     assert (state.offset, state.base, state.holdover()) == (16 * 1500, 16 * 1500, 0)
+
+
+def test_holdover_new_epoch():
+    # A sync pulse restarts the coarse count from 46,330,724 with the other
+    # epoch. The first mark of the new epoch loads O, in a valid epoch
+    # without touching O0, and the next one filters again.
+    state = datapath.HoldoverState()
+    state.mark(46330724, 4000, epoch_valid=True, epoch=0)
+    assert state.offset == 16 * (5 * 46330724 - 4000)
+    state.mark(100, 4500, epoch_valid=True, epoch=1)
+    assert (state.offset, state.base_known) == (-16 * 4000 & 0xFFFFFFFF, False)
+    state.mark(200, 4900, epoch_valid=True, epoch=1)
+    assert state.offset == -16 * 4000 + 100 & 0xFFFFFFFF
+
+    # in holdover the load of a new epoch replaces O0 of the old epoch
+    state.epoch_loss()
+    assert state.base == -16 * 4000 + 100 & 0xFFFFFFFF
+    state.mark(300, 5000, epoch_valid=False, epoch=0)
+    assert (state.offset, state.base) == (-16 * 3500 & 0xFFFFFFFF, -16 * 3500 & 0xFFFFFFFF)
+    assert state.holdover() == 0
+
+    # configuration clears the epoch, and the first mark loads O and O0
+    state.reset()
+    state.epoch_loss()
+    state.mark(1100, 4000, epoch_valid=False, epoch=1)
+    assert (state.offset, state.base, state.epoch) == (16 * 1500, 16 * 1500, 1)
+
+
+def test_holdover_two_epochs_without_mark():
+    # Two sync pulses pass without a mark of the tile, so the parity is the
+    # old one, and the epoch of the tag still makes the mark load O
+    state = datapath.HoldoverState()
+    state.mark(99990000, 4000, epoch_valid=True, epoch=4)
+    state.mark(100, 4500, epoch_valid=True, epoch=6)
+    assert state.offset == 16 * (500 - 4500) & 0xFFFFFFFF
+
+
+def test_holdover_hit_of_a_new_epoch():
+    # In holdover a hit of an epoch that O has not seen takes no offset
+    state = datapath.HoldoverState()
+    state.mark(1000, 4000, epoch_valid=True, epoch=1)
+    state.epoch_loss()
+    state.mark(1100, 4000, epoch_valid=False, epoch=1)
+    assert state.holdover(1) == state.holdover() == 6
+    assert state.holdover(2) == 0
 
 
 def test_holdover_kept_through_reset():
@@ -72,19 +117,19 @@ def test_holdover_wrap():
     # O crosses bit 31, a drift of 40 rounds to zero and one of 77 to one
     state = datapath.HoldoverState()
     top = 1 << 27
-    state.mark(top, 4 * top + 8, epoch_valid=True)
+    state.mark(top, 4 * top + 8, epoch_valid=True, epoch=0)
     state.epoch_loss()
     assert state.base == (1 << 31) - 128
-    state.mark(top + 8, 4 * top + 8, epoch_valid=False)
+    state.mark(top + 8, 4 * top + 8, epoch_valid=False, epoch=0)
     assert state.offset == (1 << 31) - 88 and state.holdover() == 0
-    state.mark(top + 8, (1 << 30) + 4 * top + 8, epoch_valid=False)
+    state.mark(top + 8, (1 << 30) + 4 * top + 8, epoch_valid=False, epoch=0)
     assert state.offset == (1 << 31) - 51 and state.holdover() == 1
 
     # a negative drift across zero
     state = datapath.HoldoverState()
-    state.mark(10, 0, epoch_valid=True)
+    state.mark(10, 0, epoch_valid=True, epoch=0)
     state.epoch_loss()
-    state.mark((10 - 800) & 0xFFFFFFFF, 0, epoch_valid=False)
+    state.mark((10 - 800) & 0xFFFFFFFF, 0, epoch_valid=False, epoch=0)
     assert state.offset == (800 - 4000) & 0xFFFFFFFF
     assert state.holdover() == -50 & datapath.MT_MASK
 
@@ -108,7 +153,7 @@ def test_holdover_two_seconds():
                 state.epoch_loss()
             before = state.offset
             state.mark((first_coarse + int(125 * n * rate)) & 0xFFFFFFFF,
-                       (4 * (start + 125 * n)) & 0xFFFFFFF, epoch_valid=n < loss)
+                       (4 * (start + 125 * n)) & 0xFFFFFFF, epoch_valid=n < loss, epoch=0)
             if n > loss and (before ^ state.offset) >> 31:
                 crossed.add(int(before >> 31))
             if n >= loss:

@@ -294,7 +294,8 @@ The table below gives nextpnr's counts for seed 1.
 | 22 | Kept state, sequencer without initial value, unknown in four-state simulation | 2,275 | 1,232 | 65 | 11 | 4 | 71 | 167.67 (1), 174.49 (2) |
 | 23 | Sequencer with initial value | 2,305 | 1,220 | 65 | 11 | 4 | 72 | 173.79 (1), 161.73 (2) |
 | 24 | configured flop, committed states as a range | 2,307 | 1,233 | 65 | 11 | 4 | 71 | 165.07 (1), 163.91 (2) |
-| 25 | Committed states as equality compares (final) | 2,307 | 1,233 | 65 | 11 | 4 | 71 | 170.65 (1), 174.28 (2) |
+| 25 | Committed states as equality compares | 2,307 | 1,233 | 65 | 11 | 4 | 71 | 170.65 (1), 174.28 (2) |
+| 26 | L stamp copied a cycle after the first word, epoch parity of O (current) | 2,284 | 1,238 | 65 | 11 | 4 | 71 | 174.25 (1), 173.58 (2) |
 
 ### Not met and not checked
 
@@ -303,3 +304,24 @@ against 10.62 MHz for seed 2 of run 21. Runs 24 and 25 differ only in the
 form of one compare, so the margin lies within the spread of the placer.
 Seeds 3 and 4 and hold times were not run. The flip-flop and TRELLIS_COMB
 aims stay missed (1,233 and 2,307).
+
+## Run 26
+
+The engine now copies a mark's L stamp in the cycle after the mark's first
+word is read, from the time register of the word's tile, and keeps the epoch
+parity of the mark that last wrote O per tile (section 5.9 of the
+specification). The copy no longer depends on the take, so the path from
+fifo_valid into the enable of the 26-bit mark_time register is gone. Both
+seeds pass 166 MHz:
+
+```
+seed 1: 174.25 MHz (PASS at 166.00 MHz)
+seed 2: 173.58 MHz (PASS at 166.00 MHz)
+```
+
+Seed 1 ends in the ready flags (5.74 ns, from a ready flag through take and
+the header room), and seed 2 in the enable of the offset multiplier's input
+register (5.76 ns, from epoch_last through the sequencer's next state). The
+four new flip-flops hold the epoch parity and the registered parity compare.
+Seeds 3 and 4 and hold times were not run.
+
