@@ -193,6 +193,15 @@ the data path its 2 T. The bound of a level or reset synchronizer only keeps
 the first flip-flop's sample current to one cycle. Metastability is resolved
 by the second flip-flop in every kind.
 
+The first destination flip-flop of a gray, handshake or level crossing must
+take its input straight from a flip-flop of the source clock, with no logic
+between. A decode or merge of several source bits can glitch when two of them
+change on one edge, and the first flip-flop can sample the glitch as a value
+that the source never held. Held data and reset crossings may pass logic,
+because held data is read only after its reference crossing, and a reset
+synchronizer takes an OR of flop outputs, which can only add a reset
+(section 13.6).
+
 The crossings of the design are given in the table below. Sink registers are
 matched against the names of the routed netlist. An index [*] names one
 instance (a tile), a bare * stands for any text, and a name marked from: is
@@ -207,7 +216,7 @@ L1    link_clk_left    dp_clk           Link FIFO write         gray       tiles
 L2    dp_clk           link_clk_left    Link FIFO read pointer  gray       tiles[*].receiver.fifo.read_gray_meta          -
                        link_clk_right
 L3    link_clk_left    dp_clk           Link reset, stretched   level      tiles[*].receiver.link_reset_in_dp             -
-      link_clk_right
+      link_clk_right                    and direct                         tiles[*].receiver.link_rst_in_dp
 L4    dp_clk           link_clk_left    Read side busy          level      tiles[*].receiver.dp_reset_in_link             -
                        link_clk_right
 L5    dp_clk           link_clk_left    Retrain request         handshake  tiles[*].receiver.retrain_toggle_meta          -
@@ -287,9 +296,14 @@ level, the largest slice arc of the speed-8 timing model. Input and output
 pins are left to the interface budgets (Interfaces, section 8).
 scripts/flow/check_crossings.py reads these paths for every seed, fails on a
 path that no row covers, on a row that no path matches, on a path whose
-clocks differ from its row and on a bound that is not met, and prints one
-line per row. The routed figures of the committed design are kept in
-runs/crossings.
+clocks differ from its row, on a bound that is not met and on a gray,
+handshake or level path through one or more logic levels, and prints one
+line per row with the most logic levels of its paths. With --netlist the
+same script runs crossings.py on the Yosys JSON netlist of ``make synth``,
+with no route delays, and applies every rule but the bounds. CI runs it after
+synthesis, in about 10 s, so that the list and the logic rule are kept
+between layout runs. The routed figures of the committed design are kept in
+the record of its layout run (runs/pnr-twelfth).
 
 Nextpnr 0.11.1 does not time the paths given in the table below. Each is
 covered as stated.

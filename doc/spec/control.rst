@@ -310,7 +310,7 @@ Bridge acknowledge         dp to reg        Request and acknowledge, read data h
                                             from a cycle before
 Bridge ready               dp to reg        Two flops, level
 ref_present, epoch_valid,  dp to reg        Two flops, quasi-static levels for the
-dcsc_sel, link_pll_rst                      STATUS register
+dcsc_sel, link_pll_rst                      STATUS register, each from a flip-flop
 link_pll_lock              PLL to reg       Two flops, quasi-static level
 FORCE_LOCAL                reg to dp        Two flops, quasi-static level
 Divided reference          ref to dp        Two flops, level of at least 32.5 ns

@@ -303,7 +303,17 @@ through completion.
 A dp reset empties every buffer, queue, bank and register of these units and
 drops the events in them. Settings return to their reset values and counters
 to zero, while the weight, crystal map and crystal gain tables keep their
-contents. key_ready, bin_ready, head_ready, info_ready and res_ready are low
+contents. The write strobes of the tables (the configuration bus copy and
+the weight write register) start low at configuration, so no table is
+written before the first reset.
+
+tb/estimate/run.sh runs the four lanes from random start values (Verilator
+``--x-assign unique --x-initial unique``, seeds 1 to 16), with no host write
+and events of every bin in every lane (vector set start, 64 events per lane),
+and every result must equal the one that the weights of
+data/tables/weights.hex give. The same nine seeds fail when the start value
+of the weight write register is removed (mutant 23 of
+``tb/estimate/run.sh BUILD mutants``). key_ready, bin_ready, head_ready, info_ready and res_ready are low
 in every cycle in which rst is high. The valid outputs fall at the first
 clock edge with rst high. In the first cycle after rst falls every port
 accepts a transfer and every register can be read.

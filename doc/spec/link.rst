@@ -213,7 +213,7 @@ Aligned, lane locks   link to dp      Two flops, quasi-static levels
 Event snapshot        link to dp      Request and acknowledge toggles, two flops each
 Retrain request       dp to link      Toggle, two flops and edge detect
 Read side busy        dp to link      Registered level, two flops
-link reset            link to dp      link_rst or its stretched copy, two flops
+link reset            link to dp      link_rst and its stretched copy, two flops each
 ====================  ==============  ===================================================
 
 Every counted event in the link domain steps a narrow count of its own. When
@@ -268,7 +268,9 @@ The reset that crosses to dp is link_rst itself or its stretched register
 copy (16 link cycles). link_rst is taken directly, because the reset
 synchronizer asserts it without a clock while a link PLL relocks. A register
 copy would then stay low, and dp would leave its reset and read the stale
-published words of the stopped write side.
+published words of the stopped write side. The two cross through two
+flip-flops each and are ORed in dp, so each synchronizer samples a
+flip-flop.
 
 The link-side delays of the reset and of the pipeline registers in the
 control paths are given in the table below, in link cycles.

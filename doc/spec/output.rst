@@ -280,6 +280,11 @@ hr         The controller ends its transaction (CS# high) and both hr
            command. HR_RESETS counts the event.
 =========  ====================================================================
 
+The reject and read time-out toggles keep their value through the reset of
+their own domain, because dp keeps its copy, and an event in a cycle of that
+reset is not counted. REJECTS and HR_ERRORS therefore do not change at a bus
+or hr reset.
+
 No port takes a transfer while the logic behind it is in reset. The queue
 and hr crossings reach dp through the project reset bridge and two more dp
 flops, so the FIFO write sides and the spill engine enter and leave reset on
@@ -341,7 +346,9 @@ fails a scenario on any CS# high time below tCSHI (10 ns), and a rise and fall
 of CS# in one time step counts as a high time of zero. It also fails a write
 burst that does not end on a record boundary, except around an hr reset. Its
 RWDS between CA and the read data is low, held high or released, as chosen
-by +rwds_latency (Interfaces, HyperRAM). A scenario also fails when the read
+by +rwds_latency (Interfaces, HyperRAM). The testbench can also make the
+model send read bursts without RWDS edges (mute_reads), so that the
+controller times out. A scenario also fails when the read
 phase training has not found a clean phase, or when the trained sample points
 of hr_rd lie less than 1 ns from the model's invalid read data, less the
 jitter of hr_rd. The testbench places every hr_rd edge from a running edge
@@ -353,51 +360,63 @@ when an output port reaches an input port other than dp_rst without passing
 a flop (tb/estimate/port_paths.py). The scenarios and their results are
 given in the table below.
 
-=============  ===============================================  ==========================
-Scenario       Case                                             Result
-=============  ===============================================  ==========================
-basic          3,000 singles, no stall                          Pass, all live
-stall          Stall past the FIFO into the ring, live singles  Pass, ring peak 2,432,
-               during the drain                                 live latency 1.1 us
-stall, tCKD    The same with tCKD of 2.5 ns and 4.0 ns, read    Pass, phase trained
-2.5 and 4.0    data wrong for 0.8 ns after each change
-bypass         Staging used with an empty ring, second stall    Pass
-bypass_end     One staged single, FIFO at its room limit, live  Pass, 4 of 4 offers in
-               queue held full by rejects, a single offered     the bypass cycle
-               in the cycle after the bypass
-second_stall   Second stall while the ring drains               Pass
-reject         10 % rejects, random stalls                      Pass, skid 5 words
-random         Rates swept around the bus rate, stalls, 3 %     Pass
-               rejects
-hr_reset       Three hr resets in spill writes and read-back    Pass, no loss
-bus_reset      Bus reset with 1,000 records queued              Pass, drops equal count
-drain_reset    Bus reset while the ring drains                  Pass, drops equal count
-dp_reset       dp reset with a full backlog                     Pass
-capture        60 frames of tile 3, read back by register       Pass, 32 frames compared
-RWDS held      basic, stall, stall at a tCKD of 4.0 ns,         Pass, 20 clean phases of
-high           hr_reset and capture with the latency flag       24 in each, as with RWDS
-               held until the preamble                          low
-RWDS           stall with RWDS released until the preamble      Pass, 20 clean phases
+================  ===============================================  ==========================
+Scenario          Case                                             Result
+================  ===============================================  ==========================
+basic             3,000 singles, no stall                          Pass, all live
+stall             Stall past the FIFO into the ring, live singles  Pass, ring peak 2,432,
+                  during the drain                                 live latency 1.1 us
+stall, tCKD       The same with tCKD of 2.5 ns and 4.0 ns, read    Pass, phase trained
+2.5 and 4.0       data wrong for 0.8 ns after each change
+bypass            Staging used with an empty ring, second stall    Pass
+bypass_end        One staged single, FIFO at its room limit, live  Pass, 4 of 4 offers in
+                  queue held full by rejects, a single offered     the bypass cycle
+                  in the cycle after the bypass
+second_stall      Second stall while the ring drains               Pass
+reject            10 % rejects, random stalls                      Pass, skid 5 words
+random            Rates swept around the bus rate, stalls, 3 %     Pass
+                  rejects
+hr_reset          Three hr resets in spill writes and read-back    Pass, no loss
+bus_reset         Bus reset with 1,000 records queued              Pass, drops equal count
+drain_reset       Bus reset while the ring drains                  Pass, drops equal count
+dp_reset          dp reset with a full backlog                     Pass
+reject_bus_reset  Rejects up to an odd count, then a bus reset     Pass, REJECTS 35 before
+                  alone with no traffic. REJECTS must keep its     and after, HR_ERRORS 0
+                  count
+timeout_hr_reset  One read burst without data, so one read         Pass, HR_ERRORS 1 before
+                  time-out and the burst read again, then an hr    and after, no single lost
+                  reset alone with no traffic. HR_ERRORS must
+                  keep its count
+events_dp_reset   One reject and one read time-out, then a dp      Pass, both counters 0
+                  reset. Both counters read 0 4,000 cycles after   after the reset
+                  it
+capture           60 frames of tile 3, read back by register       Pass, 32 frames compared
+RWDS held         basic, stall, stall at a tCKD of 4.0 ns,         Pass, 20 clean phases of
+high              hr_reset and capture with the latency flag       24 in each, as with RWDS
+                  held until the preamble                          low
+RWDS              stall with RWDS released until the preamble      Pass, 20 clean phases
 released
-jitter         stall with no invalid read window, 60 ps of      Pass, 23 clean phases of
-               hr_rd jitter and a tCKD of 2.45 ns, which puts   24, samples 2.39 ns clear
-               the samples of phases 0 and 24 50 ps after a     of a data change
-               data change
-four_state     basic, stall, hr_reset and stall with RWDS       Pass
-               released under Icarus, no unknown control
-               output after reset
-=============  ===============================================  ==========================
+jitter            stall with no invalid read window, 60 ps of      Pass, 23 clean phases of
+                  hr_rd jitter and a tCKD of 2.45 ns, which puts   24, samples 2.39 ns clear
+                  the samples of phases 0 and 24 50 ps after a     of a data change
+                  data change
+four_state        basic, stall, hr_reset and stall with RWDS       Pass
+                  released under Icarus, no unknown control
+                  output after reset
+================  ===============================================  ==========================
 
 Each Murphi counterexample has a directed scenario: FIFO-first during the
 drain (second_stall), the write pointer at issue and the unflushed crossings
 (hr_reset), backlog before live (stall), the bypass stall (bypass_end) and the
-read-back stall (drain_reset). Nine planted faults in copies of the RTL
+read-back stall (drain_reset). Fifteen planted faults in copies of the RTL
 (run.sh --plants) were each caught by their scenario, among them a missing
 reset caught by the four-state run, a disabled phase training caught at a
 tCKD of 2.5 ns and a close that raises CS# for half a cycle only. A read
 capture that takes words before any low RWDS sample is caught by stall with
-RWDS held high. The capture scenario does not finish under Icarus
-and runs only in Verilator.
+RWDS held high. A toggle cleared by the reset of its own domain is planted
+once for the reject toggle and once for the time-out toggle, and
+reject_bus_reset and timeout_hr_reset catch them. The capture scenario does
+not finish under Icarus and runs only in Verilator.
 
 The jitter scenario reproduces the loss of read words seen at the top level.
 The controller before the fold of section 10.5 took the middle of the longest

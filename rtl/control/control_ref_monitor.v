@@ -20,7 +20,7 @@ module control_ref_monitor #(
     output reg        dcsc_sel,
     output reg        link_pll_rst,
     output reg        epoch_valid,
-    output            ref_present
+    output reg        ref_present
 );
 
     // Window of 256 dp cycles holds 51.2 divider edges at 100 MHz
@@ -150,8 +150,6 @@ module control_ref_monitor #(
 
     wire [4:0] good_windows_up = good_windows + {4'd0, good_windows != RETURN_WINDOWS};
 
-    assign ref_present = (state == RUN_REF);
-
     // The switch timer runs in HOLD and SETTLE only. Every way into HOLD,
     // and into SETTLE from START, comes from a state that holds it at zero,
     // and it runs on from HOLD into SETTLE.
@@ -170,6 +168,7 @@ module control_ref_monitor #(
             dcsc_sel     <= 1'b0;
             link_pll_rst <= 1'b1;
             epoch_valid  <= 1'b0;
+            ref_present  <= 1'b0;
             losses       <= 32'd0;
             returns      <= 32'd0;
             sync_count   <= 32'd0;
@@ -210,6 +209,7 @@ module control_ref_monitor #(
             SETTLE:
                 if (timer == RESET_LAST) begin
                     link_pll_rst <= 1'b0;
+                    ref_present  <= !target;
                     state        <= target ? RUN_LOCAL : RUN_REF;
                 end
 
@@ -218,6 +218,7 @@ module control_ref_monitor #(
                     target       <= 1'b1;
                     epoch_valid  <= 1'b0;
                     link_pll_rst <= 1'b1;
+                    ref_present  <= 1'b0;
                     losses       <= losses + 32'd1;
                     state        <= HOLD;
                 end
@@ -230,8 +231,10 @@ module control_ref_monitor #(
                     state        <= HOLD;
                 end
 
-            default:
-                state <= START;
+            default: begin
+                ref_present <= 1'b0;
+                state       <= START;
+            end
             endcase
         end
     end

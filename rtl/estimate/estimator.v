@@ -53,8 +53,11 @@ module estimator #(
                 gate_d <= cfg_wdata[15:0];
         end
 
-    // Weight writes go to every lane
-    reg          weight_wr;
+    // Weight writes go to every lane. The strobe starts low, so the first
+    // edge after configuration, which may come before rst, writes nothing.
+    /* verilator lint_off PROCASSINIT */
+    reg          weight_wr = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [6:0]   weight_addr;
     reg  [17:0]  weight_wdata;
 

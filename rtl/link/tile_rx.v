@@ -63,6 +63,7 @@ module tile_rx #(
     reg  [2:0] dp_stretch;
     reg  [1:0] dp_reset_in_link;
     reg  [1:0] link_reset_in_dp;
+    reg  [1:0] link_rst_in_dp;
     reg        read_busy;
     reg        write_rst;
     reg        flush_pending;
@@ -86,7 +87,9 @@ module tile_rx #(
     // The stretched reset is a register. dp also takes link_rst itself,
     // because the synchronizer asserts it without a clock while the link PLL
     // relocks, and the stopped register copy would then let dp read stale
-    // published words.
+    // published words. The two cross apart and are ORed in dp, because an OR
+    // in front of the synchronizer could glitch when one rises as the other
+    // falls.
     always @(posedge link_clk) begin
         if (link_rst_local)
             link_stretch <= 4'd15;
@@ -102,8 +105,14 @@ module tile_rx #(
         else if (dp_stretch != 3'd0)
             dp_stretch <= dp_stretch - 3'd1;
         dp_stretching <= dp_rst || dp_stretch > 3'd1;
-        link_reset_in_dp <= {link_reset_in_dp[0], link_rst || link_reset_long};
+        link_reset_in_dp <= {link_reset_in_dp[0], link_reset_long};
     end
+
+    // The four receivers of a bank would share one copy, far from three of
+    // them, so keep holds a copy per receiver
+    (* keep *)
+    always @(posedge dp_clk)
+        link_rst_in_dp <= {link_rst_in_dp[0], link_rst};
 
     // A dp reset clears the read side at once. A link reset flushes it only
     // between frames: a frame that dp has started to read is finished, so the
@@ -114,14 +123,15 @@ module tile_rx #(
     // the read side leaves reset after it has seen them cleared. A frame
     // whose publication the reset cut short is therefore always completed,
     // after the link clock returns if the link PLL was relocking.
-    wire flush_wanted = link_reset_in_dp[1] || flush_pending;
+    wire link_reset_seen = link_reset_in_dp[1] || link_rst_in_dp[1];
+    wire flush_wanted    = link_reset_seen || flush_pending;
     wire read_rst     = dp_reset_long || (flush_wanted && !mid_frame);
 
     always @(posedge dp_clk) begin
         read_busy     <= dp_reset_long || flush_wanted;
         read_rst_copy <= read_rst;
         cleared_in_dp <= {cleared_in_dp[0], fifo_clear};
-        flush_pending <= (flush_wanted && (mid_frame || link_reset_in_dp[1])) ||
+        flush_pending <= (flush_wanted && (mid_frame || link_reset_seen)) ||
                          (read_rst && !cleared_in_dp[1]);
         if (read_rst)
             mid_frame <= 1'b0;

@@ -95,6 +95,8 @@ module output_bus_sender #(
     wire [63:0] live_record = live_again ? live_hold : live_data;
     wire [63:0] back_record = (back_again ? back_hold : back_data) | 64'h4;
 
+    initial rejected = 1'b0;
+
     always @(posedge clk) begin
         rejected  <= (live_verdict || back_verdict) && reject_q;
         if (rst) begin

@@ -474,23 +474,21 @@ module output_unit (
 
     // Rejects come at most once per four bus cycles and timeouts once per
     // burst, so a toggle per event is always seen by dp.
-    // Start values, because dp leaves reset before bus or hr may have, and
-    // an unknown toggle would be counted as an event.
+    // The toggles keep their value through the reset of their own domain,
+    // because dp keeps its copy and would count a cleared toggle as an
+    // event. An event in a reset cycle is not counted, and the start values
+    // match the copy in dp.
     reg reject_toggle;
     reg timeout_toggle;
 
     initial {reject_toggle, timeout_toggle} = 2'b00;
 
     always @(posedge bus_clk)
-        if (bus_rst)
-            reject_toggle <= 1'b0;
-        else if (rejected)
+        if (rejected && !bus_rst)
             reject_toggle <= !reject_toggle;
 
     always @(posedge hr_clk)
-        if (link_hr_rst)
-            timeout_toggle <= 1'b0;
-        else if (read_timeout || stray_data)
+        if ((read_timeout || stray_data) && !link_hr_rst)
             timeout_toggle <= !timeout_toggle;
 
     wire [1:0] toggles_seen;

@@ -16,6 +16,10 @@ module cfg_stage (
     output reg [31:0] out_wdata
 );
 
+    // The strobes start low, because the tables behind them are loaded by
+    // the bitstream and the first edge can come before rst.
+    initial {out_wr, out_rd} = 2'b00;
+
     // One copy per group of units, so the decode starts next to them. The
     // keep attribute stops synthesis from merging the copies.
     (* keep *)

@@ -237,6 +237,17 @@ module control_tb;
             check(1'b0, "dcsc_sel changed while link_pll_rst was low");
     end
 
+    // REF_PRESENT is a flip-flop that must equal the RUN_REF decode
+    int ref_present_checked = 0;
+
+    always @(posedge dp_clk) begin
+        if ($realtime > 0 && dut.monitor.ref_present !== (dut.monitor.state == 3'd3))
+            check(1'b0, $sformatf("ref_present %b in monitor state %0d", dut.monitor.ref_present,
+                                  dut.monitor.state));
+        if (dut.monitor.ref_present === 1'b1)
+            ref_present_checked++;
+    end
+
     // cfg strobes are single cycles and never issued from reset
     logic cfg_wr_last = 1'b0;
     logic cfg_rd_last = 1'b0;
@@ -813,6 +824,7 @@ module control_tb;
         $display("%t %0d HOLD lengths and %0d PLL releases after a dp reset checked",
                  $realtime, holds_checked, releases_checked);
         check(holds_checked >= 4 && releases_checked >= 3, "DCSC sequence lengths checked");
+        check(ref_present_checked > 0, "ref_present seen set in RUN_REF");
         check(engine_worst <= 24, "request engine time");
         if (errors == 0)
             $display("TEST PASSED");

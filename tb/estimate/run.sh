@@ -64,17 +64,19 @@ vectors pce_vectors.py  window    --seed 7 --events 1000 --low 100 --high 900 --
 vectors pce_vectors.py  early     --seed 8 --events 500 --low 100 --high 600 --table-writes 0
 vectors pce_vectors.py  late      --seed 9 --events 300 --table-writes 0
 vectors chain_vectors.py chain    --seed 10 --events 1500
+vectors lane_vectors.py start     --seed 12 --events 64 --weight-writes 0 --defaults --check-model
 
 # -----------------------------------------------------------------------------
 # Testbenches
 # -----------------------------------------------------------------------------
 compile() {
     local rtl=$1 top=$2 out=$3
+    shift 3
     local table_option=-GTABLE_DIR="\"$tables\""
     [ $top != fifo_tb ] || table_option=
     rm -rf "$out"
     verilator --binary -j 2 --timing -Wno-fatal -Mdir "$out" --top-module $top \
-        $table_option tb/estimate/$top.sv "$rtl"/*.v -o sim > "$out.log" 2>&1
+        $table_option "$@" tb/estimate/$top.sv "$rtl"/*.v -o sim > "$out.log" 2>&1
 }
 
 simulate() {
@@ -116,6 +118,18 @@ suite() {
         result $? "$tag lanes 64 keys per event at 72 cycles"
     else
         result 1 "$tag compile estimator_tb"
+    fi
+    # Every flop starts at a random value and no host write is made, so every
+    # result must come from the weights of the file. A start value that
+    # matters shows in about half of the seeds, so sixteen are run.
+    if compile "$rtl" estimator_tb "$lanes-start" --x-assign unique --x-initial unique; then
+        for seed in $(seq 1 16); do
+            simulate "$lanes-start/sim" "$lanes-start-$seed.log" +vectors=$v/start +stall=0 \
+                +verilator+rand+reset+2 +verilator+seed+$seed
+            result $? "$tag lanes from a random start, seed $seed"
+        done
+    else
+        result 1 "$tag compile estimator_tb with random start values"
     fi
     if compile "$rtl" pce_completion_tb "$pces"; then
         simulate "$pces/sim" "$pces-events.log" +vectors=$v/events +stall=0;  result $? "$tag pce events, no stall"
@@ -164,6 +178,7 @@ mutants=(
     "estimator_lane.v|s/shift = |stage_valid\[2:0\];/shift = |stage_valid[1:0];/"
     "estimator_lane.v|s/if (stage_valid\[4\])/if (stage_valid[5])/"
     "pce.v|s/energy_held <= look_energy;/energy_held <= div_energy;/"
+    "estimator.v|s/reg          weight_wr = 1'b0;/reg          weight_wr;/"
 )
 
 # Equivalent mutant, kept out of the list: joining on

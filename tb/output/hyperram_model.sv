@@ -62,6 +62,10 @@ module hyperram_model #(
     // before the first data.
     string       rwds_latency;
 
+    // Set by the testbench: read bursts send no data, so the controller
+    // times out
+    logic        mute_reads = 1'b0;
+
     initial begin
         errors = 0;
         if (!$value$plusargs("tckd_ps=%d", tckd_ps))
@@ -185,7 +189,9 @@ module hyperram_model #(
                 rwds_out <= #(T_CKD) 1'b0;
             end
             if (edge_count >= DATA_EDGE) begin
-                if (is_read) begin
+                if (is_read && mute_reads) begin
+                    rwds_out <= #(T_CKD) 1'b0;
+                end else if (is_read) begin
                     dq_en    <= #(T_CKD) 1'b1;
                     dq_out   <= #(T_CKD) ~(read_word(word_address) >> 8);
                     dq_out   <= #(T_CKD + T_SETTLE) read_word(word_address) >> 8;
@@ -214,7 +220,9 @@ module hyperram_model #(
             if (edge_count <= 3)
                 ca[39 - 16*(edge_count-1) -: 8] = dq;
             if (edge_count > DATA_EDGE) begin
-                if (is_read) begin
+                if (is_read && mute_reads) begin
+                    rwds_out <= #(T_CKD) 1'b0;
+                end else if (is_read) begin
                     dq_out   <= #(T_CKD) ~(read_word(word_address) & 16'h00FF);
                     dq_out   <= #(T_CKD + T_SETTLE) read_word(word_address) & 16'h00FF;
                     rwds_out <= #(T_CKD) 1'b0;

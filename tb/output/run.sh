@@ -21,6 +21,10 @@ done
 
 scenarios="basic stall stall+tckd_ps=2500 stall+tckd_ps=4000 bypass bypass_end second_stall reject random hr_reset bus_reset drain_reset dp_reset capture"
 
+# Rejects and read time-outs, each followed by a reset of its own domain alone,
+# and both followed by a dp reset
+scenarios="$scenarios reject_bus_reset timeout_hr_reset events_dp_reset"
+
 # The same reads with RWDS held high or released during the read latency
 scenarios="$scenarios basic+rwds_latency=high stall+rwds_latency=high stall+tckd_ps=4000+rwds_latency=high hr_reset+rwds_latency=high capture+rwds_latency=high stall+rwds_latency=z"
 
@@ -113,6 +117,8 @@ cs_rises_late|output_hyperram.v|four_state|s/^                cs_d0       <= 1'b
 cs_unknown_at_start|output_hyperram.v|cs_power_up|/^        cs_rise    = 1'b1;$/d
 cs_falls_early|output_hyperram.v|cs_power_up|s/^            cs_fall <= cs_d1 || cs_d1_last;$/            cs_fall <= cs_d1;/
 latency_flag_taken_as_word|output_hyperram.v|stall+rwds_latency=high|s/^            armed         <= window_sync \&\& (armed || !rwds_rise || !rwds_fall);$/            armed         <= window_sync;/
+reject_toggle_cleared_by_bus_reset|output_unit.v|reject_bus_reset|s/^        if (rejected \&\& !bus_rst)$/        if (bus_rst) reject_toggle <= 1'b0; else if (rejected)/
+timeout_toggle_cleared_by_hr_reset|output_unit.v|timeout_hr_reset|s/^        if ((read_timeout || stray_data) \&\& !link_hr_rst)$/        if (link_hr_rst) timeout_toggle <= 1'b0; else if (read_timeout || stray_data)/
 EOF
 }
 
@@ -178,6 +184,7 @@ else
             passed=$((passed + 1))
         else
             echo "FAIL $name (see $run_log)"
+            grep -m 3 '^FAIL:' "$run_log" | sed 's/^/    /'
             failed=$((failed + 1))
         fi
         grep -v '^- ' "$run_log" | sed 's/^/    /' | tail -n 4

@@ -314,6 +314,23 @@ module tb_output_unit;
         end
     endtask
 
+    // An event counter read through the host port
+    task automatic check_count(logic [23:0] address, int expected, string name);
+        cfg_read(address);
+        $display("%s: %0d, expected %0d", name, cfg_value, expected);
+        if (cfg_value != expected) begin
+            $display("FAIL: %s reads %0d, expected %0d", name, cfg_value, expected);
+            failures++;
+        end
+    endtask
+
+    // Read time-outs of the controller, counted as HR_ERRORS
+    int read_timeouts = 0;
+
+    always @(posedge hr_clk)
+        if (dut.hyperram.read_timeout)
+            read_timeouts++;
+
     task automatic reset_dp(int cycles);
         @(negedge dp_clk);
         dp_rst = 1'b1;
@@ -541,6 +558,81 @@ module tb_output_unit;
             $display("bus reset drops %0d", value);
             check_all(0, next_seq - 1, value, scenario);
             check_all(1200, next_seq - 1, 0, "after bus reset");
+        end
+
+        // ---------------------------------------------------------------------
+        // An odd number of rejects, then a bus reset alone with no traffic.
+        // The reset is no event, so REJECTS keeps its count.
+        else if (scenario == "reject_bus_reset") begin
+            board.reject_percent = 10;
+            send(400, 20);
+            board.reject_percent = 0;
+            wait_drained(1000);
+            if (board.rejects % 2 == 0) begin
+                board.reject_percent = 100;
+                send(1, 0);
+                wait (board.rejects % 2 == 1);
+                board.reject_percent = 0;
+                wait_drained(1000);
+            end
+            check_all(0, next_seq - 1, 0, scenario);
+            check_count(24'h500016, board.rejects, "REJECTS before the bus reset");
+            reset_bus(4);
+            repeat (400) @(posedge dp_clk);
+            check_count(24'h500016, board.rejects, "REJECTS after the bus reset");
+            check_count(24'h500019, 0, "HR_ERRORS after the bus reset");
+        end
+
+        // ---------------------------------------------------------------------
+        // One read burst without data, so one read time-out, then an hr reset
+        // alone with no traffic. HR_ERRORS keeps its count.
+        else if (scenario == "timeout_hr_reset") begin
+            board.hold_ready_low = 1'b1;
+            send(4500, 0);
+            board.hold_ready_low = 1'b0;
+            wait (dut.spill.read_left != 0 && dut.hyperram.state == 3'd3);
+            memory.mute_reads = 1'b1;
+            wait (read_timeouts != 0);
+            memory.mute_reads = 1'b0;
+            send(300, 40);
+            wait_drained(3000);
+            check_all(0, next_seq - 1, 0, scenario);
+            if (read_timeouts % 2 == 0) begin
+                $display("FAIL: %0d read time-outs, the check needs an odd number", read_timeouts);
+                failures++;
+            end
+            check_count(24'h500019, read_timeouts, "HR_ERRORS before the hr reset");
+            reset_hr(4);
+            repeat (20) @(posedge hr_clk);
+            wait (dut.hyperram.trained);
+            repeat (400) @(posedge dp_clk);
+            check_count(24'h500019, read_timeouts, "HR_ERRORS after the hr reset");
+            check_count(24'h500016, board.rejects, "REJECTS after the hr reset");
+        end
+
+        // ---------------------------------------------------------------------
+        // One reject and one read time-out, then a dp reset, which clears
+        // both counters and the far sides with them. Neither may count again.
+        else if (scenario == "events_dp_reset") begin
+            board.reject_percent = 100;
+            send(1, 0);
+            wait (board.rejects == 1);
+            board.reject_percent = 0;
+            board.hold_ready_low = 1'b1;
+            send(4500, 0);
+            board.hold_ready_low = 1'b0;
+            wait (dut.spill.read_left != 0 && dut.hyperram.state == 3'd3);
+            memory.mute_reads = 1'b1;
+            wait (read_timeouts != 0);
+            memory.mute_reads = 1'b0;
+            wait_drained(3000);
+            check_all(0, next_seq - 1, 0, scenario);
+            check_count(24'h500016, board.rejects, "REJECTS before the dp reset");
+            check_count(24'h500019, read_timeouts, "HR_ERRORS before the dp reset");
+            reset_dp(4);
+            repeat (4000) @(posedge dp_clk);
+            check_count(24'h500016, 0, "REJECTS after the dp reset");
+            check_count(24'h500019, 0, "HR_ERRORS after the dp reset");
         end
 
         // ---------------------------------------------------------------------
