@@ -141,6 +141,9 @@ hyperram.txt             HyperRAM words written and read, every 20 us
 capture_dump.txt         Capture region, one 64-bit record per line
 capture_registers.txt    Records read through the capture registers
 trace.txt                Trace of a traced scenario (section 2.3)
+holdover.txt             Every holdover offset taken by a mark or hit entry,
+                         the changes of epoch_valid and the clock
+                         definitions of the testbench (section 4.3)
 traced/                  Expected files of the model's second pass and its
                          trace check (trace_check.txt), from run_top.py
 report.txt               Figures and misses of section 4.2, from run_top.py
@@ -155,10 +158,10 @@ epoch_valid changes, and the local time L with which the correction engine
 stamps each time mark. L counts cycles of dp_clk, which runs from the local
 oscillator at its own offset and wander, so a model that takes L from the
 arrival time in reference time gets other holdover offsets than the RTL. The
-retrain, ref_loss and ref_reset scenarios are therefore checked against a
-trace. Their expected singles and counters come from a second model pass
-that reads these inputs from the run itself, and not from the stimulus
-alone.
+retrain, ref_loss, ref_reset and sync_loss scenarios are therefore checked
+against a trace. Their expected singles and counters come from a second
+model pass that reads these inputs from the run itself, and not from the
+stimulus alone.
 
 With ``+traced=1`` the testbench writes trace.txt into the result folder.
 Times are simulation ns. The lines are given in the table below.
@@ -215,9 +218,12 @@ before a rise of dp_rst is not compared, because the testbench reads it a few
 cycles after the update, when the reset may already have cleared it, and the
 reset drops the mark's entry anyway. The rules of the correction engine and the merge are
 therefore checked in every bit, while the cycles of the alignment and epoch
-changes and the stamp of L are taken from the RTL. The stamp is checked by
-tb/correct_group (marks waiting behind the frames of other tiles), and the
-top level checks only that a tile is aligned again within 1 ms of its lanes'
+changes and the stamp of L are taken from the RTL. A wrong stamp would
+therefore pass into the second pass unseen, so the stamp of every mark is
+checked in the simulation (section 3), and every holdover offset is compared
+with the drift of its tile computed from the clock definitions of the
+testbench (section 4.3). For the cycles of the alignment changes, the top
+level checks only that a tile is aligned again within 1 ms of its lanes'
 return. ``python3 tb/top/run_top.py --scenario NAME --build DIR --recheck``
 repeats the checks on the files of an earlier run, and ``--trace FILE``
 makes them use another trace, which is how a wrong trace is shown to fail.
@@ -261,6 +267,12 @@ HyperRAM protocol    Unknown DQ during command-address or write data, CS#
 Tile SPI             A transfer of other than 32 bits, or an unknown MOSI bit.
                      The model answers each transfer with the word of the
                      previous one, and the host checks RX and TILE_STATUS
+Mark stamp           The L with which the offset job of a time mark starts
+                     differs from the dp cycle in which the mark's first word
+                     first showed at the head of its link FIFO, also when the
+                     word was read in that cycle, or the L of an engine
+                     differs from the dp_clk edges counted by the testbench
+                     (RTL runs)
 Unknown outputs      A control output is unknown after the set-up (four-state
                      run only, section 6.3)
 Run                  A stimulus file is missing or holds an unreadable line,
@@ -280,10 +292,11 @@ maximum.
 4.1 Table
 ---------
 
-The scenarios are given in the table below. The short and resets scenarios
-run in CI (``make test-top``). All of them run at a release
-(``make test-top-release``, six side by side on one binary, TOP_PARALLEL),
-and any one alone with ``python3 tb/top/run_top.py --scenario NAME``. The
+The scenarios are given in the table below. The short, resets and
+quiet_resets scenarios run in CI (``make test-top``). All of them run at a
+release (``make test-top-release``, six side by side on one binary,
+TOP_PARALLEL), and any one alone with
+``python3 tb/top/run_top.py --scenario NAME``. The
 stall scenario sets the length of a release run at about 85 minutes. Each
 uses the stimulus set of
 its own name, and all rates are event rates of the model, with its tile
@@ -291,48 +304,63 @@ sharing, dark counts, LYSO background and pile-up. Random bus stalls start
 with a 2 % chance per bus cycle and last up to 40 cycles, except in the short
 scenario (5 %) and the burst and stall scenarios (none).
 
-===========  ================================================  ==========  =======
-Scenario     Content                                           Rejects     Run
-===========  ================================================  ==========  =======
-short        Nine events in 20 us, one CRC error (tile 5),     15 %        CI
-             one frame cut short (tile 9), two tiles without
-             hits, drifting clocks
-resets       300 us at 2 Mcps with a reset of each of the      5 %         CI
-             eight clock domains in mid-traffic and an access
-             in the first cycle after each reset ends
-steady       1.2 ms at 2 Mcps, the first 100 us taken as       2 %         release
-             warm-up
-burst        4 Mcps from 100 us to 200 us inside 2 Mcps from   none        release
-             2 us to 400 us
-stall        14 ms at 2 Mcps. The board holds ready low from   2 %         release
-             50 us to 10,050 us and again from 10,900 us to
-             11,400 us, while the ring still drains. Raw
-             capture of tile 5 is on throughout
-stall_short  4.8 ms at 2 Mcps, ready low from 50 us to         2 %         release
-             3,500 us and from 3,550 us to 3,750 us, capture
-             of tile 5 on
-ref_loss     2.7 ms at 2 Mcps. ref_clk and sync stop from      2 %         release
-             100 us to 2,300 us, the tiles run at +50 ppm
-             (even) and -50 ppm (odd) in holdover, and the
-             next sync comes at 2,400 us. The lanes of tile 6
-             are cut from 1,000 us to 1,010 us
-retrain      600 us at 2 Mcps, the lanes of tile 5 cut from    2 %         release
-             200 us to 230 us
-silence      150 us at 2 Mcps, tile 5 silent from 30 us to     2 %         release
-             40 us
-errors       400 us at 2 Mcps. Tile 5 sends 20 frames with a   2 %         release
-             CRC error, six of them where the loss leaves the
-             longest gap before a hit frame that held back
-             the next mark (up to 4.3 us), 8 frames with a
-             code error and 5 code errors between frames
-access       150 us at 2 Mcps. Before time zero the host       30 %        release
-             reaches one register of every block, writes and
-             reads back a setting in each block that has one,
-             and checks the reset value of every setting it
-             reads
-ref_reset    600 us at 2 Mcps, the reference stopped from      2 %         release
-             60 us to 360 us and a dp reset at 200 us
-===========  ================================================  ==========  =======
+============  ================================================  ==========  =======
+Scenario      Content                                           Rejects     Run
+============  ================================================  ==========  =======
+short         Nine events in 20 us, one CRC error (tile 5),     15 %        CI
+              one frame cut short (tile 9), two tiles without
+              hits, drifting clocks
+resets        300 us at 2 Mcps with a reset of each of the      5 %         CI
+              eight clock domains in mid-traffic and an access
+              in the first cycle after each reset ends
+steady        1.2 ms at 2 Mcps, the first 100 us taken as       2 %         release
+              warm-up
+burst         4 Mcps from 100 us to 200 us inside 2 Mcps from   none        release
+              2 us to 400 us
+stall         14 ms at 2 Mcps. The board holds ready low from   2 %         release
+              50 us to 10,050 us and again from 10,900 us to
+              11,400 us, while the ring still drains. Raw
+              capture of tile 5 is on throughout
+stall_short   4.8 ms at 2 Mcps, ready low from 50 us to         2 %         release
+              3,500 us and from 3,550 us to 3,750 us, capture
+              of tile 5 on
+ref_loss      2.7 ms at 2 Mcps. ref_clk and sync stop from      2 %         release
+              100 us to 2,300 us, the tiles run at +50 ppm
+              (even) and -50 ppm (odd) in holdover, and the
+              next sync comes at 2,400 us. The lanes of tile 6
+              are cut from 1,000 us to 1,010 us, and from
+              1,500 us a link reset empties a FIFO between a
+              selection and its first word (section 4.3)
+retrain       600 us at 2 Mcps, the lanes of tile 5 cut from    2 %         release
+              200 us to 230 us
+silence       150 us at 2 Mcps, tile 5 silent from 30 us to     2 %         release
+              40 us
+errors        400 us at 2 Mcps. Tile 5 sends 20 frames with a   2 %         release
+              CRC error, six of them where the loss leaves the
+              longest gap before a hit frame that held back
+              the next mark (up to 4.3 us), 8 frames with a
+              code error and 5 code errors between frames
+access        150 us at 2 Mcps. Before time zero the host       30 %        release
+              reaches one register of every block, writes and
+              reads back a setting in each block that has one,
+              and checks the reset value of every setting it
+              reads
+ref_reset     600 us at 2 Mcps, the reference stopped from      2 %         release
+              60 us to 360 us and a dp reset at 200 us
+sync_loss     420 us at 2 Mcps. The tiles' epoch began before   2 %         release
+              the run, so no sync pulse is sent at time zero,
+              and the one at 60 us restarts a coarse count of
+              46,330,724. ref_clk and sync stop from 114 us to
+              300 us, tile t runs at -50 + 100 t / 15 ppm in
+              holdover, and the next sync comes at 360 us.
+              From 200 us a link reset empties a FIFO between
+              a selection and its first word (section 4.3)
+quiet_resets  60 us at 2 Mcps. After the closing counter        30 % up to  CI
+              reading, the bus and the hr domain are reset      13 rejects
+              alone with no traffic (section 5). Only the
+              module counters are read, so time zero lies at
+              300 us
+============  ================================================  ==========  =======
 
 Every scenario writes two words to each of the sixteen tile SPI ports and
 reads both back through the host (section 3). At set-up and at the end it
@@ -355,7 +383,7 @@ Check             Scenarios                    Fails when
 ================  ===========================  ==================================================
 Latency           steady, stall, ref_loss,     A live single reaches the bus more than 20 us
                   retrain, silence, errors,    after its last hit, unless a stall of the
-                  access                       scenario lies between the two
+                  access, sync_loss            scenario lies between the two
 Stall             stall                        A single with its last hit more than 25 us
                                                inside the 10 ms stall is missing, lacks the late
                                                flag or arrives before ready returns, fewer than
@@ -366,20 +394,26 @@ Capture           stall                        A frame in the capture region dif
                                                frame tile 5 sent at the place given by the lost
                                                counts of the headers, or a record read through
                                                the capture registers differs from the region
-Untimed flag      ref_loss, ref_reset          A single of epoch 1 with its event time more than
-                                               60 us after the loss lacks the untimed flag, or a
-                                               single after the next sync has it
+Untimed flag      ref_loss, ref_reset,         A single of the epoch in which the reference was
+                  sync_loss                    lost, with its event time more than 60 us after
+                                               the loss, lacks the untimed flag, or a single of
+                                               the next epoch has it
 Outage            ref_loss, retrain            The tile stays aligned through the cut, is not
                                                aligned 1 ms after its lanes return, or aligns
                                                only after its frames resume
 Traced singles    retrain, ref_loss,           A received single matches no open single of the
-                  ref_reset                    second pass and lies in no window, or a single of
+                  ref_reset, sync_loss         second pass and lies in no window, or a single of
                                                the second pass with flag 1 and outside every
                                                window never arrives (section 2.3)
-Traced counters   retrain, ref_loss            A traced increment differs from the second pass
-                                               where it gives a value, or none was traced
-Trace             retrain, ref_loss,           The trace fails one of its checks of section 2.3
-                  ref_reset
+Traced counters   retrain, ref_loss,           A traced increment differs from the second pass
+                  sync_loss                    where it gives a value, or none was traced
+Trace             retrain, ref_loss,           The trace fails one of its checks of section 2.3,
+                  ref_reset, sync_loss         or the second pass splits an untimed interaction
+                                               (section 4.3)
+Holdover offsets  ref_loss, ref_reset,         A mark or hit entry takes a holdover offset more
+                  sync_loss                    than 2 periods from its tile's drift since the
+                                               last fall of epoch_valid (section 4.3), or no
+                                               mark takes one
 ================  ===========================  ==================================================
 
 The report also gives the delivered singles rate, the mean, 99.9th percentile
@@ -389,6 +423,60 @@ in each stall and drain. The burst scenario reports its latency without a
 bound, because a centre tile cannot send its frames in time at 4 Mcps
 (Specification, section 12.3). The record of every run is in
 runs/scenario-NAME.
+
+4.3 Holdover offsets
+--------------------
+
+In holdover the correction engines map every tile onto the local clock
+(Specification, section 5.5), so the holdover offset of an entry must equal
+its tile's drift against L / 5 since the epoch loss. The testbench writes
+every offset that a mark entry takes at its offset write, and every one that
+a hit takes with its first word, into holdover.txt, with each change of
+epoch_valid and the clock definitions of the local oscillator and of the
+time base. run_top.py computes the drift of the tile from these definitions
+alone, without the offset arithmetic of the design or the model. It is the
+count of tile periods on the tile's lane 0 clock segments (lanes.txt, ppm
+against the reference) less the periods counted by L / 5, from the last fall
+of epoch_valid to the time of the entry. dp_clk runs at five times the
+local oscillator, so L / 5 counts t / (10 ns (1 + p(t) 1e-6)) with
+p(t) = -35 + 6 sin(2 pi t / 250 us) ppm in simulation time, taken to second
+order in p. Model time is mapped to simulation time as in section 1.2.
+
+An offset more than 2 periods from the drift fails the check. The bound
+covers the quantization of L (0.8 periods), the time that a mark waits
+behind its own tile's frames, and the lag of O, which follows d by 1/16 per
+mark. A tile that drifts at 100 ppm against the local clock and sends a mark
+every few microseconds gives O a lag of about one period, and its hits take
+the offset of the tile's last mark. A stale L stamp of a mark that loads O
+gives an error of hundreds of periods, and an O0 that did not follow a
+restart of the coarse count one of hundreds of thousands.
+
+A stale L stamp arises when a link reset empties a tile's FIFO after the
+engine has selected the tile and before it reads word 0. The engine then
+waits on the tile, and reads the first word after the realignment in the
+cycle in which it shows. Such a reset lands in that one cycle only by
+chance, and none did in the ref_loss run of commit 5ec0d63 without help
+(11,018 stamps checked). The testbench therefore makes the case once in
+ref_loss (from 1,500 us) and in sync_loss (from 200 us). The testbench waits until an engine
+is idle, every tile of its bank is aligned and empty, and the FIFO of one
+tile holds a fetched first word that shows in the next cycle. It then
+forces link_rst of the bank high for 1 us, which flushes the FIFO in the
+cycle after the selection. It tries the banks in turn, up to 16 times, until
+the engine is left waiting and the first frame that it reads after the
+realignment is a time mark, and fails otherwise. Singles from 25 us before
+each such reset to 15 us after every tile of the bank has sent a mark again
+lie in a window.
+
+Event wholeness is checked in the model's second pass, which follows the
+offsets of the RTL exactly. Every untimed interaction that two or more tiles
+saw with triggers within one reference period, and whose earliest tile hit
+opens an event, must go into one event. With right offsets the merge times
+of such hits lay at most three periods apart in every run of section 9.3,
+inside the event window of four, which leaves a margin of one period. An
+interaction whose hits fall into an event opened by an
+earlier hit can be cut by the window end at any offset, so it is left out.
+The second pass writes the counts into trace_check.txt, where a split or
+the absence of such interactions is a miss of the trace check.
 
 5. Resets in Mid-Traffic
 ========================
@@ -403,9 +491,10 @@ every other single must arrive exactly. The receivers must be aligned again
 within 1.2 ms. Counters are not compared, because a dp reset clears them.
 
 The ref_reset scenario resets dp alone at 200 us, while ref_clk and sync are
-stopped (60 us to 360 us) and the link PLLs run from loc_100. The reset
-clears the holdover offsets, so its singles are compared as holdover singles
-(section 2.1) until the sync pulse at 420 us, and exactly after it.
+stopped (60 us to 360 us) and the link PLLs run from loc_100. The holdover
+offsets are kept through the reset (Specification, section 5.5), and the
+holdover check of section 4.3 follows them across it. Its singles are
+compared with the traced second pass.
 
 An access right after a reset ends is made at the port of each domain, with
 the release taken from the RTL reset nets. A host frame takes 2.56 us at
@@ -429,6 +518,31 @@ bus        The board changes ready on the first bus clock edge after the release
 link       The lanes send without a pause through the reset
 hr         The HyperRAM controller starts its own first access
 =========  =====================================================================
+
+The quiet_resets scenario resets the bus and the hr domain alone once the
+traffic has ended and every single has been delivered. REJECTS counts the
+records that the board rejected and HR_ERRORS the read time-outs and stray
+data words (Interfaces, section 3.8), so neither may move. Each count
+crosses into dp as a toggle, so each case starts after an odd number of
+events. The board rejects records at 30 % until it has rejected 13. On
+request the HyperRAM model leaves one read burst without data (RWDS held
+low), so that the controller times out once and reads again. A stray data
+word comes from the controller's own command queue, which no pin of the
+memory can cause, so only the time-out is made. The steps are given in the
+table below. Each reset must rise and fall on its RTL reset net within
+20 us, and the counter is read again 20 us after that.
+
+=============================================  ===============================
+Step                                           Check
+=============================================  ===============================
+Closing counter reading                        REJECTS up by the 13 rejects of
+                                               the board (section 3)
+SOFT_RESET bus bit alone, then REJECTS read    Equal to the closing reading
+One capture record read back, its burst left   HR_ERRORS up by one, to an odd
+without data                                   total, and the read-back done
+SOFT_RESET hr bit alone, read training         Equal to the reading before the
+waited for, then HR_ERRORS read                reset
+=============================================  ===============================
 
 6. Coverage Plan
 ================
@@ -510,6 +624,53 @@ every local oscillator edge from the end of the set-up on.
 
 The run takes 1,700 to 2,600 s of one core, more than the 1,500 s that
 run_top.py allows by default, so ``make test-top-icarus`` gives it 3,600 s.
+
+6.4 Random start
+----------------
+
+A flip-flop without a start value comes out of configuration at an unknown
+value, and the calibration tables must still hold the values of their files
+(Interfaces, section 3.7). The short scenario is therefore also run from
+random start values, with ``python3 tb/random_start/run_random_start.py``.
+The runner builds the sources of the top-level testbench under the wrapper
+tb/random_start/tb_random_start.sv, with the Verilator options of run_top.py
+(``--x-assign unique --x-initial unique``), and runs each seed with
+``+verilator+rand+reset+2 +verilator+seed+N``. The wrapper instantiates
+tb_top and compares every entry of every table that the bitstream
+initializes with its file, every 100 us of simulated time
+(``+table_check_us``). The tables are given in the table below.
+
+===================  =========  ================================================
+Table                Entries    File
+===================  =========  ================================================
+TDC table, 16 tiles  2,048      data/tables/tdc_tileN.hex
+Count gains          16         data/tables/gain_tileN.hex
+Weights, 4 lanes     128        data/tables/weights.hex
+Crystal map          16,384     data/tables/crystal_map.hex
+Crystal gain         4,096      data/tables/crystal_gain.hex
+===================  =========  ================================================
+
+No host write reaches a table in the short scenario. A seed passes only when
+tb_top ends with PASS, at least one table check was made and no entry
+differs. The default seeds are 1 to 6, 8 and 9 (seed 7 is the one of
+run_top.py), and the test step of CI runs seeds 3 and 9 (suite
+random_start). Verilator draws each start value from the seed and the name
+of the variable, so a seed gives a register the same start value as long as
+its name and scope stay. A seed takes about 310 s of one core and the build
+about 80 s.
+
+On commit 5ec0d63, whose weight write register had no start value, seed 3
+failed with weight 22 (bin 1) of all four lanes holding 2A366 instead of
+001BF, although tb_top passed because no single of the short scenario falls
+in bin 1, and seed 9 failed with weight 68 (bin 4) wrong and one single of
+bin 4 with a t_est of 0. The other six seeds passed. The check finds a
+start-up write into any of the five table kinds, but whether such a write
+happens depends on the start values. The TDC, count gain, crystal map and
+crystal gain writes need the configuration bus copy to start with its write
+strobe set and an address inside the table, and the correction engines also
+gate their writes with a reset copy that starts high. On commit 5ec0d63 that
+was about one start in 2,000 for the crystal map and fewer for the others,
+so the run shows such a fault only by chance.
 
 7. Planted Faults
 =================
@@ -808,6 +969,8 @@ lint           make lint                                                   10 mi
 test           make test (model tests, unit testbenches, make test-top)    25 min
 constraints    scripts/pinout.py and tb/top/check_constraints.py           5 min
 implement      make synth, then make pack                                  25 min
+crossings      scripts/flow/check_crossings.py --netlist on the netlist    5 min
+               of implement
 mutate         scripts/mutate.py run --scope ci                            25 min
 =============  ==========================================================  =====
 
@@ -910,6 +1073,38 @@ On commit 95150c3, which adds the timing changes (every unit's reset two
 cycles and epoch_valid one cycle after the synchronizer, one more decoder
 stage), all twelve scenarios passed again, the 10 ms stall with 18,747 of
 18,747 singles exact (runs/scenario-release, section 5).
+
+The holdover check and the mark stamp check (sections 3 and 4.3), the
+timed link resets of ref_loss and sync_loss, and the sync_loss and
+quiet_resets scenarios came after those runs. On the tree of commit
+5ec0d63 with the testbench and stimulus of this document, each of the
+three scenarios failed for the reason given in the table below.
+
+============  =======  ==============================================================
+Scenario      Verdict  Figures on commit 5ec0d63
+============  =======  ==============================================================
+ref_loss      FAIL     The link reset of bank 0 at 1,502.0 us left engine 0 waiting
+                       on tile 3, whose next mark took L 312,678 for 313,910. 245 of
+                       26,237 holdover offsets more than 2 periods from the drift,
+                       the first 971 periods against -14.15 (1,512.0 us), 57 of
+                       2,324 untimed interactions split. 3,507 singles and 11,011
+                       mark offsets equal to the traced model
+sync_loss     FAIL     945 marks and 1,426 hits with holdover offsets of up to
+                       4,115,269 periods against drifts of at most 2.2, no single in
+                       holdover and no untimed interaction in an event. The link
+                       reset of bank 0 at 200.2 us left a stale stamp on a mark of
+                       tile 1 (149,945 for 151,164). 191 singles and 1,811 mark
+                       offsets equal to the traced model
+quiet_resets  FAIL     REJECTS 13 before and 14 after the bus reset, HR_ERRORS 1
+                       before and 2 after the hr reset, 80 of 80 singles exact
+============  =======  ==============================================================
+
+Without the timed link reset, ref_loss on the same tree had no stale stamp
+(11,018 stamps checked) and its holdover offsets lay within 1.96 periods of
+the drift. The largest errors belong to the centre tiles 5, 9 and 13 at
+-100 ppm against the local clock, whose marks are farthest apart. short,
+resets and ref_reset passed on the same tree, ref_reset with its offsets
+within 1.26 periods of the drift and 282 untimed interactions whole.
 
 9.4 Coverage
 ------------

@@ -24,8 +24,9 @@ CHUNK_PS = 100e6
 CHUNK_OVERLAP_PS = 1e6
 CAPTURE_TILE = 5
 SYNC_LATENCY_PS = 100e3
+TIGHT_PS = 10e3
 SETS = ("short", "resets", "steady", "burst", "stall", "stall_short", "ref_loss", "ref_reset", "retrain",
-        "silence", "errors", "access")
+        "silence", "errors", "access", "sync_loss", "quiet_resets")
 
 
 # =============================================================================
@@ -66,8 +67,9 @@ class TileClock:
 def definition(name):
     # The silence time-out is left at its reset value in every set
     base = dict(seed=11, stop=20e6, rates=[], times=None, disabled=(), crc=(), cut=(), code=(),
-                idle_code=(), crc_widest={}, lane_cut={}, silent={}, ref_off=None, ref_on=None, resync=None,
-                holdover_ppm=50.0, stalls=(), capture=False, registers=[])
+                idle_code=(), crc_widest={}, lane_cut={}, silent={}, syncs=(0.0,), sync_coarse=None,
+                ref_off=None, ref_on=None, resync=None, holdover_ppm=50.0, stalls=(), capture=False,
+                registers=[], tile_counters=True)
     if name == "short":
         base.update(seed=3, stop=20e6, times=[2.0e6, 3.1e6, 4.6e6, 4.66e6, 6.2e6, 8.0e6, 9.5e6,
                                             11.0e6, 12.4e6], disabled=(3, 12),
@@ -109,9 +111,37 @@ def definition(name):
                     idle_code=tuple((5, ordinal) for ordinal in range(30, 200, 24)))
     elif name == "access":
         base.update(seed=17, stop=160e6, rates=[(2e6, 150e6, 2.0e6)])
+    elif name == "sync_loss":
+        # The tiles' epoch began before the run, so no sync pulse is sent at
+        # time zero and the one at 60 us restarts a coarse count of
+        # 46,330,724. The reference stops 54 us later, and the tiles spread
+        # from -50 to +50 ppm in holdover.
+        base.update(seed=25, stop=420e6, rates=[(2e6, 410e6, 2.0e6)], syncs=(60e6,), sync_coarse=46330724,
+                    ref_off=114e6, ref_on=300e6, resync=360e6,
+                    holdover_ppm=[-50.0 + 100.0 * tile / 15 for tile in range(16)])
+    elif name == "quiet_resets":
+        # Module counters only, which shortens the reading before time zero
+        base.update(seed=27, stop=70e6, rates=[(2e6, 60e6, 2.0e6)], tile_counters=False)
     else:
         raise SystemExit(f"unknown scenario {name}")
     return base
+
+
+def epoch_starts(spec):
+    """Reference times (ps) at which the tiles' epochs begin, epoch 1 first.
+    With sync_coarse set, epoch 1 began before the run and the first sync
+    pulse ends it at that coarse count."""
+    starts = [float(time) for time in spec["syncs"]]
+    if spec["sync_coarse"] is not None:
+        starts.insert(0, starts[0] - spec["sync_coarse"] * p.REF_PERIOD_PS)
+    if spec["ref_off"] is not None:
+        starts.append(spec["resync"])
+    return starts
+
+
+def epoch_at(spec, time):
+    """Number of the tiles' epoch at a reference time (ps)."""
+    return int(np.searchsorted(epoch_starts(spec), time, side="right"))
 
 
 def event_times(rng, spec):
@@ -140,7 +170,7 @@ def generate(name, trace_path=None):
 
     # Tile clocks, epochs and holdover
     clocks = [TileClock() for _ in range(16)]
-    syncs_ref = [0.0]
+    syncs_ref = epoch_starts(spec)
     if spec["ref_off"] is not None:
         if np.isscalar(spec["holdover_ppm"]):
             offsets = rng.uniform(-spec["holdover_ppm"], spec["holdover_ppm"], 16)
@@ -149,7 +179,6 @@ def generate(name, trace_path=None):
         for tile in range(16):
             clocks[tile].change(spec["ref_off"], offsets[tile])
             clocks[tile].change(spec["ref_on"], 0.0)
-        syncs_ref.append(spec["resync"])
 
     # Physics and digitization in chunks, carrying the detections after each
     # chunk's last trigger into the next chunk
@@ -193,6 +222,7 @@ def generate(name, trace_path=None):
     phases = rng.uniform(0.0, p.SYMBOL_PS, 16)
     lane_skews = rng.uniform(-1000.0, 1000.0, 16)
     lanes, streams = [], {}
+    origins = {}
     code_errors = np.zeros(16, dtype=np.int64)
     for tile in range(16):
         clock = clocks[tile]
@@ -224,6 +254,8 @@ def generate(name, trace_path=None):
                                         hits["phase"][index], hits["delta"][index], hits["fine"][index],
                                         hits["count"][index])
             records.append((slot, "hit", payload))
+            origins[(tile, sequence & 0xFFFF)] = (int(hits["event"][index]),
+                                                  float(clock.to_reference(hits["trigger"][index])))
         for slot, stamp in marks:
             tag, sync = epoch_tag(stamp)
             coarse = int(np.floor((stamp - sync) / p.REF_PERIOD_PS))
@@ -299,6 +331,11 @@ def generate(name, trace_path=None):
             received.append((tile, arrival, kind, payload))
 
     entries = entries_from_received(received, spec)
+    entries["source"] = np.full(len(entries["kind"]), -1, dtype=np.int64)
+    entries["trigger_time"] = np.full(len(entries["kind"]), np.nan)
+    for row in np.flatnonzero(entries["kind"] == 0):
+        entries["source"][row], entries["trigger_time"][row] = origins[(int(entries["tile"][row]),
+                                                                         int(entries["seq"][row]))]
     timing = estimated_timing(spec)
     problems = []
     if trace_path is not None:
@@ -314,6 +351,43 @@ def generate(name, trace_path=None):
                 counters=counters, code_errors=code_errors, capture=capture, stop=stop,
                 risks=timing_risks(trace, settings, stop), traced=trace_path is not None,
                 problems=problems)
+
+
+def whole_check(result):
+    """Untimed interactions seen by two or more tiles, with triggers within
+    one reference period, whose earliest tile hit opens an event. With
+    right holdover offsets their hits lie well inside the event window of
+    four periods, so none may be split over several events. An event opened
+    by an earlier hit can end inside an interaction, so those are left out."""
+    fields = result["fields"]
+    mt = fields["mt"]
+    found = {}
+    for number, event in enumerate(result["events"]):
+        for index in event["members"]:
+            if fields["source"][index] >= 0 and fields["untimed"][index]:
+                found.setdefault(int(fields["source"][index]), []).append((number, int(index)))
+    checked = split = widest = 0
+    first = None
+    for hits in found.values():
+        times = [fields["trigger_time"][index] for _, index in hits]
+        if len({int(fields["tile"][index]) for _, index in hits}) < 2 or max(times) - min(times) > TIGHT_PS:
+            continue
+        number, leader = min(hits, key=lambda hit: int(datapath.mt_diff(mt[hit[1]], mt[hits[0][1]])))
+        if result["events"][number]["start"] != mt[leader]:
+            continue
+        checked += 1
+        widest = max(widest, max(int(datapath.mt_diff(mt[index], mt[leader])) for _, index in hits))
+        if len({number for number, _ in hits}) > 1:
+            split += 1
+            first = min(times) if first is None else min(first, min(times))
+    lines = [f"holdover events whole        {checked:6d} untimed interactions on two or more tiles within one "
+             f"period, {split} split, merge times at most {widest} periods apart"]
+    if split:
+        lines.append(f"MISS {split} untimed interactions split over several events, the first at "
+                     f"{first / 1e6:.3f} us")
+    if checked == 0:
+        lines.append("MISS no untimed interaction on two or more tiles opened an event")
+    return lines
 
 
 def estimated_timing(spec):
@@ -447,10 +521,11 @@ def excused_intervals(spec):
     model cannot predict, because every lane retrains after a relock."""
     if spec["ref_off"] is None:
         return []
-    return [(spec["ref_off"] - CHECK_MARGIN_PS, spec["ref_off"] + RELOCK_PS, 1),
-            (spec["ref_on"] - CHECK_MARGIN_PS, spec["ref_on"] + RELOCK_PS, 1),
-            (spec["resync"] - CHECK_MARGIN_PS, np.inf, 1),
-            (spec["resync"], spec["resync"] + RETRAIN_PS + CHECK_MARGIN_PS, 2)]
+    loss = epoch_at(spec, spec["ref_off"])
+    return [(spec["ref_off"] - CHECK_MARGIN_PS, spec["ref_off"] + RELOCK_PS, loss),
+            (spec["ref_on"] - CHECK_MARGIN_PS, spec["ref_on"] + RELOCK_PS, loss),
+            (spec["resync"] - CHECK_MARGIN_PS, spec["stop"], loss),
+            (spec["resync"], spec["resync"] + RETRAIN_PS + CHECK_MARGIN_PS, loss + 1)]
 
 
 def check_flag(result, event):
@@ -463,11 +538,11 @@ def check_flag(result, event):
     if spec["ref_off"] is None:
         return 1
     last = event_last_hit_ps(result, event)
-    epoch = 2 if result["fields"]["tag"][event["members"][0]] & 0x7F == 2 else 1
+    epoch = result["fields"]["tag"][event["members"][0]] & 0x7F
     for low, high, window_epoch in excused_intervals(spec):
         if epoch == window_epoch and low <= last <= high:
             return 0
-    if epoch == 1 and last > spec["ref_off"] and not result.get("traced"):
+    if epoch == epoch_at(spec, spec["ref_off"]) and last > spec["ref_off"] and not result.get("traced"):
         return 2
     return 1
 
@@ -475,11 +550,8 @@ def check_flag(result, event):
 def event_last_hit_ps(result, event):
     fields = result["fields"]
     coarse = fields["coarse"][event["members"]].max()
-    sync = 0.0
-    spec = result["spec"]
-    if spec["resync"] is not None and fields["tag"][event["members"][0]] & 0x7F == 2:
-        sync = spec["resync"]
-    return sync + coarse * p.REF_PERIOD_PS
+    epoch = fields["tag"][event["members"][0]] & 0x7F
+    return epoch_starts(result["spec"])[epoch - 1] + coarse * p.REF_PERIOD_PS
 
 
 def write(result, folder, command):
@@ -495,7 +567,7 @@ def write(result, folder, command):
             with open(os.path.join(folder, f"tile{tile}_lane{lane}.hex"), "w") as handle:
                 handle.write("".join(f"{symbol:03x}\n" for symbol in symbols))
 
-    actions = [(0, "sync")]
+    actions = [(time, "sync") for time in spec["syncs"]]
     if spec["ref_off"] is not None:
         actions += [(spec["ref_off"], "ref_off"), (spec["ref_on"], "ref_on"), (spec["resync"], "sync")]
     for low, high in spec["stalls"]:
@@ -517,9 +589,8 @@ def write(result, folder, command):
             hex_file.write(f"{event['single']:016x}\n")
             info_file.write(f"{int(event_last_hit_ps(result, event) // 1000)} {check_flag(result, event)}\n")
     for low, high, epoch in excused_intervals(spec):
-        base = spec["resync"] if epoch == 2 else 0.0
-        high_field = (1 << 38) - 1 if high == np.inf else time_field((high - base) / 1000, epoch)
-        windows.append((time_field(max(0.0, low - base) / 1000, epoch), high_field))
+        base = epoch_starts(spec)[epoch - 1]
+        windows.append((time_field(max(0.0, low - base) / 1000, epoch), time_field((high - base) / 1000, epoch)))
     with open(os.path.join(folder, "windows.txt"), "w") as handle:
         for low, high in windows:
             handle.write(f"{low:010x} {high:010x}\n")
@@ -527,9 +598,9 @@ def write(result, folder, command):
     # Counters: -1 where the model cannot predict the value
     counters = result["counters"]
     unpredicted = spec["ref_off"] is not None
-    release = name_of(command) not in ("short", "resets")
+    release = name_of(command) not in ("short", "resets") and spec["tile_counters"]
     with open(os.path.join(folder, "counters.txt"), "w") as handle:
-        for name in datapath.TILE_COUNTERS:
+        for name in datapath.TILE_COUNTERS if spec["tile_counters"] else ():
             for tile in range(16):
                 value = -1 if unpredicted and name not in ("rx_crc_errors", "rx_cut_frames") else counters[name][tile]
                 handle.write(f"{name} {tile} {value}\n")
@@ -581,6 +652,8 @@ def main():
     write(result, args.outdir, command + (f" --trace {args.trace}" if args.trace else ""))
     if args.trace:
         lines = ["MISS " + problem for problem in result["problems"]] + offset_check(result)
+        if result["spec"]["ref_off"] is not None:
+            lines += whole_check(result)
         with open(os.path.join(args.outdir, "trace_check.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         print("\n".join(lines))

@@ -29,6 +29,9 @@ SUITES = [
     ("top_selftest",  "python3 tb/top/run_top.py --selftest --build {build}",        900),
     ("top_short",     "python3 tb/top/run_top.py --scenario short --build {build}",  1500),
     ("top_resets",    "python3 tb/top/run_top.py --scenario resets --build {build}", 1500),
+    ("top_quiet",     "python3 tb/top/run_top.py --scenario quiet_resets --build {build}", 900),
+    ("random_start",  "python3 tb/random_start/run_random_start.py --seeds 3,9 --jobs 2 --build {build}",
+     1500),
 ]
 
 

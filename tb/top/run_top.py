@@ -3,9 +3,11 @@
 # run_top.py  Build and run the top-level testbench
 # -----------------------------------------------------------------------------
 import argparse
+import bisect
 import concurrent.futures
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -34,7 +36,7 @@ SCENARIOS = {
     "stall_short": ("stall_short", ["+stall_per_mille=0", "+reject_per_mille=20", "+capture=1", RELEASE_ZERO],
                     8000, 14400, {"bound": True, "stall": True, "stalled_minimum": 4000}),
     "ref_loss":  ("ref_loss",  ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
-                                RELEASE_ZERO],
+                                "+flush_us=1500", RELEASE_ZERO],
                   4800, 14400, {"bound": True, "reference": True, "traced": True}),
     "retrain":   ("retrain",   ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
                                 RELEASE_ZERO],
@@ -48,8 +50,13 @@ SCENARIOS = {
     "ref_reset": ("ref_reset", ["+stall_per_mille=20", "+reject_per_mille=20", "+resets=1",
                                 "+reset_domains=1", "+reset_first_us=200", "+traced=1", RELEASE_ZERO],
                   2600, 5400, {"reference": True, "traced": True}),
+    "sync_loss": ("sync_loss", ["+stall_per_mille=20", "+reject_per_mille=20", "+traced=1", "+flush_us=200",
+                                RELEASE_ZERO],
+                  2400, 5400, {"bound": True, "reference": True, "traced": True}),
+    "quiet_resets": ("quiet_resets", ["+stall_per_mille=20", "+reject_per_mille=300", "+reject_limit=13",
+                                      "+quiet_resets=1", "+zero_us=300"], 1200, 1500, {}),
 }
-CI_SCENARIOS = ["short", "resets"]
+CI_SCENARIOS = ["short", "resets", "quiet_resets"]
 RELEASE_SCENARIOS = list(SCENARIOS)
 
 
@@ -409,9 +416,12 @@ def analyse(name, checks, stimulus, folder, log, trace=None):
     # Reference loss: untimed until the sync after the return, timed after it
     if checks.get("reference"):
         off = next(at for at, action in actions if action == "ref_off")
-        sync = [at for at, action in actions if action == "sync"][-1]
-        holdover = [row for row in received if row[0] >> 63 & 1 and (row[0] >> 36 & (2**27 - 1)) / 100.0 > off + 60.0]
-        after = [row for row in received if not row[0] >> 63 & 1]
+        starts, loss = epochs_of(SCENARIOS[name][0])
+        sync = starts[loss]
+        epochs = [epoch_of(row[0], starts, end_us) for row in received]
+        holdover = [row for row, (epoch, at) in zip(received, epochs) if epoch == loss and at > off + 60.0]
+        after = [row for row, (epoch, _) in zip(received, epochs) if epoch == loss + 1]
+        lines.append(f"{'singles of no epoch':28s} {sum(1 for epoch, _ in epochs if epoch is None):6d}")
         timed_in_holdover = sum(1 for row in holdover if not row[0] >> 3 & 1)
         untimed_after = sum(1 for row in after if row[0] >> 3 & 1)
         loose = sum(1 for row in matched if info[row[2]][1] == 2)
@@ -426,11 +436,172 @@ def analyse(name, checks, stimulus, folder, log, trace=None):
             miss(f"{untimed_after} singles after the sync at {sync:.0f} us with the untimed flag")
         if not holdover or not after:
             miss("no single in holdover or after the sync")
+        misses += holdover_check(stimulus, folder, lines)
 
     lines += re.findall(r"^tb_top: tile \d+ lanes cut.*$", text, re.M)
     report = "\n".join(lines)
     (folder / "report.txt").write_text(report + "\n")
     print(report)
+    return misses
+
+
+# -----------------------------------------------------------------------------
+# Epochs and holdover
+# -----------------------------------------------------------------------------
+HOLDOVER_BOUND = 2.0
+
+
+def epochs_of(model_set):
+    """Epoch starts (us) of a stimulus set and the number of the epoch in
+    which the reference is lost, from the model's own definition."""
+    sys.path.insert(0, str(ROOT))
+    from model import scenario as stimulus_model
+
+    spec = stimulus_model.definition(model_set)
+    starts = [time / 1e6 for time in stimulus_model.epoch_starts(spec)]
+    return starts, stimulus_model.epoch_at(spec, spec["ref_off"])
+
+
+def epoch_of(record, starts, end_us):
+    """Epoch number and event time (us) of a single, from its parity bit and
+    the epoch whose span in the run, widened by 100 us, holds the time.
+    (None, None) when none does."""
+    parity = record >> 63 & 1
+    periods = record >> 36 & (2**27 - 1)
+    for number, start in enumerate(starts, 1):
+        close = starts[number] if number < len(starts) else end_us
+        at = start + periods / 100.0
+        if number & 1 == parity and max(start, 0.0) - 100.0 <= at <= close + 100.0:
+            return number, at
+    return None, None
+
+
+def to_model_ns(sim_ns, timebase):
+    """Model time of a simulation time, the inverse of model_to_sim of the
+    testbench, by Newton steps."""
+    zero, ppm, wander_ppm, wander_us = timebase
+    scale = 1.0 + ppm * 1e-6
+    period = wander_us * 1e3
+    model = (sim_ns - zero) / scale
+    for _ in range(4):
+        phase = 2 * math.pi * model / period
+        sim = zero + model * scale - wander_ppm * 1e-6 * period / (2 * math.pi) * (math.cos(phase) - 1.0)
+        model -= (sim - sim_ns) / (scale + wander_ppm * 1e-6 * math.sin(phase))
+    return model
+
+
+def local_periods(sim_ns, oscillator):
+    """Reference periods counted by L / 5 from simulation time zero. dp_clk
+    runs at five times the oscillator, whose period is stretched by
+    1 + ppm(t) 1e-6 with ppm(t) = offset + wander sin(2 pi t / wander period);
+    1 / (1 + x) is taken to second order in x."""
+    _, offset, wander, wander_us = oscillator
+    a, b = offset * 1e-6, wander * 1e-6
+    omega = 2 * math.pi / (wander_us * 1e3)
+    t = sim_ns
+    first = a * t + b * (1 - math.cos(omega * t)) / omega
+    second = a * a * t + 2 * a * b * (1 - math.cos(omega * t)) / omega + \
+        b * b * (t / 2 - math.sin(2 * omega * t) / (4 * omega))
+    return (t - first + second) / 10.0
+
+
+def tile_clocks(stimulus):
+    """Lane 0 clock segments of every tile: model ps of the segment start,
+    ppm, and the tile periods counted up to the start."""
+    segments = {}
+    for line in (stimulus / "lanes.txt").read_text().splitlines():
+        tile, lane, _, start, ppm = line.split()
+        if lane == "0":
+            segments.setdefault(int(tile), []).append((float(start), float(ppm)))
+    clocks = {}
+    for tile, rows in segments.items():
+        rows.sort()
+        counted, table = rows[0][0] / 1e4, []
+        for index, (start, ppm) in enumerate(rows):
+            if index:
+                before, rate = rows[index - 1]
+                counted += (start - before) * (1 + rate * 1e-6) / 1e4
+            table.append((start, ppm, counted))
+        clocks[tile] = table
+    return clocks
+
+
+def tile_periods(table, model_ps):
+    index = max(0, bisect.bisect_right([row[0] for row in table], model_ps) - 1)
+    start, ppm, counted = table[index]
+    return counted + (model_ps - start) * (1 + ppm * 1e-6) / 1e4
+
+
+def holdover_check(stimulus, folder, lines):
+    """Every holdover offset taken by a mark or hit entry against the
+    tile's drift from the local clock since the last epoch loss, from the
+    clock definitions of the testbench (holdover.txt) and the tile clock
+    segments (lanes.txt)."""
+    path = folder / "holdover.txt"
+    if not path.is_file():
+        lines.append(f"MISS no holdover record at {path}")
+        return 1
+    timebase = oscillator = None
+    falls, rows, end = [], [], None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if words[0] == "timebase" and len(words) == 5:
+                timebase = tuple(float(word) for word in words[1:])
+            elif words[0] == "oscillator" and len(words) == 5:
+                oscillator = tuple(float(word) for word in words[1:])
+            elif words[0] == "epoch" and len(words) == 3:
+                if words[1] == "0":
+                    falls.append(float(words[2]))
+            elif words[0] in ("mark", "hit") and len(words) == 4:
+                rows.append((words[0], int(words[1]), int(words[2]), float(words[3])))
+            elif words[0] == "end" and len(words) == 2:
+                end = float(words[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            lines.append(f"MISS unreadable line {number} in {path}: {line}")
+            return 1
+    if timebase is None or oscillator is None or end is None:
+        lines.append(f"MISS {path} lacks its time base, oscillator or end line")
+        return 1
+    clocks = tile_clocks(stimulus)
+
+    def drift(tile, sim_ns):
+        return (tile_periods(clocks[tile], to_model_ns(sim_ns, timebase) * 1e3) -
+                local_periods(sim_ns, oscillator))
+
+    misses = 0
+    errors = []
+    unreferenced = 0
+    counted = {"mark": 0, "hit": 0}
+    for kind, tile, offset, sim_ns in rows:
+        fall = bisect.bisect_right(falls, sim_ns) - 1
+        if fall < 0 or tile not in clocks:
+            unreferenced += 1
+            continue
+        expected = drift(tile, sim_ns) - drift(tile, falls[fall])
+        signed = offset - (1 << 28) if offset >= 1 << 27 else offset
+        errors.append((abs(signed - expected), kind, tile, signed, expected, sim_ns))
+        counted[kind] += 1
+    bad = [row for row in errors if row[0] > HOLDOVER_BOUND]
+    worst = max(errors, default=None)
+    lines.append(f"{'holdover offsets':28s} {counted['mark']:6d} marks and {counted['hit']} hits against the "
+                 f"drift since the epoch loss, {len(bad)} off by more than {HOLDOVER_BOUND:.0f} periods" +
+                 (f", largest error {worst[0]:.2f} periods" if worst else ""))
+    for error, kind, tile, signed, expected, sim_ns in sorted(bad, key=lambda row: row[5])[:SHOW]:
+        lines.append(f"MISS {kind} of tile {tile} at {(sim_ns - timebase[0]) / 1e3:.3f} us: holdover offset "
+                     f"{signed} periods, drift since the epoch loss {expected:.2f}")
+    if bad:
+        misses += 1
+        if len(bad) > SHOW:
+            lines.append(f"MISS {len(bad) - SHOW} more holdover offsets off by more than {HOLDOVER_BOUND:.0f} periods")
+    if unreferenced:
+        misses += 1
+        lines.append(f"MISS {unreferenced} holdover offsets before any epoch loss or of a tile without lanes")
+    if counted["mark"] == 0:
+        misses += 1
+        lines.append("MISS no mark took a holdover offset")
     return misses
 
 

@@ -23,6 +23,7 @@ module tb_board #(
     integer stall_per_mille    = 0;     // chance per cycle that a short stall starts
     integer stall_max_cycles   = 40;
     integer reject_per_mille   = 0;     // chance that a complete record is rejected
+    integer reject_limit       = -1;    // rejects after which every record is taken, -1 for none
     real    long_stall_from_ns = -1.0;
     real    long_stall_to_ns   = -1.0;
     bit     hold               = 1'b0;  // bus stall of the scenario's control file
@@ -141,7 +142,8 @@ module tb_board #(
                     error($sformatf("%0s queue sent %016h after rejecting %016h",
                                     queue ? "late" : "live", record, rejected_record[queue]));
             end
-            if (reject_per_mille > 0 && ($unsigned($random(seed)) % 1000) < reject_per_mille) begin
+            if (reject_per_mille > 0 && ($unsigned($random(seed)) % 1000) < reject_per_mille &&
+                (reject_limit < 0 || rejects < reject_limit)) begin
                 rejects = rejects + 1;
                 reject <= #(CLOCK_TO_Q) 1'b1;
                 rejected_record[queue] = record;

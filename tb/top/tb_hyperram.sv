@@ -38,6 +38,11 @@ module tb_hyperram #(
     integer words_read  = 0;
     integer words_write = 0;
 
+    // Memory read bursts still to be left without data, which makes the
+    // controller time out, and the bursts left so far
+    integer mute_reads  = 0;
+    integer muted_reads = 0;
+
     // =========================================================================
     // Pin drivers
     // =========================================================================
@@ -178,6 +183,14 @@ module tb_hyperram #(
                     if (is_read) reads = reads + 1; else writes = writes + 1;
                     if (!is_read)
                         rwds_oe = 1'b0;
+
+                    // A muted burst keeps RWDS low and drives no data
+                    if (is_read && !is_register && mute_reads > 0) begin
+                        mute_reads  = mute_reads - 1;
+                        muted_reads = muted_reads + 1;
+                        data_edge   = -1;
+                        rwds_out    = 1'b0;
+                    end
                 end
             end
 

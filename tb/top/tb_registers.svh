@@ -493,3 +493,87 @@ task automatic run_resets;
         end
     end
 endtask
+
+// =============================================================================
+// Domain resets with no traffic
+// =============================================================================
+// REJECTS counts records that the board rejected and HR_ERRORS read
+// time-outs and stray words, so a reset of the bus or hr domain alone in a
+// quiet interval must leave both as they are. Each case is made after an
+// odd number of events, so that an event toggle cleared by the reset would
+// show as one more event.
+localparam real QUIET_RESET_WAIT_NS = 20.0e3;
+
+task automatic wait_domain_reset(input integer number);
+    real start_ns;
+    begin
+`ifdef TB_NETLIST
+        errors = errors + 1;
+        $display("tb_top: ERROR the quiet domain resets need the RTL reset nets");
+`else
+        start_ns = $realtime;
+        while (domain_reset(number) !== 1'b1 && $realtime - start_ns < QUIET_RESET_WAIT_NS)
+            #(10.0);
+        while (domain_reset(number) !== 1'b0 && $realtime - start_ns < QUIET_RESET_WAIT_NS)
+            #(10.0);
+        if ($realtime - start_ns >= QUIET_RESET_WAIT_NS) begin
+            errors = errors + 1;
+            $display("tb_top: ERROR the reset of domain bit %0d did not rise and fall within %.0f us", number,
+                     QUIET_RESET_WAIT_NS / 1.0e3);
+        end
+`endif
+        #(QUIET_RESET_WAIT_NS);
+    end
+endtask
+
+task automatic quiet_domain_resets;
+    reg [31:0] previous;
+    reg [31:0] value;
+    reg [31:0] status;
+    integer    polls;
+    begin
+        // REJECTS across a bus reset
+        if (board.rejects % 2 != 1 || board.rejects != board.reject_limit) begin
+            errors = errors + 1;
+            $display("tb_top: ERROR the board rejected %0d records before the bus reset, the case needs %0d (odd)",
+                     board.rejects, board.reject_limit);
+        end
+        host.config_read(REJECTS, previous);
+        host.config_write(SOFT_RESET, 32'd1 << 1);
+        wait_domain_reset(1);
+        host.config_read(REJECTS, value);
+        $display("tb_top: REJECTS %0d before and %0d after a bus reset alone, %0d records rejected by the board",
+                 previous, value, board.rejects);
+        if (value != previous) begin
+            errors = errors + 1;
+            $display("tb_top: ERROR REJECTS went from %0d to %0d across a bus reset with no traffic", previous, value);
+        end
+
+        // One read time-out, then HR_ERRORS across an hr reset
+        host.config_read(HR_ERRORS, previous);
+        memory.mute_reads = 1;
+        host.config_write(CAPTURE_ADDRESS, 32'd0);
+        status = 32'd0;
+        for (polls = 0; polls < 64 && !status[0]; polls = polls + 1)
+            host.config_read(OUTPUT_STATUS, status);
+        host.config_read(HR_ERRORS, value);
+        if (memory.muted_reads != 1 || !status[0] || value != previous + 1 || value % 2 != 1) begin
+            errors = errors + 1;
+            $display("tb_top: ERROR %0d read bursts left without data, read-back %0s, HR_ERRORS from %0d to %0d, the case needs one time-out counted and an odd total",
+                     memory.muted_reads, status[0] ? "done" : "not done", previous, value);
+        end
+        previous = value;
+        host.config_write(SOFT_RESET, 32'd1 << 2);
+        wait_domain_reset(2);
+        status = 32'd0;
+        for (polls = 0; polls < 64 && !status[4]; polls = polls + 1)
+            host.config_read(OUTPUT_STATUS, status);
+        host.config_read(HR_ERRORS, value);
+        $display("tb_top: HR_ERRORS %0d before and %0d after an hr reset alone, %0d read time-out made by the memory",
+                 previous, value, memory.muted_reads);
+        if (value != previous) begin
+            errors = errors + 1;
+            $display("tb_top: ERROR HR_ERRORS went from %0d to %0d across an hr reset with no traffic", previous, value);
+        end
+    end
+endtask

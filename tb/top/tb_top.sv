@@ -25,6 +25,8 @@ module tb_top;
     integer access      = 0;
     integer finish_on_fail = 0;
     integer traced      = 0;
+    integer quiet_resets = 0;
+    real    flush_us     = -1.0;
     real    reset_first_us   = 30.0;
     real    reset_spacing_us = 32.0;
     integer errors      = 0;
@@ -117,11 +119,16 @@ module tb_top;
     // Clocks
     // =========================================================================
     // Local oscillator, independent of the reference
+    localparam real OSC_PERIOD_NS  = 40.0;
+    localparam real OSC_OFFSET_PPM = -35.0;
+    localparam real OSC_WANDER_PPM = 6.0;
+    localparam real OSC_WANDER_US  = 250.0;
+
     tb_oscillator #(
-        .PERIOD_NS  (40.0),
-        .OFFSET_PPM (-35.0),
-        .WANDER_PPM (6.0),
-        .WANDER_US  (250.0),
+        .PERIOD_NS  (OSC_PERIOD_NS),
+        .OFFSET_PPM (OSC_OFFSET_PPM),
+        .WANDER_PPM (OSC_WANDER_PPM),
+        .WANDER_US  (OSC_WANDER_US),
         .JITTER_PS  (30.0),
         .SEED       (11)
     ) local_oscillator (
@@ -307,6 +314,137 @@ module tb_top;
                                    dut.groups[trace_group].correction.hold_gate) ?
                                   dut.groups[trace_group].correction.work_data[27:0] : 28'd0, job_ns);
                 end
+        end
+    endgenerate
+`endif
+
+    // =========================================================================
+    // Holdover offsets
+    // =========================================================================
+    // Every holdover offset taken by a mark or hit entry is written with its
+    // tile and time. run_top.py compares it with the tile's drift against
+    // the local clock since the epoch loss, from the clock definitions below
+    // and the lane segments, without the offset arithmetic of the design.
+    integer holdover_file  = 0;
+    integer holdover_marks = 0;
+    integer holdover_hits  = 0;
+
+    task automatic open_holdover;
+        begin
+            holdover_file = $fopen({results, "holdover.txt"}, "w");
+            if (holdover_file == 0) begin
+                $display("tb_top: ERROR cannot open %0sholdover.txt", results);
+                errors = errors + 1;
+            end else begin
+                $fdisplay(holdover_file, "timebase %.3f %.6f %.6f %.6f", zero_ns, ref_ppm, ref_wander_ppm,
+                          ref_wander_us);
+                $fdisplay(holdover_file, "oscillator %.6f %.6f %.6f %.6f", OSC_PERIOD_NS, OSC_OFFSET_PPM,
+                          OSC_WANDER_PPM, OSC_WANDER_US);
+            end
+        end
+    endtask
+
+    task automatic close_holdover;
+        begin
+            if (holdover_file != 0) begin
+                $fdisplay(holdover_file, "end %.3f", $realtime);
+                $fclose(holdover_file);
+                holdover_file = 0;
+                $display("tb_top: holdover offsets of %0d marks and %0d hits recorded", holdover_marks,
+                         holdover_hits);
+            end
+        end
+    endtask
+
+    integer stamp_errors   = 0;
+    integer stamps_checked = 0;
+
+`ifndef TB_NETLIST
+    reg holdover_epoch = 1'b1;
+
+    // dp_clk edges from the start, the count that L keeps
+    reg [25:0] dp_cycles = 26'd0;
+
+    always @(posedge dut.dp_clk)
+        dp_cycles <= dp_cycles + 26'd1;
+
+    always @(posedge dut.dp_clk)
+        if (holdover_file != 0) begin
+            if (dut.epoch_valid !== holdover_epoch)
+                $fdisplay(holdover_file, "epoch %0d %.3f", dut.epoch_valid, $realtime);
+            holdover_epoch <= dut.epoch_valid;
+        end
+
+    genvar holdover_group;
+    generate
+        for (holdover_group = 0; holdover_group < 4; holdover_group = holdover_group + 1) begin : holdover_entries
+            // Mark entries take the offset written in SEQ_WRITE_HOLD, hits
+            // the one fetched for their first word
+            reg       hit_applied = 1'b0;
+            reg [1:0] hit_tile;
+
+            always @(posedge dut.dp_clk)
+                if (holdover_file != 0) begin
+                    if (dut.groups[holdover_group].correction.sequencer == 5'd12 &&
+                        dut.groups[holdover_group].correction.job_untimed &&
+                        dut.groups[holdover_group].correction.hold_gate) begin
+                        $fdisplay(holdover_file, "mark %0d %0d %.3f",
+                                  4 * holdover_group + dut.groups[holdover_group].correction.job_tile,
+                                  dut.groups[holdover_group].correction.work_data[27:0], $realtime);
+                        holdover_marks = holdover_marks + 1;
+                    end
+                    if (dut.groups[holdover_group].correction.hit_first) begin
+                        hit_applied <= dut.groups[holdover_group].correction.hold_apply;
+                        hit_tile    <= dut.groups[holdover_group].correction.word_tile;
+                    end
+                    if (dut.groups[holdover_group].correction.hit_coarse && hit_applied) begin
+                        $fdisplay(holdover_file, "hit %0d %0d %.3f", 4 * holdover_group + hit_tile,
+                                  dut.groups[holdover_group].correction.hit_hold, $realtime);
+                        holdover_hits = holdover_hits + 1;
+                    end
+                end
+
+            // L of a mark must be the count of the cycle in which its first
+            // word first showed at the head of its link FIFO, also when the
+            // word is taken in that same cycle
+            reg        shown [0:3];
+            reg [25:0] shown_at [0:3];
+            reg [25:0] taken_at;
+            reg        taken = 1'b0;
+            reg        first_word;
+
+            initial
+                for (int h = 0; h < 4; h++)
+                    shown[h] = 1'b0;
+
+            always @(posedge dut.dp_clk) begin
+                for (int h = 0; h < 4; h++) begin
+                    first_word = dut.groups[holdover_group].correction.fifo_valid[h] === 1'b1 &&
+                                 dut.groups[holdover_group].correction.fifo_data[36 * h + 35] === 1'b1;
+                    if (first_word && !shown[h])
+                        shown_at[h] = dp_cycles;
+                    shown[h] = first_word;
+                    if (first_word && dut.groups[holdover_group].correction.fifo_ready[h] === 1'b1) begin
+                        taken_at = shown_at[h];
+                        taken    = 1'b1;
+                    end
+                end
+                if (dut.groups[holdover_group].correction.sequencer == 5'd1 && taken) begin
+                    stamps_checked = stamps_checked + 1;
+                    if (dut.groups[holdover_group].correction.local_time !== dp_cycles) begin
+                        stamp_errors = stamp_errors + 1;
+                        if (stamp_errors <= 8)
+                            $display("%t tb_top: ERROR L of engine %0d is %0d, %0d dp cycles counted", $realtime,
+                                     holdover_group, dut.groups[holdover_group].correction.local_time, dp_cycles);
+                    end else if (dut.groups[holdover_group].correction.mark_time !== taken_at) begin
+                        stamp_errors = stamp_errors + 1;
+                        if (stamp_errors <= 8)
+                            $display("%t tb_top: ERROR mark of tile %0d stamped with L %0d, its first word showed at the head at L %0d",
+                                     $realtime, 4 * holdover_group + dut.groups[holdover_group].correction.job_tile,
+                                     dut.groups[holdover_group].correction.mark_time, taken_at);
+                    end
+                end
+            end
         end
     endgenerate
 `endif
@@ -780,6 +918,162 @@ module tb_top;
 `endif
 
     // =========================================================================
+    // Link reset between a selection and its first word
+    // =========================================================================
+    // A link reset that flushes a tile's FIFO after the engine has selected
+    // the tile and before it reads word 0 leaves the engine waiting on the
+    // tile, so that the first word after the realignment is read in the
+    // cycle in which it shows. Such a reset lands in that cycle only by
+    // chance, so the testbench raises link_rst of the bank itself, one cycle
+    // before the first word of an idle engine's tile shows, which puts the
+    // flush in the cycle after the selection. Tries go on until the first
+    // frame read after such a flush is a time mark.
+    localparam integer FLUSH_TRIES = 16;
+    localparam real    FLUSH_HOLD_NS = 1.0e3;
+    localparam real    FLUSH_SEARCH_NS = 100.0e3;
+    localparam real    FLUSH_BEFORE_NS = 25.0e3;
+    localparam real    FLUSH_AFTER_NS  = 15.0e3;
+
+    // Epoch start (simulation ns) of the sync pulse before a time
+    function automatic real epoch_base_ns(input real sim_ns);
+        integer k;
+        begin
+            epoch_base_ns = zero_ns;
+            for (k = 0; k < action_count; k = k + 1)
+                if (action_name[k] == "sync" && model_to_sim(action_ns[k] * 1.0e3) <= sim_ns)
+                    epoch_base_ns = model_to_sim(action_ns[k] * 1.0e3);
+        end
+    endfunction
+
+`ifndef TB_NETLIST
+    wire [15:0] fifo_fetched;
+    wire [15:0] fifo_showing;
+    wire [3:0]  engine_idle;
+    wire [15:0] engine_waiting;
+
+    genvar flush_tile;
+    generate
+        for (flush_tile = 0; flush_tile < 16; flush_tile = flush_tile + 1) begin : flush_probes
+            assign fifo_fetched[flush_tile] = dut.tiles[flush_tile].receiver.fifo.fetched;
+            assign fifo_showing[flush_tile] = dut.tiles[flush_tile].receiver.fifo.rd_valid;
+            assign engine_waiting[flush_tile] =
+                dut.groups[flush_tile / 4].correction.ready_flags[flush_tile % 4] &&
+                dut.groups[flush_tile / 4].correction.word_index == 4'd0 &&
+                !dut.link_fifo_valid[flush_tile];
+        end
+        for (flush_tile = 0; flush_tile < 4; flush_tile = flush_tile + 1) begin : flush_engines
+            assign engine_idle[flush_tile] = !dut.groups[flush_tile].correction.in_frame &&
+                                             dut.groups[flush_tile].correction.sequencer == 5'd0;
+        end
+    endgenerate
+
+    // force takes only constant selects
+    task automatic hold_link_reset(input integer bank, input bit hold);
+        case ({hold, bank[1:0]})
+            3'b100:  force dut.link_rst[0] = 1'b1;
+            3'b101:  force dut.link_rst[1] = 1'b1;
+            3'b110:  force dut.link_rst[2] = 1'b1;
+            3'b111:  force dut.link_rst[3] = 1'b1;
+            3'b000:  release dut.link_rst[0];
+            3'b001:  release dut.link_rst[1];
+            3'b010:  release dut.link_rst[2];
+            default: release dut.link_rst[3];
+        endcase
+    endtask
+`endif
+
+    task automatic flush_before_first_word;
+        integer    tries;
+        integer    bank;
+        integer    tile;
+        integer    h;
+        integer    base;
+        bit        waited;
+        bit        left_waiting;
+        bit        mark_first;
+        real       start_ns;
+        real       back_ns;
+        begin
+            if (flush_us >= 0.0) begin
+`ifdef TB_NETLIST
+                errors = errors + 1;
+                $display("tb_top: ERROR the flush before a first word needs the RTL nets");
+`else
+                mark_first = 1'b0;
+                wait_model(flush_us * 1.0e3);
+                for (tries = 0; tries < FLUSH_TRIES && !mark_first; tries = tries + 1) begin
+                    bank = tries % 4;
+
+                    // An idle engine with every tile aligned and empty, and one
+                    // first word fetched that shows in the next cycle
+                    tile = -1;
+                    start_ns = $realtime;
+                    while (tile < 0 && $realtime - start_ns < FLUSH_SEARCH_NS) begin
+                        @(posedge dut.dp_clk);
+                        #(1.0);
+                        if (engine_idle[bank] && dut.rx_aligned[4 * bank +: 4] == 4'hF &&
+                            fifo_showing[4 * bank +: 4] == 4'h0)
+                            for (h = 0; h < 4; h = h + 1)
+                                if (fifo_fetched[4 * bank + h] && fifo_fetched[4 * bank +: 4] == 4'd1 << h)
+                                    tile = 4 * bank + h;
+                    end
+                    if (tile < 0) begin
+                        errors = errors + 1;
+                        $display("tb_top: ERROR no first word of bank %0d to flush within %.0f us", bank,
+                                 FLUSH_SEARCH_NS / 1.0e3);
+                        break;
+                    end
+                    start_ns = $realtime;
+                    base = periods_of(epoch_base_ns(start_ns));
+                    singles.add_window(periods_of(start_ns - FLUSH_BEFORE_NS) - base,
+                                       periods_of(start_ns + 1.2e6) - base);
+                    hold_link_reset(bank, 1'b1);
+                    @(posedge dut.dp_clk);
+                    @(posedge dut.dp_clk);
+                    #(1.0);
+                    waited = engine_waiting[tile];
+                    left_waiting = waited;
+                    #(FLUSH_HOLD_NS);
+                    hold_link_reset(bank, 1'b0);
+
+                    // The first word that the tile's engine reads after the
+                    // realignment, and the end of the realignment
+                    mark_first = 1'b0;
+                    back_ns = -1.0;
+                    while ((back_ns < 0.0 || waited) && $realtime - start_ns < 1.0e6) begin
+                        @(posedge dut.dp_clk);
+                        #(1.0);
+                        if (back_ns < 0.0 && dut.rx_aligned[4 * bank +: 4] == 4'hF)
+                            back_ns = $realtime;
+                        if (waited && dut.link_fifo_valid[tile] && dut.link_fifo_ready[tile]) begin
+                            mark_first = dut.link_fifo_data[36 * tile + 33];
+                            waited = 1'b0;
+                        end
+                    end
+                    if (back_ns < 0.0) begin
+                        errors = errors + 1;
+                        $display("tb_top: ERROR bank %0d not aligned 1 ms after its link reset", bank);
+                    end
+                    while (tb_top.last_mark_ns[4 * bank + 3] < back_ns || tb_top.last_mark_ns[4 * bank] < back_ns ||
+                           tb_top.last_mark_ns[4 * bank + 1] < back_ns || tb_top.last_mark_ns[4 * bank + 2] < back_ns)
+                        #(100.0);
+                    singles.close_window(periods_of($realtime + FLUSH_AFTER_NS) - base);
+                    $display("tb_top: link reset of bank %0d at %.3f us for tile %0d, engine %0s, aligned %.2f us later",
+                             bank, (start_ns - zero_ns) / 1.0e3, tile,
+                             !left_waiting ? "not left waiting" : mark_first ? "left waiting for a mark" :
+                             "left waiting for a hit frame", (back_ns - start_ns) / 1.0e3);
+                    #(20.0e3);
+                end
+                if (!mark_first) begin
+                    errors = errors + 1;
+                    $display("tb_top: ERROR no flush left an engine waiting for a time mark in %0d tries", FLUSH_TRIES);
+                end
+`endif
+            end
+        end
+    endtask
+
+    // =========================================================================
     // Scenario
     // =========================================================================
     integer index;
@@ -797,6 +1091,8 @@ module tb_top;
         if ($value$plusargs("access=%d", access)) ;
         if ($value$plusargs("finish_on_fail=%d", finish_on_fail)) ;
         if ($value$plusargs("traced=%d", traced)) ;
+        if ($value$plusargs("quiet_resets=%d", quiet_resets)) ;
+        if ($value$plusargs("flush_us=%f", flush_us)) ;
         if ($value$plusargs("reset_first_us=%f", reset_first_us)) ;
         if ($value$plusargs("reset_spacing_us=%f", reset_spacing_us)) ;
         zero_ns = zero_us * 1.0e3;
@@ -806,6 +1102,8 @@ module tb_top;
             board.stall_per_mille = index;
         if ($value$plusargs("reject_per_mille=%d", index))
             board.reject_per_mille = index;
+        if ($value$plusargs("reject_limit=%d", index))
+            board.reject_limit = index;
         if ($value$plusargs("long_stall_from_us=%f", long_stall_from_us))
             board.long_stall_from_ns = model_to_sim(long_stall_from_us * 1.0e6);
         if ($value$plusargs("long_stall_to_us=%f", long_stall_to_us))
@@ -825,6 +1123,7 @@ module tb_top;
         singles.open_latency({results, "received.txt"});
         if (traced != 0)
             open_trace;
+        open_holdover;
         if (plant == "wrong_record")
             singles.plant_wrong_record(singles.expected_count / 2);
         timebase_ready = 1'b1;
@@ -866,6 +1165,7 @@ module tb_top;
                 tile_spi_exercise;
                 run_resets;
             end
+            flush_before_first_word;
         join
 
         // Drain, then the closing counter reading
@@ -878,6 +1178,8 @@ module tb_top;
         end else begin
             $display("tb_top: counters not compared, a dp reset clears them");
         end
+        if (quiet_resets != 0)
+            quiet_domain_resets;
         check_read_training(1'b1);
         finish_run;
     end
@@ -948,9 +1250,14 @@ module tb_top;
     task automatic finish_run;
         begin
             close_trace;
+            close_holdover;
+`ifndef TB_NETLIST
+            $display("tb_top: %0d mark stamps checked against the head of the link FIFO, %0d wrong",
+                     stamps_checked, stamp_errors);
+`endif
             singles.finish(failures);
             failures = failures + errors + memory.errors + board.errors + host.errors +
-                       unknown_outputs + tile_errors();
+                       unknown_outputs + tile_errors() + stamp_errors;
             $display("tb_top: board %0d words, %0d rejects, %0d stall cycles; HyperRAM %0d reads, %0d writes",
                      board.words, board.rejects, board.stall_cycles, memory.reads, memory.writes);
             if (failures == 0) begin
