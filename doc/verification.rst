@@ -1106,6 +1106,12 @@ the drift. The largest errors belong to the centre tiles 5, 9 and 13 at
 resets and ref_reset passed on the same tree, ref_reset with its offsets
 within 1.26 periods of the drift and 282 untimed interactions whole.
 
+On commit 0e8d8b5, which holds the mends, ref_loss, sync_loss and
+quiet_resets passed, and so did every other scenario of section 4 but the
+two stalls, whose runs were still going (runs/scenario-mends). The largest
+holdover offset errors were 1.96 periods in ref_loss, 1.13 in sync_loss and
+1.26 in ref_reset, with no stale stamp and no untimed interaction split.
+
 9.4 Coverage
 ------------
 

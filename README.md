@@ -36,13 +36,14 @@ stalled. The flow is Yosys, nextpnr-ecp5 and ecppack.
 ## Use
 
 The test command is `make test`. It runs the model tests, the unit
-testbenches and the short top-level test. CI (`.ci/run`) adds lint, the
-constraint check, synthesis, packing and the planted-fault check.
+testbenches, the short, resets and quiet_resets top-level tests and two
+random starts. CI (`.ci/run`) adds lint, the constraint check, synthesis,
+packing, the crossing check on the netlist and the planted-fault check.
 
 | Target | Action |
 |---|---|
 | `make lint` | Verilator lint of the RTL |
-| `make test` | Model tests, unit testbenches, short top-level test |
+| `make test` | Model tests, unit testbenches, CI top-level tests, random starts |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pack` | Pack the synthesized design for the device (nextpnr --pack-only) |
 | `make pnr` | Place and route, committed seed 1 and seeds 2 to 4 side by side, with each seed's clocks, hold lines and crossing check |
@@ -60,89 +61,106 @@ The figures below come from the commits and runs named in each row. A run
 record in runs/ holds the report lines behind each implementation figure.
 The release scenarios of commit 29c9616 ran with line coverage on, one
 process each, from a clean tree of that commit, and all twelve passed again
-on commit 95150c3 without coverage.
+on commit 95150c3 without coverage. Commit 0e8d8b5 mends the mark stamp, the
+offset rule at an epoch change, the start values of the table write strobes,
+the counter toggles at a domain reset and two level crossings, and adds the
+stamp and holdover checks and the sync_loss and quiet_resets scenarios. The
+scenarios that ran on it are named in the rows (runs/scenario-mends), and
+its layout is runs/pnr-twelfth.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Frozen pinout, every port on a legal ball and bank | 137 ports, checked by scripts/pinout.py and tb/top/check_constraints.py | commit 63e0c05 |
-| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | runs/scenario-release, commit 29c9616; CI dry run of commit 95150c3 |
-| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 340 singles received, 0 mismatches, 128 excused inside the reset windows | runs/scenario-release, commit 29c9616 |
-| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.23 us mean, 9.00 us 99.9th percentile, 9.09 us max, every drop counter zero | runs/scenario-release, commit 29c9616 |
-| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-release, commit 29c9616 |
+| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | runs/scenario-mends, commit 0e8d8b5; runs/scenario-release, commit 29c9616 |
+| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 340 singles received, 0 mismatches, 128 excused inside the reset windows (29c9616); passes on 0e8d8b5 | runs/scenario-release, runs/scenario-mends |
+| Counters across a reset of their own domain alone | quiet_resets: REJECTS 13 before and after a bus reset with 13 rejects, HR_ERRORS 1 before and after an hr reset with one read time-out | runs/scenario-mends, commit 0e8d8b5 |
+| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.22 us mean, 8.98 us 99.9th percentile, 9.06 us max, every drop counter zero | runs/scenario-mends, commit 0e8d8b5 |
+| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-mends, commit 0e8d8b5 |
 | 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-release, commit 29c9616; runs/scenario-stall |
 | Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.57 us | runs/scenario-release, commit 29c9616 |
-| Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.85 us | runs/scenario-release, commit 29c9616 |
-| Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-release, commit 29c9616 |
-| Reference loss of 2.2 ms with a retrain in holdover | 3,520 singles, none wrong or missing against the traced model, 11,018 of 11,018 mark offsets equal, every holdover single untimed and every single after the sync timed | runs/scenario-release, commit 29c9616 |
-| dp reset with the reference stopped | 684 singles, none wrong or missing against the traced model, flags right | runs/scenario-release, commit 29c9616 |
-| CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-release, commit 29c9616 |
-| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-release, commit 29c9616 |
-| Every release scenario on the current commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain | runs/scenario-release, section 5 |
+| Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.53 us | runs/scenario-mends, commit 0e8d8b5 |
+| Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-mends, commit 0e8d8b5 |
+| Reference loss of 2.2 ms with a retrain in holdover and a link reset between a selection and its first word | 3,509 singles, none wrong or missing against the traced model, 11,011 mark stamps equal to the cycle of the FIFO head, holdover offsets of 9,035 marks and 17,202 hits within 1.96 periods of the tiles' drift, 2,322 untimed interactions whole | runs/scenario-mends, commit 0e8d8b5 |
+| Reference loss 54 us after a sync pulse that restarts a coarse count of 46,330,724 | sync_loss: 436 singles, none wrong or missing against the traced model, offsets within 1.13 periods of the drift, 194 untimed interactions whole | runs/scenario-mends, commit 0e8d8b5 |
+| dp reset with the reference stopped | 685 singles, none wrong or missing against the traced model, offsets within 1.26 periods of the drift, flags right | runs/scenario-mends, commit 0e8d8b5 |
+| CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-mends, commit 0e8d8b5 |
+| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-mends, commit 0e8d8b5 |
+| Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
+| Every release scenario on one commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain; on 0e8d8b5 every scenario but the two stalls passes, the stalls are in the known issues | runs/scenario-release, section 5; runs/scenario-mends |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
 | Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits cb7b04d and 95150c3 |
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,369 s | runs/four-state, commits 8551367 and 95150c3 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
-| Unit testbenches with planted faults | control (17), receiver and decoder (16), correction, builder (10), estimator, output (13), async FIFO (8), primitives, crossing checker | `make test`, commit 95150c3 |
-| Whole design placed and routed on every seed with the frozen pinout | 56,232 of 83,640 TRELLIS_COMB (67.2%), 48,473 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 589 s on seed 1 | runs/pnr-eleventh, commit 95150c3 |
-| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds of each of commits fdb1653 and 95150c3 | runs/pnr-eleventh |
-| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 154.32 MHz (100), bus_clk 165.70 (50), reg_clk 105.44 (25), host_sck 101.69 (25), hr_rd_clk 319.80 (100), ref_clk 614.63 (100) | runs/pnr-eleventh, commit 95150c3 |
-| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 (PLL lock and SOFT_RESET into the reset synchronizers) included | runs/pnr-eleventh, scripts/flow/check_crossings.py |
-| Bitstream packs | ecppack packed the configuration of seed 1 in 3.8 s | runs/pnr-eleventh, commit 95150c3 |
+| Unit testbenches with planted faults | control (17), receiver and decoder (16), correction (22), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | unit suites on commit 0e8d8b5 (correction, control, link, estimate, output, crossing selftest); `make test`, commit 95150c3 |
+| Whole design placed and routed on every seed with the frozen pinout | 56,633 of 83,640 TRELLIS_COMB (67.7%), 48,646 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 386 to 410 s | runs/pnr-twelfth, commit 0e8d8b5 |
+| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-twelfth, commit 0e8d8b5 |
+| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 150.35 MHz (100), bus_clk 165.23 (50), reg_clk 107.53 (25), host_sck 91.12 (25), hr_rd_clk 362.19 (100), ref_clk 614.63 (100) | runs/pnr-twelfth, commit 0e8d8b5 |
+| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-twelfth, commit 0e8d8b5 |
+| Bitstream packs | ecppack packed the configuration of seed 1 in 2.6 s | runs/pnr-twelfth, commit 0e8d8b5 |
 | CI on a fresh clone with an empty HOME | lint, constraint check, 14 test suites, synthesis and pack (67.2% of the logic cells, limit 70%), 3 planted faults caught (M007 by the builder's progress and lane drain checks), 704 s | CI dry run of commit 95150c3 |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| dp_clk 125 MHz on the device | not met: 103.49 to 109.63 MHz on seeds 1 to 4 of commit 95150c3, 107.69 to 111.99 on fdb1653; met once, on seed 2 of version C of the tenth run (127.36) | runs/pnr-eleventh, runs/pnr-tenth |
-| Link clocks 200 MHz on the committed seed and one other | not met on the current commit: link_clk_left 179.28 to 202.92 MHz and link_clk_right 191.24 to 220.36 on 95150c3; both met on seeds 2 and 4 of fdb1653 and on seeds 1 to 3 of version E of the tenth run | runs/pnr-eleventh, runs/pnr-tenth |
-| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (170.65 and 174.28), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
+| dp_clk 125 MHz on the device | not met: 110.82 to 116.00 MHz on seeds 1 to 4 of commit 0e8d8b5, 103.49 to 109.63 on 95150c3; met once, on seed 2 of version C of the tenth run (127.36) | runs/pnr-twelfth, runs/pnr-eleventh, runs/pnr-tenth |
+| Link clocks 200 MHz on the committed seed and one other | not met on the current commit: both met on seed 4 of 0e8d8b5 only, link_clk_right 196.89 MHz on the committed seed 1 | runs/pnr-twelfth |
+| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (174.25 and 173.58, run 26), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
 
 ## Known Issues
 
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **dp_clk on the device.** dp_clk reaches 103.49 to 109.63 MHz of 125 MHz
-   on commit 95150c3 (runs/pnr-eleventh). Six recorded attempts lie behind
-   it (runs/pnr-fifth to runs/pnr-eleventh), each with its cause and fix, and
-   the best was seed 2 of version C in runs/pnr-tenth, which met every clock
-   (127.36 MHz). The remaining paths are set by placement more than by logic
-   depth: the same logic moved from 118.78 to 127.36 MHz down to 106.70 to
-   114.06 MHz when one relay flop was added. The worst path now runs from a
-   receiver's reset decision through its FIFO valid and the builder's room
-   flag into the correction engine's input choice, about 7 ns of route. The
-   next fix is a register stage where the FIFO valids and room flags enter
-   the engine's input choice. The static placer cannot hold logic in
-   regions (runs/floorplan), so the logic of a unit spreads.
-2. **Link clocks on the device.** Both link clocks met 200 MHz on seeds 1 to
-   3 of version E in runs/pnr-tenth, on seeds 2 and 4 of commit fdb1653, and
-   on no seed of commit 95150c3, whose receiver logic is the same as
-   fdb1653's. The committed seed 1 of the current commit misses
-   link_clk_right (196.12 MHz). The remaining paths are the link FIFO's
-   publish step, the decoder's running disparity loop and the framer's CRC
+1. **dp_clk on the device.** dp_clk reaches 110.82 to 116.00 MHz of 125 MHz
+   on commit 0e8d8b5 (runs/pnr-twelfth), after 103.49 to 109.63 MHz on
+   95150c3. Seven recorded attempts lie behind it (runs/pnr-fifth to
+   runs/pnr-twelfth), each with its cause and fix, and the best was seed 2
+   of version C in runs/pnr-tenth, which met every clock (127.36 MHz). The
+   remaining paths are set by placement more than by logic depth. The worst
+   path of three seeds now runs from a receiver's link reset synchronizer
+   through its read side reset and FIFO valid, the builder's room flags and
+   the correction engine's input choice, with about 6.5 ns of route. The
+   next fix is a read side reset formed as a register from next-state
+   terms, so that the engine sees a flip-flop. The static placer cannot hold
+   logic in regions (runs/floorplan), so the logic of a unit spreads.
+2. **Link clocks on the device.** Both link clocks meet 200 MHz together on
+   seed 4 of commit 0e8d8b5 only. The committed seed 1 misses link_clk_right
+   (196.89 MHz), seed 2 misses it at 193.01 MHz and seed 3 misses
+   link_clk_left at 196.66 MHz. The remaining paths are the decoder's running
+   disparity check, the link FIFO's publish step and the framer's CRC
    verdict, and their placement decides the figure.
 3. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
    on seed 3 before the fixes of commit 25d30be (180.31 and 181.62 MHz on
    seeds 1 and 2 after them), because one merge FIFO block RAM was placed 43
    columns from its first read register. Seed 3 was not run again. The final
    receiver was timed alone on one seed only.
-4. **Traced comparison.** The retrain, ref_loss and ref_reset scenarios are
-   compared with a second model pass that takes the cycles of the alignment
-   and epoch changes, the dp resets and the L stamps of the time marks from a
-   trace of the run (doc/verification.rst, section 2.3). Their consequences
-   are checked in every bit, their timing is not. The stamp is checked by
-   tb/correct_group, and only the realignment within 1 ms is checked against
-   a bound at top level. The holdover offset of a mark updated within 100 ns
-   before a dp reset is not compared. A tile that sends frames while its
-   receiver retrains is not tested.
+4. **Traced comparison.** The retrain, ref_loss, ref_reset and sync_loss
+   scenarios are compared with a second model pass that takes the cycles of
+   the alignment and epoch changes, the dp resets and the L stamps of the
+   time marks from a trace of the run (doc/verification.rst, section 2.3).
+   The stamps are checked against the cycle in which each mark reached the
+   head of its FIFO, and the holdover offsets against the tiles' drift from
+   the testbench's own clocks, with 2 periods allowed. The largest error on
+   correct behaviour is 1.96 periods (ref_loss, centre tiles at -100 ppm
+   whose marks come farthest apart), so the bound leaves little room. The
+   cycles of the alignment and epoch changes are checked only by the
+   realignment within 1 ms. The race of a link reset between a selection and
+   its first word occurs by itself only now and then, so ref_loss and
+   sync_loss force it once each. The holdover offset of a mark updated
+   within 100 ns before a dp reset is not compared. A tile that sends frames
+   while its receiver retrains is not tested.
 5. **Review findings open.** B2 does not handle a sync pulse inside the 35 us
    return window, because the merge entry carries no holdover bit. B6 is fixed
    only in part: O0 from the last O still drifts with the outage, to about 10
-   periods for 1 ms at 100 ppm (doc/design_review.rst, section 4).
+   periods for 1 ms at 100 ppm (doc/design_review.rst, section 4). E1: a tile
+   that retrains across a sync pulse takes O0 from its first mark of the new
+   epoch, which leaves out its drift over the retrain (5 periods for 500 us
+   at 100 ppm), and a busy tile without a mark between a sync pulse and a
+   loss leaves out up to one period per 100 us (section 5).
 6. **Singles rate.** At 2 Mcps of events the energy window of 250 to 750 keV
    passes 1.338 M singles/s in the model and the RTL (steady scenario), and
    the 4 Mcps burst passes about 1.8 M singles/s. The request's 2 million
@@ -151,10 +169,10 @@ its reason.
    10 ms stall at 2 Mcps leaves about 13,300 singles to spill, not the 20,000
    of the plan.
 7. **LUT counts above the Requirements' estimates.** One receiver takes 1,166
-   TRELLIS_COMB out of context against 900, a correction engine 2,307 (four
+   TRELLIS_COMB out of context against 900, a correction engine 2,284 (four
    against 4,800 for sixteen tiles) and the event builder 9,219 against 4,000.
-   The estimates are not targets. The whole design takes 67.2% of the logic
-   cells (runs/pnr-eleventh) against the pack step's limit of 70%.
+   The estimates are not targets. The whole design takes 67.7% of the logic
+   cells (runs/pnr-twelfth) against the pack step's limit of 70%.
 8. **Latency in 4 Mcps bursts.** The specification (section 12.3) derives up
    to 58 us for a centre tile that is in 4/9 of the events. With the model's
    hit map the busiest tile sent 109 frames in the 100 us burst, below the
@@ -207,3 +225,14 @@ its reason.
 18. **Resets scenario window.** A tile whose receiver or merge state was reset
     rejoins only at its next time mark, so the resets scenario excuses singles
     up to 15 us after the last affected tile's first mark.
+19. **Random start.** The random-start run finds a start-up write into any of
+    the five bitstream tables, but only the weight write happened often
+    (about half the starts on commit 5ec0d63). A write into the crystal map
+    needed about one start in 2,000, so such a fault in the other tables is
+    found only by chance. In four of eight random starts the bus valid pin
+    was not low for one bus cycle before the bus domain's reset, because the
+    reset synchronizers and the sender's valid register have no start value;
+    the board model counts this and does not fail.
+20. **Stall scenarios on the current commit.** stall and stall_short passed
+    on commits 29c9616 and 95150c3, and their runs on commit 0e8d8b5 were
+    still going when this was written (runs/scenario-mends).
