@@ -79,7 +79,7 @@ its layout is runs/pnr-twelfth.
 | 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.22 us mean, 8.98 us 99.9th percentile, 9.06 us max, every drop counter zero | runs/scenario-mends, commit 0e8d8b5 |
 | 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-mends, commit 0e8d8b5 |
 | 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-release, commit 29c9616; runs/scenario-stall |
-| Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.57 us | runs/scenario-release, commit 29c9616 |
+| Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.65 us | runs/scenario-mends, commit 0e8d8b5 |
 | Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.53 us | runs/scenario-mends, commit 0e8d8b5 |
 | Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-mends, commit 0e8d8b5 |
 | Reference loss of 2.2 ms with a retrain in holdover and a link reset between a selection and its first word | 3,509 singles, none wrong or missing against the traced model, 11,011 mark stamps equal to the cycle of the FIFO head, holdover offsets of 9,035 marks and 17,202 hits within 1.96 periods of the tiles' drift, 2,322 untimed interactions whole | runs/scenario-mends, commit 0e8d8b5 |
@@ -88,7 +88,7 @@ its layout is runs/pnr-twelfth.
 | CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-mends, commit 0e8d8b5 |
 | Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-mends, commit 0e8d8b5 |
 | Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
-| Every release scenario on one commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain; on 0e8d8b5 every scenario but the two stalls passes, the stalls are in the known issues | runs/scenario-release, section 5; runs/scenario-mends |
+| Every release scenario on one commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain; on 0e8d8b5 every scenario but the 10 ms stall passes, which is in the known issues | runs/scenario-release, section 5; runs/scenario-mends |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
 | Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits cb7b04d and 95150c3 |
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,369 s | runs/four-state, commits 8551367 and 95150c3 |
@@ -100,7 +100,7 @@ its layout is runs/pnr-twelfth.
 | hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 150.35 MHz (100), bus_clk 165.23 (50), reg_clk 107.53 (25), host_sck 91.12 (25), hr_rd_clk 362.19 (100), ref_clk 614.63 (100) | runs/pnr-twelfth, commit 0e8d8b5 |
 | Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-twelfth, commit 0e8d8b5 |
 | Bitstream packs | ecppack packed the configuration of seed 1 in 2.6 s | runs/pnr-twelfth, commit 0e8d8b5 |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 14 test suites, synthesis and pack (67.2% of the logic cells, limit 70%), 3 planted faults caught (M007 by the builder's progress and lane drain checks), 704 s | CI dry run of commit 95150c3 |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (67.7% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 658 s | CI dry run of commit bcc5c44 |
 
 ### Open
 
@@ -233,6 +233,7 @@ its reason.
     was not low for one bus cycle before the bus domain's reset, because the
     reset synchronizers and the sender's valid register have no start value;
     the board model counts this and does not fail.
-20. **Stall scenarios on the current commit.** stall and stall_short passed
-    on commits 29c9616 and 95150c3, and their runs on commit 0e8d8b5 were
-    still going when this was written (runs/scenario-mends).
+20. **10 ms stall on the current commit.** The stall scenario passed on
+    commits 29c9616 and 95150c3, and its run on commit 0e8d8b5 was still
+    going when this was written (runs/scenario-mends). stall_short passed on
+    0e8d8b5.
