@@ -90,8 +90,8 @@ its layout is runs/pnr-twelfth.
 | Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
 | Every release scenario on one commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain; on 0e8d8b5 every scenario but the 10 ms stall passes, which is in the known issues | runs/scenario-release, section 5; runs/scenario-mends |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
-| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits cb7b04d and 95150c3 |
-| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,369 s | runs/four-state, commits 8551367 and 95150c3 |
+| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits 95150c3 and 0e8d8b5 |
+| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,352 s | runs/four-state, commits 95150c3 and 0e8d8b5 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
 | Unit testbenches with planted faults | control (17), receiver and decoder (16), correction (22), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | unit suites on commit 0e8d8b5 (correction, control, link, estimate, output, crossing selftest); `make test`, commit 95150c3 |

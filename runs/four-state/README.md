@@ -124,3 +124,14 @@ tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, 
 
 The domains leave reset two dp cycles later than before, which gives the
 slightly higher sample counts.
+
+## Run on commit 0e8d8b5
+
+`make test-top-icarus` was run on commit 0e8d8b5, which holds the five mends
+of runs/pnr-twelfth, from its working tree. It passed in 2,352 s, with the
+same sample counts as on 95150c3:
+
+```
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, dp 177924
+```

@@ -122,3 +122,17 @@ tb_top: 116 counters compared
 tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
 run_top: short          netlist   PASS (exit 0, verdict PASS, 635 s)
 ```
+
+## Run on commit 0e8d8b5
+
+`make test-top-netlist` on commit 0e8d8b5, with the five mends of
+runs/pnr-twelfth, passed; the simulation took 500 s:
+
+```
+tb_top: 116 counters compared
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+run_top: short          netlist   PASS (exit 0, verdict PASS, 500 s)
+```
+
+The mark stamp monitor and the holdover records of tb_top are left out of a
+netlist run, because they read internal signals of the correction engines.
