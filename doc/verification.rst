@@ -1125,8 +1125,7 @@ the annotation.
 9.5 Four-state and netlist runs
 -------------------------------
 
-The four-state run of section 6.3 passed on commits 8551367 and 95150c3
-with no unknown sample (2,566 s and 2,369 s, runs/four-state), and the
-netlist smoke test of section 6.2 passed on commits cb7b04d and 95150c3,
-with Verilator builds of 1,609 s and 1,493 s on four jobs
-(runs/netlist-smoke).
+The four-state run of section 6.3 passed on commits 8551367, 95150c3 and
+0e8d8b5 with no unknown sample (2,566 s, 2,369 s and 2,352 s,
+runs/four-state), and the netlist smoke test of section 6.2 passed on
+commits cb7b04d, 95150c3 and 0e8d8b5 (runs/netlist-smoke).
