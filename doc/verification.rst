@@ -1107,8 +1107,8 @@ resets and ref_reset passed on the same tree, ref_reset with its offsets
 within 1.26 periods of the drift and 282 untimed interactions whole.
 
 On commit 0e8d8b5, which holds the mends, ref_loss, sync_loss and
-quiet_resets passed, and so did every other scenario of section 4 but the
-10 ms stall, whose run was still going (runs/scenario-mends). The largest
+quiet_resets passed, and so did every other scenario of section 4, the 10 ms
+stall with 18,747 of 18,747 singles exact (runs/scenario-mends). The largest
 holdover offset errors were 1.96 periods in ref_loss, 1.13 in sync_loss and
 1.26 in ref_reset, with no stale stamp and no untimed interaction split.
 

@@ -78,7 +78,7 @@ its layout is runs/pnr-twelfth.
 | Counters across a reset of their own domain alone | quiet_resets: REJECTS 13 before and after a bus reset with 13 rejects, HR_ERRORS 1 before and after an hr reset with one read time-out | runs/scenario-mends, commit 0e8d8b5 |
 | 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.22 us mean, 8.98 us 99.9th percentile, 9.06 us max, every drop counter zero | runs/scenario-mends, commit 0e8d8b5 |
 | 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-mends, commit 0e8d8b5 |
-| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,328.0 us, live singles in the drain at most 10.58 us, HyperRAM 51.0 MB/s in the stall and 115.3 MB/s in the drain of 140, captured frames equal to those sent (909 of 10,787 lost and counted) | runs/scenario-release, commit 29c9616; runs/scenario-stall |
+| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,332.0 us, live singles in the drain at most 10.60 us, HyperRAM 51.1 MB/s in the stall and 116.3 MB/s in the drain of 140, captured frames equal to those sent (881 of 10,787 lost and counted) | runs/scenario-mends, commit 0e8d8b5; runs/scenario-stall |
 | Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.65 us | runs/scenario-mends, commit 0e8d8b5 |
 | Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.53 us | runs/scenario-mends, commit 0e8d8b5 |
 | Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-mends, commit 0e8d8b5 |
@@ -88,7 +88,7 @@ its layout is runs/pnr-twelfth.
 | CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-mends, commit 0e8d8b5 |
 | Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-mends, commit 0e8d8b5 |
 | Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
-| Every release scenario on one commit | all twelve pass on commit 95150c3, the 10 ms stall with 18,747 of 18,747 singles exact, HyperRAM 116.3 MB/s at most in the drain; on 0e8d8b5 every scenario but the 10 ms stall passes, which is in the known issues | runs/scenario-release, section 5; runs/scenario-mends |
+| Every release scenario on the current design | all fourteen pass on commit 0e8d8b5, the 10 ms stall with 18,747 of 18,747 singles exact | runs/scenario-mends |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
 | Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits 95150c3 and 0e8d8b5 |
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,352 s | runs/four-state, commits 95150c3 and 0e8d8b5 |
@@ -214,8 +214,8 @@ its reason.
     seen in four-state or netlist simulation. The eye check of the HyperRAM
     reads does not run on the netlist.
 15. **Capture losses.** Raw capture loses about one frame in twelve at 2 Mcps
-    even without spill traffic (922 of 10,787 in the stall run), each counted
-    in CAPTURE_LOST.
+    even without spill traffic (881 of 10,787 in the stall run of commit
+    0e8d8b5), each counted in CAPTURE_LOST.
 16. **Lint waiver.** link_lane.v uses its reset both synchronously and
     asynchronously (Verilator SYNCASYNCNET, the IDDRX2F reset), waived in
     `make lint`.
@@ -233,7 +233,3 @@ its reason.
     was not low for one bus cycle before the bus domain's reset, because the
     reset synchronizers and the sender's valid register have no start value;
     the board model counts this and does not fail.
-20. **10 ms stall on the current commit.** The stall scenario passed on
-    commits 29c9616 and 95150c3, and its run on commit 0e8d8b5 was still
-    going when this was written (runs/scenario-mends). stall_short passed on
-    0e8d8b5.

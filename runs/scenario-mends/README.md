@@ -36,7 +36,7 @@ The verdicts and figures are given in the table below.
 | ref_loss | PASS | 1,165 s | 3,509 received, none wrong or missing against the traced model, 11,011 mark offsets and 11,011 mark stamps right, 2,322 untimed interactions whole, offsets within 1.96 periods of the drift |
 | sync_loss | PASS | 509 s | 436 received, none wrong or missing against the traced model, 1,811 mark stamps right, 194 untimed interactions whole, offsets within 1.13 periods of the drift |
 | stall_short | PASS | 1,971 s | 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain 9.65 us max, HyperRAM 109.1 of 140 MB/s in the drain, 3,368 capture frames, 293 lost |
-| stall | running | | |
+| stall | PASS | 4,109 s | 18,747 of 18,747 singles exact, 13,268 stalled singles once, late and after ready, RING_PEAK 11,280, drain 2,332.0 us, live singles in the drain 10.60 us max, HyperRAM 116.3 of 140 MB/s in the drain, 9,899 capture frames equal, 881 lost |
 
 Lines of the ref_loss and sync_loss reports:
 
