@@ -157,14 +157,28 @@ module correct_group #(
 
     assign fifo_ready = dp_rst ? 4'd0 : ready_flags;
 
-    // round robin from the tile after the last one served
+    // Round robin from the tile after the last one served. Each tile is
+    // chosen one-hot against the tiles ahead of it in that order, because a
+    // rotate and priority encode mapped five LUT levels deep.
     wire [3:0] eligible = fifo_valid & hit_room & ~inflight;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] eligible_twice = {eligible, eligible} >> (last_served + 2'd1);
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [1:0] pick_offset = eligible_twice[0] ? 2'd0 : eligible_twice[1] ? 2'd1 :
-                             eligible_twice[2] ? 2'd2 : 2'd3;
-    wire [1:0] pick   = last_served + 2'd1 + pick_offset;
+    wire [3:0] chosen;
+
+    genvar tile_a, tile_b;
+    generate
+        for (tile_a = 0; tile_a < 4; tile_a = tile_a + 1) begin : choice
+            localparam [1:0] A = tile_a;
+            wire [3:0] ahead;
+
+            for (tile_b = 0; tile_b < 4; tile_b = tile_b + 1) begin : order
+                localparam [1:0] B = tile_b;
+                assign ahead[tile_b] = (B - last_served - 2'd1) < (A - last_served - 2'd1);
+            end
+
+            assign chosen[tile_a] = eligible[tile_a] && (eligible & ahead) == 4'd0;
+        end
+    endgenerate
+
+    wire [1:0] pick   = {chosen[2] || chosen[3], chosen[1] || chosen[3]};
     wire       select = !in_frame && !sweeping && sequencer_free && eligible != 4'd0;
 
     wire       in_frame_next = select || (in_frame && !last_take);
@@ -195,7 +209,7 @@ module correct_group #(
                              word_index != 4'd15 && !(word_index == 4'd1 && frame_mark) &&
                              word_index != 4'd8 && room_taken <= 4'd4;
     wire [3:0] ready_next  = in_frame ? ((take ? ready_taken : ready_held) ? 4'd1 << current : 4'd0) :
-                             select ? 4'd1 << pick : 4'd0;
+                             select ? chosen : 4'd0;
 
     always @(posedge dp_clk) begin
         if (dp_rst) begin
@@ -787,7 +801,7 @@ module correct_group #(
             inflight <= 4'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1)
-                if (select && pick == k[1:0])
+                if (select && chosen[k])
                     inflight[k] <= 1'b1;
                 else if (entry_end && end_tile == k[1:0])
                     inflight[k] <= 1'b0;
@@ -828,6 +842,11 @@ module correct_group #(
     reg  [15:0] gap_amount;
     reg  [5:0]  pending_stalls [0:3];
     wire [3:0]  stall_now = fifo_valid & ~hit_room & ~inflight;
+
+    // both sums of the rotated stall count come from registers, and the
+    // stall of this cycle picks one at the end
+    wire [5:0]  stalls_held  = pending_stalls[rotation[1:0]];
+    wire [5:0]  stalls_taken = stalls_held + 6'd1;
 
     wire [3:0]  lost_address = {KIND_LOST, lost_tile};
     wire [31:0] count_value  = count_memory[count_address];
@@ -879,7 +898,7 @@ module correct_group #(
                 count_address <= rotation;
                 count_zero    <= sweeping;
                 count_amount  <= (rotation[3:2] == KIND_STALLS) ?
-                                 {10'd0, pending_stalls[rotation[1:0]] + {5'd0, stall_now[rotation[1:0]]}} :
+                                 {10'd0, stall_now[rotation[1:0]] ? stalls_taken : stalls_held} :
                                  16'd0;
                 if (rotation == 4'd15)
                     sweeping <= 1'b0;

@@ -73,16 +73,16 @@ module tile_rx #(
     reg  [1:0] read_reset_in_link;
     reg        fifo_clear;
     reg  [1:0] cleared_in_dp;
+    wire       fifo_valid_raw;
 
     initial link_reset_long = 1'b1;
 
-    // The stretch is flagged by a register, so that the FIFO valid gate
-    // below is two LUT levels from flops.
     reg  dp_stretching;
 
     initial dp_stretching = 1'b1;
 
-    wire dp_reset_long = dp_rst || dp_stretching;
+    wire dp_reset_long   = dp_rst || dp_stretching;
+    wire stretching_next = dp_rst || dp_stretch > 3'd1;
 
     // The stretched reset is a register. dp also takes link_rst itself,
     // because the synchronizer asserts it without a clock while the link PLL
@@ -104,7 +104,7 @@ module tile_rx #(
             dp_stretch <= 3'd7;
         else if (dp_stretch != 3'd0)
             dp_stretch <= dp_stretch - 3'd1;
-        dp_stretching <= dp_rst || dp_stretch > 3'd1;
+        dp_stretching <= stretching_next;
         link_reset_in_dp <= {link_reset_in_dp[0], link_reset_long};
     end
 
@@ -125,18 +125,40 @@ module tile_rx #(
     // after the link clock returns if the link PLL was relocking.
     wire link_reset_seen = link_reset_in_dp[1] || link_rst_in_dp[1];
     wire flush_wanted    = link_reset_seen || flush_pending;
-    wire read_rst     = dp_reset_long || (flush_wanted && !mid_frame);
+
+    // Apart from dp_rst, the read reset is a register loaded from the next
+    // state of its terms, so the FIFO valid gate and the correction engine
+    // behind it start from flops. It must equal dp_reset_long ||
+    // (flush_wanted && !mid_frame) in every cycle, so every term below must
+    // stay the exact next state of its own register. valid_hold is an equal
+    // copy for the valid gate alone, which keeps the gate one LUT deep, and
+    // keep stops Yosys from merging the two.
+    reg  read_hold;
+    reg  valid_hold;
+
+    initial {read_hold, valid_hold} = 2'b11;
+
+    wire read_rst = dp_rst || read_hold;
+
+    wire mid_frame_next     = !read_rst && ((fifo_valid_raw && fifo_ready) ? !fifo_data[34] : mid_frame);
+    wire flush_pending_next = (flush_wanted && (mid_frame || link_reset_seen)) ||
+                              (read_rst && !cleared_in_dp[1]);
+    wire flush_wanted_next  = link_reset_in_dp[0] || link_rst_in_dp[0] || flush_pending_next;
 
     always @(posedge dp_clk) begin
         read_busy     <= dp_reset_long || flush_wanted;
         read_rst_copy <= read_rst;
         cleared_in_dp <= {cleared_in_dp[0], fifo_clear};
-        flush_pending <= (flush_wanted && (mid_frame || link_reset_seen)) ||
-                         (read_rst && !cleared_in_dp[1]);
-        if (read_rst)
-            mid_frame <= 1'b0;
-        else if (fifo_valid && fifo_ready)
-            mid_frame <= !fifo_data[34];
+        flush_pending <= flush_pending_next;
+        mid_frame     <= mid_frame_next;
+    end
+
+    wire read_hold_next = stretching_next || (flush_wanted_next && !mid_frame_next);
+
+    (* keep *)
+    always @(posedge dp_clk) begin
+        read_hold  <= read_hold_next;
+        valid_hold <= read_hold_next;
     end
 
     // Both resets are registered, so the fan-out stays off the link clock's
@@ -328,8 +350,6 @@ module tile_rx #(
         .event_full    (event_full)
     );
 
-    wire fifo_valid_raw;
-
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
         .WIDTH      (36),
@@ -399,7 +419,7 @@ module tile_rx #(
 
     // both levels are forced low in every cycle of a dp reset
     assign rx_aligned = aligned_dp && !dp_rst;
-    assign fifo_valid = fifo_valid_raw && !read_rst;
+    assign fifo_valid = fifo_valid_raw && !valid_hold && !dp_rst;
 
     // =========================================================================
     // Status and control registers

@@ -662,25 +662,29 @@ module output_unit (
     // Read port
     // =========================================================================
 
+    // The upper address bits and the word index are decoded apart, so the
+    // clear of cfg_rdata stays a few LUT levels from the bus copy.
+    wire read_here = cfg_rd && selected && cfg_addr[19:5] == 15'd0;
+
     always @(posedge dp_clk)
-        if (dp_rst || !(cfg_rd && selected))
+        if (dp_rst || !read_here)
             cfg_rdata <= 32'd0;
         else
-            case (cfg_addr[19:0])
-                20'h00000: cfg_rdata <= {24'd0, capture_tile, 3'd0, capture_enable};
-                20'h00001: cfg_rdata <= {12'd0, capture_addr};
-                20'h00002: cfg_rdata <= capture_read_data[63:32];
-                20'h00003: cfg_rdata <= capture_read_data[31:0];
-                20'h00004: cfg_rdata <= {26'd0, train_seen, stage_level != 6'd0,
-                                         ring_level != 19'd0, capture_full, capture_read_done};
-                20'h00005: cfg_rdata <= {12'd0, capture_fill};
-                20'h00012: cfg_rdata <= {13'd0, ring_level};
-                20'h00013: cfg_rdata <= {13'd0, ring_peak};
-                20'h00014: cfg_rdata <= {20'd0, list_level};
-                20'h00006, 20'h00007, 20'h00010, 20'h00011, 20'h00015,
-                20'h00016, 20'h00017, 20'h00018, 20'h00019:
-                           cfg_rdata <= host_word;
-                default:   cfg_rdata <= 32'd0;
+            case (cfg_addr[4:0])
+                5'h00: cfg_rdata <= {24'd0, capture_tile, 3'd0, capture_enable};
+                5'h01: cfg_rdata <= {12'd0, capture_addr};
+                5'h02: cfg_rdata <= capture_read_data[63:32];
+                5'h03: cfg_rdata <= capture_read_data[31:0];
+                5'h04: cfg_rdata <= {26'd0, train_seen, stage_level != 6'd0,
+                                     ring_level != 19'd0, capture_full, capture_read_done};
+                5'h05: cfg_rdata <= {12'd0, capture_fill};
+                5'h12: cfg_rdata <= {13'd0, ring_level};
+                5'h13: cfg_rdata <= {13'd0, ring_peak};
+                5'h14: cfg_rdata <= {20'd0, list_level};
+                5'h06, 5'h07, 5'h10, 5'h11, 5'h15,
+                5'h16, 5'h17, 5'h18, 5'h19:
+                       cfg_rdata <= host_word;
+                default: cfg_rdata <= 32'd0;
             endcase
 
 endmodule

@@ -96,7 +96,7 @@ module betimes_pet_top #(
     wire [31:0] cfg_rdata_correct [0:3];
 
     assign cfg_rdata_chain[0] = cfg_rdata_builder | cfg_rdata_estimator | cfg_rdata_pce |
-                                cfg_rdata_completion | cfg_rdata_output | cfg_rdata_link_counters |
+                                cfg_rdata_completion | cfg_rdata_output |
                                 cfg_rdata_correct[0] | cfg_rdata_correct[1] |
                                 cfg_rdata_correct[2] | cfg_rdata_correct[3];
 
@@ -172,8 +172,14 @@ module betimes_pet_top #(
         end
     endgenerate
 
+    // The counter bank answers from a block RAM output without its output
+    // register, 4.1 ns after the clock, so it is ORed in last. keep holds the
+    // other units' OR as one net, which stops synthesis from folding the
+    // bank into the tree.
+    (* keep *) wire [31:0] cfg_rdata_units = cfg_rdata_chain[16];
+
     always @(posedge dp_clk)
-        cfg_rdata <= cfg_rdata_chain[16];
+        cfg_rdata <= cfg_rdata_units | cfg_rdata_link_counters;
 
     // =========================================================================
     // Registers, tile SPI and reference monitor

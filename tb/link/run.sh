@@ -55,9 +55,13 @@ held_not_rotated|link_lane.v|s/^            held <= held_next;/            held 
 disparity_kept_after_error|link_decode.v|s/^                known\[s2_lane\]     <= !code_wrong \&\& (certain || s2_end_set);/                known[s2_lane]     <= 1'b1;/
 unknown_disparity_unchecked|link_decode.v|s/^                                           (wrong_positive \&\& wrong_negative));/                                           1'b0);/
 comma_after_error_counted|link_decode.v|s/^        out_error   <= code_wrong || (s2_misplaced \&\& !wrong\[s2_lane\]);/        out_error   <= code_wrong || s2_misplaced;/
-stopped_reset_missed|tile_rx.v|s/^        link_reset_in_dp <= {link_reset_in_dp\[0\], link_rst || link_reset_long};/        link_reset_in_dp <= {link_reset_in_dp[0], link_reset_long};/
+stopped_reset_missed|tile_rx.v|s/^        link_rst_in_dp <= {link_rst_in_dp\[0\], link_rst};/        link_rst_in_dp <= {link_rst_in_dp[0], 1'b0};/
 aligned_kept_while_stopped|tile_rx.v|s/^        aligned_dp  <= status_sync\[0\] \&\& !read_rst;/        aligned_dp  <= status_sync[0];/
 read_frozen_in_flush|tile_rx.v|s/^        .rd_freeze  (1'b0),/        .rd_freeze  (flush_wanted),/
+read_reset_late|tile_rx.v|s/^    wire read_hold_next = stretching_next || (flush_wanted_next \&\& !mid_frame_next);/    wire read_hold_next = stretching_next || (flush_wanted \&\& !mid_frame);/
+frame_cut_in_flush|tile_rx.v|s/^    wire read_hold_next = stretching_next || (flush_wanted_next \&\& !mid_frame_next);/    wire read_hold_next = stretching_next || flush_wanted_next;/
+valid_in_flush|tile_rx.v|s/^    assign fifo_valid = fifo_valid_raw \&\& !valid_hold \&\& !dp_rst;/    assign fifo_valid = fifo_valid_raw \&\& !dp_reset_long;/
+valid_gate_late|tile_rx.v|s/^        valid_hold <= read_hold_next;/        valid_hold <= read_hold;/
 PLANTS
 }
 

@@ -352,6 +352,16 @@ module tb_tile_rx;
     always @(posedge dp_clk) begin
         if (dp_rst)
             received.delete();
+
+        // the read side is reset only between frames and offers no word
+        // while it is
+        if (dut.read_rst && fifo_valid)
+            fail("FIFO valid while the read side is in reset");
+        if (dut.read_rst && !dp_rst && received.size() != 0) begin
+            fail("read side reset inside a frame");
+            received.delete();
+        end
+
         if (!dp_rst && fifo_valid && fifo_ready) begin
             if (fifo_data[35] && received.size() != 0) begin
                 fail("first word inside a frame");
