@@ -97,6 +97,10 @@ carry a frequency through a LUT.
 Every domain has its own reset from a reset_sync (three flops, asserted
 asynchronously, released on the third rising edge of the domain clock). A
 unit receives it already synchronized, as a synchronous active-high reset.
+The three flops start asserted at configuration, so every domain is in reset
+at its first clock edge, also before its PLL has reported a loss of lock.
+The bus sender's valid register starts low as well, so bus_valid stays low
+from configuration.
 The lock of PLL LL reaches the dp synchronizer through two more flops, one
 beside the PLL and one relay, each set at once and released on a dp_clk
 edge, because the asynchronous route across the die was longer than a dp

@@ -95,7 +95,9 @@ module output_bus_sender #(
     wire [63:0] live_record = live_again ? live_hold : live_data;
     wire [63:0] back_record = (back_again ? back_hold : back_data) | 64'h4;
 
-    initial rejected = 1'b0;
+    // The valid pin must stay low from configuration, before the first edge
+    // of the bus reset
+    initial {rejected, word_valid} = 2'b00;
 
     always @(posedge clk) begin
         rejected  <= (live_verdict || back_verdict) && reject_q;

@@ -11,7 +11,11 @@ module reset_sync #(
     output wire rst
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+    // Asserted from configuration, so that no domain runs before its first
+    // clock edge has seen the reset
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) reg [STAGES-1:0] chain = {STAGES{1'b1}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk or posedge async_reset) begin
         if (async_reset)

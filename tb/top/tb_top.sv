@@ -1136,8 +1136,10 @@ module tb_top;
             register_blocks;
         board.watching = 1'b1;
         memory.watching = 1'b1;
-        if (board.power_up_words != 0)
-            $display("tb_top: %0d bus cycles with valid not low during power-up", board.power_up_words);
+        if (board.power_up_words != 0) begin
+            $display("tb_top: ERROR %0d bus cycles with valid not low during power-up", board.power_up_words);
+            errors = errors + 1;
+        end
         wait_aligned(zero_ns - (counter_count + 24) * 4.2e3 - 20.0e3);
         for (index = 0; index < write_count; index = index + 1)
             if (write_ns[index] <= 0.0)
