@@ -66,7 +66,11 @@ offset rule at an epoch change, the start values of the table write strobes,
 the counter toggles at a domain reset and two level crossings, and adds the
 stamp and holdover checks and the sync_loss and quiet_resets scenarios. The
 scenarios that ran on it are named in the rows (runs/scenario-mends), and
-its layout is runs/pnr-twelfth.
+its layout is runs/pnr-twelfth. Commit c6c7687 adds timing changes checked
+equal to the old logic and start values on the reset synchronizers and the
+bus valid register; its layout is runs/pnr-thirteenth, and seven scenarios
+ran on it (short, resets, quiet_resets, retrain, ref_reset, ref_loss,
+sync_loss, all passing).
 
 ### Met
 
@@ -94,20 +98,21 @@ its layout is runs/pnr-twelfth.
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,352 s | runs/four-state, commits 95150c3 and 0e8d8b5 |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
-| Unit testbenches with planted faults | control (17), receiver and decoder (16), correction (22), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | unit suites on commit 0e8d8b5 (correction, control, link, estimate, output, crossing selftest); `make test`, commit 95150c3 |
-| Whole design placed and routed on every seed with the frozen pinout | 56,633 of 83,640 TRELLIS_COMB (67.7%), 48,646 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 386 to 410 s | runs/pnr-twelfth, commit 0e8d8b5 |
-| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-twelfth, commit 0e8d8b5 |
-| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 150.35 MHz (100), bus_clk 165.23 (50), reg_clk 107.53 (25), host_sck 91.12 (25), hr_rd_clk 362.19 (100), ref_clk 614.63 (100) | runs/pnr-twelfth, commit 0e8d8b5 |
-| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-twelfth, commit 0e8d8b5 |
-| Bitstream packs | ecppack packed the configuration of seed 1 in 2.6 s | runs/pnr-twelfth, commit 0e8d8b5 |
+| Unit testbenches with planted faults | control (17), receiver and decoder (20), correction (22), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | unit suites on commit 0e8d8b5 (correction, control, link, estimate, output, crossing selftest); `make test`, commit 95150c3 |
+| Whole design placed and routed on every seed with the frozen pinout | 56,624 of 83,640 TRELLIS_COMB (67.7%), 48,678 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 432 to 470 s | runs/pnr-thirteenth, commit c6c7687 |
+| dp_clk 125 MHz on the committed seed and one other | 132.00 MHz on seed 1 and 129.08 on seed 2 (120.66 and 119.16 on seeds 3 and 4) | runs/pnr-thirteenth, commit c6c7687 |
+| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-thirteenth, commit c6c7687 |
+| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 157.18 MHz (100), bus_clk 158.15 (50), reg_clk 103.21 (25), host_sck 88.73 (25), hr_rd_clk 365.50 (100), ref_clk 700.77 (100) | runs/pnr-thirteenth, commit c6c7687 |
+| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-thirteenth, commit c6c7687 |
+| Bitstream packs | ecppack packed the configuration of seed 1 in 2.1 s | runs/pnr-thirteenth, commit c6c7687 |
 | CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (67.7% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 658 s | CI dry run of commit bcc5c44 |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| dp_clk 125 MHz on the device | not met: 110.82 to 116.00 MHz on seeds 1 to 4 of commit 0e8d8b5, 103.49 to 109.63 on 95150c3; met once, on seed 2 of version C of the tenth run (127.36) | runs/pnr-twelfth, runs/pnr-eleventh, runs/pnr-tenth |
-| Link clocks 200 MHz on the committed seed and one other | not met on the current commit: both met on seed 4 of 0e8d8b5 only, link_clk_right 196.89 MHz on the committed seed 1 | runs/pnr-twelfth |
+| Every clock met on one seed | not met on commit c6c7687: dp_clk is met on seeds 1 and 2, but no seed meets both link clocks (link_clk_left 160.46 to 206.87 MHz, link_clk_right 191.42 to 219.15); on 0e8d8b5 the link clocks met on seed 4 and dp_clk on none | runs/pnr-thirteenth, runs/pnr-twelfth |
+| Link clocks 200 MHz on the committed seed and one other | not met: link_clk_left 190.19 and link_clk_right 197.28 MHz on the committed seed 1 of c6c7687 | runs/pnr-thirteenth |
 | Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (174.25 and 173.58, run 26), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
 
 ## Known Issues
@@ -115,24 +120,21 @@ its layout is runs/pnr-twelfth.
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **dp_clk on the device.** dp_clk reaches 110.82 to 116.00 MHz of 125 MHz
-   on commit 0e8d8b5 (runs/pnr-twelfth), after 103.49 to 109.63 MHz on
-   95150c3. Seven recorded attempts lie behind it (runs/pnr-fifth to
-   runs/pnr-twelfth), each with its cause and fix, and the best was seed 2
-   of version C in runs/pnr-tenth, which met every clock (127.36 MHz). The
-   remaining paths are set by placement more than by logic depth. The worst
-   path of three seeds now runs from a receiver's link reset synchronizer
-   through its read side reset and FIFO valid, the builder's room flags and
-   the correction engine's input choice, with about 6.5 ns of route. The
-   next fix is a read side reset formed as a register from next-state
-   terms, so that the engine sees a flip-flop. The static placer cannot hold
-   logic in regions (runs/floorplan), so the logic of a unit spreads.
-2. **Link clocks on the device.** Both link clocks meet 200 MHz together on
-   seed 4 of commit 0e8d8b5 only. The committed seed 1 misses link_clk_right
-   (196.89 MHz), seed 2 misses it at 193.01 MHz and seed 3 misses
-   link_clk_left at 196.66 MHz. The remaining paths are the decoder's running
-   disparity check, the link FIFO's publish step and the framer's CRC
-   verdict, and their placement decides the figure.
+1. **dp_clk on the device.** dp_clk meets 125 MHz on seeds 1 and 2 of
+   commit c6c7687 (132.00 and 129.08 MHz) and misses on seeds 3 and 4
+   (120.66 and 119.16 MHz, runs/pnr-thirteenth). Eight recorded layout runs
+   lie behind it (runs/pnr-fifth to runs/pnr-thirteenth). The worst paths of
+   seeds 3 and 4 run from a configuration bus copy into a correction
+   engine's register read and from a dp reset copy into the engine's ready
+   flags, with about 6.4 ns of route, so placement decides them.
+2. **Link clocks on the device.** No seed of commit c6c7687 meets both link
+   clocks: the committed seed 1 reaches 190.19 MHz (left) and 197.28 MHz
+   (right), and link_clk_left spreads from 160.46 to 206.87 MHz over the four
+   seeds of one netlist. Both met on seed 4 of commit 0e8d8b5 and on three
+   seeds of version E of runs/pnr-tenth. The paths are the framer's CRC
+   verdict, the decoder's running disparity check and the link FIFO's
+   publish step, logic unchanged since runs/pnr-tenth, so the target of
+   every clock on the committed seed and one other is not met.
 3. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
    on seed 3 before the fixes of commit 25d30be (180.31 and 181.62 MHz on
    seeds 1 and 2 after them), because one merge FIFO block RAM was placed 43
@@ -229,7 +231,9 @@ its reason.
     the five bitstream tables, but only the weight write happened often
     (about half the starts on commit 5ec0d63). A write into the crystal map
     needed about one start in 2,000, so such a fault in the other tables is
-    found only by chance. In four of eight random starts the bus valid pin
-    was not low for one bus cycle before the bus domain's reset, because the
-    reset synchronizers and the sender's valid register have no start value;
-    the board model counts this and does not fail.
+    found only by chance.
+20. **Scenarios after the timing changes.** Commit c6c7687 ran short,
+    resets, quiet_resets, retrain, ref_reset, ref_loss and sync_loss. The
+    other seven release scenarios, the four-state run and the netlist run
+    last ran on commit 0e8d8b5, before the timing changes, which were checked
+    equal to the old logic by simulation and proof (commit b560b5d).
