@@ -105,7 +105,7 @@ sync_loss, all passing).
 | hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 157.18 MHz (100), bus_clk 158.15 (50), reg_clk 103.21 (25), host_sck 88.73 (25), hr_rd_clk 365.50 (100), ref_clk 700.77 (100) | runs/pnr-thirteenth, commit c6c7687 |
 | Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-thirteenth, commit c6c7687 |
 | Bitstream packs | ecppack packed the configuration of seed 1 in 2.1 s | runs/pnr-thirteenth, commit c6c7687 |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (67.7% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 658 s | CI dry run of commit bcc5c44 |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (67.7% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 525 s | CI dry runs of commits bcc5c44 (658 s) and c415c6a |
 
 ### Open
 
