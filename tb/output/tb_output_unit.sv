@@ -331,6 +331,17 @@ module tb_output_unit;
         if (dut.hyperram.read_timeout)
             read_timeouts++;
 
+    // A stall into the ring, then one read-back burst without data
+    task automatic one_read_timeout();
+        board.hold_ready_low = 1'b1;
+        send(4500, 0);
+        board.hold_ready_low = 1'b0;
+        wait (dut.spill.read_left != 0 && dut.hyperram.state == 3'd3);
+        memory.mute_reads = 1'b1;
+        wait (read_timeouts != 0);
+        memory.mute_reads = 1'b0;
+    endtask
+
     task automatic reset_dp(int cycles);
         @(negedge dp_clk);
         dp_rst = 1'b1;
@@ -587,13 +598,7 @@ module tb_output_unit;
         // One read burst without data, so one read time-out, then an hr reset
         // alone with no traffic. HR_ERRORS keeps its count.
         else if (scenario == "timeout_hr_reset") begin
-            board.hold_ready_low = 1'b1;
-            send(4500, 0);
-            board.hold_ready_low = 1'b0;
-            wait (dut.spill.read_left != 0 && dut.hyperram.state == 3'd3);
-            memory.mute_reads = 1'b1;
-            wait (read_timeouts != 0);
-            memory.mute_reads = 1'b0;
+            one_read_timeout();
             send(300, 40);
             wait_drained(3000);
             check_all(0, next_seq - 1, 0, scenario);
@@ -618,13 +623,7 @@ module tb_output_unit;
             send(1, 0);
             wait (board.rejects == 1);
             board.reject_percent = 0;
-            board.hold_ready_low = 1'b1;
-            send(4500, 0);
-            board.hold_ready_low = 1'b0;
-            wait (dut.spill.read_left != 0 && dut.hyperram.state == 3'd3);
-            memory.mute_reads = 1'b1;
-            wait (read_timeouts != 0);
-            memory.mute_reads = 1'b0;
+            one_read_timeout();
             wait_drained(3000);
             check_all(0, next_seq - 1, 0, scenario);
             check_count(24'h500016, board.rejects, "REJECTS before the dp reset");

@@ -244,16 +244,22 @@ module tb_top;
     // ns, and the time base line lets the model map them to its own time.
     integer trace_file = 0;
 
-    task automatic open_trace;
+    // A results file that starts with the time base
+    task automatic open_results(input string name, output integer fd);
         begin
-            trace_file = $fopen({results, "trace.txt"}, "w");
-            if (trace_file == 0) begin
-                $display("tb_top: ERROR cannot open %0strace.txt", results);
+            fd = $fopen({results, name}, "w");
+            if (fd == 0) begin
+                $display("tb_top: ERROR cannot open %0s%0s", results, name);
                 errors = errors + 1;
             end else begin
-                $fdisplay(trace_file, "timebase %.3f %.6f %.6f %.6f", zero_ns, ref_ppm, ref_wander_ppm,
-                          ref_wander_us);
+                $fdisplay(fd, "timebase %.3f %.6f %.6f %.6f", zero_ns, ref_ppm, ref_wander_ppm, ref_wander_us);
             end
+        end
+    endtask
+
+    task automatic open_trace;
+        begin
+            open_results("trace.txt", trace_file);
             singles.traced = 1'b1;
         end
     endtask
@@ -331,16 +337,10 @@ module tb_top;
 
     task automatic open_holdover;
         begin
-            holdover_file = $fopen({results, "holdover.txt"}, "w");
-            if (holdover_file == 0) begin
-                $display("tb_top: ERROR cannot open %0sholdover.txt", results);
-                errors = errors + 1;
-            end else begin
-                $fdisplay(holdover_file, "timebase %.3f %.6f %.6f %.6f", zero_ns, ref_ppm, ref_wander_ppm,
-                          ref_wander_us);
+            open_results("holdover.txt", holdover_file);
+            if (holdover_file != 0)
                 $fdisplay(holdover_file, "oscillator %.6f %.6f %.6f %.6f", OSC_PERIOD_NS, OSC_OFFSET_PPM,
                           OSC_WANDER_PPM, OSC_WANDER_US);
-            end
         end
     endtask
 
