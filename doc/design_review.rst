@@ -395,3 +395,183 @@ alignment loss across a sync pulse in a valid epoch, a dp reset across a sync
 pulse in holdover, hits in flight at a sync pulse, a mark job that meets an
 epoch loss, configuration followed by a mark of parity 1, and the stamp copy
 a cycle after the read.
+
+6. Review of the Reference Phase
+================================
+
+The stored offset O0 is now formed at an epoch loss from the tile phase P,
+the reference phase D of the reference monitor and the jump J of the last
+sync pulse (specification, sections 5.5, 5.9 and 11.4). One reading of this
+rule against the Requirements, the specification and the RTL of the monitor
+and the correction engine worked cases through it. The model's
+HoldoverState and HoldoverJump took the marks of tiles that count reference
+edges and then run on their holdover clocks, with L stamped at the first
+dp_clk edge after a mark reaches the FIFO head and 16 D taken from a
+cycle-by-cycle copy of the monitor's phase registers. The monitor RTL was
+run alone under Icarus for the values of ref_phase. The faults found are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - The monitor adds four 28-bit samples of D in 30 bits. When they lie
+       on both sides of the wrap at 2^28, the sum is off by 2^28 for every
+       sample past the wrap and 16 D by 2^30. D starts near zero at
+       configuration. With the reference 100 ppm fast against dp_clk,
+       ref_phase reads 0xbfffffe8, 0x7ffffff8 and 0x40000008 from 101 us to
+       161 us after configuration, where 16 D is -24, -8 and 8. A tile whose
+       link fell at 95 us gets an offset of -26,843,136 periods against 0
+       after an epoch loss at 130 us. An idle tile with its last mark at
+       120.9 us gets 13,421,568 periods after a loss at 121.3 us. At 100 ppm
+       the wrap returns every 89 minutes and lasts 60 us.
+     - major
+     - The samples, their pairs and the sum are kept modulo 2^30, so the
+       wraps cancel
+     - Worked case of the monitor RTL under Icarus, reference 100 ppm fast,
+       with HoldoverState on its ref_phase values
+   * - F2
+     - D follows the reference until the loss is declared, which takes up
+       to 4.1 us off frequency. The reference steps to 60 MHz at 0.45 of a
+       monitor window, the loss is declared 3.20 us later, and D falls by
+       121.6 periods meanwhile. Tiles that take their holdover clocks at the
+       step get first offsets of 6 to 36 periods when idle, and 122 periods
+       for a tile whose link has been down since 20 us before the step,
+       against drifts below 0.6 periods. Events of the idle tiles split,
+       because their offsets differ by 30 periods. At 77 MHz the idle tiles
+       get 2 to 20 periods. Tiles that follow the reference up to the
+       declaration get -5 to 42 periods, because O lags the ramp of d.
+     - major
+     - A sum becomes ref_phase only at the end of the following monitor
+       window, and only if that window was in the return band without a
+       stall, so a failing reference leaves D at its value of up to two
+       windows earlier (specification, section 11.4)
+     - Worked case of four tiles on a reference that steps to 60 MHz and
+       77 MHz, monitor windows copied per cycle
+   * - F3
+     - An untimed hit or mark uses O - O0 whenever both are known, also
+       when O0 belongs to an earlier epoch than O. A tile that sets its
+       holdover bit before the monitor declares the loss (within 0.33 us of
+       a stop, 4.1 us off frequency) takes its offset against the O0 of the
+       last loss. After a loss at 0.6 s in epoch 5 and the sync pulse that
+       restores the epoch at 1.0 s, such a hit at 1.4 s takes 7,374,069
+       periods against about 0. The O0 of a dp reset stays in the epoch of
+       O, and the offset then grows by 10,000 periods a second at 100 ppm.
+       The rule before this change did the same.
+     - major
+     - None yet. The rule before this change did the same, so it is kept
+       apart from this change and listed in the known issues of the README
+     - Worked case of HoldoverState across a loss, a return and a hit with
+       the holdover bit in a valid epoch
+   * - F4
+     - A dp reset clears epoch_valid for one monitor window, which acts as
+       an epoch loss. It spends every P and drops J, so a later loss gives
+       O0 = O to a tile whose link fell before the reset. With dp_clk
+       100 ppm fast, a link down at 100 us, a dp reset at 200 us, a loss at
+       400 us and realignment at 900 us give an offset of -9 periods against
+       a drift of -5.00 (-6 without the reset). With the link down at 90 us,
+       a sync pulse at 100 us, a dp reset at 110 us and a loss at 120 us,
+       the first mark after realignment loads O0, and the offset is 0
+       against -5.00 as in E1.
+     - minor
+     - None. Section 5.5 of the specification lists the loss at a dp reset
+       among the cases that take O0 = O
+     - Worked case of four tiles with and without the dp reset
+   * - F5
+     - A reference pause shorter than the stall time is not declared. A
+       pause of 200 ns leaves 30 dp cycles between divider changes and a
+       window count of 46, but phase_gap stops at 7 cycles, so D moves by
+       -12 units of 2 ns where a tile that counts reference edges moves by
+       -100 and a tile that coasts by 0. A tile with its link down across
+       the pause gets O0 off by 17.6 periods at a later loss, or by
+       2.4 periods if the tiles coast. A pause of 40 ns gives 1.6 and
+       2.4 periods.
+     - minor
+     - phase_gap counts up to 63 cycles, so a pause shorter than the stall
+       time enters D as the periods it lost, as for a tile that counts
+       reference edges. A tile that coasts through a pause is not modelled
+     - Worked case of the phase registers copied per cycle with pauses of
+       40 ns to 250 ns
+   * - F6
+     - Section 5.5 gives up to 0.8 periods from the L stamps and 0.2 from
+       D. A tile that takes J also carries the stamp error of the mark that
+       measured J, because that mark and the tile's mark before the sync
+       pulse are not a multiple of four reference periods apart when a hit
+       falls between them. With dp_clk 54.8 ppm slow, a link down 9.0 us
+       before a sync pulse, a loss 10.4 us after it and realignment 20 us
+       later, O - O0 gives 1.55 periods against a drift of 0.09, 0.6 of it
+       from J, and the offset is 2. The worst of 14,100 such cases is
+       1.91 periods against the testbench bound of 2.
+     - minor
+     - None. Section 5.5 states the error that J adds and that the sum can
+       exceed the testbench bound
+     - Worked cases of a link down across a sync pulse and a loss, random
+       and hill-climbed phases
+   * - F7
+     - The four samples of D lie a quarter cycle apart, which gives 16 D
+       steps of 16 (2 ns, 0.2 periods), as the RTL run shows. Section 11.4
+       gives steps of 0.5 ns, and the correction testbench drives ref_phase
+       in steps of 4 units and never applies the 2 ns steps of the RTL.
+     - minor
+     - Section 11.4 gives steps of 2 ns
+     - Worked case of the monitor RTL under Icarus, reference 100 ppm fast
+   * - F8
+     - A tile that stays aligned but sends no mark across two sync pulses
+       can send the group's first mark after the second. It measures J from
+       its P of two epochs before, and the other tiles then measure none. A
+       tile whose link fell 10 us before the second pulse takes no J at a
+       loss 20 us after it, and its first mark after realignment 500 us
+       later loads O0. At 100 ppm its offset is 0 against 5.0 periods.
+     - minor
+     - J is measured only from a mark whose epoch is one more than that of
+       the tile's P, so a tile silent across two sync pulses leaves it to
+       the next tile
+     - Worked case of HoldoverState with four tiles across two sync pulses
+   * - F9
+     - Section 5.5 takes J as unknown only when no tile of the group has
+       sent a mark of the new epoch. A tile that realigned across the sync
+       pulse has O unknown, and its marks measure no J. The first tile to
+       mark retrains from 95 us to 104 us, two tiles are busy from 90 us to
+       130 us, the sync pulse comes at 100 us and the loss at 120 us. A tile
+       down from 90 us to 620 us then gets an offset of 0 against -5.00
+       periods at dp_clk 100 ppm fast.
+     - minor
+     - None. Section 5.5 lists a group whose tiles are all silent or
+       retraining at the sync pulse
+     - Worked case of four tiles with a retrain of the first tile to mark
+   * - F10
+     - The synchronizer flops have no initial value and the phase registers
+       no reset. In a four-state simulation phase_step0 is unknown within
+       eight cycles of configuration and ref_phase stays unknown (20,000
+       cycles run). P, O0 and J then turn unknown at the first mark and
+       loss, and a four-state run with an epoch loss would see unknown merge
+       times. The short scenario has no epoch loss.
+     - minor
+     - The synchronizer flops start at zero
+     - Worked case of the monitor RTL under Icarus without initial values
+
+The other cases held. A tile whose link fell 10 us before a sync pulse and
+which realigned 500 us after a loss 20 us past the pulse took an offset of
+-5 against a drift of -5.00 periods (E1), and a link down 300 us before a
+loss at 100 ppm gave -6 against -5.00 (B6). Without a sync pulse the worst
+error of 1,500 random cases was 1.17 periods. A loss within 1 us of a sync
+pulse leaves J unknown only until the first mark of the new epoch (0.31 us
+after the pulse in the case worked), and otherwise behaves as section 5.5
+states, as do two sync pulses while a tile is down. A retrain of the first
+tile to mark left J to the next tile. When the reference returned and a sync
+pulse restored the epoch while a tile was down, no J was measured, because
+every P had been spent. An epoch loss in the cycle of a P write or of a J
+measurement captures the P and J of that write, and one in the cycle of the
+O write makes the capture first and measures no J. A stopped reference holds
+D at its last toggle. The wraps of L and O hold, and a toggle that a
+metastable flop passes a cycle early or late moves one sample by one cycle,
+within the step of D. The correction engine RTL was not simulated for these
+cases, the behaviour of a tile at a failing reference is not specified and
+was assumed as stated in F2, F3 and F5, and the effect of the faults on the
+merge was not run.

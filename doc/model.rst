@@ -197,6 +197,15 @@ take them from a trace of the run in a second pass,
 ``python3 -m model.scenario NAME OUTDIR --trace FILE`` (Verification, section
 2.3). Without a trace, the changes are estimated from the stimulus.
 
+With ``--physical HOLDOVER`` added, the holdover record of the same run, a
+third pass takes the entries of the second pass and gives every untimed
+entry its tile's drift against L / 5 since the traced epoch loss, rounded to
+whole periods, as holdover offset. The drift comes from the tile clocks of
+the set and the oscillator line of the record, and not from O and O0. The
+pass writes its singles with the hits of each (physical.txt) and the hits of
+every single of the second pass (singles_hits.txt), as TILE:SEQ pairs
+(Verification, section 4.3).
+
 4.2 Readings of the specification
 ---------------------------------
 

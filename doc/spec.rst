@@ -258,28 +258,61 @@ coarse count and moves d by five times the count it had reached. The whole
 epoch field is compared, so a tile that sends no mark across two sync pulses
 is still seen to change epoch.
 
-The stored offset O0 is set by one rule. When the epoch becomes invalid,
-O0 takes the last O written, and it is unknown only for a tile that has had
-no O since configuration. While the epoch is invalid, a mark that loads O
-also loads O0 with the same value when O0 is unknown or the mark is the
-first of a new epoch, because an O0 of the old epoch differs from the new O
-by the jump of d. In a valid epoch the load of a new epoch leaves O0 as it
-is. An alignment loss makes O unknown but keeps its last value for O0, so a tile that is retraining when
-the epoch falls takes O0 from its O before the alignment loss. The error of
-that O0 is the tile's drift from its last mark to the epoch loss. Loading O0
-from the first mark after realignment would instead add the drift over the
-rest of the retrain, 5 periods for 500 us at 100 ppm, which is more than the
-event window. Note that the error grows with the time between the alignment
-loss and the epoch loss, so a link that stays down much longer than the
-1 ms retrain time leaves its tile with an O0 that is far off. A reference
-loss between a sync pulse and the tile's first mark of the new epoch gives O0
-from that mark, so the tile's drift from the loss to the mark is left out of
-its offsets, one period for 100 us at 100 ppm. A busy tile sends no mark
-during a 4 Mcps burst, so this error can take a quarter of the event window.
-A tile that retrains in holdover keeps its O0, unless its first mark
-belongs to a new epoch. The drift of a retrain across a sync pulse is then
-left out as well, 5 periods for 500 us at 100 ppm, because the O0 of the old
-epoch cannot be carried into the new one. An untimed hit or mark uses::
+The stored offset O0 is d of the tile at the epoch loss, times 16. While the
+reference is present, d of every tile moves with the oscillator's offset
+against the reference, whether or not the tile sends marks. The reference
+monitor measures that motion as the reference phase D, in 2 ns steps::
+
+   D = (5 * R - L) mod 2^28
+
+R counts reference periods. D is formed at every change of a toggle that the
+reference flips every 3 periods, averaged over the last four changes, and
+passed on once per monitor window (section 11.4). A mark that updates O in a
+valid epoch also stores the tile's phase::
+
+   P = (O - 16 * D) mod 2^32
+
+P stays constant while the tile and the reference run together, also while
+the tile's link is down, because both follow the same reference. When the
+epoch becomes invalid, each tile with a stored P takes::
+
+   O0 = (P + 16 * D_loss + J) mod 2^32
+
+D_loss is D in the last cycle of the valid epoch. A sync pulse restarts the
+coarse count of every tile at once, so P of every tile moves by the same
+amount J, -80 times the count reached. Each correction group measures J from
+the first mark of a new epoch, in a valid epoch, of a tile whose O is known
+and whose P belongs to the epoch before (one less than the mark's), as the
+change of that tile's P.
+J is added for a tile whose O belongs to the epoch before the jump, whose O0
+then belongs to the epoch after it. For every other tile J is zero, and O0
+belongs to the epoch of O. A tile that has an O but no P since the last epoch
+loss, the loss at a dp reset among them, takes O0 = O, and a tile that has
+had no O since configuration keeps O0 unknown until its first mark.
+Every P is spent by the loss, so after the reference returns only marks of
+the new valid epoch store P again.
+
+While the epoch is invalid, a mark that loads O also loads O0 with the same
+value when O0 is unknown or belongs to another epoch than the mark. An
+alignment loss makes O unknown and keeps P, so a tile whose link is down when
+the epoch falls takes O0 at the moment of the loss, and its first mark after
+realignment loads O alone. The holdover offset of such a tile then holds its
+drift from the loss, however long its link was down, and across one sync
+pulse before the loss.
+
+The L stamp of a mark steps in whole dp cycles, so the holdover offset of a
+tile can differ from its drift by up to 0.8 periods before rounding. D adds
+up to 0.2 periods, because its four phases bring its step to a quarter
+cycle. J, measured from one unfiltered mark against a filtered P, adds up to
+1 period for a tile that takes it, so the sum can exceed the 2 periods that
+the testbench allows, although the review's 14,100 worked cases stayed
+within 1.91 periods after rounding (Design Review, section 6). O0 stays at the epoch of its P, and is loaded again from the first
+mark of the new epoch, when J is unknown at the loss. This happens when no
+tile of the group with a known O and a P has sent a mark of the new epoch
+before the loss (a loss within the 1 us mark interval of a sync pulse, all
+four tiles of the group silent or retraining), and for a tile whose last
+mark is two sync pulses old. The drift from the loss to that mark is then
+left out of its offsets. An untimed hit or mark uses::
 
    drift           = (O - O0) mod 2^32                          (signed)
    holdover_offset = ((drift * 13107 + 2^19) >>> 20) mod 2^28   (reference periods)
@@ -302,8 +335,8 @@ tile, and events stay whole. The cycle of each stamp depends on the phase of
 dp_clk against the tile, so the bit-exact model takes L from a trace of the
 run when it predicts holdover singles (Verification, section 2.3).
 
-L, O, O0, their flags, the epoch of O and the last epoch state are
-kept through a dp reset. They are cleared only at configuration, with the
+L, D, O, O0, P, J, their flags, the epochs of O and O0 and the last epoch
+state are kept through a dp reset. They are cleared only at configuration, with the
 epoch taken as valid. A dp reset 1 s into a loss would otherwise leave tiles
 at 50 ppm with 10,000 periods between them until the next sync pulse. A dp
 reset still clears the sequence state, the counters and every frame and entry

@@ -21,8 +21,10 @@ The models are listed in the table below.
 ==================  ======================  =========================================
 File                Model                   Behaviour and checks
 ==================  ======================  =========================================
-tb_oscillator.sv    Local oscillator        25 MHz on osc_25 at -35 ppm with a 6 ppm
-                                            wander over 250 us and 30 ps of jitter
+tb_oscillator.sv    Local oscillator        25 MHz on osc_25 at -35 ppm, or at the
+                                            offset of its scenario (section 4.1),
+                                            with a 6 ppm wander over 250 us and
+                                            30 ps of jitter
 tb_top.sv           Scanner reference       100 MHz on ref_clk_p at +15 ppm with a
                                             4 ppm wander over 400 us, stopped and
                                             restarted by the scenario, sync pulses
@@ -145,7 +147,11 @@ holdover.txt             Every holdover offset taken by a mark or hit entry,
                          the changes of epoch_valid and the clock
                          definitions of the testbench (section 4.3)
 traced/                  Expected files of the model's second pass and its
-                         trace check (trace_check.txt), from run_top.py
+                         trace check (trace_check.txt), and in the
+                         reference scenarios the hits of every expected
+                         single (singles_hits.txt) and the singles of the
+                         physical pass (physical.txt, section 4.3), from
+                         run_top.py
 report.txt               Figures and misses of section 4.2, from run_top.py
 =======================  =====================================================
 
@@ -158,7 +164,8 @@ epoch_valid changes, and the local time L with which the correction engine
 stamps each time mark. L counts cycles of dp_clk, which runs from the local
 oscillator at its own offset and wander, so a model that takes L from the
 arrival time in reference time gets other holdover offsets than the RTL. The
-retrain, ref_loss, ref_reset and sync_loss scenarios are therefore checked
+retrain, ref_loss, ref_reset, sync_loss, sync_down and down_loss scenarios
+are therefore checked
 against a trace. Their expected singles and counters come from a second
 model pass that reads these inputs from the run itself, and not from the
 stimulus alone.
@@ -166,33 +173,41 @@ stimulus alone.
 With ``+traced=1`` the testbench writes trace.txt into the result folder.
 Times are simulation ns. The lines are given in the table below.
 
-======================================  ==========================================
-Line                                    Written
-======================================  ==========================================
-timebase ZERO PPM WANDER_PPM WANDER_US  Once, the map from model time to
-                                        simulation time of section 1.2
-aligned TILE LEVEL TIME                 At every change of the tile's aligned
-                                        level in dp
-epoch LEVEL TIME                        At every change of epoch_valid
-dp_reset LEVEL TIME                     At every change of dp_rst
-mark TILE PARITY COARSE L OFFSET TIME   At the holdover offset write of every
-                                        mark job that wrote O, with the L stamp
-                                        (2 ns steps modulo 2^28), the low 28
-                                        bits of the mark's coarse time and the
-                                        holdover offset of its entry
-counter NAME TILE INCREMENT             At the closing counter reading
-window LOW HIGH                         At the end, for every window of the
-                                        checker, reset windows included
-end TIME                                At the end of the run
-======================================  ==========================================
+========================================  ==========================================
+Line                                      Written
+========================================  ==========================================
+timebase ZERO PPM WANDER_PPM WANDER_US    Once, the map from model time to
+                                          simulation time of section 1.2
+aligned TILE LEVEL TIME                   At every change of the tile's aligned
+                                          level in dp
+epoch LEVEL TIME                          At every change of epoch_valid
+dp_reset LEVEL TIME                       At every change of dp_rst
+mark TILE PARITY COARSE L OFFSET D TIME   At the holdover offset write of every
+                                          mark job that wrote O, with the L stamp
+                                          (2 ns steps modulo 2^28), the low 28
+                                          bits of the mark's coarse time, the
+                                          holdover offset of its entry and the
+                                          16 D that its job took
+fall GROUP D TIME                         In the cycle after each epoch loss of
+                                          a correction group, with its 16 D at
+                                          the loss
+counter NAME TILE INCREMENT               At the closing counter reading
+window LOW HIGH                           At the end, for every window of the
+                                          checker, reset windows included
+end TIME                                  At the end of the run
+========================================  ==========================================
 
 After the run, run_top.py calls
 ``python3 -m model.scenario NAME OUTDIR --trace trace.txt``. The second pass
 generates the same stimulus and changes only the following:
 
-- Each time mark takes the L of its trace line, found by tile, epoch parity
-  and coarse time. A mark without a line is removed, because it never
-  updated O in the RTL.
+- Each time mark takes the L and 16 D of its trace line, found by tile,
+  epoch parity and coarse time, and its traced time orders it among the
+  other entries of its correction group. A mark without a line is removed,
+  because it never updated O in the RTL.
+- Each traced fall of epoch_valid takes the 16 D of the fall lines of the
+  four correction groups, and a fall without them is a problem of the
+  trace.
 - An entry belongs to an invalid epoch when its traced time (a mark) or its
   arrival time (a hit) lies where epoch_valid was low.
 - The merge drops a tile at every traced fall of its aligned level, drains
@@ -214,9 +229,9 @@ the stimulus has no line although its tile was aligned (from 5 us before a
 fall of the aligned level to 1 us after the rise) and no dp reset was within
 1 us, or when the holdover offset of a traced mark differs from the model's
 for the same L. The offset of a mark whose O update lies within 100 ns
-before a rise of dp_rst is not compared, because the testbench reads it a few
-cycles after the update, when the reset may already have cleared it, and the
-reset drops the mark's entry anyway. The rules of the correction engine and the merge are
+before a rise of dp_rst or a fall of its tile's aligned level is not
+compared, because the testbench reads it a few cycles after the update, when
+the reset or the alignment loss may already have cleared it. The rules of the correction engine and the merge are
 therefore checked in every bit, while the cycles of the alignment and epoch
 changes and the stamp of L are taken from the RTL. A wrong stamp would
 therefore pass into the second pass unseen, so the stamp of every mark is
@@ -294,8 +309,8 @@ maximum.
 
 The scenarios are given in the table below. The short, resets and
 quiet_resets scenarios run in CI (``make test-top``). All of them run at a
-release (``make test-top-release``, six side by side on one binary,
-TOP_PARALLEL), and any one alone with
+release (``make test-top-release``, six side by side, TOP_PARALLEL), and any
+one alone with
 ``python3 tb/top/run_top.py --scenario NAME``. The
 stall scenario sets the length of a release run at about 85 minutes. Each
 uses the stimulus set of
@@ -360,7 +375,29 @@ quiet_resets  60 us at 2 Mcps. After the closing counter        30 % up to  CI
               alone with no traffic (section 5). Only the
               module counters are read, so time zero lies at
               300 us
+sync_down     660 us at 2 Mcps with WINDOW 6 and osc_25 49.9    2 %         release
+              ppm slow against the reference. The tiles' epoch
+              began before the run. The lanes of tile 12 are
+              cut from 30 us to 330 us, across a sync pulse at
+              40 us that restarts a coarse count of
+              23,871,406. ref_clk and sync stop from 50 us to
+              540 us, tile t runs at -50 + 100 t / 15 ppm in
+              holdover except tile 12 at +45 ppm, and the next
+              sync comes at 600 us
+down_loss     669 us at 2 Mcps with WINDOW 6 and osc_25 97.4    2 %         release
+              ppm slow against the reference. The lanes of
+              tile 9 are cut from 34 us to 339 us. ref_clk and
+              sync stop from 334 us to 549 us, tile t runs at
+              -50 + 50 t / 15 ppm in holdover, and the next
+              sync comes at 609 us
 ============  ================================================  ==========  =======
+
+Each scenario runs with the oscillator offset of section 1.1, except
+sync_down and down_loss, whose offsets of +64.9 and +112.4 ppm against
+simulation time put osc_25 49.9 and 97.4 ppm slow against the reference at
++15 ppm. The offset is a define of tb_top.sv (TB_OSC_PPM), so run_top.py
+builds one binary for each offset. Both scenarios also write 6 to WINDOW
+at set-up, and the model builds their events with the same window.
 
 Every scenario writes two words to each of the sixteen tile SPI ports and
 reads both back through the host (section 3). At set-up and at the end it
@@ -383,7 +420,8 @@ Check             Scenarios                    Fails when
 ================  ===========================  ==================================================
 Latency           steady, stall, ref_loss,     A live single reaches the bus more than 20 us
                   retrain, silence, errors,    after its last hit, unless a stall of the
-                  access, sync_loss            scenario lies between the two
+                  access, sync_loss,           scenario lies between the two
+                  sync_down, down_loss
 Stall             stall                        A single with its last hit more than 25 us
                                                inside the 10 ms stall is missing, lacks the late
                                                flag or arrives before ready returns, fewer than
@@ -395,25 +433,31 @@ Capture           stall                        A frame in the capture region dif
                                                counts of the headers, or a record read through
                                                the capture registers differs from the region
 Untimed flag      ref_loss, ref_reset,         A single of the epoch in which the reference was
-                  sync_loss                    lost, with its event time more than 60 us after
-                                               the loss, lacks the untimed flag, or a single of
+                  sync_loss, sync_down,        lost, with its event time more than 60 us after
+                  down_loss                    the loss, lacks the untimed flag, or a single of
                                                the next epoch has it
-Outage            ref_loss, retrain            The tile stays aligned through the cut, is not
-                                               aligned 1 ms after its lanes return, or aligns
+Outage            ref_loss, retrain,           The tile stays aligned through the cut, is not
+                  sync_down, down_loss         aligned 1 ms after its lanes return, or aligns
                                                only after its frames resume
 Traced singles    retrain, ref_loss,           A received single matches no open single of the
-                  ref_reset, sync_loss         second pass and lies in no window, or a single of
-                                               the second pass with flag 1 and outside every
+                  ref_reset, sync_loss,        second pass and lies in no window, or a single of
+                  sync_down, down_loss         the second pass with flag 1 and outside every
                                                window never arrives (section 2.3)
 Traced counters   retrain, ref_loss,           A traced increment differs from the second pass
-                  sync_loss                    where it gives a value, or none was traced
+                  sync_loss, sync_down,        where it gives a value, or none was traced
+                  down_loss
 Trace             retrain, ref_loss,           The trace fails one of its checks of section 2.3,
-                  ref_reset, sync_loss         or the second pass splits an untimed interaction
-                                               (section 4.3)
+                  ref_reset, sync_loss,        or the second pass splits an untimed interaction
+                  sync_down, down_loss         (section 4.3)
 Holdover offsets  ref_loss, ref_reset,         A mark or hit entry takes a holdover offset more
-                  sync_loss                    than 2 periods from its tile's drift since the
-                                               last fall of epoch_valid (section 4.3), or no
-                                               mark takes one
+                  sync_loss, sync_down,        than 2 periods from its tile's drift since the
+                  down_loss                    last fall of epoch_valid (section 4.3), no mark
+                                               takes one, or in sync_down and down_loss the tile
+                                               that was down takes none after its lanes return
+Holdover singles  ref_loss, ref_reset,         A holdover single lies further than its bound
+                  sync_loss, sync_down,        from the single that the physical pass builds
+                  down_loss                    from the same hits, or no holdover single is
+                                               compared (section 4.3)
 ================  ===========================  ==================================================
 
 The report also gives the delivered singles rate, the mean, 99.9th percentile
@@ -439,8 +483,10 @@ count of tile periods on the tile's lane 0 clock segments (lanes.txt, ppm
 against the reference) less the periods counted by L / 5, from the last fall
 of epoch_valid to the time of the entry. dp_clk runs at five times the
 local oscillator, so L / 5 counts t / (10 ns (1 + p(t) 1e-6)) with
-p(t) = -35 + 6 sin(2 pi t / 250 us) ppm in simulation time, taken to second
-order in p. Model time is mapped to simulation time as in section 1.2.
+p(t) = P + 6 sin(2 pi t / 250 us) ppm in simulation time, taken to second
+order in p. P is the oscillator offset of the scenario (section 4.1), which
+holdover.txt records. Model time is mapped to simulation time as in section
+1.2.
 
 An offset more than 2 periods from the drift fails the check. The bound
 covers the quantization of L (0.8 periods), the time that a mark waits
@@ -450,6 +496,19 @@ every few microseconds gives O a lag of about one period, and its hits take
 the offset of the tile's last mark. A stale L stamp of a mark that loads O
 gives an error of hundreds of periods, and an O0 that did not follow a
 restart of the coarse count one of hundreds of thousands.
+
+The sync_down and down_loss scenarios give a tile whose link is down an O0
+that is far from the moment of the loss. O moves only when a mark of the
+tile is read, while d = 5 coarse - L also moves without marks, by five times
+the coarse count at a sync pulse and by the oscillator's offset against the
+reference while the reference is present. In sync_down, tile 12 loses its
+lanes before the sync pulse at 40 us and the reference loss at 50 us, so its
+first mark after the return belongs to a new epoch. An O0 loaded from that
+mark leaves out the drift from the loss to the mark, 380 us at about 95 ppm
+or 3.6 periods. In down_loss, tile 9 sends its last mark 300 us before the
+loss while osc_25 runs 97.4 ppm slow against the reference, so an O0 taken
+from its last O is 2.9 periods off. In both scenarios the check also fails
+when the tile that was down takes no holdover offset after its lanes return.
 
 A stale L stamp arises when a link reset empties a tile's FIFO after the
 engine has selected the tile and before it reads word 0. The engine then
@@ -472,11 +531,42 @@ offsets of the RTL exactly. Every untimed interaction that two or more tiles
 saw with triggers within one reference period, and whose earliest tile hit
 opens an event, must go into one event. With right offsets the merge times
 of such hits lay at most three periods apart in every run of section 9.3,
-inside the event window of four, which leaves a margin of one period. An
+inside the event window of four, which leaves a margin of one period
+(three in sync_down and down_loss, which use a window of six). An
 interaction whose hits fall into an event opened by an
 earlier hit can be cut by the window end at any offset, so it is left out.
 The second pass writes the counts into trace_check.txt, where a split or
 the absence of such interactions is a miss of the trace check.
+
+The holdover singles are compared with a third model pass,
+``python3 -m model.scenario NAME OUTDIR --trace trace.txt --physical holdover.txt``,
+which run_top.py makes in every reference scenario. It takes the entries of
+the second pass, but every untimed entry takes as its holdover offset its
+tile's drift from the last traced fall of epoch_valid to its arrival,
+rounded to whole periods. The drift is computed as above, from the tile
+clocks of the stimulus and the oscillator line of holdover.txt. Each
+received single that has the untimed flag, belongs to the epoch of the loss
+and holds a hit of the tile that was down (sync_down and down_loss) or any
+hit (the other reference scenarios) is compared with the single of the
+third pass that holds the same hit, found by tile and sequence number, when
+that single is built from the same hits.
+
+The difference of the two event times must stay within a bound derived from
+the 2 periods of the holdover check. An offset within 2 periods of the drift
+is also within 2 periods of the rounded drift, because both are whole
+numbers. The weights of every energy bin sum to one, but some of them are
+negative, so a shift of each order statistic by at most 2 periods moves the
+weighted sum by at most 2 periods times the sum of the magnitudes of the
+bin's weights. That sum is 1.08 to 1.25 in the committed tables, and the
+rounding of t_est adds one unit. The bound assumes that both passes build
+the event from the same hits and that the density gate starts at the same
+order statistic. An offset within the bound can still move a hit across
+the end of the window, and the regrouped events can then lie anywhere, so a
+single whose hits differ in the third pass, or lie in no single of it, is
+counted but not compared. In the ref_loss run of section 9.3, 104 of 3,002
+singles were regrouped so, and 44 of them lay up to 4.55 periods off. A
+single further off than its bound fails the check, and so does a run in
+which no single is compared.
 
 5. Resets in Mid-Traffic
 ========================
@@ -1111,6 +1201,42 @@ quiet_resets passed, and so did every other scenario of section 4, the 10 ms
 stall with 18,747 of 18,747 singles exact (runs/scenario-mends). The largest
 holdover offset errors were 1.96 periods in ref_loss, 1.13 in sync_loss and
 1.26 in ref_reset, with no stale stamp and no untimed interaction split.
+
+The sync_down and down_loss scenarios and the holdover singles check came
+after those runs. On commit 6d15183 with the testbench and stimulus of this
+document, both scenarios failed for the reasons given in the table below.
+
+=========  =======  ================================================================
+Scenario   Verdict  Figures on commit 6d15183
+=========  =======  ================================================================
+sync_down  FAIL     All 113 holdover offsets of tile 12 after its return more than 2
+                    periods from the drift, the first 0 periods against 3.62
+                    (430.4 us), the largest error 4.94 periods. 30 holdover singles
+                    with a hit of tile 12, all within 1.39 periods of the physical
+                    pass. One mark of tile 4 traced with offset 0 against 1 in the
+                    model. 691 singles received, none wrong or missing against the
+                    traced model
+down_loss  FAIL     All 112 holdover offsets of tile 9 after its return more than 2
+                    periods from the drift, the first 4 periods against 0.81
+                    (439.4 us), the largest error 3.19 periods. 41 of the 59
+                    holdover singles with a hit of tile 9 that the physical pass
+                    builds from the same hits off by more than their bound, the
+                    largest by 3.04 periods. 772 singles received, none wrong or
+                    missing against the traced model
+=========  =======  ================================================================
+
+The holdover singles check does not see the offsets of tile 12 in sync_down.
+Its hits arrive about 4 periods late in events with two to six other tiles,
+whose earlier stamps carry the event time. The mark of tile 4 updated O 16 ns
+before the tile lost alignment at the switch back to the reference, and the
+testbench read its offset after the loss had made O unknown. The trace check
+excuses such a read only before a dp reset. With the lanes of tile 9 cut at
+30 us, the last hit of the tile was released in the model 0.2 us before the
+alignment loss, while the RTL drained it as lost, so the cut was moved to
+34 us. On the same commit, the holdover singles check passed in sync_loss
+(242 of 244 singles compared, within 1.00 periods of the physical pass), in
+ref_reset (359 of 371, within 1.01 periods) and in ref_loss (2,898 of 3,002,
+within 1.88 periods), and each of the three scenarios passed as a whole.
 
 9.4 Coverage
 ------------

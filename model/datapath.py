@@ -153,9 +153,21 @@ def signed32(value):
     return value - (1 << 32) if value >= 1 << 31 else value
 
 
+class HoldoverJump:
+    """Change of P at the last sync pulse, measured once per correction
+    group from the first mark of the new epoch with a P of the epoch
+    before it."""
+
+    def __init__(self):
+        self.valid = False
+        self.value = 0
+        self.source = 0
+        self.target = 0
+
+
 class HoldoverState:
-    """Offset estimate O and stored offset O0 of one tile, section 5.5, in
-    the widths of the RTL."""
+    """Offset estimate O, tile phase P and stored offset O0 of one tile,
+    section 5.5, in the widths of the RTL."""
 
     def __init__(self):
         self.reset()
@@ -168,30 +180,55 @@ class HoldoverState:
         self.epoch = 0
         self.base = 0
         self.base_known = False
+        self.base_epoch = 0
+        self.phase = 0
+        self.phase_known = False
 
     def alignment_loss(self):
         self.offset_known = False
 
-    def epoch_loss(self):
-        # the last O also serves a tile whose link is retraining
+    def epoch_loss(self, fall_phase=0, jump=None):
+        """O0 = P + 16 D at the loss, with the jump for a P of the epoch
+        before the last sync pulse, or O0 = O for a tile without P."""
         if self.offset_held:
-            self.base = self.offset
-        self.base_known = self.offset_held
+            if self.phase_known:
+                owed = jump is not None and jump.valid and self.epoch == jump.source
+                self.base = (self.phase + int(fall_phase) + (jump.value if owed else 0)) & 0xFFFFFFFF
+                self.base_epoch = jump.target if owed else self.epoch
+            else:
+                self.base = self.offset
+                self.base_epoch = self.epoch
+            self.base_known = True
+        self.phase_known = False
 
-    def mark(self, coarse, local_time, epoch_valid, epoch):
+    def mark(self, coarse, local_time, epoch_valid, epoch, ref_phase=0, jump=None):
         """O update by a mark with the epoch of its tag (bits 6:0). The first
-        mark of a new epoch loads O, because its coarse count restarted, and
-        in an invalid epoch it loads O0 as well."""
+        mark of a new epoch loads O, because its coarse count restarted. In
+        an invalid epoch it loads O0 as well when O0 is unknown or of
+        another epoch. In a valid epoch it stores P = O - 16 D and may
+        measure the group's jump."""
         step = ((5 * int(coarse) - int(local_time)) & 0xFFFFFFF) << 4
         epoch = int(epoch) & 0x7F
         new_epoch = epoch != self.epoch
-        if self.offset_known and not new_epoch:
+        known = self.offset_known
+        if known and not new_epoch:
             self.offset = (self.offset + (signed32(step - self.offset) >> 4)) & 0xFFFFFFFF
         else:
-            if not epoch_valid and (new_epoch or (not self.offset_known and not self.base_known)):
+            if not epoch_valid and (not self.base_known or self.base_epoch != epoch):
                 self.base = step
                 self.base_known = True
+                self.base_epoch = epoch
             self.offset = step
+        if epoch_valid:
+            phase = (self.offset - int(ref_phase)) & 0xFFFFFFFF
+            if (jump is not None and epoch == (self.epoch + 1) & 0x7F and known and self.phase_known and
+                    not (jump.valid and jump.target == epoch)):
+                jump.value = (phase - self.phase) & 0xFFFFFFFF
+                jump.source = self.epoch
+                jump.target = epoch
+                jump.valid = True
+            self.phase = phase
+            self.phase_known = True
         self.offset_known = True
         self.offset_held = True
         self.epoch = epoch
@@ -206,31 +243,64 @@ class HoldoverState:
         return ((signed32(self.offset - self.base) * 13107 + (1 << 19)) >> 20) & MT_MASK
 
 
+def epoch_falls(entries, order, when):
+    """Epoch losses of the entries where no traced ones are given, as
+    (time, 16 D of each group, rank): one before every entry, in the given
+    order, whose epoch is invalid after one whose epoch is valid, with D
+    taken as zero."""
+    falls, was_invalid = [], False
+    for rank, index in enumerate(order):
+        invalid = bool(entries["epoch_invalid"][index])
+        if invalid and not was_invalid:
+            falls.append((float(when[index]), (0, 0, 0, 0), rank - 0.5))
+        was_invalid = invalid
+    return falls
+
+
 def holdover_offsets(entries, untimed, local_time):
     """Holdover offset of every entry, section 5.5. local_time gives L of
     every entry, in 2 ns steps, from the cycle in which its first word
     reaches the head of the link FIFO, on a count that a dp reset does not
     restart. The epoch of an entry is bits 6:0 of its tag. An entry with
     realigned set follows an alignment loss of its tile. A dp reset
-    (restart) changes none of the offsets."""
+    (restart) changes none of the offsets. Entries of a correction group
+    are taken in the order of when (traced mark jobs, else arrival), with
+    ref_phase (16 D) of each mark and the group's epoch losses from falls,
+    where the trace gives them."""
     if local_time is None:
         local_time = 4 * np.floor(entries["arrival"] / DP_CYCLE_PS).astype(np.int64)
     count = len(untimed)
     realigned = entries.get("realigned", np.zeros(count, dtype=bool))
+    when = entries.get("when", entries.get("arrival", np.zeros(count)))
+    ref_phase = entries.get("ref_phase", np.zeros(count, dtype=np.int64))
+    order = np.lexsort((np.arange(count), when))
+    rank = np.empty(count, dtype=np.int64)
+    rank[order] = np.arange(count)
+    falls = entries.get("falls")
+    if falls is None:
+        falls = epoch_falls(entries, order, when)
+    else:
+        falls = [(time, phases, -1) for time, phases in falls]
     offset = np.zeros(count, dtype=np.int64)
-    for t in range(16):
-        state = HoldoverState()
-        was_invalid = False
-        for index in np.flatnonzero(entries["tile"] == t):
+    for group in range(4):
+        states = [HoldoverState() for _ in range(4)]
+        jump = HoldoverJump()
+        rows = np.flatnonzero(entries["tile"] // 4 == group)
+        # a traced loss comes before the entries of its own time
+        steps = [(float(when[index]), float(rank[index]), 1, int(index)) for index in rows]
+        steps += [(time, float(position), 0, number) for number, (time, _, position) in enumerate(falls)]
+        for _, _, kind, index in sorted(steps):
+            if kind == 0:
+                for state in states:
+                    state.epoch_loss(falls[index][1][group], jump)
+                jump.valid = False
+                continue
+            state = states[int(entries["tile"][index]) % 4]
             if realigned[index]:
                 state.alignment_loss()
-            invalid = bool(entries["epoch_invalid"][index])
-            if invalid and not was_invalid:
-                state.epoch_loss()
-            was_invalid = invalid
             if entries["kind"][index] == 1:
-                state.mark(entries["coarse"][index], local_time[index], not invalid,
-                           int(entries["tag"][index]) & 0x7F)
+                state.mark(entries["coarse"][index], local_time[index], not entries["epoch_invalid"][index],
+                           int(entries["tag"][index]) & 0x7F, ref_phase[index], jump)
             if untimed[index]:
                 offset[index] = state.holdover(int(entries["tag"][index]) & 0x7F)
     return offset

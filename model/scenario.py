@@ -25,8 +25,9 @@ CHUNK_OVERLAP_PS = 1e6
 CAPTURE_TILE = 5
 SYNC_LATENCY_PS = 100e3
 TIGHT_PS = 10e3
+WINDOW_ADDRESS = 0x200000
 SETS = ("short", "resets", "steady", "burst", "stall", "stall_short", "ref_loss", "ref_reset", "retrain",
-        "silence", "errors", "access", "sync_loss", "quiet_resets")
+        "silence", "errors", "access", "sync_loss", "quiet_resets", "sync_down", "down_loss")
 
 
 # =============================================================================
@@ -69,7 +70,7 @@ def definition(name):
     base = dict(seed=11, stop=20e6, rates=[], times=None, disabled=(), crc=(), cut=(), code=(),
                 idle_code=(), crc_widest={}, lane_cut={}, silent={}, syncs=(0.0,), sync_coarse=None,
                 ref_off=None, ref_on=None, resync=None, holdover_ppm=50.0, stalls=(), capture=False,
-                registers=[], tile_counters=True)
+                registers=[], window=4, tile_counters=True)
     if name == "short":
         base.update(seed=3, stop=20e6, times=[2.0e6, 3.1e6, 4.6e6, 4.66e6, 6.2e6, 8.0e6, 9.5e6,
                                             11.0e6, 12.4e6], disabled=(3, 12),
@@ -122,6 +123,24 @@ def definition(name):
     elif name == "quiet_resets":
         # Module counters only, which shortens the reading before time zero
         base.update(seed=27, stop=70e6, rates=[(2e6, 60e6, 2.0e6)], tile_counters=False)
+    elif name == "sync_down":
+        # Tile 12 is down across a sync pulse and the reference loss after it,
+        # so its O is of the old epoch when its lanes return in holdover. Its
+        # frames resume at 430 us, 110 us before the reference returns.
+        holdover = [-50.0 + 100.0 * tile / 15 for tile in range(16)]
+        holdover[12] = 45.0
+        base.update(seed=29, stop=660e6, rates=[(2e6, 650e6, 2.0e6)], syncs=(40e6,), sync_coarse=23871406,
+                    ref_off=50e6, ref_on=540e6, resync=600e6, holdover_ppm=holdover, window=6,
+                    lane_cut={12: [(30e6, 330e6, 430e6)]})
+    elif name == "down_loss":
+        # Tile 9 is down for 300 us on the reference before it is lost and
+        # returns 5 us into holdover. The cut is placed so that the last hit
+        # of tile 9 is released 2 us before the alignment loss, because a
+        # release close to the loss depends on receive latencies that the
+        # model does not follow.
+        base.update(seed=31, stop=669e6, rates=[(2e6, 659e6, 2.0e6)], ref_off=334e6, ref_on=549e6,
+                    resync=609e6, holdover_ppm=[-50.0 + 50.0 * tile / 15 for tile in range(16)], window=6,
+                    lane_cut={9: [(34e6, 339e6, 439e6)]})
     else:
         raise SystemExit(f"unknown scenario {name}")
     return base
@@ -158,10 +177,12 @@ def event_times(rng, spec):
 # Generation
 # =============================================================================
 
-def generate(name, trace_path=None):
+def generate(name, trace_path=None, physical_path=None):
     """Stimulus and expected results of one set. With trace_path, the second
     pass takes the alignment changes, epoch changes and mark stamps of a
-    testbench trace instead of the estimates from the stimulus."""
+    testbench trace instead of the estimates from the stimulus. With
+    physical_path, the holdover record of the same run, a third pass gives
+    every untimed entry its tile's drift since the epoch loss as offset."""
     spec = definition(name)
     rng = np.random.default_rng(spec["seed"])
     stop = spec["stop"]
@@ -339,10 +360,15 @@ def generate(name, trace_path=None):
     timing = estimated_timing(spec)
     problems = []
     if trace_path is not None:
-        entries, timing, problems = testbench_trace.apply(entries, testbench_trace.read(trace_path))
-    settings = datapath.Settings()
+        testbench = testbench_trace.read(trace_path)
+        entries, timing, problems = testbench_trace.apply(entries, testbench)
+    settings = datapath.Settings(window=spec["window"])
     singles, events, fields, counters = datapath.run(entries, tables, settings, counters,
                                                      inactive_at_start=range(16), **timing)
+    physical = None
+    if physical_path is not None:
+        offsets = physical_offsets(entries, clocks, testbench, read_oscillator(physical_path))
+        physical = physical_pass(entries, offsets, tables, settings, timing)
     trace = []
     datapath.merge(fields, settings, datapath.new_counters(), range(16), trace, **timing)
     capture = [(arrival, kind, payload) for tile, arrival, kind, payload in sorted(received)
@@ -350,7 +376,82 @@ def generate(name, trace_path=None):
     return dict(spec=spec, lanes=lanes, streams=streams, singles=singles, events=events, fields=fields,
                 counters=counters, code_errors=code_errors, capture=capture, stop=stop,
                 risks=timing_risks(trace, settings, stop), traced=trace_path is not None,
-                problems=problems)
+                problems=problems, physical=physical)
+
+
+# =============================================================================
+# Physical holdover offsets
+# =============================================================================
+
+def read_oscillator(path):
+    """Period (ns), offset and wander (ppm) and wander period (us) of the
+    local oscillator, from the oscillator line of a holdover record."""
+    for line in open(path).read().splitlines():
+        words = line.split()
+        if words and words[0] == "oscillator" and len(words) == 5:
+            return tuple(float(word) for word in words[1:])
+    raise testbench_trace.TraceError(f"{path}: no oscillator line")
+
+
+def local_periods(sim_ns, oscillator):
+    """Reference periods counted by L / 5 from simulation time zero. The
+    oscillator period is stretched by 1 + x with x = offset + wander
+    sin(2 pi t / wander period), and 1 / (1 + x) is taken to second order."""
+    period, offset, wander, wander_us = oscillator
+    a, b = offset * 1e-6, wander * 1e-6
+    omega = 2 * np.pi / (wander_us * 1e3)
+    t = np.asarray(sim_ns, dtype=float)
+    first = a * t + b * (1 - np.cos(omega * t)) / omega
+    second = (a * a * t + 2 * a * b * (1 - np.cos(omega * t)) / omega +
+              b * b * (t / 2 - np.sin(2 * omega * t) / (4 * omega)))
+    return (t - first + second) / (period / 4)
+
+
+def physical_offsets(entries, clocks, testbench, oscillator):
+    """Holdover offset of every entry equal to its tile's drift against
+    L / 5 from the last traced fall of epoch_valid to its arrival, rounded
+    to whole periods. Zero before the first fall."""
+    timebase = testbench["timebase"]
+    falls = np.array(sorted(when for when, level in testbench["epoch"] if level == 0))
+    arrival = entries["arrival"]
+    since = np.searchsorted(falls, arrival, side="right") - 1
+    offsets = np.zeros(len(arrival), dtype=np.int64)
+
+    def drift(tile, time):
+        return clocks[tile].to_local(time) / p.REF_PERIOD_PS - local_periods(timebase.to_sim(time), oscillator)
+
+    for tile in range(16):
+        rows = np.flatnonzero((entries["tile"] == tile) & (since >= 0))
+        if rows.size:
+            periods = drift(tile, arrival[rows]) - drift(tile, falls[since[rows]])
+            offsets[rows] = np.rint(periods).astype(np.int64) & datapath.MT_MASK
+    return offsets
+
+
+def physical_pass(entries, offsets, tables, settings, timing):
+    """Singles, each with the hits of its event, when every untimed entry
+    takes the given holdover offset instead of the one formed from O and O0."""
+    fields = datapath.correct(entries, tables, datapath.new_counters())
+    holdover = np.where(fields["untimed"], offsets, 0)
+    fields["holdover"] = holdover
+    fields["mt"] = (fields["coarse"] + (fields["tag"] & 1) * (1 << 27) - holdover) & datapath.MT_MASK
+    released = datapath.merge(fields, settings, datapath.new_counters(), range(16), **timing)
+    singles = []
+    for event in datapath.build_events(fields, released, settings):
+        crystal, kev, inside, energy_bin = datapath.position(event, tables, settings)
+        if not inside:
+            continue
+        keys = datapath.event_keys(fields, event)
+        t_est, overflow, _, _ = datapath.estimate(keys, tables["weights"], energy_bin, settings)
+        word = datapath.single_word(event["start"], t_est, crystal, kev, event["untimed"], event["pileup"],
+                                    overflow)
+        singles.append((word, event_hits(fields, event)))
+    return singles
+
+
+def event_hits(fields, event):
+    """Tile and sequence number of every hit of an event, as TILE:SEQ."""
+    return " ".join(f"{fields['tile'][index]}:{fields['seq'][index]}" for index in event["members"])
 
 
 def whole_check(result):
@@ -576,8 +677,11 @@ def write(result, folder, command):
     with open(os.path.join(folder, "control.txt"), "w") as handle:
         for time, action in sorted(actions):
             handle.write(f"{int(time // 1000)} {action}\n")
+    writes = list(spec["registers"])
+    if spec["window"] != datapath.Settings().window:
+        writes.append((0, WINDOW_ADDRESS, spec["window"]))
     with open(os.path.join(folder, "registers.txt"), "w") as handle:
-        for time, address, data in spec["registers"]:
+        for time, address, data in writes:
             handle.write(f"{time} {address:06x} {data:08x}\n")
 
     windows = []
@@ -614,6 +718,16 @@ def write(result, folder, command):
                 handle.write(f"full_drops {tile} 0\n")
                 handle.write(f"retrains {tile} {-1 if unpredicted else cut}\n")
 
+    # Hits of every expected single, and the singles of the physical pass
+    if result.get("physical") is not None:
+        with open(os.path.join(folder, "singles_hits.txt"), "w") as handle:
+            for event in result["events"]:
+                if event["inside"]:
+                    handle.write(event_hits(result["fields"], event) + "\n")
+        with open(os.path.join(folder, "physical.txt"), "w") as handle:
+            for word, hits in result["physical"]:
+                handle.write(f"{word:016x} {hits}\n")
+
     # Lane outages, bus stalls and the frames of the capture tile
     if spec["lane_cut"]:
         with open(os.path.join(folder, "faults.txt"), "w") as handle:
@@ -642,14 +756,22 @@ def main():
     parser.add_argument("name", choices=SETS)
     parser.add_argument("outdir")
     parser.add_argument("--trace", help="testbench trace of a run, for the second pass")
+    parser.add_argument("--physical", help="holdover record of the same run, for a third pass with the "
+                                           "physical holdover offsets")
     args = parser.parse_args()
+    if args.physical and not args.trace:
+        parser.error("--physical needs --trace")
     try:
-        result = generate(args.name, args.trace)
-    except testbench_trace.TraceError as error:
+        result = generate(args.name, args.trace, args.physical)
+    except (testbench_trace.TraceError, OSError) as error:
         print(f"model.scenario: {error}")
         return 2
     command = f"python3 -m model.scenario {args.name} {args.outdir}"
-    write(result, args.outdir, command + (f" --trace {args.trace}" if args.trace else ""))
+    if args.trace:
+        command += f" --trace {args.trace}"
+    if args.physical:
+        command += f" --physical {args.physical}"
+    write(result, args.outdir, command)
     if args.trace:
         lines = ["MISS " + problem for problem in result["problems"]] + offset_check(result)
         if result["spec"]["ref_off"] is not None:
@@ -660,6 +782,8 @@ def main():
     counters = result["counters"]
     print(f"{args.name}: {len(result['singles'])} singles, {counters['events']} events, "
           f"{int(counters['rx_frames'].sum())} frames, {int(counters['rx_marks'].sum())} marks")
+    if result["physical"] is not None:
+        print(f"{args.name}: {len(result['physical'])} singles with the physical holdover offsets")
     for when, tile, text in result["risks"]:
         print(f"warning: tile {tile} at {when / 1e6:.3f} us: {text}")
 

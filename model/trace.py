@@ -9,6 +9,7 @@ ALIGN_BEFORE_PS = 5e6
 ALIGN_AFTER_PS = 1e6
 RESET_MARGIN_PS = 1e6
 JOB_MARGIN_PS = 100e3
+FALL_MARGIN_PS = 100e3
 RETURN_CYCLES = 2048
 DP_CYCLE_PS = 8000.0
 
@@ -49,7 +50,7 @@ def read(path):
     if not lines or not lines[0].startswith("timebase "):
         raise TraceError(f"{path}: no time base line")
     timebase = Timebase(*[float(value) for value in lines[0].split()[1:5]])
-    result = dict(timebase=timebase, aligned=[], epoch=[], dp_reset=[], marks=[], counters={},
+    result = dict(timebase=timebase, aligned=[], epoch=[], dp_reset=[], marks=[], falls=[], counters={},
                   windows=[], end=None)
     for number, line in enumerate(lines[1:], 2):
         words = line.split()
@@ -60,11 +61,14 @@ def read(path):
                                           int(words[2])))
             elif kind in ("epoch", "dp_reset") and len(words) == 3:
                 result[kind].append((float(timebase.to_model(float(words[2]))), int(words[1])))
-            elif kind == "mark" and len(words) == 7:
-                tile, parity, coarse, local_time, offset = [int(word) for word in words[1:6]]
+            elif kind == "mark" and len(words) == 8:
+                tile, parity, coarse, local_time, offset, phase = [int(word) for word in words[1:7]]
                 result["marks"].append(dict(tile=tile, parity=parity, coarse=coarse, local_time=local_time,
-                                            offset=offset,
-                                            time=float(timebase.to_model(float(words[6])))))
+                                            offset=offset, phase=phase,
+                                            time=float(timebase.to_model(float(words[7])))))
+            elif kind == "fall" and len(words) == 4:
+                result["falls"].append((float(timebase.to_model(float(words[3]))), int(words[1]),
+                                        int(words[2])))
             elif kind == "counter" and len(words) == 4:
                 result["counters"][(words[1], int(words[2]))] = int(words[3])
             elif kind == "window" and len(words) == 3:
@@ -135,6 +139,7 @@ def apply(entries, trace):
     local_time = 4 * np.floor(arrival / DP_CYCLE_PS).astype(np.int64)
     when = arrival.copy()
     mark_offset = np.full(count, -1, dtype=np.int64)
+    ref_phase = np.zeros(count, dtype=np.int64)
     found = set()
     unaligned = {t: intervals(trace["aligned"], tile=t) for t in range(16)}
     resets = intervals(trace["dp_reset"], low=1)
@@ -153,11 +158,13 @@ def apply(entries, trace):
             continue
         found.add(key)
         local_time[index] = mark["local_time"]
+        ref_phase[index] = mark["phase"]
         when[index] = mark["time"]
         # The traced offset is read a few cycles after the O update, so for
-        # an update just before a dp reset it can show the reset instead.
-        # The reset drops the mark's entry, and its offset is not compared.
-        if not any(low - JOB_MARGIN_PS <= mark["time"] < low for low, _ in resets):
+        # an update just before a dp reset or an alignment loss of the tile
+        # it can show the reset or the loss instead, and it is not compared.
+        if not any(low - JOB_MARGIN_PS <= mark["time"] < low
+                   for low, _ in resets + unaligned[int(tile[index])]):
             mark_offset[index] = mark["offset"]
     unknown = [key for key in traced if key not in found]
     if missing:
@@ -172,7 +179,8 @@ def apply(entries, trace):
     invalid = np.zeros(count, dtype=bool)
     for low, high in intervals(trace["epoch"]):
         invalid |= (when >= low) & (when < high)
-    entries = dict(entries, local_time=local_time, epoch_invalid=invalid, mark_offset=mark_offset)
+    entries = dict(entries, local_time=local_time, epoch_invalid=invalid, mark_offset=mark_offset,
+                   ref_phase=ref_phase, when=when)
 
     # First entry of each tile after each traced alignment loss
     realigned = np.zeros(count, dtype=bool)
@@ -187,8 +195,27 @@ def apply(entries, trace):
     entries["realigned"] = realigned
 
     entries = {name: value[keep] for name, value in entries.items()}
+    falls, unmatched = epoch_falls(trace)
+    entries["falls"] = falls
+    if unmatched:
+        problems.append(f"{unmatched} epoch losses without the reference phase of every correction group")
     events = dict(epoch_returns=epoch_returns(trace), alignment=alignment_changes(trace))
     return entries, events, problems
+
+
+def epoch_falls(trace):
+    """Every traced epoch loss with 16 D of each correction group, from the
+    fall lines written one cycle after it. Returns the losses and the
+    number of losses that lack a group's line."""
+    falls, unmatched = [], 0
+    for low, _ in intervals(trace["epoch"]):
+        if low == -np.inf:
+            continue
+        phases = [[phase for when, number, phase in trace["falls"]
+                   if number == group and low <= when <= low + FALL_MARGIN_PS] for group in range(4)]
+        unmatched += not all(phases)
+        falls.append((low, tuple(lines[0] if lines else 0 for lines in phases)))
+    return falls, unmatched
 
 
 def trace_end_ps(trace):

@@ -271,7 +271,8 @@ C8    reg_clk          host_sck         Host response count     gray       regis
 C9    reg_clk          host_sck         Host read data, error   held       from:registers.regs.response_rdata             C8
                                                                            from:registers.regs.response_error
 C10   ref_clk_p        dp_clk           Sync toggle, divided    level      registers.monitor.ref_sync.meta                -
-      reg_clk                           reference, FORCE_LOCAL
+      reg_clk                           reference, phase
+                                        toggle, FORCE_LOCAL
 C11   dp_clk           async            Link PLL reset,         async      clocks.pll_link_left clocks.pll_link_right     -
                                         reference select                   clocks.link_ref_clk*
 K1    async            reg_clk          Link PLL lock           level      clocks.sequence_left.lock_sync.meta            -

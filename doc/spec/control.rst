@@ -198,226 +198,21 @@ This errs on the side of marking events untimed.
 
 The monitor also counts sync pulses since the last dp reset (SYNC_COUNT).
 
-11.5 Tile SPI Masters
----------------------
-
-The sixteen ports share one bit phase counter in reg_clk, so every SCK pin
-runs at reg_clk / 4 (6.25 MHz) and in step. A host write to a tile's TX
-register starts the transfer at the next bit boundary. The port shifts 32
-bits each way, and the received word becomes the tile's RX word at the end
-of the transfer. A TX write while the tile is busy is dropped and flagged.
-The pin timing is given in the Interfaces, Tile SPI Ports.
-
-Each port keeps its pins, its transfer state and its flags in flip-flops.
-The shift words are held by four shift engines, each with one block RAM.
-Engine e serves ports 4e to 4e+3, and port 4e+p in the reg_clk cycle of bit
-phase p. In that slot the engine shifts in the MISO bit that the port took
-at the last bit boundary and gives the port its MOSI bit for the next one,
-which the port drives at the boundary. The RAM word is read two cycles ahead
-of the slot and written back at its end. The states of a port are given in
-the table below.
-
-=======  ===================================================  ===========
-State    Bit period                                           Engine slot
-=======  ===================================================  ===========
-IDLE     CS_n high, waits for a TX write                      MOSI 0
-LEAD     CS_n low, first SCK edge follows in 1.5 T            Loads TX
-FIRST    First data bit, no MISO bit taken yet                 MOSI bit 30
-BITS     Data bits 2 to 32                                    Shifts
-TRAIL    CS_n low for T after the last falling SCK edge        Writes RX
-=======  ===================================================  ===========
-
-The engine loads the TX word from the register engine's write data in the
-LEAD period, at most eight cycles after the write. The write data hold until
-the next request is taken, at least 30 cycles later. The ports share a 5-bit
-count of bit boundaries instead of a bit counter each. A port notes the
-count as it leaves LEAD, and its 32 data bits end when the count comes back
-to that value.
-
-The received word is written to the RX word of the tile in the slot of the
-TRAIL period, after the last falling SCK edge and before CS_n rises. It
-therefore reaches the RAM between two cycles before and one cycle after
-DONE is set, and an RX read in those cycles returns the old or the new word.
-Every host request is at least 30 cycles after the one before, so a host
-that has seen DONE always reads the new word. Two transfers never end in
-the same cycle, because TX writes come from separate host requests and every
-transfer takes exactly 34 bit periods. If a received word lands on the RAM
-word of a request in the cycle in which the engine takes that request, the
-request waits one cycle.
-
-The SCK rate follows from the loop through the tile. MISO is sampled 40 ns
-after the rising SCK edge, 120 ns after the falling edge on which the tile
-changed it, which covers the output buffer, the board and the tile's SPI
-output delay with margin at 2.5 V. One transfer takes 34 bit periods (5.44 us)
-and all sixteen tiles can transfer at once.
-
-11.6 Resets
------------
-
-Each domain of the unit is reset alone, with the effects given in the table
-below.
-
-======================  ==========================================================
-Reset                   Effect
-======================  ==========================================================
-reg_rst                 The engine returns to idle. A frame that reaches its
-                        request point during the reset is dropped, and a read
-                        pending across it is reported not done. Global registers
-                        and counters return to their reset values and soft reset
-                        requests end. Tile SPI transfers stop with CS_n high and
-                        SCK low, and RX data is cleared. The bridge request drops,
-                        and the dp side finishes an access that it has already
-                        seen. A request whose frame ends in the first cycle after
-                        the reset is served.
-host_cs_n high          The bit count and shift register of the slave are cleared.
-                        A frame cut before its request point issues nothing. After
-                        its request point the request stands, and a read is
-                        carried out and its data discarded.
-dp_rst                  The bridge drops ready and refuses as in section 11.2. The
-                        monitor restarts in START with the PLLs held in reset on
-                        ref_clk, epoch_valid is cleared and the monitor counters
-                        return to zero.
-ref_clk                 No reset. The divider and the sync toggle start from their
-                        configuration values, and dp only observes changes.
-======================  ==========================================================
-
-The host_sck domain has no reset port, because its clock runs only inside a
-frame and a synchronous reset would wait for a stopped clock. host_cs_n clears
-the frame logic instead. The request count, the payload and the response count
-have no reset either. Start values come from the bitstream, so the first frame
-after configuration or after a reg reset works, no request is served twice,
-and none is reported done without being served. A read could be reported done
-falsely only if 256 frames reached their request point during one reg reset.
-
-A SOFT_RESET request is held for 16 reg_clk cycles (640 ns), so every domain's
-reset synchronizer in the top level sees it.
-
-11.7 Clock-Domain Crossings
----------------------------
-
-Every crossing of the unit is listed in the table below.
-
-=========================  ===============  =========================================
-Signal                     Direction        Kind
-=========================  ===============  =========================================
-Request count, 8 bits      host_sck to reg  Gray count, two flops, with the payload
-                                            held until the next request point
-Response count, 8 bits     reg to host_sck  Gray count, two flops, with read data
-                                            and error held a cycle before it moves
-Bridge request             reg to dp        Request and acknowledge, payload held a
-                                            cycle before and while it is high
-Bridge acknowledge         dp to reg        Request and acknowledge, read data held
-                                            from a cycle before
-Bridge ready               dp to reg        Two flops, level
-ref_present, epoch_valid,  dp to reg        Two flops, quasi-static levels for the
-dcsc_sel, link_pll_rst                      STATUS register, each from a flip-flop
-link_pll_lock              PLL to reg       Two flops, quasi-static level
-FORCE_LOCAL                reg to dp        Two flops, quasi-static level
-Divided reference          ref to dp        Two flops, level of at least 32.5 ns
-Sync toggle                ref to dp        Toggle synchronizer
-=========================  ===============  =========================================
-
-The two Gray counts form a mailbox of one entry, which is the pointer crossing
-of an async FIFO.
-
-11.8 Implementation
--------------------
-
-The unit is timed out of context by tb/control/ooc.sh (synth_ecp5 -nowidelut,
-nextpnr-ecp5 with the static placer), with each clock's target a third above
-its frequency. The results for three seeds are given in the table below, in
-MHz.
-
-=========  =========  ======  ======  ======  ======
-Clock      Frequency  Target  Seed 1  Seed 2  Seed 3
-=========  =========  ======  ======  ======  ======
-dp_clk     125        166.7   221.3   211.5   219.1
-reg_clk    25         33.3    143.1   134.8   152.7
-host_sck   25         33.3    94.6    99.6    108.1
-ref_clk    100        133.3   768.6   768.6   766.3
-=========  =========  ======  ======  ======  ======
-
-The host_sck figures cover the half-cycle paths from the rising to the falling
-edge. The longest cross-domain path is 6.27 ns, from the held request payload
-to the address of the register RAM, well inside the reg_clk cycle that the
-payload has to settle before the engine uses it. The unit uses 1,755
-logic cells, 1,333 flip-flops in 92 clock, enable and reset sets, and 5
-DP16KD (one register RAM and four shift engines). Before the shift engines
-and the register RAM it used 2,923 logic cells, 2,245 flip-flops in 172 sets
-and no DP16KD. With the count forwarded to a read that meets the fold
-(section 11.1, commit 376f4fe), reg_clk reached 124.33 and 117.04 MHz on
-seeds 1 and 2 with 1,837 logic cells. The other figures of the table were
-not measured again.
-
-11.9 Verification
------------------
-
-tb/control/run.sh lints the unit with Verilator and runs the self-checking
-testbench under Icarus and under Verilator. The testbench drives the host
-port with a mode 0 master at 25 MHz and 1 MHz, a dummy dp unit with settings
-and a table, sixteen tile SPI slaves with a 30 ns output delay, and a
-reference and sync pulse that can stop or change frequency. The clocks drift
-against each other. The scenarios are given in the table below, and each
-passes.
-
-==============================================  ==============================================
-Scenario                                        Checked
-==============================================  ==============================================
-Global registers, bad commands, short frames    Data, status byte, no effect of bad frames
-Bridge reads and writes, back-to-back frames    Data, one dp write per host write, counters
-dp held in reset, dp_clk stopped                Refusal and time-out, LAST_STATUS, no hang
-dp reset at six points of a write and a read    No replay, error or data, no hang
-Access as dp leaves reset                       Served
-reg reset at a request point, first cycle       Dropped, served in the first cycle after
-after a reg reset, read pending across it       the reset, reported not done
-Soft resets of dp and reg                       Request length, settings reset
-Tile SPI on two tiles, overrun                  Words both ways, pin timing, flags
-Reference stop, return, 70 MHz, FORCE_LOCAL     Detection time, state sequence, no selector
-                                                change with the PLLs running
-Sync pulses                                     epoch_valid set, cleared, ignored on loc_100
-dp reset with the reference stopped             First window selects loc_100
-Release of the resets                           No unknown output
-==============================================  ==============================================
-
-A second testbench, tb/control/regs_collision_tb.sv, drives control_regs
-alone with request points at the shortest spacing that the host port allows
-(33 reg_clk cycles), table writes whose dp side answers late or times out, and
-RX words landing at set offsets. It checks every counter read against the
-requests served before it and every RX read against the old and the new word,
-and fails if a kind of meeting never happened. tb/control/run.sh runs both
-testbenches under Icarus and Verilator.
-
-With tb/control/run.sh BUILD mutants, seventeen planted bugs are run, and the
-testbenches fail on each, as given in the table below.
-
-=====================================================  =======================================
-Planted bug                                            First failing check
-=====================================================  =======================================
-Bridge accepts a request that was open across a reset  Write replayed after dp reset
-Sync pulse sets the epoch while on loc_100             Sync pulse before return sets the epoch
-PLL reset released before the DCSC switch              dcsc_sel changed while link_pll_rst low
-One good window declares a return                      Sync pulse before return sets the epoch
-Read data loaded one bit early                         Identification status
-Response count moves during a reg reset                Read across reg reset reported done
-No wait for dp ready                                   Write just after dp reset
-Tile SPI transfer of 31 bits                           Transfer length at the pins
-MOSI without a reset value                             Outputs known after reset
-HOLD one dp cycle short (SWITCH_LAST)                  HOLD length before the selector change
-PLL reset one dp cycle long (RESET_LAST)               PLL release after SETTLE
-TDC_WRITES counted twice in the fold                   TDC table write count
-WEIGHT_WRITES decoded at the wrong address             WEIGHT_WRITES after a weight write
-CRYSTAL_GAIN_WRITES decoded at the wrong address       CRYSTAL_GAIN_WRITES after a gain write
-Fold write with and/or swapped                         REQUESTS read after a late table write
-RX collision ignored                                   RX read meeting its RX write after a
-                                                       reg reset
-Fold count not forwarded to a meeting read             REQUESTS read after a late table write
-=====================================================  =======================================
-
-In the Verilator line coverage of this testbench, every line of the unit was
-reached except the default branches of its three state machines and of the
-monitor register decode. That coverage was measured before the shift engines
-and the register RAM were introduced and has not been measured again. Not
-covered are host_sck above 25 MHz, metastability
-itself, the clock selector and PLL (the testbench checks only the order of
-link_pll_rst and dcsc_sel) and the real tile ASIC, whose SPI output delay is
-assumed.
+A second counter in ref_clk flips a phase toggle every 3 reference periods
+(30 ns, 3.75 dp cycles), which crosses into dp through the same two flops.
+At each change the dp side forms 5 R - L, in 2 ns steps, with R advancing by
+3 periods and L by 4 per dp cycle since the last change, and it sums the last
+four, modulo 2^30. Four changes sample four phases of dp_clk a quarter cycle
+apart, so the sum is 4 D of section 5.5, and D moves in steps of 2 ns. A
+pause of the reference shorter than the stall time enters D as the periods
+it lost, up to 63 dp cycles between changes. The sum taken at the end of a
+monitor window becomes 16 D (ref_phase) at the end of the next window if
+that window was in the return band without a stall. A reference that fails
+before its loss is declared therefore leaves D at its value of up to two
+windows (4.1 us) before the failure, which at 100 ppm differs from the value
+at the failure by less than 0.05 periods. A reference between 78.1 and
+89.8 MHz is not declared lost, and D then holds until it returns to the band
+or the loss is declared. During a dp reset the pending sum follows D, so the
+first window after the reset, which also sets epoch_valid, passes on the sum
+from its own start. The phase registers run through a dp reset and start at
+configuration, like L.

@@ -90,35 +90,44 @@ time. The steps are given in the table below, one dp cycle each.
 ======  ========================================================================
 Step    Action
 ======  ========================================================================
-1       d = 5 mark_coarse - L, modulo 2^28
-2       Read O of the tile
+1       d = 5 mark_coarse - L, modulo 2^28. Take 16 D and read P of the tile
+2       Read O of the tile and the epoch of O0
 3       16 d - O
 4       New O, or 16 d for the first mark after configuration, after an
         alignment loss or of a new epoch
-5       Write O. In an invalid epoch, O0 = O follows if O and O0 were
-        unknown or the mark is the first of a new epoch
-6       Read O0, then form the drift O - O0
-7-8     Drift times 13107 in one MULT18X18D, low 17 bits and then high 15 bits
-9       Round to the holdover offset
-10      Write the offset and form the mark entry
+5       Write O. Form P = O - 16 D, and in a valid epoch the group's jump J
+        when the mark is the first of a new epoch with a P of the old one
+6       In a valid epoch write P. In an invalid epoch, O0 = O follows if O0
+        is unknown or of another epoch than the mark
+7       Read O0, then form the drift O - O0
+8-9     Drift times 13107 in one MULT18X18D, low 17 bits and then high 15 bits
+10      Round to the holdover offset
+11      Write the offset and form the mark entry
 ======  ========================================================================
 
-A mark takes about 16 cycles from its selection to its entry. The mark entry
+A mark takes about 18 cycles from its selection to its entry. The mark entry
 uses the offset after its own update. The offset memory has one read port,
-which a host read of any address takes first. A read step (2, 6 and the
-capture read) then waits one cycle. In step 7 only bits 30:17 of the low
+which a host read of any address takes first. A read step (1, 2, 7 and the
+capture read) then waits one cycle. In step 8 only bits 30:17 of the low
 product are kept, because its low 17 bits never carry into bit 20 of the
 rounded sum, so the 2^19 rounding term is added as 4 at bit 17.
 
 When epoch_valid falls, every tile that has had an O since configuration
-owes O0 = O, including a tile whose link is retraining. The last O stays in
-the offset memory through an alignment loss, and a flag per tile records that
-one was written. The debt is kept as a pending flag. A hit of a tile with a pending flag uses an offset of
-zero, which equals the stored result. A mark first stores O0 from the old O
+owes O0, including a tile whose link is retraining. The last O and P stay in
+the offset memory through an alignment loss, and flags per tile record that
+an O was written and that a P was written in a valid epoch. The debt is kept
+as a pending flag. A capture reads P and adds 16 D_loss, and J when the epoch
+of the tile's O is the one that J started from, or reads O when the tile has
+no P. It writes O0, a holdover offset of zero and the epoch of O0, and
+clears the P flag. A hit of a tile with a pending flag uses an offset of
+zero, which equals the stored result. A mark first makes its tile's capture
 and then starts its update again. The sequencer settles the remaining flags
-while no tile is eligible. An epoch loss in the cycle of an O write leaves O0
-at the value before that write. O0 is never valid without an O, so a tile
-without any O when epoch_valid falls keeps O0 unknown until its first mark.
+while no tile is eligible. D_loss follows D while the epoch is valid, and it
+and J hold from the loss until the last capture is made, after which J is
+dropped. J is measured only outside that time. An epoch loss in the cycle of
+an O write leaves O0 at the value before that write. O0 is never valid
+without an O, so a tile without any O when epoch_valid falls keeps O0
+unknown until its first mark.
 
 The offset memory has no reset and starts at zero from configuration, and
 so do the flags and L. During a dp reset the sequencer leaves a job that has
@@ -148,9 +157,11 @@ frames of the other three tiles, for the sequencer or for hit_room keeps the
 L of its arrival at the head.
 
 The epoch (tag bits 6:0) of the mark that last wrote O is kept per tile
-with the O flags. Step 1 compares it with the epoch of the mark, and step 4
-loads 16 d when they differ. In an invalid epoch step 5 then writes O0 as
-well. A hit whose epoch differs from that of O takes no holdover offset.
+with the O flags, and so is the epoch of O0. Step 1 compares the first with
+the epoch of the mark, and step 4 loads 16 d when they differ. In an invalid
+epoch step 6 writes O0 as well when the epoch of O0 differs from that of the
+mark. A hit whose epoch differs from that of O takes no holdover offset.
+The group keeps one J with the epochs before and after it.
 
 5.10 Throughput
 ---------------
@@ -187,11 +198,11 @@ State                   Width  Storage
 ======================  =====  ==================================================
 Sequence last           16     LUT RAM
 Head time               26     Registers
-Flags                   7      Registers (sequence known, O valid, O written,
-                               O0 valid, O0 owed, entry in progress, first word
-                               at the head)
-Epoch of O              7      Registers
-O, O0, holdover offset  32     Offset memory, LUT RAM with one read port
+Flags                   8      Registers (sequence known, O valid, O written,
+                               P written, O0 valid, O0 owed, entry in progress,
+                               first word at the head)
+Epochs of O and O0      14     Registers
+O, O0, offset, P        32     Offset memory, LUT RAM with one read port
 Counters                32     Counter memory, LUT RAM with a read copy
 Pending stall count     6      Registers
 ======================  =====  ==================================================

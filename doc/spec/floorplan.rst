@@ -27,19 +27,19 @@ rx_bank7      2-21      2-47     tiles[0..3].receiver                  Lanes of 
 rx_bank6      2-21      48-93    tiles[4..7].receiver                  Lanes of bank 6 on rows 53 to 71
 rx_bank2      105-124   2-47     tiles[8..11].receiver                 Lanes of bank 2 on rows 14 to 32
 rx_bank3      105-124   48-93    tiles[12..15].receiver                Lanes of bank 3 on rows 53 to 71
-correct_ul    22-31     2-47     groups[0].correction                  Reads the FIFOs of tiles 0 to 3
-correct_ll    22-31     48-93    groups[1].correction                  Reads the FIFOs of tiles 4 to 7
-correct_ur    95-104    2-47     groups[2].correction                  Reads the FIFOs of tiles 8 to 11
-correct_lr    95-104    48-93    groups[3].correction                  Reads the FIFOs of tiles 12 to 15
-output        32-94     2-19     output_path, registers, clocks        Bus and host SPI in bank 0, HyperRAM in
+correct_ul    22-33     2-47     groups[0].correction                  Reads the FIFOs of tiles 0 to 3
+correct_ll    22-33     48-93    groups[1].correction                  Reads the FIFOs of tiles 4 to 7
+correct_ur    93-104    2-47     groups[2].correction                  Reads the FIFOs of tiles 8 to 11
+correct_lr    93-104    48-93    groups[3].correction                  Reads the FIFOs of tiles 12 to 15
+output        34-92     2-19     output_path, registers, clocks        Bus and host SPI in bank 0, HyperRAM in
                                                                        bank 1
-lane0         32-63     20-42    lanes.lanes[0]                        Multiplier row 34
-lane1         64-94     20-42    lanes.lanes[1]                        Multiplier row 34
-builder       32-94     43-59    builder (not its tiles), counter      Equal reach to both edges and to the four
+lane0         34-63     20-42    lanes.lanes[0]                        Multiplier row 34
+lane1         64-92     20-42    lanes.lanes[1]                        Multiplier row 34
+builder       34-92     43-60    builder (not its tiles), counter      Equal reach to both edges and to the four
                                  bank (receiver_counters)              lanes, block RAM row 46
-lane2         32-63     60-82    lanes.lanes[2]                        Below multiplier row 58
-lane3         64-94     60-82    lanes.lanes[3]                        Below multiplier row 58
-pce           32-94     83-93    position, join_results                Beside block RAM row 82 for the crystal
+lane2         34-63     61-82    lanes.lanes[2]                        Below multiplier row 58
+lane3         64-92     61-82    lanes.lanes[3]                        Below multiplier row 58
+pce           34-92     83-93    position, join_results                Beside block RAM row 82 for the crystal
                                                                        map and gain tables
 lane0_mult    2-63      34       multipliers of lanes.lanes[0]         Adder tree beside its products
 lane1_mult    64-124    34       multipliers of lanes.lanes[1]         Adder tree beside its products

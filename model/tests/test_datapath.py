@@ -95,6 +95,48 @@ def test_holdover_offset_new_epoch():
     assert list(offsets) == [0, 0, 0, 0, 0, 5, 5]
 
 
+def test_holdover_offset_link_down_before_loss():
+    # Tile 0 marks with d = 0, its link goes down, and D moves by 10 steps
+    # before the epoch loss. After realignment in holdover its d has moved
+    # by 35, so the drift since the loss is 25 steps and the offset is 5.
+    # O0 from the last O would leave out the 10 steps before the loss.
+    entries = blank_entries(3)
+    entries["kind"][:] = [1, 1, 0]
+    entries["coarse"][:] = [1000, 2000, 2010]
+    entries["tag"][:] = [0x01, 0x81, 0x81]
+    entries["epoch_invalid"][:] = [False, True, True]
+    entries["arrival"][:] = [0.0, 2.0, 3.0]
+    entries["realigned"] = np.array([False, True, False])
+    entries["falls"] = [(1.0, (160, 0, 0, 0))]
+    local_time = np.array([5000, 9965, 10015])
+    fields = datapath.correct(entries, nominal_tables(), datapath.new_counters())
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time)
+    assert list(offsets) == [0, 5, 5]
+
+
+def test_holdover_offset_link_down_across_a_sync():
+    # Tiles 0 and 1 mark in epoch 0, a sync pulse restarts the count from
+    # 46,330,624, and tile 1 marks in epoch 1, which gives the group's jump
+    # of -80 times that count. Tile 0 is down across the sync and the loss,
+    # after 4 steps of drift. Its first mark after realignment in holdover
+    # shows 25 more steps, so its offset is 5 with the jump and 0 without.
+    count = 46330624
+    entries = blank_entries(4)
+    entries["kind"][:] = [1, 1, 1, 1]
+    entries["tile"][:] = [0, 1, 1, 0]
+    entries["coarse"][:] = [46330524, 46330530, 10, 300]
+    entries["tag"][:] = [0x00, 0x00, 0x01, 0x81]
+    entries["epoch_invalid"][:] = [False, False, False, True]
+    entries["arrival"][:] = [0.0, 1.0, 2.0, 4.0]
+    entries["realigned"] = np.array([False, False, False, True])
+    entries["falls"] = [(3.0, (64, 0, 0, 0))]
+    local_time = np.array([5 * 46330524, 5 * 46330530 - 8, 5 * count + 42,
+                           1500 - (29 - 5 * count)]) % (1 << 28)
+    fields = datapath.correct(entries, nominal_tables(), datapath.new_counters())
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time)
+    assert list(offsets) == [0, 0, 0, 5]
+
+
 # =============================================================================
 # Merge and window
 # =============================================================================

@@ -67,7 +67,7 @@ def test_timebase_round_trip():
 
 
 def test_trace_without_end_fails(tmp_path):
-    write_trace(tmp_path / "trace.txt", ["mark 0 1 10 100 0 1000100.000"])
+    write_trace(tmp_path / "trace.txt", ["mark 0 1 10 100 0 0 1000100.000"])
     with pytest.raises(testbench_trace.TraceError):
         testbench_trace.read(tmp_path / "trace.txt")
     write_trace(tmp_path / "trace.txt", ["mark 0 1 10", "end 1000200.000"])
@@ -85,9 +85,10 @@ def test_apply_marks_and_losses(tmp_path):
     sim = testbench_trace.Timebase(1e6, 15.0, 4.0, 400.0).to_sim
     lines = [f"aligned 0 0 {sim(2.5e6):.3f}", f"aligned 0 1 {sim(2.8e6):.3f}",
              f"epoch 0 {sim(3.5e6):.3f}"]
-    lines += [f"mark 0 1 {coarse} {coarse * 5 + 7} 0 {sim(arrival + 1e5):.3f}"
+    lines += [f"fall {group} 0 {sim(3.516e6):.3f}" for group in range(4)]
+    lines += [f"mark 0 1 {coarse} {coarse * 5 + 7} 0 0 {sim(arrival + 1e5):.3f}"
               for _, _, coarse, arrival in rows[:4] if coarse != 300]
-    lines += [f"mark 1 1 105 532 0 {sim(1.1e6):.3f}", f"mark 2 1 999 0 0 {sim(1.1e6):.3f}",
+    lines += [f"mark 1 1 105 532 0 0 {sim(1.1e6):.3f}", f"mark 2 1 999 0 0 0 {sim(1.1e6):.3f}",
               f"end {sim(5e6):.3f}"]
     write_trace(tmp_path / "trace.txt", lines)
     entries, events, problems = testbench_trace.apply(entries, testbench_trace.read(tmp_path / "trace.txt"))
@@ -115,7 +116,8 @@ def test_apply_across_a_sync_pulse(tmp_path):
     sim = testbench_trace.Timebase(1e6, 15.0, 4.0, 400.0).to_sim
     stamps = [0, 500, 1500, 2000, 2500]
     lines = [f"epoch 0 {sim(4.5e6):.3f}"]
-    lines += [f"mark 3 {tag & 1} {coarse} {stamp} 0 {sim(arrival + 1e5):.3f}"
+    lines += [f"fall {group} 0 {sim(4.516e6):.3f}" for group in range(4)]
+    lines += [f"mark 3 {tag & 1} {coarse} {stamp} 0 0 {sim(arrival + 1e5):.3f}"
               for (_, _, coarse, arrival), tag, stamp in zip(rows, entries["tag"], stamps)]
     lines += [f"end {sim(6e6):.3f}"]
     write_trace(tmp_path / "trace.txt", lines)

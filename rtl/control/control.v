@@ -31,6 +31,7 @@ module control #(
     output [31:0]  cfg_wdata,
     input  [31:0]  cfg_rdata,
     output         epoch_valid,
+    output [31:0]  ref_phase,
     output         dcsc_sel,
     output         link_pll_rst,
 
@@ -192,7 +193,8 @@ module control #(
         .dcsc_sel     (dcsc_sel),
         .link_pll_rst (link_pll_rst),
         .epoch_valid  (epoch_valid),
-        .ref_present  (ref_present)
+        .ref_present  (ref_present),
+        .ref_phase    (ref_phase)
     );
 
 endmodule

@@ -20,7 +20,8 @@ module control_ref_monitor #(
     output reg        dcsc_sel,
     output reg        link_pll_rst,
     output reg        epoch_valid,
-    output reg        ref_present
+    output reg        ref_present,
+    output     [31:0] ref_phase
 );
 
     // Window of 256 dp cycles holds 51.2 divider edges at 100 MHz
@@ -40,9 +41,11 @@ module control_ref_monitor #(
     // These registers have no reset because ref_clk may be stopped. Only their
     // changes are observed on the dp side, so their start values do not matter.
     /* verilator lint_off PROCASSINIT */
-    reg [2:0] divider     = 3'd0;
-    reg [2:0] sync_shift  = 3'd0;
-    reg       sync_toggle = 1'b0;
+    reg [2:0] divider      = 3'd0;
+    reg [2:0] sync_shift   = 3'd0;
+    reg       sync_toggle  = 1'b0;
+    reg [1:0] phase_count  = 2'd0;
+    reg       phase_toggle = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge ref_clk) begin
@@ -50,6 +53,11 @@ module control_ref_monitor #(
         sync_shift <= {sync_shift[1:0], sync_p};
         // No enable, so the toggle is one LUT in front of its flop
         sync_toggle <= sync_toggle ^ (sync_shift[1] && !sync_shift[2]);
+
+        // The phase toggle changes every 3 periods, 3.75 dp cycles, so four
+        // changes sample four phases of dp_clk a quarter cycle apart.
+        phase_count  <= (phase_count == 2'd2) ? 2'd0 : phase_count + 2'd1;
+        phase_toggle <= phase_toggle ^ (phase_count == 2'd2);
     end
 
     // =====================================================================
@@ -58,12 +66,49 @@ module control_ref_monitor #(
     wire divider_seen;
     wire toggle_seen;
     wire local_seen;
+    wire phase_seen;
 
-    control_sync #(.WIDTH(3)) ref_sync (
+    control_sync #(.WIDTH(4)) ref_sync (
         .clk (clk),
-        .in  ({force_local, sync_toggle, divider[2]}),
-        .out ({local_seen, toggle_seen, divider_seen})
+        .in  ({phase_toggle, force_local, sync_toggle, divider[2]}),
+        .out ({phase_seen, local_seen, toggle_seen, divider_seen})
     );
+
+    // ---------------------------------------------------------------------
+    // Reference phase
+    // ---------------------------------------------------------------------
+    // Each change of the phase toggle gives 5 R - L in 2 ns steps, with R
+    // counting reference periods and L dp cycles times 4. The sum of the
+    // last four is 4 D, which averages the sampling steps of the four
+    // phases. Every sum is kept modulo 2^30, so the wraps cancel. These
+    // registers run through a dp reset and start at configuration, like L.
+    /* verilator lint_off PROCASSINIT */
+    reg        phase_last  = 1'b0;
+    reg [5:0]  phase_gap   = 6'd0;
+    reg [29:0] phase_step0 = 30'd0;
+    reg [29:0] phase_step1 = 30'd0;
+    reg [29:0] phase_step2 = 30'd0;
+    reg [29:0] phase_step3 = 30'd0;
+    reg [29:0] phase_pair0 = 30'd0;
+    reg [29:0] phase_pair1 = 30'd0;
+    reg [29:0] phase_sum   = 30'd0;
+    /* verilator lint_on PROCASSINIT */
+
+    wire phase_edge = phase_seen ^ phase_last;
+
+    always @(posedge clk) begin
+        phase_last <= phase_seen;
+        phase_gap  <= phase_edge ? 6'd1 : phase_gap + {5'd0, phase_gap != 6'd63};
+        if (phase_edge) begin
+            phase_step0 <= phase_step0 + 30'd15 - {22'd0, phase_gap, 2'b00};
+            phase_step1 <= phase_step0;
+            phase_step2 <= phase_step1;
+            phase_step3 <= phase_step2;
+        end
+        phase_pair0 <= phase_step0 + phase_step1;
+        phase_pair1 <= phase_step2 + phase_step3;
+        phase_sum   <= phase_pair0 + phase_pair1;
+    end
 
     // ---------------------------------------------------------------------
     // Edge counting
@@ -127,6 +172,25 @@ module control_ref_monitor #(
             end
         end
     end
+
+    // A sum reaches ref_phase (16 D) only after the window that follows it
+    // was in the return band without a stall, so a reference that fails
+    // before the loss is declared leaves D as it was up to two windows
+    // (4.1 us) earlier. During a dp reset the pending sum follows D, so the
+    // first window after the reset passes on a sum from its own start.
+    /* verilator lint_off PROCASSINIT */
+    reg [29:0] phase_pending = 30'd0;
+    reg [29:0] phase_checked = 30'd0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        if (window_end && window_good)
+            phase_checked <= phase_pending;
+        if (rst || window_end)
+            phase_pending <= phase_sum;
+    end
+
+    assign ref_phase = {phase_checked, 2'b00};
 
     // ---------------------------------------------------------------------
     // DCSC sequence

@@ -9,8 +9,12 @@ module control_sync #(
     output [WIDTH-1:0] out
 );
 
-    (* async_reg = "true" *) reg [WIDTH-1:0] meta;
-    (* async_reg = "true" *) reg [WIDTH-1:0] level;
+    // Start values keep a four-state simulation free of unknowns before the
+    // first input change
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) reg [WIDTH-1:0] meta  = {WIDTH{1'b0}};
+    (* async_reg = "true" *) reg [WIDTH-1:0] level = {WIDTH{1'b0}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk) begin
         meta  <= in;

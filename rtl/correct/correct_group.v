@@ -15,6 +15,7 @@ module correct_group #(
     output     [3:0]   fifo_ready,
     input      [3:0]   rx_aligned,
     input              epoch_valid,
+    input      [31:0]  ref_phase,
 
     output     [3:0]   hit_wr,
     output     [431:0] hit_wdata,
@@ -41,7 +42,8 @@ module correct_group #(
                      KIND_STALLS = 2'd3;
     localparam [1:0] REG_OFFSET  = 2'd0,
                      REG_BASE    = 2'd1,
-                     REG_HOLD    = 2'd2;
+                     REG_HOLD    = 2'd2,
+                     REG_PHASE   = 2'd3;
 
     integer i, j, k, m, n;
 
@@ -96,8 +98,16 @@ module correct_group #(
     reg [3:0] offset_held  = 4'd0;  // O written since configuration
     reg [27:0] offset_epoch = 28'd0;  // epoch tag of the mark that wrote O, 7 bits a tile
     reg [3:0] base_valid   = 4'd0;
-    reg [3:0] base_pending = 4'd0;  // O0 = O owed since the last epoch loss
+    reg [3:0] base_pending = 4'd0;  // O0 owed since the last epoch loss
+    reg [27:0] base_epoch  = 28'd0;  // epoch tag that O0 belongs to, 7 bits a tile
+    reg [3:0] phase_valid  = 4'd0;  // P written in a valid epoch since the last capture
+    reg [31:0] fall_phase  = 32'd0;  // 16 D at the epoch loss
+    reg        settling    = 1'b0;   // captures owed since the epoch loss
+    reg        jump_valid  = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    reg [31:0] jump;                 // change of P at the last sync pulse
+    reg [6:0]  jump_from;
+    reg [6:0]  jump_to;
     reg [3:0] inflight;
 
     // =========================================================================
@@ -119,7 +129,9 @@ module correct_group #(
                      SEQ_ENTRY      = 5'd13,
                      SEQ_CAP_READ   = 5'd14,
                      SEQ_CAP_BASE   = 5'd15,
-                     SEQ_CAP_HOLD   = 5'd16;
+                     SEQ_CAP_HOLD   = 5'd16,
+                     SEQ_WRITE_P    = 5'd17,
+                     SEQ_CAP_ADD    = 5'd18;
 
     reg  [4:0]  sequencer;
     reg  [1:0]  job_tile;
@@ -984,7 +996,9 @@ module correct_group #(
     wire        sequencer_idle = sequencer == SEQ_IDLE;
 
     wire [1:0]  sequencer_register = sequencer_idle ? REG_HOLD :
-                                     sequencer == SEQ_READ_BASE ? REG_BASE : REG_OFFSET;
+                                     sequencer == SEQ_READ_BASE ? REG_BASE :
+                                     (sequencer == SEQ_STEP || (sequencer == SEQ_CAP_READ && job_phased)) ?
+                                     REG_PHASE : REG_OFFSET;
     wire [3:0]  offset_port = cfg_rd ? {cfg_addr[1:0] - 2'd1, cfg_tile} : {sequencer_register, job_tile};
 
     assign offset_value = offset_memory[offset_port];
@@ -1009,6 +1023,16 @@ module correct_group #(
     reg  [27:0] job_step;
     reg         job_known;
     reg         job_same_epoch;
+    reg         job_base_same;
+    reg  [31:0] job_phase;
+    reg  [31:0] job_phase_old;
+    reg  [31:0] job_phase_new;
+    reg         job_phase_known;
+    reg  [6:0]  job_epoch_old;
+    reg         job_phase_write;
+    reg         job_learn;
+    reg         job_base_first;
+    reg  [31:0] capture_term;
     reg  [31:0] work_data;
     reg  [31:0] work_value;
     reg  [13:0] product_low;
@@ -1028,23 +1052,26 @@ module correct_group #(
     reg        job_offset;
     reg        job_base;
     reg        job_pending;
+    reg        job_phased;
+    reg        job_jump;
     wire [1:0] job_tile_next = (sequencer == SEQ_IDLE) ? (mark_start ? word_tile : pending_tile) : job_tile;
 
     wire capture_first = job_pending || (epoch_fall && job_offset);
-    // O0 of an older epoch is replaced, because the coarse count has restarted
-    wire base_first    = !epoch_valid && (!job_same_epoch || (!job_offset && !job_base));
+    // O0 of another epoch is replaced, because the coarse count has restarted
+    wire base_first    = !epoch_valid && (!job_base || !job_base_same);
 
     // An alignment loss after O was formed makes the job form it again.
     wire offset_stale  = job_known != job_offset;
 
     assign offset_commit     = sequencer == SEQ_WRITE_O && !capture_first && !offset_stale;
     assign sequencer_write   = offset_commit || sequencer == SEQ_WRITE_BASE || sequencer == SEQ_WRITE_HOLD ||
+                               (sequencer == SEQ_WRITE_P && job_phase_write) ||
                                ((sequencer == SEQ_CAP_BASE || sequencer == SEQ_CAP_HOLD) && !dp_rst);
-    assign sequencer_address = {(sequencer == SEQ_READ_O || sequencer == SEQ_CAP_READ ||
-                                 sequencer == SEQ_WRITE_O) ? REG_OFFSET :
+    assign sequencer_address = {sequencer == SEQ_WRITE_O ? REG_OFFSET :
+                                sequencer == SEQ_WRITE_P ? REG_PHASE :
                                 (sequencer == SEQ_WRITE_HOLD || sequencer == SEQ_CAP_HOLD) ? REG_HOLD :
                                 REG_BASE, job_tile};
-    assign sequencer_data    = work_data;
+    assign sequencer_data    = (sequencer == SEQ_WRITE_P) ? job_phase_new : work_data;
 
     // One multiplier takes the low 17 bits and then the signed high 15 bits
     // of the drift, from a register. The low 17 bits of the low product
@@ -1068,7 +1095,7 @@ module correct_group #(
     // written O runs on through the reset up to its offset write, because O,
     // O0 and the offset are kept and must stay in step. Its mark entry is
     // dropped when the offset write falls in the reset.
-    wire job_committed = sequencer == SEQ_WRITE_BASE || sequencer == SEQ_READ_BASE ||
+    wire job_committed = sequencer == SEQ_WRITE_P || sequencer == SEQ_WRITE_BASE || sequencer == SEQ_READ_BASE ||
                          sequencer == SEQ_DRIFT || sequencer == SEQ_MULT_LOW ||
                          sequencer == SEQ_MULT_HIGH || sequencer == SEQ_ROUND || offset_commit;
 
@@ -1095,17 +1122,25 @@ module correct_group #(
                     job_tile  <= pick;
                 end
 
-            // d = 5 mark_coarse - L, kept modulo 2^28
-            SEQ_STEP: begin
-                job_step       <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
-                job_same_epoch <= offset_epoch[7 * job_tile +: 7] == job_epoch;
-                sequencer      <= SEQ_READ_O;
-            end
+            // d = 5 mark_coarse - L, kept modulo 2^28, with the reference
+            // phase and the tile's P of this step
+            SEQ_STEP:
+                if (!cfg_rd) begin
+                    job_step        <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
+                    job_same_epoch  <= offset_epoch[7 * job_tile +: 7] == job_epoch;
+                    job_epoch_old   <= offset_epoch[7 * job_tile +: 7];
+                    job_phase       <= ref_phase;
+                    job_phase_old   <= offset_value;
+                    job_phase_known <= phase_valid[job_tile];
+                    sequencer       <= SEQ_READ_O;
+                end
 
+            // A capture before the update can change the epoch of O0
             SEQ_READ_O:
                 if (!cfg_rd) begin
-                    work_data <= offset_value;
-                    sequencer <= SEQ_ERROR;
+                    work_data     <= offset_value;
+                    job_base_same <= base_epoch[7 * job_tile +: 7] == job_epoch;
+                    sequencer     <= SEQ_ERROR;
                 end
 
             SEQ_ERROR: begin
@@ -1122,10 +1157,20 @@ module correct_group #(
                 sequencer <= SEQ_WRITE_O;
             end
 
-            SEQ_WRITE_O:
-                sequencer <= capture_first ? SEQ_CAP_READ :
-                             offset_stale ? SEQ_NEW_O :
-                             base_first ? SEQ_WRITE_BASE : SEQ_READ_BASE;
+            // P of a valid epoch is written with O. The first mark of a new
+            // epoch with a P of the old one measures the jump of P.
+            SEQ_WRITE_O: begin
+                job_phase_new   <= work_data - job_phase;
+                job_phase_write <= epoch_valid;
+                job_learn       <= epoch_valid && !settling && job_epoch == job_epoch_old + 7'd1 &&
+                                   job_known && job_phase_known && !(jump_valid && jump_to == job_epoch);
+                job_base_first  <= base_first;
+                sequencer       <= capture_first ? SEQ_CAP_READ :
+                                   offset_stale ? SEQ_NEW_O : SEQ_WRITE_P;
+            end
+
+            SEQ_WRITE_P:
+                sequencer <= job_base_first ? SEQ_WRITE_BASE : SEQ_READ_BASE;
 
             SEQ_WRITE_BASE:
                 sequencer <= SEQ_READ_BASE;
@@ -1169,11 +1214,19 @@ module correct_group #(
                 if (mark_load)
                     sequencer <= SEQ_IDLE;
 
+            // O0 = P + 16 D at the loss, plus the jump for a P of the
+            // epoch before it, or O0 = O for a tile without P
             SEQ_CAP_READ:
                 if (!cfg_rd) begin
-                    work_data <= offset_value;
-                    sequencer <= SEQ_CAP_BASE;
+                    work_data    <= offset_value;
+                    capture_term <= fall_phase + (job_jump ? jump : 32'd0);
+                    sequencer    <= SEQ_CAP_ADD;
                 end
+
+            SEQ_CAP_ADD: begin
+                work_data <= work_data + (job_phased ? capture_term : 32'd0);
+                sequencer <= SEQ_CAP_BASE;
+            end
 
             SEQ_CAP_BASE: begin
                 work_data <= 32'd0;
@@ -1198,11 +1251,15 @@ module correct_group #(
     wire offset_load   = offset_commit && configured;
     wire base_capture  = sequencer == SEQ_CAP_HOLD && !dp_rst && configured;
     wire base_load     = sequencer == SEQ_WRITE_BASE && configured;
+    wire phase_load    = sequencer == SEQ_WRITE_P && job_phase_write && configured;
+    wire jump_load     = sequencer == SEQ_WRITE_P && job_learn && configured;
 
     reg [3:0] offset_valid_next;
     reg [3:0] base_valid_next;
     reg [3:0] base_pending_next;
     reg [3:0] offset_held_next;
+    reg [3:0] phase_valid_next;
+    reg [3:0] jump_owed;
 
     // An epoch loss owes O0 from the last O written, also for a tile whose
     // link is retraining, because its first mark after realignment would
@@ -1216,6 +1273,9 @@ module correct_group #(
                                     (base_load && job_tile == m[1:0]);
             base_pending_next[m]  = (base_capture && job_tile == m[1:0]) ? 1'b0 :
                                     epoch_fall ? offset_held[m] : base_pending[m];
+            phase_valid_next[m]   = (base_capture && job_tile == m[1:0]) ? 1'b0 :
+                                    phase_valid[m] || (phase_load && job_tile == m[1:0]);
+            jump_owed[m]          = jump_valid && offset_epoch[7 * m +: 7] == jump_from;
         end
     end
 
@@ -1228,8 +1288,36 @@ module correct_group #(
         job_offset   <= offset_valid_next[job_tile_next];
         job_base     <= base_valid_next[job_tile_next];
         job_pending  <= base_pending_next[job_tile_next];
+        job_phased   <= phase_valid_next[job_tile_next];
+        job_jump     <= jump_owed[job_tile_next];
+        phase_valid  <= phase_valid_next;
         if (offset_load)
             offset_epoch[7 * job_tile +: 7] <= job_epoch;
+        if (base_load)
+            base_epoch[7 * job_tile +: 7] <= job_epoch;
+        else if (base_capture)
+            base_epoch[7 * job_tile +: 7] <= (job_phased && job_jump) ? jump_to :
+                                             offset_epoch[7 * job_tile +: 7];
+    end
+
+    // =========================================================================
+    // Reference phase at the loss and the jump of a sync pulse
+    // =========================================================================
+    // D at the loss follows ref_phase while the epoch is valid. It and the
+    // jump hold from the loss until every capture it owes is made.
+    always @(posedge dp_clk) begin
+        if (epoch_valid && !settling)
+            fall_phase <= ref_phase;
+        settling <= epoch_fall || (settling && base_pending_next != 4'd0);
+
+        if (jump_load) begin
+            jump       <= job_phase_new - job_phase_old;
+            jump_from  <= job_epoch_old;
+            jump_to    <= job_epoch;
+            jump_valid <= 1'b1;
+        end else if (settling && base_pending_next == 4'd0) begin
+            jump_valid <= 1'b0;
+        end
     end
 
     always @(posedge dp_clk) begin

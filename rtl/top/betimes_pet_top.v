@@ -184,8 +184,9 @@ module betimes_pet_top #(
     // =========================================================================
     // Registers, tile SPI and reference monitor
     // =========================================================================
-    wire epoch_valid;
-    wire host_miso_data;
+    wire        epoch_valid;
+    wire [31:0] ref_phase;
+    wire        host_miso_data;
 
     control registers (
         .host_sck      (host_sck),
@@ -208,6 +209,7 @@ module betimes_pet_top #(
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata),
         .epoch_valid   (epoch_valid),
+        .ref_phase     (ref_phase),
         .dcsc_sel      (dcsc_sel),
         .link_pll_rst  (link_pll_rst),
         .ref_clk       (ref_clk_p),
@@ -236,6 +238,24 @@ module betimes_pet_top #(
                 epoch_valid_q <= epoch_valid;
 
             assign epoch_valid_copy[epoch] = epoch_valid_q;
+        end
+    endgenerate
+
+    // Each engine takes the reference phase through a copy of its own, one
+    // cycle late like its epoch_valid
+    wire [127:0] ref_phase_copy;
+
+    generate
+        for (epoch = 0; epoch < 4; epoch = epoch + 1) begin : phase_copies
+            reg [31:0] ref_phase_q;
+
+            initial ref_phase_q = 32'd0;
+
+            (* keep *)
+            always @(posedge dp_clk)
+                ref_phase_q <= ref_phase;
+
+            assign ref_phase_copy[32 * epoch +: 32] = ref_phase_q;
         end
     endgenerate
 
@@ -330,6 +350,7 @@ module betimes_pet_top #(
                 .fifo_ready  (link_fifo_ready[4 * group + 3 : 4 * group]),
                 .rx_aligned  (rx_aligned[4 * group + 3 : 4 * group]),
                 .epoch_valid (epoch_valid_copy[group]),
+                .ref_phase   (ref_phase_copy[32 * group +: 32]),
                 .hit_wr      (hit_wr[4 * group + 3 : 4 * group]),
                 .hit_wdata   (hit_wdata[432 * group + 431 : 432 * group]),
                 .hit_room    (hit_room[4 * group + 3 : 4 * group]),

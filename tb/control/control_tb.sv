@@ -64,6 +64,7 @@ module control_tb;
     wire  [31:0] cfg_wdata;
     wire  [31:0] cfg_rdata;
     wire         epoch_valid;
+    wire  [31:0] ref_phase;
     reg          epoch_dropped = 1'b0;
 
     always @(negedge epoch_valid)
@@ -92,6 +93,7 @@ module control_tb;
         .cfg_wdata     (cfg_wdata),
         .cfg_rdata     (cfg_rdata),
         .epoch_valid   (epoch_valid),
+        .ref_phase     (ref_phase),
         .dcsc_sel      (dcsc_sel),
         .link_pll_rst  (link_pll_rst),
         .ref_clk       (ref_clk),
@@ -246,6 +248,21 @@ module control_tb;
                                   dut.monitor.state));
         if (dut.monitor.ref_present === 1'b1)
             ref_present_checked++;
+    end
+
+    // ref_phase has no reset, and must stay known from the end of the first
+    // dp reset through every later reset, clock stop and loss
+    bit dp_started     = 1'b0;
+    int unknown_phases = 0;
+
+    always @(negedge dp_clk) begin
+        if (!tb_dp_rst)
+            dp_started = 1'b1;
+        if (dp_started && $isunknown(ref_phase)) begin
+            if (unknown_phases == 0)
+                check(1'b0, $sformatf("ref_phase unknown: %h", ref_phase));
+            unknown_phases++;
+        end
     end
 
     // cfg strobes are single cycles and never issued from reset
@@ -470,7 +487,8 @@ module control_tb;
         @(posedge dp_clk)  tb_dp_rst  <= 1'b0;
         stamp = $realtime;
         check(!$isunknown({host_miso, soft_reset, tile_spi_sck, tile_spi_cs_n, tile_spi_mosi,
-                           cfg_wr, cfg_rd, cfg_addr, cfg_wdata, epoch_valid, dcsc_sel, link_pll_rst}),
+                           cfg_wr, cfg_rd, cfg_addr, cfg_wdata, epoch_valid, ref_phase, dcsc_sel,
+                           link_pll_rst}),
               "outputs known after reset");
         check(link_pll_rst === 1'b1 && dcsc_sel === 1'b0, "PLLs held on ref_clk after dp reset");
         check(epoch_valid === 1'b0, "epoch invalid after dp reset");
@@ -826,6 +844,7 @@ module control_tb;
         check(holds_checked >= 4 && releases_checked >= 3, "DCSC sequence lengths checked");
         check(ref_present_checked > 0, "ref_present seen set in RUN_REF");
         check(engine_worst <= 24, "request engine time");
+        $display("%t %0d dp cycles with ref_phase unknown", $realtime, unknown_phases);
         if (errors == 0)
             $display("TEST PASSED");
         else

@@ -19,7 +19,7 @@ done
 # ---------------------------------------------------------------------------
 # Testbenches on one copy of the RTL
 # ---------------------------------------------------------------------------
-BENCHES="control_tb regs_collision_tb"
+BENCHES="control_tb regs_collision_tb ref_phase_tb"
 
 run_bench() {
     local top=$1 rtl=$2 log=$3
@@ -78,7 +78,7 @@ echo "PASS: testbenches, Verilator"
 mutants=(
     "control_bridge_dp.v|if (!request_seen) begin|if (1'b1) begin"
     "control_ref_monitor.v|if (sync_pulse && !target)|if (sync_pulse)"
-    "control_ref_monitor.v|link_pll_rst <= 1'b1;\n                    losses|link_pll_rst <= 1'b0;\n                    losses"
+    "control_ref_monitor.v|link_pll_rst <= 1'b1;\n                    ref_present  <= 1'b0;\n                    losses|link_pll_rst <= 1'b0;\n                    ref_present  <= 1'b0;\n                    losses"
     "control_ref_monitor.v|RETURN_WINDOWS = 5'd16|RETURN_WINDOWS = 5'd1"
     "control_host_spi.v|LOAD_BIT = 7'd64|LOAD_BIT = 7'd63"
     "control_regs.v|if (!rst && state == S_RESPOND)|if (rst || state == S_RESPOND)"
@@ -93,6 +93,12 @@ mutants=(
     "control_regs.v|fold_state == F_WRITE && !host_turn|fold_state == F_WRITE || !host_turn"
     "control_regs.v|if (host_turn && !rx_collision) begin|if (host_turn) begin"
     "control_regs.v|read_unfolded <= {1'b0, fold_holds} + {1'b0, count_waits};|read_unfolded <= {1'b0, count_waits};"
+    "control_ref_monitor.v|reg [29:0] phase_step0 = 30'd0;\n    reg [29:0] phase_step1 = 30'd0;\n    reg [29:0] phase_step2 = 30'd0;\n    reg [29:0] phase_step3 = 30'd0;|reg [27:0] phase_step0 = 28'd0;\n    reg [27:0] phase_step1 = 28'd0;\n    reg [27:0] phase_step2 = 28'd0;\n    reg [27:0] phase_step3 = 28'd0;"
+    "control_ref_monitor.v|reg [5:0]  phase_gap   = 6'd0;|reg [2:0]  phase_gap   = 3'd0;"
+    "control_ref_monitor.v|assign ref_phase = {phase_checked, 2'b00};|assign ref_phase = {phase_sum, 2'b00};"
+    "control_ref_monitor.v|if (window_end && window_good)\n            phase_checked|if (window_end)\n            phase_checked"
+    "control_ref_monitor.v|            phase_pending <= phase_sum;|            if (!rst) phase_pending <= phase_sum;"
+    "control_sync.v|meta  = {WIDTH{1'b0}};\n    (* async_reg = \"true\" *) reg [WIDTH-1:0] level = {WIDTH{1'b0}};|meta;\n    (* async_reg = \"true\" *) reg [WIDTH-1:0] level;"
 )
 
 missed=0

@@ -55,7 +55,17 @@ SCENARIOS = {
                   2400, 5400, {"bound": True, "reference": True, "traced": True}),
     "quiet_resets": ("quiet_resets", ["+stall_per_mille=20", "+reject_per_mille=300", "+reject_limit=13",
                                       "+quiet_resets=1", "+zero_us=300"], 1200, 1500, {}),
+    "sync_down": ("sync_down", ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                RELEASE_ZERO],
+                  2800, 5400, {"bound": True, "reference": True, "traced": True, "down_tile": 12}),
+    "down_loss": ("down_loss", ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                RELEASE_ZERO],
+                  2800, 5400, {"bound": True, "reference": True, "traced": True, "down_tile": 9}),
 }
+# Oscillator offset (ppm of period against simulation time, TB_OSC_PPM) of
+# the scenarios that do not run at -35. The reference runs at +15, so these
+# put osc_25 49.9 and 97.4 ppm slow against it.
+OSCILLATOR_PPM = {"sync_down": 64.9, "down_loss": 112.4}
 CI_SCENARIOS = ["short", "resets", "quiet_resets"]
 RELEASE_SCENARIOS = list(SCENARIOS)
 
@@ -436,7 +446,9 @@ def analyse(name, checks, stimulus, folder, log, trace=None):
             miss(f"{untimed_after} singles after the sync at {sync:.0f} us with the untimed flag")
         if not holdover or not after:
             miss("no single in holdover or after the sync")
-        misses += holdover_check(stimulus, folder, lines)
+        misses += holdover_check(stimulus, folder, lines, checks.get("down_tile"))
+        if checks.get("traced"):
+            misses += physical_check(folder, received, starts, loss, end_us, checks.get("down_tile"), lines)
 
     lines += re.findall(r"^tb_top: tile \d+ lanes cut.*$", text, re.M)
     report = "\n".join(lines)
@@ -532,11 +544,12 @@ def tile_periods(table, model_ps):
     return counted + (model_ps - start) * (1 + ppm * 1e-6) / 1e4
 
 
-def holdover_check(stimulus, folder, lines):
+def holdover_check(stimulus, folder, lines, down_tile=None):
     """Every holdover offset taken by a mark or hit entry against the
     tile's drift from the local clock since the last epoch loss, from the
     clock definitions of the testbench (holdover.txt) and the tile clock
-    segments (lanes.txt)."""
+    segments (lanes.txt). A tile whose lanes were down must take offsets
+    after their return."""
     path = folder / "holdover.txt"
     if not path.is_file():
         lines.append(f"MISS no holdover record at {path}")
@@ -602,7 +615,95 @@ def holdover_check(stimulus, folder, lines):
     if counted["mark"] == 0:
         misses += 1
         lines.append("MISS no mark took a holdover offset")
+
+    # Offsets of the tile that was down, after its lanes returned
+    if down_tile is not None:
+        returns = [float(words[2]) for words in
+                   (line.split() for line in (stimulus / "faults.txt").read_text().splitlines())
+                   if int(words[0]) == down_tile]
+        if not returns:
+            lines.append(f"MISS faults.txt has no outage of tile {down_tile}")
+            return misses + 1
+        later = [row for row in errors if row[2] == down_tile and to_model_ns(row[5], timebase) > max(returns)]
+        late_bad = sum(1 for row in later if row[0] > HOLDOVER_BOUND)
+        lines.append(f"{'holdover offsets, tile ' + str(down_tile):28s} {len(later):6d} after its lanes returned "
+                     f"at {max(returns) / 1e3:.1f} us, {late_bad} off by more than {HOLDOVER_BOUND:.0f} periods" +
+                     (f", largest error {max(row[0] for row in later):.2f} periods" if later else ""))
+        if not later:
+            misses += 1
+            lines.append(f"MISS no holdover offset of tile {down_tile} after its lanes returned")
     return misses
+
+
+def physical_check(folder, received, starts, loss, end_us, down_tile, lines):
+    """Event time of every received holdover single against the single of
+    the model's physical pass that holds the same hit. That pass gives every
+    untimed entry its tile's drift since the epoch loss, rounded, as its
+    offset. With a down tile only singles with a hit of it are compared."""
+    sys.path.insert(0, str(ROOT))
+    from model.tables import read_tables
+
+    traced = folder / "traced"
+    for path in (traced / "singles_hits.txt", traced / "physical.txt"):
+        if not path.is_file():
+            lines.append(f"MISS no {path.name} from the model's physical pass")
+            return 1
+    hits = [line.split() for line in (traced / "singles_hits.txt").read_text().splitlines()]
+    if len(hits) != len((traced / "singles.hex").read_text().split()):
+        lines.append("MISS singles_hits.txt and singles.hex of the second pass differ in length")
+        return 1
+    physical, holder = [], {}
+    for number, line in enumerate((traced / "physical.txt").read_text().splitlines()):
+        words = line.split()
+        physical.append((int(words[0], 16), words[1:]))
+        for hit in words[1:]:
+            holder[hit] = number
+
+    # An offset within 2 periods of the drift is within 2 of the rounded
+    # drift too, being whole. A weighted sum of order statistics with
+    # weights summing to one moves by at most 2 periods times the sum of
+    # the weights' magnitudes, plus one unit for the rounding of t_est.
+    weights = read_tables(str(ROOT / "data" / "tables"))["weights"]
+    if any(int(row.sum()) != 65536 for row in weights):
+        lines.append("MISS the weights of an energy bin do not sum to one")
+        return 1
+    bounds = [HOLDOVER_BOUND * 1024 * sum(abs(int(value)) for value in row) / 65536 + 1 for row in weights]
+
+    # The bound holds only for an event of the same hits in both passes. An
+    # offset error that moves a hit across the window end regroups events at
+    # any size, so regrouped singles are counted and not judged.
+    candidates = checked = off = 0
+    worst = 0.0
+    shown = []
+    for record, late, found, arrival, _ in received:
+        if found < 0 or not record >> 3 & 1 or epoch_of(record, starts, end_us)[0] != loss:
+            continue
+        mine = [hit for hit in hits[found] if down_tile is None or hit.split(":")[0] == str(down_tile)]
+        if not mine:
+            continue
+        candidates += 1
+        number = holder.get(mine[0])
+        if number is None or sorted(physical[number][1]) != sorted(hits[found]):
+            continue
+        checked += 1
+        error = ((record >> 26) - (physical[number][0] >> 26)) % (1 << 38)
+        error -= (1 << 38) if error >= 1 << 37 else 0
+        bound = bounds[min(7, (record >> 4 & 1023) >> 7)]
+        worst = max(worst, abs(error) / 1024)
+        if abs(error) > bound:
+            off += 1
+            shown.append(f"MISS holdover single at {arrival:.3f} us: event time {error / 1024:+.3f} periods from "
+                         f"the physical pass, bound {bound / 1024:.3f}, {describe(record)}")
+    which = "any tile" if down_tile is None else f"tile {down_tile}"
+    lines.append(f"{'holdover singles, physical':28s} {candidates:6d} with a hit of {which}, {checked} of the "
+                 f"same hits in the physical pass, {off} of these off by more than their bound, largest error "
+                 f"{worst:.2f} periods")
+    lines += shown[:SHOW]
+    if len(shown) > SHOW:
+        lines.append(f"MISS {len(shown) - SHOW} more holdover singles off the physical pass")
+    if checked == 0:
+        lines.append(f"MISS no holdover single with a hit of {which} and the same hits in the physical pass")
+    return (off > 0) + (checked == 0)
 
 
 # -----------------------------------------------------------------------------
@@ -629,6 +730,8 @@ def traced_check(name, folder, trace_path, lines):
         return [], [], 1
     command = [sys.executable, "-m", "model.scenario", SCENARIOS[name][0], expected_folder,
                "--trace", trace_path]
+    if SCENARIOS[name][4].get("reference"):
+        command += ["--physical", folder / "holdover.txt"]
     if run(command, log, limit=1800) != 0:
         lines.append(f"MISS the model's second pass failed: {tail(log, 3)}")
         return [], [], 1
@@ -1013,13 +1116,17 @@ def main():
     else:
         design = rtl_sources()
     sources = design + primitive_sources() + testbench_sources()
-    if args.sim == "verilator":
-        binary = build_verilator(sources, build / kind, log, args.coverage, args.jobs, defines)
-    else:
-        image = build_icarus(sources, build / kind, log, defines)
+    simulators = {}
+    for ppm in dict.fromkeys(OSCILLATOR_PPM.get(name) for name in names):
+        folder = build / kind if ppm is None else build / f"{kind}-osc{ppm:+g}"
+        settings = defines if ppm is None else defines + [f"TB_OSC_PPM={ppm}"]
+        if args.sim == "verilator":
+            simulators[ppm] = [build_verilator(sources, folder, log, args.coverage, args.jobs, settings)]
+        else:
+            simulators[ppm] = ["vvp", "-n", build_icarus(sources, folder, log, settings)]
 
-    # Scenarios share the binary and each runs in a folder of its own, so
-    # several can run side by side
+    # Scenarios of one oscillator offset share a binary and each runs in a
+    # folder of its own, so several can run side by side
     printing = threading.Lock()
 
     def run_scenario(name):
@@ -1038,13 +1145,12 @@ def main():
                                f"+limit_us={limit_us}", f"+results={folder}/"]
         if args.plant:
             plusargs.append(f"+plant={args.plant}")
+        command = simulators[OSCILLATOR_PPM.get(name)] + plusargs
         if args.sim == "verilator":
             data = folder / "coverage.dat"
-            command = [binary] + plusargs + ["+verilator+rand+reset+2", "+verilator+seed+7"]
+            command += ["+verilator+rand+reset+2", "+verilator+seed+7"]
             if args.coverage:
                 command += [f"+verilator+coverage+file+{data}", "+finish_on_fail=1"]
-        else:
-            command = ["vvp", "-n", image] + plusargs
         code, verdicts, seconds = simulate(command, run_log, args.time_limit or wall_limit)
         verdict = verdicts[-1] if verdicts else "no verdict"
         if args.expect_fail:

@@ -118,9 +118,14 @@ module tb_top;
     // =========================================================================
     // Clocks
     // =========================================================================
-    // Local oscillator, independent of the reference
+    // Local oscillator, independent of the reference. The offset stretches
+    // the period, so a positive value is slow. TB_OSC_PPM overrides it.
     localparam real OSC_PERIOD_NS  = 40.0;
+`ifdef TB_OSC_PPM
+    localparam real OSC_OFFSET_PPM = `TB_OSC_PPM;
+`else
     localparam real OSC_OFFSET_PPM = -35.0;
+`endif
     localparam real OSC_WANDER_PPM = 6.0;
     localparam real OSC_WANDER_US  = 250.0;
 
@@ -303,6 +308,7 @@ module tb_top;
         for (trace_group = 0; trace_group < 4; trace_group = trace_group + 1) begin : trace_marks
             reg [63:0] job;
             real       job_ns;
+            reg        fall_seen = 1'b0;
 
             always @(posedge dut.dp_clk)
                 if (trace_file != 0) begin
@@ -314,11 +320,17 @@ module tb_top;
                         job_ns <= $realtime;
                     end
                     if (dut.groups[trace_group].correction.sequencer == 5'd12)
-                        $fdisplay(trace_file, "mark %0d %0d %0d %0d %0d %.3f",
+                        $fdisplay(trace_file, "mark %0d %0d %0d %0d %0d %0d %.3f",
                                   4 * trace_group + job[61:60], job[59], job[58:31], job[30:3],
                                   (dut.groups[trace_group].correction.job_untimed &&
                                    dut.groups[trace_group].correction.hold_gate) ?
-                                  dut.groups[trace_group].correction.work_data[27:0] : 28'd0, job_ns);
+                                  dut.groups[trace_group].correction.work_data[27:0] : 28'd0,
+                                  dut.groups[trace_group].correction.job_phase, job_ns);
+                    // 16 D at the loss, held from the cycle after it
+                    if (fall_seen)
+                        $fdisplay(trace_file, "fall %0d %0d %.3f", trace_group,
+                                  dut.groups[trace_group].correction.fall_phase, $realtime);
+                    fall_seen <= dut.groups[trace_group].correction.epoch_fall;
                 end
         end
     endgenerate
