@@ -994,6 +994,7 @@ module correct_group #(
     wire [3:0]  sequencer_address;
     wire [31:0] sequencer_data;
     wire        sequencer_idle = sequencer == SEQ_IDLE;
+    reg         job_phased;
 
     wire [1:0]  sequencer_register = sequencer_idle ? REG_HOLD :
                                      sequencer == SEQ_READ_BASE ? REG_BASE :
@@ -1052,7 +1053,6 @@ module correct_group #(
     reg        job_offset;
     reg        job_base;
     reg        job_pending;
-    reg        job_phased;
     reg        job_jump;
     wire [1:0] job_tile_next = (sequencer == SEQ_IDLE) ? (mark_start ? word_tile : pending_tile) : job_tile;
 
