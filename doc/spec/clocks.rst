@@ -263,7 +263,8 @@ C2    reg_clk          dp_clk           Bridge address, data,   held       from:
 C3    dp_clk           reg_clk          Bridge acknowledge,     handshake  registers.regs.bridge_sync.meta                -
                                         ready
 C4    dp_clk           reg_clk          Bridge read data        held       from:registers.bridge.rdata                    C3
-C5    dp_clk           reg_clk          STATUS levels           level      registers.regs.status_sync.meta                -
+C5    dp_clk async     reg_clk          STATUS levels, link     level      registers.regs.status_sync.meta                -
+                                        PLL locks
 C6    host_sck         reg_clk          Host request count      gray       registers.regs.host_sync.meta                  -
 C7    host_sck         reg_clk          Host request address,   held       from:registers.host_spi.request_*              C6
                                         data, direction

@@ -156,13 +156,16 @@ its reason.
    within 100 ns before a dp reset is not compared. A tile that sends frames
    while its receiver retrains is not tested.
 5. **Review findings open.** B2 does not handle a sync pulse inside the 35 us
-   return window, because the merge entry carries no holdover bit. B6 is fixed
-   only in part: O0 from the last O still drifts with the outage, to about 10
-   periods for 1 ms at 100 ppm (doc/design_review.rst, section 4). E1: a tile
-   that retrains across a sync pulse takes O0 from its first mark of the new
-   epoch, which leaves out its drift over the retrain (5 periods for 500 us
-   at 100 ppm), and a busy tile without a mark between a sync pulse and a
-   loss leaves out up to one period per 100 us (section 5).
+   return window, because the merge entry carries no holdover bit. Of the
+   review of the reference phase (doc/design_review.rst, section 6), F3 (an
+   untimed hit in a valid epoch uses the O0 of an earlier loss) is open, and
+   F4 (a dp reset between a link loss and a reference loss), F8 and F9 are
+   limits stated in section 5.5 of the specification. The J error can bring
+   a holdover offset close to the 2-period bound (worked cases up to 1.91).
+   Commit b6682b3 places and routes (runs/pnr-fourteenth) with dp_clk met on
+   seed 4 only and link_clk_left on no seed; every release scenario and the
+   netlist smoke test pass on it, and the four-state run of 8dec0ab and the
+   correction unit testbench for the new rule were not finished.
 6. **Singles rate.** At 2 Mcps of events the energy window of 250 to 750 keV
    passes 1.338 M singles/s in the model and the RTL (steady scenario), and
    the 4 Mcps burst passes about 1.8 M singles/s. The request's 2 million
