@@ -305,8 +305,10 @@ The testbench tb/correct_group/tb_correct_group.sv (Verilator) drives four
 tiles with random frames and time marks and checks every 108-bit word of
 every tile against a bit-exact reference written from sections 5.1 to 5.6.
 The reference follows the handshakes, and it takes from the design only the
-cycles of two sequencer steps (O written, mark entry formed), which the
-specification leaves open. At every O write it also compares the design's L
+cycles of the sequencer steps that the specification leaves open: step 1,
+which samples D, O written, each capture owed since an epoch loss, and the
+mark entry formed. It forms P, J, D_loss and O0 by the rules of section 5.5
+and of this section from those cycles and from ref_phase. At every O write it also compares the design's L
 stamp with its own. The levels epoch_valid and rx_aligned change at the
 falling clock edge. The scenario runs throughput, gaps, sequence gaps, one
 tile with a five-slot merge FIFO draining at 1%, one tile with no room while
@@ -314,7 +316,11 @@ the others finish, gain reads during traffic, an epoch loss with tiles in
 holdover and drifting, 40 epoch changes and 20 alignment losses at random
 cycles, table writes, counter clears and a dp reset in mid-traffic with a
 read in the first cycle after it. Every return of the epoch flips the epoch
-parity of the tags, as a sync pulse does. One epoch loss is placed in the
+parity of the tags, as a sync pulse does, and one in three changes of the
+epoch adds a sync pulse inside the valid epoch. After the throughput phase
+ref_phase moves as a reference between -2000 and +2000 ppm from dp_clk would
+move 16 D, in steps of 4 every fourth cycle with a dither of half a step,
+and it jumps to a random value at random cycles while the epoch is invalid. One epoch loss is placed in the
 cycle in which the sequencer writes a new O, and O0 must take the old O. An
 epoch loss before the first mark of any tile makes the first marks load O0.
 Two dp resets of 3 and 12 cycles start in the cycle after an O write in
@@ -324,7 +330,13 @@ and once dropped.
 The directed cases in the table below follow the random losses. Tiles that
 drift do so against the dp cycle, and their drift check requires the
 holdover offset after the following marks to stay within 1.5 reference
-periods of the tile's drift since the epoch loss.
+periods of the tile's drift since the epoch loss. In the cases marked
+"moving reference", ref_phase moves as a reference 200 ppm fast against
+dp_clk, every tile counts reference periods from its last sync pulse until
+the loss, and from the loss each tile runs at the reference's rate plus its
+own offset. A tile whose link is down across a sync pulse takes J from one
+unfiltered mark, which can add a period, so its bound is the 2 periods of
+section 5.5.
 
 ==========================  ==========================================  =================
 Case                        Stimulus                                    Check
@@ -362,6 +374,32 @@ Hit before the first mark   A tile drifts by 200 ppm for 500 us in      Entry ch
                             holdover, then its epoch advances, and a    of a new epoch
                             hit of the new epoch is read before its     seen
                             next mark
+Link down before a loss     Moving reference. A tile's link is down     Drift check
+                            for 300 us before the loss, in which D
+                            moves by 6 periods. Back-to-back hit
+                            frames of the other tiles hold off the
+                            captures for about 800 cycles after the
+                            loss, and the tile realigns 200 us into it
+Link down across a sync     Moving reference. A tile's link goes down   Drift check of
+pulse and a loss            8 us before a sync pulse, the epoch is      every tile, 2
+                            lost 24 marks after it, and the tile        periods for the
+                            realigns 300 us into the loss. The tiles    tile once down
+                            drift by +100, -100, +50 and +100 ppm
+                            against the reference
+Silent across two sync      Moving reference. A tile stays aligned but  O0 equal to O
+pulses                      sends no mark across two sync pulses and    after its first
+                            the loss, so J starts from a later epoch    mark, drift check
+                            than its O                                  of every tile
+No P since a loss           Moving reference. A tile marks only in      O0 equal to O
+                            holdover, and the epoch returns with a
+                            sync pulse and is lost again 20 us later,
+                            before its next mark
+J while captures are owed   Moving reference. Hit frames of three       A J held off, all
+                            tiles hold off their captures across a      registers
+                            loss, the epoch returns, the fourth tile
+                            makes its capture with its next mark, and
+                            a sync pulse follows before the other
+                            captures are made
 ==========================  ==========================================  =================
 
 The run fails when a rare path (O0 owed in a mark, O0 settled when idle, O0
@@ -369,31 +407,43 @@ from the first mark, O0 dropped at an epoch loss without O, an epoch loss in
 an O write, a gain read holding the queue, a stall, a lost-hit event, O0
 from the held O of a retraining tile, an epoch loss before the first O, a
 job running on in a dp reset, a first word read in the cycle in which it
-shows, O and O0 loaded at a new epoch) was not reached. Untimed hits of an
+shows, O and O0 loaded at a new epoch, P written, a step of D in a valid
+epoch, J measured, a capture from P, with J and of a tile whose link is
+down, a capture from O, a capture after D_loss moved on from its value at
+the loss, J held off by owed captures) was not reached. Untimed hits of an
 epoch that O has not seen also come from the random epoch changes, 58 to 70
 per seed.
 
-Each run writes a trace of the events that the offsets depend on (dp
-resets, epoch losses, alignment losses, O updates with the mark's coarse
-time, L and epoch, and the holdover offset and epoch of every hit and the
-offset of every mark).
-The script tb/correct_group/check_model.py replays it through the model's
-HoldoverState and fails unless every offset is equal and some are not zero.
+Each run writes a trace of the events that the offsets depend on (epoch
+losses with 16 D_loss, captures with the 16 D they used, alignment losses,
+O updates with the mark's coarse time, L, epoch and the 16 D of step 1, each
+J measured, and the holdover offset and epoch of every hit and the offset of
+every mark). The script tb/correct_group/check_model.py replays it through
+the model's HoldoverState and HoldoverJump with the group rules of this
+section (captures one tile at a time, J held from a loss to the last
+capture, an offset of zero while a capture is owed). It fails on a line it
+does not parse, on a capture without a debt, on a J that the model does not
+measure or measures differently, and unless every offset is equal and some
+are not zero. It also counts the offsets that are zero under a pending
+flag where O - O0 is not, which the rule allows.
 
 tb/correct_group/run.sh runs tb/correct_group/test_model.py first, which
 checks the model's sequence and offset rules on worked cases, among them
-O crossing bit 31 and zero, the first mark of a new epoch, and a model-level
-run of time marks every 1 us for 2.2 s from two tiles drifting by +50 and
--50 ppm. It then runs four seeds of the testbench, with the results in the
+O crossing bit 31 and zero, the first mark of a new epoch, a link down
+before a loss, a link down across a sync pulse and a loss, a tile silent
+across two sync pulses, a loss without P, and a model-level run of time
+marks every 1 us for 2.2 s from two tiles drifting by +50 and -50 ppm.
+It also runs check_model.py on a good trace and on bad ones, each of which
+must fail. It then runs four seeds of the testbench, with the results in the
 table below.
 
 ======  ======  ===========  ======  =========================  ===============
 Seed    Result  Words        Checks  Cycles per hit frame       Offsets equal
 ======  ======  ===========  ======  =========================  ===============
-1       pass    17784        19749   17.96                      7627
-2       pass    17859        19976   17.96                      7637
-3       pass    17930        20048   17.96                      7638
-4       pass    17843        19809   17.96                      7637
+1       pass    20265        22495   17.96                      9535
+2       pass    20248        22432   17.96                      9547
+3       pass    20341        22481   17.96                      9530
+4       pass    20387        22594   17.96                      9552
 ======  ======  ===========  ======  =========================  ===============
 
 With HOLDOVER_MS=2200, run.sh instead runs the testbench with time marks
@@ -414,29 +464,37 @@ no hit frames or host accesses.
 tb/correct_group/plant_bugs.sh applies the faults in the table below to
 copies of the design. Each made a run fail.
 
-==============  ================================================================
-Fault           Change
-==============  ================================================================
-frame_gap       No gap between frames in the pixel queue
-rounding        Holdover offset without the 2^19 rounding term
-column_order    Tile and pixel bits swapped in gx
-capture_race    Epoch loss in the O write cycle ignored
-no_clear        Counter clears ignored
-sequence_gap    Lost-hit count off by one
-epoch_untimed   Untimed flag from the tag only
-no_steal        Host read does not hold the queue
-no_sweep        Counters not cleared after a reset
-hold_fetch      Holdover offset never fetched for a hit
-word_one        Low bits of the pixel before not kept for word 1
-lane_bytes      One byte enable missing for pixels 4 and 10
-late_stamp      L of a mark taken in the cycle after its first word is read
-align_sequence  Sequence state cleared by an alignment loss
-reset_base      O0 valid flag cleared by a dp reset
-held_base       O0 owed at an epoch loss only while O is valid
-reset_job       Every offset job stopped by a dp reset
-stamp_take      L of a mark copied in the cycle in which its first word is read
-epoch_parity    Only the epoch parity compared by the O update
-epoch_ignored   Epoch ignored by the O update
-epoch_base      O0 not loaded by the first mark of a new epoch in holdover
-hit_epoch       Holdover offset of a hit taken whatever its epoch
-==============  ================================================================
+================  ================================================================
+Fault             Change
+================  ================================================================
+frame_gap         No gap between frames in the pixel queue
+rounding          Holdover offset without the 2^19 rounding term
+column_order      Tile and pixel bits swapped in gx
+capture_race      Epoch loss in the O write cycle ignored
+no_clear          Counter clears ignored
+sequence_gap      Lost-hit count off by one
+epoch_untimed     Untimed flag from the tag only
+no_steal          Host read does not hold the queue
+no_sweep          Counters not cleared after a reset
+hold_fetch        Holdover offset never fetched for a hit
+word_one          Low bits of the pixel before not kept for word 1
+lane_bytes        One byte enable missing for pixels 4 and 10
+late_stamp        L of a mark taken in the cycle after its first word is read
+align_sequence    Sequence state cleared by an alignment loss
+reset_base        O0 valid flag cleared by a dp reset
+held_base         O0 owed at an epoch loss only while O is valid
+reset_job         Every offset job stopped by a dp reset
+stamp_take        L of a mark copied in the cycle in which its first word is read
+epoch_parity      Only the epoch parity compared by the O update
+epoch_ignored     Epoch ignored by the O update
+epoch_base        O0 not loaded by the first mark of a new epoch in holdover
+old_base_rule     O0 loaded when the mark's epoch differs from that of O, not of O0
+hit_epoch         Holdover offset of a hit taken whatever its epoch
+no_jump           Capture without J
+phase_holdover    P written in an invalid epoch too
+loss_phase        D_loss follows D after the loss
+phase_kept        P flag not cleared by a capture
+jump_every_tile   J added to every capture whatever the epoch of O
+jump_epoch        O0 of a capture with J keeps the epoch of O
+jump_settling     J measured while captures are owed
+================  ================================================================

@@ -14,9 +14,11 @@ rtl=${2:-rtl/correct/correct_group.v}
 frames=${FRAMES:-300}
 
 mkdir -p "$build"
+# The stimulus is one coroutine that the C++ compiler cannot split: -O1 took
+# 575 s to compile it and -O0 takes 48 s, for a run of 5 s instead of 1 s.
 verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_correct_group \
     -Mdir "$build/obj" "$rtl" tb/correct_group/tb_correct_group.sv \
-    --output-split-cfuncs 0 -CFLAGS -O1 > "$build/verilate.log" 2>&1 || {
+    --output-split-cfuncs 0 -CFLAGS -O0 > "$build/verilate.log" 2>&1 || {
     echo "FAIL build, see $build/verilate.log"
     exit 1
 }

@@ -24,6 +24,7 @@ module tb_correct_group;
     wire [3:0]   fifo_ready;
     reg  [3:0]   rx_aligned  = 4'hF;
     reg          epoch_valid = 1'b1;
+    reg  [31:0]  ref_phase   = 32'd0;
     wire [3:0]   hit_wr;
     wire [431:0] hit_wdata;
     reg  [3:0]   hit_room    = 4'd0;
@@ -41,6 +42,7 @@ module tb_correct_group;
         .fifo_ready  (fifo_ready),
         .rx_aligned  (rx_aligned),
         .epoch_valid (epoch_valid),
+        .ref_phase   (ref_phase),
         .hit_wr      (hit_wr),
         .hit_wdata   (hit_wdata),
         .hit_room    (hit_room),
@@ -93,6 +95,37 @@ module tb_correct_group;
 
     always @(posedge dp_clk)
         cycle <= cycle + 1;
+
+    // =========================================================================
+    // Reference phase
+    // =========================================================================
+    // reference_drift is 16 D before rounding. It moves by 64 units per
+    // cycle and per unit of frequency offset of the reference against
+    // dp_clk. ref_phase changes every fourth cycle, like the monitor's sum,
+    // in steps of 4 units (0.5 ns), and a dither of up to half a step lets
+    // it flicker between two steps near a boundary.
+    real       reference_ppm   = 0.0;
+    real       reference_drift = 0.0;
+    bit [31:0] phase_origin    = 32'd0;
+    bit        phase_scramble  = 0;
+
+    always @(negedge dp_clk) begin
+        reference_drift += 64.0e-6 * reference_ppm;
+        if (phase_scramble && !epoch_valid && $urandom_range(63) == 0)
+            phase_origin = phase_origin + $urandom;
+        if (cycle % 4 == 0)
+            ref_phase <= phase_origin +
+                         32'(4 * longint'($floor((reference_drift + real'($urandom_range(4)) - 2.0) / 4.0 + 0.5)));
+    end
+
+    // Reference periods since cycle 0, on the drift of ref_phase
+    function automatic real reference_time();
+        return 0.8 * real'(cycle) + reference_drift / 80.0;
+    endfunction
+
+    function automatic longint reference_ticks();
+        return longint'($floor(reference_time()));
+    endfunction
 
     always @(posedge dp_clk) begin
         for (int t = 0; t < 4; t++) begin
@@ -213,7 +246,26 @@ module tb_correct_group;
     bit        offset_held  [4];
     bit [6:0]  offset_epoch [4];
     bit        base_known   [4];
+    bit [6:0]  base_epoch   [4];
+    bit [31:0] phase        [4];
+    bit        phase_known  [4];
+    bit [31:0] mark_phase   [4];
+    bit        owed         [4];
+    bit [27:0] stored_hold  [4];
     bit        epoch_before = 1;
+
+    // group state: the jump of P at a sync pulse and 16 D at the loss
+    bit        jump_valid = 0;
+    bit [31:0] jump;
+    bit [6:0]  jump_source;
+    bit [6:0]  jump_target;
+    bit [31:0] loss_phase = 32'd0;
+    bit [31:0] valid_phase = 32'd0;
+    bit        settling = 0;
+    bit [31:0] eager_base [4];
+    bit        eager_phase [4];
+    bit [31:0] loss_offset [4];
+    bit [6:0]  loss_epoch  [4];
     int        word_count [4];
     longint    head_cycle [4];
     bit        head_before [4];
@@ -237,13 +289,25 @@ module tb_correct_group;
     int        took_index;
     bit [35:0] took_data;
 
-    function automatic bit [27:0] holdover(input int t);
+    function automatic bit [27:0] drift_periods(input bit [31:0] estimate, input bit [31:0] stored);
         longint drift, product;
-        if (!(offset_known[t] && base_known[t]))
-            return 28'd0;
-        drift   = longint'($signed(offset[t] - base[t]));
+        drift   = longint'($signed(estimate - stored));
         product = drift * 13107 + (64'sd1 <<< 19);
         return 28'(product >>> 20);
+    endfunction
+
+    // Offset of a mark job, from O and O0 after its update
+    function automatic bit [27:0] holdover(input int t);
+        if (!(offset_known[t] && base_known[t]) || owed[t])
+            return 28'd0;
+        return drift_periods(offset[t], base[t]);
+    endfunction
+
+    // Offset that a hit takes: the last one written, which a capture clears
+    function automatic bit [27:0] stored_offset(input int t);
+        if (!(offset_known[t] && base_known[t]) || owed[t])
+            return 28'd0;
+        return stored_hold[t];
     endfunction
 
     // The offset of a drifting tile must follow its drift since the loss,
@@ -346,10 +410,14 @@ module tb_correct_group;
                         lost[t] += 16'(current[t].seq - last_sequence[t] - 16'd1);
                     last_sequence[t]  = current[t].seq;
                     sequence_known[t] = 1;
-                    hit_hold[t]       = (current[t].tag[6:0] == offset_epoch[t]) ? holdover(t) : 28'd0;
+                    hit_hold[t]       = (current[t].tag[6:0] == offset_epoch[t]) ? stored_offset(t) : 28'd0;
                     if (current_untimed[t] && current[t].tag[6:0] != offset_epoch[t] &&
                         offset_known[t] && base_known[t])
                         seen_new_epoch_hit++;
+                    if (current_untimed[t] && current[t].tag[6:0] == offset_epoch[t] &&
+                        offset_known[t] && (base_known[t] || owed[t]) &&
+                        drift_periods(offset[t], owed[t] ? eager_base[t] : base[t]) != hit_hold[t])
+                        seen_zero_after_loss++;
                     if (trace_file != 0)
                         $fdisplay(trace_file, "H %0d %0d %0d", t, hit_hold[t], current[t].tag[6:0]);
                 end
@@ -403,18 +471,70 @@ module tb_correct_group;
                     stalls[t]++;
         end
 
-        // The offsets run on through a reset. An epoch loss stores O0 from
-        // the last O written, from the state before this cycle's update,
-        // and leaves O0 unknown where no O was ever written.
+        // The offsets run on through a reset. Besides the O write, the
+        // reference takes from the design the cycle of step 1, which samples
+        // D, and the cycles of the captures owed since an epoch loss.
         begin
+            bit fell, learned, any_owed;
+            fell    = 0;
+            learned = 0;
+
+            if (!dp_rst && dut.sequencer == dut.SEQ_STEP && !cfg_rd)
+                mark_phase[dut.job_tile] = ref_phase;
+
+            // capture of O0 from P and D at the loss, or from O without P
+            if (!dp_rst && dut.sequencer == dut.SEQ_CAP_HOLD) begin
+                int t;
+                bit with_jump;
+                t = dut.job_tile;
+                if (!owed[t])
+                    fail($sformatf("tile %0d: capture without an epoch loss", t));
+                with_jump = phase_known[t] && jump_valid && loss_epoch[t] == jump_source;
+                if (phase_known[t]) begin
+                    base[t]       = phase[t] + loss_phase + (with_jump ? jump : 32'd0);
+                    base_epoch[t] = with_jump ? jump_target : loss_epoch[t];
+                    seen_phase_capture++;
+                    if (with_jump)
+                        seen_jump_capture++;
+                    if (!offset_known[t])
+                        seen_down_capture++;
+                    if (ref_phase != loss_phase)
+                        seen_held_phase++;
+                end else begin
+                    base[t]       = loss_offset[t];
+                    base_epoch[t] = loss_epoch[t];
+                    seen_plain_capture++;
+                end
+                if (base[t] != eager_base[t])
+                    seen_late_capture++;
+                base_known[t]  = 1;
+                phase_known[t] = 0;
+                owed[t]        = 0;
+                stored_hold[t] = 28'd0;
+                if (trace_file != 0)
+                    $fdisplay(trace_file, "C %0d %0d", t, loss_phase);
+            end
+
+            // Every tile with an O owes O0, from O and its epoch before an O
+            // write of this cycle. eager_base is O0 as if taken at the loss
+            // itself, for the count of captures that differ.
             if (epoch_before && !epoch_valid) begin
+                fell = 1;
                 for (int t = 0; t < 4; t++) begin
-                    if (offset_held[t])
-                        base[t] = offset[t];
-                    base_known[t] = offset_held[t];
+                    if (offset_held[t]) begin
+                        owed[t]        = 1;
+                        loss_offset[t] = offset[t];
+                        loss_epoch[t]  = offset_epoch[t];
+                        if (eager_phase[t])
+                            eager_base[t] = phase[t] + valid_phase +
+                                            ((jump_valid && offset_epoch[t] == jump_source) ? jump : 32'd0);
+                        else
+                            eager_base[t] = offset[t];
+                    end
+                    eager_phase[t] = 0;
                 end
                 if (trace_file != 0)
-                    $fdisplay(trace_file, "F");
+                    $fdisplay(trace_file, "F %0d", loss_phase);
             end
             epoch_before = epoch_valid;
 
@@ -422,37 +542,83 @@ module tb_correct_group;
             if (dut.offset_commit) begin
                 int        t;
                 bit [31:0] step, error;
-                t    = dut.job_tile;
-                step = {28'(5 * current[t].coarse[27:0] - mark_time[t]), 4'd0};
+                bit        known, new_epoch;
+                t         = dut.job_tile;
+                step      = {28'(5 * current[t].coarse[27:0] - mark_time[t]), 4'd0};
+                known     = offset_known[t];
+                new_epoch = current[t].tag[6:0] != offset_epoch[t];
                 if (trace_file != 0)
-                    $fdisplay(trace_file, "M %0d %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
-                              epoch_valid, current[t].tag[6:0]);
+                    $fdisplay(trace_file, "M %0d %0d %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
+                              epoch_valid, current[t].tag[6:0], mark_phase[t]);
                 if (!current[t].mark)
                     fail("offset written without a time mark");
                 if (dut.mark_time != mark_time[t][27:2])
                     fail($sformatf("tile %0d: L stamp %0d, expected %0d", t, dut.mark_time, mark_time[t][27:2]));
-                if (offset_known[t] && current[t].tag[6:0] == offset_epoch[t]) begin
+                if (known && !new_epoch) begin
                     error     = step - offset[t];
                     offset[t] = offset[t] + {{4{error[31]}}, error[31:4]};
                 end else begin
-                    if (offset_known[t])
+                    if (known)
                         seen_epoch_load++;
-                    if (!epoch_valid && (current[t].tag[6:0] != offset_epoch[t] ||
-                                         (!offset_known[t] && !base_known[t]))) begin
-                        if (current[t].tag[6:0] != offset_epoch[t])
-                            seen_epoch_base++;
-                        base[t]       = step;
-                        base_known[t] = 1;
-                    end
                     offset[t] = step;
                 end
-                if (offset[t][31] != offset_sign[t] && offset_known[t])
+
+                // in holdover O0 follows a mark of another epoch than its own
+                if (!epoch_valid && (!base_known[t] || base_epoch[t] != current[t].tag[6:0])) begin
+                    if (base_known[t])
+                        seen_epoch_base++;
+                    if (base_known[t] && known && !new_epoch)
+                        seen_filtered_base++;
+                    base[t]       = offset[t];
+                    base_known[t] = 1;
+                    base_epoch[t] = current[t].tag[6:0];
+                end
+
+                // P of a valid epoch, and the jump from the first mark of the
+                // epoch after that of O
+                if (epoch_valid) begin
+                    bit [31:0] new_phase;
+                    new_phase = offset[t] - mark_phase[t];
+                    if (settling && current[t].tag[6:0] == offset_epoch[t] + 7'd1 && known && phase_known[t])
+                        seen_jump_blocked++;
+                    if (!settling && current[t].tag[6:0] == offset_epoch[t] + 7'd1 && known && phase_known[t] &&
+                        !(jump_valid && jump_target == current[t].tag[6:0])) begin
+                        jump        = new_phase - phase[t];
+                        jump_source = offset_epoch[t];
+                        jump_target = current[t].tag[6:0];
+                        jump_valid  = 1;
+                        learned     = 1;
+                        seen_jump_learned++;
+                        if (trace_file != 0)
+                            $fdisplay(trace_file, "J %0d %0d %0d", jump, jump_source, jump_target);
+                    end
+                    phase[t]       = new_phase;
+                    phase_known[t] = 1;
+                    eager_phase[t] = 1;
+                    seen_phase_write++;
+                end
+
+                // a job that wrote O owes its holdover offset, also through a reset
+                stored_hold[t] = drift_periods(offset[t], base[t]);
+
+                if (offset[t][31] != offset_sign[t] && known)
                     offset_turns[t]++;
                 offset_sign[t]  = offset[t][31];
                 offset_known[t] = 1;
                 offset_held[t]  = 1;
                 offset_epoch[t] = current[t].tag[6:0];
             end
+
+            // D at the loss follows D while the epoch is valid and no capture
+            // is owed, and the jump is dropped with the last capture
+            any_owed = owed[0] || owed[1] || owed[2] || owed[3];
+            if (settling && !any_owed && !learned)
+                jump_valid = 0;
+            if (epoch_valid)
+                valid_phase = ref_phase;
+            if (epoch_valid && !settling)
+                loss_phase = ref_phase;
+            settling = fell || any_owed;
 
             // alignment loss keeps the sequence state and the last O
             for (int t = 0; t < 4; t++) begin
@@ -544,6 +710,29 @@ module tb_correct_group;
     longint seen_epoch_load     = 0;
     longint seen_epoch_base     = 0;
     longint seen_new_epoch_hit  = 0;
+    longint seen_phase_write    = 0;
+    longint seen_jump_learned   = 0;
+    longint seen_phase_capture  = 0;
+    longint seen_jump_capture   = 0;
+    longint seen_plain_capture  = 0;
+    longint seen_down_capture   = 0;
+    longint seen_held_phase     = 0;
+    longint seen_phase_step     = 0;
+    longint seen_jump_blocked   = 0;
+
+    // Results that differ from O0 taken at the loss itself or from the
+    // offset of O - O0. They are counted, not failed.
+    longint seen_zero_after_loss = 0;
+    longint seen_late_capture    = 0;
+    longint seen_filtered_base   = 0;
+
+    bit [31:0] phase_before = 32'd0;
+
+    always @(posedge dp_clk) begin
+        if (epoch_valid && ref_phase != phase_before)
+            seen_phase_step++;
+        phase_before = ref_phase;
+    end
 
     always @(posedge dp_clk) begin
         if (!dp_rst) begin
@@ -590,12 +779,22 @@ module tb_correct_group;
         $display("coverage: O loaded at a new epoch %0d, O0 loaded at a new epoch %0d",
                  seen_epoch_load, seen_epoch_base);
         $display("coverage: untimed hits of an epoch that O has not seen %0d", seen_new_epoch_hit);
+        $display("coverage: P written %0d, steps of D in a valid epoch %0d, jumps measured %0d",
+                 seen_phase_write, seen_phase_step, seen_jump_learned);
+        $display("coverage: captures from P %0d, with the jump %0d, of a tile whose link is down %0d",
+                 seen_phase_capture, seen_jump_capture, seen_down_capture);
+        $display("coverage: captures from O %0d, captures after D moved on from the loss %0d, jumps held off %0d",
+                 seen_plain_capture, seen_held_phase, seen_jump_blocked);
+        $display("other rule: untimed hits that take the zero of a capture %0d, captures unlike O0 at the loss %0d, O0 from a filtered O %0d",
+                 seen_zero_after_loss, seen_late_capture, seen_filtered_base);
         checks++;
         if (seen_untimed_offset == 0 || seen_capture_in_job == 0 || seen_capture_job == 0 ||
             seen_base_rule == 0 || seen_gain_steal == 0 || seen_port_conflict == 0 ||
             seen_stall == 0 || seen_lost_event == 0 || seen_base_dropped == 0 || seen_write_race == 0 ||
             seen_held_base == 0 || seen_job_in_reset == 0 || seen_fresh_read == 0 || seen_epoch_load == 0 ||
-            seen_epoch_base == 0)
+            seen_epoch_base == 0 || seen_phase_write == 0 || seen_phase_step == 0 || seen_jump_learned == 0 ||
+            seen_phase_capture == 0 || seen_jump_capture == 0 || seen_plain_capture == 0 ||
+            seen_down_capture == 0 || seen_held_phase == 0 || seen_jump_blocked == 0)
             fail("a rare path was not exercised");
     endtask
 
@@ -647,8 +846,8 @@ module tb_correct_group;
             expect_read(t, 16'h1004, "stalls", stalls[t]);
             expect_read(t, 16'h1005, "offset", offset[t]);
             expect_read(t, 16'h1006, "base", base[t]);
-            expect_read(t, 16'h1007, "holdover", holdover(t));
-            expect_read(t, 16'h1000, "status", {sequence_known[t], base_known[t], offset_known[t],
+            expect_read(t, 16'h1007, "holdover", stored_offset(t));
+            expect_read(t, 16'h1000, "status", {sequence_known[t], base_known[t] || owed[t], offset_known[t],
                                                 epoch_valid, rx_aligned[t]});
         end
         $display("registers checked after %s: hits %0d %0d %0d %0d, lost %0d %0d %0d %0d", label,
@@ -770,10 +969,15 @@ module tb_correct_group;
         epoch_tag    = epoch_tag + 7'd1;
     endtask
 
-    // every return of the epoch comes with a sync pulse, so the epoch advances
+    // Every return of the epoch comes with a sync pulse, so the epoch
+    // advances. Some sync pulses also fall inside a valid epoch.
     task automatic epoch_toggles();
         for (int i = 0; i < 40; i++) begin
             repeat ($urandom_range(20, 300)) @(posedge dp_clk);
+            if (epoch_valid && $urandom_range(2) == 0) begin
+                epoch_tag = epoch_tag + 7'd1;
+                repeat ($urandom_range(20, 300)) @(posedge dp_clk);
+            end
             set_epoch(!epoch_valid);
             if (epoch_valid)
                 epoch_tag = epoch_tag + 7'd1;
@@ -809,19 +1013,27 @@ module tb_correct_group;
         return 32'(origin + (cycle * 4) / 5);
     endfunction
 
-    // Directed cases run without gaps on an idle engine and end in a valid
-    // epoch
-    int saved_gap;
+    // Directed cases run without gaps on an idle engine, with D still
+    // unless they move it, and end in a valid epoch
+    int  saved_gap;
+    real saved_ppm;
+    bit  saved_scramble;
 
     task automatic directed_start();
-        saved_gap   = gap_percent;
-        gap_percent = 0;
+        saved_gap      = gap_percent;
+        saved_ppm      = reference_ppm;
+        saved_scramble = phase_scramble;
+        gap_percent    = 0;
+        reference_ppm  = 0.0;
+        phase_scramble = 0;
         wait_idle();
     endtask
 
     task automatic directed_end();
         set_epoch(1'b1);
-        gap_percent = saved_gap;
+        gap_percent    = saved_gap;
+        reference_ppm  = saved_ppm;
+        phase_scramble = saved_scramble;
     endtask
 
     // After a retrain in holdover, the first mark loads O without filtering.
@@ -880,7 +1092,8 @@ module tb_correct_group;
     endtask
 
     // The holdover offset of tile t must follow its drift since the loss
-    task automatic expect_drift(input int t, input int ppm, input longint loss, input string label);
+    task automatic expect_drift(input int t, input int ppm, input longint loss, input string label,
+                                input real bound = 1.5);
         reg [31:0] value;
         real       want, error;
         wait_idle();
@@ -889,7 +1102,7 @@ module tb_correct_group;
         error = real'($signed(value[27:0])) - want;
         checks++;
         $display("%s: holdover offset %0d, drift %.2f periods", label, $signed(value[27:0]), want);
-        if (error > 1.5 || error < -1.5)
+        if (error > bound || error < -bound)
             fail($sformatf("%s: holdover offset off the drift", label));
     endtask
 
@@ -1033,8 +1246,9 @@ module tb_correct_group;
             for (int t = 0; t < 4; t++) begin
                 longint coarse;
                 coarse = (cycle * 4) / 5 - (sync * 4) / 5 + (n < 24 ? 46330724 : 0);
+                // rounded down, also for a tile that runs slow
                 if (loss >= 0)
-                    coarse += (((cycle - loss) * 4) / 5) * ppm[t] / 1000000;
+                    coarse += longint'($floor(real'(((cycle - loss) * 4) / 5) * 1.0e-6 * ppm[t]));
                 send_mark(t, {!epoch_valid, epoch_tag}, 32'(coarse));
             end
             repeat (125) @(posedge dp_clk);
@@ -1111,6 +1325,213 @@ module tb_correct_group;
         expect_read(2, 16'h1003, "lost hits across a retrain", lost_before + 13);
     endtask
 
+    // =========================================================================
+    // Tiles on a moving reference
+    // =========================================================================
+    // Until the loss every tile counts reference periods from the last sync
+    // pulse. From the loss each tile keeps the rate of the reference plus its
+    // own ppm. A tile that changed its rate by as much as the reference
+    // offset would bias the test, because the filter of O lags a steady
+    // drift by 15 marks' worth, 0.3 periods at 200 ppm.
+    longint count_origin;
+    longint count_start;
+    longint own_start [4];
+    real    own_time  [4];
+    int     own_ppm   [4];
+
+    function automatic longint follow_coarse(input int t);
+        if (own_start[t] < 0)
+            return count_origin + reference_ticks() - count_start;
+        return count_origin - count_start +
+               longint'($floor(own_time[t] + 0.8 * real'(cycle - own_start[t]) * (1.0 + 1.0e-6 * own_ppm[t])));
+    endfunction
+
+    task automatic follow_start(input longint origin);
+        count_origin = origin;
+        count_start  = reference_ticks();
+        for (int t = 0; t < 4; t++) begin
+            own_start[t] = -1;
+            set_aligned(t, 1'b0);
+            set_aligned(t, 1'b1);
+        end
+    endtask
+
+    task automatic follow_sync();
+        count_origin = 0;
+        count_start  = reference_ticks();
+        epoch_tag    = epoch_tag + 7'd1;
+    endtask
+
+    task automatic follow_loss(input int ppm [4], output longint loss);
+        set_epoch(1'b0);
+        loss = cycle;
+        for (int t = 0; t < 4; t++) begin
+            own_time[t]  = reference_time();
+            own_start[t] = cycle;
+            own_ppm[t]   = int'(reference_ppm) + ppm[t];
+        end
+    endtask
+
+    // a mark every 1 us from each aligned tile of the mask
+    task automatic follow_marks(input bit [3:0] mask, input int count);
+        for (int n = 0; n < count; n++) begin
+            for (int t = 0; t < 4; t++)
+                if (mask[t] && rx_aligned[t])
+                    send_mark(t, {!epoch_valid, epoch_tag}, 32'(follow_coarse(t)));
+            repeat (125) @(posedge dp_clk);
+        end
+    endtask
+
+    // back-to-back hit frames of tiles 1 to 3, which hold off the captures
+    task automatic busy_hits(input int count);
+        for (int n = 0; n < count; n++)
+            for (int t = 1; t < 4; t++) begin
+                send_hit(t, sequence_number[t], {!epoch_valid, epoch_tag}, tile_time[t]);
+                sequence_number[t]++;
+                tile_time[t] += 40;
+            end
+    endtask
+
+    // The reference runs 200 ppm fast against dp_clk, so D moves by 6
+    // periods while the link of tile 0 is down for 300 us before the loss.
+    // Hit frames of the other tiles hold off the captures for about 800
+    // cycles after the loss, in which D moves on. Tile 0 realigns 200 us
+    // into the loss.
+    task automatic down_before_loss();
+        longint loss;
+        int     ppm [4] = '{100, 0, 0, 0};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(3000000);
+        follow_marks(4'b0001, 24);
+        set_aligned(0, 1'b0);
+        repeat (37200) @(posedge dp_clk);
+        busy_hits(20);
+        repeat (300) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        while (cycle - loss < 25000)
+            @(posedge dp_clk);
+        set_aligned(0, 1'b1);
+        follow_marks(4'b0001, 8);
+        expect_drift(0, own_ppm[0], loss, "link down 300 us before a loss");
+        directed_end();
+    endtask
+
+    // Tile 2 is down across a sync pulse and the loss. The first mark of the
+    // new epoch from tile 0 measures J, which the capture of tile 2 adds, so
+    // tile 2 keeps its drift from the loss when it realigns 300 us later.
+    // J comes from one unfiltered mark, which can add a period, so tile 2
+    // is held to the specification's bound of 2 periods.
+    task automatic down_across_sync();
+        longint loss;
+        int     ppm [4] = '{100, -100, 50, 100};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(46330000);
+        follow_marks(4'hF, 24);
+        set_aligned(2, 1'b0);
+        follow_marks(4'b1011, 8);
+        follow_sync();
+        follow_marks(4'b1011, 24);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1011, 300);
+        set_aligned(2, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("link down across a sync pulse and a loss, tile %0d", t),
+                         (t == 2) ? 2.0 : 1.5);
+        directed_end();
+    endtask
+
+    // Tile 3 stays aligned but sends no mark across two sync pulses, so J
+    // starts from a later epoch than its O. Its O0 keeps the epoch of its
+    // P, and its first mark after the loss loads O0 again.
+    task automatic silent_across_syncs();
+        longint loss, first;
+        int     ppm [4] = '{100, -100, 50, 100};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(20000000);
+        follow_marks(4'hF, 24);
+        follow_sync();
+        follow_marks(4'b0111, 16);
+        follow_sync();
+        follow_marks(4'b0111, 16);
+        follow_loss(ppm, loss);
+        follow_marks(4'b0111, 20);
+
+        follow_marks(4'b1000, 1);
+        wait_idle();
+        first = mark_stamp[3];
+        expect_read(3, 16'h1005, "offset", offset[3]);
+        expect_read(3, 16'h1006, "base", base[3]);
+        checks++;
+        if (base[3] != offset[3])
+            fail("tile 3: O0 not loaded by its first mark of the new epoch");
+
+        follow_marks(4'hF, 40);
+        for (int t = 0; t < 3; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("silent across two sync pulses, tile %0d", t));
+        expect_drift(3, own_ppm[3], first, "silent across two sync pulses, tile 3 from its first mark");
+        directed_end();
+    endtask
+
+    // Tile 1 marks only in holdover after a loss. The epoch returns with a
+    // sync pulse and falls again 20 us later, before tile 1 sends another
+    // mark, so without a P it takes O0 = O.
+    task automatic no_phase_since_loss();
+        longint loss;
+        int     ppm [4] = '{0, 50, 0, 0};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(9000000);
+        follow_marks(4'b0010, 24);
+        follow_loss(ppm, loss);
+        follow_marks(4'b0010, 24);
+        wait_idle();
+        set_epoch(1'b1);
+        follow_sync();
+        repeat (2500) @(posedge dp_clk);
+        set_epoch(1'b0);
+        wait_idle();
+        expect_read(1, 16'h1006, "base without P", offset[1]);
+        checks++;
+        if (base[1] != offset[1])
+            fail("tile 1: O0 is not O after a loss without P");
+        directed_end();
+    endtask
+
+    // Tiles 1 to 3 send hit frames back to back across a loss, so their
+    // captures wait. The epoch returns meanwhile, tile 0 makes its capture
+    // with its next mark and writes P again, and a sync pulse follows. The
+    // first mark of tile 0 in the new epoch must not measure J, which the
+    // captures of the other tiles would otherwise add.
+    task automatic jump_while_captures_owed();
+        longint loss, blocked_before;
+        int     ppm [4] = '{0, 0, 0, 0};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(12000000);
+        follow_marks(4'hF, 24);
+        blocked_before = seen_jump_blocked;
+        busy_hits(40);
+        repeat (100) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        repeat (100) @(posedge dp_clk);
+        set_epoch(1'b1);
+        for (int t = 0; t < 4; t++)
+            own_start[t] = -1;
+        follow_marks(4'b0001, 2);
+        follow_sync();
+        follow_marks(4'b0001, 2);
+        checks++;
+        if (seen_jump_blocked == blocked_before || !settling)
+            fail("no jump was held off by owed captures");
+        wait_idle();
+        check_registers("jump held off by owed captures");
+        directed_end();
+    endtask
+
     // Marks only, for the given time, with every tile in holdover after the
     // first 100 us. Tiles drift by +50, -50, +100 and -100 ppm. The coarse
     // start of each tile is set so that O passes bit 31 on tile 0 and zero
@@ -1184,15 +1605,23 @@ module tb_correct_group;
             fail("the holdover run did not reach every wrap");
     endtask
 
-    // An epoch loss in the cycle that writes a new O must store the old O
+    // An epoch loss in the cycle that writes a new O must store the old O.
+    // A loss without marks spends every P first, because O0 from P does not
+    // depend on that O write.
     task automatic loss_in_offset_write();
         bit lost_epoch;
         lost_epoch = 0;
+        set_epoch(1'b0);
+        wait_idle();
+        set_epoch(1'b1);
         fork
             traffic(40, 2, 0);
             while (!lost_epoch) begin
                 @(negedge dp_clk);
                 if (dut.sequencer == dut.SEQ_WRITE_O && dut.job_offset && !dut.job_pending) begin
+                    checks++;
+                    if (phase_known[dut.job_tile])
+                        fail("the epoch loss in an O write met a tile with P");
                     epoch_valid = 1'b0;
                     lost_epoch  = 1;
                 end
@@ -1273,6 +1702,10 @@ module tb_correct_group;
                 fail("slower than 20 cycles per frame");
         end
         check_registers("throughput");
+
+        // D moves from here on, and jumps while the epoch is invalid
+        reference_ppm  = real'($urandom_range(4000)) - 2000.0;
+        phase_scramble = 1;
 
         // an epoch loss before the first mark, so O0 comes from it
         set_epoch(1'b0);
@@ -1364,6 +1797,14 @@ module tb_correct_group;
         two_syncs_without_mark();
         hit_before_first_mark();
         check_registers("link reset and sync");
+
+        // tiles on a moving reference
+        down_before_loss();
+        down_across_sync();
+        silent_across_syncs();
+        no_phase_since_loss();
+        jump_while_captures_owed();
+        check_registers("moving reference");
 
         // table writes take effect
         for (int t = 0; t < 4; t++)
