@@ -435,7 +435,9 @@ given in the table below.
      - The samples, their pairs and the sum are kept modulo 2^30, so the
        wraps cancel
      - Worked case of the monitor RTL under Icarus, reference 100 ppm fast,
-       with HoldoverState on its ref_phase values
+       with HoldoverState on its ref_phase values. tb/control/ref_phase_tb
+       checks ref_phase against 5 R - L at +100 and -100 ppm across the
+       wrap
    * - F2
      - D follows the reference until the loss is declared, which takes up
        to 4.1 us off frequency. The reference steps to 60 MHz at 0.45 of a
@@ -453,7 +455,10 @@ given in the table below.
        stall, so a failing reference leaves D at its value of up to two
        windows earlier (specification, section 11.4)
      - Worked case of four tiles on a reference that steps to 60 MHz and
-       77 MHz, monitor windows copied per cycle
+       77 MHz, monitor windows copied per cycle. tb/control/ref_phase_tb
+       steps the reference to 60 MHz, and to 80 MHz and then stops it, and
+       checks that ref_phase at the declared loss is a value from before
+       the step
    * - F3
      - An untimed hit or mark uses O - O0 whenever both are known, also
        when O0 belongs to an earlier epoch than O. A tile that sets its
@@ -497,7 +502,8 @@ given in the table below.
        time enters D as the periods it lost, as for a tile that counts
        reference edges. A tile that coasts through a pause is not modelled
      - Worked case of the phase registers copied per cycle with pauses of
-       40 ns to 250 ns
+       40 ns to 250 ns. tb/control/ref_phase_tb checks that pauses of the
+       reference move ref_phase by the periods they lost
    * - F6
      - Section 5.5 gives up to 0.8 periods from the L stamps and 0.2 from
        D. A tile that takes J also carries the stamp error of the mark that
@@ -512,7 +518,10 @@ given in the table below.
      - None. Section 5.5 states the error that J adds and that the sum can
        exceed the testbench bound
      - Worked cases of a link down across a sync pulse and a loss, random
-       and hill-climbed phases
+       and hill-climbed phases. The correction testbench's case of a link
+       down across a sync pulse and a loss (specification, section 5.14)
+       and the top-level scenario sync_down, whose tile 12 had a worst error
+       of 0.94 periods
    * - F7
      - The four samples of D lie a quarter cycle apart, which gives 16 D
        steps of 16 (2 ns, 0.2 periods), as the RTL run shows. Section 11.4
@@ -520,7 +529,9 @@ given in the table below.
        in steps of 4 units and never applies the 2 ns steps of the RTL.
      - minor
      - Section 11.4 gives steps of 2 ns
-     - Worked case of the monitor RTL under Icarus, reference 100 ppm fast
+     - Worked case of the monitor RTL under Icarus, reference 100 ppm fast.
+       The top-level scenarios run the monitor RTL with its 2 ns steps; the
+       correction testbench still drives steps of 4 units
    * - F8
      - A tile that stays aligned but sends no mark across two sync pulses
        can send the group's first mark after the second. It measures J from
@@ -532,7 +543,9 @@ given in the table below.
      - J is measured only from a mark whose epoch is one more than that of
        the tile's P, so a tile silent across two sync pulses leaves it to
        the next tile
-     - Worked case of HoldoverState with four tiles across two sync pulses
+     - Worked case of HoldoverState with four tiles across two sync pulses.
+       The correction testbench's case of a tile silent across two sync
+       pulses (specification, section 5.14)
    * - F9
      - Section 5.5 takes J as unknown only when no tile of the group has
        sent a mark of the new epoch. A tile that realigned across the sync
@@ -571,7 +584,10 @@ measurement captures the P and J of that write, and one in the cycle of the
 O write makes the capture first and measures no J. A stopped reference holds
 D at its last toggle. The wraps of L and O hold, and a toggle that a
 metastable flop passes a cycle early or late moves one sample by one cycle,
-within the step of D. The correction engine RTL was not simulated for these
-cases, the behaviour of a tile at a failing reference is not specified and
-was assumed as stated in F2, F3 and F5, and the effect of the faults on the
-merge was not run.
+within the step of D. The reading did not simulate the correction engine RTL
+for these cases. The RTL has since run E1, B6 and the cases of F6 and F8 in
+the correction testbench (specification, section 5.14), and E1 and B6 in the
+top-level scenarios sync_down and down_loss. The behaviour of a tile at a
+failing reference is not specified and was assumed as stated in F2, F3 and
+F5. The effect on the merge of the faults left open or stated as limits (F3,
+F4, F8 and F9) was not run.

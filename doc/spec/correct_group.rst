@@ -258,17 +258,17 @@ tile shows a word, has no entry in progress and has no room.
 
 The figures of one group (FIRST_TILE = 4) from yosys synth_ecp5 -nowidelut
 and nextpnr-ecp5 out of context at 166 MHz are given in the table below
-(runs/ooc-correct, run 26).
+(runs/ooc-correct, run 28, commit 8dec0ab).
 
 =====================================  ============  ============
 Figure                                 Group         Budget
 =====================================  ============  ============
-LUT4                                   1420
-CCU2C                                  198
+LUT4                                   1767
+CCU2C                                  269
 TRELLIS_DPR16X4                        65
-LUT4 + 2 x CCU2C + DPR16X4             1881          2400
-Flip-flops                             1238          1100
-TRELLIS_COMB after packing             2284          1900
+LUT4 + 2 x CCU2C + DPR16X4             2370          2400
+Flip-flops                             1524          1100
+TRELLIS_COMB after packing             2797          1900
 DP16KD                                 11
 MULT18X18D                             4
 =====================================  ============  ============
@@ -280,23 +280,24 @@ cycle more. The four head time registers take 104 flip-flops, and the
 copies of the count for E and the two moment multipliers take 48. Each copy
 is written in its own always block with ``(* keep *)``, because Yosys merges
 equal registers unless every one of them is kept. The flip-flops fall into
-71 control sets. Out of context (--placer static) the group reaches the
-maximum frequencies in the table below. Seeds 3 and 4 were not run after
-the holdover state was kept through a dp reset.
+77 control sets. Out of context (--placer static) the group reaches the
+maximum frequencies in the table below.
 
 ======  ==========
 Seed    Fmax
 ======  ==========
-1       174.3 MHz
-2       173.6 MHz
+1       166.1 MHz
+2       172.9 MHz
+3       170.9 MHz
+4       174.1 MHz
 ======  ==========
 
-The slowest path of seed 1 runs from a ready flag through the take and the
-header room back into the ready flags (5.74 ns). That of seed 2 runs from
-the epoch edge through the sequencer's next state into the enable of the
-offset multiplier's input register (5.76 ns). An earlier version with one compare written as a range missed
-166 MHz on both seeds in the reader's ready logic (run 24), so the margin
-lies within the spread of the placer.
+The slowest path of every seed ends in the sequencer's work_data register
+(5.74 to 6.02 ns). That of seed 1 starts at job_phased, which selects the
+offset memory's read port, and runs through the LUT RAM read and the epoch
+compare's carry chain. Seed 1 keeps 0.1 MHz of margin, and an earlier
+version with one compare written as a range missed 166 MHz on both seeds
+(run 24), so the margin lies within the spread of the placer.
 
 5.14 Verification
 -----------------

@@ -90,16 +90,19 @@ congests its routing. The script counts the logic cells (TRELLIS_COMB and
 TRELLIS_FF) of each region's units against the sites inside it, and stops the
 run if any region is above two thirds. Block RAM is 85% used, so the block RAM
 seeds cannot keep a third spare and take the nearest free site instead. The
-largest fills of the netlist of commit 3b253ec are given in the table below.
+largest fills of the netlist of commit 8dec0ab (runs/pnr-fifteenth) are given
+in the table below.
 
 ============  =============  =====  =====  =====
 Region        Type           Cells  Sites  Fill
 ============  =============  =====  =====  =====
-correct_ul    TRELLIS_COMB   2154   3360   64.1%
-builder       TRELLIS_COMB   4798   7560   63.5%
-rx_bank2      TRELLIS_COMB   4156   6720   61.8%
-output        TRELLIS_COMB   5012   8568   58.5%
-lane3         TRELLIS_COMB   2735   5208   52.5%
+rx_bank2      TRELLIS_COMB   4420   6720   65.8%
+rx_bank7      TRELLIS_COMB   4410   6720   65.6%
+builder       TRELLIS_COMB   4868   7552   64.5%
+correct_ur    TRELLIS_COMB   2596   4032   64.4%
+correct_ul    TRELLIS_COMB   2584   4032   64.1%
+output        TRELLIS_COMB   4797   8024   59.8%
+lane3         TRELLIS_COMB   2713   4640   58.5%
 lane1_mult    MULT18X18D     4      24     16.7%
 ============  =============  =====  =====  =====
 

@@ -325,3 +325,26 @@ register (5.76 ns, from epoch_last through the sequencer's next state). The
 four new flip-flops hold the epoch parity and the registered parity compare.
 Seeds 3 and 4 and hold times were not run.
 
+
+## Run 28
+
+The engine of commit 8dec0ab holds the tile phase P in a fourth slot of the
+offset memory, adds 16 D at the loss and the sync jump J in the captures of
+O0, and keeps per-tile flags for P and the epoch of O0 (section 5.5 of the
+specification). It was run on four seeds with `runs/ooc-correct/ooc.sh
+BUILD 1 2 3 4`, and each passes 166 MHz:
+
+```
+seed 1: 166.11 MHz (PASS at 166.00 MHz)
+seed 2: 172.86 MHz (PASS at 166.00 MHz)
+seed 3: 170.91 MHz (PASS at 166.00 MHz)
+seed 4: 174.06 MHz (PASS at 166.00 MHz)
+```
+
+Every seed ends in the sequencer's work_data register (5.74 to 6.02 ns).
+Seeds 1 and 2 start at job_phased, which selects the offset memory's read
+port, and run through the LUT RAM read and the epoch compare's carry chain.
+Seed 1 keeps 0.11 MHz of margin. The engine packs into 2,797 TRELLIS_COMB,
+1,524 flip-flops in 77 control sets, 65 TRELLIS_RAMW, 11 DP16KD and 4
+MULT18X18D, 513 TRELLIS_COMB and 286 flip-flops more than run 26. Hold times
+were not run.
