@@ -135,3 +135,19 @@ same sample counts as on 95150c3:
 tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
 tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, dp 177924
 ```
+
+## Run on commit 8dec0ab
+
+`make test-top-icarus` was run on the tree of commit edb456d, whose RTL is
+that of commit 8dec0ab (the reference monitor's phase sum and the tile phase
+P, D and J of the holdover rule), from a clean export. It passed in 1,405 s,
+with the same sample counts as before:
+
+```
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, dp 177924
+run_top: short          icarus    PASS (exit 0, verdict PASS, 1405 s, log BUILD/top-icarus/short/icarus.log)
+```
+
+The short scenario has no epoch loss, so no capture of O0 is made in this
+run.
