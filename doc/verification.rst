@@ -1238,6 +1238,16 @@ alignment loss, while the RTL drained it as lost, so the cut was moved to
 ref_reset (359 of 371, within 1.01 periods) and in ref_loss (2,898 of 3,002,
 within 1.88 periods), and each of the three scenarios passed as a whole.
 
+Commit b6682b3 forms O0 from the tile phase P, the reference phase D and the
+sync jump J (Specification, section 5.5), and all sixteen scenarios passed on
+it. They passed again on the RTL of commit 8dec0ab, from a clean tree of
+commit edb456d (runs/scenario-phase). The offsets of tile 12 in sync_down
+stayed within 0.94 periods of its drift after its return, and those of tile
+9 in down_loss within 0.79 periods, with every holdover single of these
+tiles within its bound of the physical pass. The largest offset errors of
+all tiles were 1.74 periods in sync_down, 1.84 in down_loss, 1.96 in
+ref_loss, 1.13 in sync_loss and 1.26 in ref_reset.
+
 9.4 Coverage
 ------------
 
@@ -1251,7 +1261,7 @@ the annotation.
 9.5 Four-state and netlist runs
 -------------------------------
 
-The four-state run of section 6.3 passed on commits 8551367, 95150c3 and
-0e8d8b5 with no unknown sample (2,566 s, 2,369 s and 2,352 s,
-runs/four-state), and the netlist smoke test of section 6.2 passed on
-commits cb7b04d, 95150c3 and 0e8d8b5 (runs/netlist-smoke).
+The four-state run of section 6.3 passed on commits 8551367, 95150c3,
+0e8d8b5 and 8dec0ab with no unknown sample (2,566 s, 2,369 s, 2,352 s and
+1,405 s, runs/four-state), and the netlist smoke test of section 6.2 passed
+on commits cb7b04d, 95150c3, 0e8d8b5 and 8dec0ab (runs/netlist-smoke).

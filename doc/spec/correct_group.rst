@@ -457,9 +457,9 @@ O passes bit 31 on one tile and zero on another, and L wraps four times.
 Every mark entry is checked bit for bit, and its holdover offset must stay
 within 1.5 reference periods of the tile's drift since the loss. The 10 ns
 coarse step between O and O0 and the rounding of the offset set that bound.
-The run had 8,799,490 marks and 8,799,096 offset checks, a largest error of
-1.18 periods and 4 wraps of L, and took about 7 minutes with the build. It
-covers marks only, with one epoch loss, one alignment loss, one dp reset and
+On commit a7c6fdc the run had 8,799,490 marks and 8,799,096 offset checks,
+a largest error of 1.18 periods and 4 wraps of L, and took about 50 minutes
+with the -O0 build beside other runs. It covers marks only, with one epoch loss, one alignment loss, one dp reset and
 no hit frames or host accesses.
 
 tb/correct_group/plant_bugs.sh applies the faults in the table below to

@@ -58,90 +58,84 @@ only when the content of one of its inputs changes.
 ## Status
 
 The figures below come from the commits and runs named in each row. A run
-record in runs/ holds the report lines behind each implementation figure.
-The release scenarios of commit 29c9616 ran with line coverage on, one
-process each, from a clean tree of that commit, and all twelve passed again
-on commit 95150c3 without coverage. Commit 0e8d8b5 mends the mark stamp, the
-offset rule at an epoch change, the start values of the table write strobes,
-the counter toggles at a domain reset and two level crossings, and adds the
-stamp and holdover checks and the sync_loss and quiet_resets scenarios. The
-scenarios that ran on it are named in the rows (runs/scenario-mends), and
-its layout is runs/pnr-twelfth. Commit c6c7687 adds timing changes checked
-equal to the old logic and start values on the reset synchronizers and the
-bus valid register; its layout is runs/pnr-thirteenth, and seven scenarios
-ran on it (short, resets, quiet_resets, retrain, ref_reset, ref_loss,
-sync_loss, all passing).
+record in runs/ holds the report lines behind each figure. The current RTL
+is that of commit 8dec0ab, which forms the stored holdover offset O0 from
+the tile phase P, the reference phase D and the sync jump J (specification,
+section 5.5). Its layout is runs/pnr-fifteenth, and the sixteen release
+scenarios, the four-state run and the netlist smoke test ran on it from a
+clean tree of commit edb456d (runs/scenario-phase). The commits after
+edb456d change testbenches, run records and documents only. Rows that name
+an older commit were not run again on the current RTL.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Frozen pinout, every port on a legal ball and bank | 137 ports, checked by scripts/pinout.py and tb/top/check_constraints.py | commit 63e0c05 |
-| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | runs/scenario-mends, commit 0e8d8b5; runs/scenario-release, commit 29c9616 |
-| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 340 singles received, 0 mismatches, 128 excused inside the reset windows (29c9616); passes on 0e8d8b5 | runs/scenario-release, runs/scenario-mends |
-| Counters across a reset of their own domain alone | quiet_resets: REJECTS 13 before and after a bus reset with 13 rejects, HR_ERRORS 1 before and after an hr reset with one read time-out | runs/scenario-mends, commit 0e8d8b5 |
-| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.22 us mean, 8.98 us 99.9th percentile, 9.06 us max, every drop counter zero | runs/scenario-mends, commit 0e8d8b5 |
-| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-mends, commit 0e8d8b5 |
-| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,332.0 us, live singles in the drain at most 10.60 us, HyperRAM 51.1 MB/s in the stall and 116.3 MB/s in the drain of 140, captured frames equal to those sent (881 of 10,787 lost and counted) | runs/scenario-mends, commit 0e8d8b5; runs/scenario-stall |
-| Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.65 us | runs/scenario-mends, commit 0e8d8b5 |
-| Tile silence, drop and rejoin | 214 singles bit-exact, drops, lost hits and rejoin equal to the model, latency at most 12.53 us | runs/scenario-mends, commit 0e8d8b5 |
-| Retrain of one tile in mid-traffic | 844 of 844 singles and 163 counters equal to the traced model, LOST_HITS of tile 5 up by 75 (the frames sent in the outage), aligned again 2.70 us after the lanes returned | runs/scenario-mends, commit 0e8d8b5 |
-| Reference loss of 2.2 ms with a retrain in holdover and a link reset between a selection and its first word | 3,509 singles, none wrong or missing against the traced model, 11,011 mark stamps equal to the cycle of the FIFO head, holdover offsets of 9,035 marks and 17,202 hits within 1.96 periods of the tiles' drift, 2,322 untimed interactions whole | runs/scenario-mends, commit 0e8d8b5 |
-| Reference loss 54 us after a sync pulse that restarts a coarse count of 46,330,724 | sync_loss: 436 singles, none wrong or missing against the traced model, offsets within 1.13 periods of the drift, 194 untimed interactions whole | runs/scenario-mends, commit 0e8d8b5 |
-| dp reset with the reference stopped | 685 singles, none wrong or missing against the traced model, offsets within 1.26 periods of the drift, flags right | runs/scenario-mends, commit 0e8d8b5 |
-| CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-mends, commit 0e8d8b5 |
-| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-mends, commit 0e8d8b5 |
+| Top-level test of the full main path against the bit-exact model | short scenario: 6 of 6 singles and 116 counters equal to the model | runs/scenario-phase, commit 8dec0ab |
+| Reset of each domain alone in mid-traffic, with an access in the first cycle after each reset | resets scenario: 337 singles received, 0 mismatches, 126 excused inside the reset windows | runs/scenario-phase, commit 8dec0ab |
+| Counters across a reset of their own domain alone | quiet_resets: REJECTS 13 before and after a bus reset with 13 rejects, HR_ERRORS 1 before and after an hr reset with one read time-out | runs/scenario-phase, commit 8dec0ab |
+| 2 Mcps steady at the top level | 1.2 ms of 2 Mcps: 1,637 of 1,637 singles bit-exact, 1.338 M singles/s after warm-up, latency 6.23 us mean, 9.11 us 99.9th percentile, 9.31 us max, every drop counter zero | runs/scenario-phase, commit 8dec0ab |
+| 4 Mcps burst of 100 us, no loss | 563 of 563 singles bit-exact, every FIFO drop counter zero, burst singles 7.69 us mean and 9.42 us max | runs/scenario-phase, commit 8dec0ab |
+| 10 ms stall with raw capture | 14 ms with ready low for 10 ms, then again for 0.5 ms while the ring drains: 18,747 of 18,747 singles exact, 13,268 stalled singles once, late, in order and after ready, RING_PEAK 11,280, 4,784 records in the ring at the second stall, backlog drained in 2,331.4 us, live singles in the drain at most 10.60 us, HyperRAM 51.0 MB/s in the stall and 116.5 MB/s in the drain of 140, captured frames equal to those sent (869 of 10,787 lost and counted) | runs/scenario-phase, commit 8dec0ab; runs/scenario-stall |
+| Shorter stall with capture | 4.8 ms, stalls of 3.45 ms and 0.2 ms: 6,416 of 6,416 singles exact, 4,473 stalled singles once, late and after ready, RING_PEAK 2,480, live singles in the drain at most 9.65 us, 3,366 capture frames equal | runs/scenario-phase, commit 8dec0ab |
+| Tile silence, drop and rejoin | 214 singles bit-exact, 164 counters equal, latency at most 12.53 us | runs/scenario-phase, commit 8dec0ab |
+| Retrain of one tile in mid-traffic | 844 of 844 singles equal to the traced model, aligned again 2.70 us after the lanes returned | runs/scenario-phase, commit 8dec0ab |
+| Reference loss of 2.2 ms with a retrain in holdover and a link reset between a selection and its first word | 3,509 singles, none wrong or missing against the traced model, 11,011 mark offsets equal to the model, holdover offsets of 9,035 marks and 17,202 hits within 1.96 periods of the tiles' drift, 2,322 untimed interactions whole | runs/scenario-phase, commit 8dec0ab |
+| Reference loss 54 us after a sync pulse that restarts a coarse count of 46,330,724 | sync_loss: 436 singles, none wrong or missing against the traced model, offsets within 1.13 periods of the drift, 194 untimed interactions whole | runs/scenario-phase, commit 8dec0ab |
+| Link down across a sync pulse and a reference loss | sync_down: 113 holdover offsets of tile 12 after its return within 0.94 periods of its drift since the loss (4.94 on commit 6d15183), 32 holdover singles with a hit of tile 12 within 1.09 periods of the physical pass, 691 singles none wrong or missing | runs/scenario-phase, commit 8dec0ab |
+| Link down for 300 us before a reference loss, oscillator 97.4 ppm slow | down_loss: 112 holdover offsets of tile 9 within 0.79 periods of its drift (3.19 on commit 6d15183), 64 holdover singles with a hit of tile 9 within 0.79 periods of the physical pass (41 off on 6d15183), 766 singles none wrong or missing | runs/scenario-phase, commit 8dec0ab |
+| dp reset with the reference stopped | 684 singles, none wrong or missing against the traced model, offsets within 1.26 periods of the drift, flags right | runs/scenario-phase, commit 8dec0ab |
+| CRC and code errors counted exactly, no false silence drop | 530 singles bit-exact, 164 counters equal to the model | runs/scenario-phase, commit 8dec0ab |
+| Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-phase, commit 8dec0ab |
 | Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
-| Every release scenario on the current design | all fourteen pass on commit 0e8d8b5, the 10 ms stall with 18,747 of 18,747 singles exact | runs/scenario-mends |
+| Every release scenario on the current design | all sixteen pass on the RTL of commit 8dec0ab | runs/scenario-phase |
 | Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
-| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commits 95150c3 and 0e8d8b5 |
-| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 2,352 s | runs/four-state, commits 95150c3 and 0e8d8b5 |
+| Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commit 8dec0ab |
+| Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 1,405 s | runs/four-state, commit 8dec0ab |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
-| Unit testbenches with planted faults | control (17), receiver and decoder (20), correction (22), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | unit suites on commit 0e8d8b5 (correction, control, link, estimate, output, crossing selftest); `make test`, commit 95150c3 |
-| Whole design placed and routed on every seed with the frozen pinout | 56,624 of 83,640 TRELLIS_COMB (67.7%), 48,678 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 432 to 470 s | runs/pnr-thirteenth, commit c6c7687 |
-| dp_clk 125 MHz on the committed seed and one other | 132.00 MHz on seed 1 and 129.08 on seed 2 (120.66 and 119.16 on seeds 3 and 4) | runs/pnr-thirteenth, commit c6c7687 |
-| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-thirteenth, commit c6c7687 |
-| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 157.18 MHz (100), bus_clk 158.15 (50), reg_clk 103.21 (25), host_sck 88.73 (25), hr_rd_clk 365.50 (100), ref_clk 700.77 (100) | runs/pnr-thirteenth, commit c6c7687 |
-| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, K4 included, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-thirteenth, commit c6c7687 |
-| Bitstream packs | ecppack packed the configuration of seed 1 in 2.1 s | runs/pnr-thirteenth, commit c6c7687 |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (67.7% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 525 s | CI dry runs of commits bcc5c44 (658 s) and c415c6a |
+| Unit testbenches with planted faults | control (24 in tb/control/run.sh), receiver and decoder (20), correction (30), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | correction on commit a7c6fdc (specification, section 5.14); control on commit b6682b3; the others on commit 0e8d8b5 or earlier |
+| Whole design placed and routed on every seed with the frozen pinout | 58,464 of 83,640 TRELLIS_COMB (69.9%), 50,092 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 430 to 462 s | runs/pnr-fifteenth, commit 8dec0ab |
+| Every clock met on the committed seed and one other | seed 1: dp_clk 128.09 MHz (125), link_clk_left 217.06 (200), link_clk_right 207.68 (200); seed 3: 128.90, 215.94, 207.34; every other clock met on all four seeds | runs/pnr-fifteenth, commit 8dec0ab |
+| Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-fifteenth, commit 8dec0ab |
+| hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 148.68 MHz (100), bus_clk 154.20 (50), reg_clk 107.54 (25), host_sck 91.73 (25), hr_rd_clk 321.75 (100), ref_clk 486.14 (100) | runs/pnr-fifteenth, commit 8dec0ab |
+| Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-fifteenth, commit 8dec0ab |
+| Bitstream packs | ecppack packed the configuration of seed 1 in 2.3 s | runs/pnr-fifteenth, commit 8dec0ab |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (69.9% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 602 s | CI dry run of commit 8fbfa1c |
 
 ### Open
 
 | Item | State | Source |
 |---|---|---|
-| Every clock met on one seed | not met on commit c6c7687: dp_clk is met on seeds 1 and 2, but no seed meets both link clocks (link_clk_left 160.46 to 206.87 MHz, link_clk_right 191.42 to 219.15); on 0e8d8b5 the link clocks met on seed 4 and dp_clk on none | runs/pnr-thirteenth, runs/pnr-twelfth |
-| Link clocks 200 MHz on the committed seed and one other | not met: link_clk_left 190.19 and link_clk_right 197.28 MHz on the committed seed 1 of c6c7687 | runs/pnr-thirteenth |
-| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (174.25 and 173.58, run 26), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
+| dp_clk and link clocks on every seed | seeds 2 and 4 miss: dp_clk 121.39 MHz on seed 2, link_clk_left 196.93 and 197.28 on seeds 2 and 4, link_clk_right 196.62 on seed 4 | runs/pnr-fifteenth |
+| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (166.11 to 174.06 on four seeds, run 28), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
 
 ## Known Issues
 
 Every missed target, failing test and part not yet built is listed here with
 its reason.
 
-1. **dp_clk on the device.** dp_clk meets 125 MHz on seeds 1 and 2 of
-   commit c6c7687 (132.00 and 129.08 MHz) and misses on seeds 3 and 4
-   (120.66 and 119.16 MHz, runs/pnr-thirteenth). Eight recorded layout runs
-   lie behind it (runs/pnr-fifth to runs/pnr-thirteenth). The worst paths of
-   seeds 3 and 4 run from a configuration bus copy into a correction
-   engine's register read and from a dp reset copy into the engine's ready
-   flags, with about 6.4 ns of route, so placement decides them.
-2. **Link clocks on the device.** No seed of commit c6c7687 meets both link
-   clocks: the committed seed 1 reaches 190.19 MHz (left) and 197.28 MHz
-   (right), and link_clk_left spreads from 160.46 to 206.87 MHz over the four
-   seeds of one netlist. Both met on seed 4 of commit 0e8d8b5 and on three
-   seeds of version E of runs/pnr-tenth. The paths are the framer's CRC
-   verdict, the decoder's running disparity check and the link FIFO's
-   publish step, logic unchanged since runs/pnr-tenth, so the target of
-   every clock on the committed seed and one other is not met.
+1. **dp_clk margin.** dp_clk meets 125 MHz on seeds 1 and 3 of commit
+   8dec0ab (128.09 and 128.90 MHz) and misses on seed 2 (121.39 MHz), whose
+   worst path is a 3.42 ns route from the counter bank's advance enable to a
+   flop placed outside the builder region (runs/pnr-fifteenth). The layout
+   of commit b6682b3, whose netlist differs by 20 logic cells, met dp_clk on
+   seed 4 only (runs/pnr-fourteenth), so placement decides it and a change
+   of the netlist can lose it.
+2. **Link clock margin.** Both link clocks meet 200 MHz on seeds 1 and 3 of
+   commit 8dec0ab (link_clk_right at 207.68 and 207.34 MHz) and miss on seeds
+   2 and 4 (196.62 to 197.28 MHz). The paths are the framer's CRC verdict,
+   the decoder's running disparity check and the link FIFO's publish step,
+   with about 4 ns of route in 5 ns. On commit b6682b3 link_clk_left met on
+   no seed.
 3. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
    on seed 3 before the fixes of commit 25d30be (180.31 and 181.62 MHz on
    seeds 1 and 2 after them), because one merge FIFO block RAM was placed 43
    columns from its first read register. Seed 3 was not run again. The final
    receiver was timed alone on one seed only.
-4. **Traced comparison.** The retrain, ref_loss, ref_reset and sync_loss
-   scenarios are compared with a second model pass that takes the cycles of
+4. **Traced comparison.** The retrain, ref_loss, ref_reset, sync_loss,
+   sync_down and down_loss scenarios are compared with a second model pass that takes the cycles of
    the alignment and epoch changes, the dp resets and the L stamps of the
    time marks from a trace of the run (doc/verification.rst, section 2.3).
    The stamps are checked against the cycle in which each mark reached the
@@ -162,10 +156,6 @@ its reason.
    F4 (a dp reset between a link loss and a reference loss), F8 and F9 are
    limits stated in section 5.5 of the specification. The J error can bring
    a holdover offset close to the 2-period bound (worked cases up to 1.91).
-   Commit b6682b3 places and routes (runs/pnr-fourteenth) with dp_clk met on
-   seed 4 only and link_clk_left on no seed; every release scenario and the
-   netlist smoke test pass on it, and the four-state run of 8dec0ab and the
-   correction unit testbench for the new rule were not finished.
 6. **Singles rate.** At 2 Mcps of events the energy window of 250 to 750 keV
    passes 1.338 M singles/s in the model and the RTL (steady scenario), and
    the 4 Mcps burst passes about 1.8 M singles/s. The request's 2 million
@@ -174,10 +164,11 @@ its reason.
    10 ms stall at 2 Mcps leaves about 13,300 singles to spill, not the 20,000
    of the plan.
 7. **LUT counts above the Requirements' estimates.** One receiver takes 1,166
-   TRELLIS_COMB out of context against 900, a correction engine 2,284 (four
-   against 4,800 for sixteen tiles) and the event builder 9,219 against 4,000.
-   The estimates are not targets. The whole design takes 67.7% of the logic
-   cells (runs/pnr-twelfth) against the pack step's limit of 70%.
+   TRELLIS_COMB out of context against 900, a correction engine 2,797 (four
+   against 4,800 for sixteen tiles, runs/ooc-correct, run 28) and the event
+   builder 9,219 against 4,000. The estimates are not targets. The whole
+   design takes 58,464 of 83,640 logic cells, 69.9% (runs/pnr-fifteenth),
+   84 cells below the pack step's limit of 70%.
 8. **Latency in 4 Mcps bursts.** The specification (section 12.3) derives up
    to 58 us for a centre tile that is in 4/9 of the events. With the model's
    hit map the busiest tile sent 109 frames in the 100 us burst, below the
@@ -210,7 +201,9 @@ its reason.
     specification. The receiver testbench stops link_clk without the
     ECLKSYNCB and CLKDIVF restart sequence, and its planted fault that clears
     the write pointers before the read side is in reset is not caught,
-    because the words of a published frame are still in the RAM.
+    because the words of a published frame are still in the RAM. The
+    correction testbench drives ref_phase in steps of 0.5 ns, not in the
+    2 ns steps of the reference monitor (review finding F7).
 13. **HyperRAM read path.** A read word lost at the capture flops is not
     detected or counted by the RTL, and read training that sees no data edge
     at all leaves the phase 12 steps from its start without a flag.
@@ -219,8 +212,8 @@ its reason.
     seen in four-state or netlist simulation. The eye check of the HyperRAM
     reads does not run on the netlist.
 15. **Capture losses.** Raw capture loses about one frame in twelve at 2 Mcps
-    even without spill traffic (881 of 10,787 in the stall run of commit
-    0e8d8b5), each counted in CAPTURE_LOST.
+    even without spill traffic (869 of 10,787 in the stall run of commit
+    8dec0ab), each counted in CAPTURE_LOST.
 16. **Lint waiver.** link_lane.v uses its reset both synchronously and
     asynchronously (Verilator SYNCASYNCNET, the IDDRX2F reset), waived in
     `make lint`.
@@ -235,8 +228,3 @@ its reason.
     (about half the starts on commit 5ec0d63). A write into the crystal map
     needed about one start in 2,000, so such a fault in the other tables is
     found only by chance.
-20. **Scenarios after the timing changes.** Commit c6c7687 ran short,
-    resets, quiet_resets, retrain, ref_reset, ref_loss and sync_loss. The
-    other seven release scenarios, the four-state run and the netlist run
-    last ran on commit 0e8d8b5, before the timing changes, which were checked
-    equal to the old logic by simulation and proof (commit b560b5d).

@@ -136,3 +136,16 @@ run_top: short          netlist   PASS (exit 0, verdict PASS, 500 s)
 
 The mark stamp monitor and the holdover records of tb_top are left out of a
 netlist run, because they read internal signals of the correction engines.
+
+## Run on commit 8dec0ab
+
+`make test-top-netlist` was run on the tree of commit edb456d, whose RTL is
+that of commit 8dec0ab, from a clean export after `make pnr` of the same
+tree. The netlist build took about 20 minutes beside other runs, and the
+simulation passed in 490 s:
+
+```
+tb_top: 116 counters compared
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+run_top: short          netlist   PASS (exit 0, verdict PASS, 490 s)
+```
