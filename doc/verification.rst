@@ -1251,9 +1251,10 @@ ref_loss, 1.13 in sync_loss and 1.26 in ref_reset.
 9.4 Coverage
 ------------
 
-Line coverage merged over the twelve runs of commit 29c9616 reaches 97.3 %
-of the annotated RTL lines (3,473 of 3,571). runs/scenario-release lists the
-share and the lines not hit by file. Two faults of the coverage count in
+Line coverage merged over the sixteen release runs of commit 8dec0ab
+reaches 97.5 % of the annotated RTL lines (3,609 of 3,702), and
+runs/scenario-coverage lists the files below 100 %. The twelve runs of
+commit 29c9616 reached 97.3 % (3,473 of 3,571, runs/scenario-release). Two faults of the coverage count in
 run_top.py were found and fixed earlier: lines hit a million times or more
 were dropped from the count, and files with every line hit were left out of
 the annotation.

@@ -90,7 +90,7 @@ an older commit were not run again on the current RTL.
 | Rejects, tile SPI ports and host access at the top level | every register block reached over host SPI, all sixteen tile SPI ports written and read back, 213 singles bit-exact | runs/scenario-phase, commit 8dec0ab |
 | Calibration tables after a random start | short scenario from random start values, 8 of 8 seeds, 14 checks of every entry of the five bitstream tables, none different | runs/scenario-mends, commit 0e8d8b5 |
 | Every release scenario on the current design | all sixteen pass on the RTL of commit 8dec0ab | runs/scenario-phase |
-| Line coverage of at least 90% | 97.3% (3,473 of 3,571 RTL lines) merged over the twelve release runs, lines not hit listed by file | runs/scenario-release, commit 29c9616 |
+| Line coverage of at least 90% | 97.5% (3,609 of 3,702 RTL lines) merged over the sixteen release runs, files below 100% listed | runs/scenario-coverage, commit 8dec0ab |
 | Netlist smoke test | short scenario on the Yosys netlist: 6 of 6 singles, 116 counters | runs/netlist-smoke, commit 8dec0ab |
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 1,405 s | runs/four-state, commit 8dec0ab |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |

@@ -82,3 +82,36 @@ scenario reads.
 
 The coverage of the reference loss at full length and of the netlist are not
 in these figures. Branch, toggle and expression coverage were not collected.
+
+## Run on commit 8dec0ab
+
+The sixteen release scenarios ran with line coverage on the RTL of commit
+8dec0ab, from a clean tree of commit edb456d, with `make test-top-coverage
+TOP_PARALLEL=9`. Every scenario passed (stall in 3,980 s), and the merged
+runs hit 97.5 % of the annotated RTL lines (3,609 of 3,702). The files below
+100 % are given in the table below.
+
+| File | Lines hit | Lines | Share |
+|---|---|---|---|
+| builder_key_lane.v | 114 | 115 | 99.1% |
+| clock_reset.v | 21 | 22 | 95.5% |
+| completion.v | 38 | 41 | 92.7% |
+| control_bridge_dp.v | 40 | 42 | 95.2% |
+| control_ref_monitor.v | 139 | 148 | 93.9% |
+| control_regs.v | 162 | 188 | 86.2% |
+| correct_group.v | 481 | 497 | 96.8% |
+| estimate_fifo.v | 47 | 48 | 97.9% |
+| estimator.v | 42 | 45 | 93.3% |
+| estimator_lane.v | 212 | 214 | 99.1% |
+| event_builder.v | 45 | 51 | 88.2% |
+| link_counters.v | 76 | 78 | 97.4% |
+| link_frame.v | 155 | 156 | 99.4% |
+| output_hyperram.v | 274 | 281 | 97.5% |
+| output_spill.v | 171 | 173 | 98.8% |
+| output_unit.v | 103 | 108 | 95.4% |
+| pce.v | 134 | 139 | 96.4% |
+| tile_rx.v | 74 | 75 | 98.7% |
+
+The register block is lowest (86.2 %). The lines not hit in this run were
+not read one by one, and the runs of later commits are not merged with
+these.
