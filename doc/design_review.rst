@@ -470,8 +470,10 @@ given in the table below.
        O, and the offset then grows by 10,000 periods a second at 100 ppm.
        The rule before this change did the same.
      - major
-     - None yet. The rule before this change did the same, so it is kept
-       apart from this change and listed in the known issues of the README
+     - Not merged. A timed mark in a valid epoch ending O0 of its tile mends
+       it in every test run, but the layout of that netlist met every clock
+       on one seed of eight (runs/pnr-sixteenth), so the mend is kept as a
+       patch and listed in the known issues of the README
      - Worked case of HoldoverState across a loss, a return and a hit with
        the holdover bit in a valid epoch
    * - F4

@@ -109,7 +109,8 @@ an older commit were not run again on the current RTL.
 | Item | State | Source |
 |---|---|---|
 | dp_clk and link clocks on every seed | seeds 2 and 4 miss: dp_clk 121.39 MHz on seed 2, link_clk_left 196.93 and 197.28 on seeds 2 and 4, link_clk_right 196.62 on seed 4 | runs/pnr-fifteenth |
-| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42), the correction engine (166.11 to 174.06 on four seeds, run 28), the builder (180.31 and 181.62) and the receiver (266.67 on one seed) on the seeds run | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
+| Review finding F3, holdover entries before the module declares a loss | open; the mend met every clock on seed 7 only of eight seeds | runs/pnr-sixteenth |
+| Out-of-context margin of a third over each clock | met by the four-lane estimator block (169.03 to 173.07 MHz), pce (172.41 to 181.42) and the correction engine (166.11 to 174.06 on four seeds, run 28); missed by the builder on seed 3 of four (156.13) and by the receiver's link clock on seeds 1 and 3 of four (259.54 and 259.13 against 266) on commit 8dec0ab | runs/ooc-lane, runs/ooc-correct, runs/ooc-builder, runs/ooc-link, runs/pnr-tenth |
 
 ## Known Issues
 
@@ -121,19 +122,25 @@ its reason.
    worst path is a 3.42 ns route from the counter bank's advance enable to a
    flop placed outside the builder region (runs/pnr-fifteenth). The layout
    of commit b6682b3, whose netlist differs by 20 logic cells, met dp_clk on
-   seed 4 only (runs/pnr-fourteenth), so placement decides it and a change
-   of the netlist can lose it.
+   seed 4 only (runs/pnr-fourteenth), and the netlist of the F3 mend on
+   seeds 2 and 7 of eight (runs/pnr-sixteenth), so placement decides it and
+   a change of the netlist can lose it. On three failing seeds of the F3
+   mend the worst path runs from a receiver's dp reset copy through the FIFO valid gate,
+   the builder's room gate and the engine's tile pick, eight LUT levels with
+   about 6 ns of route.
 2. **Link clock margin.** Both link clocks meet 200 MHz on seeds 1 and 3 of
    commit 8dec0ab (link_clk_right at 207.68 and 207.34 MHz) and miss on seeds
    2 and 4 (196.62 to 197.28 MHz). The paths are the framer's CRC verdict,
    the decoder's running disparity check and the link FIFO's publish step,
    with about 4 ns of route in 5 ns. On commit b6682b3 link_clk_left met on
-   no seed.
-3. **Out-of-context builder on seed 3.** The event builder reached 155.26 MHz
-   on seed 3 before the fixes of commit 25d30be (180.31 and 181.62 MHz on
-   seeds 1 and 2 after them), because one merge FIFO block RAM was placed 43
-   columns from its first read register. Seed 3 was not run again. The final
-   receiver was timed alone on one seed only.
+   no seed, and with the F3 mend on three of eight (runs/pnr-sixteenth).
+3. **Out-of-context margins of the builder and the receiver.** Alone, the
+   event builder of commit 8dec0ab misses 166 MHz on seed 3 (156.13 MHz,
+   with the cells of one tile queue placed 76 columns apart) and reaches
+   169.41 to 177.75 MHz on seeds 1, 2 and 4 (runs/ooc-builder, section 9).
+   The receiver misses 266 MHz on seeds 1 and 3 (259.54 and 259.13 MHz) in
+   the link FIFO's publish step and reaches 271.96 MHz on seeds 2 and 4
+   (runs/ooc-link).
 4. **Traced comparison.** The retrain, ref_loss, ref_reset, sync_loss,
    sync_down and down_loss scenarios are compared with a second model pass that takes the cycles of
    the alignment and epoch changes, the dp resets and the L stamps of the
@@ -151,9 +158,14 @@ its reason.
    while its receiver retrains is not tested.
 5. **Review findings open.** B2 does not handle a sync pulse inside the 35 us
    return window, because the merge entry carries no holdover bit. Of the
-   review of the reference phase (doc/design_review.rst, section 6), F3 (an
-   untimed hit in a valid epoch uses the O0 of an earlier loss) is open, and
-   F4 (a dp reset between a link loss and a reference loss), F8 and F9 are
+   review of the reference phase (doc/design_review.rst, section 6), F3 is
+   open: a tile sets the holdover bit before the module declares a loss, and
+   the hits and marks of that interval (up to 0.33 us after a stop, 4.1 us
+   off frequency) take O - O0 against the O0 of an earlier loss, which can
+   be millions of periods after a return with a sync pulse. The mend, with
+   its model, testbench changes and the scenario reset_loss, passes every
+   test run on it but met every clock on one seed of eight, so it is kept
+   as runs/pnr-sixteenth/holdover_end.patch and not merged. F4 (a dp reset between a link loss and a reference loss), F8 and F9 are
    limits stated in section 5.5 of the specification. The J error can bring
    a holdover offset close to the 2-period bound (worked cases up to 1.91).
 6. **Singles rate.** At 2 Mcps of events the energy window of 250 to 750 keV
@@ -223,7 +235,13 @@ its reason.
 18. **Resets scenario window.** A tile whose receiver or merge state was reset
     rejoins only at its next time mark, so the resets scenario excuses singles
     up to 15 us after the last affected tile's first mark.
-19. **Random start.** The random-start run finds a start-up write into any of
+19. **Counter sweep after a dp reset.** The mark entry of a job that runs on
+    through a dp reset is counted during the 16-cycle sweep of the counter
+    memory, which then overwrites the count when that counter has not been
+    swept yet, so MARKS of the tile reads one short. Seed 3 of the correction
+    unit testbench in runs/pnr-sixteenth showed it. The mend is part of
+    runs/pnr-sixteenth/holdover_end.patch and is not merged.
+20. **Random start.** The random-start run finds a start-up write into any of
     the five bitstream tables, but only the weight write happened often
     (about half the starts on commit 5ec0d63). A write into the crystal map
     needed about one start in 2,000, so such a fault in the other tables is

@@ -427,3 +427,28 @@ Info:      setup  0.00  5.55 Source tiles[9].queue.read_near_TRELLIS_FF_Q_72.M
 
 The rise in Fmax therefore comes from placement. The critical paths of seed 2
 were not read, seed 3 was not run again, and hold was not checked.
+
+## 9. Four Seeds on Commit 8dec0ab
+
+The builder of commit 8dec0ab, unchanged since section 8, was run with
+`ooc.sh` on seeds 1 to 4. The figures are given in the table below.
+
+| Seed | Fmax (MHz) | Logic cells | FFs | Worst path |
+|------|------------|-------------|-----|------------|
+| 1 | 177.75 | 9,226 | 10,078 | merge level 2 into pick_high |
+| 2 | 169.41 | 9,226 | 10,078 | return_busy into the reset of a queue's need_timed |
+| 3 | 156.13 | 9,226 | 10,078 | a queue's phase count into its rejoin step, 3.41 ns of route |
+| 4 | 174.86 | 9,226 | 10,078 | merge level 2 into level 3 |
+
+Seed 3 misses 166 MHz again. The cells of one tile queue were placed 76
+columns apart:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tiles[4].queue.phase_count_TRELLIS_FF_Q.Q
+Info:    routing  3.41  3.81 Net tiles[4].queue.body_addr[0] (33,52) -> (109,54)
+Info:      setup  0.29  6.41 Source tiles[4].queue.need_timed_TRELLIS_FF_Q.LSR
+Info: 1.40 ns logic, 5.00 ns routing
+```
+
+On the full device the builder has its own region (specification, section
+14.1), which this run does not apply. Hold was not checked.

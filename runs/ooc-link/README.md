@@ -226,3 +226,28 @@ Three of four seeds meet 266 MHz with the common FIFO. The failing path of
 seed 2 is in the lane lock logic, not in the FIFO. Of the old FIFO's runs,
 seeds 1 and 2 were read, and their worst paths were in the decoder and in
 the lane logic. The FIFO alone reaches about 305 MHz on its write clock.
+
+## Four Seeds on Commit 8dec0ab
+
+The receiver of commit 8dec0ab was run with `runs/ooc-link/run.sh BUILD
+tile_rx 266 1 2 3 4`. It packs into 1,163 TRELLIS_COMB and 998 flip-flops.
+The figures are given in the table below.
+
+| Seed | link_clk (MHz) | dp_clk (MHz) |
+|---|---|---|
+| 1 | 259.54 | 189.93 |
+| 2 | 271.96 | 186.74 |
+| 3 | 259.13 | 189.14 |
+| 4 | 271.96 | 188.64 |
+
+Seeds 1 and 3 miss 266 MHz on the link FIFO's publish step, four LUT levels
+from the step register (or publish_ahead) back into it, the same path that
+limits link_clk_left on the full device (runs/pnr-fifteenth):
+
+```
+Info:   clk-to-q  0.40  0.40 Source fifo.frame_writes.step_TRELLIS_FF_Q.Q
+Info:      setup  0.00  3.85 Source fifo.frame_writes.step_TRELLIS_FF_Q.DI
+Info: 1.12 ns logic, 2.74 ns routing
+```
+
+The dp side stays above its 166 MHz aim on every seed. Hold was not checked.
