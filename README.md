@@ -102,7 +102,7 @@ an older commit were not run again on the current RTL.
 | hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 148.68 MHz (100), bus_clk 154.20 (50), reg_clk 107.54 (25), host_sck 91.73 (25), hr_rd_clk 321.75 (100), ref_clk 486.14 (100) | runs/pnr-fifteenth, commit 8dec0ab |
 | Crossings listed, synchronized and bounded | 35 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-fifteenth, commit 8dec0ab |
 | Bitstream packs | ecppack packed the configuration of seed 1 in 2.3 s | runs/pnr-fifteenth, commit 8dec0ab |
-| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (69.9% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 602 s | CI dry run of commit 8fbfa1c |
+| CI on a fresh clone with an empty HOME | lint, constraint check, 16 test suites (among them quiet_resets and random starts of two seeds), synthesis and pack (69.9% of the logic cells, limit 70%), crossing check on the netlist, 3 planted faults caught, 649 s | CI dry runs of commits 8fbfa1c (602 s) and 886dd96 |
 
 ### Open
 
