@@ -61,11 +61,14 @@ The figures below come from the commits and runs named in each row. A run
 record in runs/ holds the report lines behind each figure. The current RTL
 is that of commit 8dec0ab, which forms the stored holdover offset O0 from
 the tile phase P, the reference phase D and the sync jump J (specification,
-section 5.5). Its layout is runs/pnr-fifteenth, and the sixteen release
-scenarios, the four-state run and the netlist smoke test ran on it from a
-clean tree of commit edb456d (runs/scenario-phase). The commits after
-edb456d change testbenches, run records and documents only. Rows that name
-an older commit were not run again on the current RTL.
+section 5.5). Its layout is runs/pnr-fifteenth. The sixteen release
+scenarios, with and without line coverage, the four-state run and the
+netlist smoke test ran on it from a clean tree of commit edb456d
+(runs/scenario-phase, runs/scenario-coverage, runs/four-state,
+runs/netlist-smoke). The commits after edb456d change testbenches, run
+records and documents only. Rows that name an older commit were not run
+again on the current RTL. The mend of review finding F3 is kept as a patch
+outside the build (runs/pnr-sixteenth).
 
 ### Met
 
