@@ -98,7 +98,7 @@ outside the build (runs/pnr-sixteenth).
 | Four-state run after reset | short scenario under Icarus: 0 unknown samples of the control outputs, 6 of 6 singles, 1,405 s | runs/four-state, commit 8dec0ab |
 | Fixed-point timing resolution within 2% of double precision | +0.28% on 12,000 events (bootstrap error 0.31%), +0.48% on 60,000 events (0.13%); the lane arithmetic is unchanged since, by the bit-exact lane vectors of tb/estimate | `python3 -m model.resolution`, commit c602c65 |
 | Protocol models of the output queues and spill pipeline | 11.6 M and 1.55 M states, no error, 8 planted faults caught | runs/model |
-| Unit testbenches with planted faults | control (24 in tb/control/run.sh), receiver and decoder (20), correction (30), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | correction on commit a7c6fdc (specification, section 5.14); control on commit b6682b3; the others on commit 0e8d8b5 or earlier |
+| Unit testbenches with planted faults | control (23 in tb/control/run.sh), receiver and decoder (20), correction (30), builder (10), estimator (23), output (15), async FIFO (8), primitives, crossing checker (18 cases) | correction on commit a7c6fdc (specification, section 5.14); control on commit b6682b3; the others on commit 0e8d8b5 or earlier |
 | Whole design placed and routed on every seed with the frozen pinout | 58,464 of 83,640 TRELLIS_COMB (69.9%), 50,092 FF, 177 of 208 DP16KD, 34 of 156 MULT18X18D, 4 PLLs, 137 I/O; router1 430 to 462 s | runs/pnr-fifteenth, commit 8dec0ab |
 | Every clock met on the committed seed and one other | seed 1: dp_clk 128.09 MHz (125), link_clk_left 217.06 (200), link_clk_right 207.68 (200); seed 3: 128.90, 215.94, 207.34; every other clock met on all four seeds | runs/pnr-fifteenth, commit 8dec0ab |
 | Hold | no hold or minimum-delay violation printed by nextpnr after routing, four seeds | runs/pnr-fifteenth, commit 8dec0ab |
