@@ -296,18 +296,19 @@ module tb_correct_group;
         return 28'(product >>> 20);
     endfunction
 
+    // O and O0 known and no capture owed
+    function automatic bit offset_applies(input int t);
+        return offset_known[t] && base_known[t] && !owed[t];
+    endfunction
+
     // Offset of a mark job, from O and O0 after its update
     function automatic bit [27:0] holdover(input int t);
-        if (!(offset_known[t] && base_known[t]) || owed[t])
-            return 28'd0;
-        return drift_periods(offset[t], base[t]);
+        return offset_applies(t) ? drift_periods(offset[t], base[t]) : 28'd0;
     endfunction
 
     // Offset that a hit takes: the last one written, which a capture clears
     function automatic bit [27:0] stored_offset(input int t);
-        if (!(offset_known[t] && base_known[t]) || owed[t])
-            return 28'd0;
-        return stored_hold[t];
+        return offset_applies(t) ? stored_hold[t] : 28'd0;
     endfunction
 
     // The offset of a drifting tile must follow its drift since the loss,
