@@ -487,9 +487,11 @@ given in the table below.
        the first mark after realignment loads O0, and the offset is 0
        against -5.00 as in E1.
      - minor
-     - None. Section 5.5 of the specification lists the loss at a dp reset
-       among the cases that take O0 = O
-     - Worked case of four tiles with and without the dp reset
+     - A dp reset keeps epoch_valid (specification, section 11.4), so it is
+       no epoch loss, and P is kept through it
+     - Worked case of four tiles with and without the dp reset. The
+       top-level scenario reset_down and the correction testbench's case of
+       a dp reset while a link is down (specification, section 5.14)
    * - F5
      - A reference pause shorter than the stall time is not declared. A
        pause of 200 ns leaves 30 dp cycles between divider changes and a
@@ -500,9 +502,10 @@ given in the table below.
        2.4 periods if the tiles coast. A pause of 40 ns gives 1.6 and
        2.4 periods.
      - minor
-     - phase_gap counts up to 63 cycles, so a pause shorter than the stall
-       time enters D as the periods it lost, as for a tile that counts
-       reference edges. A tile that coasts through a pause is not modelled
+     - The count of dp cycles between phase toggle changes is 28 bits wide
+       and wraps with L, so a pause of any length enters D as the periods it
+       lost, as for a tile that counts reference edges. A tile that coasts
+       through a pause is not modelled
      - Worked case of the phase registers copied per cycle with pauses of
        40 ns to 250 ns. tb/control/ref_phase_tb checks that pauses of the
        reference move ref_phase by the periods they lost
@@ -517,8 +520,10 @@ given in the table below.
        from J, and the offset is 2. The worst of 14,100 such cases is
        1.91 periods against the testbench bound of 2.
      - minor
-     - None. Section 5.5 states the error that J adds and that the sum can
-       exceed the testbench bound
+     - The jump of a sync pulse now comes from the monitor's count of
+       reference periods (sync sum S, specification, section 5.5) and adds
+       no error. Only S taken from a mark, after the first pulse that the
+       monitor sees after configuration, still carries this error
      - Worked cases of a link down across a sync pulse and a loss, random
        and hill-climbed phases. The correction testbench's case of a link
        down across a sync pulse and a loss (specification, section 5.14)
@@ -542,9 +547,9 @@ given in the table below.
        loss 20 us after it, and its first mark after realignment 500 us
        later loads O0. At 100 ppm its offset is 0 against 5.0 periods.
      - minor
-     - J is measured only from a mark whose epoch is one more than that of
-       the tile's P, so a tile silent across two sync pulses leaves it to
-       the next tile
+     - The sync sum S adds the jump of every pulse from the monitor's count
+       of reference periods, so P of a tile holds across any number of
+       pulses without a mark
      - Worked case of HoldoverState with four tiles across two sync pulses.
        The correction testbench's case of a tile silent across two sync
        pulses (specification, section 5.14)
@@ -557,9 +562,11 @@ given in the table below.
        down from 90 us to 620 us then gets an offset of 0 against -5.00
        periods at dp_clk 100 ppm fast.
      - minor
-     - None. Section 5.5 lists a group whose tiles are all silent or
-       retraining at the sync pulse
-     - Worked case of four tiles with a retrain of the first tile to mark
+     - The sync sum S needs no mark of the group after a pulse
+       (specification, section 5.5)
+     - Worked case of four tiles with a retrain of the first tile to mark.
+       The top-level scenario sync_busy and the correction testbench's case
+       of a link down across a pulse and a loss with no mark between them
    * - F10
      - The synchronizer flops have no initial value and the phase registers
        no reset. In a four-state simulation phase_step0 is unknown within
@@ -593,3 +600,194 @@ top-level scenarios sync_down and down_loss. The behaviour of a tile at a
 failing reference is not specified and was assumed as stated in F2, F3 and
 F5. The effect on the merge of the faults left open or stated as limits (F3,
 F4, F8 and F9) was not run.
+
+7. Review of the Sync Sum
+=========================
+
+The stored offset O0 is now formed at an epoch loss from the tile phase P,
+the reference phase D and the sync sum S, which adds -80 N for every sync
+pulse that the monitor counts (specification, sections 5.5, 5.9 and 11.4).
+A dp reset keeps epoch_valid, D stays 5 R - L across a stop, and P is no
+longer spent by a loss. One reading of the changed rule against the
+Requirements, the specification and the RTL of the monitor and the
+correction engine worked cases through it. The engine RTL ran under Icarus
+with four modelled tiles that count reference periods, a link delay of 40
+dp cycles from a mark's sending to the head of its link FIFO, and the
+monitor replaced by its latencies. Every O0 capture and every holdover
+offset of an untimed mark was compared with the tile's drift since the
+loss. Those runs are compressed in time, with sync pulses 2,400 periods
+apart, and the figures for the field are scaled from them. The monitor RTL
+ran alone under Icarus for the epoch state after a dp reset and for D
+after a pause. The faults found are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - A holdover mark that a tile sends just before the sync pulse that
+       ends a loss is read after the pulse has set epoch_valid (sent 5
+       cycles before the pulse and read about 35 cycles after it in the
+       run). It belongs
+       to the epoch before the current one, so it stores P with the sum of
+       that epoch, although its count ran on the holdover clock through the
+       whole stop while R stood still. P is then off by the periods of the
+       stop until the tile's next mark. The tile's link falls 50 cycles
+       after the pulse, and the reference stops again 16 us later. With a
+       stop of 160 us, O0 of the tile is 16,001.17 periods off, and its
+       offsets after realignment are -16,001 against a drift of -0.29. With
+       the mark read before the pulse, O0 is 0.51 periods off. The
+       reference loss of 2.2 ms in the ref_loss scenario gives 220,012
+       periods. When the return pulse is the first after configuration, S
+       is taken from such a P, and every older P of the group is off by the
+       same amount. The rule before this change stored the same P.
+     - major
+     - P is written and S is taken only from a mark without the holdover
+       bit, that is with job_untimed clear. The case then gives 0.51
+       periods, and the other cases of this reading give the same results
+     - Worked case of the engine RTL with and without the mend. The
+       correction testbench's planted fault holdover_mark and the model's
+       case of a mark with the holdover bit. A directed case of a holdover
+       mark read after the return pulse, a link loss and a second loss does
+       not exist
+   * - G2
+     - The group counts every pulse that the monitor samples, and takes a
+       mark one epoch behind its own as a mark still in flight. A tile in
+       holdover keeps its count until the first pulse after the reference
+       returns (section 2.2). A pulse sampled while the reference runs at
+       60 MHz after a declared loss, or one that comes before a tile has
+       relocked, therefore moves the group's epoch and S but not the epoch of
+       the tiles.
+       From then on every mark counts as one of the epoch before, and P is
+       formed with the sum before the last pulse. Every later loss captures
+       O0 off by N of the last pulse (2,400 periods in the run, about 10^8
+       with a sync period of 1 s) and tags it with the group's epoch, so
+       the first holdover mark of every tile loads O0 again. A tile whose
+       link is down at the loss then gets an offset of zero against its
+       drift (3.44 periods in the run, with the tile at 1,000 ppm, and up
+       to 10 periods after a retrain of 1 ms at 100 ppm), as before P was
+       kept. Nothing aligns the epochs again before configuration.
+     - minor
+     - None. Section 5.5 states the case. Counting pulses only while the
+       group's copy of epoch_valid is set passed every case of this reading
+       except G5, but a pulse between a return and its declaration would
+       then clear every P at the next pulse, so a tile down across both and
+       a later loss would take O0 = O
+     - Worked case of the engine RTL with a pulse during the loss that the
+       tiles do not take, a return, a pulse and a loss with one tile down.
+       A correction testbench case of the same would cover it
+   * - G3
+     - A mark one epoch ahead counts as a pulse of unknown N, and S of the
+       new epoch is then taken from a mark. The monitor, which missed that
+       pulse, gives N of the next one counted from the pulse before the
+       missed one, with the known flag set, so S takes the missed period
+       twice. A tile whose P was written between the two pulses and that
+       sends no mark after the second, such as a tile whose link falls
+       1,000 cycles before it, gets O0 off by the missed period at a later
+       loss. The run gives O0 2,400.84 periods off and offsets of 2,401
+       against a drift of -0.25, and a sync period of 1 s gives about
+       10^8 periods.
+     - minor
+     - After a pulse counted from a mark, the next pulse of the monitor
+       adds to S as one of unknown N. A flag set by the pulse from the mark
+       and cleared by sync_seen does it. The case then gives 0.84 periods
+     - Worked case of the engine RTL with and without the mend. The
+       correction testbench's random pulses that do not reach the group,
+       checked against its reference, whose test_model.py case covers the
+       pulse after a mark one epoch ahead, and the model's case of the same.
+       No planted fault removes the flag
+   * - G4
+     - A dp reset during a loss, after the reference is back in band but
+       before the return is declared, puts the monitor in START and then
+       SETTLE toward ref_clk, where the next sync pulse sets epoch_valid.
+       The monitor RTL set it 10, 1,000 and 2,000 cycles after the end of
+       the reset. The event builder clears its count of cycles without the
+       epoch at the reset, so a rise within 2,047 cycles (16.4 us) of the
+       end of the reset is not taken as a return. The holdover entries
+       written after the reset and the first timed entries after the pulse
+       then meet in the merge as section 6.2 describes. The comment of the
+       builder that a dp reset clears the epoch for one window no longer
+       holds.
+     - minor
+     - The builder keeps its copy of epoch_valid and its low count through
+       a dp reset and starts them at configuration, like epoch_valid, so
+       every rise after 2,048 cycles without the epoch is a return
+     - Monitor RTL run. The builder was read, not run. A top-level
+       scenario with a dp reset 10 us after the reference returns and the
+       pulse 8 us after the reset would cover it
+   * - G5
+     - In START the monitor's target is ref_clk, so a sync pulse in the
+       first window after a dp reset sets epoch_valid whatever the
+       reference does, against the statement of section 11.4 that a dp
+       reset neither loses nor restores the epoch. With the reference at
+       60 MHz after a declared loss, a pulse 10 or 125 cycles after the
+       reset set epoch_valid in the monitor RTL, and the end of the window
+       cleared it. The group counts that pulse, which the tiles in holdover
+       do not take, and the fall captures O0 again in the group's new
+       epoch. The first holdover mark of every tile then loads O0 again,
+       and its offset restarts from zero. With tiles at +500 and -500 ppm
+       in the engine run, offsets of 12.55 and -12.85 periods dropped to 0.
+       Half a second into a loss, tiles at +50 and -50 ppm lose 2,500
+       periods each, so they stand 5,000 periods apart and every event
+       with hits of both splits until the epoch returns.
+     - minor
+     - A sync pulse sets epoch_valid only in RUN_REF and during the switch
+       back to ref_clk, not in START, so the first window after a reset
+       decides alone
+     - Monitor RTL run and worked case of the engine RTL. A monitor
+       testbench case of a dp reset with the reference at 60 MHz and a
+       pulse in the first window would cover it
+
+The change mends F4, E1, F8 and F9 and removes the error of J in F6. A tile
+whose link fell 50 cycles before a pulse, with a dp reset at each of 26
+points from 60 cycles before the pulse to 150 cycles after it and a loss
+100 cycles after it, kept every O0 within 0.84 periods and every mark
+offset within 1.25 periods of its drift (3,554 checks). The case of F8, a
+tile silent across two pulses that sends the group's first mark after the
+second and a tile down across it, gave O0 0.96 periods off. S no longer
+depends on which tile marks first after a pulse, except after the first
+pulse after configuration and after a mark one epoch ahead, where it is
+taken from a mark with an error of up to 1 period as section 5.5 states,
+which is how F9 is mended without a run of its own. F3 is left as it was,
+and G1 shares its root, a mark with the holdover bit in a valid epoch. G2
+and G3 come from the new dependence of S on the pulses that the monitor
+counts.
+
+The other cases held. Marks of the old epoch read after a pulse took the sum
+of their own epoch. A loss 3 to 500 cycles after the pulse reached the group
+captured O0 of the old epoch before the new sum was in place and of the new
+one after it, within 1.1 periods either way. The first pulse after
+configuration with a loss 20 cycles later gave O0 of the epoch before, as
+section 5.5 states, and with a loss 2,000 cycles later S taken from a mark
+and O0 within 0.84 periods. Two pulses while S was unknown, then a loss with
+a tile down, gave 0.84 periods. A pulse at each of 31 cycles of a mark job
+either let its P write through or cancelled it, with every later O0 within
+1.84 periods (372 checks). A pulse between the return and its declaration,
+with a tile down from before the first loss to after a second loss, gave
+that tile O0 0.28 periods off, so P survived the loss, the return and the
+pulses. Because 80 times 2^28 is 5 times 2^32, N kept modulo 2^28 gives
+-80 N modulo 2^32 exactly, and S, O, L and D stay modular as before. N is
+taken in the cycle after the synchronized sync toggle changes, two dp cycles
+after the first flop could have sampled the toggle, and holds for a sync
+period (rows C12 and C13). The pulse reaches the group's epoch within 3
+reference and 7 dp cycles (86 ns), while a mark of the new epoch takes at
+least the 100 ns of its own serialization, so a mark cannot come one epoch
+ahead in normal operation. The specification does not state this margin. A
+pause of 200 ns placed at 22 points around a window end moved ref_phase in
+one step of 1,600 units, the 20 periods lost, with no mixed sum. The monitor
+alone showed no unknown value on sync_seen, sync_jump or sync_known after
+configuration, and the new registers of the engine all have start values.
+
+The reading did not run the top-level testbench, the correction testbench
+or synthesis, and the mends of G1, G2 and G3 ran only in the engine cases
+above. The mends of G4 and G5 were not run by the reading. The mends of G1,
+G3, G4 and G5 are in the RTL, and the mend tried for G2 is not. The behaviour of a tile at a
+failing reference, at a pulse during holdover and at a restart of its own
+count is not specified and was assumed as stated in G2 and G5. A sensor
+ASIC that restarts its count and epoch was not worked. The effect of the
+faults on the merge was not run.

@@ -267,52 +267,78 @@ monitor measures that motion as the reference phase D, in 2 ns steps::
 
 R counts reference periods. D is formed at every change of a toggle that the
 reference flips every 3 periods, averaged over the last four changes, and
-passed on once per monitor window (section 11.4). A mark that updates O in a
-valid epoch also stores the tile's phase::
+passed on once per monitor window (section 11.4). R and L advance exactly
+between changes, however far apart they are, so D stays 5 R - L across a
+stop of the reference.
 
-   P = (O - 16 * D) mod 2^32
+A sync pulse restarts the coarse count of every tile at once, so d of every
+tile moves by -5 N, where N is the number of reference periods since the
+sync pulse before it. The monitor counts N in ref_clk and passes it on with
+the pulse (section 11.4). Each correction group adds the jump of every pulse
+to its sync sum S::
 
-P stays constant while the tile and the reference run together, also while
-the tile's link is down, because both follow the same reference. When the
-epoch becomes invalid, each tile with a stored P takes::
+   S = (S - 80 * N) mod 2^32
 
-   O0 = (P + 16 * D_loss + J) mod 2^32
+A mark that updates O in a valid epoch stores the tile's phase::
 
-D_loss is D in the last cycle of the valid epoch. A sync pulse restarts the
-coarse count of every tile at once, so P of every tile moves by the same
-amount J, -80 times the count reached. Each correction group measures J from
-the first mark of a new epoch, in a valid epoch, of a tile whose O is known
-and whose P belongs to the epoch before (one less than the mark's), as the
-change of that tile's P.
-J is added for a tile whose O belongs to the epoch before the jump, whose O0
-then belongs to the epoch after it. For every other tile J is zero, and O0
-belongs to the epoch of O. A tile that has an O but no P since the last epoch
-loss, the loss at a dp reset among them, takes O0 = O, and a tile that has
-had no O since configuration keeps O0 unknown until its first mark.
-Every P is spent by the loss, so after the reference returns only marks of
-the new valid epoch store P again.
+   P = (O - 16 * D - S_mark) mod 2^32
+
+S_mark is S of the epoch of the mark. The group keeps the tiles' current
+epoch, which advances by one at each pulse, and the sums of that epoch and of
+the one before it, so a mark of the old epoch that is read after the pulse
+still takes the sum of its own epoch. The current epoch is taken from the
+first mark after configuration, and from a mark one epoch ahead of it, which
+also counts as a pulse of unknown N, and so does the next pulse of the
+monitor, whose N then spans two epochs. A mark of any other epoch stores no P,
+and so does an untimed mark (holdover bit set, or read while the epoch was
+invalid), whose count can have run on the tile's own clock. P of a tile then
+stays constant while the tile and the reference run together, across sync
+pulses, through link outages, dp resets and reference losses, because R, S and
+the tiles' coarse counts all count the same reference periods. This holds when
+a tile on the reference counts its periods with a fixed latency, also after a
+holdover, and restarts at every pulse that the module sees *(assumed ASIC
+behaviour)*. A pulse that the module sees but the tiles do not take, such as
+one on a reference that the tiles do not follow, puts the group's epoch one
+ahead of the tiles' until configuration. The loss after it then gives O0 an
+epoch that the tiles' marks never carry, so the first holdover mark of each
+tile loads O0 again, and the drift of a tile whose link is down at that loss
+is left out of its offsets. When the epoch becomes invalid, each tile with a
+stored P takes::
+
+   O0 = (P + 16 * D_loss + S_loss) mod 2^32
+
+D_loss and S_loss are D and S in the last cycle of the valid epoch, and O0
+belongs to the current epoch at the loss. The holdover offset of a tile
+whose link is down when the epoch falls then holds its drift from the loss,
+however long its link was down, however many sync pulses passed since its
+last mark, and whether or not another tile sent a mark after the last pulse.
+A tile that has an O but no P takes O0 = O. A tile that has had no O since
+configuration keeps O0 unknown until its first mark.
 
 While the epoch is invalid, a mark that loads O also loads O0 with the same
 value when O0 is unknown or belongs to another epoch than the mark. An
-alignment loss makes O unknown and keeps P, so a tile whose link is down when
-the epoch falls takes O0 at the moment of the loss, and its first mark after
-realignment loads O alone. The holdover offset of such a tile then holds its
-drift from the loss, however long its link was down, and across one sync
-pulse before the loss.
+alignment loss makes O unknown and keeps P, so a tile whose link is down
+when the epoch falls takes O0 at the moment of the loss, and its first mark
+after realignment loads O alone.
+
+N of the first pulse that the monitor sees after configuration is not
+known, because the tiles' count began before it. S of the new epoch is then
+taken from the first mark of that epoch, in a valid epoch, of a tile of the
+group that has a stored P, as the S that leaves its P unchanged. Until then
+a mark of the new epoch stores no P, and a loss takes O0 = P + 16 D_loss +
+S of the epoch before the pulse, which belongs to that epoch. The first mark
+of the new epoch of such a tile loads O0 again, as the first of an unknown
+epoch (section 5.9), and its drift from the loss to that mark is left out of
+its offsets. A pulse that comes while S is still unknown clears every P, and
+the sum restarts from that pulse. A pulse of unknown N that finds no P in
+the group restarts the sum at once, because no P rests on it, and a mark of
+the epoch before it then stores no P.
 
 The L stamp of a mark steps in whole dp cycles, so the holdover offset of a
 tile can differ from its drift by up to 0.8 periods before rounding. D adds
 up to 0.2 periods, because its four phases bring its step to a quarter
-cycle. J, measured from one unfiltered mark against a filtered P, adds up to
-1 period for a tile that takes it, so the sum can exceed the 2 periods that
-the testbench allows, although the review's 14,100 worked cases stayed
-within 1.91 periods after rounding (Design Review, section 6). O0 stays at the epoch of its P, and is loaded again from the first
-mark of the new epoch, when J is unknown at the loss. This happens when no
-tile of the group with a known O and a P has sent a mark of the new epoch
-before the loss (a loss within the 1 us mark interval of a sync pulse, all
-four tiles of the group silent or retraining), and for a tile whose last
-mark is two sync pulses old. The drift from the loss to that mark is then
-left out of its offsets. An untimed hit or mark uses::
+cycle. S taken from a mark adds up to 1 period, because it rests on one
+unfiltered mark. An untimed hit or mark uses::
 
    drift           = (O - O0) mod 2^32                          (signed)
    holdover_offset = ((drift * 13107 + 2^19) >>> 20) mod 2^28   (reference periods)
@@ -335,9 +361,10 @@ tile, and events stay whole. The cycle of each stamp depends on the phase of
 dp_clk against the tile, so the bit-exact model takes L from a trace of the
 run when it predicts holdover singles (Verification, section 2.3).
 
-L, D, O, O0, P, J, their flags, the epochs of O and O0 and the last epoch
-state are kept through a dp reset. They are cleared only at configuration, with the
-epoch taken as valid. A dp reset 1 s into a loss would otherwise leave tiles
+L, D, S, O, O0, P, their flags, the epochs of O and O0, the current epoch
+and the last epoch state are kept through a dp reset, and so is epoch_valid
+(section 11.4). They are cleared only at configuration, with the epoch taken
+as valid. A dp reset 1 s into a loss would otherwise leave tiles
 at 50 ppm with 10,000 periods between them until the next sync pulse. A dp
 reset still clears the sequence state, the counters and every frame and entry
 in progress, and no word is read or written while it is asserted. An offset
@@ -427,9 +454,10 @@ cleared. Until a tile rejoins, only a time mark without the untimed flag can
 make it active, so every holdover entry is drained and each of its tile hits
 is counted as lost, as are timed hits that come before the tile's first timed
 mark. The open event is closed by the flush of a decision that finds no
-active tile, or by the window rule at the first timed hit. A dp reset clears
-epoch_valid for one monitor window (2 us) and a return takes at least 16
-windows (32.8 us), so a dp reset does not act as a return.
+active tile, or by the window rule at the first timed hit. A dp reset keeps
+epoch_valid (section 11.4), so it does not act as a return. The builder's
+copy of epoch_valid and its count of cycles without it run through a dp
+reset, so a return that comes soon after a reset is taken as well.
 
 A sync pulse that falls between the return of the reference and its
 declaration (section 11.4) moves the tiles to timed coarse times while the

@@ -158,17 +158,16 @@ report.txt               Figures and misses of section 4.2, from run_top.py
 2.3 Traced scenarios
 --------------------
 
-Three inputs of the datapath cannot be derived from the stimulus: the dp
-cycle in which a receiver's aligned level changes, the cycle in which
-epoch_valid changes, and the local time L with which the correction engine
-stamps each time mark. L counts cycles of dp_clk, which runs from the local
-oscillator at its own offset and wander, so a model that takes L from the
-arrival time in reference time gets other holdover offsets than the RTL. The
-retrain, ref_loss, ref_reset, sync_loss, sync_down and down_loss scenarios
-are therefore checked
-against a trace. Their expected singles and counters come from a second
-model pass that reads these inputs from the run itself, and not from the
-stimulus alone.
+Three inputs of the datapath cannot be derived from the stimulus: the dp cycle
+in which a receiver's aligned level changes, the cycle in which epoch_valid
+changes, and the local time L with which the correction engine stamps each
+time mark. L counts cycles of dp_clk, which runs from the local oscillator at
+its own offset and wander, so a model that takes L from the arrival time in
+reference time gets other holdover offsets than the RTL. The retrain,
+ref_loss, ref_reset, sync_loss, sync_down, down_loss, reset_down and sync_busy
+scenarios are therefore checked against a trace. Their expected singles and
+counters come from a second model pass that reads these inputs from the run
+itself, and not from the stimulus alone.
 
 With ``+traced=1`` the testbench writes trace.txt into the result folder.
 Times are simulation ns. The lines are given in the table below.
@@ -191,6 +190,9 @@ mark TILE PARITY COARSE L OFFSET D TIME   At the holdover offset write of every
 fall GROUP D TIME                         In the cycle after each epoch loss of
                                           a correction group, with its 16 D at
                                           the loss
+sync GROUP JUMP KNOWN TIME                In each cycle in which a sync pulse
+                                          reaches a correction group, with the
+                                          jump -80 N and its known flag
 counter NAME TILE INCREMENT               At the closing counter reading
 window LOW HIGH                           At the end, for every window of the
                                           checker, reset windows included
@@ -202,18 +204,26 @@ After the run, run_top.py calls
 generates the same stimulus and changes only the following:
 
 - Each time mark takes the L and 16 D of its trace line, found by tile,
-  epoch parity and coarse time, and its traced time orders it among the
-  other entries of its correction group. A mark without a line is removed,
-  because it never updated O in the RTL.
+  epoch parity and coarse time, and among lines of the same key, which recur
+  two sync pulses later, by the nearest time. Its traced time orders it
+  among the other entries of its correction group. A mark without a line is
+  removed, because it never updated O in the RTL.
 - Each traced fall of epoch_valid takes the 16 D of the fall lines of the
   four correction groups, and a fall without them is a problem of the
   trace.
+- The sync sum of each correction group takes the pulses of its sync lines,
+  in time order with the marks and the falls. A mark whose O write comes
+  1 to 6 dp cycles after a pulse is taken before it and stores no P, as
+  the engine cancels such a job. A pulse without one equal line from each
+  group, and a mark whose epoch disagrees with the pulses before it, are
+  problems of the trace. Without a trace, the pulses come from the sync
+  times of the stimulus, the first with N unknown.
 - An entry belongs to an invalid epoch when its traced time (a mark) or its
   arrival time (a hit) lies where epoch_valid was low.
 - The merge drops a tile at every traced fall of its aligned level, drains
   its queue as lost hits and lets it rejoin only while it is aligned. The
-  tile's first entry after the fall marks it as realigned for the offset
-  rule.
+  tile's earliest entry after the fall, by traced time, marks it as
+  realigned for the offset rule.
 - The merge takes an epoch return at every traced rise of epoch_valid after
   at least 2,048 cycles without it.
 
@@ -229,9 +239,11 @@ the stimulus has no line although its tile was aligned (from 5 us before a
 fall of the aligned level to 1 us after the rise) and no dp reset was within
 1 us, or when the holdover offset of a traced mark differs from the model's
 for the same L. The offset of a mark whose O update lies within 100 ns
-before a rise of dp_rst or a fall of its tile's aligned level is not
-compared, because the testbench reads it a few cycles after the update, when
-the reset or the alignment loss may already have cleared it. The rules of the correction engine and the merge are
+before a rise of dp_rst, or within 100 ns either side of a fall of its
+tile's aligned level, is not compared, because the testbench reads it a few
+cycles after the update, when the reset or the alignment loss may already
+have cleared it, and a job read before an alignment loss that writes O just
+after it leaves O unknown. The rules of the correction engine and the merge are
 therefore checked in every bit, while the cycles of the alignment and epoch
 changes and the stamp of L are taken from the RTL. A wrong stamp would
 therefore pass into the second pass unseen, so the stamp of every mark is
@@ -390,14 +402,40 @@ down_loss     669 us at 2 Mcps with WINDOW 6 and osc_25 97.4    2 %         rele
               sync stop from 334 us to 549 us, tile t runs at
               -50 + 50 t / 15 ppm in holdover, and the next
               sync comes at 609 us
+reset_down    760 us at 2 Mcps with WINDOW 6 and osc_25 99.0    2 %         release
+              ppm fast against the reference. The lanes of
+              tile 5 are cut from 70 us to 375 us, dp is reset
+              alone at 130 us, and ref_clk and sync stop from
+              370 us to 640 us. Tile t runs at 50 t / 15 ppm
+              in holdover, and the next sync comes at 700 us
+sync_busy     720 us at 2 Mcps with WINDOW 6 and osc_25 49.1    2 %         release
+              ppm slow against the reference. The lanes of
+              tile 5 are cut from 29 us to 323 us, across a
+              sync pulse at 37 us and a stop of ref_clk and
+              sync from 43 us to 600 us. Tiles 4, 6 and 7
+              trigger every 0.9 to 1.0 us from 33 us to 46 us,
+              while other events pause. Tile t runs at -50 +
+              100 t / 15 ppm in holdover except tile 5 at
+              +48.9 ppm, and the next sync comes at 660 us
 ============  ================================================  ==========  =======
 
-Each scenario runs with the oscillator offset of section 1.1, except
-sync_down and down_loss, whose offsets of +64.9 and +112.4 ppm against
-simulation time put osc_25 49.9 and 97.4 ppm slow against the reference at
-+15 ppm. The offset is a define of tb_top.sv (TB_OSC_PPM), so run_top.py
-builds one binary for each offset. Both scenarios also write 6 to WINDOW
-at set-up, and the model builds their events with the same window.
+Each scenario runs with the oscillator offset of section 1.1, except the
+four given in the table below. The reference runs at +15 ppm against
+simulation time. The offset is a define of tb_top.sv (TB_OSC_PPM), so
+run_top.py builds one binary for each offset.
+
+==========  ===================  ===========================
+Scenario    Offset (TB_OSC_PPM)  osc_25 against the reference
+==========  ===================  ===========================
+sync_down   +64.9 ppm            49.9 ppm slow
+down_loss   +112.4 ppm           97.4 ppm slow
+reset_down  -84.0 ppm            99.0 ppm fast
+sync_busy   +64.1 ppm            49.1 ppm slow
+==========  ===================  ===========================
+
+These four scenarios also write 6 to WINDOW at set-up, and the model builds
+their events with the same window. A dp reset returns WINDOW to 4, so
+reset_down writes 6 again at 160 us (section 5).
 
 Every scenario writes two words to each of the sixteen tile SPI ports and
 reads both back through the host (section 3). At set-up and at the end it
@@ -421,7 +459,8 @@ Check             Scenarios                    Fails when
 Latency           steady, stall, ref_loss,     A live single reaches the bus more than 20 us
                   retrain, silence, errors,    after its last hit, unless a stall of the
                   access, sync_loss,           scenario lies between the two
-                  sync_down, down_loss
+                  sync_down, down_loss,
+                  reset_down, sync_busy
 Stall             stall                        A single with its last hit more than 25 us
                                                inside the 10 ms stall is missing, lacks the late
                                                flag or arrives before ready returns, fewer than
@@ -434,30 +473,40 @@ Capture           stall                        A frame in the capture region dif
                                                the capture registers differs from the region
 Untimed flag      ref_loss, ref_reset,         A single of the epoch in which the reference was
                   sync_loss, sync_down,        lost, with its event time more than 60 us after
-                  down_loss                    the loss, lacks the untimed flag, or a single of
-                                               the next epoch has it
+                  down_loss, reset_down,       the loss, lacks the untimed flag, or a single of
+                  sync_busy                    the next epoch has it
 Outage            ref_loss, retrain,           The tile stays aligned through the cut, is not
-                  sync_down, down_loss         aligned 1 ms after its lanes return, or aligns
-                                               only after its frames resume
+                  sync_down, down_loss,        aligned 1 ms after its lanes return, or aligns
+                  reset_down, sync_busy        only after its frames resume
 Traced singles    retrain, ref_loss,           A received single matches no open single of the
                   ref_reset, sync_loss,        second pass and lies in no window, or a single of
-                  sync_down, down_loss         the second pass with flag 1 and outside every
-                                               window never arrives (section 2.3)
+                  sync_down, down_loss,        the second pass with flag 1 and outside every
+                  reset_down, sync_busy        window never arrives (section 2.3)
 Traced counters   retrain, ref_loss,           A traced increment differs from the second pass
                   sync_loss, sync_down,        where it gives a value, or none was traced
-                  down_loss
+                  down_loss, sync_busy
 Trace             retrain, ref_loss,           The trace fails one of its checks of section 2.3,
                   ref_reset, sync_loss,        or the second pass splits an untimed interaction
-                  sync_down, down_loss         (section 4.3)
+                  sync_down, down_loss,        (section 4.3)
+                  reset_down, sync_busy
 Holdover offsets  ref_loss, ref_reset,         A mark or hit entry takes a holdover offset more
                   sync_loss, sync_down,        than 2 periods from its tile's drift since the
-                  down_loss                    last fall of epoch_valid (section 4.3), no mark
-                                               takes one, or in sync_down and down_loss the tile
-                                               that was down takes none after its lanes return
+                  down_loss, reset_down,       last fall of epoch_valid (section 4.3), no mark
+                  sync_busy                    takes one, or the tile that was down takes none
+                                               after its lanes return (the last four)
 Holdover singles  ref_loss, ref_reset,         A holdover single lies further than its bound
                   sync_loss, sync_down,        from the single that the physical pass builds
-                  down_loss                    from the same hits, or no holdover single is
-                                               compared (section 4.3)
+                  down_loss, reset_down,       from the same hits, or no holdover single is
+                  sync_busy                    compared, or fewer than 10 in reset_down and
+                                               sync_busy (section 4.3)
+Window rewrite    reset_down                   The write of WINDOW at 160 us can come before the
+                                               write of 4 that follows the dp reset (section 5),
+                                               or the log lacks the reset or that access
+Quiet group       sync_busy                    A traced time mark of tile 4, 6 or 7 updates O
+                                               between the sync pulse at 37 us and the first
+                                               fall of epoch_valid after it, no fall is traced
+                                               within 100 us of the pulse, or none of the three
+                                               tiles has a traced mark before the pulse
 ================  ===========================  ==================================================
 
 The report also gives the delivered singles rate, the mean, 99.9th percentile
@@ -507,8 +556,26 @@ first mark after the return belongs to a new epoch. An O0 loaded from that
 mark leaves out the drift from the loss to the mark, 380 us at about 95 ppm
 or 3.6 periods. In down_loss, tile 9 sends its last mark 300 us before the
 loss while osc_25 runs 97.4 ppm slow against the reference, so an O0 taken
-from its last O is 2.9 periods off. In both scenarios the check also fails
-when the tile that was down takes no holdover offset after its lanes return.
+from its last O is 2.9 periods off. In these two scenarios and the two
+below, the check also fails when the tile that was down takes no holdover
+offset after its lanes return.
+
+The reset_down and sync_busy scenarios make the same case for tile 5 with
+a change between its last mark and the loss that O0 must not depend on. In
+reset_down, dp is reset alone 240 us before the loss, with the reference
+present and the link of tile 5 down. The reset keeps epoch_valid and the
+tile's P (Specification, section 5.5), so the tile still takes O0 from P.
+An O0 taken from its last O instead leaves out 300 us at 99 ppm, or 3.0
+periods. In sync_busy, the sync pulse comes 6 us before the loss while
+tile 5 is down, and tiles 4, 6 and 7, the rest of its correction group,
+trigger about once a microsecond, so they send no time mark
+(Specification, section 3.3). The group therefore reads no mark of the new
+epoch before the loss, and O0 of tile 5 rests on the jump that the
+reference monitor counted for the pulse. An O0 loaded again from the
+tile's first mark after its return leaves out 300 us at 98 ppm, or 2.9
+periods. The case is made only when none of the three tiles updates O
+between the pulse and the loss, which the Quiet group check of section 4.2
+confirms from the trace.
 
 A stale L stamp arises when a link reset empties a tile's FIFO after the
 engine has selected the tile and before it reads word 0. The engine then
@@ -532,7 +599,7 @@ saw with triggers within one reference period, and whose earliest tile hit
 opens an event, must go into one event. With right offsets the merge times
 of such hits lay at most three periods apart in every run of section 9.3,
 inside the event window of four, which leaves a margin of one period
-(three in sync_down and down_loss, which use a window of six). An
+(three in the four scenarios that use a window of six). An
 interaction whose hits fall into an event opened by an
 earlier hit can be cut by the window end at any offset, so it is left out.
 The second pass writes the counts into trace_check.txt, where a split or
@@ -546,8 +613,8 @@ tile's drift from the last traced fall of epoch_valid to its arrival,
 rounded to whole periods. The drift is computed as above, from the tile
 clocks of the stimulus and the oscillator line of holdover.txt. Each
 received single that has the untimed flag, belongs to the epoch of the loss
-and holds a hit of the tile that was down (sync_down and down_loss) or any
-hit (the other reference scenarios) is compared with the single of the
+and holds a hit of the tile that was down (sync_down, down_loss, reset_down
+and sync_busy) or any hit (the other reference scenarios) is compared with the single of the
 third pass that holds the same hit, found by tile and sequence number, when
 that single is built from the same hits.
 
@@ -585,6 +652,15 @@ stopped (60 us to 360 us) and the link PLLs run from loc_100. The holdover
 offsets are kept through the reset (Specification, section 5.5), and the
 holdover check of section 4.3 follows them across it. Its singles are
 compared with the traced second pass.
+
+The reset_down scenario resets dp alone at 130 us, with the reference
+present and the lanes of tile 5 cut. The reset comes after the reg case of
+this section, which ends about 100 us after time zero. The reset returns
+WINDOW to 4, and the dp access above writes 4 again, so the scenario writes
+6 at 160 us and the Window rewrite check of section 4.2 confirms the order
+from the log. Its reset window stays open until tile 5 has realigned and
+sent a mark after the loss at 370 us, so singles from 105 us to about
+425 us are not predicted.
 
 An access right after a reset ends is made at the port of each domain, with
 the release taken from the RTL reset nets. A host frame takes 2.56 us at
@@ -1248,6 +1324,48 @@ tiles within its bound of the physical pass. The largest offset errors of
 all tiles were 1.74 periods in sync_down, 1.84 in down_loss, 1.96 in
 ref_loss, 1.13 in sync_loss and 1.26 in ref_reset.
 
+The reset_down and sync_busy scenarios came after those runs. Each was run
+once on the RTL, model and trace block of commit 3d0dcb2 with the stimulus
+and checks of this document, and both failed for the reasons given in the
+table below.
+
+==========  =======  ===============================================================
+Scenario    Verdict  Figures on commit 3d0dcb2
+==========  =======  ===============================================================
+reset_down  FAIL     All 197 holdover offsets of tile 5 after its return more than 2
+                     periods from the drift, the first -4 periods against -0.34
+                     (410.6 us), the largest error 3.66 periods. epoch_valid fell
+                     for 2.7 us at the dp reset. 106 holdover singles with a hit of
+                     tile 5 compared, all within 0.98 periods of the physical pass.
+                     One mark of tile 8, traced 24 ns after the tile lost
+                     alignment at the switch back to the reference, with offset 0
+                     against -3 in the model. 801 singles received, none wrong or
+                     missing against the traced model
+sync_busy   FAIL     All 223 holdover offsets of tile 5 after its return more than 2
+                     periods from the drift, the first 0 periods against 2.97
+                     (343.5 us), the largest error 3.72 periods. No mark of tiles
+                     4, 6 and 7 between the pulse at 37.0 us and the loss at
+                     43.27 us. 131 holdover singles with a hit of tile 5 compared,
+                     all within 0.97 periods of the physical pass. 19 marks of tiles
+                     8 and 13 one period from the model, and 9 singles wrong and 9
+                     missing against the traced model
+==========  =======  ===============================================================
+
+The holdover singles check does not see the offsets of tile 5 in either
+scenario. The error puts the hits of tile 5 3 to 4 periods late, and the
+earlier stamps of the other tiles of each event carry its time, as in
+sync_down. A hit that arrives early, as in down_loss, would move the event
+time, but reset_down runs osc_25 fast, and in sync_busy tile 5 runs fast
+against it.
+
+The 19 marks of tiles 8 and 13 that differed from the model in sync_busy
+came from the trace matching of section 2.3, which gave two marks of one
+key the same trace line before it took the nearest line in time. The RTL
+of the sync sum (Specification, section 5.5) passed all eighteen scenarios
+(runs/scenario-sum). The offsets of tile 5 stayed within 0.66 periods of its
+drift in reset_down and within 1.61 periods in sync_busy, and its holdover
+singles within 0.96 and 1.00 periods of the physical pass.
+
 9.4 Coverage
 ------------
 
@@ -1264,5 +1382,6 @@ the annotation.
 
 The four-state run of section 6.3 passed on commits 8551367, 95150c3,
 0e8d8b5 and 8dec0ab with no unknown sample (2,566 s, 2,369 s, 2,352 s and
-1,405 s, runs/four-state), and the netlist smoke test of section 6.2 passed
-on commits cb7b04d, 95150c3, 0e8d8b5 and 8dec0ab (runs/netlist-smoke).
+1,405 s, runs/four-state) and on the RTL of the sync sum (2,782 s). The
+netlist smoke test of section 6.2 passed on commits cb7b04d, 95150c3,
+0e8d8b5 and 8dec0ab and on the RTL of the sync sum (runs/netlist-smoke).

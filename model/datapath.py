@@ -7,6 +7,7 @@ MT_BITS = 28
 MT_MASK = (1 << MT_BITS) - 1
 MT_HALF = 1 << (MT_BITS - 1)
 DP_CYCLE_PS = 8000.0
+JOB_PULSE_PS = (6.5 * DP_CYCLE_PS, 0.5 * DP_CYCLE_PS)
 
 TILE_COUNTERS = ("rx_frames", "rx_marks", "rx_crc_errors", "rx_cut_frames", "lost_hits",
                  "drops", "inactive_hits")
@@ -153,18 +154,6 @@ def signed32(value):
     return value - (1 << 32) if value >= 1 << 31 else value
 
 
-class HoldoverJump:
-    """Change of P at the last sync pulse, measured once per correction
-    group from the first mark of the new epoch with a P of the epoch
-    before it."""
-
-    def __init__(self):
-        self.valid = False
-        self.value = 0
-        self.source = 0
-        self.target = 0
-
-
 class HoldoverState:
     """Offset estimate O, tile phase P and stored offset O0 of one tile,
     section 5.5, in the widths of the RTL."""
@@ -187,47 +176,37 @@ class HoldoverState:
     def alignment_loss(self):
         self.offset_known = False
 
-    def epoch_loss(self, fall_phase=0, jump=None):
-        """O0 = P + 16 D at the loss, with the jump for a P of the epoch
-        before the last sync pulse, or O0 = O for a tile without P."""
-        if self.offset_held:
-            if self.phase_known:
-                owed = jump is not None and jump.valid and self.epoch == jump.source
-                self.base = (self.phase + int(fall_phase) + (jump.value if owed else 0)) & 0xFFFFFFFF
-                self.base_epoch = jump.target if owed else self.epoch
-            else:
-                self.base = self.offset
-                self.base_epoch = self.epoch
-            self.base_known = True
-        self.phase_known = False
+    def epoch_loss(self, fall_phase=0, fall_sum=0, fall_epoch=None):
+        """O0 = P + 16 D_loss + S_loss in the epoch of S_loss, or O0 = O for
+        a tile without P. P stays."""
+        if not self.offset_held:
+            return
+        if self.phase_known:
+            self.base = (self.phase + int(fall_phase) + int(fall_sum)) & 0xFFFFFFFF
+            self.base_epoch = self.epoch if fall_epoch is None else int(fall_epoch) & 0x7F
+        else:
+            self.base = self.offset
+            self.base_epoch = self.epoch
+        self.base_known = True
 
-    def mark(self, coarse, local_time, epoch_valid, epoch, ref_phase=0, jump=None):
+    def mark(self, coarse, local_time, epoch_valid, epoch, ref_phase=0, sync_sum=0):
         """O update by a mark with the epoch of its tag (bits 6:0). The first
         mark of a new epoch loads O, because its coarse count restarted. In
-        an invalid epoch it loads O0 as well when O0 is unknown or of
-        another epoch. In a valid epoch it stores P = O - 16 D and may
-        measure the group's jump."""
+        an invalid epoch O0 follows O when O0 is unknown or of another
+        epoch. In a valid epoch P = O - 16 D - S is stored, unless sync_sum
+        is None because S of the mark's epoch is not known."""
         step = ((5 * int(coarse) - int(local_time)) & 0xFFFFFFF) << 4
         epoch = int(epoch) & 0x7F
-        new_epoch = epoch != self.epoch
-        known = self.offset_known
-        if known and not new_epoch:
+        if self.offset_known and epoch == self.epoch:
             self.offset = (self.offset + (signed32(step - self.offset) >> 4)) & 0xFFFFFFFF
         else:
-            if not epoch_valid and (not self.base_known or self.base_epoch != epoch):
-                self.base = step
-                self.base_known = True
-                self.base_epoch = epoch
             self.offset = step
-        if epoch_valid:
-            phase = (self.offset - int(ref_phase)) & 0xFFFFFFFF
-            if (jump is not None and epoch == (self.epoch + 1) & 0x7F and known and self.phase_known and
-                    not (jump.valid and jump.target == epoch)):
-                jump.value = (phase - self.phase) & 0xFFFFFFFF
-                jump.source = self.epoch
-                jump.target = epoch
-                jump.valid = True
-            self.phase = phase
+        if not epoch_valid and (not self.base_known or self.base_epoch != epoch):
+            self.base = self.offset
+            self.base_known = True
+            self.base_epoch = epoch
+        if epoch_valid and sync_sum is not None:
+            self.phase = (self.offset - int(ref_phase) - int(sync_sum)) & 0xFFFFFFFF
             self.phase_known = True
         self.offset_known = True
         self.offset_held = True
@@ -241,6 +220,112 @@ class HoldoverState:
         if epoch is not None and int(epoch) & 0x7F != self.epoch:
             return 0
         return ((signed32(self.offset - self.base) * 13107 + (1 << 19)) >> 20) & MT_MASK
+
+
+class SyncSum:
+    """Current tile epoch of a correction group and the sync sum S of that
+    epoch and of the one before it. At configuration S is zero and known
+    and the epoch is unknown."""
+
+    def __init__(self):
+        self.epoch = 0
+        self.epoch_known = False
+        self.now = 0
+        self.now_known = True
+        self.before = 0
+        self.before_known = False
+        self.missed = False
+
+    def pulse(self, jump=0, known=False, phased=True):
+        """Sync pulse, or a mark one epoch ahead with known False. Returns
+        True when S was unknown, so the sum restarts and every P goes. A
+        pulse of unknown N while no tile has a P (phased False) restarts the
+        sum at once."""
+        restart = not self.now_known
+        known = bool(known) and not self.missed
+        if restart:
+            self.before_known = False
+            self.now_known = True
+        elif not known and not phased:
+            self.before_known = False
+        else:
+            self.before = self.now
+            self.before_known = True
+            self.now = (self.now + int(jump)) & 0xFFFFFFFF
+            self.now_known = bool(known)
+        if self.epoch_known:
+            self.epoch = (self.epoch + 1) & 0x7F
+        return restart
+
+    def of(self, epoch):
+        """S of a mark's epoch as (value, known, current). Before the first
+        mark every epoch is taken as the current one."""
+        if not self.epoch_known or epoch == self.epoch:
+            return self.now, self.now_known, True
+        if epoch == (self.epoch - 1) & 0x7F:
+            return self.before, self.before_known, False
+        return 0, False, False
+
+    def at_loss(self):
+        """S_loss and the epoch that O0 then belongs to. While S of the
+        current epoch is unknown, the sum of the epoch before is taken."""
+        if self.now_known:
+            return self.now, self.epoch
+        return self.before, (self.epoch - 1) & 0x7F
+
+
+class HoldoverGroup:
+    """The four tiles of a correction group with their shared sync sum."""
+
+    def __init__(self):
+        self.tiles = [HoldoverState() for _ in range(4)]
+        self.sums = SyncSum()
+
+    def pulse(self, jump=0, known=False):
+        phased = any(state.phase_known for state in self.tiles)
+        if self.sums.pulse(jump, known, phased):
+            for state in self.tiles:
+                state.phase_known = False
+
+    def sync(self, jump=0, known=False):
+        """Sync pulse of the monitor. After a pulse counted from a mark one
+        epoch ahead, its N spans two epochs and counts as unknown."""
+        self.pulse(jump, known)
+        self.sums.missed = False
+
+    def mark(self, tile, coarse, local_time, epoch_valid, epoch, ref_phase=0, strobed=False, holdover=False):
+        """O update of one tile. S of the mark's epoch and the epoch state
+        are read as at step 1. strobed marks a job that a sync pulse met
+        between step 1 and its P write, which then stores no P and takes no
+        S. A mark with the holdover bit counted on its own clock and gives
+        neither."""
+        epoch = int(epoch) & 0x7F
+        sums = self.sums
+        value, known, current = sums.of(epoch)
+        if not sums.epoch_known:
+            sums.epoch = epoch
+            sums.epoch_known = True
+        elif epoch == (sums.epoch + 1) & 0x7F:
+            self.pulse()
+            sums.missed = True
+            strobed = True
+        if holdover:
+            strobed = True
+
+        state = self.tiles[tile]
+        phase, phase_known = state.phase, state.phase_known
+        state.mark(coarse, local_time, epoch_valid, epoch, ref_phase,
+                   value if known and not strobed else None)
+
+        # S of an epoch with unknown N, as the S that leaves P unchanged
+        if epoch_valid and current and not known and phase_known and not strobed:
+            sums.now = (state.offset - int(ref_phase) - phase) & 0xFFFFFFFF
+            sums.now_known = True
+
+    def epoch_loss(self, fall_phase=0):
+        fall_sum, fall_epoch = self.sums.at_loss()
+        for state in self.tiles:
+            state.epoch_loss(fall_phase, fall_sum, fall_epoch)
 
 
 def epoch_falls(entries, order, when):
@@ -257,7 +342,7 @@ def epoch_falls(entries, order, when):
     return falls
 
 
-def holdover_offsets(entries, untimed, local_time):
+def holdover_offsets(entries, untimed, local_time, syncs=None):
     """Holdover offset of every entry, section 5.5. local_time gives L of
     every entry, in 2 ns steps, from the cycle in which its first word
     reaches the head of the link FIFO, on a count that a dp reset does not
@@ -266,13 +351,17 @@ def holdover_offsets(entries, untimed, local_time):
     (restart) changes none of the offsets. Entries of a correction group
     are taken in the order of when (traced mark jobs, else arrival), with
     ref_phase (16 D) of each mark and the group's epoch losses from falls,
-    where the trace gives them."""
+    where the trace gives them. syncs lists the sync pulses as each group
+    takes them, (time, group, jump, known) with the jump -80 N modulo 2^32.
+    Without them only a mark one epoch ahead counts as a pulse."""
     if local_time is None:
         local_time = 4 * np.floor(entries["arrival"] / DP_CYCLE_PS).astype(np.int64)
     count = len(untimed)
     realigned = entries.get("realigned", np.zeros(count, dtype=bool))
     when = entries.get("when", entries.get("arrival", np.zeros(count)))
     ref_phase = entries.get("ref_phase", np.zeros(count, dtype=np.int64))
+    if syncs is None:
+        syncs = entries.get("syncs", ())
     order = np.lexsort((np.arange(count), when))
     rank = np.empty(count, dtype=np.int64)
     rank[order] = np.arange(count)
@@ -283,26 +372,47 @@ def holdover_offsets(entries, untimed, local_time):
         falls = [(time, phases, -1) for time, phases in falls]
     offset = np.zeros(count, dtype=np.int64)
     for group in range(4):
-        states = [HoldoverState() for _ in range(4)]
-        jump = HoldoverJump()
+        holdover = HoldoverGroup()
         rows = np.flatnonzero(entries["tile"] // 4 == group)
-        # a traced loss comes before the entries of its own time
-        steps = [(float(when[index]), float(rank[index]), 1, int(index)) for index in rows]
-        steps += [(time, float(position), 0, number) for number, (time, _, position) in enumerate(falls)]
+        pulses = sorted((float(time), int(jump), bool(known)) for time, number, jump, known in syncs
+                        if number == group)
+        pulse_times = np.array([time for time, _, _ in pulses])
+
+        # A traced loss comes before the entries of its own time, and a pulse
+        # after the loss of its own time. The group acts on a pulse a cycle
+        # after its line, and stops every job whose O write follows the line
+        # by one to six cycles (seven when a host read holds step 2). Such a
+        # job read the sums before the pulse, so it is taken just before it.
+        steps = [(time, float(position), 0, number) for number, (time, _, position) in enumerate(falls)]
+        steps += [(time, -1.0, 1, number) for number, (time, _, _) in enumerate(pulses)]
+        strobed = set()
+        for index in rows:
+            time = float(when[index])
+            if entries["kind"][index] == 1 and pulse_times.size:
+                met = pulse_times[(pulse_times > time - JOB_PULSE_PS[0]) & (pulse_times < time - JOB_PULSE_PS[1])]
+                if met.size:
+                    strobed.add(int(index))
+                    steps.append((float(met[0]), -1.0, 0.5, int(index)))
+                    continue
+            steps.append((time, float(rank[index]), 2, int(index)))
+
         for _, _, kind, index in sorted(steps):
             if kind == 0:
-                for state in states:
-                    state.epoch_loss(falls[index][1][group], jump)
-                jump.valid = False
+                holdover.epoch_loss(falls[index][1][group])
                 continue
-            state = states[int(entries["tile"][index]) % 4]
+            if kind == 1:
+                holdover.sync(pulses[index][1], pulses[index][2])
+                continue
+            tile = int(entries["tile"][index]) % 4
+            epoch = int(entries["tag"][index]) & 0x7F
             if realigned[index]:
-                state.alignment_loss()
+                holdover.tiles[tile].alignment_loss()
             if entries["kind"][index] == 1:
-                state.mark(entries["coarse"][index], local_time[index], not entries["epoch_invalid"][index],
-                           int(entries["tag"][index]) & 0x7F, ref_phase[index], jump)
+                holdover.mark(tile, entries["coarse"][index], local_time[index],
+                              not entries["epoch_invalid"][index], epoch, ref_phase[index], index in strobed,
+                              bool(int(entries["tag"][index]) >> 7 & 1))
             if untimed[index]:
-                offset[index] = state.holdover(int(entries["tag"][index]) & 0x7F)
+                offset[index] = holdover.tiles[tile].holdover(epoch)
     return offset
 
 

@@ -26,8 +26,10 @@ CAPTURE_TILE = 5
 SYNC_LATENCY_PS = 100e3
 TIGHT_PS = 10e3
 WINDOW_ADDRESS = 0x200000
+BUSY_GAP_PS = (0.9e6, 1.0e6)
 SETS = ("short", "resets", "steady", "burst", "stall", "stall_short", "ref_loss", "ref_reset", "retrain",
-        "silence", "errors", "access", "sync_loss", "quiet_resets", "sync_down", "down_loss")
+        "silence", "errors", "access", "sync_loss", "quiet_resets", "sync_down", "down_loss", "reset_down",
+        "sync_busy")
 
 
 # =============================================================================
@@ -70,7 +72,7 @@ def definition(name):
     base = dict(seed=11, stop=20e6, rates=[], times=None, disabled=(), crc=(), cut=(), code=(),
                 idle_code=(), crc_widest={}, lane_cut={}, silent={}, syncs=(0.0,), sync_coarse=None,
                 ref_off=None, ref_on=None, resync=None, holdover_ppm=50.0, stalls=(), capture=False,
-                registers=[], window=4, tile_counters=True)
+                registers=[], window=4, tile_counters=True, busy=None)
     if name == "short":
         base.update(seed=3, stop=20e6, times=[2.0e6, 3.1e6, 4.6e6, 4.66e6, 6.2e6, 8.0e6, 9.5e6,
                                             11.0e6, 12.4e6], disabled=(3, 12),
@@ -141,6 +143,27 @@ def definition(name):
         base.update(seed=31, stop=669e6, rates=[(2e6, 659e6, 2.0e6)], ref_off=334e6, ref_on=549e6,
                     resync=609e6, holdover_ppm=[-50.0 + 50.0 * tile / 15 for tile in range(16)], window=6,
                     lane_cut={9: [(34e6, 339e6, 439e6)]})
+    elif name == "reset_down":
+        # Tile 5 is down from 70 us to 375 us, and the reference is lost at
+        # 370 us. The dp reset at 130 us comes from run_top.py (+resets),
+        # late enough to follow the testbench's reg reset case. It sets
+        # WINDOW back to 4, and the testbench writes 4 again just after it,
+        # so 6 is written at 160 us.
+        base.update(seed=33, stop=760e6, rates=[(2e6, 750e6, 2.0e6)], ref_off=370e6, ref_on=640e6,
+                    resync=700e6, holdover_ppm=[50.0 * tile / 15 for tile in range(16)], window=6,
+                    registers=[(160e3, WINDOW_ADDRESS, 6)], lane_cut={5: [(70e6, 375e6, 410e6)]})
+    elif name == "sync_busy":
+        # Tile 5 is down from 29 us across the sync pulse at 37 us and the
+        # loss at 43 us. Tiles 4, 6 and 7 trigger about once a microsecond
+        # from 33 us to 46 us, so that the group sends no mark between the
+        # pulse and the loss. Other events pause meanwhile, because with
+        # them the three links would run full. Tile 5 runs 98 ppm fast
+        # against osc_25.
+        holdover = [-50.0 + 100.0 * tile / 15 for tile in range(16)]
+        holdover[5] = 48.9
+        base.update(seed=35, stop=720e6, rates=[(2e6, 33e6, 2.0e6), (46e6, 710e6, 2.0e6)], syncs=(0.0, 37e6),
+                    ref_off=43e6, ref_on=600e6, resync=660e6, holdover_ppm=holdover, window=6,
+                    lane_cut={5: [(29e6, 323e6, 343e6)]}, busy=((4, 6, 7), 33e6, 46e6))
     else:
         raise SystemExit(f"unknown scenario {name}")
     return base
@@ -161,6 +184,25 @@ def epoch_starts(spec):
 def epoch_at(spec, time):
     """Number of the tiles' epoch at a reference time (ps)."""
     return int(np.searchsorted(epoch_starts(spec), time, side="right"))
+
+
+def busy_deposits(rng, spec, first_event):
+    """Events of the busy tiles, 0.9 to 1.0 us apart, each with one 511 keV
+    photon into the centre of every busy tile at the same time."""
+    if spec["busy"] is None:
+        return None
+    tiles, start, stop = spec["busy"]
+    gaps = rng.uniform(*BUSY_GAP_PS, int((stop - start) / BUSY_GAP_PS[0]) + 1)
+    times = start + np.cumsum(gaps) - gaps[0]
+    times = times[times < stop]
+    parts = []
+    for tile in tiles:
+        x = 16.0 * (tile % 4) + 4.0
+        y = 16.0 * (tile // 4) + 4.0
+        part = physics.annihilation_deposits(rng, times, (x, x + 8.0), (y, y + 8.0))
+        part["event"] = first_event + part["event"]
+        parts.append(part)
+    return physics.merge_deposits(*parts)
 
 
 def event_times(rng, spec):
@@ -204,16 +246,20 @@ def generate(name, trace_path=None, physical_path=None):
     # Physics and digitization in chunks, carrying the detections after each
     # chunk's last trigger into the next chunk
     times = event_times(rng, spec)
+    busy = busy_deposits(rng, spec, len(times))
     tile_hits = [[] for _ in range(16)]
     ready = np.zeros(16)
     carry = None
     previous_cut = -np.inf
-    background_event = len(times)
+    background_event = len(times) if busy is None else int(busy["event"].max()) + 1
     for chunk_start in np.arange(0.0, stop, CHUNK_PS):
         chunk_stop = min(stop, chunk_start + CHUNK_PS)
         chosen = (times >= chunk_start) & (times < chunk_stop)
         deposits = physics.annihilation_deposits(rng, times[chosen])
         deposits["event"] = np.flatnonzero(chosen)[deposits["event"]]
+        if busy is not None:
+            inside = (busy["time"] >= chunk_start) & (busy["time"] < chunk_stop)
+            deposits = physics.merge_deposits(deposits, {key: value[inside] for key, value in busy.items()})
         background = physics.lutetium_deposits(rng, chunk_start, chunk_stop, background_event)
         background_event += background["time"].size
         parts = [physics.photons(rng, physics.merge_deposits(deposits, background), asic["pde"]),
@@ -352,6 +398,7 @@ def generate(name, trace_path=None, physical_path=None):
             received.append((tile, arrival, kind, payload))
 
     entries = entries_from_received(received, spec)
+    entries["syncs"] = testbench_trace.stimulus_syncs(spec)
     entries["source"] = np.full(len(entries["kind"]), -1, dtype=np.int64)
     entries["trigger_time"] = np.full(len(entries["kind"]), np.nan)
     for row in np.flatnonzero(entries["kind"] == 0):

@@ -101,7 +101,8 @@ LAST_STATUS bit 0 (REFUSED) is set when the datapath was not ready and bit 1
 -------------------------------
 
 The reference monitor registers are given in the table below. They are
-read-only, reached through the bridge and cleared by a dp reset.
+read-only, reached through the bridge and cleared by a dp reset, except
+EPOCH_VALID, which a dp reset keeps (Specification, section 11.4).
 
 ========  =============  =====================================================
 Address   Name           Content

@@ -10,6 +10,7 @@ interface. Its ports are given in the table below.
 Port            Width      Dir     Use
 ==============  =========  ======  ==============================================
 clk, rst        1, 1       in      dp clock and its synchronous reset
+room_rst_next   4          in      Next cycle's rst, bit g for tiles 4g to 4g+3
 cfg_*           bus        in/out  Configuration bus, range 0x2
 rx_aligned      16         in      Receiver aligned level, bit t for tile t
 epoch_valid     1          in      Epoch state of section 11.4
@@ -45,11 +46,12 @@ acts on it, so a writer can act on it one cycle late and still never overfill
 the FIFO. Freed slots are counted one cycle late, which can only keep hit_room
 low for one more cycle. The slot index moves on after the last word of an
 entry, and the commit index follows it one cycle later. hit_room is low in
-every cycle in which rst is high. The top level gives the builder a second
-input, room_rst, with one bit per group of four tiles, which closes hit_room
-of that group. Each bit is the correction engine's own copy of the dp reset,
-equal to rst in every cycle, so the gate sits beside the engine that reads
-hit_room.
+every cycle in which rst is high. It is driven straight from a flip-flop per
+tile, so the correction engine's tile choice starts from flops. That flop
+takes room_rst_next, one bit per group of four tiles, which is the first
+register of the engine's own copy of the dp reset and equals rst one cycle
+later. hit_room is therefore low in the first cycle of a reset as well,
+without a gate behind the flop.
 
 6.6 Merge Pipeline
 ------------------
@@ -362,9 +364,12 @@ a leaving tile is still active in the compare. Without the phase 3 inactive
 flag of section 6.7, 9 of its 202 runs fail, and 18 of 802 runs fail over
 every cycle of the same range with 1,000 events.
 
-tb/builder/plant_bugs.sh plants nine faults in copies of the unit (window
+tb/builder/plant_bugs.sh plants eleven faults in copies of the unit (window
 edge, compare order, early rejoin, last flag, an unknown pile-up flag, FIFO
 room, the previous silence default of 500 cycles, a drain without the phase 3
-inactive flag, no epoch return), and every one of them fails its run. The
-silence default must fail the crc run by a second drop of tile 5, and the
-drain fault must fail the sweep with a pop of an empty head queue.
+inactive flag, no epoch return, a lane slot count that never falls, hit_room
+without room_rst_next), and every one of them fails its run. The silence
+default must fail the crc run by a second drop of tile 5, the drain fault
+must fail the sweep with a pop of an empty head queue, and hit_room without
+room_rst_next must fail the reset run with a port ready in the first cycle of
+the reset.

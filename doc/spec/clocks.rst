@@ -271,11 +271,14 @@ C7    host_sck         reg_clk          Host request address,   held       from:
 C8    reg_clk          host_sck         Host response count     gray       registers.host_spi.response_sync.meta          -
 C9    reg_clk          host_sck         Host read data, error   held       from:registers.regs.response_rdata             C8
                                                                            from:registers.regs.response_error
-C10   ref_clk_p        dp_clk           Sync toggle, divided    level      registers.monitor.ref_sync.meta                -
-      reg_clk                           reference, phase
-                                        toggle, FORCE_LOCAL
+C10   ref_clk_p        dp_clk           Divided reference,      level      registers.monitor.ref_sync.meta                -
+      reg_clk                           phase toggle,
+                                        FORCE_LOCAL
 C11   dp_clk           async            Link PLL reset,         async      clocks.pll_link_left clocks.pll_link_right     -
                                         reference select                   clocks.link_ref_clk*
+C12   ref_clk_p        dp_clk           Sync toggle             handshake  registers.monitor.sync_sync.meta               -
+C13   ref_clk_p        dp_clk           Sync period count N     held       from:registers.monitor.sync_reached*           C12
+                                        and its flag
 K1    async            reg_clk          Link PLL lock           level      clocks.sequence_left.lock_sync.meta            -
                                                                            clocks.sequence_right.lock_sync.meta
 K2    reg_clk          async            Edge clock stop,        async      clocks.eclk_left clocks.eclk_right             -
@@ -639,15 +642,16 @@ in copies of the module, and each is caught. A fault that shows only in
 some clock phases is tried on seeds 1 to 3. The binary crossing passes when
 the skew model is left out, so that model is what catches it.
 
-===============  =====================================================  =========  ====================================
-Fault            Change                                                 Run        First failure
-===============  =====================================================  =========  ====================================
-binary_crossing  Pointers cross in binary                               responses  wr_level 35 in a 32-word FIFO
-full_one_late    wr_full from DEPTH - 2 words                           link       19 words held, 16 plus 2 in output
-room_one_over    wr_room does not count the write of the cycle          commands   wr_free and wr_level add to 96
-free_one_late    wr_free does not count the write of the cycle          commands   wr_free and wr_level add to 33
-commit_jump      Gray pointer jumps to the commit pointer               link       Word published during a freeze seen
-freeze_ignored   rd_freeze has no effect                                link       Word published during a freeze seen
-freed_at_fetch   READ_COMMIT frees a word at its fetch                  live       wr_level below the uncommitted words
-ready_in_reset   wr_full low during the write reset                     link       Write port ready in reset
-===============  =====================================================  =========  ====================================
+================  =====================================================  =========  ====================================
+Fault             Change                                                 Run        First failure
+================  =====================================================  =========  ====================================
+binary_crossing   Pointers cross in binary                               responses  wr_level 35 in a 32-word FIFO
+full_one_late     wr_full from DEPTH - 2 words                           link       19 words held, 16 plus 2 in output
+room_one_over     wr_room does not count the write of the cycle          commands   wr_free and wr_level add to 96
+free_one_late     wr_free does not count the write of the cycle          commands   wr_free and wr_level add to 33
+commit_jump       Gray pointer jumps to the commit pointer               link       Word published during a freeze seen
+freeze_ignored    rd_freeze has no effect                                link       Word published during a freeze seen
+freed_at_fetch    READ_COMMIT frees a word at its fetch                  live       wr_level below the uncommitted words
+ready_in_reset    wr_full low during the write reset                     link       Write port ready in reset
+walk_past_commit  Publish step walks past the commit pointer             link       rd_valid with nothing written
+================  =====================================================  =========  ====================================

@@ -90,15 +90,16 @@ time. The steps are given in the table below, one dp cycle each.
 ======  ========================================================================
 Step    Action
 ======  ========================================================================
-1       d = 5 mark_coarse - L, modulo 2^28. Take 16 D and read P of the tile
+1       d = 5 mark_coarse - L, modulo 2^28. Take 16 D, and S of the mark's
+        epoch, and read P of the tile
 2       Read O of the tile and the epoch of O0
 3       16 d - O
 4       New O, or 16 d for the first mark after configuration, after an
         alignment loss or of a new epoch
-5       Write O. Form P = O - 16 D, and in a valid epoch the group's jump J
-        when the mark is the first of a new epoch with a P of the old one
-6       In a valid epoch write P. In an invalid epoch, O0 = O follows if O0
-        is unknown or of another epoch than the mark
+5       Write O. Form P = O - 16 D - S, or in a valid epoch the group's S
+        when S of the mark's epoch is unknown and the tile has a P
+6       In a valid epoch write P when S is known. In an invalid epoch,
+        O0 = O follows if O0 is unknown or of another epoch than the mark
 7       Read O0, then form the drift O - O0
 8-9     Drift times 13107 in one MULT18X18D, low 17 bits and then high 15 bits
 10      Round to the holdover offset
@@ -112,22 +113,23 @@ capture read) then waits one cycle. In step 8 only bits 30:17 of the low
 product are kept, because its low 17 bits never carry into bit 20 of the
 rounded sum, so the 2^19 rounding term is added as 4 at bit 17.
 
-When epoch_valid falls, every tile that has had an O since configuration
-owes O0, including a tile whose link is retraining. The last O and P stay in
-the offset memory through an alignment loss, and flags per tile record that
-an O was written and that a P was written in a valid epoch. The debt is kept
-as a pending flag. A capture reads P and adds 16 D_loss, and J when the epoch
-of the tile's O is the one that J started from, or reads O when the tile has
-no P. It writes O0, a holdover offset of zero and the epoch of O0, and
-clears the P flag. A hit of a tile with a pending flag uses an offset of
+When epoch_valid falls, every tile that has had an O since configuration owes
+O0, including a tile whose link is retraining. The last O and P stay in the
+offset memory through an alignment loss, and flags per tile record that an O
+was written and that a P was written in a valid epoch. The debt is kept as a
+pending flag. A capture reads P and adds 16 D_loss + S_loss, or reads O when
+the tile has no P. It writes O0, a holdover offset of zero and the epoch of
+O0. P and its flag stay. A hit of a tile with a pending flag uses an offset of
 zero, which equals the stored result. A mark first makes its tile's capture
 and then starts its update again. The sequencer settles the remaining flags
-while no tile is eligible. D_loss follows D while the epoch is valid, and it
-and J hold from the loss until the last capture is made, after which J is
-dropped. J is measured only outside that time. An epoch loss in the cycle of
-an O write leaves O0 at the value before that write. O0 is never valid
-without an O, so a tile without any O when epoch_valid falls keeps O0
-unknown until its first mark.
+while no tile is eligible. D_loss, S_loss and the epoch of O0 follow D, S and
+the current epoch while the epoch is valid, and hold from the loss until the
+last capture is made. S is taken from a mark only outside that time. A capture
+keeps the P flag that its read found, also when a pulse clears every P during
+the capture, and an epoch loss in the last cycle of a capture owes O0 again.
+An epoch loss in the cycle of an O write leaves O0 at the value before that
+write. O0 is never valid without an O, so a tile without any O when
+epoch_valid falls keeps O0 unknown until its first mark.
 
 The offset memory has no reset and starts at zero from configuration, and
 so do the flags and L. During a dp reset the sequencer leaves a job that has
@@ -161,7 +163,11 @@ with the O flags, and so is the epoch of O0. Step 1 compares the first with
 the epoch of the mark, and step 4 loads 16 d when they differ. In an invalid
 epoch step 6 writes O0 as well when the epoch of O0 differs from that of the
 mark. A hit whose epoch differs from that of O takes no holdover offset.
-The group keeps one J with the epochs before and after it.
+The group keeps the current epoch, S of that epoch and of the one before it,
+and a known flag for each sum. A sync pulse moves the current sum to the
+one before and adds the jump to it, or marks the new sum unknown when N is
+unknown. A pulse during a mark job stops that job's P write and its taking
+of S, so the P of a job always rests on the sums of one epoch.
 
 5.10 Throughput
 ---------------
@@ -307,37 +313,72 @@ tiles with random frames and time marks and checks every 108-bit word of
 every tile against a bit-exact reference written from sections 5.1 to 5.6.
 The reference follows the handshakes, and it takes from the design only the
 cycles of the sequencer steps that the specification leaves open: step 1,
-which samples D, O written, each capture owed since an epoch loss, and the
-mark entry formed. It forms P, J, D_loss and O0 by the rules of section 5.5
-and of this section from those cycles and from ref_phase. At every O write it also compares the design's L
-stamp with its own. The levels epoch_valid and rx_aligned change at the
-falling clock edge. The scenario runs throughput, gaps, sequence gaps, one
-tile with a five-slot merge FIFO draining at 1%, one tile with no room while
-the others finish, gain reads during traffic, an epoch loss with tiles in
-holdover and drifting, 40 epoch changes and 20 alignment losses at random
-cycles, table writes, counter clears and a dp reset in mid-traffic with a
-read in the first cycle after it. Every return of the epoch flips the epoch
-parity of the tags, as a sync pulse does, and one in three changes of the
-epoch adds a sync pulse inside the valid epoch. After the throughput phase
-ref_phase moves as a reference between -2000 and +2000 ppm from dp_clk would
-move 16 D, in steps of 4 every fourth cycle with a dither of half a step,
-and it jumps to a random value at random cycles while the epoch is invalid. One epoch loss is placed in the
-cycle in which the sequencer writes a new O, and O0 must take the old O. An
-epoch loss before the first mark of any tile makes the first marks load O0.
-Two dp resets of 3 and 12 cycles start in the cycle after an O write in
-holdover, so the job finishes its writes and its mark entry is once shown
-and once dropped.
+which samples D and S, O written, the P write step, the read and the end of
+each capture owed since an epoch loss, and the mark entry formed. It forms
+P, S, D_loss, S_loss and O0 by the rules of section 5.5 and of this section
+from those cycles, from ref_phase and from the sync pulses. At every O write
+it also compares the design's L stamp with its own. The levels epoch_valid
+and rx_aligned change at the falling clock edge.
 
-The directed cases in the table below follow the random losses. Tiles that
-drift do so against the dp cycle, and their drift check requires the
-holdover offset after the following marks to stay within 1.5 reference
-periods of the tile's drift since the epoch loss. In the cases marked
+The testbench drives sync_seen for one cycle and sync_jump and sync_known
+with it, and holds both until the next pulse, as the reference monitor
+does. At each pulse every tile restarts its coarse count and advances its
+epoch, and sync_jump is -80 N for the count N that the tiles reached. The
+reference takes the timing of the pulse in the group as given in the table
+below, and the run fails if the design differs.
+
+==========================  ==================================================
+Event                       Cycle in the group
+==========================  ==================================================
+Sync pulse                  The cycle after sync_seen
+Mark one epoch ahead        The cycle after its step 1, as a pulse of unknown
+                            N, unless a pulse acts in step 1 or the cycle
+                            before. A sync pulse that acts in the cycle after
+                            replaces it
+Pulse stopping a P write    From the cycle before step 1 to the cycle before
+                            the P write step
+Pulse stopping S taken      From the cycle before step 1 to the P write step
+S_loss, epoch of O0         S and the current epoch at the start of the last
+                            cycle of the valid epoch
+Capture from P or O         Decided by P in the cycle of the read
+Loss as a capture ends      The tile owes O0 again
+==========================  ==================================================
+
+The scenario runs throughput, gaps, sequence gaps, one tile with a
+five-slot merge FIFO draining at 1%, one tile with no room while the others
+finish, gain reads during traffic, an epoch loss with tiles in holdover and
+drifting, 40 epoch changes and 20 alignment losses at random cycles, table
+writes, counter clears and a dp reset in mid-traffic with a read in the
+first cycle after it. Every return of the epoch comes with a sync pulse,
+and one in three changes of the epoch adds a sync pulse inside the valid
+epoch. Of these random pulses one in six has an unknown N, one in ten does
+not reach the group, so that the next mark of the new epoch is one epoch
+ahead, a quarter come while a mark job runs and a quarter as the first word
+of a mark is read. The first pulse of the run has an unknown N, as after
+configuration. After the throughput phase ref_phase moves as a reference
+between -2000 and +2000 ppm from dp_clk would move 16 D, in steps of 4
+every fourth cycle with a dither of half a step, and it jumps to a random
+value at random cycles while the epoch is invalid. One epoch loss is placed
+in the cycle in which the sequencer writes a new O, after pulses that clear
+every P and leave S unknown, and O0 must take the old O. An epoch loss
+before the first mark of any tile makes the first marks load O0. Two dp
+resets of 3 and 12 cycles start in the cycle after an O write in holdover,
+so the job finishes its writes and its mark entry is once shown and once
+dropped.
+
+The directed cases in the table below follow the random losses, except the
+pulse of unknown N, which comes before them as the first pulse of the run.
+Tiles that drift do so against the dp cycle, and their drift check requires
+the holdover offset after the following marks to stay within 1.5 reference
+periods of the tile's drift since the epoch loss. The O0 check reads O0
+before the tile's first mark after the loss and requires O of that mark,
+less the drift, to lie within 1.5 periods of it, because a first mark that
+loads O0 again would hide a wrong O0 from the offset. In the cases marked
 "moving reference", ref_phase moves as a reference 200 ppm fast against
 dp_clk, every tile counts reference periods from its last sync pulse until
 the loss, and from the loss each tile runs at the reference's rate plus its
-own offset. A tile whose link is down across a sync pulse takes J from one
-unfiltered mark, which can add a period, so its bound is the 2 periods of
-section 5.5.
+own offset. A tile whose O0 rests on S taken from one unfiltered mark can be
+a period further off, so its bound is the 2 periods of section 5.5.
 
 ==========================  ==========================================  =================
 Case                        Stimulus                                    Check
@@ -368,13 +409,13 @@ Sync before a loss          Four tiles on the reference send a mark     Drift ch
                             Run again with the loss before the first
                             mark of the new epoch
 Two sync pulses without     A tile's count restarts after 99,990,000    Drift check
-a mark                      periods and its epoch advances by two
-                            before its next mark, which has the old
-                            parity. The epoch is lost 100 marks later
+a mark                      and again after 1000 periods before its
+                            next mark, which has the old parity. The
+                            epoch is lost 100 marks later
 Hit before the first mark   A tile drifts by 200 ppm for 500 us in      Entry check, hit
-                            holdover, then its epoch advances, and a    of a new epoch
-                            hit of the new epoch is read before its     seen
-                            next mark
+                            holdover, then a sync pulse advances its    of a new epoch
+                            epoch, and a hit of the new epoch is read   seen
+                            before its next mark
 Link down before a loss     Moving reference. A tile's link is down     Drift check
                             for 300 us before the loss, in which D
                             moves by 6 periods. Back-to-back hit
@@ -382,25 +423,77 @@ Link down before a loss     Moving reference. A tile's link is down     Drift ch
                             captures for about 800 cycles after the
                             loss, and the tile realigns 200 us into it
 Link down across a sync     Moving reference. A tile's link goes down   Drift check of
-pulse and a loss            8 us before a sync pulse, the epoch is      every tile, 2
-                            lost 24 marks after it, and the tile        periods for the
-                            realigns 300 us into the loss. The tiles    tile once down
+pulse and a loss            8 us before a sync pulse, the epoch is      every tile
+                            lost 24 marks after it, and the tile
+                            realigns 300 us into the loss. The tiles
                             drift by +100, -100, +50 and +100 ppm
                             against the reference
-Silent across two sync      Moving reference. A tile stays aligned but  O0 equal to O
-pulses                      sends no mark across two sync pulses and    after its first
-                            the loss, so J starts from a later epoch    mark, drift check
-                            than its O                                  of every tile
-No P since a loss           Moving reference. A tile marks only in      O0 equal to O
-                            holdover, and the epoch returns with a
-                            sync pulse and is lost again 20 us later,
+Silent across two sync      Moving reference. A tile stays aligned but  O0 of the current
+pulses                      sends no mark across two sync pulses and    epoch, O0 check,
+                            the loss                                    drift check of
+                                                                        every tile
+P kept since before a       Moving reference. A tile marks only in      O0 from P of the
+loss                        holdover, and the epoch returns with a      current epoch, O0
+                            sync pulse and is lost again 20 us later,   and drift check
                             before its next mark
-J while captures are owed   Moving reference. Hit frames of three       A J held off, all
-                            tiles hold off their captures across a      registers
-                            loss, the epoch returns, the fourth tile
+S while captures are owed   Moving reference. Hit frames of three       S held off, then
+                            tiles hold off their captures across a      taken, all
+                            loss, the epoch returns, the fourth tile    registers
                             makes its capture with its next mark, and
-                            a sync pulse follows before the other
-                            captures are made
+                            a sync pulse of unknown N follows before
+                            the other captures are made
+Pulse of unknown N          Moving reference, the first pulse of the    S taken once,
+                            run. A tile's first mark of the new epoch   drift check of
+                            gives S, the others store P with it, and    every tile, 2
+                            one tile is down from before the pulse to   periods for the
+                            after the loss. Run again with the pulse    tile once down
+                            left out, so that the first mark is one
+                            epoch ahead
+Down across a pulse         Moving reference. A tile goes down before   Drift check of
+without marks               a pulse of known N, and the epoch is lost   every tile
+                            8 us after it with no mark of any tile in
+                            between
+Two pulses before a loss    Moving reference. Two pulses pass 16 us     O0 check of one
+                            apart after the last mark of every tile,    tile, drift check
+                            a tile goes down between them, and the      of every tile
+                            epoch is lost 8 us after the second
+Loss soon after a pulse     Moving reference. The epoch is lost in the  O0 of the epoch
+                            cycle after the group acts on a pulse of    before or after
+                            known N, and again 60 cycles after it,      the pulse, drift
+                            before any mark of the new epoch            check of every
+                                                                        tile
+Loss before S               Moving reference. A pulse of unknown N and  O0 of the epoch
+                            a loss 40 cycles later, with one tile down  before, loaded
+                            across both                                 again by each
+                                                                        tile's first mark,
+                                                                        drift check from
+                                                                        that mark for the
+                                                                        tile once down
+Old mark after a pulse      Moving reference. A tile's last mark of     P stored with S
+                            the old epoch waits at the head of its      of the epoch
+                            link FIFO behind hit frames while a pulse   before, drift
+                            passes, the tile goes down, and the epoch   check of every
+                            is lost 24 us later                         tile
+P kept across losses        Moving reference. A tile goes down before   Drift check of
+                            a loss, the epoch returns with a pulse and  every tile
+                            is lost again 100 us later, and the tile
+                            realigns only in the second loss
+Reset with a pulse          Moving reference. A tile goes down, a dp    Pulse in the
+                            reset of 20 cycles passes with a pulse in   reset, drift check
+                            it while the epoch stays valid, and the     of every tile
+                            epoch is lost 50 us later
+Pulse before step 1         Moving reference. The group acts on a       Pulse seen there,
+                            pulse in the cycle before step 1 of a       drift check of
+                            tile's last mark of the old epoch, and the  every tile
+                            tile then goes down across a loss
+Pulse in the job of an old  Moving reference. A tile's mark of the      P write stopped,
+mark                        old epoch is read after a pulse of          all registers
+                            unknown N, and a second pulse, which
+                            clears every P, comes during its job. The
+                            tile then goes down across a loss
+Pulse in a capture read     Moving reference. The group acts on a       All registers
+                            pulse that clears every P in the cycle in
+                            which a capture reads P
 ==========================  ==========================================  =================
 
 The run fails when a rare path (O0 owed in a mark, O0 settled when idle, O0
@@ -408,44 +501,75 @@ from the first mark, O0 dropped at an epoch loss without O, an epoch loss in
 an O write, a gain read holding the queue, a stall, a lost-hit event, O0
 from the held O of a retraining tile, an epoch loss before the first O, a
 job running on in a dp reset, a first word read in the cycle in which it
-shows, O and O0 loaded at a new epoch, P written, a step of D in a valid
-epoch, J measured, a capture from P, with J and of a tile whose link is
-down, a capture from O, a capture after D_loss moved on from its value at
-the loss, J held off by owed captures) was not reached. Untimed hits of an
-epoch that O has not seen also come from the random epoch changes, 58 to 70
-per seed.
+shows, O and O0 loaded at a new epoch, P written, P of a mark of the epoch
+before, a step of D in a valid epoch, S taken from a mark, S held off by
+owed captures, a valid mark without S, a valid mark with the holdover bit, a
+P write or a taking of S stopped by a pulse, P cleared by a pulse while S is
+unknown, a sum restarted by a pulse of unknown N that finds no P, a mark one
+epoch ahead, a pulse in a dp reset, a pulse in the cycle before step 1, a
+capture from P, into another epoch than that of O, with S of the epoch
+before and of a tile whose link is down, a capture from O, a capture after
+D_loss moved on from its value at the loss) was not reached. Untimed hits of
+an epoch that O has not seen also come from the random epoch changes, 102 to
+119 per seed.
 
-Each run writes a trace of the events that the offsets depend on (epoch
-losses with 16 D_loss, captures with the 16 D they used, alignment losses,
-O updates with the mark's coarse time, L, epoch and the 16 D of step 1, each
-J measured, and the holdover offset and epoch of every hit and the offset of
-every mark). The script tb/correct_group/check_model.py replays it through
-the model's HoldoverState and HoldoverJump with the group rules of this
-section (captures one tile at a time, J held from a loss to the last
-capture, an offset of zero while a capture is owed). It fails on a line it
-does not parse, on a capture without a debt, on a J that the model does not
-measure or measures differently, and unless every offset is equal and some
-are not zero. It also counts the offsets that are zero under a pending
-flag where O - O0 is not, which the rule allows.
+Each run writes a trace of the events that the offsets depend on, one line
+each, in the order in which the reference takes them. The lines are given in
+the table below.
+
+====  ======================================================================
+Line  Event
+====  ======================================================================
+S     Sync pulse acting in the group, with its jump, known flag and cycle
+B     Step 1 of a mark job, with the tile, the mark's epoch and the cycle
+M     O update, with the mark's coarse time, L, epoch_valid, epoch and 16 D
+W     P write step, with a pulse in the same cycle and the cycle
+F     Epoch loss, with 16 D_loss and the cycle
+R     Capture read of a tile
+C     Capture of a tile, with 16 D_loss
+A     Alignment loss of a tile
+H     Holdover offset and epoch of a hit
+K     Holdover offset of a mark
+====  ======================================================================
+
+The script tb/correct_group/check_model.py replays the trace through the
+rules of section 5.5 and of this section, written a second time in Python
+and apart from the model: the sums and the current epoch, P kept from mark
+to loss, captures one tile at a time with D_loss and S_loss held to the last
+one, and an offset of zero while a capture is owed. It fails on a line that
+it does not parse, on an O update or a P step without step 1, on a capture
+without a debt or a read, on a D_loss that changes while captures are owed,
+and unless every offset is equal and some are not zero. It also counts the
+offsets that are zero under a pending flag where O - O0 is not, which the
+rule allows.
 
 tb/correct_group/run.sh runs tb/correct_group/test_model.py first, which
-checks the model's sequence and offset rules on worked cases, among them
-O crossing bit 31 and zero, the first mark of a new epoch, a link down
-before a loss, a link down across a sync pulse and a loss, a tile silent
-across two sync pulses, a loss without P, and a model-level run of time
-marks every 1 us for 2.2 s from two tiles drifting by +50 and -50 ppm.
-It also runs check_model.py on a good trace and on bad ones, each of which
-must fail. It then runs four seeds of the testbench, with the results in the
-table below.
+checks the model's sequence gaps and its offsets through a dp reset, and the
+replay's rules on worked cases: O crossing bit 31 and zero, the first mark
+of a new epoch, a link down across a pulse with and without marks before the
+loss, two pulses before a loss, P kept across losses, S taken from a mark, a
+loss before S, a pulse while S is unknown, a pulse of unknown N without P, a
+mark of the epoch before, a mark with the holdover bit, a pulse during a
+job, a mark one epoch ahead and the pulse after it, a pulse in the cycle
+before a loss, and a run of time marks every 1 us for 2.2 s from two tiles
+drifting by +50 and -50 ppm. It also runs check_model.py on a good trace and
+on bad ones, each of which must fail. It then runs four seeds of the
+testbench, with the results in the table below.
 
-======  ======  ===========  ======  =========================  ===============
-Seed    Result  Words        Checks  Cycles per hit frame       Offsets equal
-======  ======  ===========  ======  =========================  ===============
-1       pass    20265        22495   17.96                      9535
-2       pass    20248        22432   17.96                      9547
-3       pass    20341        22481   17.96                      9530
-4       pass    20387        22594   17.96                      9552
-======  ======  ===========  ======  =========================  ===============
+======  ======  ======  ======  =====================  =============  ======
+Seed    Result  Words   Checks  Cycles per hit frame   Offsets equal  Failed
+======  ======  ======  ======  =====================  =============  ======
+1       pass    31731   34487   17.96                  20551          0
+2       pass    31587   34297   17.96                  20563          0
+3       pass    31571   34237   17.96                  20544          0
+4       pass    31605   34338   17.96                  20551          0
+======  ======  ======  ======  =====================  =============  ======
+
+The case of a pulse in a capture read, and the loss in the last cycle of a
+capture that seed 4 meets at 968.3 us, failed on the engine before the
+capture kept the P flag that it read and before such a loss owed O0 again
+(section 5.9). The offsets of every trace are equal to those of
+check_model.py.
 
 With HOLDOVER_MS=2200, run.sh instead runs the testbench with time marks
 only for 2.2 s of simulated time. Each tile sends a mark every 1 us. The
@@ -457,13 +581,16 @@ O passes bit 31 on one tile and zero on another, and L wraps four times.
 Every mark entry is checked bit for bit, and its holdover offset must stay
 within 1.5 reference periods of the tile's drift since the loss. The 10 ns
 coarse step between O and O0 and the rounding of the offset set that bound.
-On commit a7c6fdc the run had 8,799,490 marks and 8,799,096 offset checks,
-a largest error of 1.18 periods and 4 wraps of L, and took about 50 minutes
-with the -O0 build beside other runs. It covers marks only, with one epoch loss, one alignment loss, one dp reset and
-no hit frames or host accesses.
+On the engine before the two capture changes above the run had 8,799,490
+marks and 8,799,096 offset checks, a largest error of 1.18 periods and 4 wraps of L, and took 42
+minutes with the -O0 build beside other runs. It covers marks only, with one
+epoch loss, one alignment loss, one dp reset and no sync pulse, hit frame or
+host access.
 
 tb/correct_group/plant_bugs.sh applies the faults in the table below to
-copies of the design. Each made a run fail.
+copies of the design. On a copy of the engine with the same logic as the
+current one (it lacks only the keep attribute of take), the baseline passed
+and each of the 42 faults made a run fail.
 
 ================  ================================================================
 Fault             Change
@@ -491,11 +618,28 @@ epoch_ignored     Epoch ignored by the O update
 epoch_base        O0 not loaded by the first mark of a new epoch in holdover
 old_base_rule     O0 loaded when the mark's epoch differs from that of O, not of O0
 hit_epoch         Holdover offset of a hit taken whatever its epoch
-no_jump           Capture without J
 phase_holdover    P written in an invalid epoch too
-loss_phase        D_loss follows D after the loss
-phase_kept        P flag not cleared by a capture
-jump_every_tile   J added to every capture whatever the epoch of O
-jump_epoch        O0 of a capture with J keeps the epoch of O
-jump_settling     J measured while captures are owed
+holdover_mark     P written by a mark with the holdover bit
+loss_phase        D_loss, S_loss and the epoch of O0 follow after the loss
+phase_spent       P flag cleared by a capture
+capture_sum       Capture without S_loss
+capture_epoch     O0 of a capture from P keeps the epoch of O
+fall_previous     S_loss from the current sum even while it is unknown
+fall_epoch        O0 from P always of the current epoch
+sum_jump          Sum not moved by the jump of a pulse
+known_ignored     Sum known after every pulse
+sum_class         Mark of the epoch before takes the current sum
+previous_none     Mark of the epoch before stores no P
+sum_taken         S taken from a mark without the tile's P
+take_settling     S taken while captures are owed
+no_restart        P kept by a pulse while S is unknown
+no_strobe         P write and taking of S not stopped by a pulse after step 1
+late_strobe       Job not stopped by a pulse in the cycle before step 1
+no_ahead          Mark one epoch ahead not taken as a pulse
+epoch_learn       Current epoch learned one ahead of the first mark
 ================  ================================================================
+
+The faults no_jump, phase_kept, jump_every_tile, jump_epoch and
+jump_settling of the rule with the jump J left the table because the lines
+that they changed are gone. phase_holdover and loss_phase change the
+rewritten lines that now hold the same rules.

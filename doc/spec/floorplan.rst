@@ -73,7 +73,8 @@ legaliser. The flop that catches the lock of PLL LL and the inverter in front
 of its reset sit in the dp_lock region, and the second dp reset register of
 each receiver (dp_resets[t].dp_rst_unit) sits in its bank region, because its
 route into the FIFO valid gate and on into the correction engine missed
-dp_clk. In the runs of the timing work some of them were placed one column
+dp_clk. The gate now takes the copy's first register instead, and the held
+register still resets the receiver's read side. In the runs of the timing work some of them were placed one column
 outside their region.
 
 The I/O cells and the logic bound to them (IDDRX2F, DELAYF, ODDRX1F), the
@@ -85,11 +86,13 @@ correction engine and the merge or are spread over the die on purpose.
 14.3 Fill
 ---------
 
-Every region keeps at least a third of its sites spare, because a full region
+Every region keeps at least 30% of its sites spare, because a full region
 congests its routing. The script counts the logic cells (TRELLIS_COMB and
 TRELLIS_FF) of each region's units against the sites inside it, and stops the
-run if any region is above two thirds. Block RAM is 85% used, so the block RAM
-seeds cannot keep a third spare and take the nearest free site instead. The
+run if any region is above 70%. The limit was two thirds until the correction
+engines of the sync sum (section 5.5) filled their regions to 68.7%. Block RAM
+is 85% used, so the block RAM seeds cannot keep that share spare and take the
+nearest free site instead. The
 largest fills of the netlist of commit 8dec0ab (runs/pnr-fifteenth) are given
 in the table below.
 

@@ -18,6 +18,8 @@ link_clk        1      in      Bank SCLK, 200 MHz, from CLKDIVF
 link_rst        1      in      Link domain reset, synchronous to link_clk
 link_rst_relay  1      in      link_rst after one relay register of the bank
 dp_clk, dp_rst  1, 1   in      dp clock and its synchronous reset
+dp_rst_next     1      in      dp_rst of the next cycle, from the first
+                               register of the top level's reset copy
 fifo_valid      1      out     Word of section 4 valid (dp)
 fifo_data       36     out     Word of section 4
 fifo_ready      1      in      Word taken
@@ -97,7 +99,11 @@ off the boundary counts as a code error.
 One decoder serves both lanes of a tile. Each lane holds its symbol until the
 next one, at least three link cycles later, so a lane 1 symbol that completes
 in the same cycle as a lane 0 symbol is decoded one cycle later. The lane
-queues of section 4.5 absorb the delay. The decoder checks each symbol against
+queues of section 4.5 absorb the delay. The decoder reads the running
+disparity of a symbol's lane one stage before the stage that updates it, so
+two symbols of one lane must reach the decoder at least two cycles apart.
+Each lane delivers its symbols at least three cycles apart and lane 1 waits
+at most one cycle, which leaves two. The decoder checks each symbol against
 the 5b/6b and 3b/4b tables and the running disparity of its lane. The legal
 symbols are the 256 data symbols and the twelve control symbols of the code
 (K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7), each in its form for the
@@ -249,7 +255,10 @@ side stays cleared for 8 dp cycles after dp_rst falls, so neither side leaves
 reset before the other has entered it, also for a reset of one cycle. The lanes
 stay aligned through a dp reset, and the first complete frame after it is
 delivered. In every cycle in which dp_rst is high, fifo_valid and rx_aligned
-are low.
+are low. fifo_valid is the FIFO's output flop gated by one register,
+valid_hold, which takes dp_rst_next and the next state of the read reset, so
+the correction engine sees only flops of the receiver and no reset net from
+the top level.
 
 The top level relays link_rst through one register per bank, and each
 receiver registers the relayed reset in a flip-flop of its own, marked keep
@@ -313,9 +322,12 @@ writes the sum two cycles later. The readiness of a tile is taken at its first
 counter, and after the eighth the bank pulses events_take if the tile was ready,
 so each snapshot is added exactly once. A tile that is not ready keeps its
 counts for the next visit. Every counter read or clear by the host holds the
-sweep for one dp cycle, so no host read meets a write of the sweep, and the
-write port is free for the clear, which writes zero and voids any update of
-that word already in the sweep. The sweep period P is therefore 128 dp cycles
+sweep for the dp cycle after the access, and a clear is written in that
+cycle, so the write port is free for it. The clear writes zero and voids any
+update of that word already in the sweep. The hold comes from a register, one
+copy for the sweep and one per bank of receivers, so the address decode stays
+off the sweep's enables. A read that meets a pending write of its word takes
+the pending word. The sweep period P is therefore 128 dp cycles
 plus one per host access of the counters. The snapshot and ready level of the
 visited tile are selected in two levels, first one of four receivers into a
 register per bank in the cycle before the word is read, then one of the four

@@ -60,15 +60,15 @@ from flops of the spill engine, because the staging RAM output is too slow
 to pass a multiplexer in the same cycle.
 
 The nine event counters of the output registers (Interfaces, section 3.8)
-share one 16-word LUT RAM. Each source keeps a 4-bit count of its own
-(13 bits for BUS_RESET_DROPS, which adds a whole queue level at once), and a
-sweep folds one count per dp cycle into its 32-bit word, reading the word in
-one cycle and writing the sum in the next. A host read takes the RAM read
-port for its cycle and the sweep waits. The bridge reads at most once every
-five dp cycles, so every count is folded at least every 12 cycles. No source
-gives more than one event per cycle, so a count stays below 13, and a queue
-level is at most 2,064 records. A register read can therefore lag its events
-by up to 13 dp cycles (104 ns), and no event is lost.
+share one 16-word LUT RAM. Each source keeps a 4-bit count of its own (13 bits
+for BUS_RESET_DROPS, which adds a whole queue level at once), and a sweep
+folds one count per dp cycle into its 32-bit word, reading the word in one
+cycle and writing the sum in the next. The sweep is one-hot, and the host
+reads the RAM through a read port of its own, so the sweep never waits and
+every count is folded every nine cycles. No source gives more than one event
+per cycle, so a count stays below 10, and a queue level is at most 2,064
+records. A register read can therefore lag its events by up to 10 dp cycles
+(80 ns), and no event is lost.
 
 10.2 Routing of Singles
 -----------------------

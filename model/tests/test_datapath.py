@@ -114,27 +114,200 @@ def test_holdover_offset_link_down_before_loss():
     assert list(offsets) == [0, 5, 5]
 
 
-def test_holdover_offset_link_down_across_a_sync():
-    # Tiles 0 and 1 mark in epoch 0, a sync pulse restarts the count from
-    # 46,330,624, and tile 1 marks in epoch 1, which gives the group's jump
-    # of -80 times that count. Tile 0 is down across the sync and the loss,
-    # after 4 steps of drift. Its first mark after realignment in holdover
-    # shows 25 more steps, so its offset is 5 with the jump and 0 without.
-    count = 46330624
+MASK = 0xFFFFFFFF
+
+
+def test_holdover_pulse_without_mark_before_loss():
+    # Tiles 0 and 1 mark in epoch 4 with d = 5 * 46,330,000 - 4000 and
+    # 16 D = 800. A sync pulse after 46,330,100 periods adds -80 N to S, and
+    # the epoch falls with 16 D = 880 before any tile marks in epoch 5. Tile
+    # 0 takes O0 = P + 16 D + S = 16 * -4495 in epoch 5, and its first mark
+    # in holdover, 25 steps on, gives 5. Without a mark of epoch 5 before
+    # the loss the jump rule had no J, so that mark loaded O0 and gave 0.
+    count = 46330100
     entries = blank_entries(4)
     entries["kind"][:] = [1, 1, 1, 1]
-    entries["tile"][:] = [0, 1, 1, 0]
-    entries["coarse"][:] = [46330524, 46330530, 10, 300]
-    entries["tag"][:] = [0x00, 0x00, 0x01, 0x81]
-    entries["epoch_invalid"][:] = [False, False, False, True]
-    entries["arrival"][:] = [0.0, 1.0, 2.0, 4.0]
-    entries["realigned"] = np.array([False, False, False, True])
-    entries["falls"] = [(3.0, (64, 0, 0, 0))]
-    local_time = np.array([5 * 46330524, 5 * 46330530 - 8, 5 * count + 42,
-                           1500 - (29 - 5 * count)]) % (1 << 28)
+    entries["tile"][:] = [0, 1, 0, 1]
+    entries["coarse"][:] = [46330000, 46330000, 200, 210]
+    entries["tag"][:] = [0x04, 0x04, 0x85, 0x85]
+    entries["epoch_invalid"][:] = [False, False, True, True]
+    entries["arrival"][:] = [0.0, 1e6, 4e6, 5e6]
+    entries["ref_phase"] = np.array([800, 800, 0, 0])
+    entries["falls"] = [(3e6, (880, 0, 0, 0))]
+    syncs = [(2e6, group, -80 * count & MASK, True) for group in range(4)]
+    local_time = np.array([4000, 4000, 1000 + 4470, 1050 + 4470])
     fields = datapath.correct(entries, nominal_tables(), datapath.new_counters())
-    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time)
-    assert list(offsets) == [0, 0, 0, 5]
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time, syncs)
+    assert list(offsets) == [0, 0, 5, 5]
+
+    # the same entries without the pulse list count only the marks
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time, [])
+    assert list(offsets) == [0, 0, 0, 0]
+
+
+def test_holdover_two_pulses_before_loss():
+    # Tile 0 stores P in epoch 4 and loses its link. Two pulses of
+    # 46,330,100 and 1000 periods pass, and the loss with 16 D = 880 gives
+    # O0 = 16 * -9495 in epoch 6, so its first mark after realignment, 25
+    # steps on, gives 5.
+    group = datapath.HoldoverGroup()
+    group.mark(0, 46330000, 4000, True, 4, 800)
+    group.tiles[0].alignment_loss()
+    group.pulse(-80 * 46330100 & MASK, True)
+    group.pulse(-80 * 1000 & MASK, True)
+    assert (group.sums.epoch, group.sums.now_known) == (6, True)
+    group.epoch_loss(880)
+    state = group.tiles[0]
+    assert (state.base, state.base_epoch) == (-16 * 9495 & MASK, 6)
+    group.mark(0, 400, 2000 + 9470, False, 6)
+    assert state.offset == -16 * 9470 & MASK
+    assert state.holdover() == state.holdover(6) == 5
+
+
+def test_holdover_phase_kept_across_a_return():
+    # P = 15200 from a mark of epoch 2 survives the first loss and the
+    # marks in holdover. The return comes with a pulse of 20,000 periods.
+    # The tile is down when the epoch falls again with 16 D = 960, so
+    # O0 = P + 16 D + S in epoch 3, and its mark 25 steps on gives 5.
+    # Spending P at the first loss would leave O0 = O of epoch 2.
+    group = datapath.HoldoverGroup()
+    state = group.tiles[0]
+    group.mark(0, 1000, 4000, True, 2, 800)
+    assert (state.offset, state.phase) == (16000, 15200)
+    group.epoch_loss(800)
+    assert (state.base, state.phase_known) == (16000, True)
+    group.mark(0, 1010, 4000, False, 2, 880)
+    assert (state.offset, state.phase) == (16050, 15200)
+
+    group.pulse(-80 * 20000 & MASK, True)
+    state.alignment_loss()
+    group.mark(1, 50, 1000, True, 3, 960)
+    group.epoch_loss(960)
+    assert (state.base, state.base_epoch) == (15200 + 960 - 1600000 & MASK, 3)
+    group.mark(0, 7, 35 + 98965, False, 3)
+    assert state.holdover() == 5
+
+
+def test_holdover_unknown_pulse_taken_from_mark():
+    # Tiles 0 and 1 store P in epoch 1 with S = 0, tile 1 8 steps behind.
+    # N of the first pulse is unknown, so S of epoch 2 comes from the first
+    # valid mark of epoch 2 of a tile with a P, tile 1 at d = -4500. Tile 0
+    # is down across the pulse and the loss, and takes O0 = 16 * -4487 in
+    # epoch 2. Its mark 25 steps on gives 5.
+    group = datapath.HoldoverGroup()
+    group.mark(0, 46330000, 4000, True, 1, 800)
+    group.mark(1, 46330000, 4008, True, 1, 800)
+    group.tiles[0].alignment_loss()
+    group.pulse(0, False)
+    assert (group.sums.epoch, group.sums.now_known, group.sums.before_known) == (2, False, True)
+
+    phase = group.tiles[1].phase
+    group.mark(1, 100, 5000, True, 2, 800)
+    assert group.tiles[1].phase == phase
+    assert group.sums.now_known
+    assert group.sums.now == (-16 * 4500 - 800 - phase) & MASK
+
+    group.epoch_loss(880)
+    assert (group.tiles[0].base, group.tiles[0].base_epoch) == (-71792 & MASK, 2)
+    group.mark(0, 200, 1000 + 4462, False, 2)
+    assert group.tiles[0].holdover() == 5
+
+
+def test_holdover_loss_before_sum_taken():
+    # The epoch falls after a pulse of unknown N before any tile sent a
+    # mark of epoch 2. O0 = P + 16 D + S of epoch 1 belongs to epoch 1, so
+    # the first mark of epoch 2 in holdover loads O0 again and gives 0.
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 1, 800)
+    group.pulse(0, False)
+    group.epoch_loss(880)
+    state = group.tiles[0]
+    assert (state.base, state.base_epoch) == (16080, 1)
+    group.mark(0, 200, 1000, False, 2)
+    assert (state.base, state.base_epoch, state.holdover()) == (0, 2, 0)
+
+    # a mark of epoch 2 without a P stores none and takes no S
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 1, 800)
+    group.pulse(0, False)
+    group.mark(1, 200, 1000, True, 2, 800)
+    assert not group.sums.now_known and not group.tiles[1].phase_known
+
+
+def test_holdover_pulse_while_sum_unknown():
+    # A second pulse while S is unknown clears every P and restarts the sum,
+    # so the loss after it takes O0 = O
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 1, 800)
+    group.pulse(0, False)
+    group.pulse(-80 * 5000 & MASK, True)
+    assert (group.sums.now_known, group.sums.before_known, group.tiles[0].phase_known) == (True, False, False)
+    assert group.sums.epoch == 3
+    group.epoch_loss(880)
+    assert (group.tiles[0].base, group.tiles[0].base_epoch) == (16000, 1)
+
+
+def test_holdover_mark_learns_epoch():
+    # The first mark sets the current epoch, a pulse before it leaves the
+    # epoch unknown, and a mark one epoch ahead counts as a pulse of
+    # unknown N without storing P itself. A pulse of unknown N that finds
+    # no P restarts the sum, so the first mark stores P.
+    group = datapath.HoldoverGroup()
+    group.pulse(0, False)
+    assert not group.sums.epoch_known and group.sums.now_known
+    group.mark(0, 1000, 4000, True, 7, 800)
+    assert (group.sums.epoch, group.sums.epoch_known, group.tiles[0].phase_known) == (7, True, True)
+
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 7, 800)
+    group.mark(1, 1000, 4000, True, 7, 800)
+    phase = group.tiles[0].phase
+    group.mark(0, 100, 500, True, 8, 800)
+    assert (group.sums.epoch, group.sums.now_known, group.tiles[0].phase) == (8, False, phase)
+    group.mark(1, 100, 500, True, 8, 800)
+    assert group.sums.now_known and group.tiles[1].phase == phase
+
+    # a mark of the epoch before the current one takes S of that epoch
+    group.mark(2, 2000, 4000, True, 7, 800)
+    assert group.tiles[2].phase == 16 * 6000 - 800
+
+    # and a mark two epochs behind stores no P
+    group.mark(3, 2000, 4000, True, 6, 800)
+    assert not group.tiles[3].phase_known
+
+
+def test_holdover_pulse_during_mark_job():
+    # Tile 0 stores P = 15200 at 0 us. Its next mark of epoch 1 has 16 D =
+    # 960 and writes O 16 ns after the line of a pulse of 10,000 periods, so
+    # its job took S before the pulse and stores no P. O0 of the loss then rests on
+    # the first P, and the mark in holdover 25 steps on gives 5. With the
+    # pulse 1 us earlier the second mark stores P = 15040 with S of epoch
+    # 1, and the offset is 7.
+    entries = blank_entries(3)
+    entries["kind"][:] = [1, 1, 1]
+    entries["coarse"][:] = [1000, 1000, 10]
+    entries["tag"][:] = [0x01, 0x01, 0x82]
+    entries["epoch_invalid"][:] = [False, False, True]
+    entries["arrival"][:] = [0.0, 1e6 + 16e3, 3e6]
+    entries["ref_phase"] = np.array([800, 960, 0])
+    entries["falls"] = [(2e6, (960, 0, 0, 0))]
+    jump = -80 * 10000 & MASK
+    local_time = np.array([4000, 4000, 50 + 48965])
+    fields = datapath.correct(entries, nominal_tables(), datapath.new_counters())
+    syncs = [(1e6, group, jump, True) for group in range(4)]
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time, syncs)
+    assert list(offsets) == [0, 0, 5]
+    syncs = [(0.5e6, group, jump, True) for group in range(4)]
+    offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time, syncs)
+    assert list(offsets) == [0, 0, 7]
+
+    # The group acts on a line a cycle later, so a line one to six cycles
+    # before the O write stops the job, and one at the O write or seven
+    # cycles before it does not
+    for cycles, offset in ((0, 7), (1, 5), (6, 5), (7, 7)):
+        syncs = [(1e6 + 16e3 - 8e3 * cycles, group, jump, True) for group in range(4)]
+        offsets = datapath.holdover_offsets(fields, fields["untimed"], local_time, syncs)
+        assert offsets[2] == offset, cycles
 
 
 # =============================================================================
@@ -323,3 +496,35 @@ def test_single_layout():
     word = datapath.single_word(0xFFFFFFF, 2048, 0, 0, False, False, True)
     assert word >> 26 == ((0xFFFFFFF * 1024 + 2048) % (1 << 38))
     assert word & 0xF == 1
+
+
+def test_holdover_mark_with_holdover_bit_stores_no_p():
+    # A mark with the holdover bit read in a valid epoch counted on the
+    # tile's own clock, so it leaves P as it was and gives no S
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 7, 800)
+    phase = group.tiles[0].phase
+    group.mark(0, 9000, 4400, True, 7, 800, holdover=True)
+    assert group.tiles[0].phase == phase
+
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 7, 800)
+    group.sync(0, False)
+    group.mark(0, 100, 500, True, 8, 800, holdover=True)
+    assert not group.sums.now_known
+
+
+def test_holdover_pulse_after_missed_pulse_is_unknown():
+    # A mark one epoch ahead counts the missed pulse, and the monitor's next
+    # count spans two epochs, so that pulse adds to S as one of unknown N
+    group = datapath.HoldoverGroup()
+    group.mark(0, 1000, 4000, True, 7, 800)
+    group.mark(1, 1000, 4000, True, 7, 800)
+    group.mark(0, 100, 500, True, 8, 800)
+    group.mark(1, 100, 500, True, 8, 800)
+    assert group.sums.now_known
+    group.sync(-80 * 5000, True)
+    assert not group.sums.now_known
+    # a second pulse while S is unknown restarts the sum and clears every P
+    group.sync(-80 * 5000, True)
+    assert group.sums.now_known and not any(state.phase_known for state in group.tiles)

@@ -7,6 +7,7 @@ module builder_tile_queue #(
 ) (
     input  wire           clk,
     input  wire           rst,
+    input  wire           room_rst_next,
 
     input  wire           aligned,
     input  wire           timeout,
@@ -86,9 +87,21 @@ module builder_tile_queue #(
 
     always @(posedge clk) begin
         phase_count <= rst ? TILE[1:0] : phase_count + 2'd1;
-        row         <= rst ? 2'd0 : phase + 2'd1;
         first_row   <= rst || phase == 2'd3;
     end
+
+    // The block RAM addresses take a row copy of their own, because the EBR
+    // of a tile can be placed far from its control logic. Each copy has an
+    // always block of its own under keep, or Yosys merges them.
+    reg  [1:0]    row_address;
+
+    (* keep *)
+    always @(posedge clk)
+        row <= rst ? 2'd0 : phase + 2'd1;
+
+    (* keep *)
+    always @(posedge clk)
+        row_address <= rst ? 2'd0 : phase + 2'd1;
 
     reg           idle;
     reg  [7:0]    fetch_index;
@@ -130,8 +143,8 @@ module builder_tile_queue #(
 
     wire          fetch = fetch_open && (fill_low || (fill_full && pop));
 
-    wire [8:0]    body_addr = {first_row ? pop_index[6:0] : move_index[6:0], row};
-    wire [8:0]    top_addr  = top_busy ? {move_index[6:0], row} : {fetch_index[6:0], 2'd0};
+    wire [8:0]    body_addr = {first_row ? pop_index[6:0] : move_index[6:0], row_address};
+    wire [8:0]    top_addr  = top_busy ? {move_index[6:0], row_address} : {fetch_index[6:0], 2'd0};
 
     // Read data is zero unless it holds a moved row or a prefetch, so the
     // merge selects a tile by an OR. Prefetches run in phase 0 only and
@@ -244,6 +257,9 @@ module builder_tile_queue #(
     // needs three free slots. The free index is registered, which can only
     // make the count of used slots one too high for a cycle. At most 128
     // slots are used, so the limit is tested on the top bits alone.
+    // room_rst_next is the reset of the engine's group one cycle ahead, so
+    // hit_room is low in every cycle of a reset and leaves the unit from a
+    // flop, with no gate in front of the engine's tile choice.
     reg  [7:0]    free_index;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]    used = alloc_index - free_index;
@@ -251,7 +267,7 @@ module builder_tile_queue #(
 
     always @(posedge clk) begin
         free_index <= top_busy ? move_index : pop_index;
-        hit_room   <= !rst && !used[7] && used[6:1] != 6'h3F;
+        hit_room   <= !rst && !room_rst_next && !used[7] && used[6:1] != 6'h3F;
     end
 
     // =========================================================================
@@ -299,16 +315,22 @@ module builder_tile_queue #(
                                 !epoch_return;
 
     // After an epoch return the tile rejoins only at a timed mark, because
-    // its holdover entries can lie up to 2^27 periods from the timed ones
+    // its holdover entries can lie up to 2^27 periods from the timed ones.
+    // The flag is cleared a cycle after the rejoin, from rejoin_inc, because
+    // the step reached its reset input across the unit. It is read only in
+    // row 1 while the tile is idle, so the late clear changes no decision,
+    // and a return in that cycle still sets it.
     reg           need_timed;
 
     wire          rejoin_step = drain_step && head_mark && aligned && later && !(need_timed && head_word[30]);
 
     always @(posedge clk)
-        if (rst || rejoin_step)
+        if (rst)
             need_timed <= 1'b0;
         else if (epoch_return)
             need_timed <= 1'b1;
+        else if (rejoin_inc)
+            need_timed <= 1'b0;
 
     always @(posedge clk)
         drain_go <= !rst && drain_step;

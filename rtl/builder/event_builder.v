@@ -5,7 +5,7 @@
 module event_builder (
     input  wire           clk,
     input  wire           rst,
-    input  wire [3:0]     room_rst,
+    input  wire [3:0]     room_rst_next,
 
     input  wire           cfg_wr,
     input  wire           cfg_rd,
@@ -68,35 +68,36 @@ module event_builder (
     // =========================================================================
 
     // A return takes at least 16 monitor windows (4,096 cycles) without the
-    // epoch, while a dp reset clears it for one window only. A rise after
-    // 2,048 low cycles is taken as a return, so a dp reset flushes nothing.
-    // The flush lasts 16 cycles, which covers the decision in flight.
-    reg           epoch_held;
-    reg  [10:0]   epoch_low;
+    // epoch, so a rise after 2,048 low cycles is taken as a return. The
+    // epoch copy and the low count run through a dp reset, like epoch_valid,
+    // so a return soon after a reset is seen too. The flush lasts 16
+    // cycles, which covers the decision in flight.
+    /* verilator lint_off PROCASSINIT */
+    reg           epoch_held = 1'b1;
+    reg  [10:0]   epoch_low  = 11'd0;
+    /* verilator lint_on PROCASSINIT */
     reg  [3:0]    return_left;
     reg           return_busy;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        epoch_held <= epoch_valid;
+        if (epoch_valid)
+            epoch_low <= 11'd0;
+        else if (epoch_low != 11'h7FF)
+            epoch_low <= epoch_low + 11'd1;
+
         if (rst) begin
-            epoch_held  <= 1'b0;
-            epoch_low   <= 11'd0;
             return_left <= 4'd0;
             return_busy <= 1'b0;
+        end else if (epoch_valid && !epoch_held && epoch_low == 11'h7FF) begin
+            return_left <= 4'd15;
+            return_busy <= 1'b1;
+        end else if (return_left != 4'd0) begin
+            return_left <= return_left - 4'd1;
         end else begin
-            epoch_held <= epoch_valid;
-            if (epoch_valid)
-                epoch_low <= 11'd0;
-            else if (epoch_low != 11'h7FF)
-                epoch_low <= epoch_low + 11'd1;
-
-            if (epoch_valid && !epoch_held && epoch_low == 11'h7FF) begin
-                return_left <= 4'd15;
-                return_busy <= 1'b1;
-            end else if (return_left != 4'd0)
-                return_left <= return_left - 4'd1;
-            else
-                return_busy <= 1'b0;
+            return_busy <= 1'b0;
         end
+    end
 
     // =========================================================================
     // Tile queues
@@ -114,7 +115,6 @@ module event_builder (
     wire [15:0]   lost_inc;
     wire [15:0]   drop_inc;
     wire [15:0]   rejoin_inc;
-    wire [15:0]   queue_room;
     wire [15:0]   silence_hold;
     wire [15:0]   timeout;
 
@@ -126,13 +126,14 @@ module event_builder (
             ) queue (
                 .clk            (clk),
                 .rst            (rst),
+                .room_rst_next  (room_rst_next[t / 4]),
                 .aligned        (rx_aligned[t]),
                 .timeout        (timeout[t]),
                 .epoch_return   (return_busy),
                 .silence_hold   (silence_hold[t]),
                 .hit_wr         (hit_wr[t]),
                 .hit_wdata      (hit_wdata[108*t +: 108]),
-                .hit_room       (queue_room[t]),
+                .hit_room       (hit_room[t]),
                 .pop            (!pop_low[t]),
                 .pop_leaf       (pop_leaf[t]),
                 .release_load   (released),
@@ -156,16 +157,6 @@ module event_builder (
         .hold           (silence_hold),
         .timeout        (timeout)
     );
-
-    // Ports stay closed in the first cycle of a reset too. The gate takes
-    // room_rst, a copy of rst beside each correction engine, because rst
-    // itself reaches the engines only across the die.
-    genvar group;
-    generate
-        for (group = 0; group < 4; group = group + 1) begin : room_gates
-            assign hit_room[4*group +: 4] = room_rst[group] ? 4'd0 : queue_room[4*group +: 4];
-        end
-    endgenerate
 
     // =========================================================================
     // Merge and window

@@ -37,13 +37,15 @@ module async_fifo #(
     output wire [DEPTH_LOG2:0]   rd_level
 );
 
-    localparam                DEPTH    = 1 << DEPTH_LOG2;
-    localparam [DEPTH_LOG2:0] ZERO     = {(DEPTH_LOG2+1){1'b0}};
-    localparam [DEPTH_LOG2:0] ONE      = {{DEPTH_LOG2{1'b0}}, 1'b1};
-    localparam [DEPTH_LOG2:0] CAPACITY = DEPTH[DEPTH_LOG2:0];
+    localparam                DEPTH      = 1 << DEPTH_LOG2;
+    localparam [DEPTH_LOG2:0] ZERO       = {(DEPTH_LOG2+1){1'b0}};
+    localparam [DEPTH_LOG2:0] ONE        = {{DEPTH_LOG2{1'b0}}, 1'b1};
+    localparam [DEPTH_LOG2:0] CAPACITY   = DEPTH[DEPTH_LOG2:0];
     // Frame mode counts writes up to four cycles back, so three entries
     // are kept spare for the writes it has not yet counted.
-    localparam [DEPTH_LOG2:0] FULL_AT  = CAPACITY - 3;
+    localparam [DEPTH_LOG2:0] FULL_AT    = CAPACITY - 3;
+    localparam                PAIRS      = DEPTH_LOG2 / 2 + 1;
+    localparam [PAIRS-1:0]    ZERO_PAIRS = {PAIRS{1'b0}};
 
     // =========================================================================
     // Storage
@@ -160,20 +162,17 @@ module async_fifo #(
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] read_gray_meta;
     (* async_reg = "true" *) reg [DEPTH_LOG2:0] read_gray_sync;
 
-    // The read pointer is decoded in two stages, each half alone and then
-    // the parity of the upper half into the lower, since a ten-bit decode in
-    // one cycle missed the link clock. Seeing reads a cycle later only makes
-    // full come early.
-    localparam [DEPTH_LOG2:0] UPPER = ~((ONE << ((DEPTH_LOG2 + 1) / 2)) - ONE);
-    reg  [DEPTH_LOG2:0] read_upper;
-    reg  [DEPTH_LOG2:0] read_lower;
+    // The read pointer is decoded in two stages, first each group of four
+    // bits alone and then the parities of the groups above into every bit,
+    // so each bit takes one LUT per stage. Seeing reads a cycle later only
+    // makes full come early.
+    reg  [DEPTH_LOG2:0] read_groups;
 
     always @(posedge wr_clk)
         if (wr_rst) begin
             read_gray_meta <= ZERO;
             read_gray_sync <= ZERO;
-            read_upper     <= ZERO;
-            read_lower     <= ZERO;
+            read_groups    <= ZERO;
             read_seen      <= ZERO;
         end else begin
 `ifdef ASYNC_FIFO_SKEW
@@ -183,9 +182,8 @@ module async_fifo #(
             read_gray_meta <= read_gray;
 `endif
             read_gray_sync <= read_gray_meta;
-            read_upper     <= from_gray(read_gray_sync & UPPER);
-            read_lower     <= from_gray(read_gray_sync & ~UPPER);
-            read_seen      <= read_upper ^ read_lower;
+            read_groups    <= group_decode(read_gray_sync);
+            read_seen      <= group_join(read_groups);
         end
 
     generate
@@ -229,32 +227,51 @@ module async_fifo #(
 
             // A commit can move the pointer by a whole frame, and a Gray code
             // only crosses safely one step at a time. The published pointer
-            // therefore walks up to the commit pointer one entry per cycle.
-            // The step test ignores a commit of the same cycle and resumes
-            // a cycle later, which keeps it two LUT levels and an OR deep.
+            // therefore walks up to the commit pointer one entry per cycle,
+            // while its next value differs from the commit pointer of the
+            // cycle before. That test is made from flags of the last cycle
+            // (pointer plus one and plus two against the commit pointer, and
+            // a commit that moved it), so step feeds back through one LUT.
+            reg                 pending;    // words written since the last commit or discard
+            reg                 grown;
             reg                 step;
-            reg  [DEPTH_LOG2:0] publish_pointer;
+            reg                 step_last;
+            reg                 apart_one;
+            reg                 apart_two;
             reg  [DEPTH_LOG2:0] publish_ahead;
+            reg  [DEPTH_LOG2:0] publish_beyond;
+            reg  [DEPTH_LOG2:0] ahead_gray;
 
-            wire [DEPTH_LOG2:0] publish_next = step ? publish_ahead : publish_pointer;
-
-            // one LUT per bit, then the OR, where Yosys and ABC otherwise
-            // chain the compare seven levels deep
-            (* keep *) wire [DEPTH_LOG2:0] publish_apart = publish_next ^ commit_pointer;
+            // one LUT per pair of bits, then the OR, where ABC otherwise
+            // chains the compare five levels deep
+            (* keep *) wire [PAIRS-1:0] ahead_pairs  = pairs_apart(publish_ahead, commit_pointer);
+            (* keep *) wire [PAIRS-1:0] beyond_pairs = pairs_apart(publish_beyond, commit_pointer);
 
             always @(posedge wr_clk)
                 if (wr_rst) begin
-                    step            <= 1'b0;
-                    publish_pointer <= ZERO;
-                    publish_ahead   <= ONE;
-                    write_gray      <= ZERO;
+                    pending        <= 1'b0;
+                    grown          <= 1'b0;
+                    step           <= 1'b0;
+                    step_last      <= 1'b0;
+                    apart_one      <= 1'b1;
+                    apart_two      <= 1'b1;
+                    publish_ahead  <= ONE;
+                    publish_beyond <= ONE + ONE;
+                    ahead_gray     <= to_gray(ONE);
+                    write_gray     <= ZERO;
                 end else begin
-                    step <= publish_apart != ZERO;
+                    pending   <= !commit_q && !discard_q && (pending || store_en);
+                    grown     <= commit_q && !discard_q && (pending || store_en);
+                    step      <= grown || (step && (step_last ? apart_two : apart_one));
+                    step_last <= step;
+                    apart_one <= ahead_pairs != ZERO_PAIRS;
+                    apart_two <= beyond_pairs != ZERO_PAIRS;
                     if (step) begin
-                        publish_pointer <= publish_ahead;
-                        publish_ahead   <= publish_ahead + ONE;
+                        publish_ahead  <= publish_beyond;
+                        publish_beyond <= publish_beyond + ONE;
+                        ahead_gray     <= to_gray(publish_beyond);
+                        write_gray     <= ahead_gray;
                     end
-                    write_gray <= to_gray(publish_next);
                 end
 
             always @(*) begin
@@ -401,6 +418,46 @@ module async_fifo #(
         begin
             for (bit_index = 0; bit_index <= DEPTH_LOG2; bit_index = bit_index + 1)
                 from_gray[bit_index] = ^(gray >> bit_index);
+        end
+    endfunction
+
+    // one flag per pair of bits that differ
+    function [PAIRS-1:0] pairs_apart;
+        input [DEPTH_LOG2:0] first;
+        input [DEPTH_LOG2:0] second;
+        integer pair_index;
+        begin
+            for (pair_index = 0; pair_index < PAIRS; pair_index = pair_index + 1)
+                pairs_apart[pair_index] = 2 * pair_index < DEPTH_LOG2 ?
+                                          first[2 * pair_index +: 2] != second[2 * pair_index +: 2] :
+                                          first[2 * pair_index] != second[2 * pair_index];
+        end
+    endfunction
+
+    // decode within groups of four bits
+    function [DEPTH_LOG2:0] group_decode;
+        input [DEPTH_LOG2:0] gray;
+        integer bit_index, upper_index;
+        begin
+            for (bit_index = 0; bit_index <= DEPTH_LOG2; bit_index = bit_index + 1) begin
+                group_decode[bit_index] = 1'b0;
+                for (upper_index = bit_index; upper_index < (bit_index / 4) * 4 + 4; upper_index = upper_index + 1)
+                    if (upper_index <= DEPTH_LOG2)
+                        group_decode[bit_index] = group_decode[bit_index] ^ gray[upper_index];
+            end
+        end
+    endfunction
+
+    // the lowest bit of each group is its parity
+    function [DEPTH_LOG2:0] group_join;
+        input [DEPTH_LOG2:0] groups;
+        integer bit_index, group_index;
+        begin
+            for (bit_index = 0; bit_index <= DEPTH_LOG2; bit_index = bit_index + 1) begin
+                group_join[bit_index] = groups[bit_index];
+                for (group_index = (bit_index / 4) * 4 + 4; group_index <= DEPTH_LOG2; group_index = group_index + 4)
+                    group_join[bit_index] = group_join[bit_index] ^ groups[group_index];
+            end
         end
     endfunction
 

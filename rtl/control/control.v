@@ -32,6 +32,9 @@ module control #(
     input  [31:0]  cfg_rdata,
     output         epoch_valid,
     output [31:0]  ref_phase,
+    output         sync_seen,
+    output [31:0]  sync_jump,
+    output         sync_known,
     output         dcsc_sel,
     output         link_pll_rst,
 
@@ -194,7 +197,10 @@ module control #(
         .link_pll_rst (link_pll_rst),
         .epoch_valid  (epoch_valid),
         .ref_present  (ref_present),
-        .ref_phase    (ref_phase)
+        .ref_phase    (ref_phase),
+        .sync_seen    (sync_seen),
+        .sync_jump    (sync_jump),
+        .sync_known   (sync_known)
     );
 
 endmodule

@@ -21,7 +21,10 @@ module control_ref_monitor #(
     output reg        link_pll_rst,
     output reg        epoch_valid,
     output reg        ref_present,
-    output     [31:0] ref_phase
+    output     [31:0] ref_phase,
+    output reg        sync_seen,
+    output reg [31:0] sync_jump,
+    output reg        sync_known
 );
 
     // Window of 256 dp cycles holds 51.2 divider edges at 100 MHz
@@ -46,13 +49,29 @@ module control_ref_monitor #(
     reg       sync_toggle  = 1'b0;
     reg [1:0] phase_count  = 2'd0;
     reg       phase_toggle = 1'b0;
+    reg [27:0] sync_span   = 28'd0;
+    reg [27:0] sync_reached = 28'd0;
+    reg        span_known  = 1'b0;
+    reg        sync_reached_known = 1'b0;
     /* verilator lint_on PROCASSINIT */
+
+    wire sync_edge = sync_shift[1] && !sync_shift[2];
 
     always @(posedge ref_clk) begin
         divider    <= divider + 3'd1;
         sync_shift <= {sync_shift[1:0], sync_p};
         // No enable, so the toggle is one LUT in front of its flop
-        sync_toggle <= sync_toggle ^ (sync_shift[1] && !sync_shift[2]);
+        sync_toggle <= sync_toggle ^ sync_edge;
+
+        // Periods since the last sync pulse, held at each pulse for dp. The
+        // first count began at configuration, not at a pulse, so its flag is
+        // clear.
+        sync_span <= sync_edge ? 28'd1 : sync_span + 28'd1;
+        if (sync_edge) begin
+            sync_reached  <= sync_span;
+            sync_reached_known <= span_known;
+            span_known    <= 1'b1;
+        end
 
         // The phase toggle changes every 3 periods, 3.75 dp cycles, so four
         // changes sample four phases of dp_clk a quarter cycle apart.
@@ -68,10 +87,18 @@ module control_ref_monitor #(
     wire local_seen;
     wire phase_seen;
 
-    control_sync #(.WIDTH(4)) ref_sync (
+    control_sync #(.WIDTH(3)) ref_sync (
         .clk (clk),
-        .in  ({phase_toggle, force_local, sync_toggle, divider[2]}),
-        .out ({phase_seen, local_seen, toggle_seen, divider_seen})
+        .in  ({phase_toggle, force_local, divider[2]}),
+        .out ({phase_seen, local_seen, divider_seen})
+    );
+
+    // The sync toggle has its own synchronizer, because it announces the
+    // sync count held beside it
+    control_sync #(.WIDTH(1)) sync_sync (
+        .clk (clk),
+        .in  (sync_toggle),
+        .out (toggle_seen)
     );
 
     // ---------------------------------------------------------------------
@@ -84,7 +111,7 @@ module control_ref_monitor #(
     // registers run through a dp reset and start at configuration, like L.
     /* verilator lint_off PROCASSINIT */
     reg        phase_last  = 1'b0;
-    reg [5:0]  phase_gap   = 6'd0;
+    reg [27:0] phase_gap   = 28'd0;
     reg [29:0] phase_step0 = 30'd0;
     reg [29:0] phase_step1 = 30'd0;
     reg [29:0] phase_step2 = 30'd0;
@@ -92,15 +119,19 @@ module control_ref_monitor #(
     reg [29:0] phase_pair0 = 30'd0;
     reg [29:0] phase_pair1 = 30'd0;
     reg [29:0] phase_sum   = 30'd0;
+    reg [2:0]  phase_even  = 3'd0;
+    reg        even_pair   = 1'b0;
+    reg        even_sum    = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     wire phase_edge = phase_seen ^ phase_last;
 
     always @(posedge clk) begin
         phase_last <= phase_seen;
-        phase_gap  <= phase_edge ? 6'd1 : phase_gap + {5'd0, phase_gap != 6'd63};
+        // The gap wraps with L, so a stopped reference keeps D exact
+        phase_gap  <= phase_edge ? 28'd1 : phase_gap + 28'd1;
         if (phase_edge) begin
-            phase_step0 <= phase_step0 + 30'd15 - {22'd0, phase_gap, 2'b00};
+            phase_step0 <= phase_step0 + 30'd15 - {phase_gap, 2'b00};
             phase_step1 <= phase_step0;
             phase_step2 <= phase_step1;
             phase_step3 <= phase_step2;
@@ -108,13 +139,23 @@ module control_ref_monitor #(
         phase_pair0 <= phase_step0 + phase_step1;
         phase_pair1 <= phase_step2 + phase_step3;
         phase_sum   <= phase_pair0 + phase_pair1;
+
+        // A sum is whole only when its four changes came after the last gap
+        // longer than a reference in band leaves, because the samples on
+        // either side of a pause lie on different values of D.
+        if (phase_edge)
+            phase_even <= (phase_gap > 28'd6) ? 3'd0 : phase_even + {2'd0, phase_even != 3'd4};
+        even_pair <= phase_even == 3'd4;
+        even_sum  <= even_pair;
     end
 
     // ---------------------------------------------------------------------
     // Edge counting
     // ---------------------------------------------------------------------
-    reg       divider_last;
-    reg       toggle_last;
+    /* verilator lint_off PROCASSINIT */
+    reg       divider_last = 1'b0;
+    reg       toggle_last  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg [7:0] window_timer;
     reg [7:0] edges;
     reg [7:0] window_count;
@@ -180,17 +221,55 @@ module control_ref_monitor #(
     // first window after the reset passes on a sum from its own start.
     /* verilator lint_off PROCASSINIT */
     reg [29:0] phase_pending = 30'd0;
+    reg        pending_even  = 1'b0;
     reg [29:0] phase_checked = 30'd0;
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk) begin
-        if (window_end && window_good)
+        if (window_end && window_good && pending_even)
             phase_checked <= phase_pending;
-        if (rst || window_end)
+        // A sum that does not count at the window end is taken at its
+        // first whole one in the window
+        if (rst || window_end || (even_sum && !pending_even)) begin
             phase_pending <= phase_sum;
+            pending_even  <= even_sum;
+        end
     end
 
     assign ref_phase = {phase_checked, 2'b00};
+
+    // ---------------------------------------------------------------------
+    // Sync jump
+    // ---------------------------------------------------------------------
+    // The hold register changed with the toggle and is taken one cycle after
+    // the toggle is seen, then holds for the sync period. The pulse passes
+    // in every state and through a dp reset, because the tiles restart their
+    // coarse counts at each one.
+    /* verilator lint_off PROCASSINIT */
+    reg        sync_take        = 1'b0;
+    reg [27:0] sync_count_taken = 28'd0;
+    reg        sync_count_known = 1'b0;
+    initial begin
+        sync_seen  = 1'b0;
+        sync_jump  = 32'd0;
+        sync_known = 1'b0;
+    end
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        sync_take <= sync_pulse;
+        if (sync_pulse) begin
+            sync_count_taken <= sync_reached;
+            sync_count_known <= sync_reached_known;
+        end
+
+        // -80 N, modulo 2^32
+        sync_seen <= sync_take;
+        if (sync_take) begin
+            sync_jump  <= 32'd0 - {sync_count_taken, 4'd0} - {sync_count_taken[25:0], 6'd0};
+            sync_known <= sync_count_known;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // DCSC sequence
@@ -212,6 +291,12 @@ module control_ref_monitor #(
     reg [31:0] returns;
     reg [31:0] sync_count;
 
+    // The epoch survives a dp reset, so it starts valid at configuration and
+    // has no reset
+    /* verilator lint_off PROCASSINIT */
+    initial epoch_valid = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     wire [4:0] good_windows_up = good_windows + {4'd0, good_windows != RETURN_WINDOWS};
 
     // The switch timer runs in HOLD and SETTLE only. Every way into HOLD,
@@ -231,7 +316,6 @@ module control_ref_monitor #(
             return_ready <= 1'b0;
             dcsc_sel     <= 1'b0;
             link_pll_rst <= 1'b1;
-            epoch_valid  <= 1'b0;
             ref_present  <= 1'b0;
             losses       <= 32'd0;
             returns      <= 32'd0;
@@ -247,7 +331,8 @@ module control_ref_monitor #(
             // Epoch
             if (sync_pulse)
                 sync_count <= sync_count + 32'd1;
-            if (sync_pulse && !target)
+            // START decides the reference first, also after a dp reset
+            if (sync_pulse && !target && state != START)
                 epoch_valid <= 1'b1;
 
             case (state)
@@ -255,7 +340,6 @@ module control_ref_monitor #(
             START:
                 if (window_end) begin
                     if (window_good && !local_seen) begin
-                        epoch_valid <= 1'b1;
                         state       <= SETTLE;
                     end else begin
                         target      <= 1'b1;

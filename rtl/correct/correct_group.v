@@ -16,6 +16,9 @@ module correct_group #(
     input      [3:0]   rx_aligned,
     input              epoch_valid,
     input      [31:0]  ref_phase,
+    input              sync_seen,
+    input      [31:0]  sync_jump,
+    input              sync_known,
 
     output     [3:0]   hit_wr,
     output     [431:0] hit_wdata,
@@ -100,14 +103,21 @@ module correct_group #(
     reg [3:0] base_valid   = 4'd0;
     reg [3:0] base_pending = 4'd0;  // O0 owed since the last epoch loss
     reg [27:0] base_epoch  = 28'd0;  // epoch tag that O0 belongs to, 7 bits a tile
-    reg [3:0] phase_valid  = 4'd0;  // P written in a valid epoch since the last capture
+    reg [3:0] phase_valid  = 4'd0;  // P written in a valid epoch
     reg [31:0] fall_phase  = 32'd0;  // 16 D at the epoch loss
+    reg [31:0] fall_sum    = 32'd0;  // S at the epoch loss
+    reg [6:0]  fall_epoch  = 7'd0;   // epoch of O0 taken from P
     reg        settling    = 1'b0;   // captures owed since the epoch loss
-    reg        jump_valid  = 1'b0;
+
+    // Sync sums of the current epoch and the one before it
+    reg [31:0] sum_now         = 32'd0;
+    reg [31:0] sum_prev        = 32'd0;
+    reg        sum_now_known   = 1'b1;
+    reg        sum_prev_known  = 1'b0;
+    reg [6:0]  epoch_now       = 7'd0;
+    reg        epoch_now_known = 1'b0;
+    reg        job_strobed     = 1'b0;
     /* verilator lint_on PROCASSINIT */
-    reg [31:0] jump;                 // change of P at the last sync pulse
-    reg [6:0]  jump_from;
-    reg [6:0]  jump_to;
     reg [3:0] inflight;
 
     // =========================================================================
@@ -164,6 +174,9 @@ module correct_group #(
             default: current_data = fifo_data[141:108];
         endcase
 
+    // take is kept as its own net, so it reaches only the last LUT of
+    // ready_next and not the middle of the selection
+    (* keep *)
     wire        take         = |(fifo_valid & ready_flags);
     wire        last_take    = take && (word_index == 4'd15 || (word_index == 4'd1 && frame_mark));
 
@@ -330,6 +343,7 @@ module correct_group #(
     // sequencer stays idle from the selection to the end of a hit frame, so
     // the value equals the one at the first word, which decides its use.
     reg  [27:0] hit_hold;
+    reg         hold_use;
     reg         hold_fetch;
     // A hit of an epoch that O has not seen yet takes no offset, because
     // its coarse count has restarted since O was formed
@@ -346,14 +360,16 @@ module correct_group #(
         else if (hold_read)
             hold_fetch <= 1'b0;
         // A host read takes at least four cycles, so the fetch is done by
-        // the first word at the latest.
-        if (hit_first && !hold_apply)
-            hit_hold <= 28'd0;
-        else if (hold_read)
+        // the first word at the latest. The decision is kept as a flag,
+        // because a clear of the offset from it missed dp_clk in the full
+        // layout.
+        if (hit_first)
+            hold_use <= hold_apply;
+        if (hold_read)
             hit_hold <= offset_value[27:0];
     end
 
-    wire [27:0] hit_time = {word_data[27] ^ frame_epoch[0], word_data[26:0]} - hit_hold;
+    wire [27:0] hit_time = {word_data[27] ^ frame_epoch[0], word_data[26:0]} - (hold_use ? hit_hold : 28'd0);
 
     // Entries are {tile, untimed, merge time}
     reg  [30:0] header_queue [0:1];
@@ -1029,7 +1045,10 @@ module correct_group #(
     reg  [31:0] job_phase_old;
     reg  [31:0] job_phase_new;
     reg         job_phase_known;
-    reg  [6:0]  job_epoch_old;
+    reg  [31:0] job_sum;
+    reg  [31:0] job_term;
+    reg         job_sum_known;
+    reg         job_current;
     reg         job_phase_write;
     reg         job_learn;
     reg         job_base_first;
@@ -1038,6 +1057,76 @@ module correct_group #(
     reg  [31:0] work_value;
     reg  [13:0] product_low;
     reg  [30:0] multiplier_product;
+
+    // ---------------------------------------------------------------------
+    // Sync sum
+    // ---------------------------------------------------------------------
+    // Every sync pulse moves d of every tile by the same jump, so S keeps P
+    // of a tile constant from epoch to epoch. A mark of the old epoch read
+    // after a pulse still takes the sum of its own epoch. A mark one epoch
+    // ahead means a pulse was missed, which counts as one of unknown N.
+    // The epoch compares and the pulse are registered, so a job that meets
+    // a pulse from the cycle before its step 1 on is cancelled.
+    /* verilator lint_off PROCASSINIT */
+    reg mark_current    = 1'b0;
+    reg mark_previous   = 1'b0;
+    reg mark_ahead      = 1'b0;
+    reg sum_pulse       = 1'b0;
+    reg sum_pulse_last  = 1'b0;
+    reg sum_pulse_known = 1'b0;
+    reg sum_missed      = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    wire step_taken  = sequencer == SEQ_STEP && !cfg_rd && !dp_rst && configured;
+    wire sum_restart = sum_pulse && !sum_now_known;
+    wire sum_load;
+
+    always @(posedge dp_clk) begin
+        mark_current    <= !epoch_now_known || job_epoch == epoch_now;
+        mark_previous   <= epoch_now_known && job_epoch == epoch_now - 7'd1;
+        mark_ahead      <= epoch_now_known && job_epoch == epoch_now + 7'd1;
+        sum_pulse       <= (sync_seen || (step_taken && mark_ahead && !sum_pulse && !sum_pulse_last)) &&
+                           configured;
+        sum_pulse_last  <= sum_pulse;
+        sum_pulse_known <= sync_seen && sync_known && !sum_missed;
+
+        // After a missed pulse the next count spans two epochs
+        if (sync_seen)
+            sum_missed <= 1'b0;
+        else if (step_taken && mark_ahead && !sum_pulse && !sum_pulse_last)
+            sum_missed <= 1'b1;
+
+        // A pulse of unknown N with no P in the group starts the sum again
+        if (sum_pulse) begin
+            if (sum_now_known && !sum_pulse_known && phase_valid == 4'd0) begin
+                sum_prev_known <= 1'b0;
+            end else if (sum_now_known) begin
+                sum_prev       <= sum_now;
+                sum_prev_known <= 1'b1;
+                sum_now        <= sum_now + sync_jump;
+                sum_now_known  <= sum_pulse_known;
+            end else begin
+                sum_prev_known <= 1'b0;
+                sum_now_known  <= 1'b1;
+            end
+        end else if (sum_load) begin
+            sum_now       <= job_phase_new - job_phase_old;
+            sum_now_known <= 1'b1;
+        end
+
+        if (step_taken && !epoch_now_known) begin
+            epoch_now       <= job_epoch;
+            epoch_now_known <= 1'b1;
+        end else if (sum_pulse && epoch_now_known) begin
+            epoch_now <= epoch_now + 7'd1;
+        end
+
+        // A pulse during a job stops its P write and its taking of S
+        if (sequencer == SEQ_STEP)
+            job_strobed <= sum_pulse || sum_pulse_last;
+        else if (sum_pulse)
+            job_strobed <= 1'b1;
+    end
 
     wire [1:0] pending_tile  = base_pending[0] ? 2'd0 : base_pending[1] ? 2'd1 :
                                base_pending[2] ? 2'd2 : 2'd3;
@@ -1053,7 +1142,6 @@ module correct_group #(
     reg        job_offset;
     reg        job_base;
     reg        job_pending;
-    reg        job_jump;
     wire [1:0] job_tile_next = (sequencer == SEQ_IDLE) ? (mark_start ? word_tile : pending_tile) : job_tile;
 
     wire capture_first = job_pending || (epoch_fall && job_offset);
@@ -1065,7 +1153,7 @@ module correct_group #(
 
     assign offset_commit     = sequencer == SEQ_WRITE_O && !capture_first && !offset_stale;
     assign sequencer_write   = offset_commit || sequencer == SEQ_WRITE_BASE || sequencer == SEQ_WRITE_HOLD ||
-                               (sequencer == SEQ_WRITE_P && job_phase_write) ||
+                               (sequencer == SEQ_WRITE_P && job_phase_write && !job_strobed) ||
                                ((sequencer == SEQ_CAP_BASE || sequencer == SEQ_CAP_HOLD) && !dp_rst);
     assign sequencer_address = {sequencer == SEQ_WRITE_O ? REG_OFFSET :
                                 sequencer == SEQ_WRITE_P ? REG_PHASE :
@@ -1128,10 +1216,13 @@ module correct_group #(
                 if (!cfg_rd) begin
                     job_step        <= {job_coarse[25:0], 2'b00} + job_coarse - {mark_time, 2'b00};
                     job_same_epoch  <= offset_epoch[7 * job_tile +: 7] == job_epoch;
-                    job_epoch_old   <= offset_epoch[7 * job_tile +: 7];
                     job_phase       <= ref_phase;
                     job_phase_old   <= offset_value;
                     job_phase_known <= phase_valid[job_tile];
+                    job_sum         <= (mark_current && sum_now_known) ? sum_now :
+                                       (mark_previous && sum_prev_known) ? sum_prev : 32'd0;
+                    job_sum_known   <= mark_current ? sum_now_known : mark_previous && sum_prev_known;
+                    job_current     <= mark_current;
                     sequencer       <= SEQ_READ_O;
                 end
 
@@ -1140,6 +1231,7 @@ module correct_group #(
                 if (!cfg_rd) begin
                     work_data     <= offset_value;
                     job_base_same <= base_epoch[7 * job_tile +: 7] == job_epoch;
+                    job_term      <= job_phase + job_sum;
                     sequencer     <= SEQ_ERROR;
                 end
 
@@ -1157,13 +1249,15 @@ module correct_group #(
                 sequencer <= SEQ_WRITE_O;
             end
 
-            // P of a valid epoch is written with O. The first mark of a new
-            // epoch with a P of the old one measures the jump of P.
+            // P of a valid epoch is written with O when S of the mark's
+            // epoch is known. Without it, a tile with a P gives S instead.
+            // A mark with the holdover bit counted on the tile's own clock,
+            // so it gives neither.
             SEQ_WRITE_O: begin
-                job_phase_new   <= work_data - job_phase;
-                job_phase_write <= epoch_valid;
-                job_learn       <= epoch_valid && !settling && job_epoch == job_epoch_old + 7'd1 &&
-                                   job_known && job_phase_known && !(jump_valid && jump_to == job_epoch);
+                job_phase_new   <= work_data - job_term;
+                job_phase_write <= epoch_valid && !job_untimed && job_sum_known;
+                job_learn       <= epoch_valid && !job_untimed && !settling && job_current &&
+                                   !job_sum_known && job_phase_known;
                 job_base_first  <= base_first;
                 sequencer       <= capture_first ? SEQ_CAP_READ :
                                    offset_stale ? SEQ_NEW_O : SEQ_WRITE_P;
@@ -1214,12 +1308,11 @@ module correct_group #(
                 if (mark_load)
                     sequencer <= SEQ_IDLE;
 
-            // O0 = P + 16 D at the loss, plus the jump for a P of the
-            // epoch before it, or O0 = O for a tile without P
+            // O0 = P + 16 D + S at the loss, or O0 = O for a tile without P
             SEQ_CAP_READ:
                 if (!cfg_rd) begin
                     work_data    <= offset_value;
-                    capture_term <= fall_phase + (job_jump ? jump : 32'd0);
+                    capture_term <= fall_phase + fall_sum;
                     sequencer    <= SEQ_CAP_ADD;
                 end
 
@@ -1251,15 +1344,14 @@ module correct_group #(
     wire offset_load   = offset_commit && configured;
     wire base_capture  = sequencer == SEQ_CAP_HOLD && !dp_rst && configured;
     wire base_load     = sequencer == SEQ_WRITE_BASE && configured;
-    wire phase_load    = sequencer == SEQ_WRITE_P && job_phase_write && configured;
-    wire jump_load     = sequencer == SEQ_WRITE_P && job_learn && configured;
+    wire phase_load    = sequencer == SEQ_WRITE_P && job_phase_write && !job_strobed && configured;
+    assign sum_load    = sequencer == SEQ_WRITE_P && job_learn && !job_strobed && configured;
 
     reg [3:0] offset_valid_next;
     reg [3:0] base_valid_next;
     reg [3:0] base_pending_next;
     reg [3:0] offset_held_next;
     reg [3:0] phase_valid_next;
-    reg [3:0] jump_owed;
 
     // An epoch loss owes O0 from the last O written, also for a tile whose
     // link is retraining, because its first mark after realignment would
@@ -1271,11 +1363,9 @@ module correct_group #(
             offset_held_next[m]   = offset_held[m] || (offset_load && job_tile == m[1:0]);
             base_valid_next[m]    = base_valid[m] || (base_capture && base_pending[m] && job_tile == m[1:0]) ||
                                     (base_load && job_tile == m[1:0]);
-            base_pending_next[m]  = (base_capture && job_tile == m[1:0]) ? 1'b0 :
-                                    epoch_fall ? offset_held[m] : base_pending[m];
-            phase_valid_next[m]   = (base_capture && job_tile == m[1:0]) ? 1'b0 :
-                                    phase_valid[m] || (phase_load && job_tile == m[1:0]);
-            jump_owed[m]          = jump_valid && offset_epoch[7 * m +: 7] == jump_from;
+            base_pending_next[m]  = epoch_fall ? offset_held[m] :
+                                    (base_capture && job_tile == m[1:0]) ? 1'b0 : base_pending[m];
+            phase_valid_next[m]   = !sum_restart && (phase_valid[m] || (phase_load && job_tile == m[1:0]));
         end
     end
 
@@ -1288,36 +1378,30 @@ module correct_group #(
         job_offset   <= offset_valid_next[job_tile_next];
         job_base     <= base_valid_next[job_tile_next];
         job_pending  <= base_pending_next[job_tile_next];
-        job_phased   <= phase_valid_next[job_tile_next];
-        job_jump     <= jump_owed[job_tile_next];
+        // A capture keeps the P flag it read, also when a pulse clears P
+        job_phased   <= ((sequencer == SEQ_CAP_READ && !cfg_rd) || sequencer == SEQ_CAP_ADD ||
+                         sequencer == SEQ_CAP_BASE) ? job_phased : phase_valid_next[job_tile_next];
         phase_valid  <= phase_valid_next;
         if (offset_load)
             offset_epoch[7 * job_tile +: 7] <= job_epoch;
         if (base_load)
             base_epoch[7 * job_tile +: 7] <= job_epoch;
         else if (base_capture)
-            base_epoch[7 * job_tile +: 7] <= (job_phased && job_jump) ? jump_to :
-                                             offset_epoch[7 * job_tile +: 7];
+            base_epoch[7 * job_tile +: 7] <= job_phased ? fall_epoch : offset_epoch[7 * job_tile +: 7];
     end
 
     // =========================================================================
-    // Reference phase at the loss and the jump of a sync pulse
+    // Reference phase and sync sum at the loss
     // =========================================================================
-    // D at the loss follows ref_phase while the epoch is valid. It and the
-    // jump hold from the loss until every capture it owes is made.
+    // D, S and the current epoch at the loss follow while the epoch is
+    // valid, and hold from the loss until every capture it owes is made.
     always @(posedge dp_clk) begin
-        if (epoch_valid && !settling)
+        if (epoch_valid && !settling) begin
             fall_phase <= ref_phase;
-        settling <= epoch_fall || (settling && base_pending_next != 4'd0);
-
-        if (jump_load) begin
-            jump       <= job_phase_new - job_phase_old;
-            jump_from  <= job_epoch_old;
-            jump_to    <= job_epoch;
-            jump_valid <= 1'b1;
-        end else if (settling && base_pending_next == 4'd0) begin
-            jump_valid <= 1'b0;
+            fall_sum   <= sum_now_known ? sum_now : sum_prev;
+            fall_epoch <= sum_now_known ? epoch_now : epoch_now - 7'd1;
         end
+        settling <= epoch_fall || (settling && base_pending_next != 4'd0);
     end
 
     always @(posedge dp_clk) begin

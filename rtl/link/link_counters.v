@@ -21,13 +21,27 @@ module link_counters (
     // Offsets 0x10 to 0x17 of every tile range. The index is {tile, counter}.
     wire       counter_range = (cfg_addr[23:20] == 4'h6) && (cfg_addr[15:3] == 13'h0002);
     wire       host_read     = cfg_rd && counter_range && !rst;
-    wire       host_clear    = cfg_wr && counter_range && !rst;
+    wire       host_write    = cfg_wr && counter_range && !rst;
     wire [6:0] host_index    = {cfg_addr[19:16], cfg_addr[2:0]};
 
-    // Every host access holds the sweep for one cycle, so the sweep never
-    // writes the bank in the cycle of a host read and the write port is free
-    // for a clear.
-    wire advance = !host_read && !host_clear;
+    // Every host access holds the sweep for the cycle after it, and a clear
+    // is written in that cycle, so the write port is free for it. The hold is
+    // a register because the address decode in front of the sweep's enables
+    // missed dp_clk. Each bank below keeps a copy of its own.
+    reg        host_clear;
+    reg  [6:0] clear_index;
+    reg        advance;
+
+    initial advance = 1'b1;
+
+    always @(posedge clk) begin
+        host_clear  <= host_write;
+        clear_index <= host_index;
+    end
+
+    (* keep *)
+    always @(posedge clk)
+        advance <= !host_read && !host_write;
 
     // =========================================================================
     // Bank
@@ -61,7 +75,7 @@ module link_counters (
     wire        write_sweep = advance && busy_b;
     wire [31:0] sum_b       = base_b + {{24{delta_b[7] && index_b[2:0] == 3'd7}}, delta_b};
     wire        write       = write_sweep || host_clear;
-    wire [6:0]  write_index = host_clear ? host_index : index_b;
+    wire [6:0]  write_index = host_clear ? clear_index : index_b;
     wire [31:0] write_data  = (host_clear || kill_b) ? 32'd0 : sum_b;
 
     always @(posedge clk) begin
@@ -123,8 +137,16 @@ module link_counters (
             wire [143:0] counts = events_counts[144 * side +: 144];
             wire [3:0]   ready  = events_ready[4 * side +: 4];
 
+            reg bank_advance;
+
+            initial bank_advance = 1'b1;
+
+            (* keep *)
             always @(posedge clk)
-                if (advance) begin
+                bank_advance <= !host_read && !host_write;
+
+            always @(posedge clk)
+                if (bank_advance) begin
                     case (slot[4:3])
                         2'd0:    bank_counts[side] <= counts[35:0];
                         2'd1:    bank_counts[side] <= counts[71:36];
@@ -185,8 +207,8 @@ module link_counters (
                         events_take[tile_a] <= 1'b1;
                 end
             end else if (host_clear) begin
-                kill_a <= kill_a || (busy_a && index_a == host_index);
-                kill_b <= kill_b || (busy_b && index_b == host_index);
+                kill_a <= kill_a || (busy_a && index_a == clear_index);
+                kill_b <= kill_b || (busy_b && index_b == clear_index);
             end
         end
     end

@@ -5,6 +5,7 @@ module link_frame (
     input             clk,
     input             rst,
     input             aligned,
+    input             clear,        // rst || !aligned, from its own register
 
     // One decoded symbol per cycle, tagged with the lane it came from
     input             lane0_valid,
@@ -43,32 +44,32 @@ module link_frame (
 
     // The queue fronts are looked at through registers one cycle old, and no
     // decision is taken in the cycle after a pop or a flush, when they are
-    // stale.
+    // stale. A queue is popped by a pair, by a start on the other lane alone,
+    // and when it is full while the other is empty. That choice is registered
+    // with the fronts, so each pop is one LUT from ready.
     reg  [9:0] front0_q, front1_q;
     reg        start0, start1;
     reg        mark0, mark1;
-    reg        both, only0_full, only1_full;
-    reg        popped;
-    reg        engine_busy;
+    reg        both;
+    reg        take0, take1;
+    reg        ready;
 
-    wire ready   = !engine_busy && !popped;
-    wire pair    = ready && both && (start0 == start1);
-    wire drop0   = ready && ((both && start1 && !start0) || only0_full);
-    wire drop1   = ready && ((both && start0 && !start1) || only1_full);
-    wire pop0    = pair || drop0;
-    wire pop1    = pair || drop1;
+    wire pair = ready && both && (start0 == start1);
+    wire pop0 = ready && take0;
+    wire pop1 = ready && take1;
+
+    wire both_next = (count0 != 3'd0) && (count1 != 3'd0);
 
     always @(posedge clk) begin
-        front0_q   <= front0[9:0];
-        front1_q   <= front1[9:0];
-        start0     <= front0[10];
-        start1     <= front1[10];
-        mark0      <= front0[11];
-        mark1      <= front1[11];
-        both       <= (count0 != 3'd0) && (count1 != 3'd0);
-        only0_full <= (count0 == 3'd4) && (count1 == 3'd0);
-        only1_full <= (count1 == 3'd4) && (count0 == 3'd0);
-        popped     <= pop0 || pop1 || rst || !aligned;
+        front0_q <= front0[9:0];
+        front1_q <= front1[9:0];
+        start0   <= front0[10];
+        start1   <= front1[10];
+        mark0    <= front0[11];
+        mark1    <= front1[11];
+        both     <= both_next;
+        take0    <= (both_next && !(front0[10] && !front1[10])) || (count0 == 3'd4 && count1 == 3'd0);
+        take1    <= (both_next && !(front1[10] && !front0[10])) || (count1 == 3'd4 && count0 == 3'd0);
     end
 
     always @(posedge clk) begin
@@ -106,7 +107,7 @@ module link_frame (
     endfunction
 
     always @(posedge clk) begin
-        if (rst || !aligned) begin
+        if (clear) begin
             head0  <= 2'd0;
             tail0  <= 2'd0;
             count0 <= 3'd0;
@@ -135,22 +136,30 @@ module link_frame (
     reg [7:0] pair0, pair1;
     reg       pair_start_frame;
     reg       pair_start_mark;
+    reg       pair_opens;
     reg       pair_data;
     reg       second_half;
 
+    wire opens_frame = start0 && !mark0 && !front0_q[9] && start1 && !mark1 && !front1_q[9];
+    wire opens_mark  = start0 && mark0 && !front0_q[9] && start1 && mark1 && !front1_q[9];
+
+    // not ready in the cycle after a pop or a flush, nor while the engine
+    // takes a pair
     always @(posedge clk) begin
-        if (rst || !aligned) begin
-            pair_valid  <= 1'b0;
-            engine_busy <= 1'b0;
+        if (clear) begin
+            pair_valid <= 1'b0;
+            pair_opens <= 1'b0;
+            ready      <= 1'b0;
         end else begin
-            pair_valid  <= pair;
-            engine_busy <= pair || (pair_valid && pair_data);
+            pair_valid <= pair;
+            pair_opens <= pair && (opens_frame || opens_mark);
+            ready      <= !pop0 && !pop1 && !(pair_valid && pair_data);
         end
         if (pair) begin
             pair0            <= front0_q[7:0];
             pair1            <= front1_q[7:0];
-            pair_start_frame <= start0 && !mark0 && !front0_q[9] && start1 && !mark1 && !front1_q[9];
-            pair_start_mark  <= start0 && mark0 && !front0_q[9] && start1 && mark1 && !front1_q[9];
+            pair_start_frame <= opens_frame;
+            pair_start_mark  <= opens_mark;
             pair_data        <= front0_q[9:8] == 2'b00 && front1_q[9:8] == 2'b00;
         end
     end
@@ -170,7 +179,7 @@ module link_frame (
 
     always @(posedge clk) begin
         byte_valid  <= 1'b0;
-        frame_start <= 1'b0;
+        frame_start <= !clear && pair_opens;
         frame_cut   <= 1'b0;
         if (rst) begin
             pairs_left  <= 6'd0;
@@ -195,7 +204,6 @@ module link_frame (
                 in_frame    <= (pairs_left != 6'd1);
             end else if (pair_valid && !pair_data) begin
                 frame_cut   <= in_frame;
-                frame_start <= pair_start_frame || pair_start_mark;
                 frame_mark  <= pair_start_mark;
                 pairs_left  <= pair_start_frame ? 6'd33 : pair_start_mark ? 6'd4 : 6'd0;
                 in_frame    <= pair_start_frame || pair_start_mark;
@@ -215,7 +223,9 @@ module link_frame (
     reg        overflow;
     reg        finish;
     reg        judge;
-    reg  [3:0] crc_left;
+    reg        crc_zero;
+    reg        clean_frame;
+    reg        clean_mark;
     reg        at_data;
     reg        at_word;
     reg        at_first;
@@ -286,13 +296,16 @@ module link_frame (
                     overflow <= 1'b1;
             end
 
-            // CRC over the whole frame leaves zero. The test is split over
-            // two cycles, nibbles first, to keep the wide OR off the path
-            // into the event and FIFO controls.
-            judge    <= finish;
-            crc_left <= {crc[15:12] != 4'h0, crc[11:8] != 4'h0, crc[7:4] != 4'h0, crc[3:0] != 4'h0};
+            // CRC over the whole frame leaves zero. The zero test and the
+            // frame's flags are registered the cycle before the verdict, so
+            // that the event and FIFO controls are one LUT each. No byte or
+            // start arrives between the two cycles.
+            judge       <= finish;
+            crc_zero    <= crc == 16'h0000;
+            clean_frame <= !overflow && !is_mark;
+            clean_mark  <= !overflow && is_mark;
             if (judge) begin
-                if (crc_left != 4'h0) begin
+                if (!crc_zero) begin
                     fifo_discard <= 1'b1;
                     event_crc    <= 1'b1;
                 end else if (overflow) begin
@@ -300,8 +313,8 @@ module link_frame (
                     event_full   <= 1'b1;
                 end else begin
                     fifo_commit <= 1'b1;
-                    event_frame <= !is_mark;
-                    event_mark  <= is_mark;
+                    event_frame <= clean_frame;
+                    event_mark  <= clean_mark;
                 end
             end
         end

@@ -194,6 +194,16 @@ module link_lane #(
     wire tap_change     = walk_step || tap_track_up || tap_track_down;
     wire tap_down       = walk_step ? !walk_up : !tap_track_up;
 
+    // hold and walk_left matter only while the loop tracks and while it
+    // walks. Each is loaded in every cycle of the other states, so neither
+    // waits for the decision that starts a move or a walk.
+    wire hold_load = (move_state != 2'd0) || (walk_state != TRACK);
+    wire walk_load = (walk_state == TRACK) || (walk_turn && walk_state == WALK_FIRST);
+
+    // kept as LUT outputs, so the walk state is one LUT behind them
+    (* keep *) wire walk_start   = (decide_up || decide_down) && !tap_track_up && !tap_track_down;
+    (* keep *) wire walk_turning = walk_turn && !walk_step;
+
     always @(posedge clk) begin
         if (restart) begin
             filter          <= 4'sd0;
@@ -249,7 +259,9 @@ module link_lane #(
                 filter <= 4'sd0;
             else
                 filter <= filter_next;
-            if (hold != 4'd0 && move_state == 2'd0 && walk_state == TRACK)
+            if (hold_load)
+                hold <= MOVE_HOLD;
+            else if (hold != 4'd0)
                 hold <= hold - 4'd1;
 
             // one tap per move, in the direction given to the delay line
@@ -261,14 +273,10 @@ module link_lane #(
                 if (decide_up && room_up) begin
                     delay_direction <= 1'b0;
                     move_state      <= 2'd1;
-                    hold            <= MOVE_HOLD;
                 end else if (decide_down && room_down) begin
                     delay_direction <= 1'b1;
                     move_state      <= 2'd1;
-                    hold            <= MOVE_HOLD;
                 end else begin
-                    walk_state   <= WALK_FIRST;
-                    walk_left    <= WALK_TAPS;
                     walk_up      <= decide_down;
                     walk_earlier <= decide_up;
                 end
@@ -278,18 +286,20 @@ module link_lane #(
             if (walk_step) begin
                 delay_direction <= !walk_up;
                 move_state      <= 2'd1;
-                walk_left       <= walk_left - 5'd1;
-            end else if (walk_turn) begin
-                if (walk_state == WALK_FIRST) begin
-                    swap_earlier <= walk_earlier;
-                    swap_later   <= !walk_earlier;
-                    walk_state   <= WALK_SECOND;
-                    walk_left    <= WALK_TAPS;
-                end else begin
-                    walk_state <= TRACK;
-                    hold       <= MOVE_HOLD;
-                end
+            end else if (walk_turn && walk_state == WALK_FIRST) begin
+                swap_earlier <= walk_earlier;
+                swap_later   <= !walk_earlier;
             end
+
+            if (walk_turning)
+                walk_state <= (walk_state == WALK_FIRST) ? WALK_SECOND : TRACK;
+            else if (walk_start)
+                walk_state <= WALK_FIRST;
+
+            if (walk_step)
+                walk_left <= walk_left - 5'd1;
+            else if (walk_load)
+                walk_left <= WALK_TAPS;
         end
     end
 
@@ -373,7 +383,8 @@ module link_lane #(
                            count_two         ? {held[7:0], held[9:8]} :
                                                {held[6:0], held[9:7]};
 
-    reg        emit;
+    reg        emit_found;
+    reg        emit_complete;
     reg  [1:0] pick;
     reg [11:0] shift_f;
     reg        symbol_misplaced_f;
@@ -386,23 +397,24 @@ module link_lane #(
         if (restart) begin
             locked             <= 1'b0;
             held               <= 10'd1;
-            emit               <= 1'b0;
+            emit_found         <= 1'b0;
+            emit_complete      <= 1'b0;
             symbol_misplaced_f <= 1'b0;
         end else if (!locked) begin
-            emit               <= 1'b0;
+            emit_found         <= lock_now;
+            emit_complete      <= 1'b0;
             symbol_misplaced_f <= 1'b0;
             pick               <= comma_e[2] ? 2'd2 : comma_e[1] ? 2'd1 : 2'd0;
             // held is used only while locked, so it follows the commas in
             // every unlocked cycle and lock_now stays off its enable
             held               <= comma_e[2] ? 10'd4 : comma_e[1] ? 10'd2 : 10'd1;
-            if (lock_now) begin
+            if (lock_now)
                 locked <= 1'b1;
-                emit   <= 1'b1;
-            end
         end else begin
-            emit <= complete;
-            pick <= end_2 ? 2'd2 : end_1 ? 2'd1 : 2'd0;
-            held <= held_next;
+            emit_found    <= 1'b0;
+            emit_complete <= complete;
+            pick          <= end_2 ? 2'd2 : end_1 ? 2'd1 : 2'd0;
+            held          <= held_next;
             // a comma off the symbol boundary counts as a code error
             symbol_misplaced_f <= (comma_e[0] && !end_0) || (comma_e[1] && !end_1) ||
                                   (comma_e[2] && !end_2);
@@ -415,8 +427,10 @@ module link_lane #(
     // A comma off the boundary counts against the next symbol, so every
     // misplaced flag since the last symbol goes out with it. The symbol is
     // held until the next one, which the shared decoder relies on.
-    reg misplaced_g;
-    reg misplaced_since;
+    reg  misplaced_g;
+    reg  misplaced_since;
+
+    wire emit = emit_found || emit_complete;
 
     always @(posedge clk) begin
         if (restart) begin

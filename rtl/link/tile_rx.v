@@ -14,6 +14,7 @@ module tile_rx #(
     input         link_rst_relay,
     input         dp_clk,
     input         dp_rst,
+    input         dp_rst_next,
 
     output        fifo_valid,
     output [35:0] fifo_data,
@@ -130,9 +131,10 @@ module tile_rx #(
     // state of its terms, so the FIFO valid gate and the correction engine
     // behind it start from flops. It must equal dp_reset_long ||
     // (flush_wanted && !mid_frame) in every cycle, so every term below must
-    // stay the exact next state of its own register. valid_hold is an equal
-    // copy for the valid gate alone, which keeps the gate one LUT deep, and
-    // keep stops Yosys from merging the two.
+    // stay the exact next state of its own register. valid_hold is a copy
+    // for the valid gate alone that also takes dp_rst_next, the value dp_rst
+    // will have in the next cycle, so it equals read_rst in every cycle and
+    // the gate needs no reset net from outside the receiver.
     reg  read_hold;
     reg  valid_hold;
 
@@ -158,7 +160,7 @@ module tile_rx #(
     (* keep *)
     always @(posedge dp_clk) begin
         read_hold  <= read_hold_next;
-        valid_hold <= read_hold_next;
+        valid_hold <= read_hold_next || dp_rst_next;
     end
 
     // Both resets are registered, so the fan-out stays off the link clock's
@@ -311,13 +313,18 @@ module tile_rx #(
         decode_restart <= load_next;
     end
 
-    // pipeline register ahead of the frame logic
-    reg aligned;
+    // pipeline registers ahead of the frame logic, frame_clear equal to
+    // write_rst || !aligned
+    reg  aligned;
+    reg  frame_clear;
+    wire frames_open = in_aligned && !lane_trouble && !retrain_request;
+
     always @(posedge link_clk) begin
         if (link_rst_local)
             aligned <= 1'b0;
         else
-            aligned <= in_aligned && !lane_trouble && !retrain_request;
+            aligned <= frames_open;
+        frame_clear <= write_hold || link_rst_local || !frames_open;
     end
 
     // =========================================================================
@@ -331,6 +338,7 @@ module tile_rx #(
         .clk           (link_clk),
         .rst           (write_rst),
         .aligned       (aligned),
+        .clear         (frame_clear),
         .lane0_valid    (lane_valid[0]),
         .lane1_valid    (lane_valid[1]),
         .symbol_byte    (lane_byte),
@@ -419,7 +427,7 @@ module tile_rx #(
 
     // both levels are forced low in every cycle of a dp reset
     assign rx_aligned = aligned_dp && !dp_rst;
-    assign fifo_valid = fifo_valid_raw && !valid_hold && !dp_rst;
+    assign fifo_valid = fifo_valid_raw && !valid_hold;
 
     // =========================================================================
     // Status and control registers

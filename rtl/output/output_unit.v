@@ -529,9 +529,8 @@ module output_unit (
     // Every event counter of the register map keeps a few bits of its own
     // and is folded into a 32-bit word of one LUT RAM by a sweep that
     // visits one counter per cycle, reading it in one cycle and writing the
-    // sum in the next. A host read takes the RAM read port for its cycle and
-    // the sweep waits. With nine counters and a bridge access
-    // every fourth cycle at most, a counter is folded at least every 12
+    // sum in the next. The host reads the RAM through a read port of its
+    // own and never holds the sweep, so a counter is folded every nine
     // cycles, and no source gives more than one event per cycle, so the
     // 4-bit counts never wrap. BUS_RESET_DROPS adds a whole queue level at
     // once and keeps 13 bits.
@@ -601,7 +600,7 @@ module output_unit (
 
     reg  [3:0]  pending [0:SOURCES-1];
     reg  [12:0] drops_pending;
-    reg  [3:0]  sweep;
+    reg  [SOURCES-1:0] sweep;
     reg  [3:0]  fold_index;
     reg  [15:0] bank_live;
     reg  [31:0] bank [0:15];
@@ -614,21 +613,32 @@ module output_unit (
 
     // Host address to bank word: 0x10 to 0x19 keep their low bits, 0x06 and
     // 0x07 move to 14 and 15
-    // The host reads the bank through a read port of its own, which keeps
-    // the address decode off the fold's read address.
     wire [3:0]  host_index = cfg_addr[4] ? cfg_addr[3:0] : {1'b1, cfg_addr[2:0]};
-    wire        host_turn  = cfg_rd && selected;
-    wire        fold       = !host_turn;
     wire [31:0] bank_word  = bank_live[fold_index] ? bank[fold_index] : 32'd0;
     wire [31:0] host_word  = bank_live[host_index] ? bank[host_index] : 32'd0;
-    wire [3:0]  sweep_next = sweep == SOURCES - 1 ? 4'd0 : sweep + 4'd1;
+
+    // The sweep is one-hot, so the clear of a count and the select of the
+    // folded count are one AND-OR deep. A binary sweep put nine LUT levels
+    // in front of fold_add.
+    integer     term;
+    reg  [12:0] swept;
+    reg  [3:0]  fold_next;
+
+    always @(*) begin
+        swept     = sweep[0] ? drops_pending : 13'd0;
+        fold_next = sweep[SOURCES-1] ? bank_index[0] : 4'd0;
+        for (term = 1; term < SOURCES; term = term + 1) begin
+            swept     = swept | (sweep[term] ? {9'd0, pending[term]} : 13'd0);
+            fold_next = fold_next | (sweep[term - 1] ? bank_index[term] : 4'd0);
+        end
+    end
 
     always @(posedge dp_clk) begin
         if (fold_valid)
             bank[fold_at] <= fold_old + {19'd0, fold_add};
         fold_at  <= fold_index;
         fold_old <= bank_word;
-        fold_add <= sweep == 4'd0 ? drops_pending : {9'd0, pending[sweep]};
+        fold_add <= swept;
     end
 
     integer source;
@@ -638,24 +648,21 @@ module output_unit (
             for (source = 0; source < SOURCES; source = source + 1)
                 pending[source] <= 4'd0;
             drops_pending <= 13'd0;
-            sweep         <= 4'd0;
+            sweep         <= {{(SOURCES - 1){1'b0}}, 1'b1};
             fold_index    <= bank_index[0];
             fold_valid    <= 1'b0;
             bank_live     <= 16'd0;
         end else begin
             for (source = 0; source < SOURCES; source = source + 1)
-                pending[source] <= (fold && sweep == source[3:0] ? 4'd0 : pending[source])
-                                   + {3'd0, events[source]};
-            drops_pending <= (fold && sweep == 4'd0 ? 13'd0 : drops_pending)
+                pending[source] <= (sweep[source] ? 4'd0 : pending[source]) + {3'd0, events[source]};
+            drops_pending <= (sweep[0] ? 13'd0 : drops_pending)
                              + (queue_rise ? queue_level : 13'd0)
                              + {12'd0, queue_swallow};
-            fold_valid <= fold;
+            fold_valid <= 1'b1;
             if (fold_valid)
                 bank_live[fold_at] <= 1'b1;
-            if (fold) begin
-                sweep      <= sweep_next;
-                fold_index <= bank_index[sweep_next];
-            end
+            sweep      <= {sweep[SOURCES-2:0], sweep[SOURCES-1]};
+            fold_index <= fold_next;
         end
 
     // =========================================================================

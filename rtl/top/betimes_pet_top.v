@@ -109,7 +109,9 @@ module betimes_pet_top #(
     // register a receiver's copy still sat halfway to the synchronizer. The
     // floorplan holds the receivers' second registers in their bank regions.
     // Every copy is two cycles late alike, so the units still enter and leave
-    // reset together.
+    // reset together. The first register of a copy is its next value, which
+    // the receivers and the builder's room flops take, so their FIFO valid
+    // and hit_room ports are low in every cycle of the reset without a gate.
     localparam COPY_RX = 0, COPY_GROUP = 16, COPY_COUNTERS = 20, COPY_BUILDER = 21,
                COPY_ESTIMATOR = 22, COPY_PCE = 23, COPY_COMPLETION = 24,
                COPY_OUTPUT = 25, COPY_CONTROL = 26, COPY_STAGE = 27;
@@ -118,6 +120,7 @@ module betimes_pet_top #(
     // Yosys merges the bits of one vector register with equal inputs even
     // under keep, so each register has an always block of its own.
     wire [COPIES-1:0] dp_rst_copy;
+    wire [COPIES-1:0] dp_rst_next;
 
     genvar copy;
     generate
@@ -137,6 +140,7 @@ module betimes_pet_top #(
                 dp_rst_unit <= dp_rst_q;
 
             assign dp_rst_copy[copy] = dp_rst_unit;
+            assign dp_rst_next[copy] = dp_rst_q;
         end
     endgenerate
 
@@ -186,6 +190,9 @@ module betimes_pet_top #(
     // =========================================================================
     wire        epoch_valid;
     wire [31:0] ref_phase;
+    wire        sync_seen;
+    wire [31:0] sync_jump;
+    wire        sync_known;
     wire        host_miso_data;
 
     control registers (
@@ -210,6 +217,9 @@ module betimes_pet_top #(
         .cfg_rdata     (cfg_rdata),
         .epoch_valid   (epoch_valid),
         .ref_phase     (ref_phase),
+        .sync_seen     (sync_seen),
+        .sync_jump     (sync_jump),
+        .sync_known    (sync_known),
         .dcsc_sel      (dcsc_sel),
         .link_pll_rst  (link_pll_rst),
         .ref_clk       (ref_clk_p),
@@ -231,7 +241,7 @@ module betimes_pet_top #(
         for (epoch = 0; epoch < 5; epoch = epoch + 1) begin : epoch_copies
             reg epoch_valid_q;
 
-            initial epoch_valid_q = 1'b0;
+            initial epoch_valid_q = 1'b1;
 
             (* keep *)
             always @(posedge dp_clk)
@@ -256,6 +266,36 @@ module betimes_pet_top #(
                 ref_phase_q <= ref_phase;
 
             assign ref_phase_copy[32 * epoch +: 32] = ref_phase_q;
+        end
+    endgenerate
+
+    // The sync jump reaches each engine a cycle late too
+    wire [3:0]   sync_seen_copy;
+    wire [127:0] sync_jump_copy;
+    wire [3:0]   sync_known_copy;
+
+    generate
+        for (epoch = 0; epoch < 4; epoch = epoch + 1) begin : sync_copies
+            reg        sync_seen_q;
+            reg [31:0] sync_jump_q;
+            reg        sync_known_q;
+
+            initial begin
+                sync_seen_q  = 1'b0;
+                sync_jump_q  = 32'd0;
+                sync_known_q = 1'b0;
+            end
+
+            (* keep *)
+            always @(posedge dp_clk) begin
+                sync_seen_q  <= sync_seen;
+                sync_jump_q  <= sync_jump;
+                sync_known_q <= sync_known;
+            end
+
+            assign sync_seen_copy[epoch]              = sync_seen_q;
+            assign sync_jump_copy[32 * epoch +: 32]   = sync_jump_q;
+            assign sync_known_copy[epoch]             = sync_known_q;
         end
     endgenerate
 
@@ -304,6 +344,7 @@ module betimes_pet_top #(
                 .link_rst_relay (link_rst_relay[tile / 4]),
                 .dp_clk      (dp_clk),
                 .dp_rst      (dp_rst_copy[COPY_RX + tile]),
+                .dp_rst_next (dp_rst_next[COPY_RX + tile]),
                 .fifo_valid  (link_fifo_valid[tile]),
                 .fifo_data   (link_fifo_data[36 * tile + 35 : 36 * tile]),
                 .fifo_ready  (link_fifo_ready[tile]),
@@ -351,6 +392,9 @@ module betimes_pet_top #(
                 .rx_aligned  (rx_aligned[4 * group + 3 : 4 * group]),
                 .epoch_valid (epoch_valid_copy[group]),
                 .ref_phase   (ref_phase_copy[32 * group +: 32]),
+                .sync_seen   (sync_seen_copy[group]),
+                .sync_jump   (sync_jump_copy[32 * group +: 32]),
+                .sync_known  (sync_known_copy[group]),
                 .hit_wr      (hit_wr[4 * group + 3 : 4 * group]),
                 .hit_wdata   (hit_wdata[432 * group + 431 : 432 * group]),
                 .hit_room    (hit_room[4 * group + 3 : 4 * group]),
@@ -382,7 +426,7 @@ module betimes_pet_top #(
     event_builder builder (
         .clk        (dp_clk),
         .rst        (dp_rst_copy[COPY_BUILDER]),
-        .room_rst   (dp_rst_copy[COPY_GROUP +: 4]),
+        .room_rst_next (dp_rst_next[COPY_GROUP +: 4]),
         .cfg_wr     (stage_wr[STAGE_BUILDER]),
         .cfg_rd     (stage_rd[STAGE_BUILDER]),
         .cfg_addr   (stage_addr[24 * (STAGE_BUILDER) +: 24]),

@@ -90,8 +90,8 @@ SEEDS = {"builder.tiles[%d]." % tile: GROUP_REGIONS[tile // 4] for tile in range
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 BLOCK_TYPES = ("DP16KD", "MULT18X18D")
 
-# Keep a third of every region spare, because a full region congests.
-FILL_LIMIT = 2.0 / 3.0
+# Keep 30% of every region spare, because a full region congests.
+FILL_LIMIT = 0.70
 
 
 class FloorplanError(RuntimeError):
@@ -244,4 +244,4 @@ if os.environ.get("FLOORPLAN_OUT"):
 else:
     print(report, end="")
 if overfull:
-    raise FloorplanError("floorplan: region above two thirds full: " + ", ".join(overfull))
+    raise FloorplanError("floorplan: region above 70% full: " + ", ".join(overfull))

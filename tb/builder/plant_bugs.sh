@@ -51,4 +51,5 @@ plant short_silence  event_builder.v      "DEFAULT_SILENCE = 16'd800"           
 plant loss_drain     builder_tile_queue.v 'idle \&\& idle_compared \&\& '         'idle \&\& '                        sweep 'popped an empty head queue'
 plant no_return      event_builder.v      "epoch_valid \&\& !epoch_held \&\& epoch_low == 11'h7FF" "1'b0"                 epoch 'released after'
 plant slots_kept     builder_key_lane.v   "slots_used <= slots_used - 8'd1;"      "slots_used <= slots_used - 8'd0;" normal 'no progress'
+plant room_in_reset  builder_tile_queue.v '!room_rst_next \&\& '                 ''                                reset 'valid during reset'
 exit $status

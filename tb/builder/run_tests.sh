@@ -32,8 +32,8 @@ else
     status=1
 fi
 
-# Ready and valid outputs come from flops, apart from rst and room_rst
-if python3 tb/estimate/port_paths.py "$build/paths" event_builder "$rtl"/*.v --ignore rst,room_rst --expect 0 \
+# Ready and valid outputs come from flops, apart from rst
+if python3 tb/estimate/port_paths.py "$build/paths" event_builder "$rtl"/*.v --ignore rst --expect 0 \
         > "$build/paths.log" 2>&1; then
     echo "PASS ports"
 else

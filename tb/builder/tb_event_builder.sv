@@ -19,6 +19,9 @@ module tb_event_builder;
     bit clk = 1'b0;
     always #4 clk = ~clk;
 
+    // The unit takes each group's reset a cycle ahead as well, so the
+    // scenario drives rst_next and rst follows it
+    logic           rst_next = 1'b1;
     logic           rst = 1'b1;
     logic           cfg_wr = 1'b0;
     logic           cfg_rd = 1'b0;
@@ -40,7 +43,7 @@ module tb_event_builder;
     event_builder dut (
         .clk        (clk),
         .rst        (rst),
-        .room_rst   ({4{rst}}),
+        .room_rst_next ({4{rst_next}}),
         .cfg_wr     (cfg_wr),
         .cfg_rd     (cfg_rd),
         .cfg_addr   (cfg_addr),
@@ -58,6 +61,14 @@ module tb_event_builder;
         .head_data  (head_data),
         .head_ready (head_ready)
     );
+
+    always @(posedge clk) rst <= rst_next;
+
+    // Returns in the cycle in which rst takes the value
+    task automatic set_reset(input logic value);
+        rst_next <= value;
+        @(posedge clk);
+    endtask
 
     // =========================================================================
     // Settings and scenario
@@ -884,8 +895,8 @@ module tb_event_builder;
         end
         reset_reference();
 
-        repeat (5) @(posedge clk);
-        rst <= 1'b0;
+        repeat (4) @(posedge clk);
+        set_reset(1'b0);
 
         // First cycle after reset
         expect_register(24'h200000, 4, "default window");
@@ -903,14 +914,14 @@ module tb_event_builder;
             // Traffic, a reset in mid-traffic, then a clean second run
             generate_streams(cycle + 10, -1, 0, 0, -1, 0, 0);
             writers_on = 1'b1;
-            repeat (events * 40) @(posedge clk);
-            rst <= 1'b1;
-            repeat (3) @(posedge clk);
+            repeat (events * 40 - 1) @(posedge clk);
+            set_reset(1'b1);
+            repeat (2) @(posedge clk);
+            set_reset(1'b0);
             writers_on = 1'b0;
             reset_reference();
             window = 4;
             guard = 8;
-            rst <= 1'b0;
             @(posedge clk);
             expect_register(24'h200000, 4, "window after reset");
             base_time = 28'($urandom);

@@ -7,6 +7,7 @@
 module tb_event_builder_reset;
 
     reg             clk = 1'b0;
+    reg             rst_next = 1'b1;
     reg             rst = 1'b1;
     reg             cfg_rd = 1'b0;
     reg  [23:0]     cfg_addr = 24'h200003;
@@ -26,7 +27,7 @@ module tb_event_builder_reset;
     event_builder dut (
         .clk        (clk),
         .rst        (rst),
-        .room_rst   ({4{rst}}),
+        .room_rst_next ({4{rst_next}}),
         .cfg_wr     (1'b0),
         .cfg_rd     (cfg_rd),
         .cfg_addr   (cfg_addr),
@@ -58,7 +59,9 @@ module tb_event_builder_reset;
     endtask
 
     initial begin
-        repeat (4) @(negedge clk);
+        repeat (3) @(negedge clk);
+        rst_next = 1'b0;
+        @(negedge clk);
         rst = 1'b0;
         for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
             @(posedge clk);

@@ -65,10 +65,16 @@ module control_tb;
     wire  [31:0] cfg_rdata;
     wire         epoch_valid;
     wire  [31:0] ref_phase;
+    wire         sync_seen;
+    wire  [31:0] sync_jump;
+    wire         sync_known;
     reg          epoch_dropped = 1'b0;
+    reg          epoch_raised  = 1'b0;
 
     always @(negedge epoch_valid)
         epoch_dropped = 1'b1;
+    always @(posedge epoch_valid)
+        epoch_raised = 1'b1;
     wire         dcsc_sel;
     wire         link_pll_rst;
 
@@ -94,6 +100,9 @@ module control_tb;
         .cfg_rdata     (cfg_rdata),
         .epoch_valid   (epoch_valid),
         .ref_phase     (ref_phase),
+        .sync_seen     (sync_seen),
+        .sync_jump     (sync_jump),
+        .sync_known    (sync_known),
         .dcsc_sel      (dcsc_sel),
         .link_pll_rst  (link_pll_rst),
         .ref_clk       (ref_clk),
@@ -233,6 +242,12 @@ module control_tb;
         end
     endtask
 
+    // Icarus 13 reports a concatenation as unknown under $isunknown even when
+    // every bit is known, so the bits are reduced instead
+    function automatic bit has_unknown(input logic [255:0] value);
+        return (^value) === 1'bx;
+    endfunction
+
     // The DCSC may switch only while both link PLLs are held in reset
     always @(dcsc_sel) begin
         if ($realtime > 0 && !link_pll_rst)
@@ -263,6 +278,87 @@ module control_tb;
                 check(1'b0, $sformatf("ref_phase unknown: %h", ref_phase));
             unknown_phases++;
         end
+    end
+
+    // =========================================================================
+    // Sync jump
+    // =========================================================================
+    // N is taken between the ref_clk edges that sample the rise of two sync
+    // pulses. The count of the first pulse began at configuration, so it is
+    // not known.
+    int   ref_periods   = 0;
+    int   rise_period   = -1;
+    logic sync_sampled  = 1'b0;
+    int   pulse_periods [$];
+    bit   pulse_known   [$];
+    real  pulse_time    [$];
+
+    always @(posedge ref_clk) begin
+        ref_periods++;
+        if (sync_p && !sync_sampled) begin
+            pulse_known.push_back(rise_period >= 0);
+            pulse_periods.push_back(ref_periods - rise_period);
+            pulse_time.push_back($realtime);
+            rise_period = ref_periods;
+        end
+        sync_sampled = sync_p;
+    end
+
+    // Every pulse must give exactly one sync_seen cycle, two cycles after
+    // the monitor sees its toggle change, in every state and in reset. The
+    // toggle changes two reference periods after the sampling edge and
+    // takes up to three dp cycles through its synchronizer, which bounds
+    // the latency seen from outside.
+    int    syncs_seen     = 0;
+    int    syncs_known    = 0;
+    int    syncs_in_reset = 0;
+    int    last_periods   = 0;
+    int    unknown_syncs  = 0;
+    int    periods;
+    bit    known;
+    real   latency;
+    real   latency_worst  = 0.0;
+    logic  sync_seen_last = 1'b0;
+    logic [1:0] toggle_seen_at = 2'b00;
+    string periods_seen   = "";
+
+    always @(negedge dp_clk) begin
+        if (dp_started && has_unknown({sync_seen, sync_known})) begin
+            if (unknown_syncs == 0)
+                check(1'b0, $sformatf("sync_seen %b sync_known %b unknown", sync_seen, sync_known));
+            unknown_syncs++;
+        end
+        if (dp_started && sync_seen !== toggle_seen_at[1])
+            check(1'b0, $sformatf("sync_seen %b, toggle change seen two cycles before %b",
+                                  sync_seen, toggle_seen_at[1]));
+        toggle_seen_at = {toggle_seen_at[0], dut.monitor.sync_pulse};
+
+        if (sync_seen === 1'b1 && sync_seen_last === 1'b1) begin
+            check(1'b0, "sync_seen longer than one cycle");
+        end else if (sync_seen === 1'b1 && pulse_periods.size() == 0) begin
+            check(1'b0, "sync_seen without a sync pulse");
+        end else if (sync_seen === 1'b1) begin
+            periods = pulse_periods.pop_front();
+            known   = pulse_known.pop_front();
+            latency = $realtime - pulse_time.pop_front();
+            if (latency > latency_worst)
+                latency_worst = latency;
+            check(latency <= 4.0 * ref_half + 6 * 8.0,
+                  $sformatf("sync_seen %0.0f ns after the sampled rise", latency));
+            check(sync_known === known, $sformatf("sync_known %b, expected %b", sync_known, known));
+            if (known) begin
+                check(sync_jump === 32'd0 - 32'd80 * periods,
+                      $sformatf("sync_jump %08h after %0d periods, expected %08h", sync_jump, periods,
+                                32'd0 - 32'd80 * periods));
+                periods_seen = {periods_seen, $sformatf(" %0d", periods)};
+                syncs_known++;
+            end
+            last_periods = known ? periods : -1;
+            syncs_seen++;
+            if (dp_rst)
+                syncs_in_reset++;
+        end
+        sync_seen_last = sync_seen;
     end
 
     // cfg strobes are single cycles and never issued from reset
@@ -448,6 +544,22 @@ module control_tb;
         #1 sync_p = 1'b0;
     endtask
 
+    // The rise is sampled exactly the given number of periods after the last
+    task automatic sync_pulse_after(input int count);
+        if (ref_periods >= rise_period + count - 1)
+            check(1'b0, $sformatf("sync pulse %0d periods after the last is already late", count));
+        do begin
+            @(posedge ref_clk);
+            #1;
+        end while (ref_periods < rise_period + count - 1);
+        sync_p = 1'b1;
+        repeat (3) @(posedge ref_clk);
+        #1 sync_p = 1'b0;
+        wait_dp(12);
+        check(last_periods == count, $sformatf("sync pulse %0d periods after the last gave N %0d",
+                                               count, last_periods));
+    endtask
+
     task automatic wait_dp(input int cycles);
         repeat (cycles) @(posedge dp_clk);
     endtask
@@ -473,6 +585,53 @@ module control_tb;
     localparam int RUN_REF   = 3;
     localparam int RUN_LOCAL = 4;
 
+    // A half period of zero stops the reference during the reset. With
+    // reset_back, a second dp reset comes once the reference is back in band,
+    // so that the first window after it returns to ref_clk with the epoch lost.
+    task automatic lost_in_reset(input real half, input bit reset_back);
+        int cycles;
+        check(epoch_valid && dut.monitor.state == RUN_REF, "epoch valid on ref_clk before the reset");
+        epoch_dropped = 1'b0;
+        @(posedge dp_clk) tb_dp_rst <= 1'b1;
+        repeat (16) @(posedge dp_clk);
+        if (half == 0.0)
+            ref_run = 1'b0;
+        else
+            ref_half = half;
+        repeat (16) @(posedge dp_clk);
+        tb_dp_rst <= 1'b0;
+
+        cycles = 0;
+        @(negedge dp_clk);
+        while (dut.monitor.state == START && epoch_valid && cycles < 2 * 256) begin
+            cycles++;
+            @(negedge dp_clk);
+        end
+        $display("%t first window after the dp reset left START after %0d cycles", $realtime, cycles);
+        check(dut.monitor.state == HOLD_STATE && !epoch_valid && cycles >= 256 && cycles <= 258,
+              $sformatf("first window after the reset: state %0d, epoch %b, %0d cycles",
+                        dut.monitor.state, epoch_valid, cycles));
+        check(epoch_dropped, "epoch cleared by the first window");
+
+        ref_run  = 1'b1;
+        ref_half = 5.0005;
+        wait_state(RUN_LOCAL, 20000.0, "on loc_100 after a loss in reset");
+        epoch_raised = 1'b0;
+        if (reset_back) begin
+            #5000;
+            @(posedge dp_clk) tb_dp_rst <= 1'b1;
+            repeat (4) @(posedge dp_clk);
+            tb_dp_rst <= 1'b0;
+            wait_state(RUN_REF, 20000.0, "first window after a dp reset on loc_100 picks ref_clk");
+        end else begin
+            wait_state(RUN_REF, 60000.0, "reference back after a loss in reset");
+        end
+        check(!epoch_valid && !epoch_raised, "epoch invalid after the return until a sync pulse");
+        sync_pulse();
+        wait_dp(12);
+        check(epoch_valid, "epoch valid at the first sync pulse after the return");
+    endtask
+
     initial begin
         $timeformat(-9, 0, " ns", 12);
         for (int t = 0; t < 16; t++) begin
@@ -486,14 +645,15 @@ module control_tb;
         @(posedge reg_clk) tb_reg_rst <= 1'b0;
         @(posedge dp_clk)  tb_dp_rst  <= 1'b0;
         stamp = $realtime;
-        check(!$isunknown({host_miso, soft_reset, tile_spi_sck, tile_spi_cs_n, tile_spi_mosi,
-                           cfg_wr, cfg_rd, cfg_addr, cfg_wdata, epoch_valid, ref_phase, dcsc_sel,
-                           link_pll_rst}),
+        check(!has_unknown({host_miso, soft_reset, tile_spi_sck, tile_spi_cs_n, tile_spi_mosi,
+                           cfg_wr, cfg_rd, cfg_addr, cfg_wdata, epoch_valid, ref_phase, sync_seen, sync_jump,
+                           sync_known, dcsc_sel, link_pll_rst}),
               "outputs known after reset");
         check(link_pll_rst === 1'b1 && dcsc_sel === 1'b0, "PLLs held on ref_clk after dp reset");
-        check(epoch_valid === 1'b0, "epoch invalid after dp reset");
+        check(epoch_valid === 1'b1, "epoch valid from configuration through the first dp reset");
         wait_state(RUN_REF, 20000.0, "reference accepted after start");
         check(!link_pll_rst && !dcsc_sel, "PLLs released on ref_clk");
+        check(!epoch_dropped, "epoch kept by the first window on a good reference");
         $display("%t PLL release %0.0f ns after dp reset", $realtime, $realtime - stamp);
 
         // ------------------------------------------------------------------
@@ -618,7 +778,18 @@ module control_tb;
         sync_pulse();
         wait_dp(8);
         check(epoch_valid, "epoch valid at the first sync pulse");
+        check(syncs_seen == 1 && syncs_known == 0, "first sync pulse after configuration passed with N unknown");
         expect_read(24'h000105, 32'd1, "one sync pulse");
+
+        // N of pulses a known number of periods apart
+        sync_pulse_after(1000);
+        sync_pulse_after(20);
+        sync_pulse_after(4099);
+        sync_pulse_after(70001);
+        sync_pulse_after(37);
+        check(syncs_seen == 6 && syncs_known == 5, $sformatf("%0d sync pulses seen, %0d with N known",
+                                                             syncs_seen, syncs_known));
+        expect_read(24'h000105, 32'd6, "six sync pulses");
         expect_read(24'h000005, 32'h0000_0067, "status with epoch valid");
         expect_read(24'h000100, 32'h0000_0033, "monitor state on ref_clk");
         host_read(24'h000101, data, status);
@@ -652,8 +823,12 @@ module control_tb;
         // ------------------------------------------------------------------
         // dp reset
         // ------------------------------------------------------------------
-        // Held in reset: the bridge refuses within its wait and never hangs
+        // Held in reset: the bridge refuses within its wait and never hangs.
+        // A sync pulse still passes, because the tiles restart their counts.
         tb_dp_rst = 1'b1;
+        sync_pulse();
+        wait_dp(12);
+        check(syncs_in_reset == 1, "sync pulse passed during a dp reset");
         host_write(24'h200000, 32'h0000_BAD0);
         expect_read(24'h000007, 32'd1, "last status refused");
         expect_read(24'h000006, 32'd2, "refusal counted");
@@ -753,12 +928,12 @@ module control_tb;
 
         // Soft reset of dp from the register and an access right after
         writes = dummy_writes;
-        epoch_dropped = 1'b0;
+        check(!epoch_dropped, "epoch kept through every dp reset on a good reference");
         host_write(24'h000004, 32'h0000_0001);
         #1000;
         check(soft_reset == 8'd0, "soft reset request ends");
         expect_read(24'h200001, 32'h0000_1001, "dp setting reset by soft reset");
-        check(epoch_dropped, "soft dp reset clears the epoch");
+        check(!epoch_dropped, "soft dp reset keeps the epoch");
 
         // Soft reset of reg from the register
         host_write(24'h000003, 32'h0000_0042);
@@ -770,7 +945,7 @@ module control_tb;
         // Reference loss and return
         // ------------------------------------------------------------------
         wait_state(RUN_REF, 20000.0, "reference back after soft dp reset");
-        check(epoch_valid, "epoch kept through a dp reset on a good reference");
+        check(epoch_valid && !epoch_dropped, "epoch kept through a dp reset on a good reference");
         sync_pulse();
         wait_dp(8);
         check(epoch_valid, "epoch valid again");
@@ -818,9 +993,12 @@ module control_tb;
         host_write(24'h000002, 32'd0);
         wait_state(RUN_REF, 60000.0, "back on ref_clk after force");
 
-        // dp reset with the reference stopped: the first window picks loc_100
+        // dp reset with the reference stopped: the first window picks loc_100,
+        // and the epoch stays invalid until a sync pulse after the return
         ref_run = 1'b0;
         wait_state(RUN_LOCAL, 20000.0, "reference stopped again");
+        check(!epoch_valid, "epoch invalid before a dp reset on loc_100");
+        epoch_raised = 1'b0;
         @(posedge dp_clk) tb_dp_rst <= 1'b1;
         repeat (4) @(posedge dp_clk);
         tb_dp_rst <= 1'b0;
@@ -832,7 +1010,20 @@ module control_tb;
         #10000;
         host_read(24'h000102, data, status);
         check(status == 8'hA1 && data >= 32'd3 && data <= 32'd5, $sformatf("good windows %0d", data));
+        sync_pulse();
+        wait_dp(12);
+        check(!epoch_valid, "sync pulse on loc_100 after a dp reset does not set the epoch");
         wait_state(RUN_REF, 60000.0, "reference back after a dp reset on loc_100");
+        check(!epoch_valid && !epoch_raised, "epoch invalid across a dp reset and the return");
+        sync_pulse();
+        wait_dp(12);
+        check(epoch_valid, "epoch valid at the first sync pulse after the return");
+
+        // Reference lost during a dp reset, by a stop and by 85 MHz (inside
+        // the loss band, outside the return band). The epoch holds through
+        // the reset and falls as the first window leaves START.
+        lost_in_reset(0.0, 1'b0);
+        lost_in_reset(500.0 / 85.0, 1'b1);
 
         // ------------------------------------------------------------------
         // Done
@@ -844,6 +1035,10 @@ module control_tb;
         check(holds_checked >= 4 && releases_checked >= 3, "DCSC sequence lengths checked");
         check(ref_present_checked > 0, "ref_present seen set in RUN_REF");
         check(engine_worst <= 24, "request engine time");
+        $display("%t %0d sync pulses seen, %0d in dp reset, latency at most %0.0f ns, N checked:%s",
+                 $realtime, syncs_seen, syncs_in_reset, latency_worst, periods_seen);
+        check(pulse_periods.size() == 0, $sformatf("%0d sync pulses never reached dp", pulse_periods.size()));
+        check(syncs_known >= 8, "sync jumps checked");
         $display("%t %0d dp cycles with ref_phase unknown", $realtime, unknown_phases);
         if (errors == 0)
             $display("TEST PASSED");
@@ -854,7 +1049,7 @@ module control_tb;
 
     // Nothing may hang
     initial begin
-        #2_000_000;
+        #3_000_000;
         $display("TEST FAILED: time-out");
         $finish;
     end

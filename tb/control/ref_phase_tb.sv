@@ -9,6 +9,7 @@ package ref_phase_modes;
     localparam int STEP_LOSS = 2;
     localparam int STEP_STOP = 3;
     localparam int RESET     = 4;
+    localparam int LONG_STOP = 5;
 endpackage
 
 // =============================================================================
@@ -74,6 +75,9 @@ module ref_phase_lane #(
     wire         epoch_valid;
     wire         ref_present;
     wire  [31:0] ref_phase;
+    wire         sync_seen;
+    wire  [31:0] sync_jump;
+    wire         sync_known;
 
     control_ref_monitor dut (
         .ref_clk      (ref_clk),
@@ -89,7 +93,10 @@ module ref_phase_lane #(
         .link_pll_rst (link_pll_rst),
         .epoch_valid  (epoch_valid),
         .ref_present  (ref_present),
-        .ref_phase    (ref_phase)
+        .ref_phase    (ref_phase),
+        .sync_seen    (sync_seen),
+        .sync_jump    (sync_jump),
+        .sync_known   (sync_known)
     );
 
     // =========================================================================
@@ -124,6 +131,7 @@ module ref_phase_lane #(
     int  released  = -1;
     int  resumed   = 0;
     int  freeze    = 32'h7fff_ffff;
+    int  range_floor = 0;
     real band_low  = -1.0e30;
     real band_high = 1.0e30;
     int  bounds    = 0;
@@ -139,6 +147,10 @@ module ref_phase_lane #(
     function automatic void ideal_range(input int last);
         int first;
         first      = (last - LATE > 1) ? last - LATE : 1;
+        if (first < range_floor)
+            first = range_floor;
+        if (first > last)
+            first = last;
         range_here = history[last % 1024];
         range_low  = range_here;
         range_high = range_here;
@@ -207,6 +219,9 @@ module ref_phase_lane #(
     int          unknown_cycles = 0;
     int          losses_seen    = 0;
     bit          run_ref_seen   = 1'b0;
+    bit          sync_seen_failed = 1'b0;
+    logic        epoch_before   = 1'b1;
+    int          epoch_drops    = 0;
     logic        pll_rst_before = 1'b1;
 
     always @(negedge dp_clk) begin
@@ -237,11 +252,20 @@ module ref_phase_lane #(
             end
         end
 
+        // No sync pulse is sent here
+        if (released >= 0 && sync_seen !== 1'b0 && !sync_seen_failed) begin
+            sync_seen_failed = 1'b1;
+            fail($sformatf("sync_seen %b without a sync pulse", sync_seen));
+        end
+
         if (dut.state == STATE_RUN_REF)
             run_ref_seen = 1'b1;
         if (run_ref_seen && link_pll_rst && !pll_rst_before)
             losses_seen++;
+        if (epoch_before === 1'b1 && epoch_valid !== 1'b1)
+            epoch_drops++;
         pll_rst_before = link_pll_rst;
+        epoch_before   = epoch_valid;
         phase_before   = ref_phase;
     end
 
@@ -252,9 +276,9 @@ module ref_phase_lane #(
         repeat (count) @(negedge dp_clk);
     endtask
 
-    task automatic wait_run_ref;
+    task automatic wait_run_ref(input int windows = 8);
         int limit;
-        limit = cycle + 8 * WINDOW;
+        limit = cycle + windows * WINDOW;
         while (dut.state != STATE_RUN_REF && cycle < limit)
             @(negedge dp_clk);
         if (dut.state != STATE_RUN_REF)
@@ -265,6 +289,28 @@ module ref_phase_lane #(
         @(negedge dp_clk);
         while (dut.window_timer != value)
             @(negedge dp_clk);
+    endtask
+
+    // The sum taken at the end of the window in which the reference came back
+    // reaches ref_phase at the end of the next window. It must hold D from
+    // after the restart, so the ideal phase of the pause or stop, which is not
+    // updated until the first edge after it, is left out of every later check.
+    task automatic check_restart(input string what, input int restart);
+        logic [31:0] value;
+        int          position;
+        position    = dut.window_timer;
+        range_floor = restart + 2;
+        wait_cycles(WINDOW + 4);
+        value = ref_phase;
+        while (ref_phase === value && cycle < restart + 2 * WINDOW + 8)
+            @(negedge dp_clk);
+        $display("%t %s: %s ended at window cycle %0d, ref_phase %08h after %0d dp cycles",
+                 $realtime, LABEL, what, position, ref_phase, cycle - restart);
+        if (ref_phase === value)
+            fail($sformatf("ref_phase not renewed in the window after the %s", what));
+        else if (narrow_band(ref_phase, cycle) > STEP + MARGIN)
+            fail($sformatf("ref_phase %08h in the window after the %s is off 16 (5 R - L) by more than one step",
+                           ref_phase, what));
     endtask
 
     // ref_phase at the declared loss, in its last cycle of the valid epoch and
@@ -288,7 +334,11 @@ module ref_phase_lane #(
     // =========================================================================
     // Sequence
     // =========================================================================
-    int  pause_lengths [0:3] = '{100, 130, 160, 190};
+    // The last two pauses and the last stop end in the final cycles of a
+    // window, so that its sum is taken soon after the restart
+    int  pause_lengths [0:5] = '{100, 130, 160, 190, 190, 190};
+    logic [7:0] pause_starts [0:5] = '{8'd64, 8'd64, 8'd64, 8'd64, 8'd218, 8'd224};
+    int  stop_lengths  [0:2] = '{600, 20000, 7632};
     int  step_cycle;
     real step_ideal;
     real ideal_before;
@@ -327,20 +377,25 @@ module ref_phase_lane #(
         end
 
         // ---------------------------------------------------------------------
-        // Pauses shorter than the stall time, in the middle of a window
+        // Pauses shorter than the stall time, in the middle and at the end of
+        // a window
         // ---------------------------------------------------------------------
         ref_phase_modes::PAUSES: begin
             foreach (pause_lengths[k]) begin
-                wait_window_timer(8'd64);
+                wait_window_timer(pause_starts[k]);
                 value_before  = ref_phase;
                 ideal_before  = ideal;
                 edges_before  = ref_edges;
                 losses_before = losses_seen;
+                resumed = 32'h7fff_ffff;
                 ref_run = 1'b0;
                 #(pause_lengths[k]);
                 ref_run = 1'b1;
+                step_cycle = cycle;
 
-                wait_cycles(3 * WINDOW);
+                check_restart($sformatf("%0d ns pause", pause_lengths[k]), step_cycle);
+                resumed = cycle + 2;
+                wait_cycles(step_cycle + 3 * WINDOW - cycle);
                 phase_moved = int'(ref_phase - value_before);
                 expected    = 16.0 * (ideal - ideal_before);
                 $display("%t %s: %0d ns pause, %0d edges in 3 windows, ref_phase moved %0d, 16 (5 R - L) moved %0.1f",
@@ -402,29 +457,61 @@ module ref_phase_lane #(
         end
 
         // ---------------------------------------------------------------------
-        // A long dp reset: the first valid epoch after it takes a fresh D
+        // A long dp reset: the epoch holds, and the first window after the
+        // reset passes a fresh D
         // ---------------------------------------------------------------------
         ref_phase_modes::RESET: begin
             wait_cycles(4 * WINDOW);
-            resumed = 32'h7fff_ffff;
-            rst     = 1'b1;
+            resumed      = 32'h7fff_ffff;
+            value_before = ref_phase;
+            rst          = 1'b1;
             wait_cycles(RESET_CYCLES);
             rst = 1'b0;
             step_cycle = cycle;
-            while (!epoch_valid && cycle < step_cycle + 4 * WINDOW)
+            while (ref_phase === value_before && cycle < step_cycle + 2 * WINDOW)
                 @(negedge dp_clk);
-            if (!epoch_valid) begin
-                fail("epoch not valid again after the dp reset");
+            if (ref_phase === value_before) begin
+                fail("ref_phase not renewed within two windows after the dp reset");
             end else begin
-                $display("%t %s: epoch valid %0d dp cycles after a %0d cycle reset, ref_phase %08h",
-                         $realtime, LABEL, cycle - step_cycle, RESET_CYCLES, ref_phase);
+                $display("%t %s: ref_phase %08h renewed %0d dp cycles after a %0d cycle reset, epoch valid %b",
+                         $realtime, LABEL, ref_phase, cycle - step_cycle, RESET_CYCLES, epoch_valid);
+                if (cycle - step_cycle > WINDOW + 4)
+                    fail($sformatf("ref_phase renewed %0d dp cycles after the reset, after the first window",
+                                   cycle - step_cycle));
                 if (narrow_band(ref_phase, cycle) > STEP + MARGIN)
-                    fail($sformatf("ref_phase %08h in the first valid epoch after the reset is older than two windows",
+                    fail($sformatf("ref_phase %08h from the first window after the reset is older than two windows",
                                    ref_phase));
             end
             // The value held through the reset is not checked again
             resumed = cycle + 2;
             wait_cycles(4 * WINDOW);
+        end
+
+        // ---------------------------------------------------------------------
+        // Stops longer than 63 dp cycles, each declared lost. D must come back
+        // as 5 R - L with the constant of the run.
+        // ---------------------------------------------------------------------
+        ref_phase_modes::LONG_STOP: begin
+            foreach (stop_lengths[k]) begin
+                wait_window_timer(8'd64);
+                value_before  = ref_phase;
+                ideal_before  = ideal;
+                losses_before = losses_seen;
+                resumed = 32'h7fff_ffff;
+                ref_run = 1'b0;
+                #(stop_lengths[k]);
+                ref_run = 1'b1;
+                step_cycle = cycle;
+
+                check_restart($sformatf("%0d ns stop", stop_lengths[k]), step_cycle);
+                $display("%t %s: %0d ns stop, ref_phase moved %0d, 16 (5 R - L) moved %0.1f",
+                         $realtime, LABEL, stop_lengths[k], int'(ref_phase - value_before),
+                         16.0 * (ideal - ideal_before));
+                if (losses_seen != losses_before + 1)
+                    fail($sformatf("%0d ns stop declared %0d losses", stop_lengths[k], losses_seen - losses_before));
+                resumed = cycle + 2;
+                wait_run_ref(40);
+            end
         end
 
         default:
@@ -436,8 +523,12 @@ module ref_phase_lane #(
             fail($sformatf("only %0d ref_phase checks ran", bounds));
         // A dp reset holds the link PLLs in reset like a loss
         if (MODE != ref_phase_modes::STEP_LOSS && MODE != ref_phase_modes::STEP_STOP &&
-                MODE != ref_phase_modes::RESET && losses_seen != 0)
+                MODE != ref_phase_modes::RESET && MODE != ref_phase_modes::LONG_STOP && losses_seen != 0)
             fail($sformatf("%0d losses declared on a good reference", losses_seen));
+        // The epoch is valid from configuration and a dp reset keeps it
+        if (MODE != ref_phase_modes::STEP_LOSS && MODE != ref_phase_modes::STEP_STOP &&
+                MODE != ref_phase_modes::LONG_STOP && epoch_drops != 0)
+            fail($sformatf("epoch cleared %0d times on a good reference", epoch_drops));
         $display("%t %s: %0d ref_phase checks, constants fit within %0.1f (one step is %0.0f), %0d cycles unknown",
                  $realtime, LABEL, bounds, band_low - band_high, STEP, unknown_cycles);
         done = 1'b1;
@@ -450,8 +541,8 @@ endmodule
 // =============================================================================
 module ref_phase_tb;
 
-    logic done_plus, done_minus, done_pauses, done_low, done_mid, done_reset;
-    int   errors_plus, errors_minus, errors_pauses, errors_low, errors_mid, errors_reset;
+    logic done_plus, done_minus, done_pauses, done_low, done_mid, done_reset, done_stops;
+    int   errors_plus, errors_minus, errors_pauses, errors_low, errors_mid, errors_reset, errors_stops;
 
     ref_phase_lane #(
         .LABEL      ("+100 ppm"),
@@ -498,15 +589,21 @@ module ref_phase_tb;
         .RESET_CYCLES (25000)
     ) reset (.done(done_reset), .errors(errors_reset));
 
+    ref_phase_lane #(
+        .LABEL      ("long stops"),
+        .MODE       (ref_phase_modes::LONG_STOP),
+        .PPM        (-60.0)
+    ) stops (.done(done_stops), .errors(errors_stops));
+
     initial begin
         $timeformat(-9, 0, " ns", 12);
         wait (done_plus === 1'b1 && done_minus === 1'b1 && done_pauses === 1'b1
-              && done_low === 1'b1 && done_mid === 1'b1 && done_reset === 1'b1);
-        if (errors_plus + errors_minus + errors_pauses + errors_low + errors_mid + errors_reset == 0)
+              && done_low === 1'b1 && done_mid === 1'b1 && done_reset === 1'b1 && done_stops === 1'b1);
+        if (errors_plus + errors_minus + errors_pauses + errors_low + errors_mid + errors_reset + errors_stops == 0)
             $display("TEST PASSED");
         else
             $display("TEST FAILED with %0d errors",
-                     errors_plus + errors_minus + errors_pauses + errors_low + errors_mid + errors_reset);
+                     errors_plus + errors_minus + errors_pauses + errors_low + errors_mid + errors_reset + errors_stops);
         $finish;
     end
 

@@ -77,7 +77,7 @@ echo "PASS: testbenches, Verilator"
 # Each line: file, text to find, replacement. The testbench must fail on each.
 mutants=(
     "control_bridge_dp.v|if (!request_seen) begin|if (1'b1) begin"
-    "control_ref_monitor.v|if (sync_pulse && !target)|if (sync_pulse)"
+    "control_ref_monitor.v|if (sync_pulse && !target && state != START)|if (sync_pulse && state != START)"
     "control_ref_monitor.v|link_pll_rst <= 1'b1;\n                    ref_present  <= 1'b0;\n                    losses|link_pll_rst <= 1'b0;\n                    ref_present  <= 1'b0;\n                    losses"
     "control_ref_monitor.v|RETURN_WINDOWS = 5'd16|RETURN_WINDOWS = 5'd1"
     "control_host_spi.v|LOAD_BIT = 7'd64|LOAD_BIT = 7'd63"
@@ -94,11 +94,22 @@ mutants=(
     "control_regs.v|if (host_turn && !rx_collision) begin|if (host_turn) begin"
     "control_regs.v|read_unfolded <= {1'b0, fold_holds} + {1'b0, count_waits};|read_unfolded <= {1'b0, count_waits};"
     "control_ref_monitor.v|reg [29:0] phase_step0 = 30'd0;\n    reg [29:0] phase_step1 = 30'd0;\n    reg [29:0] phase_step2 = 30'd0;\n    reg [29:0] phase_step3 = 30'd0;|reg [27:0] phase_step0 = 28'd0;\n    reg [27:0] phase_step1 = 28'd0;\n    reg [27:0] phase_step2 = 28'd0;\n    reg [27:0] phase_step3 = 28'd0;"
-    "control_ref_monitor.v|reg [5:0]  phase_gap   = 6'd0;|reg [2:0]  phase_gap   = 3'd0;"
+    "control_ref_monitor.v|reg [27:0] phase_gap   = 28'd0;|reg [2:0]  phase_gap   = 3'd0;"
     "control_ref_monitor.v|assign ref_phase = {phase_checked, 2'b00};|assign ref_phase = {phase_sum, 2'b00};"
-    "control_ref_monitor.v|if (window_end && window_good)\n            phase_checked|if (window_end)\n            phase_checked"
+    "control_ref_monitor.v|if (window_end && window_good && pending_even)\n            phase_checked|if (window_end && pending_even)\n            phase_checked"
     "control_ref_monitor.v|            phase_pending <= phase_sum;|            if (!rst) phase_pending <= phase_sum;"
     "control_sync.v|meta  = {WIDTH{1'b0}};\n    (* async_reg = \"true\" *) reg [WIDTH-1:0] level = {WIDTH{1'b0}};|meta;\n    (* async_reg = \"true\" *) reg [WIDTH-1:0] level;"
+
+    # Epoch across a dp reset, D across a long stop, sync jump
+    "control_ref_monitor.v|            ref_present  <= 1'b0;\n            losses       <= 32'd0;|            ref_present  <= 1'b0;\n            epoch_valid  <= 1'b0;\n            losses       <= 32'd0;"
+    "control_ref_monitor.v|                        target      <= 1'b1;\n                        epoch_valid <= 1'b0;|                        target      <= 1'b1;"
+    "control_ref_monitor.v|                    if (window_good && !local_seen) begin\n                        state       <= SETTLE;|                    if (window_good && !local_seen) begin\n                        epoch_valid <= 1'b1;\n                        state       <= SETTLE;"
+    "control_ref_monitor.v|reg [27:0] phase_gap   = 28'd0;|reg [5:0]  phase_gap   = 6'd0;"
+    "control_ref_monitor.v|<= span_known;|<= 1'b1;"
+    "control_ref_monitor.v|sync_span <= sync_edge ? 28'd1 : sync_span + 28'd1;|sync_span <= sync_edge ? 28'd0 : sync_span + 28'd1;"
+    "control_ref_monitor.v|            sync_reached  <= sync_span;|            sync_reached  <= {12'd0, sync_span[15:0]};"
+    "control_ref_monitor.v|{sync_count_taken[25:0], 6'd0}|{sync_count_taken[26:0], 5'd0}"
+    "control_ref_monitor.v|        sync_seen <= sync_take;|        sync_seen <= sync_take && !rst;"
 )
 
 missed=0

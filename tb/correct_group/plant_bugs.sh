@@ -100,14 +100,28 @@ plant epoch_base      "(!job_base || !job_base_same)"             "!job_base"
 plant old_base_rule   "(!job_base || !job_base_same)"             "(!job_same_epoch || (!job_offset \&\& !job_base))"
 plant hit_epoch       " \&\& word_data\[14:8\] == offset_epoch\[7 \* word_tile +: 7\];"  ";"
 
-# Tile phase P, D at the loss and the jump J
-plant no_jump         "capture_term <= fall_phase + (job_jump ? jump : 32'd0);"  "capture_term <= fall_phase;"
-plant phase_holdover  "job_phase_write <= epoch_valid;"           "job_phase_write <= 1'b1;"
-plant loss_phase      "if (epoch_valid \&\& !settling)$"           "if (1'b1)"
-plant phase_kept      "phase_valid_next\[m\]   = (base_capture \&\& job_tile == m\[1:0\]) ? 1'b0 :"  "phase_valid_next[m]   = 1'b0 ? 1'b0 :"
-plant jump_every_tile "jump_owed\[m\]          = jump_valid \&\& offset_epoch\[7 \* m +: 7\] == jump_from;"  "jump_owed[m]          = jump_valid;"
-plant jump_epoch      "<= (job_phased \&\& job_jump) ? jump_to :"   "<= 1'b0 ? jump_to :"
-plant jump_settling   "epoch_valid \&\& !settling \&\& job_epoch"    "epoch_valid \&\& job_epoch"
+# Tile phase P, D and S at the loss
+plant phase_holdover  "job_phase_write <= epoch_valid \&\& !job_untimed \&\& job_sum_known;"  "job_phase_write <= job_sum_known;"
+plant loss_phase      "if (epoch_valid \&\& !settling) begin"      "if (1'b1) begin"
+plant holdover_mark   "job_phase_write <= epoch_valid \&\& !job_untimed \&\& job_sum_known;"  "job_phase_write <= epoch_valid \&\& job_sum_known;"
+plant phase_spent     "= !sum_restart \&\& (phase_valid\[m\]"      "= !sum_restart \&\& !(base_capture \&\& job_tile == m[1:0]) \&\& (phase_valid[m]"
+plant capture_sum     "capture_term <= fall_phase + fall_sum;"     "capture_term <= fall_phase;"
+plant capture_epoch   "job_phased ? fall_epoch :"                  "1'b0 ? fall_epoch :"
+plant fall_previous   "fall_sum   <= sum_now_known ? sum_now : sum_prev;"  "fall_sum   <= sum_now;"
+plant fall_epoch      "fall_epoch <= sum_now_known ? epoch_now : epoch_now - 7'd1;"  "fall_epoch <= epoch_now;"
+
+# Sync sums and the current epoch
+plant sum_jump        "sum_now        <= sum_now + sync_jump;"     "sum_now        <= sum_now;"
+plant known_ignored   "sum_now_known  <= sum_pulse_known;"         "sum_now_known  <= 1'b1;"
+plant sum_class       "(mark_previous \&\& sum_prev_known) ? sum_prev :"  "(mark_previous \&\& sum_prev_known) ? sum_now :"
+plant previous_none   "job_sum_known   <= mark_current ? sum_now_known : mark_previous \&\& sum_prev_known;"  "job_sum_known   <= mark_current ? sum_now_known : 1'b0;"
+plant sum_taken       "sum_now       <= job_phase_new - job_phase_old;"  "sum_now       <= job_phase_new;"
+plant take_settling   "job_learn       <= epoch_valid \&\& !job_untimed \&\& !settling \&\&"  "job_learn       <= epoch_valid \&\& !job_untimed \&\&"
+plant no_restart      "= !sum_restart \&\& (phase_valid\[m\]"      "= (phase_valid[m]"
+plant no_strobe       "job_strobed <= 1'b1;"                       "job_strobed <= 1'b0;"
+plant late_strobe     "job_strobed <= sum_pulse || sum_pulse_last;"  "job_strobed <= sum_pulse;"
+plant no_ahead        "(sync_seen || (step_taken \&\& mark_ahead"   "(sync_seen || (1'b0 \&\& mark_ahead"
+plant epoch_learn     "epoch_now       <= job_epoch;"              "epoch_now       <= job_epoch + 7'd1;"
 
 wait
 for name in $names; do

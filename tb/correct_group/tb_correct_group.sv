@@ -25,6 +25,9 @@ module tb_correct_group;
     reg  [3:0]   rx_aligned  = 4'hF;
     reg          epoch_valid = 1'b1;
     reg  [31:0]  ref_phase   = 32'd0;
+    reg          sync_seen   = 1'b0;
+    reg  [31:0]  sync_jump   = 32'd0;
+    reg          sync_known  = 1'b0;
     wire [3:0]   hit_wr;
     wire [431:0] hit_wdata;
     reg  [3:0]   hit_room    = 4'd0;
@@ -43,6 +46,9 @@ module tb_correct_group;
         .rx_aligned  (rx_aligned),
         .epoch_valid (epoch_valid),
         .ref_phase   (ref_phase),
+        .sync_seen   (sync_seen),
+        .sync_jump   (sync_jump),
+        .sync_known  (sync_known),
         .hit_wr      (hit_wr),
         .hit_wdata   (hit_wdata),
         .hit_room    (hit_room),
@@ -251,21 +257,50 @@ module tb_correct_group;
     bit        phase_known  [4];
     bit [31:0] mark_phase   [4];
     bit        owed         [4];
+    bit        capture_phased [4];
     bit [27:0] stored_hold  [4];
     bit        epoch_before = 1;
 
-    // group state: the jump of P at a sync pulse and 16 D at the loss
-    bit        jump_valid = 0;
-    bit [31:0] jump;
-    bit [6:0]  jump_source;
-    bit [6:0]  jump_target;
-    bit [31:0] loss_phase = 32'd0;
-    bit [31:0] valid_phase = 32'd0;
-    bit        settling = 0;
-    bit [31:0] eager_base [4];
-    bit        eager_phase [4];
+    // group state: sync sums of the current epoch and the one before it
+    bit [31:0] sum_now         = 32'd0;
+    bit        sum_now_known   = 1;
+    bit [31:0] sum_prev        = 32'd0;
+    bit        sum_prev_known  = 0;
+    bit [6:0]  epoch_now       = 7'd0;
+    bit        epoch_now_known = 0;
+
+    // The group acts on a sync pulse in the cycle after sync_seen, and on a
+    // mark one epoch ahead in the cycle after its step 1
+    bit        group_pulse      = 0;
+    bit        group_pulse_last = 0;
+    bit        group_known      = 0;
+    bit        group_flag       = 0;
+    bit        group_from_sync  = 0;
+    bit        group_missed     = 0;
+
+    // 16 D, S and its epoch at the loss, held while captures are owed
+    bit [31:0] loss_phase     = 32'd0;
+    bit [31:0] loss_sum       = 32'd0;
+    bit [6:0]  loss_sum_epoch = 7'd0;
+    bit        loss_sum_old   = 0;
+    bit [31:0] valid_phase    = 32'd0;
+    bit [31:0] valid_sum      = 32'd0;
+    bit        settling       = 0;
+    bit [31:0] eager_base  [4];
     bit [31:0] loss_offset [4];
     bit [6:0]  loss_epoch  [4];
+
+    // mark job from step 1 to its P write step
+    bit        job_open = 0;
+    bit [31:0] job_sum;
+    bit        job_sum_known;
+    bit        job_current;
+    bit        job_phased;
+    bit [31:0] job_phase_old;
+    bit [31:0] job_phase_new;
+    bit        job_strobed;
+    bit        job_write;
+    bit        job_take;
     int        word_count [4];
     longint    head_cycle [4];
     bit        head_before [4];
@@ -472,31 +507,77 @@ module tb_correct_group;
                     stalls[t]++;
         end
 
-        // The offsets run on through a reset. Besides the O write, the
-        // reference takes from the design the cycle of step 1, which samples
-        // D, and the cycles of the captures owed since an epoch loss.
+        // The offsets and sums run on through a reset. Besides the O write,
+        // the reference takes from the design the cycles of step 1, which
+        // samples D and S, of the P write step, and of the read and the end
+        // of each capture owed since an epoch loss.
         begin
-            bit fell, learned, any_owed;
-            fell    = 0;
-            learned = 0;
+            bit        fell, learned, step_pulse, any_owed, start_known, start_phased, pulse;
+            bit [31:0] start_sum;
+            bit [6:0]  start_epoch;
+            fell       = 0;
+            learned    = 0;
+            step_pulse = 0;
+            pulse      = group_pulse;
+            start_phased = phase_known[0] || phase_known[1] || phase_known[2] || phase_known[3];
 
-            if (!dp_rst && dut.sequencer == dut.SEQ_STEP && !cfg_rd)
-                mark_phase[dut.job_tile] = ref_phase;
+            // S at the loss follows the sums as they were at the cycle start
+            start_known = sum_now_known;
+            start_sum   = sum_now_known ? sum_now : sum_prev;
+            start_epoch = sum_now_known ? epoch_now : epoch_now - 7'd1;
 
-            // capture of O0 from P and D at the loss, or from O without P
+            // step 1: D, S of the mark's epoch and P of the tile
+            if (!dp_rst && dut.sequencer == dut.SEQ_STEP && !cfg_rd) begin
+                int       t;
+                bit [6:0] epoch;
+                bit       previous, ahead;
+                t             = dut.job_tile;
+                epoch         = current[t].tag[6:0];
+                job_current   = !epoch_now_known || epoch == epoch_now;
+                previous      = epoch_now_known && epoch == epoch_now - 7'd1;
+                ahead         = epoch_now_known && epoch == epoch_now + 7'd1;
+                job_sum_known = job_current ? sum_now_known : previous && sum_prev_known;
+                job_sum       = !job_sum_known ? 32'd0 : job_current ? sum_now : sum_prev;
+                job_phased    = phase_known[t];
+                job_phase_old = phase[t];
+                job_strobed   = pulse || group_pulse_last;
+                job_open      = 1;
+                if (group_pulse_last)
+                    seen_pulse_before_step++;
+                mark_phase[t] = ref_phase;
+                if (trace_file != 0)
+                    $fdisplay(trace_file, "B %0d %0d %0d", t, epoch, cycle);
+                if (!epoch_now_known) begin
+                    epoch_now       = epoch;
+                    epoch_now_known = 1;
+                    learned         = 1;
+                end else if (ahead && !pulse && !group_pulse_last) begin
+                    // a mark one epoch ahead stands for a missed pulse
+                    step_pulse = 1;
+                    seen_mark_ahead++;
+                end
+            end
+
+            // capture of O0 from P, D and S at the loss, or from O without P
+            if (!dp_rst && dut.sequencer == dut.SEQ_CAP_READ && !cfg_rd) begin
+                capture_phased[dut.job_tile] = phase_known[dut.job_tile];
+                if (trace_file != 0)
+                    $fdisplay(trace_file, "R %0d", dut.job_tile);
+            end
+
             if (!dp_rst && dut.sequencer == dut.SEQ_CAP_HOLD) begin
                 int t;
-                bit with_jump;
                 t = dut.job_tile;
                 if (!owed[t])
                     fail($sformatf("tile %0d: capture without an epoch loss", t));
-                with_jump = phase_known[t] && jump_valid && loss_epoch[t] == jump_source;
-                if (phase_known[t]) begin
-                    base[t]       = phase[t] + loss_phase + (with_jump ? jump : 32'd0);
-                    base_epoch[t] = with_jump ? jump_target : loss_epoch[t];
+                if (capture_phased[t]) begin
+                    base[t]       = phase[t] + loss_phase + loss_sum;
+                    base_epoch[t] = loss_sum_epoch;
                     seen_phase_capture++;
-                    if (with_jump)
-                        seen_jump_capture++;
+                    if (loss_sum_epoch != loss_epoch[t])
+                        seen_epoch_capture++;
+                    if (loss_sum_old)
+                        seen_old_sum_capture++;
                     if (!offset_known[t])
                         seen_down_capture++;
                     if (ref_phase != loss_phase)
@@ -509,7 +590,6 @@ module tb_correct_group;
                 if (base[t] != eager_base[t])
                     seen_late_capture++;
                 base_known[t]  = 1;
-                phase_known[t] = 0;
                 owed[t]        = 0;
                 stored_hold[t] = 28'd0;
                 if (trace_file != 0)
@@ -526,16 +606,11 @@ module tb_correct_group;
                         owed[t]        = 1;
                         loss_offset[t] = offset[t];
                         loss_epoch[t]  = offset_epoch[t];
-                        if (eager_phase[t])
-                            eager_base[t] = phase[t] + valid_phase +
-                                            ((jump_valid && offset_epoch[t] == jump_source) ? jump : 32'd0);
-                        else
-                            eager_base[t] = offset[t];
+                        eager_base[t]  = phase_known[t] ? phase[t] + valid_phase + valid_sum : offset[t];
                     end
-                    eager_phase[t] = 0;
                 end
                 if (trace_file != 0)
-                    $fdisplay(trace_file, "F %0d", loss_phase);
+                    $fdisplay(trace_file, "F %0d %0d", loss_phase, cycle);
             end
             epoch_before = epoch_valid;
 
@@ -549,10 +624,12 @@ module tb_correct_group;
                 known     = offset_known[t];
                 new_epoch = current[t].tag[6:0] != offset_epoch[t];
                 if (trace_file != 0)
-                    $fdisplay(trace_file, "M %0d %0d %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
-                              epoch_valid, current[t].tag[6:0], mark_phase[t]);
+                    $fdisplay(trace_file, "M %0d %0d %0d %0d %0d %0d %0d", t, current[t].coarse[27:0], mark_time[t],
+                              epoch_valid, current[t].tag[6:0], mark_phase[t], current_untimed[t]);
                 if (!current[t].mark)
                     fail("offset written without a time mark");
+                if (!job_open)
+                    fail("offset written without step 1");
                 if (dut.mark_time != mark_time[t][27:2])
                     fail($sformatf("tile %0d: L stamp %0d, expected %0d", t, dut.mark_time, mark_time[t][27:2]));
                 if (known && !new_epoch) begin
@@ -575,29 +652,18 @@ module tb_correct_group;
                     base_epoch[t] = current[t].tag[6:0];
                 end
 
-                // P of a valid epoch, and the jump from the first mark of the
-                // epoch after that of O
-                if (epoch_valid) begin
-                    bit [31:0] new_phase;
-                    new_phase = offset[t] - mark_phase[t];
-                    if (settling && current[t].tag[6:0] == offset_epoch[t] + 7'd1 && known && phase_known[t])
-                        seen_jump_blocked++;
-                    if (!settling && current[t].tag[6:0] == offset_epoch[t] + 7'd1 && known && phase_known[t] &&
-                        !(jump_valid && jump_target == current[t].tag[6:0])) begin
-                        jump        = new_phase - phase[t];
-                        jump_source = offset_epoch[t];
-                        jump_target = current[t].tag[6:0];
-                        jump_valid  = 1;
-                        learned     = 1;
-                        seen_jump_learned++;
-                        if (trace_file != 0)
-                            $fdisplay(trace_file, "J %0d %0d %0d", jump, jump_source, jump_target);
-                    end
-                    phase[t]       = new_phase;
-                    phase_known[t] = 1;
-                    eager_phase[t] = 1;
-                    seen_phase_write++;
-                end
+                // P of a valid epoch when S of the mark's epoch is known, or
+                // else S of the current epoch from a tile with a P
+                job_phase_new = offset[t] - mark_phase[t] - job_sum;
+                job_write     = epoch_valid && !current_untimed[t] && job_sum_known;
+                job_take      = epoch_valid && !current_untimed[t] && !settling && job_current && !job_sum_known &&
+                                job_phased;
+                if (epoch_valid && !current_untimed[t] && settling && job_current && !job_sum_known && job_phased)
+                    seen_take_blocked++;
+                if (epoch_valid && !current_untimed[t] && !job_sum_known && !job_current)
+                    seen_mark_no_sum++;
+                if (epoch_valid && current_untimed[t] && job_sum_known)
+                    seen_holdover_mark++;
 
                 // a job that wrote O owes its holdover offset, also through a reset
                 stored_hold[t] = drift_periods(offset[t], base[t]);
@@ -610,15 +676,90 @@ module tb_correct_group;
                 offset_epoch[t] = current[t].tag[6:0];
             end
 
-            // D at the loss follows D while the epoch is valid and no capture
-            // is owed, and the jump is dropped with the last capture
+            // P write step. A pulse since step 1 stops the P write and the
+            // taking of S, and a pulse in this cycle stops the taking of S.
+            if (dut.sequencer == dut.SEQ_WRITE_P) begin
+                int t;
+                t = dut.job_tile;
+                if (!job_open)
+                    fail("P step without step 1");
+                if (trace_file != 0)
+                    $fdisplay(trace_file, "W %0d %0d %0d", t, pulse, cycle);
+                if (job_strobed) begin
+                    if (job_write || job_take)
+                        seen_job_stopped++;
+                end else begin
+                    if (job_write) begin
+                        phase[t]       = job_phase_new;
+                        phase_known[t] = 1;
+                        seen_phase_write++;
+                        if (!job_current)
+                            seen_previous_phase++;
+                    end
+                    if (job_take && !pulse) begin
+                        sum_now       = job_phase_new - job_phase_old;
+                        sum_now_known = 1;
+                        seen_sum_taken++;
+                    end
+                end
+                job_open = 0;
+            end
+
+            // sync pulse: the current sum moves to the one before and takes
+            // the jump, and a pulse while S is unknown clears every P. A
+            // pulse of unknown N that finds no P restarts the sum at once.
+            if (pulse) begin
+                if (sum_now_known && !group_known && !start_phased) begin
+                    sum_prev_known = 0;
+                    seen_empty_restart++;
+                end else if (sum_now_known) begin
+                    sum_prev       = sum_now;
+                    sum_prev_known = 1;
+                    sum_now        = sum_now + sync_jump;
+                    sum_now_known  = group_known;
+                end else begin
+                    sum_prev_known = 0;
+                    sum_now_known  = 1;
+                    for (int t = 0; t < 4; t++) begin
+                        if (phase_known[t])
+                            seen_restart++;
+                        phase_known[t] = 0;
+                    end
+                end
+                if (epoch_now_known && !learned)
+                    epoch_now = epoch_now + 7'd1;
+                if (job_open)
+                    job_strobed = 1;
+                if (dp_rst)
+                    seen_pulse_in_reset++;
+                if (group_from_sync && trace_file != 0)
+                    $fdisplay(trace_file, "S %0d %0d %0d", sync_jump, group_flag, cycle);
+            end
+
+            // After a missed pulse the next count spans two epochs
+            group_pulse_last = pulse;
+            group_pulse      = sync_seen || step_pulse;
+            group_known      = sync_seen && sync_known && !group_missed;
+            group_flag       = sync_known;
+            group_from_sync  = sync_seen;
+            if (sync_seen)
+                group_missed = 0;
+            else if (step_pulse)
+                group_missed = 1;
+
+            // D, S and the current epoch at the loss follow while the epoch
+            // is valid and no capture is owed
             any_owed = owed[0] || owed[1] || owed[2] || owed[3];
-            if (settling && !any_owed && !learned)
-                jump_valid = 0;
-            if (epoch_valid)
+            if (epoch_valid) begin
                 valid_phase = ref_phase;
-            if (epoch_valid && !settling)
-                loss_phase = ref_phase;
+                valid_sum   = start_sum;
+            end
+            if (epoch_valid && !settling) begin
+                loss_phase     = ref_phase;
+                loss_sum       = start_sum;
+                loss_sum_epoch = start_epoch;
+                loss_sum_old   = !start_known;
+            end
             settling = fell || any_owed;
 
             // alignment loss keeps the sequence state and the last O
@@ -694,32 +835,42 @@ module tb_correct_group;
     // =========================================================================
     // Coverage of rare paths
     // =========================================================================
-    longint seen_untimed_offset = 0;
-    longint seen_capture_in_job = 0;
-    longint seen_capture_job    = 0;
-    longint seen_stale_offset   = 0;
-    longint seen_base_rule      = 0;
-    longint seen_gain_steal     = 0;
-    longint seen_port_conflict  = 0;
-    longint seen_stall          = 0;
-    longint seen_lost_event     = 0;
-    longint seen_base_dropped   = 0;
-    longint seen_write_race     = 0;
-    longint seen_held_base      = 0;
-    longint seen_job_in_reset   = 0;
-    longint seen_fresh_read     = 0;
-    longint seen_epoch_load     = 0;
-    longint seen_epoch_base     = 0;
-    longint seen_new_epoch_hit  = 0;
-    longint seen_phase_write    = 0;
-    longint seen_jump_learned   = 0;
-    longint seen_phase_capture  = 0;
-    longint seen_jump_capture   = 0;
-    longint seen_plain_capture  = 0;
-    longint seen_down_capture   = 0;
-    longint seen_held_phase     = 0;
-    longint seen_phase_step     = 0;
-    longint seen_jump_blocked   = 0;
+    longint seen_untimed_offset    = 0;
+    longint seen_capture_in_job    = 0;
+    longint seen_capture_job       = 0;
+    longint seen_stale_offset      = 0;
+    longint seen_base_rule         = 0;
+    longint seen_gain_steal        = 0;
+    longint seen_port_conflict     = 0;
+    longint seen_stall             = 0;
+    longint seen_lost_event        = 0;
+    longint seen_base_dropped      = 0;
+    longint seen_write_race        = 0;
+    longint seen_held_base         = 0;
+    longint seen_job_in_reset      = 0;
+    longint seen_fresh_read        = 0;
+    longint seen_epoch_load        = 0;
+    longint seen_epoch_base        = 0;
+    longint seen_new_epoch_hit     = 0;
+    longint seen_phase_write       = 0;
+    longint seen_phase_capture     = 0;
+    longint seen_plain_capture     = 0;
+    longint seen_down_capture      = 0;
+    longint seen_held_phase        = 0;
+    longint seen_phase_step        = 0;
+    longint seen_sum_taken         = 0;
+    longint seen_take_blocked      = 0;
+    longint seen_previous_phase    = 0;
+    longint seen_mark_no_sum       = 0;
+    longint seen_job_stopped       = 0;
+    longint seen_restart           = 0;
+    longint seen_mark_ahead        = 0;
+    longint seen_epoch_capture     = 0;
+    longint seen_old_sum_capture   = 0;
+    longint seen_pulse_in_reset    = 0;
+    longint seen_pulse_before_step = 0;
+    longint seen_empty_restart     = 0;
+    longint seen_holdover_mark     = 0;
 
     // Results that differ from O0 taken at the loss itself or from the
     // offset of O - O0. They are counted, not failed.
@@ -780,12 +931,20 @@ module tb_correct_group;
         $display("coverage: O loaded at a new epoch %0d, O0 loaded at a new epoch %0d",
                  seen_epoch_load, seen_epoch_base);
         $display("coverage: untimed hits of an epoch that O has not seen %0d", seen_new_epoch_hit);
-        $display("coverage: P written %0d, steps of D in a valid epoch %0d, jumps measured %0d",
-                 seen_phase_write, seen_phase_step, seen_jump_learned);
-        $display("coverage: captures from P %0d, with the jump %0d, of a tile whose link is down %0d",
-                 seen_phase_capture, seen_jump_capture, seen_down_capture);
-        $display("coverage: captures from O %0d, captures after D moved on from the loss %0d, jumps held off %0d",
-                 seen_plain_capture, seen_held_phase, seen_jump_blocked);
+        $display("coverage: P written %0d, of a mark of the epoch before %0d, steps of D in a valid epoch %0d",
+                 seen_phase_write, seen_previous_phase, seen_phase_step);
+        $display("coverage: S taken from a mark %0d, held off by owed captures %0d, valid marks without S %0d",
+                 seen_sum_taken, seen_take_blocked, seen_mark_no_sum);
+        $display("coverage: P writes or S taking stopped by a pulse %0d, P cleared by a pulse without S %0d",
+                 seen_job_stopped, seen_restart);
+        $display("coverage: sums restarted by a pulse of unknown N without P %0d, valid holdover marks without P %0d",
+                 seen_empty_restart, seen_holdover_mark);
+        $display("coverage: marks one epoch ahead %0d, pulses in a dp reset %0d, in the cycle before step 1 %0d",
+                 seen_mark_ahead, seen_pulse_in_reset, seen_pulse_before_step);
+        $display("coverage: captures from P %0d, into another epoch than O %0d, with S of the epoch before %0d",
+                 seen_phase_capture, seen_epoch_capture, seen_old_sum_capture);
+        $display("coverage: captures of a tile whose link is down %0d, from O %0d, after D moved on from the loss %0d",
+                 seen_down_capture, seen_plain_capture, seen_held_phase);
         $display("other rule: untimed hits that take the zero of a capture %0d, captures unlike O0 at the loss %0d, O0 from a filtered O %0d",
                  seen_zero_after_loss, seen_late_capture, seen_filtered_base);
         checks++;
@@ -793,9 +952,12 @@ module tb_correct_group;
             seen_base_rule == 0 || seen_gain_steal == 0 || seen_port_conflict == 0 ||
             seen_stall == 0 || seen_lost_event == 0 || seen_base_dropped == 0 || seen_write_race == 0 ||
             seen_held_base == 0 || seen_job_in_reset == 0 || seen_fresh_read == 0 || seen_epoch_load == 0 ||
-            seen_epoch_base == 0 || seen_phase_write == 0 || seen_phase_step == 0 || seen_jump_learned == 0 ||
-            seen_phase_capture == 0 || seen_jump_capture == 0 || seen_plain_capture == 0 ||
-            seen_down_capture == 0 || seen_held_phase == 0 || seen_jump_blocked == 0)
+            seen_epoch_base == 0 || seen_phase_write == 0 || seen_phase_step == 0 ||
+            seen_previous_phase == 0 || seen_sum_taken == 0 || seen_take_blocked == 0 ||
+            seen_mark_no_sum == 0 || seen_job_stopped == 0 || seen_restart == 0 || seen_mark_ahead == 0 ||
+            seen_pulse_in_reset == 0 || seen_pulse_before_step == 0 || seen_phase_capture == 0 ||
+            seen_epoch_capture == 0 || seen_old_sum_capture == 0 || seen_down_capture == 0 ||
+            seen_plain_capture == 0 || seen_held_phase == 0 || seen_empty_restart == 0 || seen_holdover_mark == 0)
             fail("a rare path was not exercised");
     endtask
 
@@ -931,6 +1093,63 @@ module tb_correct_group;
         end
     endtask
 
+    // =========================================================================
+    // Sync pulses
+    // =========================================================================
+    // Tiles that follow the reference count reference periods from
+    // count_start on, starting at count_origin. From its own_start cycle a
+    // tile in holdover runs at its own rate instead.
+    longint count_origin = 0;
+    longint count_start  = 0;
+    longint own_start [4] = '{-1, -1, -1, -1};
+    real    own_time  [4];
+    int     own_ppm   [4];
+    longint sync_count = 0;
+    longint sync_cycle = 0;
+
+    // Every tile restarts its coarse count at a sync pulse, leaves holdover
+    // and advances its epoch. The group sees the pulse with the jump -80 N,
+    // N being the count that the tiles reached, unless seen is clear. With
+    // at_once the pulse is driven from the current falling edge.
+    task automatic sync_pulse(input bit known = 1'b1, input longint periods = -1, input bit seen = 1'b1,
+                              input bit at_once = 1'b0);
+        if (!at_once)
+            @(negedge dp_clk);
+        sync_count   = (periods >= 0) ? periods : count_origin + reference_ticks() - count_start;
+        count_origin = 0;
+        count_start  = reference_ticks();
+        sync_cycle   = cycle;
+        for (int t = 0; t < 4; t++) begin
+            own_start[t] = -1;
+            tile_time[t] = 32'd1000 + 32'(t * 7);
+        end
+        epoch_tag = epoch_tag + 7'd1;
+        if (seen) begin
+            sync_seen  = 1'b1;
+            sync_jump  = 32'(-80 * sync_count);
+            sync_known = known;
+        end
+        @(negedge dp_clk);
+        sync_seen = 1'b0;
+    endtask
+
+    // A pulse of the random phases. One in six has an unknown N and one in
+    // ten does not reach the group. A quarter come while a mark job runs and
+    // another quarter as a mark's first word is read, up to step 1.
+    task automatic random_pulse();
+        int choice, waited;
+        choice = $urandom_range(3);
+        waited = 0;
+        if (choice < 2) begin
+            do begin
+                @(negedge dp_clk);
+                waited++;
+            end while (waited < 400 && !(choice == 0 ? dut.sequencer == dut.SEQ_READ_O :
+                                         dut.word_valid && dut.word_mark && dut.word_number == 4'd0));
+        end
+        sync_pulse($urandom_range(5) != 0, -1, $urandom_range(9) != 0, choice < 2);
+    endtask
+
     // Levels change at the falling edge, away from the edge that samples them
     task automatic set_epoch(input bit value);
         @(negedge dp_clk);
@@ -967,7 +1186,7 @@ module tb_correct_group;
         repeat (3000) @(posedge dp_clk);
         set_epoch(1'b1);
         holdover_tag = '{0, 0, 0, 0};
-        epoch_tag    = epoch_tag + 7'd1;
+        sync_pulse();
     endtask
 
     // Every return of the epoch comes with a sync pulse, so the epoch
@@ -976,16 +1195,17 @@ module tb_correct_group;
         for (int i = 0; i < 40; i++) begin
             repeat ($urandom_range(20, 300)) @(posedge dp_clk);
             if (epoch_valid && $urandom_range(2) == 0) begin
-                epoch_tag = epoch_tag + 7'd1;
+                random_pulse();
                 repeat ($urandom_range(20, 300)) @(posedge dp_clk);
             end
             set_epoch(!epoch_valid);
             if (epoch_valid)
-                epoch_tag = epoch_tag + 7'd1;
+                random_pulse();
         end
-        if (!epoch_valid)
-            epoch_tag = epoch_tag + 7'd1;
-        set_epoch(1'b1);
+        if (!epoch_valid) begin
+            set_epoch(1'b1);
+            random_pulse();
+        end
     endtask
 
     task automatic alignment_drops();
@@ -1107,6 +1327,26 @@ module tb_correct_group;
             fail($sformatf("%s: holdover offset off the drift", label));
     endtask
 
+    // O0 of tile t as stored at the loss, against the O of its next mark
+    // less its drift since the loss. A first mark that loads O0 again would
+    // hide a wrong O0 from the offset, so this reads O0 before the mark.
+    task automatic expect_base(input int t, input longint loss, input string label, input real bound = 1.5);
+        reg [31:0] stored, loaded;
+        real       want, error;
+        wait_idle();
+        cfg_read(t, 16'h1006, stored);
+        follow_marks(4'(1 << t), 1);
+        wait_idle();
+        cfg_read(t, 16'h1005, loaded);
+        want  = 0.8e-6 * real'(own_ppm[t]) * real'(mark_stamp[t] - loss);
+        error = real'($signed(loaded - stored)) / 80.0 - want;
+        checks++;
+        $display("%s: O - O0 %.2f periods, drift %.2f periods", label, real'($signed(loaded - stored)) / 80.0,
+                 want);
+        if (error > bound || error < -bound)
+            fail($sformatf("%s: O0 off the drift", label));
+    endtask
+
     // A dp reset 20,000 cycles into a loss keeps L, O and O0, so the
     // offset of a drifting tile keeps following its drift.
     task automatic reset_in_holdover();
@@ -1158,8 +1398,9 @@ module tb_correct_group;
     endtask
 
     // Tile 2 sends no mark across two sync pulses, so the parity of its next
-    // mark is the old one. Its count restarts after 99,990,000 periods, the
-    // epoch is lost 100 marks later and the tile does not drift.
+    // mark is the old one. Its count restarts after 99,990,000 periods and
+    // again 1000 periods later, the epoch is lost 100 marks after that and
+    // the tile does not drift.
     task automatic two_syncs_without_mark();
         longint sync, loss;
         directed_start();
@@ -1172,9 +1413,11 @@ module tb_correct_group;
         end
         while (cycle < sync)
             @(posedge dp_clk);
-        epoch_tag = epoch_tag + 7'd2;
+        sync_pulse(1'b1, 99990000);
+        sync = sync_cycle;
         repeat (1250) @(posedge dp_clk);
-        sync = cycle;
+        sync_pulse(1'b1, (cycle * 4) / 5 - (sync * 4) / 5);
+        sync = sync_cycle;
         loss = -1;
         for (int n = 0; n < 130; n++) begin
             if (n == 100) begin
@@ -1189,9 +1432,9 @@ module tb_correct_group;
     endtask
 
     // Tile 1 drifts by 200 ppm for 500 us in holdover, then a sync pulse that
-    // the module ignores restarts its count in the next epoch. A hit of the
-    // new epoch read before the tile's first mark of that epoch takes no
-    // holdover offset, which the entry check compares.
+    // does not restore the epoch restarts its count in the next epoch. A hit
+    // of the new epoch read before the tile's first mark of that epoch takes
+    // no holdover offset, which the entry check compares.
     task automatic hit_before_first_mark();
         longint loss, sync;
         longint hits_before;
@@ -1209,8 +1452,8 @@ module tb_correct_group;
         end
         wait_idle();
         hits_before = seen_new_epoch_hit;
-        epoch_tag   = epoch_tag + 7'd1;
-        sync        = cycle;
+        sync_pulse();
+        sync = sync_cycle;
         repeat (250) @(posedge dp_clk);
         send_hit(1, sequence_number[1], {1'b0, epoch_tag}, 32'((cycle * 4) / 5 - (sync * 4) / 5));
         sequence_number[1]++;
@@ -1224,8 +1467,8 @@ module tb_correct_group;
     // Four tiles follow the reference with a mark every 1 us. A sync pulse
     // restarts their coarse counts from 46,330,724 in the next epoch, the
     // epoch is lost the given number of marks later, and the tiles then drift
-    // by +200, -200, +100 and -100 ppm. O0 must come from an O of the new
-    // epoch, also when the loss comes before the first mark of the new epoch.
+    // by +200, -200, +100 and -100 ppm. O0 must follow the drift from the
+    // loss, also when the loss comes before the first mark of the new epoch.
     task automatic sync_before_loss(input int after);
         longint sync, loss;
         int     ppm [4] = '{200, -200, 100, -100};
@@ -1239,7 +1482,7 @@ module tb_correct_group;
         loss = -1;
         for (int n = 0; n < 24 + after + 150; n++) begin
             if (n == 24)
-                epoch_tag = epoch_tag + 7'd1;
+                sync_pulse(1'b1, 46330724);
             if (n == 24 + after) begin
                 set_epoch(1'b0);
                 loss = cycle;
@@ -1334,12 +1577,6 @@ module tb_correct_group;
     // own ppm. A tile that changed its rate by as much as the reference
     // offset would bias the test, because the filter of O lags a steady
     // drift by 15 marks' worth, 0.3 periods at 200 ppm.
-    longint count_origin;
-    longint count_start;
-    longint own_start [4];
-    real    own_time  [4];
-    int     own_ppm   [4];
-
     function automatic longint follow_coarse(input int t);
         if (own_start[t] < 0)
             return count_origin + reference_ticks() - count_start;
@@ -1357,14 +1594,10 @@ module tb_correct_group;
         end
     endtask
 
-    task automatic follow_sync();
-        count_origin = 0;
-        count_start  = reference_ticks();
-        epoch_tag    = epoch_tag + 7'd1;
-    endtask
-
-    task automatic follow_loss(input int ppm [4], output longint loss);
-        set_epoch(1'b0);
+    task automatic follow_loss(input int ppm [4], output longint loss, input bit at_once = 1'b0);
+        if (!at_once)
+            @(negedge dp_clk);
+        epoch_valid = 1'b0;
         loss = cycle;
         for (int t = 0; t < 4; t++) begin
             own_time[t]  = reference_time();
@@ -1383,14 +1616,16 @@ module tb_correct_group;
         end
     endtask
 
-    // back-to-back hit frames of tiles 1 to 3, which hold off the captures
-    task automatic busy_hits(input int count);
+    // back-to-back hit frames, by default of tiles 1 to 3, which hold off
+    // the captures
+    task automatic busy_hits(input int count, input bit [3:0] mask = 4'b1110);
         for (int n = 0; n < count; n++)
-            for (int t = 1; t < 4; t++) begin
-                send_hit(t, sequence_number[t], {!epoch_valid, epoch_tag}, tile_time[t]);
-                sequence_number[t]++;
-                tile_time[t] += 40;
-            end
+            for (int t = 0; t < 4; t++)
+                if (mask[t]) begin
+                    send_hit(t, sequence_number[t], {!epoch_valid, epoch_tag}, tile_time[t]);
+                    sequence_number[t]++;
+                    tile_time[t] += 40;
+                end
     endtask
 
     // The reference runs 200 ppm fast against dp_clk, so D moves by 6
@@ -1418,11 +1653,9 @@ module tb_correct_group;
         directed_end();
     endtask
 
-    // Tile 2 is down across a sync pulse and the loss. The first mark of the
-    // new epoch from tile 0 measures J, which the capture of tile 2 adds, so
-    // tile 2 keeps its drift from the loss when it realigns 300 us later.
-    // J comes from one unfiltered mark, which can add a period, so tile 2
-    // is held to the specification's bound of 2 periods.
+    // Tile 2 is down across a sync pulse and the loss. The pulse carries N,
+    // so the capture of tile 2 adds S of the new epoch to its P, and tile 2
+    // keeps its drift from the loss when it realigns 300 us later.
     task automatic down_across_sync();
         longint loss;
         int     ppm [4] = '{100, -100, 50, 100};
@@ -1432,54 +1665,49 @@ module tb_correct_group;
         follow_marks(4'hF, 24);
         set_aligned(2, 1'b0);
         follow_marks(4'b1011, 8);
-        follow_sync();
+        sync_pulse();
         follow_marks(4'b1011, 24);
         follow_loss(ppm, loss);
         follow_marks(4'b1011, 300);
         set_aligned(2, 1'b1);
         follow_marks(4'hF, 8);
         for (int t = 0; t < 4; t++)
-            expect_drift(t, own_ppm[t], loss, $sformatf("link down across a sync pulse and a loss, tile %0d", t),
-                         (t == 2) ? 2.0 : 1.5);
+            expect_drift(t, own_ppm[t], loss, $sformatf("link down across a sync pulse and a loss, tile %0d", t));
         directed_end();
     endtask
 
-    // Tile 3 stays aligned but sends no mark across two sync pulses, so J
-    // starts from a later epoch than its O. Its O0 keeps the epoch of its
-    // P, and its first mark after the loss loads O0 again.
+    // Tile 3 stays aligned but sends no mark across two sync pulses. Its O0
+    // comes from its P and S at the loss and belongs to the current epoch,
+    // so its first mark after the loss leaves O0 as it is.
     task automatic silent_across_syncs();
-        longint loss, first;
+        longint loss;
         int     ppm [4] = '{100, -100, 50, 100};
         directed_start();
         reference_ppm = 200.0;
         follow_start(20000000);
         follow_marks(4'hF, 24);
-        follow_sync();
+        sync_pulse();
         follow_marks(4'b0111, 16);
-        follow_sync();
+        sync_pulse();
         follow_marks(4'b0111, 16);
         follow_loss(ppm, loss);
         follow_marks(4'b0111, 20);
 
-        follow_marks(4'b1000, 1);
-        wait_idle();
-        first = mark_stamp[3];
-        expect_read(3, 16'h1005, "offset", offset[3]);
-        expect_read(3, 16'h1006, "base", base[3]);
+        expect_base(3, loss, "silent across two sync pulses, tile 3 O0");
         checks++;
-        if (base[3] != offset[3])
-            fail("tile 3: O0 not loaded by its first mark of the new epoch");
+        if (base_epoch[3] != epoch_tag)
+            fail("tile 3: O0 not of the current epoch");
 
         follow_marks(4'hF, 40);
-        for (int t = 0; t < 3; t++)
+        for (int t = 0; t < 4; t++)
             expect_drift(t, own_ppm[t], loss, $sformatf("silent across two sync pulses, tile %0d", t));
-        expect_drift(3, own_ppm[3], first, "silent across two sync pulses, tile 3 from its first mark");
         directed_end();
     endtask
 
     // Tile 1 marks only in holdover after a loss. The epoch returns with a
     // sync pulse and falls again 20 us later, before tile 1 sends another
-    // mark, so without a P it takes O0 = O.
+    // mark. Its P from before the first loss is kept, so its O0 follows the
+    // reference at the second loss and not the O of its last holdover mark.
     task automatic no_phase_since_loss();
         longint loss;
         int     ppm [4] = '{0, 50, 0, 0};
@@ -1491,30 +1719,34 @@ module tb_correct_group;
         follow_marks(4'b0010, 24);
         wait_idle();
         set_epoch(1'b1);
-        follow_sync();
+        sync_pulse();
         repeat (2500) @(posedge dp_clk);
-        set_epoch(1'b0);
+        follow_loss(ppm, loss);
         wait_idle();
-        expect_read(1, 16'h1006, "base without P", offset[1]);
+        expect_read(1, 16'h1006, "base from the kept P", base[1]);
         checks++;
-        if (base[1] != offset[1])
-            fail("tile 1: O0 is not O after a loss without P");
+        if (base[1] == offset[1] || base_epoch[1] != epoch_tag)
+            fail("tile 1: O0 is not from P after a loss without marks since the return");
+        expect_base(1, loss, "P kept since before a loss, tile 1 O0");
+        follow_marks(4'b0010, 24);
+        expect_drift(1, own_ppm[1], loss, "P kept since before a loss, tile 1");
         directed_end();
     endtask
 
     // Tiles 1 to 3 send hit frames back to back across a loss, so their
     // captures wait. The epoch returns meanwhile, tile 0 makes its capture
-    // with its next mark and writes P again, and a sync pulse follows. The
-    // first mark of tile 0 in the new epoch must not measure J, which the
-    // captures of the other tiles would otherwise add.
-    task automatic jump_while_captures_owed();
-        longint loss, blocked_before;
+    // with its next mark and writes P again, and a sync pulse of unknown N
+    // follows. Tile 0's marks of the new epoch must not give S while the
+    // other captures are owed, so a loss after them takes S of the epoch
+    // before. Its first mark after the next return gives S.
+    task automatic sum_while_captures_owed();
+        longint loss, blocked_before, taken_before;
         int     ppm [4] = '{0, 0, 0, 0};
         directed_start();
         reference_ppm = 200.0;
         follow_start(12000000);
         follow_marks(4'hF, 24);
-        blocked_before = seen_jump_blocked;
+        blocked_before = seen_take_blocked;
         busy_hits(40);
         repeat (100) @(posedge dp_clk);
         follow_loss(ppm, loss);
@@ -1523,13 +1755,361 @@ module tb_correct_group;
         for (int t = 0; t < 4; t++)
             own_start[t] = -1;
         follow_marks(4'b0001, 2);
-        follow_sync();
+        sync_pulse(1'b0);
         follow_marks(4'b0001, 2);
         checks++;
-        if (seen_jump_blocked == blocked_before || !settling)
-            fail("no jump was held off by owed captures");
+        if (seen_take_blocked == blocked_before || !settling)
+            fail("S was not held off by owed captures");
         wait_idle();
-        check_registers("jump held off by owed captures");
+        check_registers("S held off by owed captures");
+
+        // a loss while S is still unknown takes S of the epoch before
+        follow_loss(ppm, loss);
+        wait_idle();
+        check_registers("loss with S held off");
+        set_epoch(1'b1);
+        for (int t = 0; t < 4; t++)
+            own_start[t] = -1;
+        taken_before = seen_sum_taken;
+        follow_marks(4'b0001, 1);
+        wait_idle();
+        checks++;
+        if (seen_sum_taken != taken_before + 1 || !sum_now_known)
+            fail("S not taken after the owed captures");
+        directed_end();
+    endtask
+
+    // Tile 2 goes down before a sync pulse of known N, and the epoch is lost
+    // 8 us after the pulse with no mark of any tile in between.
+    task automatic down_pulse_loss();
+        longint loss;
+        int     ppm [4] = '{100, -100, 50, -50};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(30000000);
+        follow_marks(4'hF, 24);
+        set_aligned(2, 1'b0);
+        follow_marks(4'b1011, 8);
+        sync_pulse();
+        repeat (1000) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1011, 300);
+        set_aligned(2, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("down across a pulse without marks, tile %0d", t));
+        directed_end();
+    endtask
+
+    // Two sync pulses pass 16 us apart after the last marks of every tile,
+    // tile 1 goes down between them, and the epoch is lost 8 us after the
+    // second.
+    task automatic two_pulses_before_loss();
+        longint loss;
+        int     ppm [4] = '{-100, 100, -50, 50};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(40000000);
+        follow_marks(4'hF, 24);
+        repeat (500) @(posedge dp_clk);
+        sync_pulse();
+        repeat (1000) @(posedge dp_clk);
+        set_aligned(1, 1'b0);
+        repeat (1000) @(posedge dp_clk);
+        sync_pulse();
+        repeat (1000) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        expect_base(0, loss, "two pulses between the last mark and a loss, tile 0 O0");
+        follow_marks(4'b1101, 300);
+        set_aligned(1, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("two pulses between the last mark and a loss, tile %0d", t));
+        directed_end();
+    endtask
+
+    // The epoch is lost soon after a sync pulse of known N, before any mark
+    // of the new epoch. A loss in the cycle after the pulse takes S of the
+    // epoch before, and the first marks of the new epoch load O0 again. A
+    // later loss takes S of the new epoch.
+    task automatic loss_after_pulse(input int delay);
+        longint loss;
+        bit     at_once;
+        int     ppm [4] = '{200, -100, 100, -200};
+        at_once = delay == 0;
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(35000000);
+        follow_marks(4'hF, 24);
+        repeat (100) @(posedge dp_clk);
+        sync_pulse();
+        repeat (delay) @(posedge dp_clk);
+        if (delay != 0)
+            @(negedge dp_clk);
+        follow_loss(ppm, loss, 1'b1);
+        wait_idle();
+        for (int t = 0; t < 4; t++) begin
+            checks++;
+            if (base_epoch[t] != (at_once ? epoch_tag - 7'd1 : epoch_tag))
+                fail($sformatf("tile %0d: O0 of epoch %0d after a loss %0d cycles after a pulse", t,
+                               base_epoch[t], delay));
+        end
+        follow_marks(4'hF, 150);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("loss %0d cycles after a pulse, tile %0d", delay, t));
+        directed_end();
+    endtask
+
+    // A sync pulse of unknown N. The first mark of the new epoch, from tile
+    // 0, gives S, and the other tiles store P with it. Tile 3 is down from
+    // before the pulse to after the loss, so its O0 rests on the S taken
+    // from one unfiltered mark, which can add a period.
+    task automatic unknown_pulse(input bit seen);
+        longint loss, taken_before, ahead_before;
+        string  label;
+        int     ppm [4] = '{50, -50, 100, -100};
+        label = seen ? "S from a mark" : "S from a mark ahead";
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(50000000);
+        follow_marks(4'hF, 24);
+        set_aligned(3, 1'b0);
+        follow_marks(4'b0111, 4);
+        taken_before = seen_sum_taken;
+        ahead_before = seen_mark_ahead;
+        sync_pulse(1'b0, -1, seen);
+        follow_marks(4'b0001, 1);
+        follow_marks(4'b0110, 1);
+        follow_marks(4'b0111, 24);
+        checks++;
+        if (seen_sum_taken != taken_before + 1 || seen_mark_ahead != ahead_before + !seen)
+            fail($sformatf("pulse of unknown N: S taken %0d times, marks ahead %0d", seen_sum_taken - taken_before,
+                           seen_mark_ahead - ahead_before));
+        follow_loss(ppm, loss);
+        follow_marks(4'b0111, 300);
+        set_aligned(3, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("%s, tile %0d", label, t), (t == 3) ? 2.0 : 1.5);
+        directed_end();
+    endtask
+
+    // A sync pulse of unknown N and a loss 40 cycles later, before any mark
+    // of the new epoch. O0 takes S of the epoch before and belongs to it, so
+    // the first mark of every tile in the new epoch loads O0 again, for tile
+    // 1 after its realignment. Offsets follow the drift from that mark.
+    task automatic unknown_pulse_loss();
+        longint loss;
+        longint first [4];
+        int     ppm [4] = '{-50, 100, 50, -100};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(60000000);
+        follow_marks(4'hF, 24);
+        set_aligned(1, 1'b0);
+        follow_marks(4'b1101, 4);
+        sync_pulse(1'b0);
+        repeat (40) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        wait_idle();
+        for (int t = 0; t < 4; t++) begin
+            checks++;
+            if (base_epoch[t] != epoch_tag - 7'd1)
+                fail($sformatf("tile %0d: O0 not of the epoch before an unknown pulse", t));
+        end
+        follow_marks(4'b1101, 100);
+        set_aligned(1, 1'b1);
+        follow_marks(4'b0010, 1);
+        wait_idle();
+        for (int t = 0; t < 4; t++) begin
+            first[t] = mark_stamp[t];
+            checks++;
+            if (base_epoch[t] != epoch_tag)
+                fail($sformatf("tile %0d: O0 not loaded by its first mark of the new epoch", t));
+        end
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], (t == 1) ? first[t] : loss,
+                         $sformatf("loss before S of an unknown pulse, tile %0d", t));
+        directed_end();
+    endtask
+
+    // Tile 2's last mark of the old epoch waits at the head of its link FIFO
+    // behind hit frames of the other tiles while a sync pulse passes, so it
+    // is read after the pulse and stores P with S of the epoch before. Tile 2
+    // then goes down and takes O0 from that P at the loss.
+    task automatic old_mark_after_pulse();
+        longint loss, previous_before;
+        int     ppm [4] = '{100, 50, -100, -50};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(70000000);
+        follow_marks(4'hF, 24);
+        previous_before = seen_previous_phase;
+        busy_hits(10, 4'b1011);
+        repeat (20) @(posedge dp_clk);
+        send_mark(2, {1'b0, epoch_tag}, 32'(follow_coarse(2)));
+        while (!(fifo_valid[2] && fifo_data[36 * 2 + 35]))
+            @(negedge dp_clk);
+        sync_pulse(1'b1, -1, 1'b1, 1'b1);
+        wait_idle();
+        checks++;
+        if (seen_previous_phase != previous_before + 1)
+            fail("the mark of the old epoch read after the pulse stored no P");
+        set_aligned(2, 1'b0);
+        follow_marks(4'b1011, 24);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1011, 300);
+        set_aligned(2, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("old mark read after a pulse, tile %0d", t));
+        directed_end();
+    endtask
+
+    // Tile 1 goes down before a loss, the epoch returns with a sync pulse of
+    // known N and is lost again 100 us later, and tile 1 realigns only in the
+    // second loss. Its O0 at the second loss comes from the P it stored
+    // before the first.
+    task automatic phase_across_losses();
+        longint loss;
+        int     ppm [4] = '{-100, 100, 50, -50};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(80000000);
+        follow_marks(4'hF, 24);
+        set_aligned(1, 1'b0);
+        follow_marks(4'b1101, 8);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1101, 100);
+        set_epoch(1'b1);
+        sync_pulse();
+        follow_marks(4'b1101, 100);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1101, 300);
+        set_aligned(1, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("P kept across a loss and a return, tile %0d", t));
+        directed_end();
+    endtask
+
+    // Tile 0 goes down, a dp reset of 20 cycles passes with a sync pulse in
+    // it while the epoch stays valid, and the epoch is lost 50 us later.
+    // Tile 0 takes O0 from the P it stored before the reset.
+    task automatic reset_keeps_phase();
+        longint loss, in_reset;
+        int     ppm [4] = '{100, -100, 100, -100};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(90000000);
+        follow_marks(4'hF, 24);
+        set_aligned(0, 1'b0);
+        follow_marks(4'b1110, 8);
+        in_reset = seen_pulse_in_reset;
+        fork
+            device_reset(20);
+            begin
+                repeat (6) @(posedge dp_clk);
+                sync_pulse();
+            end
+        join
+        checks++;
+        if (seen_pulse_in_reset != in_reset + 1)
+            fail("the sync pulse did not come during the dp reset");
+        follow_marks(4'b1110, 50);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1110, 300);
+        set_aligned(0, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("dp reset with a pulse before a loss, tile %0d", t));
+        directed_end();
+    endtask
+
+    // The group acts on a sync pulse in the cycle before step 1 of tile 0's
+    // last mark of the old epoch, which then stores no P. Tile 0 goes down
+    // and takes O0 from the P of its mark before.
+    task automatic pulse_before_step();
+        longint loss, earlier;
+        int     ppm [4] = '{100, -50, 50, -100};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(25000000);
+        follow_marks(4'hF, 24);
+        earlier = seen_pulse_before_step;
+        send_mark(0, {1'b0, epoch_tag}, 32'(follow_coarse(0)));
+        while (!(dut.word_valid && dut.word_mark && dut.word_number == 4'd0))
+            @(negedge dp_clk);
+        sync_pulse(1'b1, -1, 1'b1, 1'b1);
+        wait_idle();
+        checks++;
+        if (seen_pulse_before_step != earlier + 1)
+            fail("the sync pulse did not come in the cycle before step 1");
+        set_aligned(0, 1'b0);
+        follow_marks(4'b1110, 24);
+        follow_loss(ppm, loss);
+        follow_marks(4'b1110, 100);
+        set_aligned(0, 1'b1);
+        follow_marks(4'hF, 8);
+        for (int t = 0; t < 4; t++)
+            expect_drift(t, own_ppm[t], loss, $sformatf("pulse before step 1, tile %0d", t));
+        directed_end();
+    endtask
+
+    // Tile 2's last mark of the old epoch is read after a pulse of unknown
+    // N and would store P with S of the epoch before, but a second pulse,
+    // which clears every P, comes during its job. Tile 2 then goes down, so
+    // at the loss it has no P and takes O0 = O.
+    task automatic restart_in_old_mark();
+        longint loss, stopped_before;
+        int     ppm [4] = '{0, 0, 0, 0};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(45000000);
+        follow_marks(4'hF, 24);
+        stopped_before = seen_job_stopped;
+        busy_hits(10, 4'b1011);
+        repeat (20) @(posedge dp_clk);
+        send_mark(2, {1'b0, epoch_tag}, 32'(follow_coarse(2)));
+        while (!(fifo_valid[2] && fifo_data[36 * 2 + 35]))
+            @(negedge dp_clk);
+        sync_pulse(1'b0, -1, 1'b1, 1'b1);
+        while (!(dut.sequencer == dut.SEQ_READ_O && dut.job_tile == 2'd2))
+            @(negedge dp_clk);
+        sync_pulse(1'b1, -1, 1'b1, 1'b1);
+        wait_idle();
+        checks++;
+        if (seen_job_stopped != stopped_before + 1 || phase_known[2])
+            fail("the P write of the old mark was not stopped by the second pulse");
+        set_aligned(2, 1'b0);
+        follow_marks(4'b1011, 24);
+        follow_loss(ppm, loss);
+        wait_idle();
+        check_registers("pulse in the job of an old mark");
+        set_aligned(2, 1'b1);
+        directed_end();
+    endtask
+
+    // The group acts on a pulse that clears every P in the cycle in which a
+    // capture reads P. The capture was decided on P, so O0 must be
+    // P + 16 D_loss + S_loss.
+    task automatic restart_in_capture();
+        longint loss;
+        int     ppm [4] = '{0, 0, 0, 0};
+        directed_start();
+        reference_ppm = 200.0;
+        follow_start(15000000);
+        follow_marks(4'hF, 24);
+        sync_pulse(1'b0);
+        busy_hits(20);
+        repeat (100) @(posedge dp_clk);
+        follow_loss(ppm, loss);
+        while (!(dut.sequencer == dut.SEQ_IDLE && dut.capture_start))
+            @(negedge dp_clk);
+        sync_pulse(1'b1, -1, 1'b1, 1'b1);
+        wait_idle();
+        check_registers("pulse in a capture read");
         directed_end();
     endtask
 
@@ -1607,14 +2187,16 @@ module tb_correct_group;
     endtask
 
     // An epoch loss in the cycle that writes a new O must store the old O.
-    // A loss without marks spends every P first, because O0 from P does not
-    // depend on that O write.
+    // That O only counts for a tile without P, because O0 from P does not
+    // depend on the O write. Two pulses without S in between clear every P,
+    // and a third of unknown N keeps the marks from storing P again.
     task automatic loss_in_offset_write();
         bit lost_epoch;
         lost_epoch = 0;
-        set_epoch(1'b0);
         wait_idle();
-        set_epoch(1'b1);
+        sync_pulse(1'b0);
+        sync_pulse();
+        sync_pulse(1'b0);
         fork
             traffic(40, 2, 0);
             while (!lost_epoch) begin
@@ -1750,6 +2332,10 @@ module tb_correct_group;
         wait_idle();
         check_registers("blocked tile");
 
+        // the first sync pulse of the run, of unknown N as after configuration
+        unknown_pulse(1'b1);
+        check_registers("first sync pulse");
+
         // epoch loss with tiles in holdover, drifting, and marks
         phase_epoch_loss();
         wait_idle();
@@ -1804,8 +2390,23 @@ module tb_correct_group;
         down_across_sync();
         silent_across_syncs();
         no_phase_since_loss();
-        jump_while_captures_owed();
+        sum_while_captures_owed();
         check_registers("moving reference");
+
+        // sync pulses and losses on a moving reference
+        down_pulse_loss();
+        two_pulses_before_loss();
+        loss_after_pulse(0);
+        loss_after_pulse(60);
+        unknown_pulse_loss();
+        unknown_pulse(1'b0);
+        old_mark_after_pulse();
+        phase_across_losses();
+        reset_keeps_phase();
+        pulse_before_step();
+        restart_in_old_mark();
+        restart_in_capture();
+        check_registers("sync pulses");
 
         // table writes take effect
         for (int t = 0; t < 4; t++)

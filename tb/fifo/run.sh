@@ -68,10 +68,14 @@ plants() {
 cat <<'PLANTS'
 binary_crossing|responses|s/^        to_gray = value ^ (value >> 1);/        to_gray = value;/
 binary_crossing|responses|s/^                from_gray\[bit_index\] = ^(gray >> bit_index);/                from_gray[bit_index] = gray[bit_index];/
-full_one_late|link|s/^    localparam \[DEPTH_LOG2:0\] FULL_AT  = CAPACITY - 3;/    localparam [DEPTH_LOG2:0] FULL_AT  = CAPACITY - 2;/
+binary_crossing|responses|s/^                        group_decode\[bit_index\] = group_decode\[bit_index\] ^ gray\[upper_index\];/                        group_decode[bit_index] = gray[bit_index];/
+binary_crossing|responses|s/^                    group_join\[bit_index\] = group_join\[bit_index\] ^ groups\[group_index\];/                    group_join[bit_index] = groups[bit_index];/
+full_one_late|link|s/^    localparam \[DEPTH_LOG2:0\] FULL_AT    = CAPACITY - 3;/    localparam [DEPTH_LOG2:0] FULL_AT    = CAPACITY - 2;/
 room_one_over|commands|s/^                    wr_room    <= wr_en ? write_ahead != read_limit : write_count != read_limit;/                    wr_room    <= write_count != read_limit;/
 free_one_late|commands|s/^                    wr_free    <= wr_en ? free_write : free_hold;/                    wr_free    <= free_hold;/
-commit_jump|link|s/^                    write_gray <= to_gray(publish_next);/                    write_gray <= to_gray(commit_pointer);/
+commit_jump|link|s/^                    if (step) begin/                    if (1'b1) begin/
+commit_jump|link|s/^                        write_gray     <= ahead_gray;/                        write_gray     <= to_gray(commit_pointer);/
+walk_past_commit|link|s/^                    step      <= grown || (step \&\& (step_last ? apart_two : apart_one));/                    step      <= grown || (step \&\& apart_one);/
 freeze_ignored|link|s/^            if (!rd_freeze)$/            if (1'b1)/
 freed_at_fetch|live|s/^                end else if (rd_commit) begin/                end else if (fetch) begin/
 ready_in_reset|link|s/^                    wr_full        <= 1'b1;/                    wr_full        <= 1'b0;/

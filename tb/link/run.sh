@@ -50,18 +50,20 @@ read_before_first_pass|link_counters.v|s/^    wire host_valid = host_read \&\& (
 lane1_lost_at_meeting|link_decode.v|s/^            spare_valid <= lane1_valid \&\& lane0_valid;/            spare_valid <= 1'b0;/
 mark_end_word_lost|link_frame.v|s/^    wire next_word     = (index\[1:0\] == 2'd2) \&\& (next_data || is_mark);/    wire next_word     = (index[1:0] == 2'd2) \&\& next_data;/
 reset_copy_stuck|tile_rx.v|s/^        link_rst_local <= link_rst_relay;/        link_rst_local <= 1'b0;/
-crc_verdict_skipped|link_frame.v|s/^            judge    <= finish;/            judge    <= 1'b0;/
-held_not_rotated|link_lane.v|s/^            held <= held_next;/            held <= held;/
-disparity_kept_after_error|link_decode.v|s/^                known\[s2_lane\]     <= !code_wrong \&\& (certain || s2_end_set);/                known[s2_lane]     <= 1'b1;/
-unknown_disparity_unchecked|link_decode.v|s/^                                           (wrong_positive \&\& wrong_negative));/                                           1'b0);/
-comma_after_error_counted|link_decode.v|s/^        out_error   <= code_wrong || (s2_misplaced \&\& !wrong\[s2_lane\]);/        out_error   <= code_wrong || s2_misplaced;/
+crc_verdict_skipped|link_frame.v|s/^            judge       <= finish;/            judge       <= 1'b0;/
+held_not_rotated|link_lane.v|s/^            held          <= held_next;/            held          <= held;/
+disparity_kept_after_error|link_decode.v|s/^                    known\[lane\]     <= !wrong_here \&\& s2_keeps_known;/                    known[lane]     <= 1'b1;/
+unknown_disparity_unchecked|link_decode.v|s/^                                   (s2_wrong_positive \&\& s2_wrong_negative);/                                   1'b0;/
+comma_after_error_counted|link_decode.v|s/^        out_error   <= code_wrong || (s2_misplaced \&\& !s2_after_error);/        out_error   <= code_wrong || s2_misplaced;/
+disparity_of_other_lane|link_decode.v|s/^        s2_certain        <= known\[s1_lane\];/        s2_certain        <= known[!s1_lane];/
 stopped_reset_missed|tile_rx.v|s/^        link_rst_in_dp <= {link_rst_in_dp\[0\], link_rst};/        link_rst_in_dp <= {link_rst_in_dp[0], 1'b0};/
 aligned_kept_while_stopped|tile_rx.v|s/^        aligned_dp  <= status_sync\[0\] \&\& !read_rst;/        aligned_dp  <= status_sync[0];/
 read_frozen_in_flush|tile_rx.v|s/^        .rd_freeze  (1'b0),/        .rd_freeze  (flush_wanted),/
 read_reset_late|tile_rx.v|s/^    wire read_hold_next = stretching_next || (flush_wanted_next \&\& !mid_frame_next);/    wire read_hold_next = stretching_next || (flush_wanted \&\& !mid_frame);/
 frame_cut_in_flush|tile_rx.v|s/^    wire read_hold_next = stretching_next || (flush_wanted_next \&\& !mid_frame_next);/    wire read_hold_next = stretching_next || flush_wanted_next;/
-valid_in_flush|tile_rx.v|s/^    assign fifo_valid = fifo_valid_raw \&\& !valid_hold \&\& !dp_rst;/    assign fifo_valid = fifo_valid_raw \&\& !dp_reset_long;/
-valid_gate_late|tile_rx.v|s/^        valid_hold <= read_hold_next;/        valid_hold <= read_hold;/
+valid_in_flush|tile_rx.v|s/^    assign fifo_valid = fifo_valid_raw \&\& !valid_hold;/    assign fifo_valid = fifo_valid_raw \&\& !dp_reset_long;/
+valid_gate_late|tile_rx.v|s/^        valid_hold <= read_hold_next || dp_rst_next;/        valid_hold <= read_hold || dp_rst_next;/
+valid_open_in_reset|tile_rx.v|s/^        valid_hold <= read_hold_next || dp_rst_next;/        valid_hold <= read_hold_next;/
 PLANTS
 }
 

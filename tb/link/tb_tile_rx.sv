@@ -25,7 +25,12 @@ module tb_tile_rx;
     reg link_rst_relay = 1'b1;
     always @(posedge link_clk)
         link_rst_relay <= link_rst;
+    // dp_rst_next is the reset of the next cycle, as the top level's first
+    // reset register gives it
+    reg dp_rst_next = 1'b1;
     reg dp_rst = 1'b1;
+    always @(posedge dp_clk)
+        dp_rst <= dp_rst_next;
 
     // The edge clock stops low while the link PLL relocks, so link_clk stops too
     reg link_clocks_on = 1'b1;
@@ -58,6 +63,7 @@ module tb_tile_rx;
         .link_rst_relay (link_rst_relay),
         .dp_clk      (dp_clk),
         .dp_rst      (dp_rst),
+        .dp_rst_next (dp_rst_next),
         .fifo_valid  (fifo_valid),
         .fifo_data   (fifo_data),
         .fifo_ready  (fifo_ready),
@@ -511,7 +517,7 @@ module tb_tile_rx;
         $display("tile_rx test, %0d ppm, %0d ps jitter, %0d ps skew", PPM, JITTER, SKEW);
         #100ns;
         link_rst = 1'b0;
-        @(posedge dp_clk) dp_rst <= 1'b0;
+        @(posedge dp_clk) dp_rst_next <= 1'b0;
 
         // training
         wait_aligned(200);
@@ -621,14 +627,16 @@ module tb_tile_rx;
         ready_random = 1'b0;
         fifo_ready   = 1'b0;
         #3us;
-        @(posedge dp_clk) dp_rst <= 1'b1;
+        @(posedge dp_clk) dp_rst_next <= 1'b1;
+        @(posedge dp_clk);
         ready_random = 1'b1;
         #1;
         checks++;
         if (fifo_valid || rx_aligned)
             fail("FIFO valid or aligned in dp reset");
         @(negedge dp_clk);
-        @(posedge dp_clk) dp_rst <= 1'b0;
+        @(posedge dp_clk) dp_rst_next <= 1'b0;
+        @(posedge dp_clk);
 
         // a read in the first cycle after the reset
         @(negedge dp_clk);

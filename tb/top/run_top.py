@@ -61,11 +61,20 @@ SCENARIOS = {
     "down_loss": ("down_loss", ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
                                 RELEASE_ZERO],
                   2800, 5400, {"bound": True, "reference": True, "traced": True, "down_tile": 9}),
+    "reset_down": ("reset_down", ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                  "+resets=1", "+reset_domains=1", "+reset_first_us=130", RELEASE_ZERO],
+                   2900, 5400, {"bound": True, "reference": True, "traced": True, "down_tile": 5,
+                                "holdover_singles": 10, "window_rewrite": True}),
+    "sync_busy": ("sync_busy", ["+stall_per_mille=20", "+reject_per_mille=20", "+faults=1", "+traced=1",
+                                RELEASE_ZERO],
+                  2900, 5400, {"bound": True, "reference": True, "traced": True, "down_tile": 5,
+                               "holdover_singles": 10, "quiet_tiles": (4, 6, 7)}),
 }
 # Oscillator offset (ppm of period against simulation time, TB_OSC_PPM) of
-# the scenarios that do not run at -35. The reference runs at +15, so these
-# put osc_25 49.9 and 97.4 ppm slow against it.
-OSCILLATOR_PPM = {"sync_down": 64.9, "down_loss": 112.4}
+# the scenarios that do not run at -35. The reference runs at +15, so the
+# positive values put osc_25 49.9, 97.4 and 49.1 ppm slow against it, and
+# -84.0 puts it 99.0 ppm fast.
+OSCILLATOR_PPM = {"sync_down": 64.9, "down_loss": 112.4, "reset_down": -84.0, "sync_busy": 64.1}
 CI_SCENARIOS = ["short", "resets", "quiet_resets"]
 RELEASE_SCENARIOS = list(SCENARIOS)
 
@@ -428,7 +437,7 @@ def analyse(name, checks, stimulus, folder, log, trace=None):
         off = next(at for at, action in actions if action == "ref_off")
         starts, loss = epochs_of(SCENARIOS[name][0])
         sync = starts[loss]
-        epochs = [epoch_of(row[0], starts, end_us) for row in received]
+        epochs = [epoch_of(row[0], starts, end_us, row[3]) for row in received]
         holdover = [row for row, (epoch, at) in zip(received, epochs) if epoch == loss and at > off + 60.0]
         after = [row for row, (epoch, _) in zip(received, epochs) if epoch == loss + 1]
         lines.append(f"{'singles of no epoch':28s} {sum(1 for epoch, _ in epochs if epoch is None):6d}")
@@ -448,13 +457,47 @@ def analyse(name, checks, stimulus, folder, log, trace=None):
             miss("no single in holdover or after the sync")
         misses += holdover_check(stimulus, folder, lines, checks.get("down_tile"))
         if checks.get("traced"):
-            misses += physical_check(folder, received, starts, loss, end_us, checks.get("down_tile"), lines)
+            misses += physical_check(folder, received, starts, loss, end_us, checks.get("down_tile"), lines,
+                                     checks.get("holdover_singles", 1))
+        if "quiet_tiles" in checks:
+            misses += quiet_check(stimulus, trace or folder / "trace.txt", checks["quiet_tiles"], lines)
+
+    if checks.get("window_rewrite"):
+        misses += rewrite_check(stimulus, text, lines)
 
     lines += re.findall(r"^tb_top: tile \d+ lanes cut.*$", text, re.M)
     report = "\n".join(lines)
     (folder / "report.txt").write_text(report + "\n")
     print(report)
     return misses
+
+
+# The SOFT_RESET write, the reset and the testbench's write and read-back
+# of WINDOW after it take about 8 us
+ACCESS_SPAN_US = 10.0
+
+
+def rewrite_check(stimulus, text, lines):
+    """A dp reset returns WINDOW to 4, and the testbench writes 4 again
+    just after it, so the timed write of the scenario's window must come
+    after that write or the run goes on with 4."""
+    writes = []
+    for line in (stimulus / "registers.txt").read_text().splitlines():
+        at, address, _ = line.split()
+        if float(at) > 0 and int(address, 16) == 0x200000:
+            writes.append(float(at) / 1e3)
+    reset = re.search(r"^tb_top: reset of domain bit 0 at ([\d.]+) us", text, re.M)
+    access = re.search(r"^tb_top: dp access (\d+) ns after the release", text, re.M)
+    if not writes or reset is None or access is None:
+        lines.append("MISS no timed WINDOW write, dp reset or access after the reset to put in order")
+        return 1
+    done = float(reset.group(1)) + float(access.group(1)) / 1e3 + ACCESS_SPAN_US
+    lines.append(f"{'WINDOW after the dp reset':28s} written at {writes[0]:.1f} us, the reset at "
+                 f"{float(reset.group(1)):.1f} us and its access done by about {done:.1f} us")
+    if writes[0] <= done:
+        lines.append(f"MISS the WINDOW write at {writes[0]:.1f} us may come before the access after the dp reset")
+        return 1
+    return 0
 
 
 # -----------------------------------------------------------------------------
@@ -474,18 +517,24 @@ def epochs_of(model_set):
     return starts, stimulus_model.epoch_at(spec, spec["ref_off"])
 
 
-def epoch_of(record, starts, end_us):
+def epoch_of(record, starts, end_us, arrival):
     """Epoch number and event time (us) of a single, from its parity bit and
     the epoch whose span in the run, widened by 100 us, holds the time.
-    (None, None) when none does."""
+    (None, None) when none does. An epoch shorter than 100 us can leave two
+    such epochs, and the one whose event time lies closest before the
+    arrival (us) is taken."""
     parity = record >> 63 & 1
     periods = record >> 36 & (2**27 - 1)
+    found = []
     for number, start in enumerate(starts, 1):
         close = starts[number] if number < len(starts) else end_us
         at = start + periods / 100.0
         if number & 1 == parity and max(start, 0.0) - 100.0 <= at <= close + 100.0:
-            return number, at
-    return None, None
+            found.append((abs(arrival - at) if at <= arrival else math.inf, number, at))
+    if not found:
+        return None, None
+    _, number, at = min(found)
+    return number, at
 
 
 def to_model_ns(sim_ns, timebase):
@@ -635,11 +684,12 @@ def holdover_check(stimulus, folder, lines, down_tile=None):
     return misses
 
 
-def physical_check(folder, received, starts, loss, end_us, down_tile, lines):
+def physical_check(folder, received, starts, loss, end_us, down_tile, lines, minimum=1):
     """Event time of every received holdover single against the single of
     the model's physical pass that holds the same hit. That pass gives every
     untimed entry its tile's drift since the epoch loss, rounded, as its
-    offset. With a down tile only singles with a hit of it are compared."""
+    offset. With a down tile only singles with a hit of it are compared, and
+    fewer than minimum compared singles is a miss."""
     sys.path.insert(0, str(ROOT))
     from model.tables import read_tables
 
@@ -676,7 +726,7 @@ def physical_check(folder, received, starts, loss, end_us, down_tile, lines):
     worst = 0.0
     shown = []
     for record, late, found, arrival, _ in received:
-        if found < 0 or not record >> 3 & 1 or epoch_of(record, starts, end_us)[0] != loss:
+        if found < 0 or not record >> 3 & 1 or epoch_of(record, starts, end_us, arrival)[0] != loss:
             continue
         mine = [hit for hit in hits[found] if down_tile is None or hit.split(":")[0] == str(down_tile)]
         if not mine:
@@ -701,9 +751,48 @@ def physical_check(folder, received, starts, loss, end_us, down_tile, lines):
     lines += shown[:SHOW]
     if len(shown) > SHOW:
         lines.append(f"MISS {len(shown) - SHOW} more holdover singles off the physical pass")
-    if checked == 0:
-        lines.append(f"MISS no holdover single with a hit of {which} and the same hits in the physical pass")
-    return (off > 0) + (checked == 0)
+    if checked < minimum:
+        lines.append(f"MISS {checked} holdover singles with a hit of {which} and the same hits in the physical "
+                     f"pass, fewer than {minimum}")
+    return (off > 0) + (checked < minimum)
+
+
+def quiet_check(stimulus, trace_path, tiles, lines):
+    """No time mark of the given tiles updates O between the last sync pulse
+    before the reference loss and the traced fall of epoch_valid, so that no
+    mark of the new epoch reaches their correction group before the loss."""
+    sys.path.insert(0, str(ROOT))
+    from model import trace as testbench_trace
+
+    actions = read_actions(stimulus)
+    off = next((at for at, action in actions if action == "ref_off"), None)
+    pulses = [at for at, action in actions if action == "sync" and off is not None and at < off]
+    if not pulses:
+        lines.append("MISS control.txt has no sync pulse before the reference loss")
+        return 1
+    try:
+        trace = testbench_trace.read(trace_path)
+    except (testbench_trace.TraceError, OSError) as error:
+        lines.append(f"MISS no trace for the marks after the sync pulse: {error}")
+        return 1
+    pulse = pulses[-1] * 1e6
+    falls = [when for when, level in trace["epoch"] if level == 0 and when > pulse]
+    if not falls or falls[0] > pulse + QUIET_REACH_PS:
+        lines.append(f"MISS no fall of epoch_valid traced within {QUIET_REACH_PS / 1e6:.0f} us of the sync pulse "
+                     f"at {pulse / 1e6:.1f} us")
+        return 1
+    names = ", ".join(str(tile) for tile in tiles)
+    marks = sorted((mark["time"], mark["tile"]) for mark in trace["marks"]
+                   if mark["tile"] in tiles and pulse <= mark["time"] <= falls[0])
+    before = [mark["time"] for mark in trace["marks"] if mark["tile"] in tiles and mark["time"] < pulse]
+    lines.append(f"{'marks after the sync pulse':28s} {len(marks):6d} of tiles {names} from the pulse at "
+                 f"{pulse / 1e6:.1f} us to the loss at {falls[0] / 1e6:.3f} us, the last before it at "
+                 f"{max(before, default=float('nan')) / 1e6:.3f} us")
+    for when, tile in marks[:SHOW]:
+        lines.append(f"MISS mark of tile {tile} updated O at {when / 1e6:.3f} us, between the pulse and the loss")
+    if not before:
+        lines.append(f"MISS no mark of tiles {names} traced before the sync pulse")
+    return int(bool(marks)) + int(not before)
 
 
 # -----------------------------------------------------------------------------
@@ -711,6 +800,7 @@ def physical_check(folder, received, starts, loss, end_us, down_tile, lines):
 # -----------------------------------------------------------------------------
 LOOSE_REACH = 64
 SHOW = 8
+QUIET_REACH_PS = 100e6
 
 
 def traced_check(name, folder, trace_path, lines):

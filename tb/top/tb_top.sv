@@ -243,10 +243,11 @@ module tb_top;
     // =========================================================================
     // Trace for the model's second pass
     // =========================================================================
-    // The cycles of alignment changes, epoch changes and dp resets, and the
-    // L stamp of every time mark that updates O, cannot be derived from the
-    // stimulus, so a traced scenario writes them here. Times are simulation
-    // ns, and the time base line lets the model map them to its own time.
+    // The cycles of alignment changes, epoch changes, dp resets and sync
+    // pulses, the jump of each pulse and the L stamp of every time mark that
+    // updates O cannot be derived from the stimulus, so a traced scenario
+    // writes them here. Times are simulation ns, and the time base line
+    // lets the model map them to its own time.
     integer trace_file = 0;
 
     // A results file that starts with the time base
@@ -331,6 +332,12 @@ module tb_top;
                         $fdisplay(trace_file, "fall %0d %0d %.3f", trace_group,
                                   dut.groups[trace_group].correction.fall_phase, $realtime);
                     fall_seen <= dut.groups[trace_group].correction.epoch_fall;
+
+                    // Sync pulse in the cycle in which the group takes it
+                    if (dut.groups[trace_group].correction.sync_seen)
+                        $fdisplay(trace_file, "sync %0d %0d %0d %.3f", trace_group,
+                                  dut.groups[trace_group].correction.sync_jump,
+                                  dut.groups[trace_group].correction.sync_known, $realtime);
                 end
         end
     endgenerate

@@ -151,3 +151,25 @@ run_top: short          icarus    PASS (exit 0, verdict PASS, 1405 s, log BUILD/
 
 The short scenario has no epoch loss, so no capture of O0 is made in this
 run.
+
+## Run on the sync sum rule
+
+`make test-top-icarus` was run on a copy of the working tree whose RTL is
+that of the commit that adds this section (the sync sum of the holdover rule,
+epoch_valid kept through a dp reset, and the link and dp_clk timing changes
+of runs/pnr-eighteenth). It passed in 2,782 s beside other runs, with the
+same sample counts as before:
+
+```
+tb_top: 116 counters compared
+tb_unknown_outputs: 0 unknown samples; samples bus 71168, hr 142340, reg 35583, dp 177924
+run_top: short          icarus    PASS (exit 0, verdict PASS, 2782 s, log BUILD/top-icarus/short/icarus.log)
+```
+
+A run on the netlist before the last two engine mends (runs/pnr-eighteenth,
+section 2) passed in 2,175 s with the same counts.
+
+epoch_valid and the new registers of the monitor and the engines start from
+their initial values at configuration, and none showed an unknown value. The
+short scenario has no epoch loss and one sync pulse, so no capture of O0 is
+made in this run.

@@ -149,3 +149,17 @@ tb_top: 116 counters compared
 tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
 run_top: short          netlist   PASS (exit 0, verdict PASS, 490 s)
 ```
+
+## Run on the sync sum rule
+
+`make test-top-netlist` was run on a copy of the working tree whose RTL is
+that of the commit that adds this section (the sync sum of the holdover
+rule, epoch_valid kept through a dp reset, and the timing changes of
+runs/pnr-eighteenth), beside the release scenarios and the layout. The
+simulation passed in 495 s:
+
+```
+tb_top: 116 counters compared
+tb_checker: 6 received (0 late), 6 expected, 0 missing, 0 excused, 0 unchecked, 0 mismatches
+run_top: short          netlist   PASS (exit 0, verdict PASS, 495 s)
+```

@@ -452,3 +452,49 @@ Info: 1.40 ns logic, 5.00 ns routing
 
 On the full device the builder has its own region (specification, section
 14.1), which this run does not apply. Hold was not checked.
+
+## 10. Room Flop and Queue Control Copies
+
+Three changes to the tile queue were placed and routed with `ooc.sh` on
+seeds 1 to 4. hit_room now leaves the unit from its flop, which takes the
+next-cycle reset of the engine's group (room_rst_next, builder specification,
+section 6.5), instead of passing a gate on room_rst. The rejoin clears
+need_timed a cycle later, from rejoin_inc, because the rejoin step reached
+that flop's reset input across the unit on seeds 2 and 3 of section 9. The
+flag is read only in row 1 of the next round, so no decision changes. The
+block RAM addresses take a row register of their own, so the row of the
+control logic no longer sits beside an EBR that the placer put far away.
+The figures are given in the table below.
+
+| Seed | Before (MHz) | After (MHz) | Target | Logic cells | FFs | Worst path after |
+|------|--------------|-------------|--------|-------------|-----|------------------|
+| 1 | 177.75 | 176.65 | 166 | 9,206 | 10,114 | top EBR of tile 0 into its first read register |
+| 2 | 169.41 | 174.31 | 166 | 9,206 | 10,114 | merge level 1 into level 2 |
+| 3 | 156.13 | 177.97 | 166 | 9,206 | 10,114 | top EBR of tile 7 into its first read register |
+| 4 | 174.86 | 173.31 | 166 | 9,206 | 10,114 | merge level 2 into pick_high |
+
+Every seed meets 166 MHz. Seed 3 ended as follows:
+
+```
+Info:   clk-to-q  4.26  4.26 Source tiles[7].queue.top_mem.0.0.DOB17
+Info:    routing  1.36  5.62 Net tiles[7].queue.top_rd[35] (82,46) -> (82,51)
+Info:      setup  0.00  5.62 Source tiles[7].queue.read_near_TRELLIS_FF_Q_107.M
+```
+
+With the room flop alone, the four seeds gave 176.09, 170.62, 159.31 and
+165.43 MHz, seeds 3 and 4 on the rejoin step into the reset of need_timed.
+With the need_timed change as well, seeds 3 and 4 gave 151.84 and
+166.78 MHz, seed 3 on a row register placed 86 columns from its queue:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tiles[14].queue.row_TRELLIS_FF_Q.Q
+Info:    routing  3.82  4.22 Net tiles[14].queue.body_addr[0] (13,47) -> (99,44)
+Info:      setup  0.29  6.59 Source tiles[14].queue.active_TRELLIS_FF_Q.LSR
+```
+
+A first version of the row copy sat in a shared always block and was merged
+with row by Yosys (10,078 flip-flops, as before). With it, seed 1 gave
+159.26 MHz on the top EBR of tile 9 against its first read register, 15
+columns away, so the EBR placement still decides part of the margin. The
+unit testbench runs of `tb/builder/run_tests.sh` pass on the final netlist.
+Hold was not checked, and the ports were not timed against their drivers.

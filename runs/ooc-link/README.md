@@ -251,3 +251,87 @@ Info: 1.12 ns logic, 2.74 ns routing
 ```
 
 The dp side stays above its 166 MHz aim on every seed. Hold was not checked.
+
+## Link Clock Margin
+
+The receiver of commit 3d0dcb2, whose link RTL is that of 8dec0ab, gave the
+figures of the previous section again with `runs/ooc-link/run.sh BUILD tile_rx
+266 1 2 3 4`. Its publish step is four LUT levels from the step flop back into
+it: the multiplexer of the next pointer, the kept XOR against the commit
+pointer and two levels of OR. A listing of the LUT levels in front of every
+flip-flop of the flat netlist found twelve more link-clock endpoints at four
+levels, in the Gray decode of the read pointer, the decoder's stage 2 flags and
+disparity state, the framer's position flags and the lane's hold and walk
+counters. ABC keeps the depth of the deepest path of the netlist and maps the
+other cones up to that depth when this saves LUTs, so cones of two or three
+LUTs were chained to four. Only flip-flops and kept LUT outputs bound the depth.
+
+Every change keeps the cycle of every output of the receiver and of the FIFO:
+
+- FIFO, frame mode. The walk still steps while the next published pointer
+  differs from the commit pointer of the cycle before, but the test is made
+  from flags registered a cycle earlier: the pointer plus one and plus two
+  against the commit pointer (pairs of bits in kept LUTs, then an OR), the
+  last step, and a commit that moved the commit pointer. The step flop feeds
+  back through one LUT. The Gray pointer is loaded from a register that holds
+  the code of the next pointer, so the first synchronizer flop still samples a
+  flop. The read pointer is decoded in groups of four bits, then joined.
+- Decoder. The 6b table gives for each sub-block whether it is wrong at
+  positive or at negative disparity and the level it sets, the 4b flags are
+  formed in the part stage and the alternate 7 rule in stage 1. Stage 2 looks
+  up the disparity, known flag and last error of the symbol's lane, so stage 3
+  only selects. The lookup relies on the spacing of a lane's symbols
+  (specification, section 4.3).
+- Framer. The CRC zero test is one flag registered with the frame's flags in
+  the cycle before the verdict. The pop choice of each lane queue is registered
+  with the fronts, and the queue flush (write_rst or not aligned) comes from a
+  register of tile_rx.
+- Lane. hold and walk_left are loaded in every cycle of the states that do not
+  use them, the walk state follows kept start and turn flags, and the symbol
+  valid comes from two flags, one for the lock and one for a completed symbol.
+
+A first version that left the two pointer compares to ABC had them chained
+five LUTs deep and reached 228.62 MHz on seed 4. The final figures are given
+in the table below, with the cells of one tile_rx as nextpnr reports them.
+
+| Receiver | Seed 1 | Seed 2 | Seed 3 | Seed 4 | dp_clk, lowest | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| Commit 3d0dcb2 | 259.54 | 271.96 | 259.13 | 271.96 | 186.74 | 1,163 | 998 |
+| With the changes | 301.57 | 297.00 | 297.80 | 295.42 | 186.12 | 1,154 | 1,023 |
+
+The worst link paths are now three LUT levels: the framer's byte enable
+(seed 1), the comma search of a lane (seed 2), the tap adder of a lane
+(seed 3) and the decoder's error score, as on seed 4:
+
+```
+Info:   clk-to-q  0.40  0.40 Source decoder.out_error_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.51 Source decoder.score[1]_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_1.F
+Info:      logic  0.18  2.02 Source decoder.score[1]_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.18  2.80 Source decoder.score[1]_TRELLIS_FF_Q_CE_LUT4_Z.F
+Info:      setup  0.00  3.38 Source decoder.score[1]_TRELLIS_FF_Q_3.CE
+Info: Max frequency for clock 'link_clk': 295.42 MHz (PASS at 266.00 MHz)
+```
+
+In the whole design synthesized by `scripts/flow/synth.sh`, the link-clock
+flip-flops of the receivers with four or more LUT levels in front fell from
+481 (44 of them at five) to 26 (one at five, a framer position flag), and
+`scripts/flow/check_crossings.py --netlist` passed with no logic in front of
+any synchronizer.
+
+The changed modules were run cycle by cycle beside the committed ones on
+random stimulus, the FIFO in every setting of the design, the decoder, the
+framer, the lane and the whole receiver in the eight cases of tb/link, with
+no difference at any output. A bounded proof of the FIFO against the committed
+one (40 cycles at DEPTH_LOG2 = 2, 32 cycles at 3) found none either. These
+harnesses are not kept in the repository. tb/link/run.sh, tb/fifo/run.sh and
+both planted-fault runs passed, the FIFO runs with the word counts of the
+committed module. The planted faults now include a walk past the commit
+pointer (tb/fifo) and a disparity looked up for the other lane (tb/link).
+
+### Not met or not checked
+
+The whole device was not placed and routed with these changes, so the margin
+of the link clocks at 200 MHz is not shown there. The depth of the receiver's
+logic in the whole design is ABC's choice and can change with any other change
+of the netlist. Hold was not checked out of context. The tests ran on commit
+3d0dcb2 with these changes only.
