@@ -109,7 +109,7 @@ of review finding F3 is kept as a patch outside the build
 | hr, bus, reg, host_sck, hr_rd and ref clocks | lowest of four seeds: hr_clk 151.65 MHz (100), bus_clk 149.41 (50), reg_clk 109.88 (25), host_sck 78.51 (25), hr_rd_clk 363.11 (100), ref_clk 306.28 (100) | runs/pnr-eighteenth |
 | Crossings listed, synchronized and bounded | 37 crossings in the clock and reset plan (doc/spec/clocks.rst, section 13.5), every routed crossing path covered, every row within its bound on every seed, and no logic in front of the first flip-flop of any gray, handshake or level crossing (also checked on the netlist in CI) | runs/pnr-eighteenth |
 | Bitstream packs | ecppack packed the configuration of seed 1 | runs/pnr-eighteenth |
-| CI on a fresh clone with an empty HOME | lint, constraint check, test suites, synthesis and pack (limit 72%), crossing check on the netlist, 3 planted faults caught, 829 s beside other runs | CI dry run on a fresh clone of the tree of the current RTL, before its last document edits |
+| CI on a fresh clone with an empty HOME | lint, constraint check, test suites, synthesis and pack (limit 72%), crossing check on the netlist, 3 planted faults caught, 588 s | CI dry run of commit 35c3ef7 |
 
 ### Open
 
